@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_256x32.v : simulation model of the kit's fakeram7_256x32 macro
+// ============================================================================
+
+// A write stores wd_in as given and leaves rd_out undefined. An idle cycle
+// also leaves rd_out undefined.
+module fakeram7_256x32 (
+  output reg  [31:0] rd_out,
+  input       [7:0] addr_in,
+  input              we_in,
+  input       [31:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {32{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
