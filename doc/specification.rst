@@ -1,0 +1,835 @@
+==========================
+Hatchery-PBR specification
+==========================
+
+1 Design
+========
+
+Hatchery-PBR is the port-based routing and binding lookup engine of a 16-port
+CXL fabric switch, built in ASAP7 for 1.0 GHz. It gives every CXL.mem and
+CXL.io request from one of eight host ports an egress port, a DPID and a
+logical device (LD), and it lets the fabric manager rebind a batch of
+bindings atomically while traffic runs. The ports, the registers and the
+outcome of requests that meet on one resource are specified in the
+Hatchery-PBR interface specification and are not repeated here.
+
+The engine is built as three levels. The lookup slice (``pbr_slice``) is
+hardened once and placed four times as ``u_slice0`` to ``u_slice3``. Slice s
+serves host ports 2s and 2s+1 at one lookup per cycle. The rebind controller
+(``pbr_rebind``) is hardened once and placed as ``u_rebind``. The top
+(``pbr_top``) holds the AXI4-Lite register block, the spine between the
+partitions and the port registers. The block has about 116,000 placed
+instances (22,000 in each slice, 18,000 in the controller and 10,000 at the
+top, about 50,000 unique) and 33 SRAM macros.
+
+The engine performs four lookups per cycle, which serves a 64-byte request
+every two cycles on each of the eight host ports.
+
+The names in the following table are fixed. The RTL, the constraints and the
+sign-off configurations use them as written.
+
+=============================  =================================================
+Item                           Name
+=============================  =================================================
+Levels                         ``pbr_top``, ``pbr_slice``, ``pbr_rebind``
+Partition instances            ``u_slice0`` to ``u_slice3``, ``u_rebind``
+Core clock, 1.0 GHz            ``clk``
+Register clock, 500 MHz        ``reg_clk`` (top only)
+Core reset                     ``rst_n``, active low, synchronous to ``clk``
+Register reset                 ``reg_rst_n``, active low, synchronous to
+                               ``reg_clk`` (top only)
+Modes                          ``func``, ``shift``
+Top port prefixes              ``host_`` (west), ``dec_`` (east), ``cpl_``
+                               (south), ``axil_`` (north), ``scan_``
+Sizing parameter               ``DECODERS_PER_PORT``, 16 (range 8 to 32)
+Spine depth                    ``SPINE_STAGES``, 1
+=============================  =================================================
+
+2 Targets
+=========
+
+Timing is signed off at the SS corner (0.63 V, 100 C) with on-chip variation
+taken as 5% derates. Hold is also met at the FF corner. The targets are
+listed in the following table.
+
+==============================  ================================================
+Target                          Value
+==============================  ================================================
+Throughput                      4 lookups per cycle
+Decision latency                At most 12 ``clk`` cycles from the accepted
+                                request, without contention
+Core clock ``clk``              1.0 GHz
+Register clock ``reg_clk``      500 MHz, ``clk`` divided by two in the chip's
+                                clock unit, edges aligned, timed with ``clk``
+Scan shift                      100 MHz
+Clock uncertainty               Setup 30 ps, hold 8 ps
+Host request inputs (west)      Input delay 400 ps
+Decision outputs (east)         Output delay 450 ps
+Completion inputs (south)       Input delay 550 ps
+AXI4-Lite (north)               800 ps of the 2 ns period, both directions
+Modes                           Functional and scan shift, full scan, clock
+                                gating
+Insertion delay                 At most 350 ps inside a partition and 595 ps
+                                from the block pin to any flop
+Clock skew                      At most 80 ps in a partition and 100 ps
+                                across the block
+SLVT cells                      At most 25% of the cells
+Starting utilization            53% in the slice, 52% in the controller,
+                                near-square outlines fixed at RTL freeze
+Plain channels                  At most 10 um wide
+Routing layers                  Partitions M1 to M6, top M1 to M7, M8 and M9
+                                for power
+Static IR drop                  At most 2.5% per rail, shared as 1.75% at the
+                                top and 0.75% in each partition
+SRAM power for IR analysis      3 mW per single-port and 2 mW per two-port
+                                macro
+Spare cells                     2% of each level's instances, every kind
+                                within 15 um of any logic
+Rev B                           Two changes (section 11), made with rev A's
+                                spare cells, with changes on V1 and above only
+==============================  ================================================
+
+The budgets of the backward ready signals, the resets and the scan ports are
+given in section 9 of the Hatchery-PBR interface specification.
+
+3 Lookup slice
+==============
+
+3.1 Units
+---------
+
+For each of its two host ports the slice holds a request queue of 8 entries,
+``DECODERS_PER_PORT`` HDM range decoders in flops, an active and a shadow
+binding bank, 256 held flags in flops and a decision queue of 8 entries. The
+two ports share the interleave-target SRAM, one copy of the DPID route table,
+the lookup pipeline with its SEC-DED decoder, and the configuration and
+rebind interface to the top.
+
+3.2 Memories
+------------
+
+The slice contains the six macros listed in the following table.
+
+===================  ===================  =====  =====================================
+Memory               Macro                Count  Content
+===================  ===================  =====  =====================================
+Interleave targets   ``fakeram7_256x32``  1      Four 8-bit binding indices a row,
+                                                 slot {port, decoder, way}
+Binding banks        ``fakeram7_256x34``  4      Active and shadow bank of each port,
+                                                 27 data bits and 7 check bits
+DPID route table     ``fakeram7_64x256``  1      4,096 egress ports of 4 bits, 64 a
+                                                 row
+===================  ===================  =====  =====================================
+
+3.3 Pipeline
+------------
+
+The lookup pipeline is given in the following table. Cycle 0 is the cycle in
+which ``host_valid`` and ``host_ready`` are high at the top.
+
+=====  =========================================================================
+Cycle  Work
+=====  =========================================================================
+0      Request taken into the top host port register
+1      Top host port register to the slice request queue
+2      Grant between the two ports. Compare of address bits 51:28 with base
+       and limit of every decoder of the granted port. Residue modulo 3 of the
+       address for every granularity.
+3      First hit. Interleave way (power of two, or 3, 6 and 12 ways from the
+       residue). Interleave SRAM address {port, decoder, way[3:2]}.
+4      Interleave SRAM read and slot select. Bank bit taken from the port's
+       active bank. Binding bank address.
+5      Binding bank read and SEC-DED correction. Held flag read.
+6      Valid, held and bank bit checks. DPID table address. Issue event to the
+       controller for an OK decision.
+7      DPID table read and 4-bit entry select. Decision queue write.
+8      Slice decision register to the top decision port register
+9      ``dec_valid`` high at the pins
+=====  =========================================================================
+
+The decoder compare feeds the interleave SRAM address, so the compare and the
+way calculation are split over cycles 2 and 3.
+
+3.4 Grant
+---------
+
+The grant alternates between the two ports, and a port without a request
+gives its slot to the other port. A port is granted only when its decision
+queue has a free entry for the request, counting the requests already in the
+pipeline. A low ``dec_ready`` therefore never stalls an SRAM read, and the
+pipeline has no stall condition.
+
+3.5 Held bindings, squash and replay
+------------------------------------
+
+A request whose binding is held is not issued. In cycle 6 its port is marked
+blocked, the port's younger requests in cycles 2 to 5 are squashed, and the
+port's request queue is rewound to the blocked request. The request queue
+keeps each request until its cycle 6 check for this reason, and the request
+order of the port is kept. The other port is not affected. In this revision a
+blocked port keeps its alternation slot and replays its head request in it
+until the commit clears the held flag.
+
+3.6 Bank bit check
+------------------
+
+Each request carries the bank bit that it took in cycle 4. A commit can flip
+the active banks while a request is between cycle 4 and cycle 6. In cycle 6 a
+request whose bank bit differs from its port's active bank is treated as held
+and replayed, so it reads the new bank. Without this check such a request
+would leave with the old entry after its binding had been declared drained
+(finding R1 of the Hatchery-PBR design review).
+
+3.7 Configuration bubbles
+-------------------------
+
+At full load the interleave SRAM and the DPID table are read in every cycle,
+so a configuration access takes a bubble in the grant (finding R6). An
+interleave write and a read of either table take one bubble. The DPID macro
+has no write mask, so a ``DPID_ROUTE`` write reads its 256-bit row in one
+bubble and writes the merged row in a second bubble. The top sends the write
+to all four slices, and every copy does the same.
+
+3.8 Poll bubbles
+----------------
+
+When ``poll_bubble`` is asserted, the slice leaves one grant slot idle within
+8 cycles and sends no issue event for it. Successive bubbles alternate between
+the two ports. The controller asks a slice at most once in 16 cycles and
+reads its counters in the cycle that the missing issue event leaves free
+(section 4.7 and finding R5).
+
+3.9 Reset sweep
+---------------
+
+After ``rst_n`` rises the slice writes the unbound entry (all 34 bits zero,
+which is a valid code word) into all 256 rows of its four binding banks in
+256 cycles, with ``req_ready`` low. The held flags are cleared and bank 0 is
+active for both ports. ``init_done`` then rises. Every binding starts unbound
+and both banks of a port match (finding R3).
+
+4 Rebind controller
+===================
+
+4.1 Units
+---------
+
+The controller contains the staging SRAM, the issue and completion counters
+with their read-modify-write pipelines, the completion queues, the outstanding
+counts of the eight host ports, the rebind sequencer and its own
+configuration registers.
+
+4.2 Memories
+------------
+
+The controller contains the nine macros listed in the following table.
+
+=====================  =======================  =====  ================================
+Memory                 Macro                    Count  Content
+=====================  =======================  =====  ================================
+Batch staging          ``fakeram_256x64``       1      Up to 256 rebind records (host
+                                                       port, binding, entry)
+Issue counters         ``fakeregfile_64x64``    4      One per slice, 512 bindings of
+                                                       8 bits
+Completion counters    ``fakeregfile_64x64``    4      One per slice, 512 bindings of
+                                                       8 bits
+=====================  =======================  =====  ================================
+
+4.3 Counter pipelines
+---------------------
+
+Each counter macro has its own read-modify-write pipeline, placed at its pin
+edge. It takes one update every cycle, and two updates of one binding can
+arrive on consecutive cycles. The row is read from the macro's read port and
+written back through its write port with the write mask. The loop of 8-bit
+add, row address compare and forward of the result into the next update
+closes in one cycle beside the macro, which is why the pipeline and the macro
+are kept together. A slice sends at most one issue event per cycle, so an
+issue pipeline adds one to one byte of a row.
+
+4.4 Completions
+---------------
+
+Each of the 16 completion streams has a queue of two entries. The completion
+pipeline of a slice may take any queued report for that slice, not only a
+queue head. It merges every queued report for the counter row that it reads
+into the same write, with eight byte adders and the write mask. Completions
+carry only counts, so their order is free. The merge lets a pipeline retire
+more than one report per cycle (section 7.5 and finding R2).
+
+4.5 Outstanding limit
+---------------------
+
+The controller keeps, for each host port, the number of OK decisions that
+have no completion report yet. ``host_stop`` of the port is registered from
+the next value of this count and is high while the count is at or above
+``OUTSTANDING_LIMIT`` (240 at most). The top holds ``host_ready`` low while
+``host_stop`` is high. Section 7.4 shows that no binding then has more than
+255 decisions outstanding, so the 8-bit counters never alias.
+
+4.6 Rebind steps
+----------------
+
+The fabric manager writes the records into the staging SRAM over AXI4-Lite,
+writes ``BATCH_COUNT`` and then writes the commit command. The controller
+runs five steps.
+
+1. Stage. Each record is written with its check bits into the shadow bank of
+   its slice and port.
+2. Hold. The held flag of each record's binding is set. The controller then
+   waits for the pipeline and spine depth, so that every request that passed
+   its held check has sent its issue event.
+3. Drain. The controller polls each held binding until its issue and
+   completion counts are equal.
+4. Commit. One strobe leaves the controller and crosses the spine with
+   ``SPINE_STAGES`` register stages to each slice. All four slices flip the
+   active bank of both ports and clear the held flags on the same cycle.
+5. Catch-up. Each record is written into the new shadow bank, so both banks
+   match again before the next batch.
+
+4.7 Polls
+---------
+
+A poll reads one whole counter row, eight bindings, from the issue and the
+completion macro of one slice in the same cycle. It uses a cycle in which
+that slice sends no issue event. The controller takes idle slots first and
+otherwise asks the slice for a bubble (section 3.8). The completion pipeline
+of the slice gives up its read in that cycle, which the merge makes up. A poll
+read takes the same forward path as an update, so it sees a write of the row
+from the cycle before. Only slices that hold bindings of the batch are
+polled, so a drain finishes under full load and the other slices lose no
+slot.
+
+4.8 Counter clear after reset
+-----------------------------
+
+After ``rst_n`` rises the controller writes zero into all 64 rows of the
+eight counter macros in 64 cycles, with ``cpl_ready`` low, and clears the
+outstanding counts, the batch count and the sequencer. ``init_done`` then
+rises. The switch resets its egress side with ``rst_n``, so no report for a
+decision made before the reset arrives after it (finding R3).
+
+4.9 Model checking
+------------------
+
+The rebind protocol and the lookup and counter pipelines are model-checked in
+Murphi, and the findings are given in Hatchery-PBR model checking.
+
+5 Top
+=====
+
+5.1 Register block
+------------------
+
+The AXI4-Lite slave and the register-domain registers (``ID`` and
+``CORE_STATUS``) run on ``reg_clk``. The slave serves one transaction at a
+time. A core-side access is passed to the ``clk`` domain through the
+handshake of section 5.2.
+
+5.2 Register to core handshake
+------------------------------
+
+A core-side access crosses as a request valid held for one ``reg_clk`` cycle,
+with its address, write data and write flag. The core takes it once and
+returns a one-cycle done with the read data in the ``clk`` cycle that ends on
+a ``reg_clk`` edge, so the register side samples it once. The core domain
+knows the phase of ``reg_clk`` from a register in the ``reg_clk`` domain that
+toggles on every ``reg_clk`` edge and is compared with its value of the cycle
+before. Either reset clears both the request and the done, and a done that
+arrives with no request pending is ignored. While the core is in reset or
+sweeping its memories, ``CORE_STATUS.READY`` is low and the AXI port does not
+accept an address of a core-side register (finding R4). Both clocks come from
+the chip's clock unit and are timed together, so the crossing has no
+synchronizer.
+
+5.3 Configuration router
+------------------------
+
+The router decodes the address of each core-side access and sends it as a
+one-cycle ``cfg_valid`` over the spine. ``DEC`` and ``INTERLEAVE`` accesses of
+host port h go to slice h/2 (address bit 9 gives the local port),
+``ECC_COUNT`` of slice s goes to slice s, and a ``DPID_ROUTE`` write goes to
+all four slices and a read to slice 0. The controller's registers go to the
+controller, and ``DEC_ERROR`` is held at the top beside the decision port
+registers. The access ends with the last ``cfg_done``, and an address that no
+unit holds is answered with SLVERR.
+
+5.4 Spine
+---------
+
+The spine carries configuration accesses, issue events, rebind operations,
+commit and poll bubbles between the controller and the slices, with
+``SPINE_STAGES`` = 1 register stage each way on every signal. The count is
+the same to every slice, so the commit reaches all four slices in one cycle.
+Every partition output is driven by a register and every partition input is
+registered inside the partition, except the ready inputs, which only gate the
+pop of an output register. The centre channel (section 8.1) also carries the
+requests of host ports 4 to 7 and the decisions of host ports 0 to 3 across
+the die. Every port has the same register stages between its pins and its slice, so the
+latency is the same for every port. If closure adds a stage to the crossing
+streams, every port gets it, within the reserve of section 7.2.
+
+5.5 Port registers
+------------------
+
+Every top port is registered at the block boundary. The host port register
+holds two requests for each port, so that ``host_ready`` can be a register
+output at one transfer per cycle. ``host_ready`` is low while the core is in
+reset or sweeping, while the port's request path is full and while the port's
+``host_stop`` is high.
+
+5.6 Reset distribution
+----------------------
+
+Both resets leave the chip's reset synchronizer beside the clock pins and
+enter a register at the top at once. ``rst_n`` reaches every partition
+through the same number of register stages and is registered again at the
+partition's control edge, so all partitions leave reset on the same cycle.
+The top keeps ``host_ready``, ``cpl_ready`` and the core-side AXI addresses
+closed until ``init_done`` of every slice and of the controller is high.
+``reg_rst_n`` is used at the top only.
+
+6 Reset
+=======
+
+What a reset of one clock domain alone does is specified in section 2 of the
+Hatchery-PBR interface specification. The two paragraphs below summarize it.
+
+6.1 Core reset alone
+--------------------
+
+While ``rst_n`` is low and until the memories are swept, ``host_ready``,
+``cpl_ready`` and ``dec_valid`` are low. The slices write the unbound entry
+into both banks of both ports, clear the held flags and make bank 0 active.
+The controller clears all eight counter macros, the outstanding counts, the
+batch count and the sequencer. Decoder registers, error counters,
+``ECC_INJECT`` and ``OUTSTANDING_LIMIT`` return to their reset values. The
+interleave SRAM, the DPID table and the staging SRAM keep contents that are
+not guaranteed, so software rewrites them. The AXI port refuses core-side
+addresses and still serves register-domain ones, and a configuration request
+in flight is cancelled. A core reset therefore unbinds every binding.
+
+6.2 Register reset alone
+------------------------
+
+While ``reg_rst_n`` is low the AXI port is idle and the register-domain
+registers return to their reset values. A configuration request in flight is
+cancelled on both sides, and a late response from the core is ignored.
+Lookups, completions and a running rebind batch continue undisturbed. The
+first AXI transfer can be accepted in the first ``reg_clk`` cycle after
+``reg_rst_n`` rises.
+
+7 Derived sizes and margins
+===========================
+
+7.1 Throughput
+--------------
+
+A 64-byte request every two cycles is 0.5 lookups per cycle on each host
+port. A slice serves two ports, which is 1.0 lookup per cycle, or one grant
+slot in every cycle. Four slices give 4 lookups per cycle, 256 bytes of
+requests per nanosecond at 1.0 GHz. The slice has no idle slot at full load,
+which is why configuration and poll bubbles are counted in section 7.6.
+
+7.2 Latency
+-----------
+
+The pipeline of section 3.3 gives 9 cycles against the limit of 12. Two of
+the 3 spare cycles are held in reserve for register stages that timing
+closure may need, and one cycle remains as margin.
+
+7.3 Memory sizes
+----------------
+
+The interleave slot is {port, decoder, way} with up to 16 ways, and a row
+holds four 8-bit binding indices. The following table gives the use of the
+interleave SRAM.
+
+===========================================  ==========  ==========
+Item                                         D = 16      D = 32
+===========================================  ==========  ==========
+Slots (2 ports x D decoders x 16 ways)       512         1,024
+Rows (4 slots a row)                         128         256
+Share of the 256-row macro                   50%         100%
+===========================================  ==========  ==========
+
+The other macros follow from their contents, as shown in the following
+table.
+
+=====================  ===============================================  ===================
+Memory                 Derivation                                       Macro
+=====================  ===============================================  ===================
+Binding entry          27 data bits + 6 Hamming bits + 1 overall        ``fakeram7_256x34``
+                       parity = 34 bits, 256 bindings per port
+DPID route table       4,096 entries x 4 bits = 16,384 bits = 64 rows   ``fakeram7_64x256``
+                       x 256 bits, DPID[11:6] selects the row
+Counters of a slice    2 ports x 256 bindings = 512 bindings x 8 bits   ``fakeregfile_64x64``
+                       = 64 rows x 64 bits, 8 bindings a row
+Staging record         3 + 8 + 27 = 38 bits in a 64-bit word, 256       ``fakeram_256x64``
+                       records
+=====================  ===============================================  ===================
+
+7.4 Outstanding limit
+---------------------
+
+The difference of the 8-bit issue and completion counts of a binding is
+exact while at most 255 of its decisions are outstanding, and a binding never
+has more outstanding decisions than its host port. The limit is therefore 255
+minus the requests that can still be issued after the port's count reaches
+it. These are listed in the following table.
+
+=============================================================  ========
+Place                                                          Requests
+=============================================================  ========
+Top host port register                                         2
+Slice request queue, which keeps a request until its check     8
+Issue events on the way to the count (slice output register,   3
+spine stage, controller input register)
+Accepted while ``host_stop`` travels back to ``host_ready``    2
+Total                                                          15
+=============================================================  ========
+
+The limit is 255 - 15 = 240.
+
+7.5 Completion rate
+-------------------
+
+At full load each slice issues one OK decision per cycle, so each completion
+pipeline must retire on average one report per cycle, and 4 in all. With
+pipelines that take only queue heads, a pipeline idles whenever no head is for
+its slice, and saturated queues retire only about 3.63 reports per cycle in
+all. The shortfall of about 0.37 reports per cycle fills the 8 x 240 = 1,920
+allowed outstanding decisions in about 5,000 cycles, after which
+``host_stop`` would hold the engine near 3.6 lookups per cycle. Taking any
+queued report and merging a whole row removes this limit. A workload must run
+well past 5,000 cycles to show the difference, so the workload run lasts more
+than 10,000 cycles.
+
+7.6 Drain cost
+--------------
+
+A slice that holds bindings of a running batch can lose one slot in 16 to a
+poll bubble, and slices without batch bindings lose nothing. The worst case at
+full load is given in the following table. It assumes that no request
+addresses a held binding, since such a request stops its port until the
+commit.
+
+=============  ==========================
+Slices polled  Lookups per cycle
+=============  ==========================
+0              4.0
+1              3 + 15/16 = 3.9375
+4              4 x 15/16 = 3.75
+=============  ==========================
+
+The bubbles alternate between the ports, so each port of a polled slice keeps
+15/32 = 0.469 lookups per cycle.
+A ``DPID_ROUTE`` write costs two slots in each of the four slices, and an
+interleave write costs one slot in one slice.
+
+7.7 Macro areas
+---------------
+
+The macro sizes from the kit's abstracts and the area per level are listed in
+the following table.
+
+=======================  ==============  ==========  =====  ==========
+Macro                    Size (um)       Area (um2)  Slice  Controller
+=======================  ==============  ==========  =====  ==========
+``fakeram7_256x32``      8.36 x 42.0     351.1       1
+``fakeram7_256x34``      8.93 x 42.0     375.1       4
+``fakeram7_64x256``      33.25 x 46.8    1,556.1     1
+``fakeram_256x64``       16.72 x 42.0    702.2              1
+``fakeregfile_64x64``    8.36 x 28.0     234.1              8
+Total per level                                      3,407  2,575
+=======================  ==============  ==========  =====  ==========
+
+The block holds 4 x 3,407 + 2,575 = 16,205 um2 of macros.
+
+7.8 Outlines
+------------
+
+The estimates in the following table set the first outlines. At 53% the
+slice outline of 12,321 um2 holds 6,530 um2 of cells and macros, which leaves
+about 0.14 um2 for each of its 22,000 cells. At 52% the controller outline of
+9,409 um2 leaves about 0.13 um2 for each of its 18,000 cells. The final
+outlines are the cell area from synthesis plus the macro area, divided by 53%
+(slice) and 52% (controller), near square, and are fixed at RTL freeze.
+
+==============  ===========  ==========  ================  ==========================
+Level           Cells        Macro area  Outline estimate  From synthesis
+                             (um2)       (um)
+==============  ===========  ==========  ================  ==========================
+``pbr_slice``   22,000       3,407       111 x 111         pending first synthesis
+``pbr_rebind``  18,000       2,575       97 x 97           pending first synthesis
+``pbr_top``     10,000 own   none        350 x 265 die     pending first synthesis
+==============  ===========  ==========  ================  ==========================
+
+The die follows from the floorplan of section 8, as shown in the following
+table.
+
+=========  ======================================================  ======
+Direction  Content                                                 um
+=========  ======================================================  ======
+Width      Column A (111), centre column (97), column B (111),     350
+           two plain channels (2 x 10), west and east port
+           register strips (about 2 x 5.5)
+Height     Two slice rows (2 x 111), logic channel (30), north     265
+           and south port register strips (about 2 x 6.5)
+=========  ======================================================  ======
+
+The slice's SRAM row along its north edge takes about 104 of its 111 um, as
+shown in the following table.
+
+======================================================  ======
+Item                                                    um
+======================================================  ======
+Interleave SRAM                                         8.36
+Binding banks (4 x 8.93)                                35.72
+DPID route table                                        33.25
+Logic channel at the DPID pin edge                      15
+Pin edges of the other five macros (5 x about 2.4)      12
+Total                                                   104.3
+======================================================  ======
+
+7.9 Channel and pin-edge tracks
+-------------------------------
+
+The centre channel runs east to west, so it uses the horizontal layers M4
+(48 nm pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um).
+It carries the crossing requests (4 x 71 = 284 wires), the crossing decisions
+(4 x 49 = 196 wires) and the spine, about 640 wires in all. The following
+table gives the use of the channel tracks.
+
+=============  ======  ==========
+Channel width  Tracks  Use
+=============  ======  ==========
+25 um          910     70%
+30 um          1,094   59%
+=============  ======  ==========
+
+The channel is planned at 30 um (finding R8). The DPID table has 521 signal
+pins on one 46.8 um edge. Turning them onto the vertical layers M3 (27.8
+tracks per um) and M5 (20.8 tracks per um) takes 521 / 48.6 = 10.7 um, or
+about 15 um at 70% use, so the gap at that edge is a logic channel of 15 um.
+The 34-bit and 32-bit macros have about 80 pins each and need about 2.4 um.
+
+7.10 Clock budget
+-----------------
+
+The insertion delay is shared between the top's trunk and the partition
+trees, as shown in the following table.
+
+============================================  ==============
+Segment                                       Insertion (ps)
+============================================  ==============
+Top trunk, block pin to partition clock pin   245
+Partition tree, clock pin to flop             350
+Block pin to any flop                         595
+============================================  ==============
+
+Skew is at most 80 ps inside a partition and 100 ps across the block. Each
+partition's own spread is already inside the block figure, so trunk delay
+plus partition insertion must agree within 20 ps between any two partitions
+and the top's own flops. The switch's ingress pipelines and egress schedulers
+run flop to flop into the ports, so the top balances all three trees to one
+figure and no useful skew is taken.
+
+7.11 IR drop
+------------
+
+Drops of the top mesh and of a partition grid add, so the 2.5% limit is
+shared out as shown in the following table.
+
+===============  =======  ========================================
+Level            Limit    SRAM power counted
+===============  =======  ========================================
+``pbr_top``      1.75%    91 mW of all 33 macros through the mesh
+``pbr_slice``    0.75%    6 x 3 mW = 18 mW
+``pbr_rebind``   0.75%    3 mW + 8 x 2 mW = 19 mW
+Bump to cell     2.5%
+===============  =======  ========================================
+
+7.12 Partition port budgets
+---------------------------
+
+Every partition input and output is registered on the partition side, so a
+path between a partition and the top runs from a flop to a flop. The
+1,000 ps period of such a path is shared as shown in the following table.
+
+==================================================  =========
+Share                                               ps
+==================================================  =========
+Partition, its boundary register and wire to pin    450
+Top, its flop or spine register and the wire        450
+Uncertainty and skew between the trees              100
+Period                                              1,000
+==================================================  =========
+
+Each partition is therefore timed with 450 ps of input and output delay on
+``clk``, and the top keeps 450 ps for its part of each path.
+
+8 Floorplan
+===========
+
+8.1 Top
+-------
+
+The top is arranged in three columns, so requests flow from west to east.
+Column A holds ``u_slice0`` above ``u_slice1`` and serves host ports 0 to 3.
+Column B holds ``u_slice2`` above ``u_slice3`` and serves host ports 4 to 7.
+The centre column holds the register block at the north and ``u_rebind`` at
+the south, next to the completion pins. A logic channel of 30 um runs between
+the two slice rows across the whole die. It carries the spine, the requests
+of host ports 4 to 7 and the decisions of host ports 0 to 3, with their
+repeaters and spine registers. ``u_slice1`` and ``u_slice3`` are placed
+mirrored about the x axis, so every slice's control edge faces the channel.
+Plain channels without cells are at most 10 um wide.
+
+8.2 Lookup slice
+----------------
+
+The slice has its request pins on the west edge, its decision pins on the
+east edge and all control, clock and scan pins on the south edge. Its six
+SRAMs stand in a row along the north edge in data-flow order, with the
+interleave SRAM in the west, the four binding banks in the middle and the
+DPID table in the east. Each macro's pin edge faces the logic that drives it.
+The gap at the DPID table's pin edge is a logic channel of 15 um (section
+7.9). The pipeline logic lies below the row in the same order.
+
+8.3 Rebind controller
+---------------------
+
+The controller has its completion pins on the south edge and its spine pins
+on the north edge. Each counter macro's read-modify-write pipeline is placed
+at the macro's pin edge, which keeps the one-cycle loop of section 4.3 short.
+
+8.4 Layers
+----------
+
+The partitions route signals and power on M1 to M6 and have their supply pins
+on M6. The top routes signals on M1 to M7, and its power mesh on M8 and M9
+is fed from bumps on M9.
+
+9 Clocks, scan and power
+========================
+
+9.1 Clock trees
+---------------
+
+The ``clk`` and ``reg_clk`` pins sit at the middle of the north edge. The
+``clk`` trunk runs about 130 um south to the centre of the die and out to each
+partition's clock pin on its control edge, about 120 um further for a slice.
+Its delay to ``u_rebind`` is trimmed to match the slices. The ``reg_clk`` tree
+stays in the top and serves the register block and its side of the
+handshake.
+
+Every SRAM is clocked by ``clk``, never by the ``reg_clk`` tree (finding R7).
+The SRAM clock pins are disconnected before clock tree synthesis and hung on
+the ``clk`` tree beside the flops afterwards.
+
+9.2 Scan
+--------
+
+In mode ``shift`` scan runs at 100 MHz on both clock pins. Every flop is a
+scan flop, and each chain stays within one clock. Four ``clk`` chains run
+through a segment in every partition and in the top, and one ``reg_clk``
+chain runs in the top (section 3.5 of the Hatchery-PBR interface
+specification). Clock gates are ICG cells behind the ``pbr_clock_gate``
+wrapper, with their test enable on ``scan_en``.
+
+9.3 Spare cells
+---------------
+
+Spare gates, muxes and scan flops, on existing clock leaves and chains, make
+up 2% of each level's instances (about 440 in a slice, 360 in the controller
+and 200 at the top). They are placed in clusters that hold every kind, on a
+grid of 20 um pitch, so any point of logic is within 14.1 um of a cluster.
+
+9.4 Power
+---------
+
+Each partition has its own grid on M1 to M6 with supply pins on M6, fed from
+the top's M8 and M9 mesh. The static IR drop is limited to 1.75% at the top
+and 0.75% in each partition, with 3 mW for each single-port and 2 mW for each
+two-port SRAM (section 7.11).
+
+10 Verification
+===============
+
+10.1 Models
+-----------
+
+The rebind protocol and the pipelines are model-checked in Murphi as
+described in Hatchery-PBR model checking. A Python reference model implements
+the lookup, rebind and counter rules of this specification and of the
+Hatchery-PBR interface specification at transaction level, and is the
+reference for the expected values of the testbench.
+
+10.2 Testbench
+--------------
+
+The self-checking top-level testbench is written from the two specifications,
+independently of the RTL. Its runs are
+listed in the following table. Measured figures are kept with the run
+records.
+
+================  ===============================================================
+Run               Covers
+================  ===============================================================
+``workload``      All eight ports loaded for more than 10,000 cycles, completions
+                  returned in random order over all 16 streams. Prints
+                  ``FIGURE lookups_per_cycle`` and ``FIGURE completions_per_cycle``
+                  over the steady window, ``FIGURE latency_cycles`` for an
+                  uncontended request, and ``FIGURE drain_lookups_per_cycle``
+                  for a batch drain under full load. Gives the activity for power.
+``rebind``        Batches with requests on batch bindings in cycles 4, 5 and 6 on
+                  the commit cycle, held requests replayed in order, repeated
+                  records applied in record order
+``core_reset``    ``rst_n`` alone in mid-traffic during a batch's catch-up, then a
+                  rebind that must drain and commit, with a request and a
+                  core-side access in the first cycle after the ports are ready
+``reg_reset``     ``reg_rst_n`` alone with AXI accesses in flight and traffic
+                  running, then an access in the first ``reg_clk`` cycle after it
+``backpressure``  Random ``dec_ready`` and completion delays, the outstanding
+                  limit reached and released, decision order per port
+``ecc``           Single and double errors injected with ``ECC_INJECT``,
+                  corrected reads, ECC decisions and ``ECC_COUNT``
+``errors``        NO_HIT and UNBOUND decisions, dropped completion reports,
+                  ``DEC_ERROR``, SLVERR cases of the register map
+``interleave``    Every interleave encoding and granularity, 3-, 6- and 12-way
+                  residues, decoder priority
+``config_load``   Interleave and DPID writes and table reads under full load,
+                  lookups that meet the written entry
+================  ===============================================================
+
+10.3 Sign-off
+-------------
+
+Every level is checked with ``signoff run`` on its configuration in the
+sign-off folder, which runs the testbench on RTL and netlists and the mutant
+draw that the runs must catch. CI runs the lock, design and bench checks on
+every landing, and ``make signoff`` rebuilds every level from a clean checkout
+and runs every check. Short scripts of the project add a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, and flat timing across the hierarchy.
+
+11 Rev B
+========
+
+Rev B carries two changes, and both revisions are delivered.
+
+* In the slice, a blocked port no longer takes its alternation slot from the
+  other port. The slot goes to the other port whenever it has a request. This
+  is a term of about 20 gates in the grant of cycle 2.
+* At the top, a sticky flag is set by the first decision with status UNBOUND
+  and captures its 3-bit host port. It is write-one-to-clear and sits in the
+  reserved field ``DEC_ERROR[31:16]`` of the Hatchery-PBR interface
+  specification.
+
+Rev B is made with rev A's spare cells only. No cell is added, moved or
+resized, devices, M1 and V0 stay identical at every level, and a layer XOR of
+the two GDS shows changes on V1 and above only. The flag and its host port
+take four of the top's spare scan flops, and the grant term takes spare gates
+from the clusters around the slice's grant logic. Rev B is proved equivalent
+to the rev A RTL with the two changes applied.
