@@ -1,0 +1,99 @@
+// ============================================================================
+// pbr_top_reset.sv : reset distribution and core ready
+// ============================================================================
+
+module pbr_top_reset
+  import pbr_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reg_clk,
+  input  logic              rst_n,
+  input  logic              reg_rst_n,
+
+  input  logic [SLICES-1:0] slice_init_done,
+  input  logic              rebind_init_done,
+
+  output logic [SLICES-1:0] slice_rst_n,
+  output logic              rebind_rst_n,
+  output logic              host_rst_n,
+  output logic              decision_rst_n,
+  output logic              completion_rst_n,
+  output logic              router_rst_n,
+  output logic              register_rst_n,
+  output logic              core_ready
+);
+
+  // --------------------------------------------------------------------------
+  // Core reset
+  // --------------------------------------------------------------------------
+  // The pin flop takes rst_n straight from the clock unit, and every copy
+  // below it is one stage deep, so all partitions and the top's own groups
+  // leave reset on the same edge.
+  logic              rst_pin_q;
+  logic [SLICES-1:0] slice_rst_q;
+  logic              rebind_rst_q;
+  logic              host_rst_q;
+  logic              decision_rst_q;
+  logic              completion_rst_q;
+  logic              router_rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_pin_q        <= rst_n;
+    slice_rst_q      <= {SLICES{rst_pin_q}};
+    rebind_rst_q     <= rst_pin_q;
+    host_rst_q       <= rst_pin_q;
+    decision_rst_q   <= rst_pin_q;
+    completion_rst_q <= rst_pin_q;
+    router_rst_q     <= rst_pin_q;
+  end
+
+  assign slice_rst_n      = slice_rst_q;
+  assign rebind_rst_n     = rebind_rst_q;
+  assign host_rst_n       = host_rst_q;
+  assign decision_rst_n   = decision_rst_q;
+  assign completion_rst_n = completion_rst_q;
+  assign router_rst_n     = router_rst_q;
+
+  // --------------------------------------------------------------------------
+  // Register domain reset
+  // --------------------------------------------------------------------------
+  logic reg_rst_pin_q;
+  logic register_rst_q;
+
+  always_ff @(posedge reg_clk) begin
+    reg_rst_pin_q  <= reg_rst_n;
+    register_rst_q <= reg_rst_pin_q;
+  end
+
+  assign register_rst_n = register_rst_q;
+
+  // --------------------------------------------------------------------------
+  // Core ready
+  // --------------------------------------------------------------------------
+  // A partition drops init_done a few cycles after its reset, so a high
+  // init_done seen right after the top's own reset can be stale. Ready
+  // therefore waits until init_done has been seen low once and is high again.
+  logic [SLICES:0] init_q;
+  logic            init_all;
+  logic            init_low_seen_q;
+  logic            core_ready_q;
+
+  always_ff @(posedge clk) begin
+    init_q <= {rebind_init_done, slice_init_done};
+  end
+
+  assign init_all = &init_q;
+
+  always_ff @(posedge clk) begin
+    if (!router_rst_q) begin
+      init_low_seen_q <= 1'b0;
+      core_ready_q    <= 1'b0;
+    end else begin
+      init_low_seen_q <= init_low_seen_q | ~init_all;
+      core_ready_q    <= init_low_seen_q & init_all;
+    end
+  end
+
+  assign core_ready = core_ready_q;
+
+endmodule
