@@ -1,0 +1,222 @@
+==============================
+Rebind protocol model checking
+==============================
+
+1 Models
+========
+
+Two Murphi models check the rebind batch and the pipelines that read and
+write its state. Both are run with Rumur. Every rule of both models is one
+clock cycle of the whole design, so the latencies of the interface
+specification are kept, and the free inputs of a cycle (requests, reports,
+the start of the batch) are the parameters of the rule.
+
+``model/rebind_protocol.m`` covers the messages of one batch: stage writes,
+hold, the wait, drain polls with retry, the commit and the catch-up writes,
+between the controller and two slices. Requests flow through a slice
+lookup reduced to cycles 4 to 6 (bank bit, entry and held flag, checks),
+decisions raise issue events that reach the counters after a spine delay,
+and the switch returns a report for any decision that it holds, in any
+order. A rebind operation that a slice does not expect in its state is an
+error (a shadow write while bindings are held, a hold before the record is
+staged, a hold after the commit).
+
+``model/pipeline.m`` covers one slice and the controller counters cycle by
+cycle. The slice has two ports, the grant alternation, request queues kept
+until cycle 6, cycles 2 to 6, held flags, squash, rewind and replay, the
+bank bit chosen in cycle 4 and checked in cycle 6, and the poll bubble. The
+controller has the issue path (slice register, spine, input register), the
+issue counter read-modify-write (stage A read, stage B add and write with
+forward), two completion streams queued two deep, the rank and check stages
+against the outstanding count, the merge pipeline (C1 select, C2 match and
+free, then the counter read and the add and write) and the drain polls
+through both counters.
+A read of the row that stage B writes in the same cycle returns a poisoned
+value. Any use of it is an error, which covers every value the macro could
+return.
+
+2 Properties
+============
+
+The checks are listed in the following table.
+
+============  ==========================================================  =====================================
+Check         Protocol model                                              Pipeline model
+============  ==========================================================  =====================================
+Ownership     Every decision uses the entry from before the batch until   Every decision on the batch binding
+              the commit and the last record's entry after it. At the     uses the bank in force. No decision on
+              commit no decision on a record's binding is outstanding.    a drained binding before the commit.
+Data          After catch-up both banks hold the record in force (the     Every counter update starts from the
+              last record of the binding, or the old entry).              true count (no loss, no double count).
+                                                                          No report for an issued decision is
+                                                                          dropped.
+Order         Decisions of each port leave in request order.              The same, under replay and squash.
+Deadlock      From every state the batch can end and every request can    A poll waits at most 10 cycles for a
+              be decided (liveness).                                      counter slot. From every state the
+                                                                          batch can commit and every port 0
+                                                                          request can be decided (liveness).
+============  ==========================================================  =====================================
+
+3 Sizes and results
+===================
+
+The sizes are the smallest at which requests collide on a binding, on a
+counter row and on the rebind bus. They are listed in the following table.
+
+==================  ==================================================================
+Model               Size
+==================  ==================================================================
+Protocol            2 slices of one port, 2 bindings each, 2 records (every placement,
+                    same binding twice included), 2 requests a port, rebind path 2
+                    cycles, issue path 2 cycles, wait 4 cycles
+Pipeline            1 slice, port 0 with 2 requests on the batch binding and one
+                    binding of the same counter row, port 1 with unbounded traffic on
+                    a third binding, queues of 5, 2 report streams of 2 slots, rebind
+                    path 3 cycles, issue path 3 cycles, decision to report 4 cycles,
+                    wait 5 cycles, bubble after 2 cycles without an idle slot
+Pipeline, liveness  As above with queues of 3
+==================  ==================================================================
+
+``make -C model`` builds and runs the three configurations and fails on any
+error or on a run longer than 300 s. The results, with 4 threads, are listed
+in the following table.
+
+==================  ===========  =============  ========  ========
+Run                 States       Rules fired    Time (s)  Result
+==================  ===========  =============  ========  ========
+Protocol            2,457,276    9,768,188      85        pass
+Pipeline            7,481,249    21,797,104     78        pass
+Pipeline, liveness  3,138,613    8,232,211      147       pass
+==================  ===========  =============  ========  ========
+
+The pipeline model with queues of 5 and liveness took 426 s, so liveness is
+checked with queues of 3. At that depth port 1 cannot fill every grant slot,
+so the bubble is checked by the bounded-wait invariant of the full-size run
+instead.
+
+4 Left out
+==========
+
+The models leave out the lookup itself (decoders, interleave and DPID
+tables), configuration access and grant bubbles for table writes, the
+decision queue and ``dec_ready``, NO_HIT, UNBOUND and ECC decisions, bit
+errors, resets, reports for host ports without outstanding decisions (the
+drop path), the outstanding limit and ``host_stop``, and counter wrap. Only
+one counter row is tracked in the pipeline model. The slice leaves a
+bubble slot in the cycle after the request arrives, not within 8 cycles,
+and the wait-for-idle time is 2 cycles instead of 16. The pipeline model
+counts the merged reports in C2 and reads the counter in the next cycle.
+The controller counts them in C3 and C4 (two halves of the slots, then
+their sum) and reads the counter in C4, so its report path is one cycle
+longer than the model's. The protocol model runs one batch, the pipeline
+model one batch with a bank flip, so a second batch on the same binding is
+not covered.
+
+5 Findings and decisions
+========================
+
+**Bank bit (R1).** Without the cycle 6 bank check both models find the
+commit landing while a replayed request on a held binding sits in cycle 4.
+The request reads the old bank and the cleared held flag in cycle 5 and
+leaves with the old entry after the commit. The check is kept as planned.
+
+**Wait between hold and drain.** The first poll must read a counter no
+earlier than the counter stage A of the issue event of a request that read
+the held flag in the last cycle before the flag was set. In the pipeline
+model this is 5 cycles after the hold leaves the controller, and 4 cycles
+fails. In the controller the first poll can enter stage A no earlier than
+2 x ``SPINE_STAGES`` + 8 cycles after the last hold appears on the rebind
+bus (6 are needed when the slice sets the flag at the end of its input
+register cycle and reads it in cycle 5), which leaves 4 cycles of margin
+for the slice.
+
+**Counter forward.** A read collides with the write of the update one cycle
+ahead, so two updates of one row on consecutive cycles need the forward.
+The whole 64-bit row is forwarded, because the colliding read is undefined
+in every byte, not only the byte that was written. A poll is an update
+with zero increments, so it sees updates in flight through the same path.
+
+**Merge pipeline.** C1 must not choose a row that C2 frees in the same
+cycle, or every other cycle is spent on a row without reports. C1 therefore
+skips the slots that C2 matches. A completion poll takes a C1 slot and
+merges the reports of its row on the way.
+
+**Report check.** An issue event reaches the outstanding count at the end
+of cycle 9 of its request, and its report can be checked in cycle 13 at
+the earliest (decision at the pins in cycle 9, report back in cycle 10, top
+port register, queue slot, rank). No report for an issued decision is
+dropped in the model.
+
+**Order under replay.** Without the squash of younger requests of the
+blocked port, a request behind a held one leaves first. Both models find
+it with two requests of one port, the first on the batch binding.
+
+**Drain under load.** With one port issuing in every grant slot, the issue
+counter has no idle slot, and without the bubble a poll waits for ever.
+With the bubble a poll waits at most 10 cycles in the model (2 cycles of
+patience and an 8-cycle round trip). In the design the bound is 16 cycles
+plus the round trip (controller register, spine, slice input register, up
+to 8 cycles in the slice, cycles 2 to 6, slice issue register, spine and
+controller input register).
+
+6 Failure runs
+==============
+
+Each check was seen to fail once with a rule broken by the ``FAULT``
+constant. ``make -C model faults`` repeats the runs and passes only when
+every one gives a counterexample. The results are listed in the following
+table.
+
+=====  ==============================  ===================================================  ===========  ========
+Model  Broken rule                     Failure                                              States       Time (s)
+=====  ==============================  ===================================================  ===========  ========
+Prot.  1 no bank-bit check             old entry used after the commit                      2,261,151    15
+Prot.  2 no wait before drain          commit with decisions outstanding                    1,931,694    13
+Prot.  3 no catch-up                   banks equal and the record in force after catch-up   2,102,893    15
+Prot.  4 replay without squash         decision out of request order                        1,460,998    9
+Prot.  5 commit keeps held flags       liveness: batch ends and every request is decided    2,361,380    175
+Pipe.  1 no bank-bit check             entry of the wrong bank used                         10,763       0
+Pipe.  2 no counter forward            undefined counter data used                          41,500       0
+Pipe.  3 wait of 1 cycle               drained binding has a decision outstanding           457          0
+Pipe.  4 replay without squash         decision out of request order                        709          0
+Pipe.  5 no poll bubble                a poll waits for a counter slot at most the bound    1,715,351    10
+=====  ==============================  ===================================================  ===========  ========
+
+7 Counterexamples for the testbench
+===================================
+
+Each counterexample is written below as a bench scenario. Cycle numbers
+are those of the lookup pipeline (cycle 0 is the acceptance at ``host_``).
+B is a binding of host port h in a one-record batch unless stated.
+
+1. **Commit against a replayed request.** Hold B with a request on B
+   replaying. Time the batch so that the commit reaches the slice while the
+   replayed request is in cycle 4, then in cycle 5, then in cycle 6 (three
+   runs). The request must be replayed and decided with the record's entry.
+   No decision on B after the commit may carry the old DPID.
+2. **Request meeting the hold.** Send a request on B so that its cycle 5 is
+   the last cycle before the held flag is set in the slice, with no other
+   traffic. It is decided with the old entry. Withhold its report for 200
+   cycles: REBIND_STATUS must stay in drain, and the commit must follow the
+   report.
+3. **Banks after catch-up.** Run a batch on B, then a second batch on
+   another binding of the same port only. After the second commit,
+   decisions on B must still carry the entry of the first batch.
+4. **Two records of one binding.** One batch with records (h, B, E1) and
+   (h, B, E2). After the commit B must decode to E2, and to E2 again after
+   a second batch on another binding.
+5. **Order behind a held request.** On port h, send a request on B (held)
+   and, in the next cycle, a request on an unheld binding C, with the other
+   port of the slice busy. Decisions must leave in request order after the
+   commit.
+6. **Back-to-back counter updates.** On one slice with the other port idle,
+   send OK requests on B, B, B^1, B (binding[7:3] equal) in consecutive
+   cycles, return every report in one cycle over several streams, then
+   commit a batch on B: it must drain and commit. Repeat with one report
+   withheld: it must not commit until that report is returned.
+7. **Drain under full load.** Keep both ports of the slice that holds B
+   issuing OK decisions on other bindings in every slot, with every report
+   of B returned. Every poll must get its slot through ``poll_bubble``
+   within 16 cycles plus the round trip, so the drain ends.
+8. **Earliest report.** Return each report in the first cycle after its
+   decision at ``dec_``. DROPPED must stay zero.
