@@ -1,0 +1,332 @@
+// ============================================================================
+// pbr_rebind_reports.sv : completion queues and outstanding counts
+// ============================================================================
+
+module pbr_rebind_reports
+  import pbr_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 enable,
+
+  // Completion reports
+  input  logic [EGRESS_PORTS-1:0]              cpl_valid,
+  input  logic [EGRESS_PORTS*3-1:0]            cpl_host,
+  input  logic [EGRESS_PORTS*BINDING_BITS-1:0] cpl_binding,
+  output logic [EGRESS_PORTS-1:0]              cpl_ready,
+
+  // Queue slots, two per stream, to the merge pipelines
+  output logic [2*EGRESS_PORTS-1:0]            slot_accepted,
+  output logic [2*EGRESS_PORTS*3-1:0]          slot_host,
+  output logic [2*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding,
+  input  logic [2*EGRESS_PORTS-1:0]            slot_remove,
+
+  // OK decisions of each host port in this cycle
+  input  logic [HOST_PORTS-1:0]                issue,
+
+  // Limit, counts and flow control
+  input  logic [7:0]                           limit,
+  input  logic                                 dropped_clear,
+  output logic [15:0]                          dropped,
+  output logic [HOST_PORTS*8-1:0]              outstanding,
+  output logic [HOST_PORTS-1:0]                host_stop
+);
+
+  localparam int STREAMS = EGRESS_PORTS;
+  localparam int SLOTS   = 2 * EGRESS_PORTS;
+
+  typedef enum logic [1:0] {
+    SLOT_EMPTY    = 2'd0,
+    SLOT_ARRIVED  = 2'd1,
+    SLOT_RANKED   = 2'd2,
+    SLOT_ACCEPTED = 2'd3
+  } slot_state_t;
+
+  slot_state_t        state [SLOTS];
+  logic [2:0]         host  [SLOTS];
+  logic [BINDING_BITS-1:0] binding [SLOTS];
+
+  // --------------------------------------------------------------------------
+  // Arrival into a free slot
+  // --------------------------------------------------------------------------
+  logic [SLOTS-1:0] arrive;
+
+  always_comb begin
+    for (int e = 0; e < STREAMS; e++) begin
+      arrive[2*e]   = cpl_valid[e] & cpl_ready[e] & (state[2*e] == SLOT_EMPTY);
+      arrive[2*e+1] = cpl_valid[e] & cpl_ready[e] & (state[2*e] != SLOT_EMPTY);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (arrive[i]) begin
+        host[i]    <= cpl_host[3*(i/2) +: 3];
+        binding[i] <= cpl_binding[BINDING_BITS*(i/2) +: BINDING_BITS];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // K1: rank among reports that arrived together, in stream order
+  // --------------------------------------------------------------------------
+  // Each stream keeps a copy of its newest report's host port, so the rank
+  // does not wait for the slot state and the slot select
+  logic [STREAMS-1:0] fresh;
+  logic [2:0]         fresh_host [STREAMS];
+  logic [3:0]         rank [STREAMS];
+  logic [4:0]         fresh_count [HOST_PORTS];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < STREAMS; e++) begin
+      if (!rst_n) begin
+        fresh[e] <= 1'b0;
+      end else begin
+        fresh[e] <= cpl_valid[e] & cpl_ready[e];
+      end
+      if (cpl_valid[e] & cpl_ready[e]) begin
+        fresh_host[e] <= cpl_host[3*e +: 3];
+      end
+    end
+  end
+
+  logic [STREAMS-1:0] ahead [STREAMS];
+  logic [STREAMS-1:0] of_host [HOST_PORTS];
+
+  always_comb begin
+    for (int e = 0; e < STREAMS; e++) begin
+      for (int j = 0; j < STREAMS; j++) begin
+        ahead[e][j] = (j < e) & fresh[j] & (fresh_host[j] == fresh_host[e]);
+      end
+    end
+    for (int h = 0; h < HOST_PORTS; h++) begin
+      for (int e = 0; e < STREAMS; e++) begin
+        of_host[h][e] = fresh[e] & (fresh_host[e] == 3'(h));
+      end
+    end
+  end
+
+  for (genvar e = 0; e < STREAMS; e++) begin : g_rank
+    pbr_rebind_popcount #(
+      .WIDTH     (STREAMS),
+      .COUNT_BITS(4)
+    ) u_rank (
+      .bits (ahead[e]),
+      .count(rank[e])
+    );
+  end
+
+  for (genvar h = 0; h < HOST_PORTS; h++) begin : g_fresh
+    pbr_rebind_popcount #(
+      .WIDTH(STREAMS)
+    ) u_fresh (
+      .bits (of_host[h]),
+      .count(fresh_count[h])
+    );
+  end
+
+  logic [STREAMS-1:0] check_valid;
+  logic [3:0]         check_rank [STREAMS];
+  logic [2:0]         check_host [STREAMS];
+  logic [4:0]         check_count [HOST_PORTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= '0;
+    end else begin
+      check_valid <= fresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < STREAMS; e++) begin
+      check_rank[e] <= rank[e];
+      check_host[e] <= fresh_host[e];
+    end
+    for (int h = 0; h < HOST_PORTS; h++) begin
+      check_count[h] <= fresh_count[h];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // K2: check against the count left by earlier reports, then add issues
+  // --------------------------------------------------------------------------
+  logic [7:0]         count [HOST_PORTS];
+  logic [STREAMS-1:0] accept;
+  logic [STREAMS-1:0] drop;
+
+  // A rank is below 16, so only the low nibble of a count and a flag for
+  // 16 or more are selected per stream
+  logic [4:0] count_low [HOST_PORTS];
+  logic [4:0] count_seen [STREAMS];
+
+  always_comb begin
+    for (int h = 0; h < HOST_PORTS; h++) begin
+      count_low[h] = {|count[h][7:4], count[h][3:0]};
+    end
+    for (int e = 0; e < STREAMS; e++) begin
+      count_seen[e] = count_low[check_host[e]];
+      accept[e]     = check_valid[e] & (count_seen[e][4] | (count_seen[e][3:0] > check_rank[e]));
+      drop[e]       = check_valid[e] & ~accept[e];
+    end
+  end
+
+  // Both results are formed in parallel so the loop is one adder and a mux
+  logic [8:0] count_less   [HOST_PORTS];
+  logic [7:0] count_issued [HOST_PORTS];
+
+  always_comb begin
+    for (int h = 0; h < HOST_PORTS; h++) begin
+      count_less[h]   = {1'b0, count[h]} - {4'd0, check_count[h]};
+      count_issued[h] = count[h] - {3'd0, check_count[h]} + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HOST_PORTS; h++) begin
+      if (!rst_n) begin
+        count[h] <= '0;
+      end else if (count_less[h][8]) begin
+        count[h] <= {7'd0, issue[h]};
+      end else if (issue[h]) begin
+        count[h] <= count_issued[h];
+      end else begin
+        count[h] <= count_less[h][7:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < HOST_PORTS; h++) begin
+      outstanding[8*h +: 8] = count[h];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot states
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!rst_n) begin
+        state[i] <= SLOT_EMPTY;
+      end else if (arrive[i]) begin
+        state[i] <= SLOT_ARRIVED;
+      end else if (state[i] == SLOT_ARRIVED) begin
+        state[i] <= SLOT_RANKED;
+      end else if (state[i] == SLOT_RANKED) begin
+        state[i] <= accept[i/2] ? SLOT_ACCEPTED : SLOT_EMPTY;
+      end else if (slot_remove[i]) begin
+        state[i] <= SLOT_EMPTY;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_accepted[i]                              = state[i] == SLOT_ACCEPTED;
+      slot_host[3*i +: 3]                           = host[i];
+      slot_binding[BINDING_BITS*i +: BINDING_BITS] = binding[i];
+    end
+  end
+
+  // Ready does not look at cpl_valid: a stream that was ready may have taken
+  // a report into one of the slots counted as free.
+  logic [1:0] free_after [STREAMS];
+  logic [1:0] leaving    [STREAMS];
+
+  always_comb begin
+    for (int e = 0; e < STREAMS; e++) begin
+      free_after[e] = '0;
+      for (int k = 0; k < 2; k++) begin
+        leaving[e][k] = (state[2*e+k] == SLOT_EMPTY)
+                      | ((state[2*e+k] == SLOT_RANKED) & ~accept[e])
+                      | ((state[2*e+k] == SLOT_ACCEPTED) & slot_remove[2*e+k]);
+        free_after[e] = free_after[e] + 2'(leaving[e][k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < STREAMS; e++) begin
+      if (!rst_n) begin
+        cpl_ready[e] <= 1'b0;
+      end else begin
+        cpl_ready[e] <= enable & (free_after[e] > (cpl_ready[e] ? 2'd1 : 2'd0));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Dropped reports
+  // --------------------------------------------------------------------------
+  logic [STREAMS-1:0] dropping;
+  logic [4:0]  drop_count;
+  logic [16:0] dropped_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropping <= '0;
+    end else begin
+      dropping <= drop;
+    end
+  end
+
+  logic [4:0] drop_total;
+
+  pbr_rebind_popcount #(
+    .WIDTH(STREAMS)
+  ) u_drops (
+    .bits (dropping),
+    .count(drop_total)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_total;
+    end
+  end
+
+  assign dropped_sum = {1'b0, dropped} + {12'd0, drop_count};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else if (dropped_clear) begin
+      dropped <= '0;
+    end else if (dropped_sum[16]) begin
+      dropped <= 16'hFFFF;
+    end else begin
+      dropped <= dropped_sum[15:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Host stop, with the decision of this cycle counted
+  // --------------------------------------------------------------------------
+  // The top turns host_stop into host_ready in one register, so at most 14
+  // requests of the port follow the one that reaches the limit: 2 in the top
+  // port register, 8 in the slice queue up to cycle 6 and 4 retired on the
+  // way to this count. 240 + 14 stays below 256.
+  logic [7:0] limit_less;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_less <= 8'd239;
+    end else begin
+      limit_less <= (limit == 8'd0) ? 8'd0 : limit - 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HOST_PORTS; h++) begin
+      if (!rst_n) begin
+        host_stop[h] <= 1'b0;
+      end else begin
+        host_stop[h] <= (count[h] >= limit) | (issue[h] & (count[h] >= limit_less));
+      end
+    end
+  end
+
+endmodule
