@@ -1,0 +1,181 @@
+# ============================================================================
+# Makefile : Hatchery-PBR implementation flow
+# ============================================================================
+
+LEVEL   ?= pbr_slice
+THREADS ?= 4
+
+SHELL   := /bin/bash
+B       := build/$(LEVEL)
+
+include flow/platform.mk
+include flow/$(LEVEL).mk
+
+ADDER_ARCH   ?= sklansky
+ABC_LOAD_FF  ?= 3.9
+MACRO_LEFS   := $(call macro_lef,$(MACROS))
+MACRO_LIBS   := $(call macro_lib,$(MACROS))
+INNER_LIBS   := $(call macro_lib,$(INNER_MACROS))
+BLOCK_LEFS   := $(foreach b,$(BLOCKS),build/$(b)/$(b).lef)
+BLOCK_LIBS   := $(foreach b,$(BLOCKS),build/$(b)/$(b)_slow.lib)
+SDC_FUNC     := constraints/$(LEVEL).func.sdc
+SDC_SHIFT    := constraints/$(LEVEL).shift.sdc
+
+export DESIGN := $(LEVEL)
+export BUILD_DIR := $(B)
+export THREADS RTL_FILES MACROS MACRO_LEFS MACRO_LIBS INNER_LIBS BLOCK_LEFS BLOCK_LIBS CORE_SIZE_UM PORT_STRIP_UM BLACKBOXES SLANG_ARGS CLOCK_PERIOD_PS
+export ADDER_ARCH ABC_LOAD_FF SDC_FUNC SDC_SHIFT
+export CORE_UTILIZATION UTIL_TOLERANCE ASPECT_RATIO CORE_MARGIN_UM MACRO_HALO_UM
+export DPID_CHANNEL_UM MACRO_ROW_MIN_UM MIN_LAYER MAX_LAYER SUPPLY_PIN_LAYER PIN_LAYER_H PIN_LAYER_V
+export SCAN_CHAINS SCAN_DOMAINS DPL_MAX_DISPLACEMENT GRT_ITERATIONS PLACE_DENSITY NAMED_PATHS CELL_ESTIMATE
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+ODBPY    := openroad -python -no_init -no_splash -exit
+RUN      := flow/run.sh
+
+.PHONY: all synth floorplan pdn gpl place groute images abstract clean-level \
+        ci-flow ci-checks check-floorplan decoder-study FORCE
+.DELETE_ON_ERROR:
+
+all: place groute images
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hashes of a stage's own inputs and settings and is
+# rewritten only when they change, so stages rerun by content, not by date.
+define stamp_rule
+$(B)/.$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | cut -c1-64; echo '$(foreach v,$(3),$(v)=$($(v)))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_FILES  := flow/synth.tcl $(RTL_FILES)
+SYNTH_VARS   := DESIGN RTL_FILES MACROS INNER_MACROS BLACKBOXES SLANG_ARGS CLOCK_PERIOD_PS ADDER_ARCH ABC_LOAD_FF \
+                LIBS_SLOW DFF_LIB DONT_USE TIE_HI TIE_LO MIN_BUF
+FP_FILES     := flow/open.tcl flow/floorplan.tcl flow/tracks.tcl flow/floorplan_$(LEVEL).py flow/odb_common.py \
+                flow/scan_replace.py flow/tapcell.tcl $(BLOCK_LEFS)
+FP_VARS      := CORE_SIZE_UM PORT_STRIP_UM BLOCK_LEFS CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN_UM MACRO_HALO_UM DPID_CHANNEL_UM MACRO_ROW_MIN_UM \
+                PIN_LAYER_H PIN_LAYER_V TAP_CELL SITE MACRO_LEFS
+PDN_FILES    := flow/open.tcl $(PDN_SCRIPT)
+PDN_VARS     := SUPPLY_PIN_LAYER MAX_LAYER
+GPL_FILES    := flow/open.tcl flow/global_place.tcl flow/scan_stitch.py flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
+GPL_VARS     := PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS MIN_LAYER MAX_LAYER
+PLACE_FILES  := flow/open.tcl flow/place.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
+PLACE_VARS   := MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT
+GRT_FILES    := flow/open.tcl flow/congestion.tcl
+GRT_VARS     := MIN_LAYER MAX_LAYER GRT_ITERATIONS
+
+$(eval $(call stamp_rule,synth,$(SYNTH_FILES),$(SYNTH_VARS)))
+$(eval $(call stamp_rule,floorplan,$(FP_FILES),$(FP_VARS)))
+$(eval $(call stamp_rule,pdn,$(PDN_FILES),$(PDN_VARS)))
+$(eval $(call stamp_rule,gpl,$(GPL_FILES),$(GPL_VARS)))
+$(eval $(call stamp_rule,place,$(PLACE_FILES),$(PLACE_VARS)))
+$(eval $(call stamp_rule,groute,$(GRT_FILES),$(GRT_VARS)))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+synth:     $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn:       $(B)/3_pdn.odb
+gpl:       $(B)/4_gpl.odb
+place:     $(B)/5_place.odb
+groute:    $(B)/reports/congestion.rpt
+
+$(B)/1_synth.v: $(B)/.synth.sha
+	$(RUN) 1_synth yosys -c flow/synth.tcl
+	@python3 flow/cell_report.py $(B)/reports/synth_stat.txt $(CELL_ESTIMATE) | tee $(B)/reports/1_synth.txt
+
+$(B)/2_floorplan.odb: $(B)/1_synth.v $(B)/.floorplan.sha
+	$(RUN) 2_1_floorplan $(OPENROAD) flow/floorplan.tcl
+	$(RUN) 2_2_macros_pins $(ODBPY) flow/floorplan_$(LEVEL).py
+	$(RUN) 2_3_scan_replace $(ODBPY) flow/scan_replace.py
+	$(RUN) 2_4_tapcell $(OPENROAD) flow/tapcell.tcl
+
+$(B)/3_pdn.odb: $(B)/2_floorplan.odb $(B)/.pdn.sha
+	$(RUN) 3_pdn $(OPENROAD) $(PDN_SCRIPT)
+
+$(B)/4_gpl.odb: $(B)/3_pdn.odb $(B)/.gpl.sha
+	$(RUN) 4_1_global_place $(OPENROAD) flow/global_place.tcl
+	$(RUN) 4_2_scan_stitch $(ODBPY) flow/scan_stitch.py
+	$(RUN) 4_3_report env STAGE=4_gpl $(OPENROAD) flow/report.tcl
+
+$(B)/5_place.odb: $(B)/4_gpl.odb $(B)/.place.sha
+	$(RUN) 5_1_place $(OPENROAD) flow/place.tcl
+	$(RUN) 5_2_report env STAGE=5_place $(OPENROAD) flow/report.tcl
+
+$(B)/reports/congestion.rpt: $(B)/5_place.odb $(B)/.groute.sha
+	$(RUN) 6_global_route $(OPENROAD) flow/congestion.tcl
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+abstract: $(B)/$(LEVEL).lef
+
+$(B)/$(LEVEL).lef: $(B)/5_place.odb flow/abstract.tcl
+	$(RUN) 8_abstract $(OPENROAD) flow/abstract.tcl
+
+# A level built from partitions has their views brought up to date first.
+define block_views
+build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib: FORCE
+	$$(MAKE) LEVEL=$(1) abstract
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
+
+$(B)/.floorplan.sha $(B)/.gpl.sha $(B)/.place.sha: $(BLOCK_LEFS) $(BLOCK_LIBS)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+images: $(B)/reports/placement.png $(B)/reports/congestion.png
+
+$(B)/reports/placement.png: $(B)/5_place.odb flow/image.py
+	$(RUN) 7_image_place klayout -zz -r flow/image.py \
+	  -rd def_file=$(B)/5_place.def -rd out=$@ -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)"
+
+$(B)/reports/congestion.png: $(B)/reports/congestion.rpt flow/image.py
+	$(RUN) 7_image_congestion klayout -zz -r flow/image.py \
+	  -rd def_file=$(B)/5_place.def -rd out=$@ -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" \
+	  -rd congestion=$(B)/reports/congestion.csv
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-floorplan: $(B)/5_place.odb
+	$(ODBPY) scripts/check_floorplan.py --db $(B)/5_place.odb --level $(LEVEL) \
+	  --synth-stat $(B)/reports/synth_stat.txt
+
+ci-checks: $(B)/4_gpl.odb
+	$(RUN) ci_checks_func env CHECK_STAGE=4_gpl $(OPENROAD) flow/ci_checks.tcl
+	$(RUN) ci_checks_shift env CHECK_STAGE=4_gpl SDC_FUNC=$(SDC_SHIFT) $(OPENROAD) flow/ci_checks.tcl
+	@if grep -E '\[WARNING STA-[0-9]+\]' $(B)/logs/ci_checks_func.log $(B)/logs/ci_checks_shift.log; then \
+	  echo "ci: the constraints name objects that do not exist"; exit 1; fi
+	$(ODBPY) scripts/check_floorplan.py --db $(B)/ci_legalized.odb --level $(LEVEL) \
+	  --synth-stat $(B)/reports/synth_stat.txt
+
+ci-flow:
+	$(MAKE) LEVEL=pbr_slice ci-checks
+
+# ----------------------------------------------------------------------------
+# Decoder count study
+# ----------------------------------------------------------------------------
+# Each point synthesises the slice from a build copy of the package with
+# another DECODERS_PER_PORT; the committed package is not touched.
+DECODER_POINTS ?= 8 12 16 17 18 19 20 24 32
+
+decoder-study:
+	@mkdir -p build/decoder_study
+	@for n in $(DECODER_POINTS); do \
+	  dir=build/decoder_study/d$$n; mkdir -p $$dir/reports; \
+	  sed -E "s/(DECODERS_PER_PORT *= *)[0-9]+;/\1$$n;/" rtl/pbr_pkg.sv > $$dir/pbr_pkg.sv; \
+	  BUILD_DIR=$$dir RTL_FILES="$$dir/pbr_pkg.sv $(filter-out rtl/pbr_pkg.sv,$(RTL_FILES))" \
+	    flow/run.sh synth_d$$n yosys -c flow/synth.tcl || exit 1; \
+	  printf '%3d %s\n' $$n "$$(python3 flow/cell_report.py --count $$dir/reports/synth_stat.txt)"; \
+	done | tee build/decoder_study/cells.txt
+
+clean-level:
+	rm -rf $(B)
+
+FORCE:

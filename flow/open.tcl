@@ -1,0 +1,71 @@
+# ============================================================================
+# open.tcl : read views, a design and its constraints
+# ============================================================================
+
+# Callers set input_db (an .odb) or leave it unset to read the netlist, and
+# may set corners to a list of slow, fast and typical.
+
+if {![info exists corners]} {
+  set corners {slow}
+}
+set build_dir $::env(BUILD_DIR)
+set design    $::env(DESIGN)
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+# Standard cells go first so that the SDC units are ps and fF. The macros
+# have only a typical view, which every corner reads. Hardened partitions
+# come with their own views (BLOCK_LIBS).
+# The kit's libraries carry timing groups on output pins, which STA ignores.
+suppress_message STA 1212
+
+array set corner_libs [list \
+  slow    $::env(LIBS_SLOW) \
+  fast    $::env(LIBS_FAST) \
+  typical $::env(LIBS_TYPICAL)]
+
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $corner_libs($corner) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $corner_libs([lindex $corners 0]) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+if {[info exists input_db]} {
+  read_db $input_db
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $build_dir/1_synth.v
+  link_design $design
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and cell choices
+# ----------------------------------------------------------------------------
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Clock nets are estimated on M5 (19 mohm/um) rather than the platform's
+# average of 51 mohm/um, which overstates the tree's insertion delay.
+set_wire_rc -clock -layer M5
+
+set_dont_use $::env(DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+if {![info exists skip_sdc]} {
+  read_sdc $::env(SDC_FUNC)
+}

@@ -1,0 +1,61 @@
+# ============================================================================
+# pbr_rebind.mk : rebind controller settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+RTL_FILES        := rtl/pbr_pkg.sv rtl/pbr_secded_encode.sv rtl/pbr_secded_decode.sv \
+                    rtl/pbr_sram_sp.sv rtl/pbr_regfile_2p.sv rtl/pbr_clock_gate.sv \
+                    $(filter-out rtl/pbr_rebind.sv,$(wildcard rtl/pbr_rebind_*.sv)) rtl/pbr_rebind.sv
+MACROS           := fakeram_256x64 fakeregfile_64x64
+BLACKBOXES       :=
+SLANG_ARGS       :=
+INNER_MACROS     :=
+BLOCKS           :=
+CLOCK_PERIOD_PS  := 1000
+CELL_ESTIMATE    := 18000
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core area is (cell area + macro area) / utilization, near square.
+CORE_UTILIZATION := 0.52
+UTIL_TOLERANCE   := 0.02
+ASPECT_RATIO     := 1.0
+CORE_MARGIN_UM   := 1.08
+MACRO_HALO_UM    := 1.0
+CORE_SIZE_UM     :=
+PORT_STRIP_UM    :=
+CHANNEL_UM       :=
+DPID_CHANNEL_UM  := 0
+# Two counter macros and a logic channel of 10 um stand side by side on
+# each of the north row's halves, with the staging SRAM between them.
+MACRO_ROW_MIN_UM := 90.0
+PDN_SCRIPT       := flow/pdn.tcl
+MIN_LAYER        := M2
+MAX_LAYER        := M6
+SUPPLY_PIN_LAYER := M6
+PIN_LAYER_H      := M4
+PIN_LAYER_V      := M5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+SCAN_CHAINS      := 4
+# Chains by clock; every chain stays within one clock
+SCAN_DOMAINS     := clk:0,1,2,3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Detailed placement search window in um (empty: the placer's own)
+DPL_MAX_DISPLACEMENT :=
+PLACE_DENSITY    := 0.68
+NAMED_PATHS      := counter_loop
+
+# ----------------------------------------------------------------------------
+# Trial global route
+# ----------------------------------------------------------------------------
+# Rip-up rounds before the congestion map is taken as it stands
+GRT_ITERATIONS   := 50

@@ -1,0 +1,62 @@
+# ============================================================================
+# pbr_top.mk : top settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The partitions are black boxes here. Their RTL is read whole, since the
+# reader resolves every module, and so are the views of the macros inside.
+RTL_FILES        := rtl/pbr_pkg.sv $(filter-out rtl/pbr_pkg.sv,$(wildcard rtl/*.sv))
+SLANG_ARGS       :=
+INNER_MACROS     := fakeram7_256x32 fakeram7_256x34 fakeram7_64x256 fakeram_256x64 fakeregfile_64x64
+# Placement-stage views of the partitions (make LEVEL=... abstract)
+BLOCKS           := pbr_slice pbr_rebind
+MACROS           :=
+BLACKBOXES       := pbr_slice pbr_rebind
+CLOCK_PERIOD_PS  := 1000
+CELL_ESTIMATE    := 10000
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two slice rows and the 30 um channel between them set the height. Two
+# slice columns, an 8 um strip for the port registers outside each, and the
+# centre column set the width.
+CORE_SIZE_UM     := 361.8 254.34
+PORT_STRIP_UM    := 8.0
+CORE_UTILIZATION := 0.50
+UTIL_TOLERANCE   := 0.05
+ASPECT_RATIO     := 0.757
+CHANNEL_UM       := 30.0
+CORE_MARGIN_UM   := 2.16
+MACRO_HALO_UM    := 2.0
+DPID_CHANNEL_UM  := 0
+MACRO_ROW_MIN_UM := 0
+PDN_SCRIPT       := flow/pdn_top.tcl
+MIN_LAYER        := M2
+MAX_LAYER        := M7
+SUPPLY_PIN_LAYER := M9
+PIN_LAYER_H      := M4
+PIN_LAYER_V      := M5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+SCAN_CHAINS      := 5
+# Chains by clock; every chain stays within one clock
+SCAN_DOMAINS     := clk:0,1,2,3 reg_clk:4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Detailed placement search window in um (empty: the placer's own)
+DPL_MAX_DISPLACEMENT := 60 60
+PLACE_DENSITY    := 0.60
+NAMED_PATHS      := commit
+
+# ----------------------------------------------------------------------------
+# Trial global route
+# ----------------------------------------------------------------------------
+# Rip-up rounds before the congestion map is taken as it stands
+GRT_ITERATIONS   := 10

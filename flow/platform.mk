@@ -1,0 +1,64 @@
+# ============================================================================
+# platform.mk : ASAP7 kit files, corners and cell lists
+# ============================================================================
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# ----------------------------------------------------------------------------
+# Threshold flavours
+# ----------------------------------------------------------------------------
+# The first flavour gives flops, taps, ties and clock buffers.
+VT_TAGS      := L R SL
+PRIMARY_VT   := L
+VT_NAME_L    := LVT
+VT_NAME_R    := RVT
+VT_NAME_SL   := SLVT
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEFS      := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# ----------------------------------------------------------------------------
+# Liberty by corner
+# ----------------------------------------------------------------------------
+# Slow is SS 0.63 V 100 C, fast FF 0.77 V 25 C, typical TT 0.70 V 0 C.
+corner_libs = $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(VT_NAME_$(vt))_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_NAME_$(vt))_$(1)_nldm_220123.lib)
+
+LIBS_SLOW    := $(strip $(call corner_libs,SS))
+LIBS_FAST    := $(strip $(call corner_libs,FF))
+LIBS_TYPICAL := $(strip $(call corner_libs,TT))
+
+# Flops come from the primary flavour only
+DFF_LIB      := $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_NAME_$(PRIMARY_VT))_SS_nldm_220123.lib
+
+# ----------------------------------------------------------------------------
+# Cell choices
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, and the stock list already bars the fractional
+# sizes, scan flops and clock gates from mapping.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*
+TIE_HI       := TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
+TIE_LO       := TIELOx1_ASAP7_75t_$(PRIMARY_VT) L
+MIN_BUF      := BUFx2_ASAP7_75t_$(PRIMARY_VT) A Y
+TAP_CELL     := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
+SITE         := asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Only a typical view exists for the SRAMs and register files, so every
+# corner reads it, with a 10% derate in the constraints.
+macro_lef    = $(foreach m,$(1),$(LEF_DIR)/$(m).lef)
+macro_lib    = $(foreach m,$(1),$(LIB_DIR)/$(m).lib)
+
+export PLATFORM_DIR TECH_LEF SC_LEFS LIBS_SLOW LIBS_FAST LIBS_TYPICAL DFF_LIB
+export DONT_USE TIE_HI TIE_LO MIN_BUF TAP_CELL SITE PRIMARY_VT

@@ -1,0 +1,98 @@
+# ============================================================================
+# report.tcl : slow-corner timing and area after a placement stage
+# ============================================================================
+
+set stage    $::env(STAGE)
+set input_db $::env(BUILD_DIR)/$stage.odb
+source flow/open.tcl
+
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Named paths
+# ----------------------------------------------------------------------------
+proc macro_pins {master pattern} {
+  get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "name =~ $pattern"
+}
+
+set named {}
+switch $design {
+  pbr_slice {
+    # Decoder compare and first hit, way and the interleave SRAM address
+    dict set named decoder_to_interleave [list -to [macro_pins fakeram7_256x32 addr_in*]]
+  }
+  pbr_rebind {
+    # Counter read-modify-write: forward, add and back into the macro's write
+    # port and the forwarding register within one cycle
+    dict set named counter_loop [list -to [concat [macro_pins fakeregfile_64x64 wdata_in*] \
+                                                  [get_cells -quiet *u_counter.last_row*]]]
+  }
+  pbr_top {
+    # Commit strobe from the controller across the spine
+    dict set named commit [list -through [get_pins -quiet */commit]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set report_file $build_dir/reports/$stage.txt
+set handle [open $report_file w]
+puts $handle "$design $stage, slow corner (SS 0.63 V 100 C), late derate 1.05, setup uncertainty 30 ps"
+puts $handle ""
+puts $handle [format "%-28s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $handle [format "%-28s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $handle [format "%-28s %10d" "setup endpoints failing" [sta::endpoint_violation_count max]]
+dict for {name arguments} $named {
+  if {[llength [lindex $arguments 1]] == 0 || [catch {find_timing_paths {*}$arguments -path_delay max -group_path_count 1} paths]} {
+    set paths {}
+  }
+  if {[llength $paths] == 0} {
+    puts $handle [format "%-28s %10s" "slack $name" "no path"]
+  } else {
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    puts $handle [format "%-28s %10.1f ps" "slack $name" $slack]
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set cell_area 0.0
+set cells 0
+set flavour(L) 0
+set flavour(R) 0
+set flavour(SL) 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> tag]} {
+    incr flavour($tag)
+  }
+}
+puts $handle ""
+puts $handle [format "%-28s %10d" "standard cells" $cells]
+puts $handle [format "%-28s %10.1f %%" "SLVT share" [expr {100.0 * $flavour(SL) / $cells}]]
+puts $handle [format "%-28s %10.1f %%" "utilization (with macros)" [expr {100.0 * $cell_area / $core_area}]]
+puts $handle ""
+close $handle
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report_file
+dict for {name arguments} $named {
+  set handle [open $report_file a]
+  puts $handle "\nNamed path $name"
+  close $handle
+  if {[llength [lindex $arguments 1]] == 0} {
+    continue
+  }
+  report_checks {*}$arguments -path_delay max -format full_clock_expanded -fields {fanout} -digits 1 >> $report_file
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file

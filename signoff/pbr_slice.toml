@@ -1,0 +1,55 @@
+# ============================================================================
+# pbr_slice.toml : sign-off configuration of pbr_slice
+# ============================================================================
+
+include = "signoff/pbr_slice.limits.toml"
+design  = "designs/pbr_slice.json"
+
+[files]
+synth = "build/pbr_slice/1_synth.v"
+odb   = "build/pbr_slice/final.odb"
+gds   = "build/pbr_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pbr_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pbr_slice.shift.sdc"]
+
+# Derived partition budgets: every partition input and output is registered
+# on the partition side, and the top keeps 450 ps for its port register and
+# the spine wire.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after floorplan; the RTL declares the scan ports and ties the partitions' scan outputs low"
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
