@@ -115,7 +115,9 @@ $(B)/reports/congestion.rpt: $(B)/5_place.odb $(B)/.groute.sha
 abstract: $(B)/$(LEVEL).lef
 
 $(B)/$(LEVEL).lef: $(B)/5_place.odb flow/abstract.tcl
-	$(RUN) 8_abstract $(OPENROAD) flow/abstract.tcl
+	$(RUN) 8_abstract_slow env VIEW_CORNER=slow $(OPENROAD) flow/abstract.tcl
+	$(RUN) 8_abstract_fast env VIEW_CORNER=fast $(OPENROAD) flow/abstract.tcl
+	$(RUN) 8_abstract_typical env VIEW_CORNER=typical $(OPENROAD) flow/abstract.tcl
 
 # A level built from partitions has their views brought up to date first.
 define block_views

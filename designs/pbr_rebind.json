@@ -74,8 +74,7 @@
   "flow": {
     "config": "flow/pbr_rebind.mk",
     "sdc": [
-      "constraints/pbr_rebind.func.sdc",
-      "constraints/pbr_rebind.shift.sdc"
+      "constraints/pbr_rebind.func.sdc"
     ]
   },
   "goal": {

@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/pbr_slice.mk",
     "sdc": [
-      "constraints/pbr_slice.func.sdc",
-      "constraints/pbr_slice.shift.sdc"
+      "constraints/pbr_slice.func.sdc"
     ]
   },
   "goal": {

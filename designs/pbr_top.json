@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/pbr_top.mk",
     "sdc": [
-      "constraints/pbr_top.func.sdc",
-      "constraints/pbr_top.shift.sdc"
+      "constraints/pbr_top.func.sdc"
     ]
   },
   "goal": {

@@ -8,7 +8,11 @@
 # the right size instead of one unbuffered clock net. They are replaced by
 # views of the routed partition later.
 
-set input_db $::env(BUILD_DIR)/5_place.odb
+# One corner a session, since with several loaded the fast view would get
+# the slow clock-to-output and hide hold misses at the top.
+set view_corner $::env(VIEW_CORNER)
+set corners     [list $view_corner]
+set input_db    $::env(BUILD_DIR)/5_place.odb
 source flow/open.tcl
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
@@ -26,5 +30,8 @@ estimate_parasitics -placement
 set_drive 0 [all_inputs]
 set_load 0 [all_outputs]
 
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-write_timing_model -library_name ${design}_slow -cell_name $design $build_dir/${design}_slow.lib
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}
+write_timing_model -library_name ${design}_${view_corner} -cell_name $design \
+  $build_dir/${design}_${view_corner}.lib

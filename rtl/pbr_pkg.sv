@@ -7,7 +7,7 @@ package pbr_pkg;
   // ------------------------------------------------------------------------
   // Sizes
   // ------------------------------------------------------------------------
-  localparam int DECODERS_PER_PORT = 16;
+  localparam int DECODERS_PER_PORT = 18;
   localparam int DECODER_BITS      = $clog2(DECODERS_PER_PORT);
   localparam int HOST_PORTS        = 8;
   localparam int SLICES            = 4;

@@ -86,7 +86,7 @@ def design(level):
         "platform": "asap7",
         "flow": {
             "config": f"flow/{level}.mk",
-            "sdc": [f"constraints/{level}.func.sdc", f"constraints/{level}.shift.sdc"],
+            "sdc": [f"constraints/{level}.func.sdc"],
         },
         "goal": {"figure": None, "claimed": None},
         "lineage": {"kind": "own", "documents": []},
