@@ -34,7 +34,7 @@ ODBPY    := openroad -python -no_init -no_splash -exit
 RUN      := flow/run.sh
 
 .PHONY: all synth floorplan pdn gpl place groute images abstract clean-level \
-        ci-flow ci-checks check-floorplan decoder-study FORCE
+        ci-flow ci-checks check-floorplan check-floorplan-fault decoder-study model ci FORCE
 .DELETE_ON_ERROR:
 
 all: place groute images
@@ -159,6 +159,39 @@ ci-checks: $(B)/4_gpl.odb
 
 ci-flow:
 	$(MAKE) LEVEL=pbr_slice ci-checks
+
+# The plan checker must fail on a copy with a moved macro and a moved pin.
+FAULT_DB ?= $(B)/ci_legalized.odb
+
+check-floorplan-fault:
+	$(ODBPY) scripts/damage_floorplan.py $(FAULT_DB) $(B)/damaged.odb
+	@if $(ODBPY) scripts/check_floorplan.py --db $(B)/damaged.odb --level $(LEVEL) \
+	  --synth-stat $(B)/reports/synth_stat.txt > $(B)/reports/damaged_check.txt 2>&1; then \
+	  echo "check_floorplan.py passed a damaged floorplan"; exit 1; fi
+	@grep -q 'FAIL  pin sides' $(B)/reports/damaged_check.txt
+	@grep -q 'FAIL  macro keep-outs' $(B)/reports/damaged_check.txt
+	@echo "check_floorplan.py fails on the damaged copy, as it must"
+
+# ----------------------------------------------------------------------------
+# Models, tests and continuous integration
+# ----------------------------------------------------------------------------
+model:
+	$(MAKE) -C model
+
+LEVELS := pbr_slice pbr_rebind pbr_top
+
+ci:
+	python3 -m pytest -q tests
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/ci/$$level || exit 1; \
+	done
+	$(MAKE) ci-flow
+	$(MAKE) LEVEL=pbr_slice check-floorplan-fault
+	signoff run signoff/pbr_slice.toml --early build/pbr_slice/ci_legalized.odb
+	$(MAKE) LEVEL=pbr_rebind synth
+	signoff run signoff/pbr_rebind.toml --early build/pbr_rebind/1_synth.v
+	$(MAKE) LEVEL=pbr_top synth
+	signoff run signoff/pbr_top.toml --early build/pbr_top/1_synth.v -D views=build/none
 
 # ----------------------------------------------------------------------------
 # Decoder count study
