@@ -41,8 +41,10 @@ asynchronously, so the block has no synchronizer.
 2.1 Core reset alone
 --------------------
 
-While ``rst_n`` is low, and afterwards until the memories are swept, the core
-domain behaves as follows.
+The core reset enters a pin register and one distribution stage, so the
+core domain takes it two ``clk`` cycles after the pin and leaves it two
+cycles after ``rst_n`` rises. From then until the memories are swept, it
+behaves as follows.
 
 * ``host_ready`` and ``cpl_ready`` are low, and ``dec_valid`` is low.
 * Every slice writes the unbound entry (all 34 bits zero, which is a valid
@@ -72,12 +74,13 @@ registered ready).
 2.2 Register reset alone
 ------------------------
 
-While ``reg_rst_n`` is low, the AXI4-Lite port is idle (all ready and valid
+The register reset likewise takes effect two ``reg_clk`` cycles after the
+pin. While it is in force, the AXI4-Lite port is idle (all ready and valid
 outputs low) and the register-domain registers return to reset values. A
 configuration request in flight toward the core is cancelled on both sides.
 A response that the core returns for a cancelled request is ignored. The
 core domain keeps working: lookups, completions and a running rebind batch
-are not disturbed. The first AXI transfer can be accepted in the first
+are not disturbed. The first AXI transfer can be accepted in the third
 ``reg_clk`` cycle after ``reg_rst_n`` rises.
 
 3 Ports
