@@ -41,10 +41,13 @@ asynchronously, so the block has no synchronizer.
 2.1 Core reset alone
 --------------------
 
-The core reset enters a pin register and one distribution stage, so the
-core domain takes it two ``clk`` cycles after the pin and leaves it two
-cycles after ``rst_n`` rises. From then until the memories are swept, it
-behaves as follows.
+The core reset enters a pin register. The port registers take it from
+there one ``clk`` edge later, and the partitions and the rest of the core
+through one more distribution stage, two edges later. So ``host_ready``,
+``cpl_ready`` and ``dec_valid`` are low from the second edge after
+``rst_n`` is first sampled low, one edge before any logic behind them enters
+reset. The core leaves reset two edges after ``rst_n`` rises. From then
+until the memories are swept, it behaves as follows.
 
 * ``host_ready`` and ``cpl_ready`` are low, and ``dec_valid`` is low.
 * Every slice writes the unbound entry (all 34 bits zero, which is a valid
@@ -74,14 +77,15 @@ registered ready).
 2.2 Register reset alone
 ------------------------
 
-The register reset likewise takes effect two ``reg_clk`` cycles after the
-pin. While it is in force, the AXI4-Lite port is idle (all ready and valid
+The register reset enters a pin register and takes effect from there, so
+the AXI4-Lite outputs are low from the second ``reg_clk`` edge after
+``reg_rst_n`` is first sampled low. While it is in force, the AXI4-Lite port is idle (all ready and valid
 outputs low) and the register-domain registers return to reset values. A
 configuration request in flight toward the core is cancelled on both sides.
 A response that the core returns for a cancelled request is ignored. The
 core domain keeps working: lookups, completions and a running rebind batch
-are not disturbed. The first AXI transfer can be accepted in the third
-``reg_clk`` cycle after ``reg_rst_n`` rises.
+are not disturbed. The first AXI transfer can be accepted within four
+``reg_clk`` cycles after ``reg_rst_n`` rises.
 
 3 Ports
 =======

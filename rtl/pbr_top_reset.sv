@@ -26,46 +26,42 @@ module pbr_top_reset
   // --------------------------------------------------------------------------
   // Core reset
   // --------------------------------------------------------------------------
-  // The pin flop takes rst_n straight from the clock unit, and every copy
-  // below it is one stage deep, so all partitions and the top's own groups
-  // leave reset on the same edge.
+  // The pin flop takes rst_n straight from the clock unit. The port
+  // registers take it from the pin flop, one edge ahead of the partitions and
+  // the router, so no port is ready in the cycle in which the logic behind
+  // it enters reset. Every partition copy is one stage below the pin flop, so
+  // all partitions leave reset on the same edge.
   logic              rst_pin_q;
   logic [SLICES-1:0] slice_rst_q;
   logic              rebind_rst_q;
-  logic              host_rst_q;
-  logic              decision_rst_q;
-  logic              completion_rst_q;
   logic              router_rst_q;
 
   always_ff @(posedge clk) begin
-    rst_pin_q        <= rst_n;
-    slice_rst_q      <= {SLICES{rst_pin_q}};
-    rebind_rst_q     <= rst_pin_q;
-    host_rst_q       <= rst_pin_q;
-    decision_rst_q   <= rst_pin_q;
-    completion_rst_q <= rst_pin_q;
-    router_rst_q     <= rst_pin_q;
+    rst_pin_q    <= rst_n;
+    slice_rst_q  <= {SLICES{rst_pin_q}};
+    rebind_rst_q <= rst_pin_q;
+    router_rst_q <= rst_pin_q;
   end
 
   assign slice_rst_n      = slice_rst_q;
   assign rebind_rst_n     = rebind_rst_q;
-  assign host_rst_n       = host_rst_q;
-  assign decision_rst_n   = decision_rst_q;
-  assign completion_rst_n = completion_rst_q;
+  assign host_rst_n       = rst_pin_q;
+  assign decision_rst_n   = rst_pin_q;
+  assign completion_rst_n = rst_pin_q;
   assign router_rst_n     = router_rst_q;
 
   // --------------------------------------------------------------------------
   // Register domain reset
   // --------------------------------------------------------------------------
+  // The register domain is small and runs at half rate, so the pin flop
+  // resets it directly.
   logic reg_rst_pin_q;
-  logic register_rst_q;
 
   always_ff @(posedge reg_clk) begin
-    reg_rst_pin_q  <= reg_rst_n;
-    register_rst_q <= reg_rst_pin_q;
+    reg_rst_pin_q <= reg_rst_n;
   end
 
-  assign register_rst_n = register_rst_q;
+  assign register_rst_n = reg_rst_pin_q;
 
   // --------------------------------------------------------------------------
   // Core ready
