@@ -71,6 +71,8 @@
   "spec": "doc/specification.rst",
   "model": "model/pbr_model.py",
   "macros": [
+    "pbr_slice",
+    "pbr_rebind",
     "fakeram7_256x32",
     "fakeram7_256x34",
     "fakeram7_64x256",

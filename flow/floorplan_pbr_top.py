@@ -5,7 +5,9 @@
 import os
 import re
 
-from odb_common import build_path, bus_key, open_design, place_edge_pins, ports, report_macros
+import odb
+
+from odb_common import build_path, bus_key, open_design, place_edge_pins, ports, report_macros, track_positions
 
 design, block = open_design(build_path("2_1_floorplan.odb"))
 dbu = block.getDbUnitsPerMicron()
@@ -33,6 +35,11 @@ rebind = instance("u_rebind")
 # register block fills the north of the centre column.
 # A strip of rows stays free between each slice column and the die edge
 # for the top's own host and decision port registers.
+# The controller's north edge is level with the south slice row, so its
+# spine pins meet the channel and the height it lacks against a slice
+# becomes the strip for the completion port registers beneath it. On the
+# core edge it would leave those registers no rows, and their 400 or so
+# wires only the 2 um margin below it.
 width = slices[0].getMaster().getWidth()
 height = slices[0].getMaster().getHeight()
 strip = int(float(os.environ["PORT_STRIP_UM"]) * dbu)
@@ -51,7 +58,9 @@ plan = [
 ]
 centre_x = (core.xMin() + core.xMax() - rebind.getMaster().getWidth()) // 2
 centre_x -= (centre_x - core.xMin()) % site
-plan.append((rebind, centre_x, south, "R0"))
+completion_y = south + height - rebind.getMaster().getHeight()
+completion_y -= (completion_y - core.yMin()) % row
+plan.append((rebind, centre_x, completion_y, "R0"))
 
 for inst, x, y, orient in plan:
     inst.setOrient(orient)
@@ -78,6 +87,29 @@ def streams(fields, stream_list):
     return chosen
 
 
+def place_pins_below(block, inst, terms, layer_name, depth_um=0.24):
+    """Put each south-edge pin on the free track nearest the same-named pin of inst."""
+    die = block.getDieArea()
+    layer, tracks = track_positions(block, layer_name, True)
+    free = sorted(set(tracks))
+    half = layer.getWidth() // 2
+    depth = int(depth_um * block.getDbUnitsPerMicron())
+    for term in terms:
+        iterm = inst.findITerm(term.getName())
+        if iterm is None:
+            raise RuntimeError(f"{inst.getName()} has no pin {term.getName()}")
+        box = iterm.getBBox()
+        target = (box.xMin() + box.xMax()) // 2
+        track = min(free, key=lambda x: abs(x - target))
+        free.remove(track)
+        pins = term.getBPins()
+        pin = pins[0] if pins else odb.dbBPin.create(term)
+        for old in pin.getBoxes():
+            odb.dbBox.destroy(old)
+        odb.dbBox.create(pin, layer, track - half, die.yMin(), track + half, die.yMin() + depth)
+        pin.setPlacementStatus("FIRM")
+
+
 host_fields = [("host_valid", 1), ("host_addr", 52), ("host_opcode", 5), ("host_tag", 12), ("host_ready", 1)]
 decision_fields = [("dec_valid", 1), ("dec_egress", 4), ("dec_dpid", 12), ("dec_ld", 4), ("dec_binding", 8),
                    ("dec_tag", 12), ("dec_opcode", 5), ("dec_status", 2), ("dec_ready", 1)]
@@ -95,9 +127,11 @@ place_edge_pins(block, streams(decision_fields, [7, 6]), "east", core.yMin(), ch
 place_edge_pins(block, streams(decision_fields, [0, 1, 2, 3]), "east", channel_low, channel_high, layer_h)
 place_edge_pins(block, streams(decision_fields, [5, 4]), "east", channel_high, core.yMax(), layer_h)
 
-# Completion reports on the south edge of the centre column, AXI4-Lite on
-# its north edge, with clocks, resets and scan in the middle of the north.
-place_edge_pins(block, streams(completion_fields, range(16)), "south", column_a, column_b, layer_v)
+# Completion reports on the south edge, each pin below the controller pin
+# that its port register drives or is driven by, so the strip's wires run
+# straight north. AXI4-Lite on the north edge of the centre column, with
+# clocks, resets and scan in the middle of the north.
+place_pins_below(block, rebind, streams(completion_fields, range(16)), layer_v)
 middle = (core.xMin() + core.xMax()) // 2
 axil = ports(block, r"axil_.*")
 place_edge_pins(block, axil[:len(axil) // 2], "north", column_a, middle - 4 * dbu, layer_v)

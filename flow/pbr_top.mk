@@ -20,10 +20,12 @@ CELL_ESTIMATE    := 10000
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Two slice rows and the 30 um channel between them set the height. Two
-# slice columns, an 8 um strip for the port registers outside each, and the
-# centre column set the width.
-CORE_SIZE_UM     := 361.8 254.34
+# Height: two slice rows (2 x 113.67 um) and the channel between them
+# (30.78). Width: two slice columns (2 x 113.56), an 8 um strip for the port
+# registers outside each, the controller (103.09) and a plain channel of
+# 7.8 on each side of it. The controller stands 10.53 um off the south edge,
+# which is the height it lacks against a slice, for the completion registers.
+CORE_SIZE_UM     := 361.8 258.12
 PORT_STRIP_UM    := 8.0
 CORE_UTILIZATION := 0.50
 UTIL_TOLERANCE   := 0.05
@@ -58,5 +60,8 @@ NAMED_PATHS      := commit
 # ----------------------------------------------------------------------------
 # Trial global route
 # ----------------------------------------------------------------------------
-# Rip-up rounds before the congestion map is taken as it stands
-GRT_ITERATIONS   := 10
+# Rip-up rounds before the congestion map is taken as it stands. The
+# partitions block M1 to M7 for the router, so a net from the channel to the
+# completion strip must detour round the controller, and the maze search
+# widens far enough for that only after more than 10 rounds.
+GRT_ITERATIONS   := 50

@@ -56,6 +56,35 @@ dict for {name arguments} $named {
   }
 }
 
+# Worst slack by path class at a top built from partition views
+if {$design eq "pbr_top"} {
+  set partition_cells [get_cells -filter "ref_name =~ pbr_*" *]
+  set partition_in    [get_pins -of_objects $partition_cells -filter "direction == input"]
+  set partition_out   [get_pins -of_objects $partition_cells -filter "direction == output"]
+  set top_flops       [get_cells -filter "ref_name !~ pbr_*" [all_registers]]
+  set top_clock_pins  [get_pins -of_objects $top_flops -filter "name == CLK"]
+  set top_data_pins   [get_pins -of_objects $top_flops -filter "direction == input && name != CLK"]
+  set classes [list \
+    "inputs to top flops"       [list -from [all_inputs] -to $top_data_pins] \
+    "top flops to outputs"      [list -from $top_clock_pins -to [all_outputs]] \
+    "top flops to partitions"   [list -from $top_clock_pins -to $partition_in] \
+    "partitions to top flops"   [list -through $partition_out -to $top_data_pins] \
+    "partition to partition"    [list -through $partition_out -to $partition_in] \
+    "top flop to top flop"      [list -from $top_clock_pins -to $top_data_pins] \
+    "reg_clk to clk"            [list -from [get_clocks reg_clk] -to [get_clocks clk]] \
+    "clk to reg_clk"            [list -from [get_clocks clk] -to [get_clocks reg_clk]]]
+  puts $handle ""
+  foreach {name arguments} $classes {
+    if {[catch {find_timing_paths {*}$arguments -path_delay max -group_path_count 1} paths] || [llength $paths] == 0} {
+      puts $handle [format "%-28s %10s" $name "no path"]
+      continue
+    }
+    set worst [lindex $paths 0]
+    puts $handle [format "%-28s %10.1f ps   %s -> %s" $name [sta::time_sta_ui [$worst slack]] \
+      [get_full_name [[[$worst path] start_path] pin]] [get_full_name [$worst pin]]]
+  }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

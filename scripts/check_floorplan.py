@@ -55,7 +55,9 @@ PLANS = {
         # instance: (corner of the core it stands in, orientation)
         "partitions": {"u_slice0": ("north-west", "R0"), "u_slice1": ("south-west", "MX"),
                        "u_slice2": ("north-east", "R0"), "u_slice3": ("south-east", "MX"),
-                       "u_rebind": ("south", "R0")},
+                       "u_rebind": ("centre", "R0")},
+        # Columns from west to east, each from north to south
+        "columns": [["u_slice0", "u_slice1"], ["u_rebind"], ["u_slice2", "u_slice3"]],
         "square": False,
         "max_layer": "M7",
         "supply_layer": "M9",
@@ -66,6 +68,10 @@ UTILIZATION_TOLERANCE_DEFAULT = 0.02
 EDGE_TOLERANCE_UM = 0.5
 CHANNEL_TOLERANCE_UM = 1.5
 CHAIN_IMBALANCE = 1
+PLAIN_CHANNEL_MAX_UM = 10.0
+# Rows beneath the controller for the completion port registers, halo included
+COMPLETION_STRIP_MIN_UM = 5.0
+CLOCK_PIN_SPREAD_UM = 10.0
 
 
 def read_settings(level):
@@ -181,6 +187,81 @@ def trace_chains(block):
 
 
 # ----------------------------------------------------------------------------
+# Top arrangement
+# ----------------------------------------------------------------------------
+def facing_edge(inst, pin_name):
+    """Edge of a placed partition that holds one of its pins."""
+    box = inst.getBBox()
+    pin = inst.findITerm(pin_name).getBBox()
+    distances = {"west": pin.xMin() - box.xMin(), "east": box.xMax() - pin.xMax(),
+                 "south": pin.yMin() - box.yMin(), "north": box.yMax() - pin.yMax()}
+    return min(distances, key=distances.get)
+
+
+def check_top(block, core, die, dbu, plan, settings, checker):
+    tolerance = EDGE_TOLERANCE_UM * dbu
+    columns = [[block.findInst(name) for name in column] for column in plan["columns"]]
+    if any(inst is None for column in columns for inst in column):
+        checker.check(False, "columns", "a partition is missing")
+        return
+    boxes = [[inst.getBBox() for inst in column] for column in columns]
+
+    # Columns: aligned within, apart from each other, north above south
+    aligned = all(abs(b.xMin() - column[0].xMin()) <= tolerance for column in boxes for b in column)
+    stacked = all(upper.yMin() >= lower.yMax() for column in boxes for upper, lower in zip(column, column[1:]))
+    spans = [(min(b.xMin() for b in column), max(b.xMax() for b in column)) for column in boxes]
+    ordered = all(west[1] <= east[0] for west, east in zip(spans, spans[1:]))
+    checker.check(aligned and stacked and ordered, "three columns",
+                  " | ".join(f"{a / dbu:.1f}-{b / dbu:.1f}" for a, b in spans))
+    gaps = [(east[0] - west[1]) / dbu for west, east in zip(spans, spans[1:])]
+    checker.check(all(gap <= PLAIN_CHANNEL_MAX_UM for gap in gaps), "plain channels beside the centre",
+                  " ".join(f"{gap:.1f}" for gap in gaps) + f" um, at most {PLAIN_CHANNEL_MAX_UM:.0f}")
+
+    # Control edges face the channel, which takes the mirrored south row
+    channel_low = max(column[-1].yMax() for column in boxes if len(column) > 1)
+    channel_high = min(column[0].yMin() for column in boxes if len(column) > 1)
+    wrong = []
+    for column in columns:
+        for inst in column:
+            if not inst.getMaster().getName().startswith("pbr_slice"):
+                continue
+            expected = "south" if inst.getBBox().yMin() >= channel_high else "north"
+            actual = facing_edge(inst, "clk")
+            if actual != expected:
+                wrong.append(f"{inst.getName()} {actual}")
+    checker.check(not wrong, "slice control edges face channel", " ".join(wrong) or "mirrored south row")
+
+    # Controller: spine edge level with the south row, completion strip below
+    rebind = block.findInst("u_rebind")
+    box = rebind.getBBox()
+    strip = (box.yMin() - core.yMin()) / dbu
+    level = abs(box.yMax() - channel_low) <= tolerance
+    spine = facing_edge(rebind, "clk") == "north" and facing_edge(rebind, "cpl_valid[0]") == "south"
+    checker.check(level and spine and strip >= COMPLETION_STRIP_MIN_UM, "controller spine edge and strip",
+                  f"north edge at {box.yMax() / dbu:.2f} against channel {channel_low / dbu:.2f}, "
+                  f"{strip:.2f} um strip, at least {COMPLETION_STRIP_MIN_UM}")
+
+    # Completion pins below the controller, clocks at the middle of the north
+    outside = []
+    for term in block.getBTerms():
+        if not re.fullmatch(r"cpl_.*", term.getName()) or not term.getBPins():
+            continue
+        pin = term.getBPins()[0].getBBox()
+        if pin.xMin() < box.xMin() or pin.xMax() > box.xMax():
+            outside.append(term.getName())
+    checker.check(not outside, "completion pins below controller",
+                  f"{len(outside)} outside" + (f": {' '.join(outside[:4])}" if outside else ""))
+    middle = (die.xMin() + die.xMax()) / 2
+    far = []
+    for name in ("clk", "reg_clk"):
+        term = block.findBTerm(name)
+        pin = term.getBPins()[0].getBBox() if term and term.getBPins() else None
+        if pin is None or abs((pin.xMin() + pin.xMax()) / 2 - middle) > CLOCK_PIN_SPREAD_UM * dbu:
+            far.append(name)
+    checker.check(not far, "clock pins at north middle", " ".join(far) or f"within {CLOCK_PIN_SPREAD_UM:.0f} um")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -280,7 +361,8 @@ def main():
             strip = float(settings.get("PORT_STRIP_UM", 0)) * dbu
             sides = {"north": core.yMax() - box.yMax() <= tolerance, "south": box.yMin() - core.yMin() <= tolerance,
                      "west": abs(box.xMin() - core.xMin() - strip) <= tolerance,
-                     "east": abs(core.xMax() - box.xMax() - strip) <= tolerance}
+                     "east": abs(core.xMax() - box.xMax() - strip) <= tolerance,
+                     "centre": abs(box.xMin() + box.xMax() - core.xMin() - core.xMax()) <= 2 * tolerance}
             ok = all(sides[side] for side in where.split("-")) and inst.getOrient() == orient
             checker.check(ok, f"partition {name}", f"{where} {orient}: at ({box.xMin() / dbu:.1f}, "
                           f"{box.yMin() / dbu:.1f}) {inst.getOrient()}")
@@ -288,6 +370,9 @@ def main():
         target_channel = float(settings["CHANNEL_UM"])
         checker.check(abs(channel - target_channel) <= CHANNEL_TOLERANCE_UM, "logic channel between slice rows",
                       f"{channel:.1f} um against {target_channel:.0f} +/- {CHANNEL_TOLERANCE_UM}")
+
+    if plan.get("columns"):
+        check_top(block, core, die, dbu, plan, settings, checker)
 
     if plan["pin_channel"]:
         master_name, setting = plan["pin_channel"]

@@ -61,7 +61,7 @@ def design(level):
     }
     if level == "pbr_top":
         files = SHARED + units["pbr_slice"] + units["pbr_rebind"] + units["pbr_top"]
-        macros = MACROS["pbr_slice"] + MACROS["pbr_rebind"]
+        macros = ["pbr_slice", "pbr_rebind"] + MACROS["pbr_slice"] + MACROS["pbr_rebind"]
         clocks = [
             {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
             {"port": "reg_clk", "period_ns": 2.0, "target_ns": 2.0},
