@@ -361,6 +361,8 @@ module pbr_rebind
   logic [2*EGRESS_PORTS-1:0]              slot_accepted;
   logic [2*EGRESS_PORTS*3-1:0]            slot_host;
   logic [2*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding;
+  logic [2*EGRESS_PORTS-1:0]              slot_young;
+  logic [2*EGRESS_PORTS-1:0]              slot_dropped;
   logic [2*EGRESS_PORTS-1:0]              slot_remove [SLICES];
 
   pbr_rebind_reports u_reports (
@@ -374,6 +376,8 @@ module pbr_rebind
     .slot_accepted(slot_accepted),
     .slot_host    (slot_host),
     .slot_binding (slot_binding),
+    .slot_young   (slot_young),
+    .slot_dropped (slot_dropped),
     .slot_remove  (slot_remove[0] | slot_remove[1] | slot_remove[2] | slot_remove[3]),
     .issue        (issue),
     .limit        (limit),
@@ -397,6 +401,8 @@ module pbr_rebind
       .slot_accepted(slot_accepted),
       .slot_host    (slot_host),
       .slot_binding (slot_binding),
+      .slot_young   (slot_young),
+      .slot_dropped (slot_dropped),
       .slot_remove  (slot_remove[s]),
       .poll_want    (poll_complete_want & (poll_slice == 2'(s))),
       .poll_row     (poll_row),

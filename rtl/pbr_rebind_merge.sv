@@ -14,6 +14,8 @@ module pbr_rebind_merge
   input  logic [2*EGRESS_PORTS-1:0]             slot_accepted,
   input  logic [2*EGRESS_PORTS*3-1:0]           slot_host,
   input  logic [2*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding,
+  input  logic [2*EGRESS_PORTS-1:0]             slot_young,
+  input  logic [2*EGRESS_PORTS-1:0]             slot_dropped,
   output logic [2*EGRESS_PORTS-1:0]             slot_remove,
 
   // Drain poll of a row of this slice
@@ -41,57 +43,75 @@ module pbr_rebind_merge
   end
 
   // --------------------------------------------------------------------------
-  // C2 registers and the row match, shared with C1
+  // C2 registers and the row match
   // --------------------------------------------------------------------------
+  // A report that arrived at the last edge is left to C1, because its K2
+  // verdict would come too late for C3.
   logic             c2_valid;
   logic             c2_poll;
   logic [5:0]       c2_row;
-  logic [SLOTS-1:0] in_c2;
+  logic [SLOTS-1:0] merged;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      in_c2[i] = c2_valid & (slot_row[i] == c2_row);
+      merged[i] = mine[i] & ~slot_young[i] & c2_valid & (slot_row[i] == c2_row);
     end
   end
-
-  assign slot_remove = mine & in_c2;
 
   // --------------------------------------------------------------------------
-  // C1: first queued report whose row C2 is not taking
+  // C1: round robin pick of one queued report
   // --------------------------------------------------------------------------
-  logic [SLOTS-1:0] eligible;
-  logic [SLOTS-1:0] earlier;
-  logic [SLOTS-1:0] first;
-  logic [5:0]       first_row;
-  logic             any;
+  // Streams take turns, and within a stream the two slots alternate. The
+  // pick does not wait for the C2 match, and a picked report that C2 merges
+  // in the same cycle is counted by C2 only.
+  localparam int STREAMS = EGRESS_PORTS;
 
-  assign eligible = mine & ~in_c2;
-  assign any      = |eligible;
-
-  // Prefix OR in five levels
-  logic [SLOTS-1:0] prefix [6];
-
-  always_comb begin
-    prefix[0] = eligible;
-    for (int level = 0; level < 5; level++) begin
-      prefix[level+1] = prefix[level] | (prefix[level] << (1 << level));
-    end
-    earlier = prefix[5] << 1;
-    first   = eligible & ~earlier;
-  end
+  logic [STREAMS-1:0] wants;
+  logic [STREAMS-1:0] second;
+  logic [STREAMS-1:0] odd_first;
+  logic [STREAMS-1:0] above;
+  logic [STREAMS-1:0] masked;
+  logic [STREAMS-1:0] earlier;
+  logic [STREAMS-1:0] masked_earlier;
+  logic [STREAMS-1:0] winner;
+  logic               any;
+  logic               masked_any;
 
   always_comb begin
-    first_row = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      first_row = first_row | ({6{first[i]}} & slot_row[i]);
+    for (int e = 0; e < STREAMS; e++) begin
+      wants[e]  = mine[2*e] | mine[2*e+1];
+      second[e] = mine[2*e+1] & (~mine[2*e] | odd_first[e]);
     end
   end
 
-  // A poll takes an idle C1 slot, or any slot after 16 cycles
+  assign masked = wants & above;
+
+  // Prefix OR in four levels
+  logic [STREAMS-1:0] prefix        [5];
+  logic [STREAMS-1:0] masked_prefix [5];
+
+  always_comb begin
+    prefix[0]        = wants;
+    masked_prefix[0] = masked;
+    for (int level = 0; level < 4; level++) begin
+      prefix[level+1]        = prefix[level] | (prefix[level] << (1 << level));
+      masked_prefix[level+1] = masked_prefix[level] | (masked_prefix[level] << (1 << level));
+    end
+    earlier        = prefix[4] << 1;
+    masked_earlier = masked_prefix[4] << 1;
+    any            = prefix[4][STREAMS-1];
+    masked_any     = masked_prefix[4][STREAMS-1];
+    winner         = masked_any ? (masked & ~masked_earlier) : (wants & ~earlier);
+  end
+
+  // A poll takes an idle C1 slot, or any slot after 16 cycles. A pick is
+  // held back only by a forced poll, which keeps any off the pick path.
   logic [4:0] patience;
+  logic       forced;
   logic       take;
 
-  assign take       = poll_want & (~any | patience[4]);
+  assign forced     = poll_want & patience[4];
+  assign take       = (poll_want & ~any) | forced;
   assign poll_taken = take;
 
   always_ff @(posedge clk) begin
@@ -106,49 +126,113 @@ module pbr_rebind_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      above     <= '0;
+      odd_first <= '0;
+    end else if (any & ~forced) begin
+      above     <= masked_any ? masked_earlier : earlier;
+      odd_first <= (odd_first & ~winner) | (winner & ~second);
+    end
+  end
+
+  logic [SLOTS-1:0] pick;
+
+  always_comb begin
+    for (int e = 0; e < STREAMS; e++) begin
+      pick[2*e]   = winner[e] & ~second[e] & ~forced;
+      pick[2*e+1] = winner[e] & second[e] & ~forced;
+    end
+  end
+
+  assign slot_remove = merged | pick;
+
+  // Row, stream and age of the pick
+  logic [5:0] stream_row [STREAMS];
+  logic [5:0] pick_row;
+  logic [3:0] pick_stream;
+  logic       pick_second;
+  logic       pick_young;
+
+  always_comb begin
+    pick_row    = '0;
+    pick_stream = '0;
+    pick_second = 1'b0;
+    pick_young  = 1'b0;
+    for (int e = 0; e < STREAMS; e++) begin
+      stream_row[e] = second[e] ? slot_row[2*e+1] : slot_row[2*e];
+      pick_row      = pick_row | ({6{winner[e]}} & stream_row[e]);
+      pick_stream   = pick_stream | ({4{winner[e]}} & 4'(e));
+      pick_second   = pick_second | (winner[e] & second[e]);
+      pick_young    = pick_young | (winner[e] & (second[e] ? slot_young[2*e+1] : slot_young[2*e]));
+    end
+  end
+
+  logic       c2_pick;
+  logic [4:0] c2_slot;
+  logic       c2_young;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       c2_valid <= 1'b0;
+      c2_pick  <= 1'b0;
     end else begin
       c2_valid <= any | take;
+      c2_pick  <= any & ~forced;
     end
   end
 
   always_ff @(posedge clk) begin
-    c2_poll <= take;
-    c2_row  <= take ? poll_row : first_row;
+    c2_poll  <= take;
+    c2_row   <= take ? poll_row : pick_row;
+    c2_slot  <= {pick_stream, pick_second};
+    c2_young <= pick_young;
   end
 
   // --------------------------------------------------------------------------
   // C3: count the merged reports of each byte in two halves
   // --------------------------------------------------------------------------
-  // The freed slots keep their binding until the end of C3, because ready
-  // rises one cycle after the removal at the earliest.
+  // A freed slot keeps its binding for one more cycle, because ready rises one
+  // cycle after the removal at the earliest. So the picked report's byte is
+  // read in C2 and a merged report's byte in C3. A report picked in the cycle
+  // after its arrival gets its verdict in C3, any other picked report in C2.
+  // In C2, c3_match still holds the slots merged in the pick cycle.
   localparam int HALF = SLOTS / 2;
 
   logic             c3_valid;
   logic             c3_poll;
+  logic             c3_pick;
   logic [5:0]       c3_row;
+  logic [2:0]       c3_byte;
+  logic [4:0]       c3_slot;
+  logic             c3_young;
   logic [SLOTS-1:0] c3_match;
   logic [SLOTS-1:0] byte_match [8];
   logic [4:0]       half_count [8][2];
+  logic             pick_live;
+  logic [7:0]       pick_add;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c3_valid <= 1'b0;
+      c3_pick  <= 1'b0;
     end else begin
       c3_valid <= c2_valid;
+      c3_pick  <= c2_pick & ~c3_match[c2_slot] & (c2_young | ~slot_dropped[c2_slot]);
     end
   end
 
   always_ff @(posedge clk) begin
     c3_poll  <= c2_poll;
     c3_row   <= c2_row;
-    c3_match <= slot_remove;
+    c3_byte  <= slot_binding[BINDING_BITS*c2_slot +: 3];
+    c3_slot  <= c2_slot;
+    c3_young <= c2_young;
+    c3_match <= merged;
   end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       for (int i = 0; i < SLOTS; i++) begin
-        byte_match[k][i] = c3_match[i] & (slot_binding[BINDING_BITS*i +: 3] == 3'(k));
+        byte_match[k][i] = c3_match[i] & ~slot_dropped[i] & (slot_binding[BINDING_BITS*i +: 3] == 3'(k));
       end
     end
   end
@@ -164,13 +248,22 @@ module pbr_rebind_merge
     end
   end
 
+  assign pick_live = c3_pick & ~(c3_young & slot_dropped[c3_slot]);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      pick_add[k] = pick_live & (c3_byte == 3'(k));
+    end
+  end
+
   // --------------------------------------------------------------------------
-  // C4: add the halves, counter stage A
+  // C4: add the halves and the pick, counter stage A
   // --------------------------------------------------------------------------
   logic       c4_valid;
   logic       c4_poll;
   logic [5:0] c4_row;
   logic [4:0] c4_count [8][2];
+  logic [7:0] c4_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,6 +276,7 @@ module pbr_rebind_merge
   always_ff @(posedge clk) begin
     c4_poll <= c3_poll;
     c4_row  <= c3_row;
+    c4_pick <= pick_add;
     for (int k = 0; k < 8; k++) begin
       c4_count[k][0] <= half_count[k][0];
       c4_count[k][1] <= half_count[k][1];
@@ -191,7 +285,7 @@ module pbr_rebind_merge
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      update_add[6*k +: 6] = {1'b0, c4_count[k][0]} + {1'b0, c4_count[k][1]};
+      update_add[6*k +: 6] = {1'b0, c4_count[k][0]} + {1'b0, c4_count[k][1]} + {5'd0, c4_pick[k]};
     end
   end
 

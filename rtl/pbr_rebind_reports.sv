@@ -19,6 +19,8 @@ module pbr_rebind_reports
   output logic [2*EGRESS_PORTS-1:0]            slot_accepted,
   output logic [2*EGRESS_PORTS*3-1:0]          slot_host,
   output logic [2*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding,
+  output logic [2*EGRESS_PORTS-1:0]            slot_young,
+  output logic [2*EGRESS_PORTS-1:0]            slot_dropped,
   input  logic [2*EGRESS_PORTS-1:0]            slot_remove,
 
   // OK decisions of each host port in this cycle
@@ -35,15 +37,8 @@ module pbr_rebind_reports
   localparam int STREAMS = EGRESS_PORTS;
   localparam int SLOTS   = 2 * EGRESS_PORTS;
 
-  typedef enum logic [1:0] {
-    SLOT_EMPTY    = 2'd0,
-    SLOT_ARRIVED  = 2'd1,
-    SLOT_RANKED   = 2'd2,
-    SLOT_ACCEPTED = 2'd3
-  } slot_state_t;
-
-  slot_state_t        state [SLOTS];
-  logic [2:0]         host  [SLOTS];
+  logic [SLOTS-1:0]        full;
+  logic [2:0]              host    [SLOTS];
   logic [BINDING_BITS-1:0] binding [SLOTS];
 
   // --------------------------------------------------------------------------
@@ -53,8 +48,8 @@ module pbr_rebind_reports
 
   always_comb begin
     for (int e = 0; e < STREAMS; e++) begin
-      arrive[2*e]   = cpl_valid[e] & cpl_ready[e] & (state[2*e] == SLOT_EMPTY);
-      arrive[2*e+1] = cpl_valid[e] & cpl_ready[e] & (state[2*e] != SLOT_EMPTY);
+      arrive[2*e]   = cpl_valid[e] & cpl_ready[e] & ~full[2*e];
+      arrive[2*e+1] = cpl_valid[e] & cpl_ready[e] & full[2*e];
     end
   end
 
@@ -205,53 +200,63 @@ module pbr_rebind_reports
   // --------------------------------------------------------------------------
   // Slot states
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  // A merge pipeline may take a report before K2 has checked it, and the slot
+  // is freed in the cycle the report is taken. The verdict therefore follows
+  // the arrival, not the slot: young marks a report that arrived at the last
+  // edge, checking one that arrived an edge earlier (in K2 now), and
+  // slot_dropped one dropped in K2 in the cycle before. A merge masks with
+  // slot_dropped any report that it took before the verdict.
+  logic [SLOTS-1:0] young;
+  logic [SLOTS-1:0] checking;
+  logic [SLOTS-1:0] was_dropped;
+  logic [SLOTS-1:0] verdict_drop;
+  logic [SLOTS-1:0] held_drop;
+
+  always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (!rst_n) begin
-        state[i] <= SLOT_EMPTY;
-      end else if (arrive[i]) begin
-        state[i] <= SLOT_ARRIVED;
-      end else if (state[i] == SLOT_ARRIVED) begin
-        state[i] <= SLOT_RANKED;
-      end else if (state[i] == SLOT_RANKED) begin
-        state[i] <= accept[i/2] ? SLOT_ACCEPTED : SLOT_EMPTY;
-      end else if (slot_remove[i]) begin
-        state[i] <= SLOT_EMPTY;
-      end
+      verdict_drop[i] = checking[i] & drop[i/2];
+      held_drop[i]    = verdict_drop[i] & full[i] & ~young[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full        <= '0;
+      young       <= '0;
+      checking    <= '0;
+      was_dropped <= '0;
+    end else begin
+      full        <= arrive | (full & ~slot_remove & ~held_drop);
+      young       <= arrive;
+      checking    <= young;
+      was_dropped <= verdict_drop;
     end
   end
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      slot_accepted[i]                              = state[i] == SLOT_ACCEPTED;
-      slot_host[3*i +: 3]                           = host[i];
+      slot_host[3*i +: 3]                          = host[i];
       slot_binding[BINDING_BITS*i +: BINDING_BITS] = binding[i];
     end
   end
 
+  assign slot_accepted = full;
+  assign slot_young    = young;
+  assign slot_dropped  = was_dropped;
+
   // Ready does not look at cpl_valid: a stream that was ready may have taken
   // a report into one of the slots counted as free.
-  logic [1:0] free_after [STREAMS];
-  logic [1:0] leaving    [STREAMS];
+  logic [SLOTS-1:0] leaving;
 
-  always_comb begin
-    for (int e = 0; e < STREAMS; e++) begin
-      free_after[e] = '0;
-      for (int k = 0; k < 2; k++) begin
-        leaving[e][k] = (state[2*e+k] == SLOT_EMPTY)
-                      | ((state[2*e+k] == SLOT_RANKED) & ~accept[e])
-                      | ((state[2*e+k] == SLOT_ACCEPTED) & slot_remove[2*e+k]);
-        free_after[e] = free_after[e] + 2'(leaving[e][k]);
-      end
-    end
-  end
+  assign leaving = ~full | slot_remove | held_drop;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < STREAMS; e++) begin
       if (!rst_n) begin
         cpl_ready[e] <= 1'b0;
       end else begin
-        cpl_ready[e] <= enable & (free_after[e] > (cpl_ready[e] ? 2'd1 : 2'd0));
+        cpl_ready[e] <= enable & ((leaving[2*e] & leaving[2*e+1])
+                                  | (~cpl_ready[e] & (leaving[2*e] | leaving[2*e+1])));
       end
     end
   end
