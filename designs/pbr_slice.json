@@ -60,7 +60,8 @@
       "+test=ecc",
       "+test=errors",
       "+test=interleave",
-      "+test=config_load"
+      "+test=config_load",
+      "+test=scenarios"
     ],
     "instance": "dut.u_slice0"
   },

@@ -65,7 +65,8 @@
       "+test=ecc",
       "+test=errors",
       "+test=interleave",
-      "+test=config_load"
+      "+test=config_load",
+      "+test=scenarios"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,6 +52,18 @@ R8    A 25 um centre channel puts about 640 wires on  Minor     The channel is p
       table's 521 pins need about 15 um of escape,                                                               records, placement stage)
       so the SRAM row takes about 104 of the slice's
       111 um.
+R9    Each completion stream's two slots stayed busy  Serious   A slot is freed in the cycle its report is       Bench run ``workload`` on seeds 1 to 7 (4.000
+      five cycles and the merge took the lowest-                taken, the merge may take a report before its    lookups and 4.000 completions per cycle).
+      numbered slot first. Completions ran at 3.77              drop verdict and leaves it out if dropped, and   No top-level run yet fails when a dropped
+      per cycle, the outstanding counts reached the             the merge picks round robin over the streams.    report is counted (listed as open)
+      limit near cycle 15,000 and the engine fell to            The queues stay two deep.
+      3.897 lookups per cycle.
+R10   ``host_ready`` was still high in the cycle in   Serious   The port registers take the reset from the pin   Bench run ``core_reset`` (ready and valid
+      which the partitions entered a core reset, so             register, one edge ahead of the logic behind     outputs checked on every edge of the reset)
+      a request could be accepted into logic under              them, and the register domain from its pin
+      reset and lost.                                           register.
 ====  ==============================================  ========  ===============================================  ==============================================
 
 Faults found later are reviewed in the same way and added to this table.
+R9 was found by the testbench's workload run and R10 by its core reset run,
+both on the first full build of the RTL.

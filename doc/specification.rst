@@ -556,14 +556,23 @@ about 0.14 um2 for each of its 22,000 cells. At 52% the controller outline of
 outlines are the cell area from synthesis plus the macro area, divided by 53%
 (slice) and 52% (controller), near square, and are fixed at RTL freeze.
 
-==============  ===========  ==========  ================  ==========================
-Level           Cells        Macro area  Outline estimate  From synthesis
+==============  ===========  ==========  ================  ==============================
+Level           Cells        Macro area  Outline estimate  From synthesis (die, um)
                              (um2)       (um)
-==============  ===========  ==========  ================  ==========================
-``pbr_slice``   22,000       3,407       111 x 111         pending first synthesis
-``pbr_rebind``  18,000       2,575       97 x 97           pending first synthesis
-``pbr_top``     10,000 own   none        350 x 265 die     pending first synthesis
-==============  ===========  ==========  ================  ==========================
+==============  ===========  ==========  ================  ==============================
+``pbr_slice``   22,000       3,407       111 x 111         113.6 x 113.7 (22,131 cells,
+                                                           3,166 um2 of cells)
+``pbr_rebind``  18,000       2,575       97 x 97           105.9 x 106.1 (24,314 cells
+                                                           placed, 3,025 um2 of cells)
+``pbr_top``     10,000 own   none        350 x 265 die     366.1 x 262.4 (7,450 own cells)
+==============  ===========  ==========  ================  ==============================
+
+The outlines from synthesis are those of the trial netlist, each level's
+core being its cell and macro area at the starting utilization plus a
+2.16 um margin. They are fixed at RTL freeze. The top is 16.1 um wider than
+the estimate, because the partitions are 11.2 um wider in sum, its port
+register strips are 8 um each and its core has a 2.16 um margin on each
+side, less 4.4 um of plain channel (7.8 um each instead of 10).
 
 The die follows from the floorplan of section 8, as shown in the following
 table.

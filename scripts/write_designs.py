@@ -33,6 +33,7 @@ RUNS = [
     "+test=errors",
     "+test=interleave",
     "+test=config_load",
+    "+test=scenarios",
 ]
 
 INSTANCE = {"pbr_slice": "dut.u_slice0", "pbr_rebind": "dut.u_rebind"}
