@@ -68,6 +68,9 @@
   "spec": "doc/specification.rst",
   "model": "model/pbr_model.py",
   "macros": [
+    "fakeram7_256x32",
+    "fakeram7_256x34",
+    "fakeram7_64x256",
     "fakeram_256x64",
     "fakeregfile_64x64"
   ],

@@ -70,7 +70,9 @@
   "macros": [
     "fakeram7_256x32",
     "fakeram7_256x34",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

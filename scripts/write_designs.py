@@ -69,7 +69,8 @@ def design(level):
         ]
     else:
         files = SHARED + units[level]
-        macros = MACROS[level]
+        # The SRAM wrapper names every macro shape, so each level lists all.
+        macros = MACROS["pbr_slice"] + MACROS["pbr_rebind"]
         others = [f for name, unit in units.items() if name != level for f in unit]
         bench["files"] = others + bench["files"]
         bench["instance"] = INSTANCE[level]

@@ -49,3 +49,18 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+
+# Simulated in the top-level bench only
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# Simulated in the top-level bench only
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
+# Simulated in the top-level bench only
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]

@@ -53,3 +53,13 @@ model = ["sim/fakeram7_256x34.v"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+
+# Simulated in the top-level bench only
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# Simulated in the top-level bench only
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
