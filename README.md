@@ -81,7 +81,8 @@ The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the reference model's tests, the sign-off function checks
 at every level (lock, design, bench, mutants), the slice flow through global
 placement with its checks, the plan checker against a planted fault, and
-`signoff run --early` at every level.
+`signoff run --early` at every level. A clean clone at commit 1b8a184 ran
+`.ci/run` in about 14 minutes on this machine.
 
 | Command | Result |
 |---|---|
