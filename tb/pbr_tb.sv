@@ -142,6 +142,7 @@ module pbr_tb;
     logic [7:0]  binding;
     logic        corrected;
     logic        uncorrectable;
+    logic        decoder_old;
     logic        slot_old;
     logic        entry_old;
     logic        entry_choice;
@@ -157,8 +158,9 @@ module pbr_tb;
     logic       entry_new;
   } probe_t;
 
-  candidate_t found [16];
+  candidate_t found [32];
   int          found_slot_change;
+  int          found_decoder_change;
 
   string   test_name;
   int      seed;
@@ -387,8 +389,8 @@ module pbr_tb;
     return batch_live && batch_member[port][binding] && (accept_cycle <= batch_response) && !batch_seen_new[port];
   endfunction
 
-  // Every decision that the model allows for a request, with the choices that lead to it
-  function automatic int lookup_candidates(int port, request_t request);
+  // Decisions that the model allows for a request, appended from index start
+  function automatic int add_candidates(int port, request_t request, int start, bit decoder_old);
     int          count;
     int          decoder;
     int          way;
@@ -403,19 +405,19 @@ module pbr_tb;
     logic [11:0] dpid;
     candidate_t  item;
 
-    count = 0;
-    found_slot_change = -1;
+    count = start;
     decoder = find_decoder(port, request.addr);
     if (decoder < 0) begin
       item = '0;
       item.status = STATUS_NO_HIT;
-      found[0] = item;
-      return 1;
+      item.decoder_old = decoder_old;
+      found[count++] = item;
+      return count;
     end
     way = interleave_way(request.addr, model_mode[port][decoder], model_gran[port][decoder]);
     slot = 16 * decoder + way;
     slot_change = find_change(0, port, slot / 4);
-    if (slot_change >= 0 && change_old_allowed(slot_change, port, request.accept_cycle)) found_slot_change = slot_change;
+    if (slot_change >= 0 && change_old_allowed(slot_change, port, request.accept_cycle) && !decoder_old) found_slot_change = slot_change;
     /* verilator unroll_disable */ for (int slot_option = 0; slot_option < 2; slot_option++) begin
       if (slot_option == 1 && !(slot_change >= 0 && change_old_allowed(slot_change, port, request.accept_cycle))) continue;
       binding = (slot_option == 0) ? int'(model_slot[port][slot]) : int'(change_old[slot_change][8 * (slot % 4) +: 8]);
@@ -427,6 +429,7 @@ module pbr_tb;
         item.binding = 8'(binding);
         item.corrected = corrected;
         item.uncorrectable = uncorrectable;
+        item.decoder_old = decoder_old;
         item.slot_old = (slot_option == 1);
         item.entry_old = (entry_option == 1);
         item.entry_choice = batch_old_allowed(port, binding, request.accept_cycle);
@@ -457,6 +460,40 @@ module pbr_tb;
     return count;
   endfunction
 
+  // Every decision that the model allows for a request, with the choices that lead to it.
+  // A decoder control write in flight adds the decisions under its old value.
+  function automatic int lookup_candidates(int port, request_t request);
+    int          count;
+    int          change;
+    int          decoder;
+    logic        enable;
+    logic [3:0]  mode;
+    logic [2:0]  granularity;
+
+    found_slot_change = -1;
+    found_decoder_change = -1;
+    count = add_candidates(port, request, 0, 0);
+    change = -1;
+    /* verilator unroll_disable */ for (int i = 0; i < CHANGES; i++) begin
+      if (change_live[i] && change_kind[i] == 2 && change_port[i] == port) change = i;
+    end
+    if (change >= 0 && change_old_allowed(change, port, request.accept_cycle)) begin
+      found_decoder_change = change;
+      decoder = change_index[change];
+      enable = model_enable[port][decoder];
+      mode = model_mode[port][decoder];
+      granularity = model_gran[port][decoder];
+      model_enable[port][decoder] = change_old[change][0];
+      model_mode[port][decoder] = change_old[change][7:4];
+      model_gran[port][decoder] = change_old[change][10:8];
+      count = add_candidates(port, request, count, 1);
+      model_enable[port][decoder] = enable;
+      model_mode[port][decoder] = mode;
+      model_gran[port][decoder] = granularity;
+    end
+    return count;
+  endfunction
+
   function automatic string candidate_text(candidate_t item);
     return $sformatf("status %0d egress %0d dpid 0x%03h ld %0d binding %0d", item.status, item.egress, item.dpid, item.ld, item.binding);
   endfunction
@@ -466,7 +503,7 @@ module pbr_tb;
   // ==========================================================================
   function automatic void check_decision(int port);
     request_t    request;
-    bit          match [16];
+    bit          match [32];
     int          count;
     int          match_count;
     int          batch_old_ok;
@@ -478,6 +515,7 @@ module pbr_tb;
     logic [11:0] tag;
     logic [4:0]  opcode;
     bit          all_slot_new;
+    bit          all_decoder_new;
     bit          all_entry_new;
     bit          all_entry_old_ok;
     bit          all_match_new;
@@ -542,6 +580,7 @@ module pbr_tb;
     end
 
     all_slot_new = 1;
+    all_decoder_new = 1;
     all_entry_new = 1;
     all_entry_old_ok = 1;
     all_match_new = 1;
@@ -550,6 +589,7 @@ module pbr_tb;
     /* verilator unroll_disable */ for (int i = 0; i < count; i++) begin
       if (!match[i]) continue;
       if (found[i].slot_old) all_slot_new = 0;
+      if (found[i].decoder_old) all_decoder_new = 0;
       if (found[i].entry_old || !found[i].entry_choice) all_entry_new = 0;
       if (!(found[i].entry_old && found[i].status == STATUS_OK)) all_entry_old_ok = 0;
       if (found[i].entry_old) all_match_new = 0;
@@ -564,6 +604,14 @@ module pbr_tb;
     if (found_slot_change >= 0) begin
       if (all_slot_new) meet_new++;
       else meet_old++;
+    end
+    if (found_decoder_change >= 0) begin
+      if (all_decoder_new) begin
+        change_seen_new[found_decoder_change][port] = 1;
+        meet_new++;
+      end else begin
+        meet_old++;
+      end
     end
     if (all_entry_new) begin
       batch_seen_new[port] = 1;
@@ -1272,6 +1320,20 @@ module pbr_tb;
     reg_write(dec_address(port, decoder, 1), {8'h0, limit});
     model_enable[port][decoder] = enable;
     reg_write(dec_address(port, decoder, 2), decoder_control(port, decoder));
+  endtask
+
+  // Enables or disables a decoder under traffic; the old control value stays possible until the response
+  task automatic write_decoder_control(int port, int decoder, bit enable);
+    int         change;
+    logic [1:0] response;
+    /* verilator unroll_disable */ for (int i = 0; i < CHANGES; i++) begin
+      while (change_live[i] && change_kind[i] == 2 && change_port[i] == port) @(posedge clk);
+    end
+    change = new_change(2, port, decoder, decoder_control(port, decoder));
+    model_enable[port][decoder] = enable;
+    axi_write(dec_address(port, decoder, 2), decoder_control(port, decoder), 4'hF, response);
+    if (response != RESP_OKAY) fail($sformatf("DEC_CTRL write port %0d decoder %0d answered %0d", port, decoder, response));
+    change_response[change] = response_cycle;
   endtask
 
   function automatic logic [31:0] slot_row(int port, int row);
@@ -2646,8 +2708,9 @@ module pbr_tb;
 
     // Every idle decoder keeps what is written to it
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
-      /* verilator unroll_disable */ for (int d = 7; d <= DECODERS - 3; d++) begin
+      /* verilator unroll_disable */ for (int d = 7; d <= DECODERS - 2; d++) begin
         logic [31:0] value [3];
+        if (h == 6 && d == DECODERS - 2) continue;
         value[0] = {8'h0, 24'($urandom)};
         value[1] = {8'h0, 24'($urandom)};
         value[2] = {21'h0, 3'($urandom), 4'($urandom), 4'h0};
@@ -2852,6 +2915,18 @@ module pbr_tb;
     int          picks [$];
 
     build_standard(4, 12, 0, 10);
+
+    // A disabled decoder on every port whose addresses are already in the traffic
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      picks.delete();
+      /* verilator unroll_disable */ for (int i = 0; i < 12; i++) picks.push_back(bound_list[h][i]);
+      model_mode[h][DECODERS - 2] = random_mode();
+      model_gran[h][DECODERS - 2] = 3'($urandom);
+      program_slots(h, DECODERS - 2, picks);
+      write_decoder(h, DECODERS - 2, 24'(h * 24'h10_0000 + 24'hC_0000), 24'(h * 24'h10_0000 + 24'hC_0001), 0,
+                    model_mode[h][DECODERS - 2], model_gran[h][DECODERS - 2]);
+      /* verilator unroll_disable */ for (int i = 0; i < 6; i++) pool[h].push_back(address_in(h, DECODERS - 2));
+    end
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) traffic_period(h, 2);
     cpl_delay_min = 4;
     cpl_delay_max = 60;
@@ -2873,6 +2948,9 @@ module pbr_tb;
       port = random_range(0, PORTS - 1);
       row = 4 * random_range(0, 3);
       reg_expect(interleave_address(port, row), slot_row(port, row), "INTERLEAVE under load");
+
+      port = round % PORTS;
+      write_decoder_control(port, DECODERS - 2, !model_enable[port][DECODERS - 2]);
     end
     $display("%.3f lookups per cycle while tables were written; lookups that met a write: %0d old, %0d new",
              real'(decisions_total - decisions_start) / real'(cycle - start), meet_old, meet_new);
