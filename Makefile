@@ -18,6 +18,7 @@ MACRO_LIBS   := $(call macro_lib,$(MACROS))
 INNER_LIBS   := $(call macro_lib,$(INNER_MACROS))
 BLOCK_LEFS   := $(foreach b,$(BLOCKS),build/$(b)/$(b).lef)
 BLOCK_LIBS   := $(foreach b,$(BLOCKS),build/$(b)/$(b)_slow.lib)
+BLOCK_GDS    := $(foreach b,$(BLOCKS),build/$(b)/final.gds)
 SDC_FUNC     := constraints/$(LEVEL).func.sdc
 SDC_SHIFT    := constraints/$(LEVEL).shift.sdc
 
@@ -33,8 +34,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 ODBPY    := openroad -python -no_init -no_splash -exit
 RUN      := flow/run.sh
 
-.PHONY: all synth floorplan pdn gpl place groute images abstract clean-level \
-        ci-flow ci-checks check-floorplan check-floorplan-fault decoder-study model ci FORCE
+.PHONY: all synth floorplan pdn gpl place groute cts grt route final gds images abstract clean-level \
+        signoff bumps tcl ci-flow ci-checks check-floorplan check-floorplan-fault decoder-study model ci FORCE
 .DELETE_ON_ERROR:
 
 all: place groute images
@@ -60,12 +61,20 @@ FP_VARS      := CORE_SIZE_UM PORT_STRIP_UM BLOCK_LEFS CORE_UTILIZATION ASPECT_RA
                 PIN_LAYER_H PIN_LAYER_V TAP_CELL SITE MACRO_LEFS
 PDN_FILES    := flow/open.tcl $(PDN_SCRIPT)
 PDN_VARS     := SUPPLY_PIN_LAYER MAX_LAYER
-GPL_FILES    := flow/open.tcl flow/global_place.tcl flow/scan_stitch.py flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
-GPL_VARS     := PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS MIN_LAYER MAX_LAYER
+GPL_FILES    := flow/open.tcl flow/global_place.tcl flow/spares.py flow/scan_stitch.py flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
+GPL_VARS     := PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS MIN_LAYER MAX_LAYER SPARE_KINDS SPARE_SHARE SPARE_REACH_UM SPARE_CLOCK
 PLACE_FILES  := flow/open.tcl flow/place.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
 PLACE_VARS   := MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT
 GRT_FILES    := flow/open.tcl flow/congestion.tcl
 GRT_VARS     := MIN_LAYER MAX_LAYER GRT_ITERATIONS
+CTS_FILES    := flow/open.tcl flow/cts.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
+CTS_VARS     := MIN_LAYER MAX_LAYER
+ROUTE_G_FILES := flow/open.tcl flow/groute.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
+ROUTE_G_VARS := MIN_LAYER MAX_LAYER GRT_ITERATIONS
+ROUTE_D_FILES := flow/open.tcl flow/droute.tcl
+ROUTE_D_VARS := MIN_LAYER MAX_LAYER
+FINAL_FILES  := flow/open.tcl flow/final.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
+GDS_FILES    := flow/gds.py $(BLOCK_GDS)
 
 $(eval $(call stamp_rule,synth,$(SYNTH_FILES),$(SYNTH_VARS)))
 $(eval $(call stamp_rule,floorplan,$(FP_FILES),$(FP_VARS)))
@@ -73,6 +82,11 @@ $(eval $(call stamp_rule,pdn,$(PDN_FILES),$(PDN_VARS)))
 $(eval $(call stamp_rule,gpl,$(GPL_FILES),$(GPL_VARS)))
 $(eval $(call stamp_rule,place,$(PLACE_FILES),$(PLACE_VARS)))
 $(eval $(call stamp_rule,groute,$(GRT_FILES),$(GRT_VARS)))
+$(eval $(call stamp_rule,cts,$(CTS_FILES),$(CTS_VARS)))
+$(eval $(call stamp_rule,grt,$(ROUTE_G_FILES),$(ROUTE_G_VARS)))
+$(eval $(call stamp_rule,drt,$(ROUTE_D_FILES),$(ROUTE_D_VARS)))
+$(eval $(call stamp_rule,final,$(FINAL_FILES),FILL_CELLS))
+$(eval $(call stamp_rule,gds,$(GDS_FILES),SC_GDS GDS_ALLOW_EMPTY))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -83,6 +97,11 @@ pdn:       $(B)/3_pdn.odb
 gpl:       $(B)/4_gpl.odb
 place:     $(B)/5_place.odb
 groute:    $(B)/reports/congestion.rpt
+cts:       $(B)/6_cts.odb
+grt:       $(B)/7_groute.odb
+route:     $(B)/8_route.odb
+final:     $(B)/final.odb
+gds:       $(B)/final.gds
 
 $(B)/1_synth.v: $(B)/.synth.sha
 	$(RUN) 1_synth yosys -c flow/synth.tcl
@@ -99,8 +118,9 @@ $(B)/3_pdn.odb: $(B)/2_floorplan.odb $(B)/.pdn.sha
 
 $(B)/4_gpl.odb: $(B)/3_pdn.odb $(B)/.gpl.sha
 	$(RUN) 4_1_global_place $(OPENROAD) flow/global_place.tcl
-	$(RUN) 4_2_scan_stitch $(ODBPY) flow/scan_stitch.py
-	$(RUN) 4_3_report env STAGE=4_gpl $(OPENROAD) flow/report.tcl
+	$(RUN) 4_2_spares $(ODBPY) flow/spares.py
+	$(RUN) 4_3_scan_stitch $(ODBPY) flow/scan_stitch.py
+	$(RUN) 4_4_report env STAGE=4_gpl $(OPENROAD) flow/report.tcl
 
 $(B)/5_place.odb: $(B)/4_gpl.odb $(B)/.place.sha
 	$(RUN) 5_1_place $(OPENROAD) flow/place.tcl
@@ -109,12 +129,30 @@ $(B)/5_place.odb: $(B)/4_gpl.odb $(B)/.place.sha
 $(B)/reports/congestion.rpt: $(B)/5_place.odb $(B)/.groute.sha
 	$(RUN) 6_global_route $(OPENROAD) flow/congestion.tcl
 
+$(B)/6_cts.odb: $(B)/5_place.odb $(B)/.cts.sha
+	$(RUN) 6_cts env STAGE=6_cts $(OPENROAD) flow/cts.tcl
+
+$(B)/7_groute.odb: $(B)/6_cts.odb $(B)/.grt.sha
+	$(RUN) 7_groute env STAGE=7_groute $(OPENROAD) flow/groute.tcl
+
+$(B)/8_route.odb: $(B)/7_groute.odb $(B)/.drt.sha
+	$(RUN) 8_droute $(OPENROAD) flow/droute.tcl
+
+$(B)/final.odb: $(B)/8_route.odb $(B)/.final.sha
+	$(RUN) 9_final env STAGE=final $(OPENROAD) flow/final.tcl
+
+$(B)/final.gds: $(B)/final.odb $(B)/.gds.sha
+	$(RUN) 10_gds env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r flow/gds.py \
+	  -rd def_file=$(B)/final.def -rd out=$@ -rd design=$(LEVEL) -rd lyt=$(LYT_FILE) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" \
+	  -rd gds_files="$(SC_GDS) $(BLOCK_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)'
+
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 abstract: $(B)/$(LEVEL).lef
 
-$(B)/$(LEVEL).lef: $(B)/5_place.odb flow/abstract.tcl
+$(B)/$(LEVEL).lef: $(B)/final.odb flow/abstract.tcl $(SDC_FUNC)
 	$(RUN) 8_abstract_slow env VIEW_CORNER=slow $(OPENROAD) flow/abstract.tcl
 	$(RUN) 8_abstract_fast env VIEW_CORNER=fast $(OPENROAD) flow/abstract.tcl
 	$(RUN) 8_abstract_typical env VIEW_CORNER=typical $(OPENROAD) flow/abstract.tcl
@@ -123,6 +161,9 @@ $(B)/$(LEVEL).lef: $(B)/5_place.odb flow/abstract.tcl
 define block_views
 build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib: FORCE
 	$$(MAKE) LEVEL=$(1) abstract
+
+build/$(1)/final.gds: FORCE
+	$$(MAKE) LEVEL=$(1) gds
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
 
@@ -183,7 +224,7 @@ LEVELS := pbr_slice pbr_rebind pbr_top
 ci:
 	python3 -m pytest -q tests
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/ci/$$level || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/ci/$$level || exit 1; \
 	done
 	$(MAKE) ci-flow
 	$(MAKE) LEVEL=pbr_slice check-floorplan-fault
@@ -209,6 +250,42 @@ decoder-study:
 	    flow/run.sh synth_d$$n yosys -c flow/synth.tcl || exit 1; \
 	  printf '%3d %s\n' $$n "$$(python3 flow/cell_report.py --count $$dir/reports/synth_stat.txt)"; \
 	done | tee build/decoder_study/cells.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------------
+# The partitions build side by side, then their views and the top. Every
+# level's sign-off run and the project's own scripts run even when an earlier
+# one fails, and the target fails if any did.
+PARTITIONS := pbr_slice pbr_rebind
+
+signoff:
+	@start=$$(date +%s); status=0; \
+	for level in $(PARTITIONS); do \
+	  $(MAKE) LEVEL=$$level gds > build/$$level.make.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	[ $$status -eq 0 ] || { echo "a partition build failed"; tail -n 20 build/*.make.log; exit 1; }; \
+	$(MAKE) LEVEL=pbr_top gds || exit 1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level own-checks || status=1; \
+	done; \
+	$(MAKE) LEVEL=pbr_top flat-checks || status=1; \
+	end=$$(date +%s); \
+	echo "make signoff: $$(( (end - start) / 60 )) min, status $$status" | tee build/signoff_time.txt; \
+	exit $$status
+
+# Supply bumps of the top as sign-off power sources (committed, generated)
+bumps:
+	$(MAKE) LEVEL=pbr_top pdn
+	$(ODBPY) scripts/bump_sources.py build/pbr_top/3_pdn.odb signoff/pbr_top.bumps.toml
+
+# One OpenROAD script in the level's settings, for trials
+tcl:
+	$(OPENROAD) $(SCRIPT)
 
 clean-level:
 	rm -rf $(B)

@@ -30,7 +30,11 @@ set_timing_derate -late  1.10 -cell_delay $macro_cells
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The partition's timing views are written without a driving cell, which
+# would otherwise be counted into every arc of the model.
+if {![info exists ::partition_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -62,8 +62,40 @@ R10   ``host_ready`` was still high in the cycle in   Serious   The port registe
       which the partitions entered a core reset, so             register, one edge ahead of the logic behind     outputs checked on every edge of the reset)
       a request could be accepted into logic under              them, and the register domain from its pin
       reset and lost.                                           register.
+R11   Batch 1 moves binding X from device A to B.     Serious   BUSY stays high through catch-up. Staging        Bench run ``errors`` (staging, count and
+      After the commit the fabric manager writes                accesses and BATCH_COUNT and REBIND_CTRL writes  commit writes during the catch-up of a full
+      batch 2 into staging row 0 while catch-up                 are refused with SLVERR in phases 1 to 6, and    batch, then a second batch), model case
+      still reads it, so catch-up writes binding Y              BUSY is set before the COMMIT response.          ``test_catch_up_refuses_next_batch``
+      and the shadow bank keeps X on A. The commit
+      of batch 2 routes X to A again.
+R12   An UNBOUND decision counted as issued is never  Serious   A slice sends an issue event only for an OK      Bench run ``outstanding`` (a flood of each
+      reported by an egress port, so a later batch              decision. NO_HIT, UNBOUND and ECC decisions are  error status at a limit of two, then a batch
+      on that binding never drains, and 240 such                neither counted nor reported.                    on the binding), model case
+      errors stop the host port for good.                                                                        ``test_error_decisions_leave_counts_alone``
+R13   A full 16-entry queue toward one stalled        Serious   The overshoot is derived from the request path:  Bench run ``outstanding`` (every queue of a
+      binding issues after the count has reached                the count exceeds the limit by at most 12, so a  port filled toward one binding at the limit)
+      240, so 256 decisions are outstanding, the                binding has at most 252 outstanding with the     and a check in every run that no port passes
+      8-bit counts match and the batch commits                  cap of 240.                                      255, model case ``test_outstanding_overshoot``
+      early.
+R14   A core reset cancels a core-side access whose   Serious   A pending access ends with SLVERR when the core  Bench run ``core_reset`` (read and write cut
+      address was already accepted. No done comes               ready flag is low. The flag stays low through    by ``rst_n`` pulses of one and four cycles,
+      back, so the AXI master waits for R or B for              the 256-cycle sweep, so ``reg_clk`` always       between ``reg_clk`` edges), model case
+      ever, and a reset of one ``clk`` cycle can                samples it. It now falls with the port           ``test_core_reset_cuts_access_in_flight``
+      pass between two ``reg_clk`` edges unseen.                registers' reset, because after a one-cycle
+                                                                reset they were ready for one cycle with the
+                                                                logic behind them in reset.
+R15   A register reset cuts a DPID read that waits    Serious   The core side stays busy with the cut access     Bench run ``reg_reset`` (one-cycle register
+      in a slice. Read B is accepted at once and is             until its partition answers and discards that    reset with a DPID read in slice 0, then two
+      pending when the old done arrives, so B                   done. B waits in the core side and is launched   reads of other registers), model case
+      returns the old data and its own done                     after it.                                        ``test_register_reset_abandons_access``
+      completes the next access.
 ====  ==============================================  ========  ===============================================  ==============================================
 
 Faults found later are reviewed in the same way and added to this table.
 R9 was found by the testbench's workload run and R10 by its core reset run,
-both on the first full build of the RTL.
+both on the first full build of the RTL. R11 to R15 were found by a second
+review of the plan. The RTL already behaved as the fix column states in
+R11, R12, R13 and R15, and the interface specification now states each
+rule, with the derivation of R13's overshoot in its section 5.3. The core
+reset run with a one-cycle pulse found the fault in the port ready of R14,
+and the core ready flag now also takes its reset from the pin register.

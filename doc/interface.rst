@@ -64,8 +64,10 @@ until the memories are swept, it behaves as follows.
 * The AXI4-Lite port does not accept an address of a core-side register
   (``axil_awready`` or ``axil_arready`` stays low for it). Register-domain
   addresses are still served.
-* A configuration request that was in flight is cancelled. If its address
-  was already accepted, the response is SLVERR.
+* A core-side access whose address was accepted and whose done had not been
+  sampled when the reset arrived is cancelled and answered with SLVERR, for
+  a read and for a write alike. A write answered in this way may or may not
+  have been performed.
 
 A core reset therefore unbinds every binding. The switch resets its egress
 side with ``rst_n``, so no completion report for a decision made before the
@@ -74,18 +76,35 @@ which ``host_ready`` is high again, at most 270 ``clk`` cycles after
 ``rst_n`` rises (the 256-cycle sweep, the reset register stages and the
 registered ready).
 
+The core ready flag (``CORE_STATUS.READY``) is a ``clk`` register that
+falls on the edge at which the port registers enter reset and stays low
+until the sweep ends, at least 256 ``clk`` cycles later. The port registers
+raise ``host_ready`` and ``cpl_ready`` only while it is high, so a core reset
+of a single ``clk`` cycle keeps them low as long as a longer one. The
+register domain learns of a core reset from the same flag. A single-cycle
+reset, which can fall between two ``reg_clk`` edges, is therefore seen at
+many ``reg_clk`` edges, and an access that is waiting for its done ends with
+SLVERR at the first of them.
+
 2.2 Register reset alone
 ------------------------
 
-The register reset enters a pin register and takes effect from there, so
-the AXI4-Lite outputs are low from the second ``reg_clk`` edge after
-``reg_rst_n`` is first sampled low. While it is in force, the AXI4-Lite port is idle (all ready and valid
-outputs low) and the register-domain registers return to reset values. A
-configuration request in flight toward the core is cancelled on both sides.
-A response that the core returns for a cancelled request is ignored. The
-core domain keeps working: lookups, completions and a running rebind batch
-are not disturbed. The first AXI transfer can be accepted within four
-``reg_clk`` cycles after ``reg_rst_n`` rises.
+The register reset enters a pin register and takes effect from there, so the
+AXI4-Lite outputs are low from the second ``reg_clk`` edge after
+``reg_rst_n`` is first sampled low. While it is in force, the AXI4-Lite port
+is idle (all ready and valid outputs low) and the register-domain registers
+return to reset values. An access in flight is abandoned without a response,
+because the master is reset with the port. The core domain keeps working:
+lookups, completions and a running rebind batch are not disturbed. The first
+AXI transfer can be accepted within four ``reg_clk`` cycles after
+``reg_rst_n`` rises.
+
+A core-side access that had already reached the core is still carried out by
+its partition, which cannot be reached by ``reg_rst_n``. The core side of
+the handshake stays busy with it until that partition's done arrives, and
+then discards the done. A core-side access accepted after the reset waits in
+the core side until then and is launched behind it, so its response carries
+its own data and no done of an earlier access can complete it.
 
 3 Ports
 =======
@@ -295,7 +314,8 @@ free and no held binding or configuration access intervenes.
 The fabric manager writes up to 256 records into the staging SRAM, writes
 their count into BATCH_COUNT and writes 1 to REBIND_CTRL.COMMIT. The
 controller then runs these steps, and REBIND_STATUS.BUSY is high until the
-last one ends.
+last one ends. BUSY is set before the response of the COMMIT write, so every
+later access sees it.
 
 1. Stage. Each record's entry is written, with its check bits, into the
    shadow bank of its host port and binding.
@@ -307,12 +327,20 @@ last one ends.
    many completion reports as OK decisions (PHASE 4).
 4. Commit. Every slice flips the active bank of both its ports and clears
    all held flags in the same cycle.
-5. Catch-up. Each record is written into the new shadow bank.
+5. Catch-up. Each record is read from the staging SRAM again and written
+   into the new shadow bank. BUSY stays high for two cycles after the last
+   record has been read. Its shadow write follows on the rebind bus, ahead
+   of every operation of a later batch.
 
 Every decision for a record's binding uses either the entry from before the
 batch (decisions made before the commit) or the record's entry (decisions
 made after the commit), never a mix. Two records with the same host port and
 binding are applied in record order, so the later one is the one in force.
+
+Because catch-up reads the staging SRAM, the records of the next batch can
+only be written once BUSY is low. Staging accesses and writes to
+BATCH_COUNT and REBIND_CTRL are refused with SLVERR in every phase from 1 to
+6 (section 6).
 
 5.2 Counters
 ------------
@@ -322,14 +350,56 @@ each of the 2,048 bindings (8 host ports x 256). An OK decision adds one to
 the issue count of its binding, and an accepted completion report adds one
 to the completion count. A binding is drained when the two are equal.
 
+A slice sends an issue event only for an OK decision. NO_HIT, UNBOUND and ECC
+decisions change neither the binding counts nor the outstanding count, and
+the switch sends no completion report for them. A drain therefore never
+waits for an error decision, and error decisions never hold a host port at
+the outstanding limit.
+
 5.3 Outstanding limit
 ---------------------
 
 The controller keeps an outstanding count for each host port: OK decisions
 minus accepted completion reports. ``host_ready`` of the port is low while
 the count is at or above OUTSTANDING_LIMIT (reset value 240, at most 240).
-At most 15 requests are past ``host_ready`` when it falls, so no binding has
-more than 255 decisions outstanding and the 8-bit counts never alias.
+
+The controller registers ``host_stop`` from the next value of the count, so
+it rises on the edge at which the count reaches the limit, and the port
+register turns it into a low ``host_ready`` one edge later. Requests that
+were accepted before are still counted when they pass their checks, so the
+count can exceed the limit. The places where a request of one port can be
+accepted but not yet counted are listed in the following table.
+
+=================================================================  ========
+Place                                                              Requests
+=================================================================  ========
+Top host port register (output and skid entry)                     2
+Slice request queue, which keeps a request until it passes the     8
+checks of cycle 6
+Issue register of the slice, spine stage, controller input         3
+register
+=================================================================  ========
+
+These places never fill together. The queue's ready is registered and
+assumes a push in every cycle in which it is high, so the queue and the
+three issue registers hold at most 10 requests of a port. The port register
+raises ``host_ready`` only while its skid entry is free, so it holds at most
+2 requests including one accepted in the next cycle.
+
+Let the last request before ``host_ready`` falls be accepted at edge t.
+``host_ready`` was high before t, so ``host_stop`` was low between edges
+t-2 and t-1, and the count after edge t-2 was at most limit - 1. The
+requests that the count does not yet hold after t-2, together with those
+accepted at t-1, are at most 10 + 2, and one more is accepted at t. The
+count therefore never exceeds the limit by more than 12. The figure is
+reached when a port sends a request in every cycle and its grants stop for a
+few cycles just before the count reaches the limit (behind decision
+backpressure, for example), and an exhaustive search over the control states
+of one port's request path in the reference model gives the same 12. Each
+further register stage on the issue path adds one.
+
+With the limit at 240 a port, and so any binding, has at most 252 decisions
+outstanding. The 8-bit counts alias only at 256.
 
 6 Registers
 ===========
@@ -391,8 +461,9 @@ Address              Name                    Domain  Access  Fields
 
 All registers reset to zero except ID, CORE_STATUS and OUTSTANDING_LIMIT.
 A read or write of the staging registers, and a write to BATCH_COUNT or
-REBIND_CTRL, while BUSY is high is answered with SLVERR and not performed,
-and so is a COMMIT with a BATCH_COUNT of zero or above 256.
+REBIND_CTRL, while BUSY is high (PHASE 1 to 6, catch-up included) is
+answered with SLVERR and not performed, and so is a COMMIT with a
+BATCH_COUNT of zero or above 256.
 
 7 Register to core handshake
 ============================
@@ -400,9 +471,25 @@ and so is a COMMIT with a BATCH_COUNT of zero or above 256.
 A core-side access crosses into the ``clk`` domain as a request valid held
 for exactly one ``reg_clk`` cycle, with its address, write data and write
 flag. The core takes it once and returns a done with the read data, held so
-that the next ``reg_clk`` edge samples it exactly once. Either reset clears
-both the request and the done. A done that arrives with no request pending
-is ignored. One request is in flight at a time.
+that the next ``reg_clk`` edge samples it exactly once. One request is in
+flight at a time, and a done that arrives with no request pending is
+ignored.
+
+The core side is busy from the launch of a request into its partitions until
+their done. The effect of each reset on the two sides is given in the
+following table.
+
+=============  ==============================================  ==============================================
+Reset          Register side                                   Core side
+=============  ==============================================  ==============================================
+``rst_n``      A pending access ends with SLVERR at the first  Request, busy state and done are cleared.
+               ``reg_clk`` edge at which the core ready flag
+               is low (section 2.1).
+``reg_rst_n``  Request and pending access are cleared, with    The busy state stays until the partition's
+               no response.                                    done, which is discarded. A request that
+                                                               arrives meanwhile is held and launched after
+                                                               it.
+=============  ==============================================  ==============================================
 
 8 Requests that meet
 ====================
@@ -444,7 +531,13 @@ port in one cycle                          A report is checked against the count
                                            the same cycle's decisions are added.
 Several completions of one host port in    Taken in ascending stream order, each checked
 one cycle                                  against the count left by the earlier ones.
-Staging access and a running batch         SLVERR, the staging SRAM is unchanged.
+Staging access, or a BATCH_COUNT or        SLVERR and not performed, up to the end of
+REBIND_CTRL write, during a batch          catch-up (section 5.1).
+Core reset and a core-side access in       SLVERR (section 2.1).
+flight
+Register reset and a core-side access in   No response. The next core-side access waits
+flight                                     for the partition's done of the cancelled one
+                                           and returns its own data (section 2.2).
 AXI read and write offered together        Write first.
 =========================================  =================================================
 
@@ -534,9 +627,10 @@ Port                   Width  Description
                               REBIND_CTRL, BATCH_COUNT, REBIND_STATUS, OUTSTANDING_LO/HI,
                               ECC_INJECT and the staging records, as at the slice
 ``rb_valid``           4      Rebind operation for slice s
-``rb_op``, ``rb_port``,       Shared fields of the rebind operation
-``rb_binding``,
-``rb_codeword``
+``rb_op``              2      Operation, shared by the four slices
+``rb_port``            1      Local port, shared
+``rb_binding``         8      Binding index, shared
+``rb_codeword``        34     Entry with check bits, shared
 ``commit``             1      Commit strobe to all slices
 ``poll_bubble``        4      Bubble request to slice s
 ``init_done``          1      The counter macros are cleared after reset

@@ -735,7 +735,17 @@ handshake.
 
 Every SRAM is clocked by ``clk``, never by the ``reg_clk`` tree (finding R7).
 The SRAM clock pins are disconnected before clock tree synthesis and hung on
-the ``clk`` tree beside the flops afterwards.
+the ``clk`` tree beside the flops afterwards. Each joins the leaf net whose
+buffer lies nearest to its pin, so the SRAM is clocked with the flops around
+it rather than on a separate macro tree that runs ahead of them.
+
+Inside a partition the tree is built from a BUFx12 root with BUFx4 to BUFx12
+stages, with clock wires estimated on M5. The clock gates are sinks of the
+root tree and drive trees of their own. The port budgets count from the mean
+arrival at the registers, so the constraints are read again once the tree is
+built and before timing repair. At the top the partitions stay on the tree
+and are balanced by the clock latency that their timing views give
+(``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin).
 
 9.2 Scan
 --------
@@ -751,9 +761,29 @@ wrapper, with their test enable on ``scan_en``.
 ---------------
 
 Spare gates, muxes and scan flops, on existing clock leaves and chains, make
-up 2% of each level's instances (about 440 in a slice, 360 in the controller
-and 200 at the top). They are placed in clusters that hold every kind, on a
-grid of 20 um pitch, so any point of logic is within 14.1 um of a cluster.
+up 2% of each level's instances. They are placed after global placement in
+clusters, and every cluster holds one cell of each kind in the following
+table, with a tie cell that holds their inputs low.
+
+===================  ===============================================
+Cell                 Use
+===================  ===============================================
+INVx1, BUFx2         Inversion and buffering
+NAND2xp5, NOR2xp33   Two-input functions
+AOI21xp5, OAI21xp5   Three-input functions
+AO22x1               2:1 multiplexer with INVx1 on the select (the
+                     kit has no multiplexer cell)
+XOR2xp5              Compare and parity
+SDFHx1               Scan flop on a ``clk`` leaf and in a chain
+===================  ===============================================
+
+The cluster pitch follows from the share, since cells grow by about a fifth
+through the clock tree and repair. With nine cells in a cluster, the slice
+needs a pitch of about 12.8 um and the controller about 11.4 um, so any point
+of logic is within 9.1 um of a cluster before legalisation. A cluster that
+would fall on a macro moves to the nearest side of the macro's halo. The
+gates and ties are dont_touch so that repair leaves them alone. The flops
+are not, because the tree builder must give them a clock leaf.
 
 9.4 Power
 ---------

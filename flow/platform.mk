@@ -5,6 +5,8 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
+GDS_DIR      := $(PLATFORM_DIR)/gds
+LYT_FILE     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # ----------------------------------------------------------------------------
 # Threshold flavours
@@ -21,6 +23,9 @@ VT_NAME_SL   := SLVT
 # ----------------------------------------------------------------------------
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 SC_LEFS      := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SC_GDS       := $(foreach vt,$(VT_TAGS),$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit's SRAMs and register files come as abstracts only, with no layout.
+GDS_ALLOW_EMPTY := fake.*
 
 # ----------------------------------------------------------------------------
 # Liberty by corner
@@ -50,7 +55,22 @@ TIE_HI       := TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
 TIE_LO       := TIELOx1_ASAP7_75t_$(PRIMARY_VT) L
 MIN_BUF      := BUFx2_ASAP7_75t_$(PRIMARY_VT) A Y
 TAP_CELL     := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
+# Every flavour has its own fillers, since the placer fills each implant
+# region with cells of that flavour.
+FILL_CELLS   := $(foreach vt,$(VT_TAGS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 SITE         := asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One of each kind in every cluster, on the clock port's tree and the chains.
+# ASAP7 has no 2:1 multiplexer, so AO22 with an inverter serves as one.
+SPARE_KINDS    := INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L \
+                  AOI21xp5_ASAP7_75t_L OAI21xp5_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2xp5_ASAP7_75t_L \
+                  SDFHx1_ASAP7_75t_L
+SPARE_SHARE    := 0.02
+SPARE_REACH_UM := 15
+SPARE_CLOCK    := clk
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -61,4 +81,6 @@ macro_lef    = $(foreach m,$(1),$(LEF_DIR)/$(m).lef)
 macro_lib    = $(foreach m,$(1),$(LIB_DIR)/$(m).lib)
 
 export PLATFORM_DIR TECH_LEF SC_LEFS LIBS_SLOW LIBS_FAST LIBS_TYPICAL DFF_LIB
+export SPARE_KINDS SPARE_SHARE SPARE_REACH_UM SPARE_CLOCK
+export FILL_CELLS
 export DONT_USE TIE_HI TIE_LO MIN_BUF TAP_CELL SITE PRIMARY_VT

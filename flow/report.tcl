@@ -2,12 +2,16 @@
 # report.tcl : slow-corner timing and area after a placement stage
 # ============================================================================
 
-set stage    $::env(STAGE)
-set input_db $::env(BUILD_DIR)/$stage.odb
-source flow/open.tcl
-
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
-estimate_parasitics -placement
+# Sourced at the end of a stage's own session (report_in_session set), it
+# reports that session's state. Run alone, it reads the stage's database with
+# placement parasitics and ideal clocks.
+set stage $::env(STAGE)
+if {![info exists report_in_session]} {
+  set input_db $::env(BUILD_DIR)/$stage.odb
+  source flow/open.tcl
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Named paths
@@ -39,11 +43,15 @@ switch $design {
 # ----------------------------------------------------------------------------
 set report_file $build_dir/reports/$stage.txt
 set handle [open $report_file w]
-puts $handle "$design $stage, slow corner (SS 0.63 V 100 C), late derate 1.05, setup uncertainty 30 ps"
+puts $handle "$design $stage, corners $corners (slow SS 0.63 V 100 C, fast FF 0.77 V 25 C), derates 0.95 and 1.05"
 puts $handle ""
 puts $handle [format "%-28s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $handle [format "%-28s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $handle [format "%-28s %10d" "setup endpoints failing" [sta::endpoint_violation_count max]]
+if {[llength $corners] > 1} {
+  puts $handle [format "%-28s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $handle [format "%-28s %10d" "hold endpoints failing" [sta::endpoint_violation_count min]]
+}
 dict for {name arguments} $named {
   if {[llength [lindex $arguments 1]] == 0 || [catch {find_timing_paths {*}$arguments -path_delay max -group_path_count 1} paths]} {
     set paths {}
@@ -115,6 +123,10 @@ close $handle
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $report_file
+if {[llength $corners] > 1} {
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report_file
+}
 dict for {name arguments} $named {
   set handle [open $report_file a]
   puts $handle "\nNamed path $name"

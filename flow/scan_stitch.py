@@ -8,7 +8,7 @@ import re
 import odb
 from odb_common import build_path, bus_key, open_design
 
-design, block = open_design(build_path("4_1_gpl.odb"))
+design, block = open_design(build_path("4_2_spares.odb"))
 db = block.getDb()
 dbu = block.getDbUnitsPerMicron()
 masters = {master.getName(): master for lib in db.getLibs() for master in lib.getMasters()}

@@ -53,6 +53,7 @@ PHASE_CATCH_UP = 6
 
 ID_VALUE               = 0x50425201
 OUTSTANDING_LIMIT_MAX  = 240
+OUTSTANDING_OVERSHOOT  = 12
 SATURATE_16            = 0xFFFF
 
 # ----------------------------------------------------------------------------
@@ -286,6 +287,17 @@ class Decoder:
         return bool(self.enable) and self.base <= upper <= self.limit
 
 
+@dataclass
+class Access:
+    """A register access between address acceptance and response."""
+    addr: int
+    data: object
+    strobe: int
+    core_side: bool
+    cut: bool = False
+    abandoned: bool = False
+
+
 class PortNotReady(RuntimeError):
     pass
 
@@ -303,7 +315,9 @@ class PbrModel:
     held binding waits in pending[port] with every younger request of its
     port. With auto_rebind set the rebind sequencer runs as far as it can
     after every COMMIT and every completion report, otherwise rebind_step()
-    moves it one phase. The depth of the request path is not modelled.
+    moves it one phase. The depth of the request path is not modelled here
+    (see request_path_overshoot). A register access can also be split into
+    start_access() and finish_access() to place a reset between the two.
     """
 
     def __init__(self, decoders_per_port=DECODERS_PER_PORT, auto_rebind=True):
@@ -319,6 +333,7 @@ class PbrModel:
         self.decisions = [[] for _ in range(HOST_PORTS)]
         self.core_in_reset = False
         self.register_in_reset = False
+        self.in_flight = []
         self._reset_core_state()
 
     # ------------------------------------------------------------------------
@@ -351,6 +366,8 @@ class PbrModel:
 
     def core_reset_begin(self):
         self.core_in_reset = True
+        for access in self.in_flight:
+            access.cut |= access.core_side
         self._reset_core_state()
 
     def core_reset_end(self):
@@ -362,6 +379,8 @@ class PbrModel:
 
     def register_reset_begin(self):
         self.register_in_reset = True
+        for access in self.in_flight:
+            access.abandoned = True
 
     def register_reset_end(self):
         self.register_in_reset = False
@@ -532,6 +551,35 @@ class PbrModel:
             self.staging_entry[index] = self.stage_hold
         return OKAY
 
+    def start_access(self, addr, data=None, strobe=0xF):
+        """Accept the address of a read (data None) or a write and return the
+        access, or None when the port does not accept the address."""
+        target = self._locate(addr)
+        if not self._accepts(target):
+            return None
+        core_side = target is not None and target[0] not in REGISTER_DOMAIN
+        access = Access(addr, data, strobe, core_side)
+        self.in_flight.append(access)
+        return access
+
+    def finish_access(self, access):
+        """Response of an access: (data, response) for a read, the response for
+        a write, or None when a register reset abandoned it.
+
+        A core reset between start and finish cuts a core-side access, which
+        then ends with SLVERR and is not performed. A register reset abandons
+        the access, and the core discards the done of its partition, so a later
+        access always returns its own data.
+        """
+        self.in_flight.remove(access)
+        if access.abandoned:
+            return None
+        if access.cut:
+            return (0, SLVERR) if access.data is None else SLVERR
+        if access.data is None:
+            return self.reg_read(access.addr)
+        return self.reg_write(access.addr, access.data, access.strobe)
+
     def _pack_outstanding(self, first_port):
         return sum((self.outstanding[first_port + k] & COUNT_MASK) << 8 * k for k in range(4))
 
@@ -661,21 +709,28 @@ class PbrModel:
             mask |= 1 << (self.ecc_inject >> 8 & 0x3F)
         return mask & CODEWORD_MASK
 
+    def _read_records(self):
+        records = []
+        for record in range(self.batch_count):
+            key = self.staging_key[record]
+            records.append((key & 0x7, key >> 8 & 0xFF, self.staging_entry[record]))
+        return records
+
     def _start_batch(self):
         if self.batch_count == 0 or self.batch_count > STAGING_RECORDS:
             return SLVERR
 
-        self.batch_records = []
-        for record in range(self.batch_count):
-            key = self.staging_key[record]
-            self.batch_records.append((key & 0x7, key >> 8 & 0xFF, self.staging_entry[record]))
+        self.batch_records = self._read_records()
         self.batch_mask = self._inject_mask()
         self.phase = PHASE_STAGE
         self._settle()
         return OKAY
 
+    # Stage and catch-up both read the records from the staging SRAM, as the
+    # controller does, so a staging write during the batch would reach the
+    # catch-up. Section 6 refuses it while BUSY is high.
     def _write_shadow(self):
-        for port, binding, entry in self.batch_records:
+        for port, binding, entry in self._read_records():
             shadow = 1 - self.active[port]
             self.banks[port][shadow][binding] = secded_encode(entry) ^ self.batch_mask
 
@@ -692,7 +747,7 @@ class PbrModel:
             self._write_shadow()
             self.phase = PHASE_HOLD
         elif self.phase == PHASE_HOLD:
-            for port, binding, _ in self.batch_records:
+            for port, binding, _ in self._read_records():
                 self.held[port].add(binding)
             self.phase = PHASE_WAIT
         elif self.phase == PHASE_WAIT:
@@ -723,3 +778,66 @@ class PbrModel:
         if self.auto_rebind:
             while self.rebind_step():
                 pass
+
+
+# ============================================================================
+# Outstanding overshoot of one host port
+# ============================================================================
+
+def request_path_overshoot(spine_stages=1, queue_depth=8):
+    """Largest count above OUTSTANDING_LIMIT that one host port can reach.
+
+    Exhaustive search over the control state of the port's request path at
+    clk level: the top's two-entry port register with its registered ready,
+    the slice request queue with its registered ready and cycles 3 to 6, the
+    issue register, the spine stages and the controller's input register, and
+    the count with host_stop registered from its next value. Requests,
+    grants and completion reports are free inputs, so every grant pattern
+    that credits, bubbles or the other port can cause is covered. The count
+    is kept relative to the limit; a state's final count is its count plus
+    every request in flight, which the port issues if no report comes back.
+    """
+    floor = -(queue_depth + spine_stages + 8)
+    issue_stages = spine_stages + 2
+    start = (False, False, False, 0, (False,) * 4, (False,) * issue_stages, False, floor, False)
+
+    def step(state, offered, granted, completed):
+        main, skid, ready, waiting, stages, issues, queue_ready, count, stop = state
+
+        # Port register
+        push = offered and ready
+        pop = main and queue_ready
+        main_free = not main or pop
+        skid_next = (push and not main_free) or (skid and not main_free)
+        main_next = not main_free or skid or push
+
+        # Request queue, cycles 3 to 6 and the issue path
+        grant = granted and waiting > 0
+        retire = stages[-1]
+        held = waiting + sum(stages)
+        queue_ready_next = held + queue_ready - retire <= queue_depth - 1
+        counted = issues[-1]
+        count_next = max(count + counted - completed, floor)
+        stop_next = count >= 0 or (counted and count >= -1)
+
+        return (main_next, skid_next, not stop and not skid_next, waiting + pop - grant,
+                (grant,) + stages[:-1], (retire,) + issues[:-1], queue_ready_next,
+                count_next, stop_next)
+
+    seen = {start}
+    frontier = [start]
+    overshoot = floor
+    while frontier:
+        state = frontier.pop()
+        main, skid, _, waiting, stages, issues, _, count, _ = state
+        overshoot = max(overshoot, count + main + skid + waiting + sum(stages) + sum(issues))
+        for offered in (False, True):
+            for granted in (False, True):
+                for completed in (False, True):
+                    if completed and count <= floor:
+                        continue
+                    following = step(state, offered, granted, completed)
+                    if following not in seen:
+                        seen.add(following)
+                        frontier.append(following)
+    return overshoot

@@ -310,10 +310,10 @@ module pbr_rebind_reports
   // --------------------------------------------------------------------------
   // Host stop, with the decision of this cycle counted
   // --------------------------------------------------------------------------
-  // The top turns host_stop into host_ready in one register, so at most 14
-  // requests of the port follow the one that reaches the limit: 2 in the top
-  // port register, 8 in the slice queue up to cycle 6 and 4 retired on the
-  // way to this count. 240 + 14 stays below 256.
+  // The top turns host_stop into host_ready in one register. The count can
+  // still pass the limit by 12: the slice queue and the three issue
+  // registers hold 10 uncounted requests of a port at most, the top port
+  // register 2. 240 + 12 stays below 256.
   logic [7:0] limit_less;
 
   always_ff @(posedge clk) begin

@@ -301,7 +301,7 @@ module pbr_slice
     stage3_port    <= grant_port;
     stage3_hit     <= hit[grant_port];
     stage3_residue <= residue[grant_port];
-    stage3_addr    <= head_addr[grant_port][18:8];
+    stage3_addr    <= grant_port ? head_addr[1][18:8] : head_addr[0][18:8];
     stage3_tag     <= head_tag[grant_port];
     stage3_opcode  <= head_opcode[grant_port];
   end
@@ -386,7 +386,7 @@ module pbr_slice
   // Binding banks, one pair per port. Lookups read the active bank and the
   // rebind bus writes the other one, so the two never meet on a macro.
   logic [CODEWORD_BITS-1:0]                    bank_wdata;
-  logic [PORTS-1:0][1:0][CODEWORD_BITS-1:0]    bank_rdata;
+  logic [2*PORTS-1:0][CODEWORD_BITS-1:0]       bank_rdata;
 
   assign bank_wdata = sweeping ? '0 : rebind_codeword;
 
@@ -413,7 +413,7 @@ module pbr_slice
         .write (bank_write),
         .addr  (bank_addr),
         .wdata (bank_wdata),
-        .rdata (bank_rdata[p][b])
+        .rdata (bank_rdata[2*p+b])
       );
     end
   end
@@ -429,7 +429,7 @@ module pbr_slice
   logic [TAG_BITS-1:0]      stage5_tag;
   logic [OPCODE_BITS-1:0]   stage5_opcode;
   logic [1:0]               stage5_table;
-  logic [PORTS-1:0][1:0]    stage5_select;
+  logic [2*PORTS-1:0]       stage5_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -450,12 +450,11 @@ module pbr_slice
     stage5_opcode  <= stage4_opcode;
   end
 
-  // One-hot macro select, registered, so the read data meets a single AND-OR
+  // One-hot macro select, registered, so the read data meets a single
+  // AND-OR. Macro 2p+b is bank b of port p.
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int b = 0; b < 2; b++) begin
-        stage5_select[p][b] <= stage4_port == 1'(p) && active_bank == 1'(b);
-      end
+    for (int macro = 0; macro < 2*PORTS; macro++) begin
+      stage5_select[macro] <= stage4_port == 1'(macro / 2) && active_bank == 1'(macro % 2);
     end
   end
 
@@ -464,14 +463,12 @@ module pbr_slice
   logic                       stage5_corrected;
   logic                       stage5_uncorrectable;
   logic                       stage5_held;
-  logic [PORTS-1:0][255:0]    held;
+  logic [PORTS*256-1:0]       held;
 
   always_comb begin
     stage5_codeword = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      for (int b = 0; b < 2; b++) begin
-        stage5_codeword = stage5_codeword | ({CODEWORD_BITS{stage5_select[p][b]}} & bank_rdata[p][b]);
-      end
+    for (int macro = 0; macro < 2*PORTS; macro++) begin
+      stage5_codeword = stage5_codeword | ({CODEWORD_BITS{stage5_select[macro]}} & bank_rdata[macro]);
     end
   end
 
@@ -482,14 +479,15 @@ module pbr_slice
     .uncorrectable(stage5_uncorrectable)
   );
 
-  assign stage5_held = held[stage5_port][stage5_binding];
+  // Flag of binding b of port p at bit 256p+b
+  assign stage5_held = held[{stage5_port, stage5_binding}];
 
   // Held flags
   always_ff @(posedge clk) begin
     if (!rst_n || commit_now) begin
       held <= '0;
     end else if (held_set) begin
-      held[rebind_port][rebind_binding] <= 1'b1;
+      held[{rebind_port, rebind_binding}] <= 1'b1;
     end
   end
 

@@ -32,9 +32,9 @@ module pbr_slice_residue
   function automatic logic [2:0] residue_of(input logic [63:0] value);
     logic [31:0][2:0] node;
     for (int pair = 0; pair < 32; pair++) begin
-      node[pair][0] = !(value[2*pair+1] ^ value[2*pair]);
-      node[pair][1] = value[2*pair] & !value[2*pair+1];
-      node[pair][2] = value[2*pair+1] & !value[2*pair];
+      node[pair] = {value[2*pair+1] & !value[2*pair],
+                    value[2*pair] & !value[2*pair+1],
+                    !(value[2*pair+1] ^ value[2*pair])};
     end
     for (int width = 16; width >= 1; width = width / 2) begin
       for (int index = 0; index < width; index++) begin

@@ -37,8 +37,8 @@ module pbr_slice_way
 
   always_comb begin
     hit_so_far = hit;
-    for (int step = 1; step < D; step = step * 2) begin
-      hit_so_far = hit_so_far | (hit_so_far << step);
+    for (int level = 0; level < DECODER_BITS; level++) begin
+      hit_so_far = hit_so_far | (hit_so_far << (1 << level));
     end
   end
 

@@ -69,6 +69,9 @@ module pbr_top_reset
   // A partition drops init_done a few cycles after its reset, so a high
   // init_done seen right after the top's own reset can be stale. Ready
   // therefore waits until init_done has been seen low once and is high again.
+  // Ready also falls on the edge at which the port registers enter reset.
+  // After a one-cycle pulse the port registers leave reset one edge before
+  // the router copy lets ready fall, and would be ready for that cycle.
   logic [SLICES:0] init_q;
   logic            init_all;
   logic            init_low_seen_q;
@@ -81,7 +84,7 @@ module pbr_top_reset
   assign init_all = &init_q;
 
   always_ff @(posedge clk) begin
-    if (!router_rst_q) begin
+    if (!rst_pin_q || !router_rst_q) begin
       init_low_seen_q <= 1'b0;
       core_ready_q    <= 1'b0;
     end else begin

@@ -2,7 +2,7 @@
 # pbr_top.toml : sign-off configuration of pbr_top
 # ============================================================================
 
-include = "signoff/pbr_top.limits.toml"
+include = ["signoff/pbr_top.limits.toml", "signoff/pbr_top.bumps.toml"]
 design  = "designs/pbr_top.json"
 
 # Partition views: a placed or routed partition's folder

@@ -8,12 +8,13 @@ import pytest
 
 from pbr_model import (
     BATCH_COUNT, CORE_STATUS, DEC_ERROR, DROPPED, ECC, ECC_INJECT, ENTRY_MASK, ID,
-    NO_HIT, OK, OKAY, OUTSTANDING_HI, OUTSTANDING_LIMIT, OUTSTANDING_LO, REBIND_CTRL,
-    REBIND_STATUS, SLVERR, UNBOUND, DATA_POSITIONS, Decision, PbrModel, PortNotReady,
+    ID_VALUE, NO_HIT, OK, OKAY, OUTSTANDING_HI, OUTSTANDING_LIMIT, OUTSTANDING_LIMIT_MAX,
+    OUTSTANDING_LO, OUTSTANDING_OVERSHOOT, PHASE_CATCH_UP, REBIND_CTRL, REBIND_STATUS,
+    SLVERR, UNBOUND, DATA_POSITIONS, Decision, PbrModel, PortNotReady,
     dec_base_address, dec_ctrl_address, dec_ctrl_value, dec_limit_address,
     dpid_route_address, ecc_count_address, ecc_inject_value, interleave_address,
-    interleave_way, make_entry, secded_decode, secded_encode, stage_entry_address,
-    stage_key_address, stage_key_value,
+    interleave_way, make_entry, request_path_overshoot, secded_decode, secded_encode,
+    stage_entry_address, stage_key_address, stage_key_value,
 )
 
 
@@ -522,6 +523,41 @@ def test_completion_checked_before_same_cycle_decision(bound_port0):
     assert read(model, DROPPED) == 1
 
 
+@pytest.mark.parametrize("status", [NO_HIT, UNBOUND, ECC])
+def test_error_decisions_leave_counts_alone(bound_port0, status):
+    model = bound_port0
+    address, binding = region(0x10), 0x21
+    if status == NO_HIT:
+        address = region(0x11)
+    elif status == UNBOUND:
+        program_slots(model, 0, 0, [0x05])
+        binding = 0x05
+    else:
+        run_batch(model, [(0, 0x21, make_entry(0x456, 3))], inject=ecc_inject_value(1, 2))
+    issued = model.issue_count[0][binding]
+    write(model, OUTSTANDING_LIMIT, 2)
+
+    # More error decisions than any limit, none of them outstanding
+    for _ in range(300):
+        assert model.lookup(0, address).status == status
+    assert model.host_ready(0)
+    assert read(model, OUTSTANDING_LO) == 0
+    assert model.issue_count[0][binding] == issued == model.completion_count[0][binding]
+
+    # A batch on the binding drains at once, with no report to wait for
+    committed = read(model, REBIND_STATUS) >> 16
+    run_batch(model, [(0, binding, make_entry(0x789, 2))])
+    assert read(model, REBIND_STATUS) == committed + 1 << 16
+
+
+def test_outstanding_overshoot():
+    assert request_path_overshoot() == OUTSTANDING_OVERSHOOT
+    assert OUTSTANDING_LIMIT_MAX + OUTSTANDING_OVERSHOOT <= 255
+
+    # Every further register on the issue path adds one
+    assert request_path_overshoot(spine_stages=2) == OUTSTANDING_OVERSHOOT + 1
+
+
 def test_counters_wrap_at_eight_bits(bound_port0):
     model = bound_port0
     for _ in range(300):
@@ -644,6 +680,30 @@ def test_busy_refuses_staging_and_control(bound_port0):
     assert read(model, stage_entry_address(0)) == make_entry(0x456, 3)
     assert read(model, stage_key_address(0)) == stage_key_value(0, 0x21)
     assert read(model, stage_key_address(9)) == 0
+
+
+def test_catch_up_refuses_next_batch(bound_port0):
+    model = bound_port0
+    model.auto_rebind = False
+    run_batch(model, [(0, 0x21, make_entry(0x456, 3))])
+    while model.phase != PHASE_CATCH_UP:
+        model.complete(0, 0x21)
+        assert model.rebind_step()
+    assert read(model, REBIND_STATUS) & 0xF == 1 | PHASE_CATCH_UP << 1
+    assert model.lookup(0, region(0x10)).dpid == 0x456
+
+    # The next batch's record 0 and its commit, while catch-up still reads row 0
+    assert model.reg_write(stage_entry_address(0), make_entry(0x777, 7)) == SLVERR
+    assert model.reg_write(stage_key_address(0), stage_key_value(0, 0x22)) == SLVERR
+    assert model.reg_read(stage_key_address(0)) == (0, SLVERR)
+    assert model.reg_write(BATCH_COUNT, 1) == SLVERR
+    assert model.reg_write(REBIND_CTRL, 1) == SLVERR
+
+    assert model.rebind_step()
+    assert not model.busy
+    model.auto_rebind = True
+    run_batch(model, [(0, 0x22, make_entry(0x777, 7))])
+    assert model.lookup(0, region(0x10)).dpid == 0x456
 
 
 def test_stage_entry_held_until_key(model):
@@ -769,3 +829,39 @@ def test_register_reset_leaves_core_running(bound_port0):
 
     assert read(model, OUTSTANDING_LIMIT) == 77
     assert read(model, REBIND_STATUS) == 2 << 16
+
+
+def test_core_reset_cuts_access_in_flight(bound_port0):
+    model = bound_port0
+    route_read = model.start_access(dpid_route_address(0x123 // 8))
+    limit_write = model.start_access(OUTSTANDING_LIMIT, 100)
+    id_read = model.start_access(ID)
+
+    # One clk cycle of rst_n is enough
+    model.core_reset()
+    assert model.finish_access(route_read) == (0, SLVERR)
+    assert model.finish_access(limit_write) == SLVERR
+    assert model.finish_access(id_read) == (ID_VALUE, OKAY)
+    assert read(model, OUTSTANDING_LIMIT) == 240
+
+    model.core_reset_begin()
+    assert model.start_access(OUTSTANDING_LIMIT) is None
+    status_read = model.start_access(CORE_STATUS)
+    model.core_reset_end()
+    assert model.finish_access(status_read) == (1, OKAY)
+
+
+def test_register_reset_abandons_access(bound_port0):
+    model = bound_port0
+    write(model, OUTSTANDING_LIMIT, 77)
+    route_read = model.start_access(dpid_route_address(0x123 // 8))
+    model.register_reset()
+
+    # The next access gets its own data even if the old done comes later
+    limit_read = model.start_access(OUTSTANDING_LIMIT)
+    assert model.finish_access(limit_read) == (77, OKAY)
+    assert model.finish_access(route_read) is None
+    route_write = model.start_access(dpid_route_address(0x456 // 8), 0x3000_0000)
+    assert model.finish_access(route_write) == OKAY
+    assert model.lookup(0, region(0x10)).egress == 9
+    assert read(model, dpid_route_address(0x456 // 8)) == 0x3000_0000

@@ -1,0 +1,116 @@
+# ============================================================================
+# checks.mk : own sign-off checks on the final views of each level
+# ============================================================================
+
+# Included from the Makefile, with LEVEL, THREADS and the level's settings.
+# CHECK_ROOT holds LEVEL/final.{odb,v,gds} and final_{slow,fast}.spef for
+# every level. Each check prints PASS or FAIL lines and fails on a miss.
+
+CHECK_ROOT   ?= build
+CHECK_DIR    := $(CHECK_ROOT)/$(LEVEL)/checks
+FINAL_DB     := $(CHECK_ROOT)/$(LEVEL)/final.odb
+CHECK_ODBPY  := openroad -python -no_init -no_splash -exit
+STA          := sta -no_init -exit
+CHECK_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+# Before the clock tree is built, IDEAL_CLOCKS = 1 keeps the clocks ideal.
+IDEAL_CLOCKS ?= 0
+
+# A level without partitions of its own is a partition, and its clock tree
+# is held to the partition's limits.
+IS_PARTITION := $(if $(BLOCKS),0,1)
+# Every session reads all the SRAM views that any level needs, and the
+# partitions' Liberty views come from the flow's own folders.
+CHECK_MACRO_LIBS := $(sort $(MACRO_LIBS) $(INNER_LIBS))
+
+.PHONY: scan-shift flat-timing clock-tree check-spares check-physical four-state \
+        own-checks flat-checks timing-sessions clock-sessions
+
+# ----------------------------------------------------------------------------
+# Scan shift and physical checks of one level
+# ----------------------------------------------------------------------------
+scan-shift:
+	@python3 scripts/scan_shift.py --level $(LEVEL) --final $(CHECK_ROOT) --work $(CHECK_DIR)/scan_shift \
+	  --threads $(THREADS)
+
+check-spares:
+	@$(CHECK_ODBPY) scripts/check_spares.py --db $(FINAL_DB) --level $(LEVEL) 2>&1 | grep -v 'memory leak'; \
+	  exit $${PIPESTATUS[0]}
+
+check-physical:
+	@$(CHECK_ODBPY) scripts/check_physical.py --db $(FINAL_DB) --level $(LEVEL) 2>&1 | grep -v 'memory leak'; \
+	  exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Timing and clock sessions
+# ----------------------------------------------------------------------------
+# A session is named LEVELS.CORNER: "flat" links the level with its
+# partitions, the level's own name uses the partitions' Liberty views, and a
+# partition's name times that partition alone. Sessions run side by side and
+# each leaves a verdict file, so one failure does not hide the others.
+CORNERS          := slow fast
+TIMING_SESSIONS  := $(foreach corner,$(CORNERS),$(if $(BLOCKS),flat.$(corner)) \
+                    $(foreach level,$(LEVEL) $(BLOCKS),$(level).$(corner)))
+CLOCK_SESSIONS   := $(foreach corner,$(CORNERS),$(if $(BLOCKS),flat,$(LEVEL)).$(corner))
+
+session_levels    = $(if $(filter flat,$(1)),$(LEVEL) $(BLOCKS),$(1))
+session_views     = $(if $(filter $(LEVEL),$(1)),$(foreach block,$(BLOCKS),build/$(block)/$(block)_$(2).lib))
+session_partition = $(if $(filter $(BLOCKS),$(1)),1,$(if $(filter $(LEVEL),$(1)),$(IS_PARTITION),0))
+
+define sta_session
+	@mkdir -p $(@D)
+	@env CORNER=$(subst .,,$(suffix $*)) LEVELS="$(call session_levels,$(basename $*))" \
+	  VIEW_LIBS="$(call session_views,$(basename $*),$(subst .,,$(suffix $*)))" \
+	  PARTITION=$(call session_partition,$(basename $*)) MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
+	  FINAL=$(CHECK_ROOT) REPORTS=$(@D) IDEAL_CLOCKS=$(IDEAL_CLOCKS) \
+	  $(STA) $(1) > $@.log 2>&1; \
+	  grep -E '^(PASS|FAIL|      )' $@.log > $@ || true; \
+	  grep -qE '^(PASS|FAIL)  ' $@ || echo "FAIL  $*: no verdict, see $@.log" >> $@
+endef
+
+$(CHECK_DIR)/timing/%.verdict: FORCE
+	$(call sta_session,scripts/flat_timing.tcl)
+
+$(CHECK_DIR)/clock/%.verdict: FORCE
+	$(call sta_session,scripts/clock_tree.tcl)
+
+timing-sessions: $(foreach session,$(TIMING_SESSIONS),$(CHECK_DIR)/timing/$(session).verdict)
+clock-sessions:  $(foreach session,$(CLOCK_SESSIONS),$(CHECK_DIR)/clock/$(session).verdict)
+
+# Verdicts in session order; the target fails on any FAIL line.
+define verdicts
+	@rm -f $(foreach session,$(2),$(CHECK_DIR)/$(1)/$(session).verdict)
+	@start=$$(date +%s); $(CHECK_MAKE) -j$(THREADS) $(1)-sessions; \
+	  cat $(foreach session,$(2),$(CHECK_DIR)/$(1)/$(session).verdict); \
+	  echo "      $(1) sessions: $$(( $$(date +%s) - start )) s, logs in $(CHECK_DIR)/$(1)"; \
+	  ! grep -q '^FAIL' $(foreach session,$(2),$(CHECK_DIR)/$(1)/$(session).verdict)
+endef
+
+flat-timing:
+	$(call verdicts,timing,$(TIMING_SESSIONS))
+
+clock-tree:
+	$(call verdicts,clock,$(CLOCK_SESSIONS))
+
+# ----------------------------------------------------------------------------
+# Four-state run of the top RTL
+# ----------------------------------------------------------------------------
+four-state:
+	@scripts/four_state.sh $(CHECK_DIR)/four_state
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+# Every check of a group runs, and the group fails if any did.
+own-checks:
+	@status=0; \
+	for check in scan-shift check-spares check-physical; do \
+	  $(CHECK_MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+flat-checks:
+	@status=0; \
+	for check in flat-timing clock-tree four-state; do \
+	  $(CHECK_MAKE) $$check || status=1; \
+	done; \
+	exit $$status
