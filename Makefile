@@ -10,6 +10,7 @@ B       := build/$(LEVEL)
 
 include flow/platform.mk
 include flow/$(LEVEL).mk
+include flow/checks.mk
 
 ADDER_ARCH   ?= sklansky
 ABC_LOAD_FF  ?= 3.9
@@ -34,7 +35,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 ODBPY    := openroad -python -no_init -no_splash -exit
 RUN      := flow/run.sh
 
-.PHONY: all synth floorplan pdn gpl place groute cts grt route final gds images abstract clean-level \
+.PHONY: all synth floorplan pdn gpl place groute cts grt route eco final gds images abstract clean-level \
         signoff bumps tcl ci-flow ci-checks check-floorplan check-floorplan-fault decoder-study model ci FORCE
 .DELETE_ON_ERROR:
 
@@ -73,6 +74,7 @@ ROUTE_G_FILES := flow/open.tcl flow/groute.tcl flow/report.tcl $(SDC_FUNC) $(BLO
 ROUTE_G_VARS := MIN_LAYER MAX_LAYER GRT_ITERATIONS
 ROUTE_D_FILES := flow/open.tcl flow/droute.tcl
 ROUTE_D_VARS := MIN_LAYER MAX_LAYER
+ECO_FILES    := flow/open.tcl flow/extract.tcl flow/eco.tcl $(SDC_FUNC) $(BLOCK_LIBS)
 FINAL_FILES  := flow/open.tcl flow/final.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
 GDS_FILES    := flow/gds.py $(BLOCK_GDS)
 
@@ -85,6 +87,7 @@ $(eval $(call stamp_rule,groute,$(GRT_FILES),$(GRT_VARS)))
 $(eval $(call stamp_rule,cts,$(CTS_FILES),$(CTS_VARS)))
 $(eval $(call stamp_rule,grt,$(ROUTE_G_FILES),$(ROUTE_G_VARS)))
 $(eval $(call stamp_rule,drt,$(ROUTE_D_FILES),$(ROUTE_D_VARS)))
+$(eval $(call stamp_rule,eco,$(ECO_FILES),MIN_LAYER MAX_LAYER))
 $(eval $(call stamp_rule,final,$(FINAL_FILES),FILL_CELLS))
 $(eval $(call stamp_rule,gds,$(GDS_FILES),SC_GDS GDS_ALLOW_EMPTY))
 
@@ -100,6 +103,7 @@ groute:    $(B)/reports/congestion.rpt
 cts:       $(B)/6_cts.odb
 grt:       $(B)/7_groute.odb
 route:     $(B)/8_route.odb
+eco:       $(B)/9_eco.odb
 final:     $(B)/final.odb
 gds:       $(B)/final.gds
 
@@ -138,11 +142,15 @@ $(B)/7_groute.odb: $(B)/6_cts.odb $(B)/.grt.sha
 $(B)/8_route.odb: $(B)/7_groute.odb $(B)/.drt.sha
 	$(RUN) 8_droute $(OPENROAD) flow/droute.tcl
 
-$(B)/final.odb: $(B)/8_route.odb $(B)/.final.sha
-	$(RUN) 9_final env STAGE=final $(OPENROAD) flow/final.tcl
+$(B)/9_eco.odb: $(B)/8_route.odb $(B)/.eco.sha
+	$(RUN) 9_1_extract $(OPENROAD) flow/extract.tcl
+	$(RUN) 9_2_eco $(OPENROAD) flow/eco.tcl
+
+$(B)/final.odb: $(B)/9_eco.odb $(B)/.final.sha
+	$(RUN) 10_final env STAGE=final $(OPENROAD) flow/final.tcl
 
 $(B)/final.gds: $(B)/final.odb $(B)/.gds.sha
-	$(RUN) 10_gds env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r flow/gds.py \
+	$(RUN) 11_gds env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r flow/gds.py \
 	  -rd def_file=$(B)/final.def -rd out=$@ -rd design=$(LEVEL) -rd lyt=$(LYT_FILE) \
 	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" \
 	  -rd gds_files="$(SC_GDS) $(BLOCK_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)'

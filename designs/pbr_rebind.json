@@ -61,7 +61,8 @@
       "+test=errors",
       "+test=interleave",
       "+test=config_load",
-      "+test=scenarios"
+      "+test=scenarios",
+      "+test=outstanding"
     ],
     "instance": "dut.u_rebind"
   },

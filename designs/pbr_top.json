@@ -66,7 +66,8 @@
       "+test=errors",
       "+test=interleave",
       "+test=config_load",
-      "+test=scenarios"
+      "+test=scenarios",
+      "+test=outstanding"
     ]
   },
   "spec": "doc/specification.rst",

@@ -476,20 +476,18 @@ The difference of the 8-bit issue and completion counts of a binding is
 exact while at most 255 of its decisions are outstanding, and a binding never
 has more outstanding decisions than its host port. The limit is therefore 255
 minus the requests that can still be issued after the port's count reaches
-it. These are listed in the following table.
+it. Section 5.3 of the Hatchery-PBR interface specification lists the places
+that hold such requests (the top port register, the slice request queue and
+the three issue registers) and shows that they hold at most 12 at once,
+because the queue and the issue registers never fill together. The reference
+model's search over the control states of one port's request path gives the
+same figure, and the testbench reaches it (run ``outstanding``, 252
+outstanding with the limit at 240).
 
-=============================================================  ========
-Place                                                          Requests
-=============================================================  ========
-Top host port register                                         2
-Slice request queue, which keeps a request until its check     8
-Issue events on the way to the count (slice output register,   3
-spine stage, controller input register)
-Accepted while ``host_stop`` travels back to ``host_ready``    2
-Total                                                          15
-=============================================================  ========
-
-The limit is 255 - 15 = 240.
+With the limit at 240 a binding has at most 252 decisions outstanding, 3
+below the 255 that the counts can hold. Each further register stage on the
+issue path adds one, so up to three could be added without lowering the
+limit.
 
 7.5 Completion rate
 -------------------

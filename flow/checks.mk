@@ -2,9 +2,9 @@
 # checks.mk : own sign-off checks on the final views of each level
 # ============================================================================
 
-# Included from the Makefile, with LEVEL, THREADS and the level's settings.
-# CHECK_ROOT holds LEVEL/final.{odb,v,gds} and final_{slow,fast}.spef for
-# every level. Each check prints PASS or FAIL lines and fails on a miss.
+# Included from the Makefile after the level's settings, whose BLOCKS name
+# the sessions. CHECK_ROOT holds LEVEL/final.{odb,v} and
+# final_{slow,fast}.spef for every level.
 
 CHECK_ROOT   ?= build
 CHECK_DIR    := $(CHECK_ROOT)/$(LEVEL)/checks
@@ -94,8 +94,10 @@ clock-tree:
 # ----------------------------------------------------------------------------
 # Four-state run of the top RTL
 # ----------------------------------------------------------------------------
+FOUR_STATE_RTL ?= rtl
+
 four-state:
-	@scripts/four_state.sh $(CHECK_DIR)/four_state
+	@scripts/four_state.sh $(CHECK_DIR)/four_state $(FOUR_STATE_RTL)
 
 # ----------------------------------------------------------------------------
 # Groups

@@ -4,7 +4,7 @@
 
 set corners          {slow}
 set clock_tree_built 1
-set input_db         $::env(BUILD_DIR)/8_route.odb
+set input_db         $::env(BUILD_DIR)/9_eco.odb
 source flow/open.tcl
 
 set_propagated_clock [all_clocks]

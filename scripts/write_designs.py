@@ -34,6 +34,7 @@ RUNS = [
     "+test=interleave",
     "+test=config_load",
     "+test=scenarios",
+    "+test=outstanding",
 ]
 
 INSTANCE = {"pbr_slice": "dut.u_slice0", "pbr_rebind": "dut.u_rebind"}
@@ -45,7 +46,8 @@ def level_files(level):
 
 
 def bench_files():
-    files = sorted(glob.glob("tb/*.sv", root_dir=ROOT))
+    # The four-state check has a bench of its own, run by make four-state.
+    files = sorted(f for f in glob.glob("tb/*.sv", root_dir=ROOT) if not f.endswith("_xcheck_tb.sv"))
     packages = [f for f in files if f.endswith("_pkg.sv")]
     return packages + [f for f in files if f not in packages]
 

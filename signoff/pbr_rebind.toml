@@ -64,3 +64,18 @@ model = ["sim/fakeram7_256x34.v"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+
+# The rebind operation code has two values (write the shadow entry, set the
+# held flag), so its upper bit is always low; the field is two bits wide in
+# the partition interface to leave room for a third operation.
+[[allow]]
+what   = "constant_output"
+names  = ["rb_op[1]"]
+reason = "the rebind operation code uses only values 0 and 1 of its two-bit field"
+
+# No controller register holds data above bit 26 (STAGE_ENTRY), so the top
+# bits of the configuration write data are not read here.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the controller's widest register field ends at bit 26"

@@ -18,6 +18,7 @@ module pbr_tb;
   localparam int     CHANGES     = 8;
   localparam int     AXI_TIMEOUT = 4000;
   localparam longint NEVER       = 64'h3fff_ffff_ffff_ffff;
+  localparam int     PAST_LIMIT  = 12;
 
   // ==========================================================================
   // Design under test
@@ -264,11 +265,16 @@ module pbr_tb;
   longint      meet_new;
   bit          bound_reported [PORTS];
   longint      host_stall_cycles;
+  bit          dec_stop       [PORTS];
+  longint      outstanding_peak [PORTS];
 
   // --------------------------------------------------------------------------
   // Completion side
   // --------------------------------------------------------------------------
   report_t     report_queue [EGRESS][$];
+  bit          taken_log_on;
+  int          taken_stream [$];
+  longint      taken_cycle  [$];
   report_t     report_drive [EGRESS];
   bit          drive_valid  [EGRESS];
   int          cpl_delay_min;
@@ -284,6 +290,7 @@ module pbr_tb;
   // --------------------------------------------------------------------------
   int          core_state;
   int          core_reset_edges;
+  longint      core_fall_edge;
   longint      core_release_edge;
   longint      core_ready_edge;
   int          reg_state;
@@ -659,10 +666,17 @@ module pbr_tb;
     if (status == STATUS_OK) begin
       ok_count[port]++;
       binding_outstanding[port][binding]++;
+      if (ok_count[port] - done_count[port] > outstanding_peak[port]) outstanding_peak[port] = ok_count[port] - done_count[port];
+
+      // The 8-bit issue and completion counts alias beyond 255 decisions
+      if (ok_count[port] - done_count[port] > 255) begin
+        fail($sformatf("port %0d: %0d OK decisions outstanding, more than the 8-bit counts hold (binding %0d has %0d)",
+                       port, ok_count[port] - done_count[port], binding, binding_outstanding[port][binding]));
+      end
       if (ok_count[port] - done_count[port] > outstanding_bound && !bound_reported[port]) begin
         bound_reported[port] = 1;
-        fail_at_end($sformatf("port %0d: %0d OK decisions outstanding, above the limit %0d plus 15", port,
-                              ok_count[port] - done_count[port], outstanding_bound - 15));
+        fail_at_end($sformatf("port %0d: %0d OK decisions outstanding, above the limit %0d plus %0d", port,
+                              ok_count[port] - done_count[port], outstanding_bound - PAST_LIMIT, PAST_LIMIT));
       end
       report = '0;
       report.host = 3'(port);
@@ -700,7 +714,7 @@ module pbr_tb;
     batch_list_port.delete();
     batch_list_binding.delete();
     batch_old_outstanding = 0;
-    outstanding_bound = 255;
+    outstanding_bound = 240 + PAST_LIMIT;
     model_ecc_inject = '0;
     model_dec_error = '0;
     model_dropped = 0;
@@ -759,6 +773,7 @@ module pbr_tb;
       if (core_state != 1) begin
         core_state = 1;
         core_reset_edges = 0;
+        core_fall_edge = cycle;
         reset_core_model();
         /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) probe_log[h].delete();
       end
@@ -768,7 +783,8 @@ module pbr_tb;
       core_release_edge = cycle;
     end
 
-    if (core_state == 1 && core_reset_edges <= 2) begin
+    // The port registers see the reset one edge after the pin, even after a one-cycle pulse
+    if (core_state != 0 && cycle < core_fall_edge + 2) begin
       /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
         if (host_valid[h] && host_ready[h]) void'(source_queue[h].pop_front());
       end
@@ -826,6 +842,10 @@ module pbr_tb;
         if (cpl_valid[e] && !cpl_ready[e]) cpl_stall_cycles++;
         if (cpl_valid[e] && cpl_ready[e]) begin
           report = report_drive[e];
+          if (taken_log_on) begin
+            taken_stream.push_back(e);
+            taken_cycle.push_back(cycle);
+          end
           drive_valid[e] = 0;
           if (report.bogus) begin
             model_dropped++;
@@ -873,7 +893,9 @@ module pbr_tb;
 
     // Decision backpressure
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
-      if (ready_mode == 0) begin
+      if (dec_stop[h]) begin
+        dec_ready[h] <= 1'b0;
+      end else if (ready_mode == 0) begin
         dec_ready[h] <= 1'b1;
       end else if (ready_mode == 1) begin
         dec_ready[h] <= ($urandom_range(99, 0) < ready_percent);
@@ -950,7 +972,7 @@ module pbr_tb;
       reg_state = 0;
     end
 
-    core_blocked = bench_armed && ((core_state == 1 && core_reset_edges >= 3) || (core_state == 2 && cycle < core_release_edge + 250));
+    core_blocked = bench_armed && core_state != 0 && cycle >= core_fall_edge + 4 && (core_state == 1 || cycle < core_release_edge + 250);
 
     // Stable responses
     if (monitor_b_wait && (!axil_bvalid || axil_bresp != monitor_bresp)) fail("write response changed or withdrawn before bready");
@@ -1477,6 +1499,8 @@ module pbr_tb;
     model_ecc_inject = '0;
   endfunction
 
+  int          batch_timeout;
+
   // Polls REBIND_STATUS until BUSY falls and checks the phase order and batch count
   task automatic wait_batch_done();
     logic [31:0] status;
@@ -1492,7 +1516,7 @@ module pbr_tb;
       if (int'(status[3:1]) < last_phase) fail($sformatf("REBIND_STATUS phase went back from %0d to %0d", last_phase, status[3:1]));
       last_phase = int'(status[3:1]);
       phases_seen[last_phase] = 1;
-      if (cycle > start + 40000) fail("rebind batch not finished after 40,000 cycles");
+      if (cycle > start + batch_timeout) fail($sformatf("rebind batch not finished after %0d cycles", batch_timeout));
     end
     if (status[3:1] != 3'd0) fail($sformatf("REBIND_STATUS idle with phase %0d", status[3:1]));
     close_batch(response_cycle);
@@ -1769,6 +1793,7 @@ module pbr_tb;
     late_failure = "";
     bench_armed = 0;
     max_cycles = 200_000;
+    batch_timeout = 40000;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     host_valid <= '0;
@@ -1793,6 +1818,7 @@ module pbr_tb;
     core_state = 0;
     reg_state = 0;
     core_reset_edges = 0;
+    core_fall_edge = NEVER;
     reg_reset_edges = 0;
     core_release_edge = NEVER;
     core_ready_edge = NEVER;
@@ -1813,6 +1839,7 @@ module pbr_tb;
     cpl_delay_min = 2;
     cpl_delay_max = 40;
     cpl_pause = 0;
+    taken_log_on = 0;
     decisions_total = 0;
     completions_total = 0;
     host_stall_cycles = 0;
@@ -1834,6 +1861,8 @@ module pbr_tb;
       stretch_state[h] = 0;
       decisions_port[h] = 0;
       bound_reported[h] = 0;
+      dec_stop[h] = 0;
+      outstanding_peak[h] = 0;
       last_latency[h] = 0;
       cpl_hold_port[h] = 0;
       /* verilator unroll_disable */ for (int b = 0; b < BINDINGS; b++) cpl_hold_binding[h][b] = 0;
@@ -2096,6 +2125,44 @@ module pbr_tb;
   // ==========================================================================
   // Run: core_reset
   // ==========================================================================
+  // rst_n low at one clk edge, or at four, starting with the edge between
+  // two reg_clk edges. Called at the falling clk edge after a reg_clk edge.
+  task automatic core_reset_pulse(int edges);
+    rst_n = 1'b0;
+    repeat (edges) settle();
+    rst_n = 1'b1;
+  endtask
+
+  // A core-side access accepted at the AXI port and cut by a core reset
+  // gets SLVERR, even from a reset that no reg_clk edge samples
+  task automatic core_reset_cuts_access();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          cut;
+    string       kind;
+
+    wait_quiet(4000);
+    /* verilator unroll_disable */ for (int write = 0; write < 2; write++) begin
+      /* verilator unroll_disable */ for (int edges = 1; edges <= 4; edges += 3) begin
+        /* verilator unroll_disable */ for (int offset = 0; offset < 3; offset++) begin
+          kind = $sformatf("%s cut %0d reg_clk cycles after its address by a %0d-cycle core reset", write ? "write" : "read", offset, edges);
+          if (write) axi_write_address(ADDR_OUTSTANDING_LIMIT, 32'd33, 4'hF, cut);
+          else axi_read_address(offset == 2 ? route_address(used_words[0]) : ADDR_OUTSTANDING_LIMIT, cut);
+          repeat (offset) begin
+            @(posedge reg_clk);
+            settle();
+          end
+          core_reset_pulse(edges);
+          if (write) axi_write_response(response);
+          else axi_read_response(data, response);
+          if (response != RESP_SLVERR) fail_at_end($sformatf("core register %s answered %0d, expected SLVERR", kind, response));
+          wait_core_ready();
+          reg_expect(ADDR_OUTSTANDING_LIMIT, 32'd240, $sformatf("OUTSTANDING_LIMIT after a %s", kind));
+        end
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     logic [1:0]  response;
@@ -2138,7 +2205,7 @@ module pbr_tb;
     rst_n = 1'b0;
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) cpl_hold_binding[h][bound_list[h][0]] = 0;
     axi_write_response(response);
-    $display("OUTSTANDING_LIMIT write in flight at the core reset answered %0d", response);
+    if (response != RESP_SLVERR) fail_at_end($sformatf("OUTSTANDING_LIMIT write in flight at the core reset answered %0d, expected SLVERR", response));
     reg_expect(ADDR_ID, ID_VALUE, "ID during core reset");
     reg_expect(ADDR_CORE_STATUS, 32'h0, "CORE_STATUS during core reset");
     wait_cycles(20);
@@ -2216,6 +2283,8 @@ module pbr_tb;
         end
       end
     end
+    wait_quiet(4000);
+    core_reset_cuts_access();
     finish_run();
   endtask
 
@@ -2267,6 +2336,12 @@ module pbr_tb;
     int          batches_before;
     int          port;
     int          binding;
+    int          word_a;
+    int          word_b;
+    logic [15:0] second;
+    logic [31:0] second_value;
+    logic [15:0] third;
+    logic [31:0] third_value;
 
     build_standard(5, 10, 0, 8);
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) traffic_percent(h, 70);
@@ -2299,6 +2374,79 @@ module pbr_tb;
     reg_reset_pulse(2);
     first_read_after_reset(ADDR_ID, data);
     if (data != ID_VALUE) fail("ID wrong after the register reset");
+
+    // DPID_ROUTE read waiting in slice 0 when a one-cycle register reset cuts it.
+    // The next read, offered with the release, and the one after it get their own data.
+    word_a = used_words[0];
+    word_b = used_words[1];
+    if (route_word(word_b) == route_word(word_a)) write_route_word(word_b, ~route_word(word_a), 0);
+    reg_write(ADDR_BATCH_COUNT, 32'h0AB);
+    traffic_period(0, 1);
+    traffic_period(1, 1);
+    /* verilator unroll_disable */ for (int kind = 0; kind < 3; kind++) begin
+      /* verilator unroll_disable */ for (int delay = 0; delay < 5; delay++) begin
+        case (kind)
+          0: begin
+            second = route_address(word_b);
+            second_value = route_word(word_b);
+            third = ADDR_BATCH_COUNT;
+            third_value = 32'h0AB;
+          end
+          1: begin
+            second = ADDR_BATCH_COUNT;
+            second_value = 32'h0AB;
+            third = route_address(word_a);
+            third_value = route_word(word_a);
+          end
+          default: begin
+            second = dec_address(2, 0, 0);
+            second_value = {8'h0, model_base[2][0]};
+            third = ADDR_BATCH_COUNT;
+            third_value = 32'h0AB;
+          end
+        endcase
+        if (second_value == route_word(word_a) || second_value == third_value) fail("bench: register values of the cut read are not distinct");
+        axi_read_address(route_address(word_a), cut);
+        repeat (delay) @(posedge reg_clk);
+        settle();
+        reg_reset_pulse(1);
+        first_read_after_reset(second, data);
+        if (data != second_value) begin
+          fail($sformatf("read of 0x%04h after a register reset cut a DPID_ROUTE read %0d reg_clk cycles after its address returned 0x%08h, expected 0x%08h (cut read 0x%08h)",
+                         second, delay, data, second_value, route_word(word_a)));
+        end
+        reg_read(third, data);
+        if (data != third_value) begin
+          fail($sformatf("second read 0x%04h after a register reset cut a DPID_ROUTE read returned 0x%08h, expected 0x%08h", third, data, third_value));
+        end
+      end
+    end
+
+    // A DPID_ROUTE write cut the same way, then a write of other data. The cut
+    // write is carried out with its own data or not at all, and only once.
+    word_a = 0;
+    while (model_route_set[8 * word_a]) word_a++;
+    reg_read(route_address(word_a), old_value);
+    /* verilator unroll_disable */ for (int delay = 0; delay < 4; delay++) begin
+      second_value = $urandom;
+      axi_write_address(route_address(word_a), second_value, 4'hF, cut);
+      repeat (delay) @(posedge reg_clk);
+      settle();
+      reg_reset_pulse(1);
+      reg_write(ADDR_BATCH_COUNT, ~second_value);
+      reg_read(route_address(word_a), data);
+      if (data != old_value && data != second_value) begin
+        fail($sformatf("DPID_ROUTE write cut %0d reg_clk cycles after its address stored 0x%08h, neither old 0x%08h nor written 0x%08h",
+                       delay, data, old_value, second_value));
+      end
+      $display("DPID_ROUTE write cut %0d reg_clk cycles after its address: %s", delay, data == old_value ? "not performed" : "performed");
+      wait_cycles(60);
+      reg_expect(route_address(word_a), data, "DPID_ROUTE some time after a cut write");
+      reg_expect(ADDR_BATCH_COUNT, (~second_value) & 32'h1FF, "BATCH_COUNT written after a cut DPID_ROUTE write");
+      old_value = data;
+    end
+    traffic_percent(0, 70);
+    traffic_percent(1, 70);
 
     // Commit command in flight
     /* verilator unroll_disable */ for (int delay = 0; delay < 4; delay++) begin
@@ -2400,7 +2548,7 @@ module pbr_tb;
     reg_write(ADDR_OUTSTANDING_LIMIT, 32'd250);
     reg_expect(ADDR_OUTSTANDING_LIMIT, 32'd240, "OUTSTANDING_LIMIT after writing 250");
     reg_write(ADDR_OUTSTANDING_LIMIT, 32'hFFFF_FF14);
-    outstanding_bound = 20 + 15;
+    outstanding_bound = 20 + PAST_LIMIT;
     reg_expect(ADDR_OUTSTANDING_LIMIT, 32'd20, "OUTSTANDING_LIMIT");
     cpl_hold_port[0] = 1;
     cpl_hold_port[5] = 1;
@@ -2410,7 +2558,7 @@ module pbr_tb;
     wait_cycles(300);
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h += 5) begin
       count = int'(ok_count[h] - done_count[h]);
-      if (count < 20 || count > 35) fail($sformatf("port %0d stopped with %0d outstanding, limit 20", h, count));
+      if (count < 20 || count > 20 + PAST_LIMIT) fail($sformatf("port %0d stopped with %0d outstanding, limit 20", h, count));
       if (accepted_count[h] != accepted_before[h]) fail($sformatf("port %0d kept accepting at the outstanding limit", h));
       if (host_ready[h]) fail($sformatf("port %0d host_ready high at the outstanding limit", h));
       $display("port %0d held at %0d outstanding with limit 20", h, count);
@@ -2424,7 +2572,7 @@ module pbr_tb;
     wait_cycles(300);
 
     // Full limit with one port's completions held; the bound rises before the limit does
-    outstanding_bound = 255;
+    outstanding_bound = 240 + PAST_LIMIT;
     reg_write(ADDR_OUTSTANDING_LIMIT, 32'd240);
     cpl_hold_port[3] = 1;
     wait_cycles(1200);
@@ -2530,20 +2678,46 @@ module pbr_tb;
     check_counters();
   endtask
 
+  // ECC_COUNT of every slice against the model
+  task automatic expect_ecc_counts(string what);
+    logic [31:0] data;
+    /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
+      reg_read(16'(ADDR_ECC_COUNT + 4 * s), data);
+      if (!model_ecc_uncertain[s] && data != {16'(model_uncorrectable[s]), 16'(model_corrected[s])}) begin
+        fail($sformatf("%s: ECC_COUNT of slice %0d read 0x%08h, expected %0d uncorrectable and %0d corrected", what, s, data,
+                       model_uncorrectable[s], model_corrected[s]));
+      end
+    end
+  endtask
+
   task automatic test_ecc();
     int          targets [PORTS];
-    int          bits [8] = '{0, 13, 20, 26, 27, 31, 32, 33};
     logic [31:0] data;
 
     build_standard(4, 8, 0, 4);
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) targets[h] = spare_binding(h);
 
-    // Single errors in every field of the code word
-    /* verilator unroll_disable */ for (int i = 0; i < 8; i++) begin
-      ecc_round({8'b0, 1'b1, 6'(bits[i])}, targets);
-      ecc_lookups(3);
-      $display("single error in code word bit %0d: %0d corrected reads", bits[i], model_corrected[0] + model_corrected[1] + model_corrected[2] + model_corrected[3]);
+    // Single errors in every bit of the code word. The reserved bits of the
+    // entries are set: the code covers them and the lookup ignores them.
+    clear_batch_records();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      add_record(h, targets[h], fresh_entry(h, targets[h], 1) | 27'(random_range(1, 1023)));
     end
+    stage_records(0);
+    /* verilator unroll_disable */ for (int position = 0; position < 34; position++) begin
+      reg_write(ADDR_ECC_INJECT, {25'b0, 1'b1, 6'(position)});
+      model_ecc_inject = {8'b0, 1'b1, 6'(position)};
+      run_batch(PORTS, 0);
+      /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+        send_request(h, spare_address(h));
+        send_request(h, spare_address(h));
+      end
+      wait_quiet(4000);
+      expect_ecc_counts($sformatf("single error in code word bit %0d", position));
+    end
+    $display("single errors in all 34 code word bits: %0d corrected reads", model_corrected[0] + model_corrected[1] + model_corrected[2] + model_corrected[3]);
+    reg_expect(ADDR_ECC_INJECT, 32'h0, "ECC_INJECT after its batch");
+    ecc_lookups(2);
 
     // Catch-up writes carry the error too: another batch flips the banks
     ecc_round({8'b0, 1'b1, 6'd5}, targets);
@@ -2750,7 +2924,7 @@ module pbr_tb;
     response = master_response;
     data = master_rdata;
     if (response != RESP_OKAY || master_rresp != RESP_OKAY || data != 32'd100) fail($sformatf("read offered with a write returned %0d, expected the written 100", data));
-    outstanding_bound = 255;
+    outstanding_bound = 240 + PAST_LIMIT;
 
     // Commit with no records or more than 256
     reg_write(ADDR_BATCH_COUNT, 32'h0);
@@ -2793,14 +2967,602 @@ module pbr_tb;
     reg_expect(stage_address(0, 1), {16'b0, model_stage_key[0]}, "STAGE_KEY after a refused write");
     reg_expect(stage_address(5, 1), {16'b0, model_stage_key[5]}, "STAGE_KEY 5 after a refused write");
     reg_write(ADDR_OUTSTANDING_LIMIT, 32'd240);
+
+    // Staging, count and command writes meet the catch-up of a full batch.
+    // The binding in the last record keeps its new entry through the next batch.
+    port = 5;
+    binding = spare_binding(port);
+    random_batch(255);
+    add_record(port, binding, fresh_entry(port, binding, 1));
+    stage_records(0);
+    reg_write(ADDR_BATCH_COUNT, 32'd256);
+    open_batch(256);
+    reg_write(ADDR_REBIND_CTRL, 32'h1);
+    do begin
+      reg_read(ADDR_REBIND_STATUS, data);
+      if (!data[0]) fail("bench: the batch ended before its catch-up was seen");
+    end while (data[3:1] != 3'd6 && !failed);
+    reg_write_expect(stage_address(255, 0), {5'b0, make_entry(1, random_dpid(), 4'd9)}, 4'hF, RESP_SLVERR);
+    reg_write_expect(stage_address(255, 1), {16'b0, 8'(spare_binding(2)), 5'b0, 3'd2}, 4'hF, RESP_SLVERR);
+    reg_write_expect(ADDR_BATCH_COUNT, 32'd1, 4'hF, RESP_SLVERR);
+    reg_write_expect(ADDR_REBIND_CTRL, 32'h1, 4'hF, RESP_SLVERR);
+    reg_read(ADDR_REBIND_STATUS, data);
+    if (data[3:0] != {3'd6, 1'b1}) fail($sformatf("bench: REBIND_STATUS 0x%08h after the writes, the catch-up was left", data));
+    axi_read(stage_address(255, 0), data, response);
+    if (response != RESP_SLVERR) fail($sformatf("staging read during catch-up answered %0d, expected SLVERR", response));
+    reg_write_expect(stage_address(0, 1), {16'b0, 8'(spare_binding(2)), 5'b0, 3'd2}, 4'hF, RESP_SLVERR);
+    wait_batch_done();
+    reg_expect(ADDR_BATCH_COUNT, 32'd256, "BATCH_COUNT after a write during catch-up");
+    reg_expect(stage_address(255, 0), {5'b0, model_stage_entry[255]}, "STAGE_ENTRY after a write during catch-up");
+    reg_expect(stage_address(255, 1), {16'b0, model_stage_key[255]}, "STAGE_KEY after a write during catch-up");
+    reg_expect(stage_address(0, 1), {16'b0, model_stage_key[0]}, "STAGE_KEY 0 after a write during catch-up");
+    clear_batch_records();
+    add_record(2, spare_binding(2), fresh_entry(2, spare_binding(2), 1));
+    run_batch(1, 1);
+    /* verilator unroll_disable */ for (int i = 0; i < 6; i++) send_request(port, spare_address(port));
+    wait_quiet(4000);
+
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: outstanding
+  // ==========================================================================
+  task automatic expect_outstanding(string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    /* verilator unroll_disable */ for (int half = 0; half < 2; half++) begin
+      /* verilator unroll_disable */ for (int i = 0; i < 4; i++) expected[8 * i +: 8] = 8'(ok_count[4 * half + i] - done_count[4 * half + i]);
+      reg_read(half == 0 ? ADDR_OUTSTANDING_LO : ADDR_OUTSTANDING_HI, data);
+      if (data != expected) begin
+        fail($sformatf("%s: OUTSTANDING_%s read 0x%08h, expected 0x%08h", what, half == 0 ? "LO" : "HI", data, expected));
+      end
+    end
+  endtask
+
+  function automatic int outstanding_field(logic [31:0] low, logic [31:0] high, int port);
+    return (port < 4) ? int'(low[8 * port +: 8]) : int'(high[8 * (port - 4) +: 8]);
+  endfunction
+
+  task automatic read_port_outstanding(int port, output int count);
+    logic [31:0] data;
+    reg_read(port < 4 ? ADDR_OUTSTANDING_LO : ADDR_OUTSTANDING_HI, data);
+    count = int'(data[8 * (port % 4) +: 8]);
+  endtask
+
+  // Error decisions are not issued: the counts stay, the port never stops on
+  // them and a rebind of the binding drains at once.
+  task automatic error_decisions();
+    logic [51:0] address [PORTS][3];
+    int          binding [PORTS][3];
+    string       names [3] = '{"UNBOUND", "NO_HIT", "ECC"};
+    logic [1:0]  codes [3] = '{STATUS_UNBOUND, STATUS_NO_HIT, STATUS_ECC};
+    longint      decided;
+    longint      start;
+
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      binding[h][0] = free_binding(h, 64);
+      binding[h][1] = 0;
+      binding[h][2] = free_binding(h, 160);
+      map_binding(h, DECODERS - 4, binding[h][0]);
+      map_binding(h, DECODERS - 3, binding[h][2]);
+      address[h][0] = address_in(h, DECODERS - 4);
+      address[h][1] = address_missing(h);
+      address[h][2] = address_in(h, DECODERS - 3);
+    end
+
+    // Bound entries with a double error
+    clear_batch_records();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) add_record(h, binding[h][2], fresh_entry(h, binding[h][2], 1));
+    stage_records(0);
+    reg_write(ADDR_ECC_INJECT, 32'h0000_4753);
+    model_ecc_inject = 15'h4753;
+    run_batch(PORTS, 0);
+
+    // A flood of errors at a limit of two
+    reg_write(ADDR_OUTSTANDING_LIMIT, 32'd2);
+    outstanding_bound = 2 + PAST_LIMIT;
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int i = 0; i < 96; i++) send_request(h, address[h][i % 3]);
+    end
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) wait_decisions(h);
+    wait_quiet(2000);
+    expect_outstanding("after 96 error decisions on every port at a limit of 2");
+    reg_write(ADDR_OUTSTANDING_LIMIT, 32'd240);
+    outstanding_bound = 240 + PAST_LIMIT;
+
+    /* verilator unroll_disable */ for (int kind = 0; kind < 3; kind++) begin
+      decided = status_count[codes[kind]];
+      /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+        /* verilator unroll_disable */ for (int i = 0; i < 12; i++) send_request(h, address[h][kind]);
+      end
+      wait_quiet(4000);
+      if (status_count[codes[kind]] - decided != 12 * PORTS) fail($sformatf("bench: %0d %s decisions, expected %0d", status_count[codes[kind]] - decided, names[kind], 12 * PORTS));
+      expect_outstanding($sformatf("after %0d %s decisions", 12 * PORTS, names[kind]));
+
+      // The binding of the error decisions is rebound; nothing is outstanding on it
+      clear_batch_records();
+      /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) add_record(h, binding[h][kind], fresh_entry(h, binding[h][kind], 1));
+      stage_records(0);
+      start = cycle;
+      batch_timeout = 2000;
+      run_batch(PORTS, 0);
+      batch_timeout = 40000;
+      $display("rebind after %s decisions: %0d cycles", names[kind], cycle - start);
+      /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+        /* verilator unroll_disable */ for (int i = 0; i < 4; i++) send_request(h, address[h][kind]);
+      end
+      wait_quiet(4000);
+    end
+  endtask
+
+  // Every queue of the port fills toward one binding while its device sends no
+  // report. The count starts one below the limit, so everything already past
+  // host_ready is counted on top of it.
+  task automatic fill_toward_binding(int port);
+    int          binding;
+    logic [51:0] address;
+    int          issued;
+    int          accepted;
+    int          count;
+    int          peak;
+    int          release_count;
+    longint      taken;
+    longint      waited;
+
+    binding = spare_binding(port);
+    address = spare_address(port);
+    wait_quiet(4000);
+
+    // Decision port stalled from an empty count: how many are counted at once
+    cpl_hold_binding[port][binding] = 1;
+    dec_stop[port] = 1;
+    /* verilator unroll_disable */ for (int i = 0; i < 64; i++) send_request(port, address);
+    wait_cycles(300);
+    if (host_ready[port]) fail($sformatf("port %0d: host_ready high with the decision port stalled for 300 cycles", port));
+    read_port_outstanding(port, issued);
+    accepted = flight_queue[port].size();
+    $display("port %0d: decision port stalled, %0d requests accepted, %0d of them counted", port, accepted, issued);
+    dec_stop[port] = 0;
+    cpl_hold_binding[port][binding] = 0;
+    wait_quiet(4000);
+
+    // The same fill on top of a count of 239 - issued
+    cpl_hold_binding[port][binding] = 1;
+    /* verilator unroll_disable */ for (int i = 0; i < 239 - issued; i++) send_request(port, address);
+    wait_decisions(port);
+    dec_stop[port] = 1;
+    /* verilator unroll_disable */ for (int i = 0; i < 64; i++) send_request(port, address);
+    wait_cycles(300);
+    read_port_outstanding(port, count);
+    accepted = flight_queue[port].size();
+    dec_stop[port] = 0;
+    waited = 0;
+    while (flight_queue[port].size() != 0 && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail($sformatf("port %0d: accepted requests not decided", port));
+    end
+    taken = accepted_count[port];
+    wait_cycles(200);
+    if (accepted_count[port] != taken) fail($sformatf("port %0d: requests accepted above the outstanding limit", port));
+    peak = int'(ok_count[port] - done_count[port]);
+    $display("port %0d: %0d counted and %0d accepted at the stall, %0d OK decisions outstanding on binding %0d with limit 240",
+             port, count, accepted, peak, binding);
+    $display("FIGURE outstanding_peak %0d", peak);
+    if (peak - 240 > PAST_LIMIT) begin
+      fail_at_end($sformatf("port %0d: %0d decisions past the limit of 240, specified at most %0d", port, peak - 240, PAST_LIMIT));
+    end
+
+    // Commit must wait for every decision, so leave at most 256 outstanding
+    parked_reports.delete();
+    while (park_report(port, binding)) begin
+    end
+    if (parked_reports.size() != peak) fail($sformatf("bench: %0d reports parked, expected %0d", parked_reports.size(), peak));
+    cpl_hold_binding[port][binding] = 0;
+    release_count = (peak > 256) ? peak - 256 : 0;
+    /* verilator unroll_disable */ for (int i = 0; i < release_count; i++) begin
+      parked_reports[0].due_cycle = 0;
+      report_queue[i % EGRESS].push_back(parked_reports.pop_front());
+    end
+    wait_cycles(100);
+    clear_batch_records();
+    add_record(port, binding, fresh_entry(port, binding, 1));
+    start_batch(1);
+    expect_busy_for(300, 4, $sformatf("binding with %0d decisions outstanding", parked_reports.size()));
+    while (parked_reports.size() != 0) begin
+      parked_reports[0].due_cycle = 0;
+      report_queue[parked_reports.size() % EGRESS].push_back(parked_reports.pop_front());
+    end
+    wait_batch_done();
+    wait_quiet(4000);
+    outstanding_peak[port] = 0;
+  endtask
+
+  // Eight bindings in one counter row on every port, reached through one
+  // 8-way decoder
+  int          storm_row     [PORTS];
+  logic [51:0] storm_address [PORTS][8];
+
+  task automatic storm_setup();
+    int          decoder;
+    int          row;
+    bit          clash;
+    logic [23:0] base;
+
+    decoder = DECODERS - 2;
+    clear_batch_records();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      row = 31;
+      do begin
+        clash = 0;
+        /* verilator unroll_disable */ foreach (bound_list[h][i]) if (bound_list[h][i] / 8 == row) clash = 1;
+        if (clash) row--;
+      end while (clash);
+      storm_row[h] = row;
+      /* verilator unroll_disable */ for (int k = 0; k < 8; k++) add_record(h, 8 * row + k, fresh_entry(h, 8 * row + k, 1));
+    end
+    run_batch(8 * PORTS, 1);
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < 8; k++) model_slot[h][16 * decoder + k] = 8'(8 * storm_row[h] + k);
+      write_slot_row(h, 4 * decoder, slot_row(h, 4 * decoder), 0);
+      write_slot_row(h, 4 * decoder + 1, slot_row(h, 4 * decoder + 1), 0);
+      base = 24'(24'hB0_0000 + h * 24'h100);
+      write_decoder(h, decoder, base, base, 1, 4'd3, 3'd0);
+      /* verilator unroll_disable */ for (int k = 0; k < 8; k++) storm_address[h][k] = address_for_way(h, decoder, k);
+    end
+  endtask
+
+  // Reports planned for two cycles on every stream. The plan holds only if
+  // every stream takes its reports in their cycles.
+  task automatic send_burst(input bit planned [2][EGRESS], input report_t plan [2][EGRESS]);
+    report_t report;
+    int      taken;
+    longint  offset;
+    longint  base;
+    settle();
+    base = cycle;
+    /* verilator unroll_disable */ for (int c = 0; c < 2; c++) begin
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+        if (!planned[c][e]) continue;
+        report = plan[c][e];
+        report.due_cycle = base + c;
+        report_queue[e].push_back(report);
+      end
+    end
+    taken_stream.delete();
+    taken_cycle.delete();
+    taken_log_on = 1;
+    wait_cycles(40);
+    taken_log_on = 0;
+    taken = 0;
+    /* verilator unroll_disable */ foreach (taken_stream[i]) begin
+      offset = taken_cycle[i] - base - 1;
+      if (offset < 0 || offset > 1 || !planned[int'(offset) % 2][taken_stream[i]]) begin
+        fail($sformatf("completion stream %0d took a burst report at cycle %0d, planned for %0d or %0d", taken_stream[i], taken_cycle[i], base + 1, base + 2));
+      end
+      taken++;
+    end
+    /* verilator unroll_disable */ for (int c = 0; c < 2; c++) begin
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) if (planned[c][e]) taken--;
+    end
+    if (taken != 0) fail("completion streams did not take a burst in its two cycles after 40 idle cycles");
+  endtask
+
+  // Held reports come back in bursts of two cycles over all streams, more
+  // than a port has outstanding, so the rest are dropped. Within a burst the
+  // reports are checked in cycle and stream order, and the plan marks as
+  // dropped exactly those found at a count of zero.
+  task automatic report_storm(int bursts, int most, bit with_batch);
+    report_t     real_reports [PORTS][$];
+    report_t     report;
+    bit          planned [2][EGRESS];
+    report_t     plan    [2][EGRESS];
+    int          focus;
+    int          h;
+    int          count;
+
+    /* verilator unroll_disable */ for (int p = 0; p < PORTS; p++) begin
+      cpl_hold_port[p] = 1;
+      count = random_range(0, most);
+      /* verilator unroll_disable */ for (int i = 0; i < count; i++) send_request(p, storm_address[p][random_range(0, 7)]);
+    end
+    /* verilator unroll_disable */ for (int p = 0; p < PORTS; p++) wait_decisions(p);
+    parked_reports.delete();
+    /* verilator unroll_disable */ for (int p = 0; p < PORTS; p++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < 8; k++) begin
+        while (park_report(p, 8 * storm_row[p] + k)) begin
+        end
+      end
+      cpl_hold_port[p] = 0;
+    end
+    parked_reports.shuffle();
+    while (parked_reports.size() != 0) begin
+      report = parked_reports.pop_front();
+      real_reports[report.host].push_back(report);
+    end
+
+    // A drain that polls while the bursts arrive
+    if (with_batch) begin
+      clear_batch_records();
+      /* verilator unroll_disable */ for (int p = 0; p < PORTS; p += 3) add_record(p, 8 * storm_row[p] + random_range(0, 7), make_entry(1, random_dpid(), 4'(p)));
+      start_batch(batch_port.size());
+    end
+
+    /* verilator unroll_disable */ for (int burst = 0; burst < bursts && !failed; burst++) begin
+      focus = random_range(0, PORTS - 1);
+      /* verilator unroll_disable */ for (int c = 0; c < 2; c++) begin
+        /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+          planned[c][e] = (random_range(0, 99) < 80);
+          if (!planned[c][e]) continue;
+          h = (random_range(0, 1) == 0) ? focus : random_range(0, PORTS - 1);
+          if (real_reports[h].size() != 0) begin
+            report = real_reports[h].pop_front();
+          end else begin
+            report = '0;
+            report.host = 3'(h);
+            report.binding = 8'(8 * storm_row[h] + random_range(0, 7));
+            report.bogus = 1;
+          end
+          plan[c][e] = report;
+        end
+      end
+      send_burst(planned, plan);
+    end
+
+    // Reports left over come back in the usual way
+    /* verilator unroll_disable */ for (int p = 0; p < PORTS; p++) begin
+      while (real_reports[p].size() != 0) begin
+        report = real_reports[p].pop_front();
+        report.due_cycle = 0;
+        report_queue[random_range(0, EGRESS - 1)].push_back(report);
+      end
+    end
+    wait_quiet(4000);
+    if (with_batch) wait_batch_done();
+    expect_outstanding("after a storm of completion reports");
+    reg_expect(ADDR_DROPPED, 32'(model_dropped), "DROPPED after a storm of completion reports");
+    $display("report storm: %0d dropped reports in all so far", model_dropped);
+  endtask
+
+  // Every binding of the storm rows drains in one batch
+  task automatic drain_storm_rows();
+    int     order [$];
+    longint start;
+    /* verilator unroll_disable */ for (int i = 0; i < 8 * PORTS; i++) order.push_back(i);
+    order.shuffle();
+    clear_batch_records();
+    /* verilator unroll_disable */ foreach (order[i]) begin
+      add_record(order[i] / 8, 8 * storm_row[order[i] / 8] + order[i] % 8, fresh_entry(order[i] / 8, 8 * storm_row[order[i] / 8] + order[i] % 8, 1));
+    end
+    stage_records(0);
+    start = cycle;
+    batch_timeout = 6000;
+    run_batch(8 * PORTS, 0);
+    batch_timeout = 40000;
+    $display("batch of the %0d storm bindings: %0d cycles", 8 * PORTS, cycle - start);
+
+    // One poll for each drained record, so a count that runs ahead shows
+    if (cycle - start > 2000) fail_at_end($sformatf("batch of %0d drained records took %0d cycles, more than 2,000", 8 * PORTS, cycle - start));
+  endtask
+
+  // All streams report for one host port in two cycles, with the count at c,
+  // so the first c reports in cycle and stream order are taken and the rest
+  // dropped. The bytes of the dropped reports turn with c.
+  task automatic rank_sweep(int port);
+    bit      planned [2][EGRESS];
+    report_t plan    [2][EGRESS];
+    int      dropped_before;
+    dropped_before = model_dropped;
+    /* verilator unroll_disable */ for (int count = 0; count <= 2 * EGRESS; count++) begin
+      cpl_hold_port[port] = 1;
+      /* verilator unroll_disable */ for (int i = 0; i < count; i++) send_request(port, storm_address[port][random_range(0, 7)]);
+      wait_decisions(port);
+      parked_reports.delete();
+      /* verilator unroll_disable */ for (int k = 0; k < 8; k++) begin
+        while (park_report(port, 8 * storm_row[port] + k)) begin
+        end
+      end
+      cpl_hold_port[port] = 0;
+      if (parked_reports.size() != count) fail($sformatf("bench: %0d reports parked, expected %0d", parked_reports.size(), count));
+      /* verilator unroll_disable */ for (int c = 0; c < 2; c++) begin
+        /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+          planned[c][e] = 1;
+          if (EGRESS * c + e < count) begin
+            plan[c][e] = parked_reports.pop_front();
+          end else begin
+            plan[c][e] = '0;
+            plan[c][e].host = 3'(port);
+            plan[c][e].binding = 8'(8 * storm_row[port] + (e + count + 3 * c) % 8);
+            plan[c][e].bogus = 1;
+          end
+        end
+      end
+      send_burst(planned, plan);
+    end
+    wait_quiet(2000);
+    reg_expect(ADDR_DROPPED, 32'(model_dropped), $sformatf("DROPPED after two-cycle bursts of host port %0d", port));
+    if (model_dropped - dropped_before != EGRESS * (2 * EGRESS + 1)) fail("bench: rank sweep dropped count");
+  endtask
+
+  // The binding of the last issue event of the slice is rebound once its
+  // report is back, so a poll that counts a stale issue event never drains
+  task automatic rebind_last_issued(int port, int way);
+    wait_quiet(2000);
+    send_request(port, storm_address[port][way]);
+    wait_quiet(2000);
+    clear_batch_records();
+    add_record(port, 8 * storm_row[port] + way, fresh_entry(port, 8 * storm_row[port] + way, 1));
+    batch_timeout = 1000;
+    run_batch(1, 1);
+    batch_timeout = 40000;
+  endtask
+
+  // A drain poll must not take an issue count from the previous record. Both
+  // bindings are new: the first has no decision, the second one decision
+  // with its report held back, so a stale issue count of zero would match.
+  // The other port of the slice keeps every grant slot busy.
+  task automatic stale_poll(int port);
+    int first;
+    int second;
+    first = free_binding(port, 200);
+    second = free_binding(port, first + 1);
+    clear_batch_records();
+    add_record(port, second, fresh_entry(port, second, 1));
+    run_batch(1, 1);
+    map_binding(port, DECODERS - 5, second);
+    cpl_hold_binding[port][second] = 1;
+    send_request(port, address_in(port, DECODERS - 5));
+    wait_decisions(port);
+    clear_batch_records();
+    add_record(port, first, fresh_entry(port, first, 1));
+    add_record(port, second, fresh_entry(port, second, 1));
+    stage_records(0);
+    reg_write(ADDR_BATCH_COUNT, 32'd2);
+    open_batch(2);
+
+    // The reports of that traffic come late, so the completion polls find
+    // their merge idle and answer first
+    cpl_delay_min = 300;
+    cpl_delay_max = 400;
+    traffic_period(port ^ 1, 1);
+    wait_cycles(30);
+    reg_write(ADDR_REBIND_CTRL, 32'h1);
+    expect_busy_for(200, 4, "second record with a report held, the first drained");
+    traffic_off();
+    cpl_hold_binding[port][second] = 0;
+    wait_batch_done();
+    wait_quiet(4000);
+    cpl_delay_min = 2;
+    cpl_delay_max = 40;
+  endtask
+
+  // A limit of zero holds every port
+  task automatic limit_zero();
+    longint taken [PORTS];
+    wait_quiet(4000);
+    reg_write(ADDR_OUTSTANDING_LIMIT, 32'd0);
+    outstanding_bound = PAST_LIMIT;
+    wait_cycles(10);
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      taken[h] = accepted_count[h];
+      send_request(h, storm_address[h][0]);
+    end
+    wait_cycles(200);
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      if (accepted_count[h] != taken[h] || host_ready[h]) fail($sformatf("port %0d accepted a request with OUTSTANDING_LIMIT 0", h));
+    end
+    reg_write(ADDR_OUTSTANDING_LIMIT, 32'd240);
+    outstanding_bound = 240 + PAST_LIMIT;
+    wait_quiet(4000);
+  endtask
+
+  // DROPPED stops at 0xFFFF
+  task automatic dropped_saturation();
+    report_t report;
+    int      sent;
+    wait_quiet(4000);
+    reg_write(ADDR_DROPPED, 32'h0);
+    model_dropped = 0;
+    sent = 0;
+    while (sent < 65536 + 64 && !failed) begin
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+        if (report_queue[e].size() < 2) begin
+          report = '0;
+          report.host = 3'(random_range(0, PORTS - 1));
+          report.binding = 8'($urandom);
+          report.bogus = 1;
+          report_queue[e].push_back(report);
+          sent++;
+        end
+      end
+      @(posedge clk);
+    end
+    wait_quiet(4000);
+    reg_expect(ADDR_DROPPED, 32'h0000_FFFF, $sformatf("DROPPED after %0d dropped reports", sent));
+    reg_write(ADDR_DROPPED, 32'h0);
+    model_dropped = 0;
+    reg_expect(ADDR_DROPPED, 32'h0, "DROPPED cleared after saturation");
+  endtask
+
+  task automatic test_outstanding();
+    build_standard(4, 8, 0, 4);
+    error_decisions();
+    fill_toward_binding(1);
+    fill_toward_binding(6);
+    storm_setup();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) rank_sweep(h);
+    stale_poll(1);
+    stale_poll(6);
+    /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < 8; k++) rebind_last_issued(2 * s + k % 2, k);
+    end
+    report_storm(10, 24, 0);
+    drain_storm_rows();
+    report_storm(10, 40, 1);
+    report_storm(6, 4, 0);
+    drain_storm_rows();
+    limit_zero();
+    dropped_saturation();
     finish_run();
   endtask
 
   // ==========================================================================
   // Run: interleave
   // ==========================================================================
+  // Each decoder in turn alone on one port of every slice, through all 16 IW
+  // codes and all 8 granularities, with 16 distinct bindings in its slots
+  task automatic mode_sweep();
+    int          ports [4] = '{0, 3, 4, 7};
+    logic [23:0] base;
+    int          order [$];
+    int          h;
+
+    wait_quiet(20000);
+    /* verilator unroll_disable */ foreach (ports[p]) begin
+      /* verilator unroll_disable */ for (int d = 0; d < DECODERS; d++) begin
+        if (!model_enable[ports[p]][d]) continue;
+        model_enable[ports[p]][d] = 0;
+        reg_write(dec_address(ports[p], d, 2), decoder_control(ports[p], d));
+      end
+    end
+    /* verilator unroll_disable */ for (int d = 0; d < DECODERS; d++) begin
+      /* verilator unroll_disable */ foreach (ports[p]) begin
+        h = ports[p];
+        order.delete();
+        /* verilator unroll_disable */ for (int s = 0; s < 16; s++) order.push_back(s);
+        order.shuffle();
+        /* verilator unroll_disable */ for (int s = 0; s < 16; s++) model_slot[h][16 * d + s] = 8'(bound_list[h][order[s]]);
+        /* verilator unroll_disable */ for (int m = 0; m < 4; m++) write_slot_row(h, 4 * d + m, slot_row(h, 4 * d + m), 0);
+        base = 24'(24'hC0_0000 + 24'h100 * d + 24'h10 * h);
+        model_base[h][d] = base;
+        model_limit[h][d] = base + 24'd1;
+        reg_write(dec_address(h, d, 0), {8'h0, base});
+        reg_write(dec_address(h, d, 1), {8'h0, base + 24'd1});
+      end
+      /* verilator unroll_disable */ for (int mode = 0; mode < 16; mode++) begin
+        /* verilator unroll_disable */ foreach (ports[p]) begin
+          h = ports[p];
+          model_enable[h][d] = 1;
+          model_mode[h][d] = 4'(mode);
+          model_gran[h][d] = 3'(mode + d);
+          reg_write(dec_address(h, d, 2), decoder_control(h, d));
+          /* verilator unroll_disable */ for (int i = 0; i < 3; i++) begin
+            send_request(h, address_for_way(h, d, random_range(0, way_count(4'(mode)) - 1)));
+          end
+        end
+        wait_quiet(2000);
+      end
+      /* verilator unroll_disable */ foreach (ports[p]) begin
+        model_enable[ports[p]][d] = 0;
+        reg_write(dec_address(ports[p], d, 2), decoder_control(ports[p], d));
+      end
+    end
+  endtask
+
   task automatic test_interleave();
-    logic [3:0]  modes [10] = '{4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd8, 4'd9, 4'd10, 4'd6, 4'd15};
+    logic [3:0]  modes [16] = '{4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd8, 4'd9, 4'd10, 4'd6, 4'd15, 4'd5, 4'd7, 4'd11, 4'd12, 4'd13, 4'd14};
+    logic [3:0]  mode;
     int          hits [PORTS][DECODERS][16];
     logic [23:0] base;
     logic [51:0] address;
@@ -2821,26 +3583,29 @@ module pbr_tb;
     end
     run_batch(batch_port.size(), 1);
 
-    // Every mode on every port with a granularity that moves with the port
+    // Every mode on every port with a granularity that moves with the port.
+    // The first ten decoders keep their modes, the next six rotate over the
+    // ports through the 1-way codes and the rest.
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
-      /* verilator unroll_disable */ for (int d = 0; d < 10; d++) begin
+      /* verilator unroll_disable */ for (int d = 0; d < 16; d++) begin
+        mode = (d < 10) ? modes[d] : modes[(d + 3 * h) % 16];
         if (d % 3 == 0) base = 24'hFFFF00 - 24'(h * 24'h100 + d * 24'h10);
         else base = 24'(h * 24'h1_0000 + d * 24'h100 + random_range(0, 15));
-        model_mode[h][d] = modes[d];
+        model_mode[h][d] = mode;
         model_gran[h][d] = 3'((h + 3 * d) % 8);
         order.delete();
         /* verilator unroll_disable */ for (int s = 0; s < 16; s++) order.push_back(s);
         order.shuffle();
         /* verilator unroll_disable */ for (int s = 0; s < 16; s++) model_slot[h][16 * d + s] = 8'(bound_list[h][order[s]]);
-        /* verilator unroll_disable */ for (int m = 0; m < (way_count(modes[d]) + 3) / 4; m++) write_slot_row(h, 4 * d + m, slot_row(h, 4 * d + m), 0);
-        write_decoder(h, d, base, base + 24'(d % 3), 1, modes[d], model_gran[h][d]);
+        /* verilator unroll_disable */ for (int m = 0; m < (way_count(mode) + 3) / 4; m++) write_slot_row(h, 4 * d + m, slot_row(h, 4 * d + m), 0);
+        write_decoder(h, d, base, base + 24'(d % 3), 1, mode, model_gran[h][d]);
       end
     end
 
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
-      /* verilator unroll_disable */ for (int d = 0; d < 10; d++) begin
+      /* verilator unroll_disable */ for (int d = 0; d < 16; d++) begin
         /* verilator unroll_disable */ for (int w = 0; w < 16; w++) hits[h][d][w] = 0;
-        /* verilator unroll_disable */ for (int w = 0; w < way_count(modes[d]); w++) begin
+        /* verilator unroll_disable */ for (int w = 0; w < way_count(model_mode[h][d]); w++) begin
           /* verilator unroll_disable */ for (int i = 0; i < 2; i++) begin
             address = address_for_way(h, d, w);
             send_request(h, address);
@@ -2851,12 +3616,12 @@ module pbr_tb;
         send_request(h, {model_base[h][d], 28'($urandom)});
         send_request(h, {model_limit[h][d], 28'($urandom)});
       end
-      /* verilator unroll_disable */ for (int i = 0; i < 16; i++) send_request(h, address_in(h, random_range(0, 9)));
+      /* verilator unroll_disable */ for (int i = 0; i < 16; i++) send_request(h, address_in(h, random_range(0, 15)));
     end
     wait_quiet(20000);
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
-      /* verilator unroll_disable */ for (int d = 0; d < 10; d++) begin
-        /* verilator unroll_disable */ for (int w = 0; w < way_count(modes[d]); w++) begin
+      /* verilator unroll_disable */ for (int d = 0; d < 16; d++) begin
+        /* verilator unroll_disable */ for (int w = 0; w < way_count(model_mode[h][d]); w++) begin
           if (hits[h][d][w] == 0) fail($sformatf("bench: way %0d of port %0d decoder %0d not reached", w, h, d));
         end
       end
@@ -2865,8 +3630,8 @@ module pbr_tb;
     // Random traffic over all modes, and every granularity on one decoder
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
       pool[h].delete();
-      /* verilator unroll_disable */ for (int d = 0; d < 10; d++) begin
-        /* verilator unroll_disable */ for (int i = 0; i < 6; i++) pool[h].push_back(address_in(h, d));
+      /* verilator unroll_disable */ for (int d = 0; d < 16; d++) begin
+        /* verilator unroll_disable */ for (int i = 0; i < 4; i++) pool[h].push_back(address_in(h, d));
       end
       traffic_period(h, 2);
     end
@@ -2897,6 +3662,7 @@ module pbr_tb;
       end
       wait_quiet(5000);
     end
+    mode_sweep();
     finish_run();
   endtask
 
@@ -3225,6 +3991,7 @@ module pbr_tb;
       "interleave":   test_interleave();
       "config_load":  test_config_load();
       "scenarios":    test_scenarios();
+      "outstanding":  test_outstanding();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed && late_failure != "") fail(late_failure);

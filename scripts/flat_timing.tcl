@@ -1,0 +1,170 @@
+# ============================================================================
+# flat_timing.tcl : one-corner OpenSTA session over final netlists
+# ============================================================================
+
+# Run with: sta -no_init -exit scripts/flat_timing.tcl, from make flat-timing.
+# LEVELS names the top first and then the partitions linked into it flat;
+# with one level, partitions come from their Liberty views (VIEW_LIBS).
+
+set corner  $::env(CORNER)
+set levels  $::env(LEVELS)
+set top     [lindex $levels 0]
+set final   $::env(FINAL)
+set label   [expr {[llength $levels] > 1 ? "flat $top" : $top}]
+
+proc fail {message} {
+  puts "FAIL  $::label $::corner: $message"
+  exit 1
+}
+
+proc need {path} {
+  if {![file readable $path]} {
+    fail "missing file $path"
+  }
+  return $path
+}
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+# Standard cells first, so that times are in ps and loads in fF
+suppress_msg 1212
+set libraries [expr {$corner eq "slow" ? $::env(LIBS_SLOW) : $::env(LIBS_FAST)}]
+foreach library [concat $libraries $::env(MACRO_LIBS) $::env(VIEW_LIBS)] {
+  if {[catch {read_liberty [need $library]} message]} {
+    fail "cannot read $library: $message"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+foreach level $levels {
+  if {[catch {read_verilog [need [file join $final $level final.v]]} message]} {
+    fail "cannot read $level netlist: $message"
+  }
+}
+if {![link_design $top]} {
+  fail "cannot link $top"
+}
+
+# Each partition copy takes its level's parasitics under its instance path.
+proc read_parasitics {levels} {
+  foreach level $levels {
+    set spef [need [file join $::final $level final_$::corner.spef]]
+    if {$level eq $::top} {
+      read_spef $spef
+      continue
+    }
+    foreach instance [get_cells -hierarchical -filter "ref_name == $level" *] {
+      read_spef -path [get_full_name $instance] $spef
+    }
+  }
+}
+if {[catch {read_parasitics $levels} message]} {
+  fail "cannot read parasitics: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The SDC measures port budgets from the propagated tree. A load that it sets
+# after the parasitics is only timed once they are read again. Before the
+# tree is built (IDEAL_CLOCKS = 1), clocks stay ideal.
+set ideal [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"}]
+set clock_tree_built [expr {!$ideal}]
+if {[catch {read_sdc [need constraints/$top.func.sdc]} message]} {
+  fail "cannot read constraints: $message"
+}
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
+
+# The partitions' constraints give the macros, which have only a typical
+# view, twice the derate of other cells. Flat, the top's constraints must do
+# the same.
+set macro_cells [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
+if {[llength $macro_cells] > 0} {
+  set_timing_derate -early 0.90 -cell_delay $macro_cells
+  set_timing_derate -late  1.10 -cell_delay $macro_cells
+}
+read_parasitics $top
+
+# A driver with loads and no parasitics means a netlist and SPEF that do not
+# belong together. Nets across a partition's edge are annotated in two
+# pieces, and the timer counts those as partial.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set bare {}
+set partial 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+    if {$section ne "unannotated"} {
+      set partial $count
+    }
+    continue
+  }
+  set name [string trim $line]
+  if {$section eq "unannotated" && $name ne ""} {
+    # A port's net carries the port's name in these netlists.
+    set driver [get_pins -quiet $name]
+    set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : [get_nets -quiet $name]}]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > 0} {
+      lappend bare $name
+    }
+  }
+}
+if {[llength $bare] > 0} {
+  fail "[llength $bare] loaded drivers without parasitics, first [lindex $bare 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+# Setup at the slow corner, hold at the fast one. Paths that cross a
+# partition boundary are also reported on their own.
+set side      [expr {$corner eq "slow" ? "max" : "min"}]
+set check     [expr {$corner eq "slow" ? "setup" : "hold"}]
+set worst     [worst_slack -$side]
+set total     [total_negative_slack -$side]
+set failing   [sta::endpoint_violation_count $side]
+
+set partitions [get_cells -quiet -filter "ref_name =~ pbr_*" *]
+set crossing ""
+if {[llength $partitions] > 0} {
+  set boundary [get_pins -of_objects $partitions -filter "direction != internal"]
+  set paths [find_timing_paths -through $boundary -path_delay $side -group_path_count 1]
+  if {[llength $paths] > 0} {
+    set crossing [sta::time_sta_ui [[lindex $paths 0] slack]]
+  }
+}
+
+set report [file join $::env(REPORTS) timing_[string map {" " _} $label]_$corner.txt]
+report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report
+if {$crossing ne ""} {
+  report_checks -through $boundary -path_delay $side -group_path_count 3 \
+    -format full_clock_expanded -digits 1 >> $report
+}
+
+set figure [format "%s WNS %.1f ps, TNS %.1f ps, %d endpoints failing" $check $worst $total $failing]
+append figure ", $partial drivers partly annotated"
+if {$crossing ne ""} {
+  append figure [format ", worst across partitions %.1f ps" $crossing]
+}
+if {$ideal} {
+  append figure ", ideal clocks"
+}
+# A session that goes on to other checks prints the figure alone.
+set verdict [expr {$worst >= 0.0 ? "PASS" : "FAIL"}]
+if {[info exists keep_session]} {
+  puts "      $label $corner: $figure"
+} else {
+  puts "$verdict  $label $corner: $figure"
+  if {$verdict eq "FAIL"} {
+    exit 1
+  }
+}
