@@ -69,9 +69,9 @@ PLACE_VARS   := MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT
 GRT_FILES    := flow/open.tcl flow/congestion.tcl
 GRT_VARS     := MIN_LAYER MAX_LAYER GRT_ITERATIONS
 CTS_FILES    := flow/open.tcl flow/cts.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
-CTS_VARS     := MIN_LAYER MAX_LAYER
+CTS_VARS     := MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT
 ROUTE_G_FILES := flow/open.tcl flow/groute.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
-ROUTE_G_VARS := MIN_LAYER MAX_LAYER GRT_ITERATIONS
+ROUTE_G_VARS := MIN_LAYER MAX_LAYER GRT_ITERATIONS DPL_MAX_DISPLACEMENT
 ROUTE_D_FILES := flow/open.tcl flow/droute.tcl
 ROUTE_D_VARS := MIN_LAYER MAX_LAYER
 ECO_FILES    := flow/open.tcl flow/extract.tcl flow/eco.tcl $(SDC_FUNC) $(BLOCK_LIBS)
@@ -87,7 +87,7 @@ $(eval $(call stamp_rule,groute,$(GRT_FILES),$(GRT_VARS)))
 $(eval $(call stamp_rule,cts,$(CTS_FILES),$(CTS_VARS)))
 $(eval $(call stamp_rule,grt,$(ROUTE_G_FILES),$(ROUTE_G_VARS)))
 $(eval $(call stamp_rule,drt,$(ROUTE_D_FILES),$(ROUTE_D_VARS)))
-$(eval $(call stamp_rule,eco,$(ECO_FILES),MIN_LAYER MAX_LAYER))
+$(eval $(call stamp_rule,eco,$(ECO_FILES),MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT))
 $(eval $(call stamp_rule,final,$(FINAL_FILES),FILL_CELLS))
 $(eval $(call stamp_rule,gds,$(GDS_FILES),SC_GDS GDS_ALLOW_EMPTY))
 

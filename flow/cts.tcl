@@ -104,7 +104,11 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 repair_clock_nets
-detailed_placement
+if {$::env(DPL_MAX_DISPLACEMENT) ne ""} {
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+} else {
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -117,7 +121,11 @@ repair_design
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 8
-detailed_placement
+if {$::env(DPL_MAX_DISPLACEMENT) ne ""} {
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+} else {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -48,7 +48,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+if {$::env(DPL_MAX_DISPLACEMENT) ne ""} {
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+} else {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

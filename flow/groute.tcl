@@ -34,7 +34,11 @@ repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 5
-detailed_placement
+if {$::env(DPL_MAX_DISPLACEMENT) ne ""} {
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+} else {
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 global_route -start_incremental
