@@ -29,13 +29,13 @@ export THREADS RTL_FILES MACROS MACRO_LEFS MACRO_LIBS INNER_LIBS BLOCK_LEFS BLOC
 export ADDER_ARCH ABC_LOAD_FF SDC_FUNC SDC_SHIFT
 export CORE_UTILIZATION UTIL_TOLERANCE ASPECT_RATIO CORE_MARGIN_UM MACRO_HALO_UM
 export DPID_CHANNEL_UM MACRO_ROW_MIN_UM MIN_LAYER MAX_LAYER SUPPLY_PIN_LAYER PIN_LAYER_H PIN_LAYER_V
-export SCAN_CHAINS SCAN_DOMAINS DPL_MAX_DISPLACEMENT GRT_ITERATIONS PLACE_DENSITY NAMED_PATHS CELL_ESTIMATE
+export SCAN_CHAINS SCAN_DOMAINS CTS_ARGS DPL_MAX_DISPLACEMENT GRT_ITERATIONS PLACE_DENSITY NAMED_PATHS CELL_ESTIMATE
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 ODBPY    := openroad -python -no_init -no_splash -exit
 RUN      := flow/run.sh
 
-.PHONY: all synth floorplan pdn gpl place groute cts grt route eco final gds images abstract clean-level \
+.PHONY: all synth floorplan pdn gpl place groute cts grt route eco final gds images layout-image abstract clean-level \
         signoff bumps tcl ci-flow ci-checks check-floorplan check-floorplan-fault decoder-study model ci FORCE
 .DELETE_ON_ERROR:
 
@@ -69,7 +69,7 @@ PLACE_VARS   := MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT
 GRT_FILES    := flow/open.tcl flow/congestion.tcl
 GRT_VARS     := MIN_LAYER MAX_LAYER GRT_ITERATIONS
 CTS_FILES    := flow/open.tcl flow/cts.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
-CTS_VARS     := MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT
+CTS_VARS     := MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT CTS_ARGS
 ROUTE_G_FILES := flow/open.tcl flow/groute.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
 ROUTE_G_VARS := MIN_LAYER MAX_LAYER GRT_ITERATIONS DPL_MAX_DISPLACEMENT
 ROUTE_D_FILES := flow/open.tcl flow/droute.tcl
@@ -181,6 +181,13 @@ $(B)/.floorplan.sha $(B)/.gpl.sha $(B)/.place.sha: $(BLOCK_LEFS) $(BLOCK_LIBS)
 # Pictures
 # ----------------------------------------------------------------------------
 images: $(B)/reports/placement.png $(B)/reports/congestion.png
+
+# The routed layout, drawn from the final GDS
+layout-image: $(B)/reports/layout.png
+
+$(B)/reports/layout.png: $(B)/final.gds flow/layout_image.py
+	$(RUN) 12_image_layout klayout -zz -r flow/layout_image.py \
+	  -rd gds=$(B)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@
 
 $(B)/reports/placement.png: $(B)/5_place.odb flow/image.py
 	$(RUN) 7_image_place klayout -zz -r flow/image.py \

@@ -17,7 +17,7 @@ which both valid and ready are high. A source keeps valid and its payload
 stable until the transfer. Every top-level port is registered at the block
 boundary.
 
-All sizes below are for ``DECODERS_PER_PORT`` = 16, written D.
+All sizes below are for ``DECODERS_PER_PORT`` = 18, the built value, written D.
 
 2 Clocks and resets
 ===================
@@ -442,7 +442,10 @@ Address              Name                    Domain  Access  Fields
 0x0070               ECC_INJECT              core    RW      [5:0] BIT_A, [6] ENABLE_A, [13:8] BIT_B,
                                                              [14] ENABLE_B: code word bits inverted
                                                              in every shadow-bank write of the next
-                                                             batch, cleared when that batch ends
+                                                             batch, cleared when that batch ends. A
+                                                             write while BUSY is high is accepted and
+                                                             applies from the next shadow-bank write
+                                                             of the running batch
 0x1000 + 0x200h      DEC_BASE                core    RW      [23:0] base, address bits 51:28
 + 0x10d
 0x1004 + 0x200h      DEC_LIMIT               core    RW      [23:0] limit, address bits 51:28

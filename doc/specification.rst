@@ -41,7 +41,7 @@ Register reset                 ``reg_rst_n``, active low, synchronous to
 Modes                          ``func``, ``shift``
 Top port prefixes              ``host_`` (west), ``dec_`` (east), ``cpl_``
                                (south), ``axil_`` (north), ``scan_``
-Sizing parameter               ``DECODERS_PER_PORT``, 16 (range 8 to 32)
+Sizing parameter               ``DECODERS_PER_PORT``, 18 (range 8 to 32)
 Spine depth                    ``SPINE_STAGES``, 1
 =============================  =================================================
 
@@ -445,13 +445,13 @@ The interleave slot is {port, decoder, way} with up to 16 ways, and a row
 holds four 8-bit binding indices. The following table gives the use of the
 interleave SRAM.
 
-===========================================  ==========  ==========
-Item                                         D = 16      D = 32
-===========================================  ==========  ==========
-Slots (2 ports x D decoders x 16 ways)       512         1,024
-Rows (4 slots a row)                         128         256
-Share of the 256-row macro                   50%         100%
-===========================================  ==========  ==========
+===========================================  ==========  ==============  ==========
+Item                                         D = 16      D = 18 (built)  D = 32
+===========================================  ==========  ==============  ==========
+Slots (2 ports x D decoders x 16 ways)       512         576             1,024
+Rows (4 slots a row)                         128         144             256
+Share of the 256-row macro                   50%         56%             100%
+===========================================  ==========  ==============  ==========
 
 The other macros follow from their contents, as shown in the following
 table.

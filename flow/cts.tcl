@@ -35,12 +35,9 @@ puts "macro clock pins taken off: [llength $macro_clock_pins]"
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-# Clock wires are estimated on M5 (open.tcl), and a BUFx12 root with BUFx4 to
-# BUFx12 stages keeps the insertion delay well inside the partition's cap.
-clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
+# Clock wires are estimated on M5 (open.tcl). Buffers and balancing follow
+# the level (CTS_ARGS).
+clock_tree_synthesis {*}$::env(CTS_ARGS)
 
 # ----------------------------------------------------------------------------
 # Macro clock pins onto the register tree

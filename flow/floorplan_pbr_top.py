@@ -62,7 +62,26 @@ completion_y = south + height - rebind.getMaster().getHeight()
 completion_y -= (completion_y - core.yMin()) % row
 plan.append((rebind, centre_x, completion_y, "R0"))
 
+# A partition's pins lie on its own M4 and M5 tracks (pitch 0.048 um, offset
+# 0.012), and the router reaches no pin off the top's tracks. So each origin
+# moves onto that grid, by under one pitch, and a partition mirrored about x
+# is aligned by its far edge.
+pitch = round(0.048 * dbu)
+offset = round(0.012 * dbu)
+
+
+def on_grid(value, residue, upward):
+    if upward:
+        return value + (residue - value) % pitch
+    return value - (value - residue) % pitch
+
+
 for inst, x, y, orient in plan:
+    x = on_grid(x, 0, upward=False)
+    if orient == "MX":
+        y = on_grid(y, 2 * offset - inst.getMaster().getHeight(), upward=True)
+    else:
+        y = on_grid(y, 0, upward=False)
     inst.setOrient(orient)
     inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")

@@ -16,7 +16,7 @@ set design    $::env(DESIGN)
 # ----------------------------------------------------------------------------
 # Standard cells go first so that the SDC units are ps and fF. The macros
 # have only a typical view, which every corner reads. Hardened partitions
-# come with their own views (BLOCK_LIBS).
+# come with a view for each corner, and BLOCK_LIBS names the slow ones.
 # The kit's libraries carry timing groups on output pins, which STA ignores.
 suppress_message STA 1212
 
@@ -25,15 +25,24 @@ array set corner_libs [list \
   fast    $::env(LIBS_FAST) \
   typical $::env(LIBS_TYPICAL)]
 
+proc corner_views {corner} {
+  set views {}
+  foreach lib $::env(BLOCK_LIBS) {
+    lappend views [regsub {_slow\.lib$} $lib "_$corner.lib"]
+  }
+  return $views
+}
+
 if {[llength $corners] > 1} {
   define_corners {*}$corners
   foreach corner $corners {
-    foreach lib [concat $corner_libs($corner) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+    foreach lib [concat $corner_libs($corner) $::env(MACRO_LIBS) [corner_views $corner]] {
       read_liberty -corner $corner $lib
     }
   }
 } else {
-  foreach lib [concat $corner_libs([lindex $corners 0]) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+  set corner [lindex $corners 0]
+  foreach lib [concat $corner_libs($corner) $::env(MACRO_LIBS) [corner_views $corner]] {
     read_liberty $lib
   }
 }

@@ -47,6 +47,14 @@ SCAN_CHAINS      := 4
 SCAN_DOMAINS     := clk:0,1,2,3
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# A BUFx12 root with BUFx4 to BUFx12 stages keeps the insertion delay well
+# inside the partition's cap.
+CTS_ARGS         := -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                    -sink_clustering_enable
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 # Detailed placement search window in um (empty: the placer's own)

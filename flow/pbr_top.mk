@@ -50,6 +50,16 @@ SCAN_CHAINS      := 5
 SCAN_DOMAINS     := clk:0,1,2,3 reg_clk:4
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The root crosses the die to five partition pins and 66 port clock gates, so
+# it starts from a BUFx24 and may use BUFx16f and BUFx24 stages. Balancing
+# by levels gives the gated port registers as many stages as the rest.
+CTS_ARGS         := -root_buf BUFx24_ASAP7_75t_L \
+                    -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                    -sink_clustering_enable -balance_levels
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 # Detailed placement search window in um (empty: the placer's own)

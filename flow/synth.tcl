@@ -37,6 +37,10 @@ read_slang {*}$slang_args {*}$::env(SLANG_ARGS) {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Memories are mapped to flops word by word before synthesis, as the rtl
+# check reads them. Widened memories pack several words into one flop name.
+memory_map
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
