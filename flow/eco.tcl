@@ -85,9 +85,58 @@ dict for {name net} $changed_nets {
 puts "ECO: [dict size $changed_nets] nets to route again"
 global_route -end_incremental -allow_congestion
 
-detailed_route \
-  -output_drc $build_dir/reports/9_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) beside a
+# new cell, on a net that was not touched. The second attempt also routes
+# again every net of the cells within 3 um of a changed one.
+set failed [catch {
+  detailed_route \
+    -output_drc $build_dir/reports/9_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+} message]
+
+if {$failed} {
+  puts "ECO: detailed route stopped ($message), routing the neighbours' nets again"
+  set halo [expr {3 * [$block getDbUnitsPerMicron]}]
+  set areas {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  global_route -start_incremental
+  set neighbour_nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set neighbour_nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  dict for {name net} $neighbour_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $neighbour_nets] nets to route again"
+  global_route -end_incremental -allow_congestion
+  detailed_route \
+    -output_drc $build_dir/reports/9_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
 
 write_db $build_dir/9_eco.odb
