@@ -153,7 +153,8 @@ $(B)/final.gds: $(B)/final.odb $(B)/.gds.sha
 	$(RUN) 11_gds env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r flow/gds.py \
 	  -rd def_file=$(B)/final.def -rd out=$@ -rd design=$(LEVEL) -rd lyt=$(LYT_FILE) \
 	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" \
-	  -rd gds_files="$(SC_GDS) $(BLOCK_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)'
+	  -rd gds_files="$(SC_GDS) $(BLOCK_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd blocks="$(BLOCKS)"
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -176,6 +177,7 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
 
 $(B)/.floorplan.sha $(B)/.gpl.sha $(B)/.place.sha: $(BLOCK_LEFS) $(BLOCK_LIBS)
+$(B)/.gds.sha: $(BLOCK_GDS)
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -43,23 +43,51 @@ clock_tree_synthesis {*}$::env(CTS_ARGS)
 # Macro clock pins onto the register tree
 # ----------------------------------------------------------------------------
 # Each pin joins the leaf net whose driver lies nearest, so the SRAM is
-# clocked with the flops around it.
+# clocked with the flops around it. Only leaves that reach the clock port
+# through buffers alone qualify: a leaf behind a clock gate would stop the
+# SRAM's clock whenever that gate is off.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq ""} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc leaf_nets {block} {
   set leaves {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set driver ""
+    set driver [net_driver $net]
     set sinks 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
         incr sinks
       }
     }
-    if {$driver ne "" && $sinks > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver ne "" && $sinks > 0 && [string match BUF* [[$driver getMaster] getName]] && [ungated $net]} {
       lappend leaves [list $net $driver]
     }
   }

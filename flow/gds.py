@@ -4,6 +4,7 @@
 
 # Run as: klayout -zz -r flow/gds.py -rd def_file=DEF -rd out=GDS -rd design=NAME
 #         -rd lyt=LYT -rd lefs="LEF..." -rd gds_files="GDS..." -rd allow_empty=REGEX
+#         -rd blocks="PARTITION..."
 
 import re
 import sys
@@ -30,6 +31,19 @@ for cell in layout.each_cell():
         cell.clear()
 for path in gds_files.split():
     layout.read(path)
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# The DEF reader takes a mirrored partition's place from its layout, which is
+# still empty at that point, so it lands one height below its place. Each
+# partition is moved back until its box starts where the DEF puts it.
+for inst in layout.cell(design).each_inst():
+    if inst.cell.name in blocks.split():
+        placed = inst.trans.disp
+        box = inst.bbox()
+        inst.transform(pya.Trans(placed.x - box.left, placed.y - box.bottom))
+        print(f"partition {inst.cell.name} at {inst.dbbox()}")
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
