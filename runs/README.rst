@@ -5,12 +5,14 @@ Hatchery-PBR runs
 1 Run table
 ===========
 
-Every run below stopped at placement with a trial global route. Timing is
-at the SS corner (0.63 V, 100 C) with 5% late derates, 10% on the SRAMs'
-typical-only views, 30 ps of setup uncertainty, scan flops and clock gates
-in, and ideal clocks, so it is an estimate. The top's timing rests on the
-partitions' placed views. Hold, routing and DRC have not been run yet, so
-those columns read "not run". The runs are listed in the following table.
+Runs P1 to F3 stopped at placement with a trial global route. Their timing
+has ideal clocks and is an estimate, and the top's rests on the partitions'
+placed views. Runs R1 to R4 went on through the clock tree, routing, the
+ECO stage, fill and GDS, and their figures come from ``signoff run`` on the
+final database (setup at SS, hold at FF, extracted parasitics, 5% OCV).
+Timing is at the SS corner (0.63 V, 100 C) with 5% late derates, 10% on
+the SRAMs' typical-only views and 30 ps of setup uncertainty, with scan
+flops and clock gates in. The runs are listed in the following table.
 
 =====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
 Run    Level         Commit     Stage       WNS (ps)  TNS (ps)  Hold      Overflow   DRC        Die (um)
@@ -24,7 +26,23 @@ P6     pbr_rebind    c4b2c4b    placement   +1.0      0         not run   0     
 F1     pbr_slice     c4b2c4b    placement   +57.2     0         not run   0          not run    113.6 x 113.7
 F2     pbr_rebind    c4b2c4b    placement   +1.0      0         not run   0          not run    105.9 x 106.1
 F3     pbr_top       c4b2c4b    placement   +119.0    0         not run   0          not run    366.1 x 262.4
+R1     pbr_slice     356a718    GDS         +32.8     0         +6.2      0          0 (511     113.5 x 113.7
+                                                                                      router)
+R2     pbr_rebind    45c4da4    detailed    +4.3      0         +5.1      0          0 (router) 105.9 x 106.1
+                                route
+R3     pbr_rebind    356a718    GDS         +6.7      0         +7.7      0          0          105.9 x 106.1
+R4     pbr_top       2c9d202    GDS         -13.6     -82.4     -25.1     0          0           366.1 x 262.4
 =====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
+
+R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
+their views. At 2c9d202 the slice's tree stage differs (its SRAM clock
+fix), so the slice would not build as R1 did. R2's slack is the flow's own
+figure at global route. R2 was stopped in its ECO stage when the rtl check
+on its netlist showed the synthesis naming fault of the first full pass
+record, and R3 is the same controller synthesized again. DRC counts are the
+sign-off deck's judged markers (the deck's 14 rules that stock blocks break
+too are left out, as the sign-off notes say) or, where marked, the detailed
+router's own count. R4's hold figure is the worst over the corners (SS).
 
 The named paths of the final runs are given in the following table.
 
@@ -49,7 +67,11 @@ The runs that decided something have a record each:
 * ``top_congestion.rst``: the top's global-route overflow (P4 to P5).
 * ``completion_rate.rst``: the workload run's shortfall and the completion
   path (P3 to P6).
+* ``first_full_pass.rst``: the first routed runs and their sign-off (R1 to
+  R4), with the synthesis naming fault that R2 showed.
 
 ``reports/`` holds excerpts of the final runs' placement and congestion
-reports, and ``pictures/`` the placement pictures and the global-route
-congestion maps of the top, its channel and the slice's SRAM row.
+reports and of the R runs' sign-off reports, and ``pictures/`` the placement
+pictures, the global-route congestion maps of the top, its channel and the
+slice's SRAM row, and the routed layouts of the R runs drawn from their GDS
+(``make layout-image``).

@@ -18,3 +18,40 @@ pbr_rebind,setup_slack_ns,0.006674
 pbr_rebind,synth_cells,24262
 pbr_rebind,timed_endpoints,14142
 pbr_rebind,wire_length_um,172412
+pbr_slice,bench_completions_per_cycle,4.001
+pbr_slice,bench_drain_lookups_per_cycle,3.966
+pbr_slice,bench_latency_cycles,9
+pbr_slice,bench_lookups_per_cycle,4
+pbr_slice,bench_outstanding_peak,252
+pbr_slice,bench_steady_from_ns,9888
+pbr_slice,bench_steady_to_ns,20128
+pbr_slice,cell_area_um2,3989.25
+pbr_slice,core_area_um2,12410.4
+pbr_slice,die_area_um2,12896.3
+pbr_slice,excepted_endpoints,0
+pbr_slice,exceptions,2
+pbr_slice,hold_slack_ns,0.006234
+pbr_slice,period_ns,1
+pbr_slice,setup_slack_ns,0.03277
+pbr_slice,synth_cells,22078
+pbr_slice,timed_endpoints,21142
+pbr_slice,wire_length_um,156956
+pbr_top,bench_completions_per_cycle,4.001
+pbr_top,bench_drain_lookups_per_cycle,3.966
+pbr_top,bench_latency_cycles,9
+pbr_top,bench_lookups_per_cycle,4
+pbr_top,bench_outstanding_peak,252
+pbr_top,bench_steady_from_ns,9888
+pbr_top,bench_steady_to_ns,20128
+pbr_top,cell_area_um2,2447.69
+pbr_top,core_area_um2,93387.8
+pbr_top,die_area_um2,96084.5
+pbr_top,excepted_endpoints,0
+pbr_top,exceptions,2
+pbr_top,hold_slack_ns,-0.025126
+pbr_top,period_ns,1
+pbr_top,power_mw,6.81581
+pbr_top,setup_slack_ns,-0.013598
+pbr_top,synth_cells,7452
+pbr_top,timed_endpoints,14282
+pbr_top,wire_length_um,300491

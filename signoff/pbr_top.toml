@@ -136,3 +136,10 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+
+# The register block answers OKAY (00) or SLVERR (10) only, so bit 0 of
+# each response is always low.
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the register block gives only the OKAY and SLVERR responses, whose low bit is zero"

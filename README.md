@@ -8,44 +8,48 @@ traffic runs. It is built as four lookup slices (`pbr_slice`), one rebind
 controller (`pbr_rebind`) and a top (`pbr_top`) with the AXI4-Lite register
 block, the spine and the port registers.
 
-![Placed top level](runs/pictures/pbr_top_placement.png)
+![Routed top level](runs/pictures/pbr_top_layout.png)
 
-The design is at the trial-netlist stage: every level is placed at full size
-on its planned floorplan. It is not routed and not signed off.
+Every level has been taken through clock trees, routing, an ECO stage, fill
+and GDS, and through a whole `signoff run` (runs R1, R3 and R4 in
+[runs/README.rst](runs/README.rst), recorded in
+[runs/first_full_pass.rst](runs/first_full_pass.rst)). The design is not
+signed off: `signoff/pending` lists every check that misses, with its
+figure, and the open items below list the rest. The RTL is not frozen yet.
 
 ## Targets and results
 
 The table below gives each target of the specification against the latest
-measured figure. P and F runs are placement runs listed in
-[runs/README.rst](runs/README.rst), at the commit named there (c4b2c4b);
-B is `signoff run signoff/pbr_top.toml --only lock,design,bench` on the same
-RTL. Placement timing has ideal clocks and is an estimate; the top's rests
-on the partitions' placed views.
+measured figure. R runs are the routed runs of the run table, at the commit
+named there; sign-off figures come from `signoff run` on them, and own
+figures from `make own-checks` and `make LEVEL=pbr_top flat-checks`. Figures
+that rest on the SRAMs' typical-only views are estimates, as the sign-off
+notes say.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | WNS +57.2 ps slice, +1.0 ps controller, +119.0 ps top (placed) | F1, F2, F3 |
-| Decoder to interleave address | meets 1.0 GHz | +68.8 ps | F1 |
-| Counter loop in one cycle | meets 1.0 GHz | +189.5 ps | F2 |
-| Commit strobe to all slices | meets 1.0 GHz, equal stages | +565.8 ps, one spine stage to every slice | F3 |
-| Throughput | 4 lookups per cycle | 4.000 (completions 4.001) | B, workload |
-| Throughput during a drain | at least 3.9375 | 3.966 | B, workload |
-| Decision latency | at most 12 cycles | 9 | B, workload |
-| Cells per slice | 22,000 | 22,131 at synthesis, `DECODERS_PER_PORT` = 18 | [decoder study](runs/decoder_count.rst) |
-| Cells of the controller | 18,000 | 21,584 at synthesis, 24,314 placed after the R2 fix | F2 |
-| Cells of the top's own logic | 10,000 | 7,450 at synthesis | F3 |
-| SLVT share | at most 25% | 2.2% slice, 3.8% controller, 0.6% top | F1, F2, F3 |
-| Starting utilization | 53% slice, 52% controller | 52.9%, 51.9% | F1, F2 |
-| Outline | near square | slice 113.6 x 113.7 um, controller 105.9 x 106.1 um, top 366.1 x 262.4 um | F1, F2, F3 |
-| Centre channel | about 30 um, logic | 30.8 um, 40% of horizontal tracks | F3 |
-| Plain channels | at most 10 um | 7.8 um | F3 |
-| Global-route overflow | none | 0 at every level | F1, F2, F3 |
-| Routing layers | M1-M6 partitions, M1-M7 top | as set, checked by `check_floorplan.py` | F1, F2, F3 |
-| Insertion delay, skew | 350/595 ps, 80/100 ps | not run (no clock tree yet) | |
-| Hold at FF, 8 ps | met | not run | |
-| Static IR drop | 1.75% top, 0.75% partition | not run | |
-| Spare cells | 2% of instances | not placed yet | |
-| Sign-off | SIGNOFF PASS | not signed off | |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +32.8 ps slice, +6.7 ps controller, -13.6 ps top (13 completion inputs) | R1, R3, R4 |
+| Hold at FF, 8 ps uncertainty | met | hold slack +6.2 ps slice, +7.7 ps controller, -24.2 ps top (67 host and completion inputs) | R1, R3, R4 |
+| Throughput | 4 lookups per cycle | 4.000 (completions 4.001) | R3, bench workload |
+| Throughput during a drain | at least 3.9375 | 3.966 | R3, bench workload |
+| Decision latency | at most 12 cycles | 9 | R3, bench workload |
+| Cells per slice | 22,000 | 22,135 placed before scan repair, `DECODERS_PER_PORT` = 18 | R1 |
+| Cells of the controller | 18,000 | 24,262 at synthesis (1.35 times, within the 1.5 of the size check) | R3 |
+| Cells of the top's own logic | 10,000 | 7,452 at synthesis, 15,390 after the tree and repair | R4 |
+| SLVT share | at most 25% | 2.6% slice, 4.2% controller, 2.2% top | R1, R3, R4 |
+| Insertion delay | 350 ps partition, 595 ps top | 191.4 to 261.7 ps slice, 209.7 to 285.3 ps controller alone; 407.5 to 701.7 ps flat from the top's pin (missed) | own clock-tree script |
+| Clock skew | 80 ps partition, 100 ps block | 70.4 ps slice, 75.6 ps controller alone; 294.2 ps flat (missed), the controller 80.7 ps in the flat run | own clock-tree script |
+| Static IR drop | 0.75% partition, 1.75% top | controller 0.82% VDD and 0.96% VSS (missed); slice not measured, as R1's workload fails on its netlist; top 1.18% VDD and 0.67% VSS from the M9 bumps, an estimate since the partitions' views carry no power | R1, R3, R4 |
+| Power at TT, workload activity | reported | controller 75.5 mW; the top's own cells 6.8 mW, as the partitions' views carry no power; slice not measured (R1's workload fails) | R1, R3, R4 |
+| Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.45%), 1,332 top (8.50%), 9 kinds each, every logic cell within 15 um of each kind | `check-spares` |
+| Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 x 1,234 or 1,233 slice, 4 x 729 controller, 5 chains of 25,437 flops at the top | `scan-shift` |
+| Coverage | 90% of lines and branches | 100% lines and branches at every level, in CI | R1, R3, R4 and CI |
+| Mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 19 of 20, controller 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | R1, R3, R4 and CI |
+| Global-route overflow | none | 0 at every level | R1, R3, R4 |
+| DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level, on the windows the deck drew (36 of 144 slice, 36 of 121 controller, 200 of 999 top); the slice's ECO route left 511 markers of the router's own clock spacing rule | R1, R3, R4 |
+| Outline | near square | slice 113.5 x 113.7 um, controller 105.9 x 106.1 um, top 366.1 x 262.4 um | R1, R3, R4 |
+| Plain channels | at most 10 um | 2.03 um slice, 2.02 um controller, none at the top | `check-physical` |
+| Sign-off | SIGNOFF PASS | not signed off, see `signoff/pending` | |
 
 ## Documents
 
@@ -66,9 +70,10 @@ sign-off command; only its verdict SIGNOFF PASS is signed off.
 |---|---|
 | `signoff` | Sign-off checks, configured in `signoff/` |
 | Yosys (with `read_slang`) | Synthesis |
-| OpenROAD and OpenSTA | Floorplan, power grid, placement, timing |
-| Verilator | Testbench |
-| KLayout | Pictures |
+| OpenROAD and OpenSTA | Floorplan, power grid, placement, clock tree, routing, ECO, extraction, flat timing |
+| Verilator | Testbench, scan shift simulation |
+| Icarus Verilog | Four-state simulation of the top RTL |
+| KLayout | GDS merge and pictures |
 | Rumur | Murphi models (`make model`, outside CI) |
 | Python 3 with pytest | Reference model tests |
 
@@ -79,41 +84,54 @@ The ASAP7 kit and its macros are read where they are installed
 
 The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the reference model's tests, the sign-off function checks
-at every level (lock, design, bench, mutants), the slice flow through global
-placement with its checks, the plan checker against a planted fault, and
-`signoff run --early` at every level. A clean clone at commit 1b8a184 ran
-`.ci/run` in about 14 minutes on this machine.
+at every level (lock, design, bench, mutants, coverage), the slice flow
+through global placement with its checks, the plan checker against a
+planted fault, and `signoff run --early` at every level. A clean clone at commit 2c9d202 ran `.ci/run` in 22 minutes on this machine.
 
 | Command | Result |
 |---|---|
-| `make LEVEL=pbr_slice place` | Synthesis through detailed placement (also `synth`, `floorplan`, `pdn`, `gpl`) |
-| `make LEVEL=pbr_top place groute images` | The top on the partitions' placed views, with congestion map and pictures |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at every level and the own checks below |
+| `make LEVEL=pbr_slice gds` | One level to GDS (stages `synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`) |
+| `make LEVEL=pbr_top gds` | The top on the partitions' routed views, which are brought up to date first |
+| `make LEVEL=pbr_slice own-checks` | Scan shift simulation through every chain, spare cells, SLVT share, utilization and channels |
+| `make LEVEL=pbr_top flat-checks` | Flat timing and clock trees across the hierarchy, four-state simulation |
+| `make LEVEL=pbr_top layout-image` | Picture of the routed layout from the final GDS |
 | `make LEVEL=pbr_slice check-floorplan` | The placed level held to its floorplan and scan plan |
 | `make model` | Both Murphi models and their planted faults |
 | `make decoder-study` | Slice cell counts against `DECODERS_PER_PORT` |
 | `python3 -m pytest tests` | Reference model tests |
 
-Runs are pinned at four threads (`THREADS`). `build/` is where every result
-goes; make rebuilds each stage when the content of its inputs changes.
-`designs/*.json` are written by `scripts/write_designs.py`.
+Runs are pinned at four threads (`THREADS`); the R runs used `THREADS=6`
+for the partitions and `THREADS=10` for the top,
+and results repeat exactly only at one thread count. `build/` is where every
+result goes; make rebuilds each stage when the content of its inputs
+changes. `designs/*.json` are written by `scripts/write_designs.py`.
 
 ## Open items
 
 The design is not signed off. `signoff/pending` lists each check that has
-been run and misses, with its figure. What has not been run yet at all, and
-so is not yet in that list: clock trees, hold, routing, GDS, DRC and LVS,
-parasitic extraction and sign-off timing, power and IR drop, equivalence,
-gate-level simulation, coverage, spare cells and the scan shift simulation.
+been run and misses, with its figure and cause; the own checks that miss
+stand there too, under keys without a colon. In runs R1 to R4 these are: the slice's SRAM clock
+fault (equiv, rtl, gatesim, and so power and IR drop, which need its
+workload), fixed in the flow but not yet rebuilt; the controller's IR drop;
+the top's port-register clock skew and the setup, hold, flat insertion
+delay and skew that follow from it; clock slew at a few spare flops; and
+the top's tied-low controller output that reads as an unclocked crossing.
 
 Known weaknesses:
 
+- The top's clock tree is built by OpenROAD's tree builder, which balances
+  the top's 2,000 or so gated port registers against the partitions' view
+  latency only coarsely. An own trunk to the five partition pins and the 66
+  port clock gates is the next step.
+- The partitions' abstracts block M1 to M6 over their whole area, so no top
+  net can cross a partition.
 - The top-level bench does not yet see a dropped completion report that is
   counted in a completion counter; a private unit run of the report and
   merge modules does (see [runs/completion_rate.rst](runs/completion_rate.rst)).
-- The global router treats every layer up to M7 over a partition as full,
-  so no top net can cross a partition yet.
-- The controller meets placement timing by 1.0 ps only, in the completion
-  merge's pick.
-- Icarus Verilog 13 cannot elaborate the slice RTL (variable indexes into
-  multi-dimensional packed arrays), which the four-state simulation will
-  need; Verilator and Yosys read it.
+- `DECODERS_PER_PORT` is 18, two more than the plan's 16, chosen so that a
+  slice comes nearest the 22,000-cell estimate (see
+  [runs/decoder_count.rst](runs/decoder_count.rst)).
+- Mutant survivors: the controller's mutant 22 (completion fairness, which
+  the specification leaves open) and 103 (a reset term that one cycle later
+  has no effect), and the slice's mutant 108, which one cycle hides.
