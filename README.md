@@ -33,7 +33,7 @@ notes say.
 | Throughput | 4 lookups per cycle | 4.000 (completions 4.001) | R3, bench workload |
 | Throughput during a drain | at least 3.9375 | 3.966 | R3, bench workload |
 | Decision latency | at most 12 cycles | 9 | R3, bench workload |
-| Cells per slice | 22,000 | 22,135 placed before scan repair, `DECODERS_PER_PORT` = 18 | R1 |
+| Cells per slice | 22,000 | 22,078 at synthesis, 25,154 after the tree and repair, `DECODERS_PER_PORT` = 18 | R1 |
 | Cells of the controller | 18,000 | 24,262 at synthesis (1.35 times, within the 1.5 of the size check) | R3 |
 | Cells of the top's own logic | 10,000 | 7,452 at synthesis, 15,390 after the tree and repair | R4 |
 | SLVT share | at most 25% | 2.6% slice, 4.2% controller, 2.2% top | R1, R3, R4 |
@@ -118,6 +118,15 @@ the top's port-register clock skew and the setup, hold, flat insertion
 delay and skew that follow from it; clock slew at a few spare flops; and
 the top's tied-low controller output that reads as an unclocked crossing.
 
+One row is the sign-off command's own limit ('tool:'): its `[[inserted]]`
+table names ports only, so the top's scan chain that the flow stitches into
+slice 0's scan inputs reads as 4 differing partition inputs in the equiv
+and rtl checks. The scan shift simulation through all five top chains
+stands in for it.
+
+`make signoff` has not yet run from a clean checkout end to end: the R runs
+used its stages in parts, so its run time is not recorded.
+
 Known weaknesses:
 
 - The top's clock tree is built by OpenROAD's tree builder, which balances
@@ -132,6 +141,14 @@ Known weaknesses:
 - `DECODERS_PER_PORT` is 18, two more than the plan's 16, chosen so that a
   slice comes nearest the 22,000-cell estimate (see
   [runs/decoder_count.rst](runs/decoder_count.rst)).
+- The slice's ECO route left 511 markers of the router's own spacing rule
+  for gated clock nets, which sign-off's routing and DRC checks pass; the
+  cause is not found yet.
+- Flat timing across the hierarchy leaves 1,615 drivers only partly
+  annotated by the partitions' SPEF, so its flat hold figure is not trusted
+  yet.
+- The top's scan shift simulation failed once at two threads with a
+  Verilator precompiled-header error and passed at one thread.
 - Mutant survivors: the controller's mutant 22 (completion fairness, which
   the specification leaves open) and 103 (a reset term that one cycle later
   has no effect), and the slice's mutant 108, which one cycle hides.
