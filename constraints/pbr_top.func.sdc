@@ -16,6 +16,12 @@ set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 # their enables.
 set_case_analysis 0 [get_ports scan_en]
 
+# The controller's netlist drives rb_op[1] from a tie-low cell (its sequencer
+# issues only the two operations coded 0 and 1), so its timing view has no
+# arc to that pin and the spine register behind it would be read as fed
+# from an unclocked source.
+set_case_analysis 0 [get_pins u_rebind/rb_op[1]]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

@@ -15,6 +15,12 @@ set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 # open through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 
+# The controller's netlist drives rb_op[1] from a tie-low cell (its sequencer
+# issues only the two operations coded 0 and 1), so its timing view has no
+# arc to that pin and the spine register behind it would be read as fed
+# from an unclocked source.
+set_case_analysis 0 [get_pins u_rebind/rb_op[1]]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

@@ -727,23 +727,48 @@ is fed from bumps on M9.
 The ``clk`` and ``reg_clk`` pins sit at the middle of the north edge. The
 ``clk`` trunk runs about 130 um south to the centre of the die and out to each
 partition's clock pin on its control edge, about 120 um further for a slice.
-Its delay to ``u_rebind`` is trimmed to match the slices. The ``reg_clk`` tree
-stays in the top and serves the register block and its side of the
-handshake.
+Its delay to ``u_rebind`` is trimmed to the controller's own latency. The
+``reg_clk`` tree stays in the top and serves the register block and its side
+of the handshake.
 
 Every SRAM is clocked by ``clk``, never by the ``reg_clk`` tree (finding R7).
-The SRAM clock pins are disconnected before clock tree synthesis and hung on
-the ``clk`` tree beside the flops afterwards. Each joins the leaf net whose
-buffer lies nearest to its pin, so the SRAM is clocked with the flops around
-it rather than on a separate macro tree that runs ahead of them.
+The SRAM clock pins are disconnected before clock tree synthesis, so that
+they do not get a macro tree of their own that runs ahead of the flops. Once
+the tree is built, each SRAM gets a leaf buffer of its own beside its clock
+pin, fed from the net that feeds the nearest leaf buffer reaching the clock
+pin through buffers alone. The SRAM then sits at the depth of the flops
+around it, is never behind a clock gate, and no leaf sized for a few flops
+drives an SRAM pin as well.
 
 Inside a partition the tree is built from a BUFx12 root with BUFx4 to BUFx12
 stages, with clock wires estimated on M5. The clock gates are sinks of the
 root tree and drive trees of their own. The port budgets count from the mean
 arrival at the registers, so the constraints are read again once the tree is
-built and before timing repair. At the top the partitions stay on the tree
-and are balanced by the clock latency that their timing views give
-(``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin).
+built and before timing repair.
+
+At the top the tree builder treats the 66 port clock gates as macros and
+matches their trees to the ungated registers only coarsely, and it does not
+balance the partitions by their internal latency. The top's tree is
+therefore finished by the flow in four steps, all on slow-corner late
+arrivals at placement:
+
+1. Registers far out on a leaf net, whose clock slew passes 50 ps, move in
+   clusters of 30 um to leaf buffers of their own at the same depth.
+2. The ``reg_clk`` tree, whose rising edges are aligned with ``clk``, is
+   delayed as a whole by buffers between its pin and its root.
+3. Every group of registers (those under one clock gate, or under one
+   ungated leaf buffer) whose mean arrival lies a step or more before the
+   90th percentile of the group means gets that many buffers ahead of its
+   gate or leaf buffer.
+4. The partitions' clock pins are taken off the tree before it is built and
+   get a trunk of their own: BUFx12 stages every 60 um from the ``clk`` pin
+   south to a hub amid the partitions' pins, and a branch out to each pin.
+   Each branch is lengthened by buffers beside its pin, and the size of its
+   last buffer chosen, until the pin's arrival plus the partition's own mean
+   latency to its flops meets the top registers' mean arrival.
+
+The top's clock nets are routed on M5 to M7, near the wires that the tree
+stage estimates.
 
 9.2 Scan
 --------

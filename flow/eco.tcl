@@ -12,6 +12,11 @@ source flow/open.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+# A level may keep its clock nets on the upper layers (CLOCK_LAYERS), as the
+# tree stage assumed when it balanced them.
+if {[info exists ::env(CLOCK_LAYERS)] && $::env(CLOCK_LAYERS) ne ""} {
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+}
 set block [ord::get_db_block]
 
 # ASAP7 has one set of extraction rules, so both corners read one SPEF.
@@ -39,6 +44,17 @@ unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 8
 
 # Only new and resized cells are legalised; the rest are locked meanwhile.
+# A site of padding either side keeps a new cell from taking the access
+# points of its neighbours' pins (DRT-1231 in run R1).
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -85,9 +101,23 @@ dict for {name net} $changed_nets {
 puts "ECO: [dict size $changed_nets] nets to route again"
 global_route -end_incremental -allow_congestion
 
+# The tree's nets keep their routed wires, but with their non-default rule
+# the router judged those wires afresh against the rails and stopped at 511
+# spacing markers that it could not clear, while the deck passed them (run
+# R1). Without the rule, untouched wires stand as routed.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "ECO: non-default rule taken off $ndr_nets routed nets"
+
 # The router can stop on a pin without an access point (DRT-1231) beside a
 # new cell, on a net that was not touched. The second attempt also routes
-# again every net of the cells within 3 um of a changed one.
+# again every net of the cells within 3 um of a changed one, clock nets
+# aside.
 set failed [catch {
   detailed_route \
     -output_drc $build_dir/reports/9_eco_drc.rpt \
@@ -117,7 +147,7 @@ if {$failed} {
       if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
             dict set neighbour_nets [$net getName] $net
           }
         }

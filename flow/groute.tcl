@@ -10,6 +10,11 @@ source flow/open.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+# A level may keep its clock nets on the upper layers (CLOCK_LAYERS), as the
+# tree stage assumed when it balanced them.
+if {[info exists ::env(CLOCK_LAYERS)] && $::env(CLOCK_LAYERS) ne ""} {
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+}
 
 # ----------------------------------------------------------------------------
 # Global route

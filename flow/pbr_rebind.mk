@@ -33,6 +33,9 @@ DPID_CHANNEL_UM  := 0
 # each of the north row's halves, with the staging SRAM between them.
 MACRO_ROW_MIN_UM := 90.0
 PDN_SCRIPT       := flow/pdn.tcl
+# M5 stripe pitch: 5.4 um left the controller 0.96% of drop against 0.75%
+# (run R3), the worst at clock tree buffers between via stacks.
+PDN_M5_PITCH_UM  := 2.7
 MIN_LAYER        := M2
 MAX_LAYER        := M6
 SUPPLY_PIN_LAYER := M6

@@ -52,12 +52,29 @@ SCAN_DOMAINS     := clk:0,1,2,3 reg_clk:4
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The root crosses the die to five partition pins and 66 port clock gates, so
-# it starts from a BUFx24 and may use BUFx16f and BUFx24 stages. Balancing
-# by levels gives the gated port registers as many stages as the rest.
+# The root crosses the die to the port clock gates and the top's registers,
+# so it starts from a BUFx24 and may use BUFx16f and BUFx24 stages. The tree
+# builder puts the 66 port clock gates on a macro tree, clustered here to
+# within 40 um so that no gate hangs on a long wire. The registers' groups
+# are then balanced by delay to the 90th percentile of their means, and the
+# partitions' clock pins get a trunk of their own (flow/cts.tcl).
 CTS_ARGS         := -root_buf BUFx24_ASAP7_75t_L \
                     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-                    -sink_clustering_enable -balance_levels
+                    -sink_clustering_enable -macro_clustering_max_diameter 40 -macro_clustering_size 4
+CLOCK_BALANCE_PERCENTILE := 90
+# Clock nets routed on M5 to M7, near the M5 wires that the tree stage
+# estimates: on the lower layers a leaf net took 168 ps where its estimate
+# gave about 40.
+CLOCK_LAYERS     := M5-M7
+# reg_clk is clk divided by two with rising edges aligned: its tree is
+# delayed to the same target, so that paths between the two see no skew.
+TREE_CLOCK       := clk reg_clk
+# Slow-corner clock slew above which a leaf's far registers get a leaf
+# buffer of their own (the typical-corner limit is 60 ps)
+LEAF_SLEW_PS     := 50
+# Mean late arrival at the slow corner from a partition's clock pin to its
+# flops, from its own database with the views' constraints (runs S2 and B2)
+PARTITION_CLOCK_PS := pbr_slice:222 pbr_rebind:266
 
 # ----------------------------------------------------------------------------
 # Placement

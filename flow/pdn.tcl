@@ -18,11 +18,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2 follow the rows. M5 stripes run north to south and the
-# M6 stripes east to west, which are also the block's supply pins.
+# M6 stripes east to west, which are also the block's supply pins. The M5
+# pitch (PDN_M5_PITCH_UM) sets how far an M2 rail carries a cell's current to
+# the next via stack, which is where most of a partition's drop lies.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $::env(PDN_M5_PITCH_UM) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -100,10 +100,10 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and chains stitched by the flow after floorplan; the RTL declares the scan ports and ties the partitions' scan outputs low"
+reason = "scan flops are swapped in and chains stitched by the flow after floorplan; the RTL declares the scan ports and ties the partitions' scan outputs low. The flow feeds the partitions' scan inputs from the ends of the top's own chains, where the RTL feeds them from the scan ports, so they are held at 0 for the comparison, as scan_en = 0 leaves them unread inside the partitions"
 
 [[macro]]
 name = "pbr_slice"
