@@ -22,7 +22,7 @@ IS_PARTITION := $(if $(BLOCKS),0,1)
 # partitions' Liberty views come from the flow's own folders.
 CHECK_MACRO_LIBS := $(sort $(MACRO_LIBS) $(INNER_LIBS))
 
-.PHONY: scan-shift flat-timing clock-tree check-spares check-physical four-state \
+.PHONY: scan-shift partition-latency flat-timing clock-tree check-spares check-physical four-state \
         own-checks flat-checks timing-sessions clock-sessions
 
 # ----------------------------------------------------------------------------
@@ -90,6 +90,10 @@ flat-timing:
 
 clock-tree:
 	$(call verdicts,clock,$(CLOCK_SESSIONS))
+
+# A partition's mean clock latency to its flops, for the top's trunk
+partition-latency:
+	$(OPENROAD) scripts/partition_latency.tcl
 
 # ----------------------------------------------------------------------------
 # Four-state run of the top RTL

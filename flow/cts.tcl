@@ -14,15 +14,16 @@ set block [ord::get_db_block]
 # Macro clock pins off the tree builder
 # ----------------------------------------------------------------------------
 # The tree builder gives SRAMs a macro tree of their own and clocks them well
-# ahead of the flops. Their clock pins are taken off the net here and hung on
-# the register tree's nearest leaf once it is built.
-# Partitions stay on the tree, which balances them by their views' latency.
+# ahead of the flops. Their clock pins (clk, and the register files' rclk and
+# wclk) are taken off the net here and get leaf buffers once the register
+# tree is built. Run R6 left the register files' pins on the tree builder's
+# macro tree, 3.7 ps after the latest flop.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![string match fake* [[$inst getMaster] getName]]} {
     continue
   }
-  foreach name {clk} {
+  foreach name {clk rclk wclk} {
     set iterm [$inst findITerm $name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend macro_clock_pins [list $iterm [$iterm getNet]]
