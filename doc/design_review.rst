@@ -45,8 +45,9 @@ R6    At full load the interleave SRAM and the DPID   Minor     Configuration ac
       macro has no write mask, so a write of eight              two bubbles in every copy.
       DPID entries finds no cycle.
 R7    "Register tree" for the SRAM clock pins can be  Minor     The SRAM clock pins are hung on the ``clk``      Sign-off timing shows every SRAM clocked by
-      read as the ``reg_clk`` tree, which clocks                tree after clock tree synthesis.                 ``clk`` (first routed run, not yet run)
-      every SRAM at 500 MHz and halves throughput.
+      read as the ``reg_clk`` tree, which clocks                tree after clock tree synthesis, each on a leaf  ``clk`` at 1 ns (runs R5 and R7, SIGNOFF
+      every SRAM at 500 MHz and halves throughput.              buffer of its own.                               PASS), and the own clock-tree check finds
+                                                                                                                 every SRAM pin on a ``clk`` leaf
 R8    A 25 um centre channel puts about 640 wires on  Minor     The channel is planned at 30 um, and the gap at  Global-route congestion maps of the top
       about 910 M4 and M6 tracks (70%), and the DPID            the DPID pin edge is a logic channel.            channel and of the slice's SRAM row (run
       table's 521 pins need about 15 um of escape,                                                               records, placement stage)

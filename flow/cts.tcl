@@ -173,7 +173,7 @@ foreach pair $macro_clock_pins {
     }
   }
   $iterm connect $net
-  puts [format "%-48s on %-24s fed like %-28s %6.1f um away" [[$iterm getInst] getName]/clk [$buffer getName] \
+  puts [format "%-48s on %-24s fed like %-28s %6.1f um away" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$buffer getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 

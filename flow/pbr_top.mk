@@ -73,8 +73,9 @@ TREE_CLOCK       := clk reg_clk
 # buffer of their own (the typical-corner limit is 60 ps)
 LEAF_SLEW_PS     := 50
 # Mean late arrival at the slow corner from a partition's clock pin to its
-# flops, from its own database with the views' constraints (runs S2 and B2)
-PARTITION_CLOCK_PS := pbr_slice:222 pbr_rebind:266
+# flops, from its own database with the views' constraints (make
+# partition-latency on runs R5 and R7)
+PARTITION_CLOCK_PS := pbr_slice:223 pbr_rebind:227
 
 # ----------------------------------------------------------------------------
 # Placement

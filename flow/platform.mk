@@ -75,20 +75,22 @@ SPARE_CLOCK    := clk
 # ----------------------------------------------------------------------------
 # Clock balancing and partition trunks (flow/cts.tcl)
 # ----------------------------------------------------------------------------
-# Off unless a level sets CLOCK_BALANCE_PERCENTILE or has partitions.
-TREE_CLOCK               ?= clk
-CLOCK_LAYERS             ?=
-LEAF_SLEW_PS             ?=
-LEAF_BUFFER              ?= BUFx8_ASAP7_75t_L
-CLOCK_BALANCE_PERCENTILE ?=
-CLOCK_DELAY_STEP_PS      ?= 28
-CLOCK_DELAY_BUFFER       ?= BUFx4_ASAP7_75t_L
-TRUNK_STEP_UM            ?= 60
-TRUNK_BUFFER             ?= BUFx12_ASAP7_75t_L
-TRUNK_DELAY_BUFFER       ?= BUFx4_ASAP7_75t_L
-TRUNK_TRIM_BUFFERS       ?= BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+# Off unless a level sets CLOCK_BALANCE_PERCENTILE or has partitions. Set with
+# ':=', so that a partition built from the top's make does not take the
+# top's values from the environment.
+TREE_CLOCK               := clk
+CLOCK_LAYERS             :=
+LEAF_SLEW_PS             :=
+LEAF_BUFFER              := BUFx8_ASAP7_75t_L
+CLOCK_BALANCE_PERCENTILE :=
+CLOCK_DELAY_STEP_PS      := 28
+CLOCK_DELAY_BUFFER       := BUFx4_ASAP7_75t_L
+TRUNK_STEP_UM            := 60
+TRUNK_BUFFER             := BUFx12_ASAP7_75t_L
+TRUNK_DELAY_BUFFER       := BUFx4_ASAP7_75t_L
+TRUNK_TRIM_BUFFERS       := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
                             BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
-PARTITION_CLOCK_PS       ?=
+PARTITION_CLOCK_PS       :=
 
 # ----------------------------------------------------------------------------
 # Macros

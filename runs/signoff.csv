@@ -25,17 +25,18 @@ pbr_slice,bench_lookups_per_cycle,4
 pbr_slice,bench_outstanding_peak,252
 pbr_slice,bench_steady_from_ns,9888
 pbr_slice,bench_steady_to_ns,20128
-pbr_slice,cell_area_um2,3989.25
+pbr_slice,cell_area_um2,3987.44
 pbr_slice,core_area_um2,12410.4
 pbr_slice,die_area_um2,12896.3
 pbr_slice,excepted_endpoints,0
 pbr_slice,exceptions,2
-pbr_slice,hold_slack_ns,0.006234
+pbr_slice,hold_slack_ns,0.007956
 pbr_slice,period_ns,1
-pbr_slice,setup_slack_ns,0.03277
+pbr_slice,power_mw,40.7055
+pbr_slice,setup_slack_ns,0.021473
 pbr_slice,synth_cells,22078
 pbr_slice,timed_endpoints,21142
-pbr_slice,wire_length_um,156956
+pbr_slice,wire_length_um,157747
 pbr_top,bench_completions_per_cycle,4.001
 pbr_top,bench_drain_lookups_per_cycle,3.966
 pbr_top,bench_latency_cycles,9
