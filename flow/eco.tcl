@@ -7,10 +7,8 @@
 set corners          {slow fast}
 set clock_tree_built 1
 set input_db         $::env(BUILD_DIR)/8_route.odb
+set skip_sdc         1
 source flow/open.tcl
-
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
 # A level may keep its clock nets on the upper layers (CLOCK_LAYERS), as the
 # tree stage assumed when it balanced them.
@@ -23,6 +21,16 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $build_dir/8_route.spef
 }
+
+# The constraints come after the parasitics: the port budgets take as their
+# reference the register nearest the mean clock arrival, chosen when the
+# constraints are read. Read before the SPEF, it was chosen on arrivals
+# without wires: run R8's stage saw hold at +8 ps on every input, where
+# sign-off, which chooses it on the extracted arrivals, found 7 host inputs
+# missing by up to 12.6 ps.
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Places before the repair
