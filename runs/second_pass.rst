@@ -32,29 +32,33 @@ the run table.
 The figures of each stage are given in the following table. Slack is setup
 at the slow corner and hold at the fast corner, from the flow's own reports
 (estimated parasitics before detailed routing), and in the last row from
-``signoff run`` on the final database.
+``signoff run`` on the final database (the worst over the corners).
 
-==============  ==============================  ==============================
-Stage           R5 ``pbr_slice``                R6 ``pbr_rebind``
-==============  ==============================  ==============================
-Placement       +15.8 ps                        -3.3 ps
-Clock tree      +13.6 / +6.2 ps                 +9.0 / +6.6 ps
-Global route    +5.3 / +5.0 ps, 25,131 cells,   +6.0 / +5.1 ps, 26,722 cells,
-                SLVT 2.6%, no overflow          SLVT 4.2%, no overflow
-Detailed route  4,513 s, 12,744 to 0 markers    2,306 s
-                in 8 passes
-ECO             123 hold endpoints (123         48 hold endpoints (47
-                buffers), 1 slew net, 248       buffers), 4 slew nets, 113
-                nets routed again, 263 to 0     nets routed again, 247 to 0
-                markers in 4 passes, 701 s      markers in 4 passes, 718 s
-Sign-off        +21.5 / +8.0 ps                 +7.9 / +6.5 ps
-==============  ==============================  ==============================
+==============  ========================  ========================  ========================  ========================
+Stage           R5 ``pbr_slice``          R6 ``pbr_rebind``         R7 ``pbr_rebind``         R8 ``pbr_top``
+==============  ========================  ========================  ========================  ========================
+Placement       +15.8 ps                  -3.3 ps                   -3.3 ps                   +122.8 ps
+Clock tree      +13.6 / +6.2 ps           +9.0 / +6.6 ps            +0.7 / +6.8 ps            +5.5 / +6.1 ps, 560 hold
+                                                                                              buffers
+Global route    +5.3 / +5.0 ps, 25,131    +6.0 / +5.1 ps, 26,722    +5.9 / +5.0 ps, 26,707    +0.8 / +5.2 ps, 14,463
+                cells, SLVT 2.6%, no      cells, SLVT 4.2%, no      cells, SLVT 4.2%, no      cells, SLVT 1.2%, no
+                overflow                  overflow                  overflow                  overflow
+Detailed route  4,513 s, 12,744 to 0      2,306 s                   2,690 s, 9,173 to 0       888 s, 3,941 to 0
+                markers in 8 passes                                 markers in 12 passes      markers in 5 passes
+ECO             123 hold endpoints (123   48 hold endpoints (47     56 hold endpoints (50     49 hold endpoints (48
+                buffers), 1 slew net,     buffers), 4 slew nets,    buffers), 1 slew net,     buffers), 49 slew
+                248 nets routed again,    113 nets routed again,    146 nets routed again,    violations, 178 nets
+                263 to 0 markers, 701 s   247 to 0 markers, 718 s   237 to 0 markers, 630 s   routed again, 748 to 0
+                                                                                              markers, 484 s
+Sign-off        +21.5 / +8.0 ps, SIGNOFF  +7.9 / +6.5 ps, SIGNOFF   +6.0 / +7.4 ps, SIGNOFF   +30.5 / -12.6 ps (SS),
+                PASS                      PASS                      PASS                      SIGNOFF FAIL (section 5)
+==============  ========================  ========================  ========================  ========================
 
 R6's first ECO attempt stopped at once: ``set_placement_padding`` takes
 timing-graph instances, not database ones (STA-0126). The stage was fixed
 and run again on the same routed database; R5's ECO already ran with the fix.
 R6's detailed-route log was overwritten by R7; its time comes from the
-stage times.
+stage times. R7's placement is R6's, since only the tree stage changed.
 
 2 The ECO stage
 ===============
@@ -89,3 +93,101 @@ check found insertion 191.6 to 238.9 ps and skew 47.3 ps at SS (R1: 70.4
 ps), and 2 of 6 SRAM clock pins within the flops' range at SS, the first
 outside at 240.2 ps, 1.3 ps after the latest flop; all 6 lie within it at
 FF. That miss stays listed.
+
+R7 (controller with its register files' clock pins on leaf buffers of their
+own) passed every check again (SIGNOFF PASS): setup +6.0 ps, hold +7.4 ps,
+IR drop 0.623% and 0.577%, 75.3 mW. With no pin left on the tree builder's
+macro tree, the builder no longer matched a macro tree to the registers:
+insertion fell to 219.6 to 242.8 ps and skew to 23.2 ps at SS (R6: 68.1
+ps), and the mean clock latency to the flops (``make partition-latency``)
+to 226.6 ps (R6: 265.3 ps). Its SRAM pins now land 5 to 10 ps after the
+flops: 1 of 17 lies within the flops' range at SS, the first outside at
+252.0 ps against 242.8 ps. The leaf buffer that each SRAM has drives the
+larger SRAM pin from beside it and is not trimmed to the leaf's mean
+arrival; that miss stays listed for both partitions.
+
+The own checks passed at both partitions otherwise: scan shift through
+every chain, spares (2.35% and 2.46%, every kind within 15 um of every
+logic cell), SLVT share (2.6% and 4.2%), utilization and plain channels
+(2.03 and 2.02 um). Excerpts: ``reports/pbr_slice_signoff_r5.txt``,
+``reports/pbr_rebind_signoff_r6.txt`` and
+``reports/pbr_rebind_signoff_r7.txt``.
+
+R5 and R7 were built before the ECO stage read its constraints after the
+parasitics (section 5), and were not taken through it again; a clean
+``make`` runs the present ECO stage on them. Their sign-off runs are of the
+databases as built.
+
+4 The top's clock tree
+======================
+
+R4's top missed the port skew by 99 ps, the flat insertion cap by 107 ps and
+the flat skew by 194 ps. On R4's placed database the causes showed in the
+arrivals at placement (slow corner, late):
+
+* The tree builder put the 66 port clock gates on a macro tree of their own,
+  clustered in fours over up to 227 um, and matched it to the ungated
+  registers with delay buffers at the root. Group arrivals (the registers of
+  one gate or one leaf) spread from 427 to 553 ps, while the registers of a
+  group lay within a few ps of each other.
+* The partitions sat on the same macro tree, balanced by nothing that knew
+  their internal latency: their clock pins arrived at 229 to 322 ps, so the
+  slices' flops came about 100 ps before the top's registers.
+* At global route the clock nets took the lower layers: a leaf that the tree
+  stage had estimated at about 40 ps took 168 ps.
+* ``reg_clk``'s tree, whose edges are aligned with ``clk``'s, reached its
+  registers at about 218 ps against the ``clk`` registers' 530, which cost
+  2,000 hold buffers at the tree stage.
+
+The tree stage now finishes the top's tree itself (specification, section
+9.1): far registers get leaf buffers of their own, ``reg_clk`` is delayed at
+its root, every group is delayed to the 90th percentile of the group means
+with BUFx4 stages, whose delay is measured after the first round, and the
+partitions' clock pins get a trunk from the ``clk`` pin through a hub amid
+them, lengthened and its last buffer sized until each pin's arrival plus the
+partition's mean latency meets the top registers' mean. The top's clock nets
+route on M5 to M7. In R8 this took 3 rounds and 416 buffers for the groups
+(131 groups from 401 to 565 ps, to 525 to 565 ps), 11 at ``reg_clk``'s root,
+34 in the trunk, and 4 leaf buffers for far registers; the trunk came within
+3.3 ps of its target at every partition pin. Hold repair at the tree stage
+took 560 buffers (2,014 with R4's tree on the same placement).
+
+Sign-off on R8 found the top's port skew at 56.1 ps at SS against 50 (2 of
+1,946 port registers; R4: 149 ps and 1,191), 48.7 ps at TT and 44.3 ps at
+FF, and the clock slew at 40.8 ps against 60 at TT (R4: 211.7 ps). The two
+registers over hang on a far-register leaf buffer whose long input wire
+adds delay that the group balancing, which balances at their clock gate,
+does not take back. The flat check (``make LEVEL=pbr_top flat-checks``)
+found insertion from the top's clock pin of 425.8 to 532.0 ps at SS against
+595 (R4: 407.5 to 701.7 ps), skew over all 25,339 flops 106.2 ps at SS
+against 100 and 74.2 ps at FF (R4: 294.2 and 238.1 ps), and every
+partition's skew in place within its 80 ps (47.3 ps slice, 23.8 ps
+controller).
+
+5 Sign-off of the top
+=====================
+
+R8 passed lock, placement, size, structure, grid, parasitics, equiv, rtl,
+corners, design, macros, exceptions, sdc, bench, power, coverage, routing,
+gatesim, mutants, LVS, DRC and levels (both partitions' whole passing runs
+judge these GDS files), and setup at every corner (+30.5 ps). The equiv and
+rtl checks pass since ``[[inserted]]`` holds the partitions' scan inputs at
+0 for the comparison, as ``scan_en = 0`` leaves them unread; the tied-low
+controller output ``rb_op[1]`` is set by case analysis, which cleared the
+crossings and constrained misses of R4. It missed:
+
+* hold: -12.6 ps at SS, 7 host inputs into skid registers. The ECO stage had
+  read its constraints before the parasitics, so the reference register of
+  the port budgets was chosen on arrivals without wires, and the stage saw
+  +8 ps. R9 is the same routed database through the ECO stage with the
+  constraints read after the parasitics.
+* port skew, as in section 4.
+* slew: 3 pins over 0.32 ns at SS (worst 0.353 ns), INVx3 cells that drive
+  the spine's first-stage fields; not analysed yet.
+* IR drop: 8.76% on VDD and 6.86% on VSS against 1.75%, at the centre of
+  ``u_rebind``. With both partitions' runs passing, each copy now counts
+  with its own run's power (245 mW in all, against 6.8 mW of the top's own
+  cells in R4), and the solver's voltage file holds a single node for each
+  partition, at its centre, so the whole of a partition's current enters the
+  top's grid at one point. R4, which counted no partition power, dropped
+  1.18%. This is not analysed further yet.

@@ -6,18 +6,18 @@ pbr_rebind,bench_lookups_per_cycle,4
 pbr_rebind,bench_outstanding_peak,252
 pbr_rebind,bench_steady_from_ns,9888
 pbr_rebind,bench_steady_to_ns,20128
-pbr_rebind,cell_area_um2,3567.58
+pbr_rebind,cell_area_um2,3560.93
 pbr_rebind,core_area_um2,10788.8
 pbr_rebind,die_area_um2,11242.1
 pbr_rebind,excepted_endpoints,0
 pbr_rebind,exceptions,2
-pbr_rebind,hold_slack_ns,0.006492
+pbr_rebind,hold_slack_ns,0.007389
 pbr_rebind,period_ns,1
-pbr_rebind,power_mw,75.4844
-pbr_rebind,setup_slack_ns,0.007865
+pbr_rebind,power_mw,75.2833
+pbr_rebind,setup_slack_ns,0.00595
 pbr_rebind,synth_cells,24262
 pbr_rebind,timed_endpoints,14142
-pbr_rebind,wire_length_um,172836
+pbr_rebind,wire_length_um,172552
 pbr_slice,bench_completions_per_cycle,4.001
 pbr_slice,bench_drain_lookups_per_cycle,3.966
 pbr_slice,bench_latency_cycles,9
@@ -44,15 +44,15 @@ pbr_top,bench_lookups_per_cycle,4
 pbr_top,bench_outstanding_peak,252
 pbr_top,bench_steady_from_ns,9888
 pbr_top,bench_steady_to_ns,20128
-pbr_top,cell_area_um2,2447.69
+pbr_top,cell_area_um2,2322.49
 pbr_top,core_area_um2,93387.8
 pbr_top,die_area_um2,96084.5
 pbr_top,excepted_endpoints,0
-pbr_top,exceptions,2
-pbr_top,hold_slack_ns,-0.025126
+pbr_top,exceptions,4
+pbr_top,hold_slack_ns,-0.012642
 pbr_top,period_ns,1
-pbr_top,power_mw,6.81581
-pbr_top,setup_slack_ns,-0.013598
+pbr_top,power_mw,245.148
+pbr_top,setup_slack_ns,0.030474
 pbr_top,synth_cells,7452
 pbr_top,timed_endpoints,14282
-pbr_top,wire_length_um,300491
+pbr_top,wire_length_um,294468

@@ -10,12 +10,15 @@ block, the spine and the port registers.
 
 ![Routed top level](runs/pictures/pbr_top_layout.png)
 
-Every level has been taken through clock trees, routing, an ECO stage, fill
-and GDS, and through a whole `signoff run` (runs R1, R3 and R4 in
+Every level has been taken twice through clock trees, routing, an ECO
+stage, fill and GDS, and through a whole `signoff run` (runs R1 to R9 in
 [runs/README.rst](runs/README.rst), recorded in
-[runs/first_full_pass.rst](runs/first_full_pass.rst)). The design is not
-signed off: `signoff/pending` lists every check that misses, with its
-figure, and the open items below list the rest. The RTL is not frozen yet.
+[runs/first_full_pass.rst](runs/first_full_pass.rst) and
+[runs/second_pass.rst](runs/second_pass.rst)). Both partitions are signed
+off: the slice (R5) and the rebind controller (R7) each end with SIGNOFF
+PASS. The top (R9) is not: `signoff/pending` lists each of its misses, with
+its figure, and the open items below list the rest. The RTL is not frozen
+yet.
 
 ## Targets and results
 
@@ -28,28 +31,29 @@ notes say.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +32.8 ps slice, +6.7 ps controller, -13.6 ps top (13 completion inputs) | R1, R3, R4 |
-| Hold at FF, 8 ps uncertainty | met | hold slack +6.2 ps slice, +7.7 ps controller, -24.2 ps top (67 host and completion inputs) | R1, R3, R4 |
-| Throughput | 4 lookups per cycle | 4.000 (completions 4.001) | R3, bench workload |
-| Throughput during a drain | at least 3.9375 | 3.966 | R3, bench workload |
-| Decision latency | at most 12 cycles | 9 | R3, bench workload |
-| Cells per slice | 22,000 | 22,078 at synthesis, 25,154 after the tree and repair, `DECODERS_PER_PORT` = 18 | R1 |
-| Cells of the controller | 18,000 | 24,262 at synthesis (1.35 times, within the 1.5 of the size check) | R3 |
-| Cells of the top's own logic | 10,000 | 7,452 at synthesis, 15,390 after the tree and repair | R4 |
-| SLVT share | at most 25% | 2.6% slice, 4.2% controller, 2.2% top | R1, R3, R4 |
-| Insertion delay | 350 ps partition, 595 ps top | 191.4 to 261.7 ps slice, 209.7 to 285.3 ps controller alone; 407.5 to 701.7 ps flat from the top's pin (missed) | own clock-tree script |
-| Clock skew | 80 ps partition, 100 ps block | 70.4 ps slice, 75.6 ps controller alone; 294.2 ps flat (missed), the controller 80.7 ps in the flat run | own clock-tree script |
-| Static IR drop | 0.75% partition, 1.75% top | controller 0.82% VDD and 0.96% VSS (missed); slice not measured, as R1's workload fails on its netlist; top 1.18% VDD and 0.67% VSS from the M9 bumps, an estimate since the partitions' views carry no power | R1, R3, R4 |
-| Power at TT, workload activity | reported | controller 75.5 mW; the top's own cells 6.8 mW, as the partitions' views carry no power; slice not measured (R1's workload fails) | R1, R3, R4 |
-| Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.45%), 1,332 top (8.50%), 9 kinds each, every logic cell within 15 um of each kind | `check-spares` |
-| Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 x 1,234 or 1,233 slice, 4 x 729 controller, 5 chains of 25,437 flops at the top | `scan-shift` |
-| Coverage | 90% of lines and branches | 100% lines and branches at every level, in CI | R1, R3, R4 and CI |
-| Mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 19 of 20, controller 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | R1, R3, R4 and CI |
-| Global-route overflow | none | 0 at every level | R1, R3, R4 |
-| DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level, on the windows the deck drew (36 of 144 slice, 36 of 121 controller, 200 of 999 top); the slice's ECO route left 511 markers of the router's own clock spacing rule | R1, R3, R4 |
-| Outline | near square | slice 113.5 x 113.7 um, controller 105.9 x 106.1 um, top 366.1 x 262.4 um | R1, R3, R4 |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +21.5 ps slice, +6.0 ps controller; top -0.8 ps (2 clock-gate enables from completion inputs), +30.5 ps in R8 | R5, R7, R9 |
+| Hold, 8 ps uncertainty, every corner | met | hold slack +8.0 ps slice, +7.4 ps controller; top -1.6 ps at SS (1 host input; R8: -12.6 ps on 7) | R5, R7, R9 |
+| Throughput | 4 lookups per cycle | 4.000 (completions 4.001) | R7, bench workload |
+| Throughput during a drain | at least 3.9375 | 3.966 | R7, bench workload |
+| Decision latency | at most 12 cycles | 9 | R7, bench workload |
+| Cells per slice | 22,000 | 22,078 at synthesis, 25,255 placed with the tree, spares and repair, `DECODERS_PER_PORT` = 18 | R5 |
+| Cells of the controller | 18,000 | 24,262 at synthesis (1.35 times, within the 1.5 of the size check), 26,759 placed | R7 |
+| Cells of the top's own logic | 10,000 | 7,452 at synthesis, 14,525 placed with the tree's 454 own buffers, spares and repair | R8 |
+| SLVT share | at most 25% | 2.6% slice, 4.2% controller, 1.2% top | R5, R7, R8 |
+| Insertion delay | 350 ps partition, 595 ps top | 191.6 to 238.9 ps slice, 219.6 to 242.8 ps controller alone; 425.8 to 532.0 ps flat from the top's pin | own clock-tree script, R5, R7, R9 |
+| Clock skew | 80 ps partition, 100 ps block | 47.3 ps slice, 23.2 ps controller alone; flat 106.2 ps at SS (missed) and 74.2 ps at FF | own clock-tree script, R5, R7, R9 |
+| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | slice 22.2 ps, controller 10.7 ps; top 56.2 ps at SS on 2 of 1,946 port registers (missed; R4: 149 ps on 1,191) | R5, R7, R9 |
+| Static IR drop | 0.75% partition, 1.75% top | slice 0.196%, controller 0.623% VDD and 0.577% VSS over their M6 pins; top R9_IR from the M9 bumps (missed), with each partition's current entering the top's grid at one node | R5, R7, R9 |
+| Power at TT, workload activity | reported | slice 40.7 mW, controller 75.3 mW, block 245.1 mW with each partition at its own run's power | R5, R7, R9 |
+| Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.46%), 1,332 top (9.17%), 9 kinds each, every logic cell within 15 um of each kind | `check-spares`, R5, R7, R8 |
+| Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 x 1,234 or 1,233 slice, 4 x 729 controller, 5 chains of 25,437 flops at the top | `scan-shift`, R5, R7, R8 |
+| Coverage | 90% of lines and branches | 100% lines and branches at every level, in CI | R5, R7, R9 and CI |
+| Mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 19 of 20, controller 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | R5, R7, R9 and CI |
+| Global-route overflow | none | 0 at every level | R5, R7, R8 |
+| DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level, on the windows the deck drew (36 of 144 slice, 36 of 121 controller, 200 of 999 top); no router marker left | R5, R7, R9 |
+| Outline | near square | slice 113.5 x 113.7 um, controller 105.9 x 106.1 um, top 366.1 x 262.4 um | R5, R7, R9 |
 | Plain channels | at most 10 um | 2.03 um slice, 2.02 um controller, none at the top | `check-physical` |
-| Sign-off | SIGNOFF PASS | not signed off, see `signoff/pending` | |
+| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top not signed off, see `signoff/pending` | R5, R7, R9 |
 
 ## Documents
 
@@ -96,43 +100,56 @@ planted fault, and `signoff run --early` at every level. A clean clone at commit
 | `make LEVEL=pbr_slice own-checks` | Scan shift simulation through every chain, spare cells, SLVT share, utilization and channels |
 | `make LEVEL=pbr_top flat-checks` | Flat timing and clock trees across the hierarchy, four-state simulation |
 | `make LEVEL=pbr_top layout-image` | Picture of the routed layout from the final GDS |
+| `make LEVEL=pbr_slice partition-latency` | A partition's mean clock latency to its flops, which the top's trunk is timed to (`PARTITION_CLOCK_PS`) |
 | `make LEVEL=pbr_slice check-floorplan` | The placed level held to its floorplan and scan plan |
 | `make model` | Both Murphi models and their planted faults |
 | `make decoder-study` | Slice cell counts against `DECODERS_PER_PORT` |
 | `python3 -m pytest tests` | Reference model tests |
 
-Runs are pinned at four threads (`THREADS`); the R runs used `THREADS=6`
-for the partitions and `THREADS=10` for the top,
-and results repeat exactly only at one thread count. `build/` is where every
+Runs are pinned at four threads (`THREADS`); R1 to R4 used `THREADS=6`
+for the partitions and `THREADS=10` for the top, R5 eight threads, R6 and
+R7 five and six, and R8 and R9 ten, and results repeat exactly only at one
+thread count. `build/` is where every
 result goes; make rebuilds each stage when the content of its inputs
 changes. `designs/*.json` are written by `scripts/write_designs.py`.
 
 ## Open items
 
-The design is not signed off. `signoff/pending` lists each check that has
-been run and misses, with its figure and cause; the own checks that miss
-stand there too, under keys without a colon. In runs R1 to R4 these are: the slice's SRAM clock
-fault (equiv, rtl, gatesim, and so power and IR drop, which need its
-workload), fixed in the flow but not yet rebuilt; the controller's IR drop;
-the top's port-register clock skew and the setup, hold, flat insertion
-delay and skew that follow from it; clock slew at a few spare flops; and
-the top's tied-low controller output that reads as an unclocked crossing.
+The top is not signed off. `signoff/pending` lists each check that has been
+run and misses, with its figure and cause; the own checks that miss stand
+there too, under keys without a colon. After run R9 these are, at the top:
+setup -0.8 ps on 2 clock-gate enables and hold -1.6 ps on 1 host input at
+SS; port skew 56.2 ps against 50 on 2 of 1,946 port registers; data slew
+over 0.32 ns at 12 pins; IR drop R9_IR; and, flat, clock skew 106.2 ps
+against 100 at SS. At both partitions the SRAM clock pins land a few ps
+after the latest flop of their leaf (own clock-tree check).
 
-One row is the sign-off command's own limit ('tool:'): its `[[inserted]]`
-table names ports only, so the top's scan chain that the flow stitches into
-slice 0's scan inputs reads as 4 differing partition inputs in the equiv
-and rtl checks. The scan shift simulation through all five top chains
-stands in for it.
+The IR figure needs a closer look before anything is changed for it: since
+both partitions' runs pass, each copy counts at the top with its own run's
+power, and the solver's voltage file holds a single node for each partition,
+at its centre, so a partition's whole current (75.3 mW for the controller)
+enters the top's grid at one point. With no partition power (R4) the top's
+grid dropped 1.18%.
 
 `make signoff` has not yet run from a clean checkout end to end: the R runs
-used its stages in parts, so its run time is not recorded.
+used its stages in parts, so its run time is not recorded. R5 and R7 were
+built before the ECO stage read its constraints after the parasitics, and a
+clean build runs the present ECO stage on them.
+
+The RTL is not frozen: no run since R4 called for an RTL change, but the top
+is not yet signed off.
 
 Known weaknesses:
 
-- The top's clock tree is built by OpenROAD's tree builder, which balances
-  the top's 2,000 or so gated port registers against the partitions' view
-  latency only coarsely. An own trunk to the five partition pins and the 66
-  port clock gates is the next step.
+- The top's clock tree is finished by the flow's own balancing and trunk
+  (specification, section 9.1). The balancing works on the groups under one
+  clock gate or one leaf and only adds delay, so registers that one group's
+  late member sets apart (the two `dec_status` registers over the port skew
+  bar) are not taken back.
+- The ECO stage repairs hold after slew, and its hold buffers left new slew
+  misses at the top (12 pins in R9, 3 in R8).
+- The SRAM clock pins' leaf buffers are not sized to their leaf's mean
+  arrival, so they land 1 to 10 ps after the flops.
 - The partitions' abstracts block M1 to M6 over their whole area, so no top
   net can cross a partition.
 - The top-level bench does not yet see a dropped completion report that is
@@ -141,12 +158,9 @@ Known weaknesses:
 - `DECODERS_PER_PORT` is 18, two more than the plan's 16, chosen so that a
   slice comes nearest the 22,000-cell estimate (see
   [runs/decoder_count.rst](runs/decoder_count.rst)).
-- The slice's ECO route left 511 markers of the router's own spacing rule
-  for gated clock nets, which sign-off's routing and DRC checks pass; the
-  cause is not found yet.
-- Flat timing across the hierarchy leaves 1,615 drivers only partly
-  annotated by the partitions' SPEF, so its flat hold figure is not trusted
-  yet.
+- Flat timing across the hierarchy leaves 1,611 drivers only partly
+  annotated by the partitions' SPEF, so its flat figures (setup -13.6 ps and
+  hold -27.1 ps in R9) are not trusted yet.
 - The top's scan shift simulation failed once at two threads with a
   Verilator precompiled-header error and passed at one thread.
 - Mutant survivors: the controller's mutant 22 (completion fairness, which
