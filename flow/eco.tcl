@@ -49,14 +49,7 @@ global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-# The hold margin is the level's (ECO_HOLD_MARGIN_PS): at the top this stage
-# read hold 9 ps better at SS than sign-off did on its own result (run R9).
-# The setup margin keeps hold buffers off paths that setup needs (R9: a
-# clock-gate enable from a completion input missed by 0.8 ps).
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 5
-# Hold buffers are weak, and on long input nets they left slew misses (R9:
-# 12 pins over 0.32 ns), so slew is repaired once more.
-repair_design -slew_margin 10
+repair_timing -hold -hold_margin 8
 
 # Only new and resized cells are legalised; the rest are locked meanwhile.
 # A site of padding either side keeps a new cell from taking the access

@@ -77,10 +77,6 @@ LEAF_SLEW_PS     := 50
 # partition-latency on runs R5 and R7)
 PARTITION_CLOCK_PS := pbr_slice:223 pbr_rebind:227
 
-# The ECO stage read hold 9 ps better at SS than sign-off on its own result
-# (run R9, one host input at -1.6 ps), so the top repairs to a wider margin.
-ECO_HOLD_MARGIN_PS := 15
-
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -91,8 +91,6 @@ TRUNK_DELAY_BUFFER       := BUFx4_ASAP7_75t_L
 TRUNK_TRIM_BUFFERS       := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
                             BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 PARTITION_CLOCK_PS       :=
-# Hold margin of the ECO stage's repair, in ps
-ECO_HOLD_MARGIN_PS       := 8
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -36,17 +36,20 @@ R5     pbr_slice     af9f133    GDS         +21.5     0         +8.0      0     
 R6     pbr_rebind    af9f133    GDS         +7.9      0         +6.5      0          0          105.9 x 106.1
 R7     pbr_rebind    069a947    GDS         +6.0      0         +7.4      0          0          105.9 x 106.1
 R8     pbr_top       abe8242    GDS         +30.5     0         -12.6     0          0          366.1 x 262.4
-R9     pbr_top       R9 ECO     GDS         R9_SETUP  R9_TNS    R9_HOLD   0          R9_DRC     366.1 x 262.4
+R9     pbr_top       6894103    ECO of R8   -0.8      -1.1      -1.6      0          0          366.1 x 262.4
+R10    pbr_top       5d46d5c    ECO of R8   -66.3     -136.2    pass      0          not run    366.1 x 262.4
+R11    pbr_top       R11COMMIT_ ECO of R8   R11_SETUP R11_TNS   R11_HOLD  0          R11_DRC    366.1 x 262.4
 =====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
-their views. R5 to R9 are the second full pass (record ``second_pass.rst``):
+their views. R5 to R11 are the second full pass (record ``second_pass.rst``):
 R5 and R6 with the flow of af9f133, R7 with that of 069a947, and R8 with
-that of abe8242 on the views of R5 and R7. R9 is R8's routed database taken
-through the ECO stage again after it read its constraints after the
-parasitics (commit R9_COMMIT). R5 to R9 all end with a whole ``signoff run
---record``; R6's hold figure is the worst over the corners, like R4's and
-R8's (SS). At 2c9d202 the slice's tree stage differs (its SRAM clock
+that of abe8242 on the views of R5 and R7. R9 to R11 are R8's routed
+database taken through the ECO stage again: R9 with the constraints read
+after the parasitics, R10 with a wider hold margin and a second slew repair
+(its sign-off run stopped after the timing checks, as its setup fell), and
+R11 with R9's stage again, at R9's thread count. R5 to R9 and R11 end with a
+whole ``signoff run --record``. Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
 fix), so the slice would not build as R1 did. R2's slack is the flow's own
 figure at global route. R2 was stopped in its ECO stage when the rtl check
 on its netlist showed the synthesis naming fault of the first full pass
@@ -80,7 +83,7 @@ The runs that decided something have a record each:
   path (P3 to P6).
 * ``first_full_pass.rst``: the first routed runs and their sign-off (R1 to
   R4), with the synthesis naming fault that R2 showed.
-* ``second_pass.rst``: the second routed pass (R5 to R9), with the top's
+* ``second_pass.rst``: the second routed pass (R5 to R11), with the top's
   own clock balancing and trunk, the ECO stage's route, and the partitions'
   whole passing sign-off runs.
 

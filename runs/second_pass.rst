@@ -191,3 +191,26 @@ crossings and constrained misses of R4. It missed:
   partition, at its centre, so the whole of a partition's current enters the
   top's grid at one point. R4, which counted no partition power, dropped
   1.18%. This is not analysed further yet.
+
+R9 is R8's routed database through the ECO stage again, with the
+constraints read after the parasitics. Before repair the stage now saw the
+hold miss (-6.6 ps on ``g_host[5].u_port.skid_data_q[43]``), and after it
+sign-off found hold at -1.6 ps on 1 host input at SS (R8: -12.6 ps on 7),
+setup at -0.8 ps on 2 clock-gate enables fed from ``cpl_valid[4]``, and
+slew over 0.32 ns at 12 pins (worst 0.356 ns at ``wire809/A``, behind a hold
+buffer on a long input net). Port skew, IR drop, LVS and the rest were as
+in R8.
+
+R10 tried the ECO stage with its hold repair keeping 5 ps of setup, slew
+repaired once more after hold, and a hold margin of 15 ps at the top. Hold
+then passed at every corner, but setup fell to -66.3 ps on 5 clock-gate
+enables (``dec_ready[3]`` to ``g_decision[3].u_port.u_skid_gate``): the
+repair put an HB4 delay cell of 177 ps at the input port, ahead of the
+split between the gate's enable, whose clock comes 160 ps before the
+registers', and the registers that needed the hold delay. Slew rose to 17
+pins over 0.32 ns, the worst at hold buffers. Its sign-off run was stopped
+after the timing and clock checks, and the ECO stage went back to R9's.
+
+R11 is R8's routed database through R9's ECO stage again at the same ten
+threads, so that the landed flow and the final database agree. Its figures
+are given in section 6.
