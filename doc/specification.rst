@@ -567,7 +567,14 @@ Level           Cells        Macro area  Outline estimate  From synthesis (die, 
 
 The outlines from synthesis are those of the trial netlist, each level's
 core being its cell and macro area at the starting utilization plus a
-2.16 um margin. They are fixed at RTL freeze. The top is 16.1 um wider than
+2.16 um margin. They are fixed at RTL freeze.
+
+The RTL is frozen as of the second full pass (runs R5 to R11 of the run
+table), which like the first was built from the RTL of commit dd4a33a and
+called for no RTL change. The outlines are fixed as built: the slice's die
+is 113.454 x 113.670 um, the controller's 105.948 x 106.110 um and the
+top's 366.12 x 262.44 um, with plain channels of at most 2.03 um in the
+slice and 2.02 um in the controller and none at the top. The top is 16.1 um wider than
 the estimate, because the partitions are 11.2 um wider in sum, its port
 register strips are 8 um each and its core has a 2.16 um margin on each
 side, less 4.4 um of plain channel (7.8 um each instead of 10).

@@ -16,9 +16,8 @@ stage, fill and GDS, and through a whole `signoff run` (runs R1 to R9 in
 [runs/first_full_pass.rst](runs/first_full_pass.rst) and
 [runs/second_pass.rst](runs/second_pass.rst)). Both partitions are signed
 off: the slice (R5) and the rebind controller (R7) each end with SIGNOFF
-PASS. The top (R9) is not: `signoff/pending` lists each of its misses, with
-its figure, and the open items below list the rest. The RTL is not frozen
-yet.
+PASS. The top (R11, the same as R9) is not: `signoff/pending` lists each of its misses, with
+its figure, and the open items below list the rest. The RTL is frozen.
 
 ## Targets and results
 
@@ -31,8 +30,8 @@ notes say.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +21.5 ps slice, +6.0 ps controller; top -0.8 ps (2 clock-gate enables from completion inputs), +30.5 ps in R8 | R5, R7, R9 |
-| Hold, 8 ps uncertainty, every corner | met | hold slack +8.0 ps slice, +7.4 ps controller; top -1.6 ps at SS (1 host input; R8: -12.6 ps on 7) | R5, R7, R9 |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +21.5 ps slice, +6.0 ps controller; top -0.8 ps (2 clock-gate enables from completion inputs), +30.5 ps in R8 | R5, R7, R9 and R11 |
+| Hold, 8 ps uncertainty, every corner | met | hold slack +8.0 ps slice, +7.4 ps controller; top -1.6 ps at SS (1 host input; R8: -12.6 ps on 7) | R5, R7, R9 and R11 |
 | Throughput | 4 lookups per cycle | 4.000 (completions 4.001) | R7, bench workload |
 | Throughput during a drain | at least 3.9375 | 3.966 | R7, bench workload |
 | Decision latency | at most 12 cycles | 9 | R7, bench workload |
@@ -42,18 +41,18 @@ notes say.
 | SLVT share | at most 25% | 2.6% slice, 4.2% controller, 1.2% top | R5, R7, R8 |
 | Insertion delay | 350 ps partition, 595 ps top | 191.6 to 238.9 ps slice, 219.6 to 242.8 ps controller alone; 425.8 to 532.0 ps flat from the top's pin | own clock-tree script, R5, R7, R9 |
 | Clock skew | 80 ps partition, 100 ps block | 47.3 ps slice, 23.2 ps controller alone; flat 106.2 ps at SS (missed) and 74.2 ps at FF | own clock-tree script, R5, R7, R9 |
-| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | slice 22.2 ps, controller 10.7 ps; top 56.2 ps at SS on 2 of 1,946 port registers (missed; R4: 149 ps on 1,191) | R5, R7, R9 |
-| Static IR drop | 0.75% partition, 1.75% top | slice 0.196%, controller 0.623% VDD and 0.577% VSS over their M6 pins; top R9_IR from the M9 bumps (missed), with each partition's current entering the top's grid at one node | R5, R7, R9 |
-| Power at TT, workload activity | reported | slice 40.7 mW, controller 75.3 mW, block 245.1 mW with each partition at its own run's power | R5, R7, R9 |
+| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | slice 22.2 ps, controller 10.7 ps; top 56.2 ps at SS on 2 of 1,946 port registers (missed; R4: 149 ps on 1,191) | R5, R7, R9 and R11 |
+| Static IR drop | 0.75% partition, 1.75% top | slice 0.196%, controller 0.623% VDD and 0.577% VSS over their M6 pins; top 8.76% VDD and 6.86% VSS from the M9 bumps (missed), with each partition's current entering the top's grid at one node | R5, R7, R9 and R11 |
+| Power at TT, workload activity | reported | slice 40.7 mW, controller 75.3 mW, block 245.1 mW with each partition at its own run's power | R5, R7, R9 and R11 |
 | Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.46%), 1,332 top (9.17%), 9 kinds each, every logic cell within 15 um of each kind | `check-spares`, R5, R7, R8 |
 | Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 x 1,234 or 1,233 slice, 4 x 729 controller, 5 chains of 25,437 flops at the top | `scan-shift`, R5, R7, R8 |
 | Coverage | 90% of lines and branches | 100% lines and branches at every level, in CI | R5, R7, R9 and CI |
 | Mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 19 of 20, controller 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | R5, R7, R9 and CI |
 | Global-route overflow | none | 0 at every level | R5, R7, R8 |
-| DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level, on the windows the deck drew (36 of 144 slice, 36 of 121 controller, 200 of 999 top); no router marker left | R5, R7, R9 |
-| Outline | near square | slice 113.5 x 113.7 um, controller 105.9 x 106.1 um, top 366.1 x 262.4 um | R5, R7, R9 |
+| DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level, on the windows the deck drew (36 of 144 slice, 36 of 121 controller, 200 of 999 top); no router marker left | R5, R7, R9 and R11 |
+| Outline | near square | slice 113.5 x 113.7 um, controller 105.9 x 106.1 um, top 366.1 x 262.4 um | R5, R7, R9 and R11 |
 | Plain channels | at most 10 um | 2.03 um slice, 2.02 um controller, none at the top | `check-physical` |
-| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top not signed off, see `signoff/pending` | R5, R7, R9 |
+| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top not signed off, see `signoff/pending` | R5, R7, R9 and R11 |
 
 ## Documents
 
@@ -117,10 +116,10 @@ changes. `designs/*.json` are written by `scripts/write_designs.py`.
 
 The top is not signed off. `signoff/pending` lists each check that has been
 run and misses, with its figure and cause; the own checks that miss stand
-there too, under keys without a colon. After run R9 these are, at the top:
+there too, under keys without a colon. After run R11 (the same as R9) these are, at the top:
 setup -0.8 ps on 2 clock-gate enables and hold -1.6 ps on 1 host input at
 SS; port skew 56.2 ps against 50 on 2 of 1,946 port registers; data slew
-over 0.32 ns at 12 pins; IR drop R9_IR; and, flat, clock skew 106.2 ps
+over 0.32 ns at 12 pins; IR drop 8.76% on VDD against 1.75%; and, flat, clock skew 106.2 ps
 against 100 at SS. At both partitions the SRAM clock pins land a few ps
 after the latest flop of their leaf (own clock-tree check).
 
@@ -136,8 +135,9 @@ used its stages in parts, so its run time is not recorded. R5 and R7 were
 built before the ECO stage read its constraints after the parasitics, and a
 clean build runs the present ECO stage on them.
 
-The RTL is not frozen: no run since R4 called for an RTL change, but the top
-is not yet signed off.
+The RTL is frozen (specification, section 7.8): it is that of commit
+dd4a33a, which every run from R1 to R11 was built from, and none of their
+misses calls for an RTL change. The outlines are fixed as built.
 
 Known weaknesses:
 
