@@ -38,7 +38,7 @@ R7     pbr_rebind    069a947    GDS         +6.0      0         +7.4      0     
 R8     pbr_top       abe8242    GDS         +30.5     0         -12.6     0          0          366.1 x 262.4
 R9     pbr_top       6894103    ECO of R8   -0.8      -1.1      -1.6      0          0          366.1 x 262.4
 R10    pbr_top       5d46d5c    ECO of R8   -66.3     -136.2    pass      0          not run    366.1 x 262.4
-R11    pbr_top       6fecf11    ECO of R8   -0.8      -1.1      -1.6      0          0 (R9)     366.1 x 262.4
+R11    pbr_top       6fecf11    ECO of R8   -0.8      -1.1      -1.6      0          0          366.1 x 262.4
 =====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on

@@ -213,8 +213,7 @@ after the timing and clock checks, and the ECO stage went back to R9's.
 
 R11 is R8's routed database through R9's ECO stage again at the same ten
 threads, so that the landed flow and the final database agree. Its ECO log
-and final report are the same as R9's, line for line, and its sign-off run
-gave R9's figures in every check that it had finished when this record was
-written (all but DRC, which R9 passed on the same layout): setup -0.8 ps,
+and final report are the same as R9's, line for line, and its whole
+sign-off run gave R9's figures, LVS and DRC passing: setup -0.8 ps,
 hold -1.6 ps, slew at 12 pins, port skew 56.2 ps, IR drop 8.76%, and the
 flat check's insertion of 425.8 to 532.0 ps and skew of 106.2 ps at SS.
