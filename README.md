@@ -89,7 +89,7 @@ The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the reference model's tests, the sign-off function checks
 at every level (lock, design, bench, mutants, coverage), the slice flow
 through global placement with its checks, the plan checker against a
-planted fault, and `signoff run --early` at every level. A clean clone at commit 2c9d202 ran `.ci/run` in 22 minutes on this machine.
+planted fault, and `signoff run --early` at every level. A clean clone at commit abee5bb ran `.ci/run` in 12 minutes on this machine (HOME empty, CI=true).
 
 | Command | Result |
 |---|---|
