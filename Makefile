@@ -273,28 +273,36 @@ decoder-study:
 # ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------------
-# The partitions build side by side, then their views and the top. Every
-# level's sign-off run and the project's own scripts run even when an earlier
-# one fails, and the target fails if any did.
-PARTITIONS := pbr_slice pbr_rebind
+# The partitions build side by side; their sign-off runs and own checks then
+# run beside the top's build, since the top's power check reads the
+# partitions' own runs. Every sign-off run and own script runs even when an
+# earlier one fails, and the target fails if any did. Each level runs at a
+# thread count of its own, pinned, since results repeat only at one count.
+PARTITIONS       := pbr_slice pbr_rebind
+THREADS_pbr_slice  := 8
+THREADS_pbr_rebind := 6
+THREADS_pbr_top    := 10
 
 signoff:
-	@start=$$(date +%s); status=0; \
-	for level in $(PARTITIONS); do \
-	  $(MAKE) LEVEL=$$level gds > build/$$level.make.log 2>&1 & \
-	done; \
+	@mkdir -p build; start=$$(date +%s); status=0; \
+	$(foreach level,$(PARTITIONS),$(MAKE) LEVEL=$(level) THREADS=$(THREADS_$(level)) gds abstract layout-image \
+	  > build/$(level).make.log 2>&1 & ) \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	[ $$status -eq 0 ] || { echo "a partition build failed"; tail -n 20 build/*.make.log; exit 1; }; \
-	$(MAKE) LEVEL=pbr_top gds || exit 1; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
-	done; \
-	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level own-checks || status=1; \
-	done; \
-	$(MAKE) LEVEL=pbr_top flat-checks || status=1; \
+	echo "partitions built: $$(( ($$(date +%s) - start) / 60 )) min" | tee build/signoff_time.txt; \
+	( st=0; for level in $(PARTITIONS); do \
+	    signoff run signoff/$$level.toml --out build/signoff/$$level || st=1; \
+	    $(MAKE) LEVEL=$$level THREADS=4 own-checks || st=1; \
+	  done; exit $$st ) > build/partitions.signoff.log 2>&1 & part=$$!; \
+	$(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) gds layout-image > build/pbr_top.make.log 2>&1 || \
+	  { tail -n 20 build/pbr_top.make.log; wait $$part; exit 1; }; \
+	echo "top built: $$(( ($$(date +%s) - start) / 60 )) min" | tee -a build/signoff_time.txt; \
+	wait $$part || status=1; cat build/partitions.signoff.log; \
+	signoff run signoff/pbr_top.toml --out build/signoff/pbr_top || status=1; \
+	$(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) own-checks || status=1; \
+	$(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) flat-checks || status=1; \
 	end=$$(date +%s); \
-	echo "make signoff: $$(( (end - start) / 60 )) min, status $$status" | tee build/signoff_time.txt; \
+	echo "make signoff: $$(( (end - start) / 60 )) min, status $$status" | tee -a build/signoff_time.txt; \
 	exit $$status
 
 # Supply bumps of the top as sign-off power sources (committed, generated)
