@@ -89,7 +89,7 @@ $(eval $(call stamp_rule,groute,$(GRT_FILES),$(GRT_VARS)))
 $(eval $(call stamp_rule,cts,$(CTS_FILES),$(CTS_VARS)))
 $(eval $(call stamp_rule,grt,$(ROUTE_G_FILES),$(ROUTE_G_VARS)))
 $(eval $(call stamp_rule,drt,$(ROUTE_D_FILES),$(ROUTE_D_VARS)))
-$(eval $(call stamp_rule,eco,$(ECO_FILES),MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT CLOCK_LAYERS))
+$(eval $(call stamp_rule,eco,$(ECO_FILES),MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT CLOCK_LAYERS ECO_ROUNDS))
 $(eval $(call stamp_rule,final,$(FINAL_FILES),FILL_CELLS))
 $(eval $(call stamp_rule,gds,$(GDS_FILES),SC_GDS GDS_ALLOW_EMPTY))
 
@@ -144,9 +144,13 @@ $(B)/7_groute.odb: $(B)/6_cts.odb $(B)/.grt.sha
 $(B)/8_route.odb: $(B)/7_groute.odb $(B)/.drt.sha
 	$(RUN) 8_droute $(OPENROAD) flow/droute.tcl
 
+# A further round (ECO_ROUNDS = 2) extracts the repaired database and
+# repairs again what its new wires show.
 $(B)/9_eco.odb: $(B)/8_route.odb $(B)/.eco.sha
 	$(RUN) 9_1_extract $(OPENROAD) flow/extract.tcl
 	$(RUN) 9_2_eco $(OPENROAD) flow/eco.tcl
+	$(if $(filter 2,$(ECO_ROUNDS)),$(RUN) 9_3_extract env ECO_INPUT=9_eco $(OPENROAD) flow/extract.tcl)
+	$(if $(filter 2,$(ECO_ROUNDS)),$(RUN) 9_4_eco env ECO_INPUT=9_eco $(OPENROAD) flow/eco.tcl)
 
 $(B)/final.odb: $(B)/9_eco.odb $(B)/.final.sha
 	$(RUN) 10_final env STAGE=final $(OPENROAD) flow/final.tcl

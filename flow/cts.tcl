@@ -356,6 +356,53 @@ proc delay_root {clock count} {
 # clock slew passes LEAF_SLEW_PS move, in clusters of 30 um, to leaf buffers
 # of their own amid them, fed from the net that feeds their leaf buffer, so their depth in the
 # tree stays the same.
+# Behind a clock gate, the cluster gets a copy of that gate beside it as
+# well, on the gate's own clock and enable nets, and its leaf buffer hangs
+# on the copy. Fed from the gate's tree instead, the cluster took the
+# gate's whole tree and then a long wire back (run R11: dec_status[2] and
+# [3], 118 um from their gate's last buffer, 69 ps after the gate's other
+# registers), and the balancing, which delays a gate's group as a whole,
+# could not take that back. With a gate of its own the cluster is a group
+# of its own and is balanced like any other.
+
+# The clock gate above a leaf, if one lies between it and an ungated net
+proc gate_above {inst} {
+  while {$inst ne ""} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [input_net $inst]
+    if {$net eq "" || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set inst [net_driver $net]
+  }
+  return ""
+}
+
+set gate_copies 0
+proc copy_gate {gate x y} {
+  global block gate_copies
+  set copy [odb::dbInst_create $block [$gate getMaster] clkgate_far_$gate_copies]
+  set out [odb::dbNet_create $block clknet_gate_far_$gate_copies]
+  incr gate_copies
+  $out setSigType CLOCK
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach iterm [$gate getITerms] {
+    set twin [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      $twin connect $out
+    } elseif {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      $twin connect [$iterm getNet]
+    }
+  }
+  return $out
+}
 proc split_slow_leaves {limit} {
   global block
   set far [dict create]
@@ -395,6 +442,7 @@ proc split_slow_leaves {limit} {
       }
     }
     set master [[ord::get_db] findMaster $::env(LEAF_BUFFER)]
+    set gate [gate_above $driver]
     foreach cluster $clusters {
       set members [lindex $cluster 2]
       set sx 0
@@ -408,11 +456,19 @@ proc split_slow_leaves {limit} {
       set out [odb::dbNet_create $block clknet_far_$count]
       incr count
       $out setSigType CLOCK
-      $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+      set cx [expr {$sx / [llength $members]}]
+      set cy [expr {$sy / [llength $members]}]
+      $buffer setLocation $cx $cy
       $buffer setPlacementStatus PLACED
+      if {$gate ne ""} {
+        set feed [copy_gate $gate $cx $cy]
+        puts "leaf $name: copy of clock gate [$gate getName] for its far cluster"
+      } else {
+        set feed [input_net $driver]
+      }
       foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
-          $iterm connect [input_net $driver]
+          $iterm connect $feed
         } elseif {[$iterm isOutputSignal]} {
           $iterm connect $out
         }

@@ -4,9 +4,12 @@
 
 # The routed design, with its extracted parasitics, is repaired at both corners,
 # and only the nets whose pins changed or moved are routed again.
+# A round reads ECO_INPUT (8_route, or 9_eco for a further round, each
+# with the SPEF of its own extraction) and writes 9_eco.odb.
+set eco_input        [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_route"}]
 set corners          {slow fast}
 set clock_tree_built 1
-set input_db         $::env(BUILD_DIR)/8_route.odb
+set input_db         $::env(BUILD_DIR)/$eco_input.odb
 set skip_sdc         1
 source flow/open.tcl
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
@@ -19,7 +22,7 @@ set block [ord::get_db_block]
 
 # ASAP7 has one set of extraction rules, so both corners read one SPEF.
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/8_route.spef
+  read_spef -corner $corner $build_dir/$eco_input.spef
 }
 
 # The constraints come after the parasitics: the port budgets take as their

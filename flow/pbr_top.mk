@@ -93,3 +93,12 @@ NAMED_PATHS      := commit
 # completion strip must detour round the controller, and the maze search
 # widens far enough for that only after more than 10 rounds.
 GRT_ITERATIONS   := 50
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+# A second round on the extracted result of the first: in run R11 the first
+# round's hold buffers on long input nets left 12 slew misses, and its
+# estimates of the rerouted nets left 0.8 ps of setup and 1.6 ps of hold
+# that only the extraction of its result showed.
+ECO_ROUNDS       := 2

@@ -22,14 +22,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and M9 mesh above them is fed from the bumps and carries the supply pins.
 # The deck's via spacing needs wider cut pitches from M6 to M7 and from M8
 # to M9 than pdngen gives by default.
+# M8 and M9 carry no signals, and at 0.4 ohm a square they set most of the
+# drop: the mesh is as dense as the wide-wire spacing (1.6 um at widths of
+# 1 um and more) allows, a strap of each rail every 6.4 um. On run R11's
+# database, with each partition's current spread over its supply pins, the
+# drop was 1.97% with straps every 25 um and 0.87% with this mesh (IR
+# trial in the second pass record).
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 6.4  -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 6.4  -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

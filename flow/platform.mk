@@ -91,6 +91,8 @@ TRUNK_DELAY_BUFFER       := BUFx4_ASAP7_75t_L
 TRUNK_TRIM_BUFFERS       := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
                             BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 PARTITION_CLOCK_PS       :=
+# Rounds of the ECO stage on the routed database (1 or 2)
+ECO_ROUNDS               := 1
 
 # ----------------------------------------------------------------------------
 # Macros
