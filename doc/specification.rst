@@ -823,6 +823,14 @@ the top's M8 and M9 mesh. The static IR drop is limited to 1.75% at the top
 and 0.75% in each partition, with 3 mW for each single-port and 2 mW for each
 two-port SRAM (section 7.11).
 
+The top's M7 straps (0.544 um, a pair every 10.8 um) run over the partitions
+and drop onto each crossing with their M6 pins. M8 and M9 carry no signals:
+their straps are 1.6 um wide with 1.6 um between them, a strap of each rail
+every 6.4 um, as dense as the wide-wire spacing allows, since at 0.4 ohm a
+square these two layers set most of the drop. The supply bumps are 16 um
+pads on a 50 um grid for each rail, the two rails offset by half a pitch in
+both directions, and each pad feeds every strap of its rail under it.
+
 10 Verification
 ===============
 

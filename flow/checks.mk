@@ -22,7 +22,7 @@ IS_PARTITION := $(if $(BLOCKS),0,1)
 # partitions' Liberty views come from the flow's own folders.
 CHECK_MACRO_LIBS := $(sort $(MACRO_LIBS) $(INNER_LIBS))
 
-.PHONY: scan-shift partition-latency flat-timing clock-tree check-spares check-physical four-state \
+.PHONY: scan-shift partition-latency flat-timing clock-tree check-spares check-physical four-state ir-partitions \
         own-checks flat-checks timing-sessions clock-sessions
 
 # ----------------------------------------------------------------------------
@@ -96,6 +96,27 @@ partition-latency:
 	$(OPENROAD) scripts/partition_latency.tcl
 
 # ----------------------------------------------------------------------------
+# IR drop of a level with partitions, their current over their supply pins
+# ----------------------------------------------------------------------------
+# Stands in for sign-off's ir check at the top (signoff/pending): the
+# instance powers come from the level's sign-off power run, each partition's
+# from its own run, and the bumps from the level's configuration. The
+# supply is the typical corner's, as in sign-off's power run.
+IR_SIGNOFF_DIR ?= build/signoff
+IR_VOLTS       := 0.7
+
+ir-partitions:
+	@mkdir -p $(CHECK_DIR)/ir
+	@env IR_DB=$(FINAL_DB) IR_POWER=$(IR_SIGNOFF_DIR)/$(LEVEL)/power/instances.tsv \
+	  IR_BLOCKS="$(foreach b,$(BLOCKS),$(b):$(IR_SIGNOFF_DIR)/$(b)/report.json)" \
+	  IR_SOURCES=signoff/$(LEVEL).bumps.toml IR_VOLTS=$(IR_VOLTS) IR_OUT=$(CHECK_DIR)/ir \
+	  IR_LIMIT_PCT=$$(sed -n 's/^ir_drop_pct *= *//p' signoff/$(LEVEL).limits.toml) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/ir_partitions.tcl \
+	  > $(CHECK_DIR)/ir/ir_partitions.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/ir/ir_partitions.log || echo "FAIL  ir with partitions spread: no verdict, see $(CHECK_DIR)/ir/ir_partitions.log"; \
+	  exit $$status
+
+# ----------------------------------------------------------------------------
 # Four-state run of the top RTL
 # ----------------------------------------------------------------------------
 FOUR_STATE_RTL ?= rtl
@@ -116,7 +137,7 @@ own-checks:
 
 flat-checks:
 	@status=0; \
-	for check in flat-timing clock-tree four-state; do \
+	for check in flat-timing clock-tree four-state ir-partitions; do \
 	  $(CHECK_MAKE) $$check || status=1; \
 	done; \
 	exit $$status

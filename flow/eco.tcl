@@ -46,10 +46,103 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# With extracted wires, repair_design judges a net by its own estimate and
+# can call a slew miss repaired without a change: in run R13's second round
+# it counted 26 nets repaired, moved nothing, and left 4 drivers of the
+# spine's long fields (INVx3 into four slices, 57 fF of wire) at up to
+# 327 ps against 320. Each driver still over the limit less the margin is
+# then sized up within its family, one size at a time.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      # A partition's pins keep the limits of its own view.
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getMaster] isBlock]} {
+        lappend pins [list $pin $limit $slew]
+      }
+    }
+  }
+  return $pins
+}
+
+proc next_size {master} {
+  if {![regexp {^([A-Z0-9]+)x(\d+)([a-z]*)_(ASAP7_75t_\w+)$} $master -> family size flavour suffix]} {
+    return ""
+  }
+  set best ""
+  set best_size 1e9
+  foreach lib_cell [get_lib_cells */${family}x*_$suffix] {
+    set name [get_property $lib_cell name]
+    set barred 0
+    foreach pattern $::env(DONT_USE) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [regexp "^${family}x(\\d+)\[a-z\]*_$suffix\$" $name -> other] && $other > $size && $other < $best_size} {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+proc size_up_slew_drivers {limit_ps margin_ps} {
+  # Pins within the margin of the limit count as well: the limit is lowered
+  # by the margin while they are found, and set back afterwards.
+  set_max_transition [expr {$limit_ps - $margin_ps}] [current_design]
+  for {set step 1} {$step <= 6} {incr step} {
+    set drivers [dict create]
+    foreach entry [slew_violators] {
+      lassign $entry pin_name
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        error "slew repair: pin $pin_name not found"
+      }
+      set net [get_nets -of_objects $pin]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_property [get_cells -of_objects $driver] full_name] 1
+      }
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      # The clock tree is balanced as built: its buffers stay as they are.
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {$clock} {
+        continue
+      }
+      set bigger [next_size [[$inst getMaster] getName]]
+      if {$bigger ne ""} {
+        puts "ECO: $name [[$inst getMaster] getName] -> $bigger"
+        replace_cell $name $bigger
+        incr sized
+      }
+    }
+    puts "ECO: slew round $step, [dict size $drivers] drivers over the limit less $margin_ps ps, $sized sized up"
+    if {$sized == 0} {
+      break
+    }
+  }
+  set_max_transition $limit_ps [current_design]
+}
 # Margins as at the tree stage, since the repair now sees extracted wires.
 # Fast-corner pin capacitances are higher, so slew gets a margin too.
 global_route -start_incremental
 repair_design -slew_margin 10
+# The kit's limit on every pin is 320 ps.
+size_up_slew_drivers 320 10
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 8

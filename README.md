@@ -97,7 +97,7 @@ planted fault, and `signoff run --early` at every level. A clean clone at commit
 | `make LEVEL=pbr_slice gds` | One level to GDS (stages `synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`) |
 | `make LEVEL=pbr_top gds` | The top on the partitions' routed views, which are brought up to date first |
 | `make LEVEL=pbr_slice own-checks` | Scan shift simulation through every chain, spare cells, SLVT share, utilization and channels |
-| `make LEVEL=pbr_top flat-checks` | Flat timing and clock trees across the hierarchy, four-state simulation |
+| `make LEVEL=pbr_top flat-checks` | Flat timing and clock trees across the hierarchy, four-state simulation, IR drop with the partitions' current spread over their pins (`ir-partitions`) |
 | `make LEVEL=pbr_top layout-image` | Picture of the routed layout from the final GDS |
 | `make LEVEL=pbr_slice partition-latency` | A partition's mean clock latency to its flops, which the top's trunk is timed to (`PARTITION_CLOCK_PS`) |
 | `make LEVEL=pbr_slice check-floorplan` | The placed level held to its floorplan and scan plan |
