@@ -571,7 +571,8 @@ core being its cell and macro area at the starting utilization plus a
 
 The RTL is frozen as of the second full pass (runs R5 to R11 of the run
 table), which like the first was built from the RTL of commit dd4a33a and
-called for no RTL change. The outlines are fixed as built: the slice's die
+called for no RTL change; runs R12 to R14, built from the same RTL, called
+for none either. The outlines are fixed as built: the slice's die
 is 113.454 x 113.670 um, the controller's 105.948 x 106.110 um and the
 top's 366.12 x 262.44 um, with plain channels of at most 2.03 um in the
 slice and 2.02 um in the controller and none at the top. The top is 16.1 um wider than

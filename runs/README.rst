@@ -39,6 +39,11 @@ R8     pbr_top       abe8242    GDS         +30.5     0         -12.6     0     
 R9     pbr_top       6894103    ECO of R8   -0.8      -1.1      -1.6      0          0          366.1 x 262.4
 R10    pbr_top       5d46d5c    ECO of R8   -66.3     -136.2    pass      0          not run    366.1 x 262.4
 R11    pbr_top       6fecf11    ECO of R8   -0.8      -1.1      -1.6      0          0          366.1 x 262.4
+R12    pbr_slice     3b7d257    GDS         +23.1     0         +7.9      0          0          113.5 x 113.7
+R12    pbr_rebind    3b7d257    GDS         +5.9      0         +8.0      0          0          105.9 x 106.1
+R12    pbr_top       3b7d257    GDS         -8.0      -8.0      +1.1      0          0          366.1 x 262.4
+R13    pbr_top       f5dfcd3    GDS         +1.5      0         +5.5      0          0          366.1 x 262.4
+R14    pbr_top       3e501c3    ECO of R13  +0.8      0         +4.7      0          0          366.1 x 262.4
 =====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -49,7 +54,11 @@ database taken through the ECO stage again: R9 with the constraints read
 after the parasitics, R10 with a wider hold margin and a second slew repair
 (its sign-off run stopped after the timing checks, as its setup fell), and
 R11 with R9's stage again, at R9's thread count. R5 to R9 and R11 end with a
-whole ``signoff run --record``. Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
+whole ``signoff run --record``. R12 is ``make signoff`` on a clean clone of
+3b7d257, every level from the RTL, in 149 minutes; R13 is the top at
+f5dfcd3 on the views of R5 and R7 from its power grid on, and R14 R13's
+routed database through the ECO stage of 3e501c3, both at four threads
+(record ``top_closure.rst``). R12 to R14 end with a whole ``signoff run``. Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
 fix), so the slice would not build as R1 did. R2's slack is the flow's own
 figure at global route. R2 was stopped in its ECO stage when the rtl check
 on its netlist showed the synthesis naming fault of the first full pass
@@ -86,6 +95,9 @@ The runs that decided something have a record each:
 * ``second_pass.rst``: the second routed pass (R5 to R11), with the top's
   own clock balancing and trunk, the ECO stage's route, and the partitions'
   whole passing sign-off runs.
+* ``top_closure.rst``: ``make signoff`` from a clean clone (R12), and the
+  top's power mesh, copied clock gates for far registers, second ECO round
+  and slew sizing (R13 and R14).
 
 ``reports/`` holds excerpts of the final runs' placement and congestion
 reports and of the R runs' sign-off reports, and ``pictures/`` the placement
