@@ -93,7 +93,7 @@ The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the reference model's tests, the sign-off function checks
 at every level (lock, design, bench, mutants, coverage), the slice flow
 through global placement with its checks, the plan checker against a
-planted fault, and `signoff run --early` at every level. A clean clone ran `.ci/run` on this machine (HOME empty, CI=true): CI_TIME.
+planted fault, and `signoff run --early` at every level. A clean clone at commit bd777e7 ran `.ci/run` in 15 minutes on this machine (HOME empty, CI=true).
 
 | Command | Result |
 |---|---|
