@@ -29,7 +29,7 @@ export THREADS RTL_FILES MACROS MACRO_LEFS MACRO_LIBS INNER_LIBS BLOCK_LEFS BLOC
 export ADDER_ARCH ABC_LOAD_FF SDC_FUNC SDC_SHIFT
 export CORE_UTILIZATION UTIL_TOLERANCE ASPECT_RATIO CORE_MARGIN_UM MACRO_HALO_UM
 export PDN_M5_PITCH_UM DPID_CHANNEL_UM MACRO_ROW_MIN_UM MIN_LAYER MAX_LAYER SUPPLY_PIN_LAYER PIN_LAYER_H PIN_LAYER_V
-export LEAF_SLEW_PS LEAF_BUFFER CLOCK_LAYERS TREE_CLOCK CLOCK_BALANCE_PERCENTILE CLOCK_DELAY_STEP_PS CLOCK_DELAY_BUFFER TRUNK_STEP_UM TRUNK_BUFFER TRUNK_DELAY_BUFFER TRUNK_TRIM_BUFFERS PARTITION_CLOCK_PS
+export LEAF_SLEW_PS LEAF_BUFFER CLOCK_LAYERS TREE_CLOCK CLOCK_BALANCE_PERCENTILE CLOCK_DELAY_STEP_PS CLOCK_DELAY_BUFFER TRUNK_STEP_UM TRUNK_BUFFER TRUNK_DELAY_BUFFER TRUNK_TRIM_BUFFERS SRAM_TRIM_BUFFERS PARTITION_CLOCK_PS
 export SCAN_CHAINS SCAN_DOMAINS CTS_ARGS DPL_MAX_DISPLACEMENT GRT_ITERATIONS PLACE_DENSITY NAMED_PATHS CELL_ESTIMATE
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -64,14 +64,14 @@ FP_VARS      := CORE_SIZE_UM PORT_STRIP_UM BLOCK_LEFS CORE_UTILIZATION ASPECT_RA
 PDN_FILES    := flow/open.tcl $(PDN_SCRIPT)
 PDN_VARS     := SUPPLY_PIN_LAYER MAX_LAYER PDN_M5_PITCH_UM
 GPL_FILES    := flow/open.tcl flow/global_place.tcl flow/spares.py flow/scan_stitch.py flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
-GPL_VARS     := PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS MIN_LAYER MAX_LAYER SPARE_KINDS SPARE_SHARE SPARE_REACH_UM SPARE_CLOCK
+GPL_VARS     := PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS MIN_LAYER MAX_LAYER SPARE_KINDS SPARE_SHARE SPARE_REACH_UM SPARE_CLOCK SPARE_PLACES SPARE_KEEP_MARGIN_UM
 PLACE_FILES  := flow/open.tcl flow/place.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
 PLACE_VARS   := MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT
 GRT_FILES    := flow/open.tcl flow/congestion.tcl
 GRT_VARS     := MIN_LAYER MAX_LAYER GRT_ITERATIONS
 CTS_FILES    := flow/open.tcl flow/cts.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
 CTS_VARS     := MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT CTS_ARGS TREE_CLOCK CLOCK_BALANCE_PERCENTILE CLOCK_DELAY_STEP_PS \
-                CLOCK_DELAY_BUFFER TRUNK_STEP_UM TRUNK_BUFFER TRUNK_DELAY_BUFFER TRUNK_TRIM_BUFFERS PARTITION_CLOCK_PS LEAF_SLEW_PS LEAF_BUFFER
+                CLOCK_DELAY_BUFFER TRUNK_STEP_UM TRUNK_BUFFER TRUNK_DELAY_BUFFER TRUNK_TRIM_BUFFERS SRAM_TRIM_BUFFERS PARTITION_CLOCK_PS LEAF_SLEW_PS LEAF_BUFFER
 ROUTE_G_FILES := flow/open.tcl flow/groute.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
 ROUTE_G_VARS := MIN_LAYER MAX_LAYER GRT_ITERATIONS DPL_MAX_DISPLACEMENT CLOCK_LAYERS
 ROUTE_D_FILES := flow/open.tcl flow/droute.tcl
@@ -167,7 +167,7 @@ $(B)/final.gds: $(B)/final.odb $(B)/.gds.sha
 # ----------------------------------------------------------------------------
 abstract: $(B)/$(LEVEL).lef
 
-$(B)/$(LEVEL).lef: $(B)/final.odb flow/abstract.tcl $(SDC_FUNC)
+$(B)/$(LEVEL).lef: $(B)/final.odb flow/abstract.tcl flow/view_limits.py $(SDC_FUNC)
 	$(RUN) 8_abstract_slow env VIEW_CORNER=slow $(OPENROAD) flow/abstract.tcl
 	$(RUN) 8_abstract_fast env VIEW_CORNER=fast $(OPENROAD) flow/abstract.tcl
 	$(RUN) 8_abstract_typical env VIEW_CORNER=typical $(OPENROAD) flow/abstract.tcl
@@ -195,7 +195,7 @@ layout-image: $(B)/reports/layout.png
 
 $(B)/reports/layout.png: $(B)/final.gds flow/layout_image.py
 	$(RUN) 12_image_layout klayout -zz -r flow/layout_image.py \
-	  -rd gds=$(B)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@
+	  -rd gds=$(B)/final.gds -rd out=$@ -rd lefs="$(call macro_lef,$(MACROS) $(INNER_MACROS))"
 
 $(B)/reports/placement.png: $(B)/5_place.odb flow/image.py
 	$(RUN) 7_image_place klayout -zz -r flow/image.py \

@@ -130,6 +130,7 @@ proc input_net {inst} {
 # depth as that leaf's flops, and no leaf sized for a few flops has to drive
 # an SRAM pin and its wire as well.
 set count 0
+set sram_buffers {}
 foreach pair $macro_clock_pins {
   lassign $pair iterm old_net
   set pin_box [$iterm getBBox]
@@ -173,6 +174,7 @@ foreach pair $macro_clock_pins {
     }
   }
   $iterm connect $net
+  lappend sram_buffers [list $buffer $best $iterm]
   puts [format "%-48s on %-24s fed like %-28s %6.1f um away" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$buffer getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
@@ -747,6 +749,74 @@ if {[llength $partition_clock_pins] > 0} {
     if {$arrival > $target + $step_ps} {
       puts "WARNING: $pin_name is clocked [format %.1f [expr {$arrival - $target}]] ps after its target"
     }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM leaf buffers trimmed to their leaf
+# ----------------------------------------------------------------------------
+# An SRAM's own leaf buffer has the size of the leaf buffer it copies, but
+# drives a larger pin, so the SRAM was clocked a few ps after the flops of
+# its leaf (runs R5 and R7: 2 of 6 and 1 of 17 pins within the flops' range at
+# SS). Each takes the size from SRAM_TRIM_BUFFERS whose late slow-corner
+# arrival at the SRAM pin lands nearest the mean arrival of the flops on the
+# leaf it copies. Arrivals are at placement, after the balancing and trunks.
+proc leaf_flop_mean {driver} {
+  set net ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set sum 0.0
+  set n 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set t [late_arrival [get_pins [[$iterm getInst] getName]/CLK]]
+    if {$t ne ""} {
+      set sum [expr {$sum + $t}]
+      incr n
+    }
+  }
+  return [expr {$n ? $sum / $n : ""}]
+}
+if {[llength $sram_buffers] > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::find_timing
+  foreach entry $sram_buffers {
+    lassign $entry buffer leaf_driver iterm
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set target [leaf_flop_mean $leaf_driver]
+    if {$target eq ""} {
+      error "no flop arrival on the leaf of [$leaf_driver getName] for $pin_name"
+    }
+    set first_master [$buffer getMaster]
+    set first [late_arrival [get_pins $pin_name]]
+    set best_master $first_master
+    set best_error [expr {abs($first - $target)}]
+    foreach name $::env(SRAM_TRIM_BUFFERS) {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        error "SRAM_TRIM_BUFFERS: no master $name"
+      }
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      sta::find_timing
+      set trial [late_arrival [get_pins $pin_name]]
+      if {abs($trial - $target) < $best_error} {
+        set best_error [expr {abs($trial - $target)}]
+        set best_master $master
+      }
+    }
+    $buffer swapMaster $best_master
+    estimate_parasitics -placement
+    sta::find_timing
+    set arrival [late_arrival [get_pins $pin_name]]
+    puts [format "%-44s leaf mean %6.1f ps, %s %6.1f ps, trimmed to %s %6.1f ps" $pin_name $target \
+      [$first_master getName] $first [$best_master getName] $arrival]
   }
 }
 

@@ -83,6 +83,12 @@ PARTITION_CLOCK_PS := pbr_slice:223 pbr_rebind:227
 # Detailed placement search window in um (empty: the placer's own)
 DPL_MAX_DISPLACEMENT := 60 60
 PLACE_DENSITY    := 0.60
+# Spare clusters only near the top's own logic: the 15 um reach over all of
+# the free core took 148 clusters (9.2% of the instances, run R14), most of
+# them over the empty north channel. The tree and repair buffers that come
+# later land within 6 um of the logic placed now.
+SPARE_PLACES     := logic
+SPARE_KEEP_MARGIN_UM := 6
 NAMED_PATHS      := commit
 
 # ----------------------------------------------------------------------------

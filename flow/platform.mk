@@ -71,6 +71,9 @@ SPARE_KINDS    := INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2x
 SPARE_SHARE    := 0.02
 SPARE_REACH_UM := 15
 SPARE_CLOCK    := clk
+# Where clusters go: over the whole core, or near the level's own logic
+SPARE_PLACES   := core
+SPARE_KEEP_MARGIN_UM := 0
 
 # ----------------------------------------------------------------------------
 # Clock balancing and partition trunks (flow/cts.tcl)
@@ -91,6 +94,8 @@ TRUNK_DELAY_BUFFER       := BUFx4_ASAP7_75t_L
 TRUNK_TRIM_BUFFERS       := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
                             BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 PARTITION_CLOCK_PS       :=
+# Sizes tried for each SRAM's own leaf buffer (flow/cts.tcl)
+SRAM_TRIM_BUFFERS        := $(TRUNK_TRIM_BUFFERS) BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # Rounds of the ECO stage on the routed database (1 or 2)
 ECO_ROUNDS               := 1
 
@@ -103,6 +108,6 @@ macro_lef    = $(foreach m,$(1),$(LEF_DIR)/$(m).lef)
 macro_lib    = $(foreach m,$(1),$(LIB_DIR)/$(m).lib)
 
 export PLATFORM_DIR TECH_LEF SC_LEFS LIBS_SLOW LIBS_FAST LIBS_TYPICAL DFF_LIB
-export SPARE_KINDS SPARE_SHARE SPARE_REACH_UM SPARE_CLOCK
+export SPARE_KINDS SPARE_SHARE SPARE_REACH_UM SPARE_CLOCK SPARE_PLACES SPARE_KEEP_MARGIN_UM
 export FILL_CELLS
 export DONT_USE TIE_HI TIE_LO MIN_BUF TAP_CELL SITE PRIMARY_VT

@@ -137,3 +137,24 @@ dict for {name arguments} $named {
   report_checks {*}$arguments -path_delay max -format full_clock_expanded -fields {fanout} -digits 1 >> $report_file
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+# Partition input pins
+# The views give each input the kit's transition limit, so the worst of
+# them is reported beside the cells' own figures.
+set partition_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ pbr_*" *] \
+  -filter "direction == input"]
+if {[llength $partition_inputs] > 0} {
+  set worst_pin ""
+  set worst_slew 0.0
+  foreach pin $partition_inputs {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set handle [open $report_file a]
+  puts $handle [format "\nworst partition input slew  %.1f ps at %s (%d pins)" $worst_slew $worst_pin \
+    [llength $partition_inputs]]
+  close $handle
+}

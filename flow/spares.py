@@ -84,6 +84,36 @@ for row in range(rows):
         points.append(point)
 
 # ----------------------------------------------------------------------------
+# Clusters near logic only
+# ----------------------------------------------------------------------------
+# A level built around partitions has wide stretches with no logic of its
+# own. There a cluster is kept only if a logic cell lies within reach of it
+# plus SPARE_KEEP_MARGIN_UM, the margin for the cells that the tree and the
+# repairs add later. Dropping the rest uncovers no cell placed now.
+if os.environ.get("SPARE_PLACES", "core") == "logic":
+    keep = reach + float(os.environ["SPARE_KEEP_MARGIN_UM"]) * dbu
+    centres = []
+    for inst in cells:
+        box = inst.getBBox()
+        centres.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+    buckets = {}
+    for cx, cy in centres:
+        buckets.setdefault((int(cx // keep), int(cy // keep)), []).append((cx, cy))
+
+    def near_logic(x, y):
+        column, row = int(x // keep), int(y // keep)
+        return any(math.hypot(cx - x, cy - y) <= keep
+                   for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                   for cx, cy in buckets.get((column + dx, row + dy), ()))
+
+    grid_points = len(points)
+    points = [point for point in points if near_logic(*point)]
+    print(f"clusters near logic: {len(points)} of {grid_points} grid points, "
+          f"{clusters_needed} needed for the share")
+    if len(points) < clusters_needed:
+        raise RuntimeError(f"{len(points)} clusters near logic hold less than the share of {share}")
+
+# ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
 # Inputs and flop data are tied low. Flops hang on the clock port's net, so
