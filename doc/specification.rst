@@ -18,9 +18,13 @@ hardened once and placed four times as ``u_slice0`` to ``u_slice3``. Slice s
 serves host ports 2s and 2s+1 at one lookup per cycle. The rebind controller
 (``pbr_rebind``) is hardened once and placed as ``u_rebind``. The top
 (``pbr_top``) holds the AXI4-Lite register block, the spine between the
-partitions and the port registers. The block has about 116,000 placed
-instances (22,000 in each slice, 18,000 in the controller and 10,000 at the
-top, about 50,000 unique) and 33 SRAM macros.
+partitions and the port registers. The block has about 122,000 placed
+instances (22,000 in each slice, 24,300 in the controller and 10,000 at the
+top, about 56,000 unique) and 33 SRAM macros. The controller was first
+estimated at 18,000 cells, for a block of 116,000. Its synthesis from the
+frozen RTL gives 24,262 cells with nothing cut or padded, most of the excess
+lying in the completion merge and the report ranking, so its planned size is
+24,300 (section 7.8).
 
 The engine performs four lookups per cycle, which serves a 64-byte request
 every two cycles on each of the eight host ports.
@@ -254,8 +258,43 @@ Each of the 16 completion streams has a queue of two entries. The completion
 pipeline of a slice may take any queued report for that slice, not only a
 queue head. It merges every queued report for the counter row that it reads
 into the same write, with eight byte adders and the write mask. Completions
-carry only counts, so their order is free. The merge lets a pipeline retire
-more than one report per cycle (section 7.5 and finding R2).
+carry only counts, so the order in which they are counted does not matter.
+The merge lets a pipeline retire more than one report per cycle (section 7.5
+and finding R2).
+
+In each cycle the first stage of a slice's completion pipeline picks one
+queued report for that slice, and the pick is round robin over the streams.
+A slot is freed in the cycle its report is picked or merged, and
+``cpl_ready`` of the stream rises one cycle later. The pick follows the rules
+in the following table.
+
+===============================  ==============================================
+Case                             Rule
+===============================  ==============================================
+Reports of several streams       The next stream above the last one picked
+                                 that holds a report for the slice wins, in
+                                 ascending stream order, and stream 0 follows
+                                 stream 15. After reset the lowest-numbered
+                                 stream wins.
+Both slots of one stream         When both hold reports for the slice, they
+                                 are taken in turn. After reset the first
+                                 slot, which a report enters when both are
+                                 free, goes first.
+Report of the row being counted  Merged into that row's write, whatever its
+                                 turn. A report is merged from the cycle after
+                                 its arrival on.
+Report in its arrival cycle      May be picked. Its drop verdict follows it
+                                 down the pipeline, and a dropped report is
+                                 left out of the count.
+Drain poll of the slice          Takes a cycle in which no stream holds a
+                                 report for the slice, or any cycle after 16
+                                 cycles of waiting. No report is picked in
+                                 that cycle, and the turn stays where it was.
+===============================  ==============================================
+
+While every stream holds reports for one slice in counter rows of its own, so
+that nothing is merged, each stream has one report picked in every 16 cycles
+and no stream waits longer, polls aside.
 
 4.5 Outstanding limit
 ---------------------
@@ -547,10 +586,18 @@ The block holds 4 x 3,407 + 2,575 = 16,205 um2 of macros.
 7.8 Outlines
 ------------
 
+``DECODERS_PER_PORT`` is the slice's sizing parameter. Each decoder adds
+about 600 cells (two 24-bit range registers, the control register, two
+comparators for each port and the first-hit select). It is set to 18, inside
+the accepted range of 8 to 32, because 18 brings the slice nearest its
+planned 22,000 cells (22,131 at synthesis, against 20,840 with the plan's
+16).
+
 The estimates in the following table set the first outlines. At 53% the
 slice outline of 12,321 um2 holds 6,530 um2 of cells and macros, which leaves
 about 0.14 um2 for each of its 22,000 cells. At 52% the controller outline of
-9,409 um2 leaves about 0.13 um2 for each of its 18,000 cells. The final
+9,409 um2 leaves about 0.13 um2 for each of the 18,000 cells of the first
+estimate. The final
 outlines are the cell area from synthesis plus the macro area, divided by 53%
 (slice) and 52% (controller), near square, and are fixed at RTL freeze.
 
@@ -560,14 +607,16 @@ Level           Cells        Macro area  Outline estimate  From synthesis (die, 
 ==============  ===========  ==========  ================  ==============================
 ``pbr_slice``   22,000       3,407       111 x 111         113.6 x 113.7 (22,131 cells,
                                                            3,166 um2 of cells)
-``pbr_rebind``  18,000       2,575       97 x 97           105.9 x 106.1 (24,314 cells
+``pbr_rebind``  24,300       2,575       97 x 97           105.9 x 106.1 (24,314 cells
                                                            placed, 3,025 um2 of cells)
 ``pbr_top``     10,000 own   none        350 x 265 die     366.1 x 262.4 (7,450 own cells)
 ==============  ===========  ==========  ================  ==============================
 
 The outlines from synthesis are those of the trial netlist, each level's
 core being its cell and macro area at the starting utilization plus a
-2.16 um margin. They are fixed at RTL freeze.
+2.16 um margin. They are fixed at RTL freeze. The controller's outline
+estimate of 97 x 97 um is that of the first estimate of 18,000 cells, and its
+outline from synthesis already holds the 24,300.
 
 The RTL is frozen as of the second full pass (runs R5 to R11 of the run
 table), which like the first was built from the RTL of commit dd4a33a and
@@ -578,7 +627,9 @@ top's 366.12 x 262.44 um, with plain channels of at most 2.03 um in the
 slice and 2.02 um in the controller and none at the top. The top is 16.1 um wider than
 the estimate, because the partitions are 11.2 um wider in sum, its port
 register strips are 8 um each and its core has a 2.16 um margin on each
-side, less 4.4 um of plain channel (7.8 um each instead of 10).
+side, less 4.4 um of plain channel (7.8 um each instead of 10). The
+sign-off limits hold these outlines as goals on the die area: 12,900 um2 for
+the slice, 11,245 um2 for the controller and 96,100 um2 for the top.
 
 The die follows from the floorplan of section 8, as shown in the following
 table.
@@ -746,7 +797,10 @@ the tree is built, each SRAM gets a leaf buffer of its own beside its clock
 pin, fed from the net that feeds the nearest leaf buffer reaching the clock
 pin through buffers alone. The SRAM then sits at the depth of the flops
 around it, is never behind a clock gate, and no leaf sized for a few flops
-drives an SRAM pin as well.
+drives an SRAM pin as well. Once the tree is complete, each SRAM's buffer
+takes the size, from BUFx2 to BUFx24, whose slow-corner arrival at the SRAM
+pin lands nearest the mean arrival of the flops on the leaf it copies, since
+a copy of the leaf's own size drives the larger pin about 15 ps late.
 
 Inside a partition the tree is built from a BUFx12 root with BUFx4 to BUFx12
 stages, with clock wires estimated on M5. The clock gates are sinks of the

@@ -90,24 +90,26 @@ if {[llength $macro_cells] > 0} {
 }
 read_parasitics $top
 
-# A driver with loads and no parasitics means a netlist and SPEF that do not
-# belong together. Nets across a partition's edge are annotated in two
-# pieces, and the timer counts those as partial.
+# A loaded driver without parasitics, or with a network that reaches only
+# some of its loads, means a netlist and SPEF that do not belong together or
+# a net across a partition's edge whose two pieces were not joined. Either
+# leaves the timing unfounded, so the session fails on any.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set bare {}
-set partial 0
+set partial {}
 set section ""
+set counted 0
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
-    if {$section ne "unannotated"} {
-      set partial $count
-    }
+    incr counted
     continue
   }
-  set name [string trim $line]
-  if {$section eq "unannotated" && $name ne ""} {
+  if {![regexp {^ (\S.*)$} $line -> name]} {
+    continue
+  }
+  if {$section eq "unannotated"} {
     # A port's net carries the port's name in these netlists.
     set driver [get_pins -quiet $name]
     set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : [get_nets -quiet $name]}]
@@ -115,10 +117,26 @@ foreach line [split $annotation "\n"] {
     if {[llength $loads] > 0} {
       lappend bare $name
     }
+  } elseif {$section eq "partially unannotated"} {
+    lappend partial $name
   }
 }
-if {[llength $bare] > 0} {
-  fail "[llength $bare] loaded drivers without parasitics, first [lindex $bare 0]"
+if {$counted != 2} {
+  fail "annotation report not understood"
+}
+set unannotated [expr {[llength $bare] + [llength $partial]}]
+puts "      $label $corner: $unannotated nets not fully annotated ([llength $bare] without parasitics, [llength $partial] partly)"
+if {$unannotated > 0} {
+  set annotation_file [file join $::env(REPORTS) annotation_[string map {" " _} $label]_$corner.txt]
+  set handle [open $annotation_file w]
+  foreach name $bare {
+    puts $handle "none     $name"
+  }
+  foreach name $partial {
+    puts $handle "partial  $name"
+  }
+  close $handle
+  fail "$unannotated nets not fully annotated, first [lindex [concat $bare $partial] 0] (list in $annotation_file)"
 }
 
 # ----------------------------------------------------------------------------
@@ -151,7 +169,7 @@ if {$crossing ne ""} {
 }
 
 set figure [format "%s WNS %.1f ps, TNS %.1f ps, %d endpoints failing" $check $worst $total $failing]
-append figure ", $partial drivers partly annotated"
+append figure ", every net annotated"
 if {$crossing ne ""} {
   append figure [format ", worst across partitions %.1f ps" $crossing]
 }

@@ -12,6 +12,7 @@ import argparse
 import glob
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -425,16 +426,28 @@ def simulate(work, sources, partitions, chains, cycles, threads):
     with open(config, "w") as handle:
         handle.write("`verilator_config\n")
         handle.writelines(f'hier_block -module "{partition}"\n' for partition in sorted(partitions))
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-fno-dfg",
-               "--top-module", "scan_shift_tb", f"-GCHAINS={chains}", f"-GCYCLES={cycles}",
-               "--Mdir", build, "-j", str(threads), "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "-o", "scan_shift_tb"]
+
+    # Verilate, then compile in one make of our own. With --build, the
+    # hierarchical makefile verilates a block twice and compiles it from two
+    # make processes at once, so at two jobs or more one compiler can read the
+    # block's precompiled header while the other still writes it. The object
+    # folder is cleared first, because a rebuild over a failed build's files
+    # did not finish.
+    shutil.rmtree(build, ignore_errors=True)
+    verilate = ["verilator", "--cc", "--exe", "--main", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-fno-dfg",
+                "--top-module", "scan_shift_tb", f"-GCHAINS={chains}", f"-GCYCLES={cycles}",
+                "--Mdir", build, "-j", str(threads), "-o", "scan_shift_tb"]
     if partitions:
-        command += ["--hierarchical", config]
-    command += sources
+        verilate += ["--hierarchical", config]
+    verilate += sources
+    compile_bench = ["make", "-C", build, "-f", "Vscan_shift_tb.mk", "-j", str(threads),
+                     "OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"]
     with open(os.path.join(work, "verilator.log"), "w") as log:
-        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            raise Failure(f"verilator failed, see {log.name}")
+        for step, command in (("verilator", verilate), ("the C++ build", compile_bench)):
+            log.write(" ".join(command) + "\n")
+            log.flush()
+            if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+                raise Failure(f"{step} failed, see {log.name}")
     result = subprocess.run([os.path.join(build, "scan_shift_tb")], capture_output=True, text=True)
     with open(os.path.join(work, "shift.log"), "w") as log:
         log.write(result.stdout + result.stderr)

@@ -284,6 +284,9 @@ module pbr_tb;
   bit          cpl_hold_binding [PORTS][BINDINGS];
   longint      completions_total;
   longint      cpl_stall_cycles;
+  bit          cpl_in_order;
+  int          stall_run   [EGRESS];
+  int          stall_worst [EGRESS];
 
   // --------------------------------------------------------------------------
   // Resets
@@ -839,7 +842,13 @@ module pbr_tb;
 
       // Completion reports taken
       /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
-        if (cpl_valid[e] && !cpl_ready[e]) cpl_stall_cycles++;
+        if (cpl_valid[e] && !cpl_ready[e]) begin
+          cpl_stall_cycles++;
+          stall_run[e]++;
+          if (stall_run[e] > stall_worst[e]) stall_worst[e] = stall_run[e];
+        end else begin
+          stall_run[e] = 0;
+        end
         if (cpl_valid[e] && cpl_ready[e]) begin
           report = report_drive[e];
           if (taken_log_on) begin
@@ -918,7 +927,7 @@ module pbr_tb;
               !cpl_hold_binding[report_queue[e][i].host][report_queue[e][i].binding]) eligible++;
         end
         if (eligible != 0) begin
-          pick = int'($urandom_range(eligible - 1, 0));
+          pick = cpl_in_order ? 0 : int'($urandom_range(eligible - 1, 0));
           /* verilator unroll_disable */ foreach (report_queue[e][i]) begin
             if (report_queue[e][i].due_cycle <= cycle && !cpl_hold_port[report_queue[e][i].host] &&
                 !cpl_hold_binding[report_queue[e][i].host][report_queue[e][i].binding]) begin
@@ -1839,6 +1848,7 @@ module pbr_tb;
     cpl_delay_min = 2;
     cpl_delay_max = 40;
     cpl_pause = 0;
+    cpl_in_order = 0;
     taken_log_on = 0;
     decisions_total = 0;
     completions_total = 0;
@@ -2850,6 +2860,7 @@ module pbr_tb;
     reg_write(ADDR_DROPPED, 32'h0);
     model_dropped = 0;
     check_counters();
+    dropped_reports_drain();
 
     // Unmapped addresses, the first decoder and row past D included
     unmapped = '{16'h0008, 16'h003C, 16'h0074, 16'h0100, 16'h100C, 16'h3000, 16'h4800, 16'h8800, 16'hC000, 16'hFFFC};
@@ -3003,6 +3014,72 @@ module pbr_tb;
     wait_quiet(4000);
 
     finish_run();
+  endtask
+
+  // A dropped report must stay out of the completion count of its binding,
+  // or a batch on that binding never drains. The merge may take a report
+  // before its drop verdict: in its arrival cycle, in the cycle after, or
+  // beside a taken report of the same counter row. A lone report on an idle
+  // merge covers the first. Reports on all streams in two cycles, two
+  // streams for each host port and both on one binding in the first cycle,
+  // cover the other two.
+  task automatic dropped_reports_drain();
+    report_t     report;
+    bit          planned [2][EGRESS];
+    report_t     plan    [2][EGRESS];
+    int          port;
+    int          binding;
+    int          records;
+    longint      start;
+
+    wait_quiet(4000);
+    expect_outstanding("before the dropped reports");
+    clear_batch_records();
+
+    // A lone report, taken by the idle merge at once
+    port = 3;
+    binding = bound_list[port][0];
+    report = '0;
+    report.host = 3'(port);
+    report.binding = 8'(binding);
+    report.bogus = 1;
+    report_queue[9].push_back(report);
+    wait_quiet(2000);
+    reg_expect(ADDR_DROPPED, 32'(model_dropped), "DROPPED after a lone report with nothing outstanding");
+    add_record(port, binding, fresh_entry(port, binding, 1));
+    start = cycle;
+    batch_timeout = 1000;
+    run_batch(1, 1);
+    $display("batch on the binding of a dropped report: %0d cycles", cycle - start);
+
+    // Two cycles of reports on every stream
+    clear_batch_records();
+    /* verilator unroll_disable */ for (int c = 0; c < 2; c++) begin
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+        port = e / 2;
+        binding = bound_list[port][(e % 2 == 0 || c == 0) ? 1 : 2];
+        planned[c][e] = 1;
+        plan[c][e] = '0;
+        plan[c][e].host = 3'(port);
+        plan[c][e].binding = 8'(binding);
+        plan[c][e].bogus = 1;
+      end
+    end
+    send_burst(planned, plan);
+    wait_quiet(2000);
+    reg_expect(ADDR_DROPPED, 32'(model_dropped), "DROPPED after two cycles of reports with nothing outstanding");
+    expect_outstanding("after the dropped reports");
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int i = 1; i < 3; i++) add_record(h, bound_list[h][i], fresh_entry(h, bound_list[h][i], 1));
+    end
+    records = batch_port.size();
+    start = cycle;
+    run_batch(records, 1);
+    batch_timeout = 40000;
+    $display("batch on the %0d bindings of the dropped reports: %0d cycles", records, cycle - start);
+    reg_write(ADDR_DROPPED, 32'h0);
+    model_dropped = 0;
+    reg_expect(ADDR_DROPPED, 32'h0, "DROPPED cleared after the dropped reports");
   endtask
 
   // ==========================================================================
@@ -3437,6 +3514,103 @@ module pbr_tb;
     cpl_delay_max = 40;
   endtask
 
+  // Every stream holds reports of slice 0 in two counter rows of its own, so
+  // nothing is merged and each report waits for the pick to come round. The
+  // reports of a stream are offered in order, so its two slots never share a
+  // row. A stream that the pick passes over stalls for as long as the others
+  // have reports.
+  localparam int ROTATION_REPORTS = 10;
+  localparam int ROTATION_WAIT    = 20;
+
+  task automatic report_rotation();
+    int          decoder;
+    int          binding [2][16];
+    report_t     row_reports [2][16][$];
+    report_t     report;
+    logic [23:0] base;
+    bit          used;
+    int          worst;
+    int          worst_stream;
+
+    wait_quiet(4000);
+    decoder = DECODERS - 6;
+
+    // Sixteen bindings of hosts 0 and 1 in rows 0 to 15, behind one 16-way decoder
+    clear_batch_records();
+    /* verilator unroll_disable */ for (int h = 0; h < 2; h++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < 16; k++) begin
+        binding[h][k] = -1;
+        /* verilator unroll_disable */ for (int b = 8 * k; b < 8 * k + 8 && binding[h][k] < 0; b++) begin
+          used = 0;
+          /* verilator unroll_disable */ foreach (bound_list[h][i]) if (bound_list[h][i] == b) used = 1;
+          if (!used) binding[h][k] = b;
+        end
+        if (binding[h][k] < 0) fail($sformatf("bench: no free binding in row %0d of port %0d", k, h));
+        add_record(h, binding[h][k], fresh_entry(h, binding[h][k], 1));
+      end
+    end
+    run_batch(32, 1);
+    /* verilator unroll_disable */ for (int h = 0; h < 2; h++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < 16; k++) model_slot[h][16 * decoder + k] = 8'(binding[h][k]);
+      /* verilator unroll_disable */ for (int m = 0; m < 4; m++) write_slot_row(h, 4 * decoder + m, slot_row(h, 4 * decoder + m), 0);
+      base = 24'(24'hB8_0000 + h * 24'h100);
+      write_decoder(h, decoder, base, base, 1, 4'd4, 3'd0);
+    end
+
+    // Decisions with their reports held, then parked by row
+    /* verilator unroll_disable */ for (int h = 0; h < 2; h++) begin
+      cpl_hold_port[h] = 1;
+      /* verilator unroll_disable */ for (int k = 0; k < 16; k++) begin
+        /* verilator unroll_disable */ for (int i = 0; i < ROTATION_REPORTS / 2; i++) send_request(h, address_for_way(h, decoder, k));
+      end
+    end
+    wait_decisions(0);
+    wait_decisions(1);
+    /* verilator unroll_disable */ for (int h = 0; h < 2; h++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < 16; k++) begin
+        parked_reports.delete();
+        while (park_report(h, binding[h][k])) begin
+        end
+        if (parked_reports.size() != ROTATION_REPORTS / 2) begin
+          fail($sformatf("bench: %0d reports parked for binding %0d of port %0d, expected %0d", parked_reports.size(),
+                         binding[h][k], h, ROTATION_REPORTS / 2));
+        end
+        /* verilator unroll_disable */ foreach (parked_reports[i]) row_reports[h][k].push_back(parked_reports[i]);
+      end
+      cpl_hold_port[h] = 0;
+    end
+
+    // Stream e takes host e % 2 in rows e / 2 and e / 2 + 8, in turn
+    settle();
+    cpl_in_order = 1;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      stall_run[e] = 0;
+      stall_worst[e] = 0;
+      /* verilator unroll_disable */ for (int i = 0; i < ROTATION_REPORTS; i++) begin
+        report = row_reports[e % 2][e / 2 + 8 * (i % 2)].pop_front();
+        report.due_cycle = 0;
+        report_queue[e].push_back(report);
+      end
+    end
+    wait_quiet(4000);
+    cpl_in_order = 0;
+
+    worst = 0;
+    worst_stream = 0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      if (stall_worst[e] > worst) begin
+        worst = stall_worst[e];
+        worst_stream = e;
+      end
+    end
+    $display("report rotation: longest wait for cpl_ready %0d cycles, on stream %0d", worst, worst_stream);
+    if (worst > ROTATION_WAIT) begin
+      fail($sformatf("completion stream %0d waited %0d cycles for cpl_ready while all 16 streams held reports of slice 0, more than %0d",
+                     worst_stream, worst, ROTATION_WAIT));
+    end
+    reg_expect(ADDR_DROPPED, 32'(model_dropped), "DROPPED after the report rotation");
+  endtask
+
   // A limit of zero holds every port
   task automatic limit_zero();
     longint taken [PORTS];
@@ -3502,6 +3676,7 @@ module pbr_tb;
     report_storm(10, 40, 1);
     report_storm(6, 4, 0);
     drain_storm_rows();
+    report_rotation();
     limit_zero();
     dropped_saturation();
     finish_run();
