@@ -870,6 +870,24 @@ would fall on a macro moves to the nearest side of the macro's halo. The
 gates and ties are dont_touch so that repair leaves them alone. The flops
 are not, because the tree builder must give them a clock leaf.
 
+At the top the reach rule, not the share, sets the count. Every logic cell
+must lie within 15 um of one spare of each kind, which needs a grid of
+points 17.0 um apart (0.8 x 15 um x 1.41, so no point of logic is more than
+12 um from a point before legalisation). The top's own logic is not
+confined to its channels: the port strips on the west, east and south
+edges, the register block and the spine's repeaters reach over most of the
+free core. A point is kept only where a logic cell or a signal port lies
+within 21 um of it at global placement (the reach and 6 um for the cells
+that the tree and the repairs add later, and the port buffers that
+placement adds beside the ports). On run R15's global placement this keeps
+141 of the 148 points, which gives 141 clusters and 1,269 spare cells,
+against the 21 clusters (189 cells) that 2% of the expected 10,324
+instances would need. Run R15 itself counted logic cells only and kept
+139 points, which left 80 port buffers in the north-west corner out of
+reach. The clusters around the
+register block and along the east edge hold the spare flops and gates that
+the rev B flag takes (section 11).
+
 9.4 Power
 ---------
 

@@ -96,6 +96,14 @@ if os.environ.get("SPARE_PLACES", "core") == "logic":
     for inst in cells:
         box = inst.getBBox()
         centres.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+    # Ports count as logic, since the port buffers that placement adds sit
+    # beside them (run R15: 80 input buffers in a corner without a cluster).
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        placed, x, y = bterm.getFirstPinLocation()
+        if placed:
+            centres.append((x, y))
     buckets = {}
     for cx, cy in centres:
         buckets.setdefault((int(cx // keep), int(cy // keep)), []).append((cx, cy))

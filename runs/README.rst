@@ -44,6 +44,9 @@ R12    pbr_rebind    3b7d257    GDS         +5.9      0         +8.0      0     
 R12    pbr_top       3b7d257    GDS         -8.0      -8.0      +1.1      0          0          366.1 x 262.4
 R13    pbr_top       f5dfcd3    GDS         +1.5      0         +5.5      0          0          366.1 x 262.4
 R14    pbr_top       3e501c3    ECO of R13  +0.8      0         +4.7      0          0          366.1 x 262.4
+R15    pbr_slice     7aa0360    GDS         +35.2     0         +5.9      0          0          113.5 x 113.7
+R15    pbr_rebind    7aa0360    GDS         +5.6      0         +7.0      0          0          105.9 x 106.1
+R15    pbr_top       7aa0360    GDS         +10.0     0         +2.0      0          0          366.1 x 262.4
 =====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -58,7 +61,10 @@ whole ``signoff run --record``. R12 is ``make signoff`` on a clean clone of
 3b7d257, every level from the RTL, in 149 minutes; R13 is the top at
 f5dfcd3 on the views of R5 and R7 from its power grid on, and R14 R13's
 routed database through the ECO stage of 3e501c3, both at four threads
-(record ``top_closure.rst``). R12 to R14 end with a whole ``signoff run``. Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
+(record ``top_closure.rst``). R12 to R14 end with a whole ``signoff run``. R15 is every level from
+the RTL with the flow of 7aa0360 in the development build, at ``make
+signoff``'s thread counts, each with a whole ``signoff run`` (record
+``closure.rst``). Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
 fix), so the slice would not build as R1 did. R2's slack is the flow's own
 figure at global route. R2 was stopped in its ECO stage when the rtl check
 on its netlist showed the synthesis naming fault of the first full pass
@@ -98,6 +104,9 @@ The runs that decided something have a record each:
 * ``top_closure.rst``: ``make signoff`` from a clean clone (R12), and the
   top's power mesh, copied clock gates for far registers, second ECO round
   and slew sizing (R13 and R14).
+* ``closure.rst``: every level rebuilt with trimmed SRAM leaf buffers,
+  partition pin limits and spares near the top's logic, and the flat
+  session fully annotated (R15).
 
 ``reports/`` holds excerpts of the final runs' placement and congestion
 reports and of the R runs' sign-off reports, and ``pictures/`` the placement

@@ -44,15 +44,15 @@ pbr_top,bench_lookups_per_cycle,4
 pbr_top,bench_outstanding_peak,252
 pbr_top,bench_steady_from_ns,9888
 pbr_top,bench_steady_to_ns,20128
-pbr_top,cell_area_um2,2326.73
+pbr_top,cell_area_um2,2378.26
 pbr_top,core_area_um2,93387.8
 pbr_top,die_area_um2,96084.5
 pbr_top,excepted_endpoints,0
 pbr_top,exceptions,4
-pbr_top,hold_slack_ns,0.00473
+pbr_top,hold_slack_ns,0.002024
 pbr_top,period_ns,1
-pbr_top,power_mw,245.161
-pbr_top,setup_slack_ns,0.000776
+pbr_top,power_mw,245.697
+pbr_top,setup_slack_ns,0.010014
 pbr_top,synth_cells,7452
-pbr_top,timed_endpoints,14288
-pbr_top,wire_length_um,294557
+pbr_top,timed_endpoints,14272
+pbr_top,wire_length_um,292794

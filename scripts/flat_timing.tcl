@@ -73,7 +73,82 @@ if {[catch {read_parasitics $levels} message]} {
 # tree is built (IDEAL_CLOCKS = 1), clocks stay ideal.
 set ideal [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"}]
 set clock_tree_built [expr {!$ideal}]
-if {[catch {read_sdc [need constraints/$top.func.sdc]} message]} {
+# Port budgets count from the mean clock arrival at the top's registers,
+# which sign-off measures with the partitions as views. Flat, the SDC's
+# at_mean_arrival would also count the partitions' flops, some 120 ps later
+# on clk (run R15), so there the reference pin is chosen from the top's own
+# registers by the same rule, and the SDC is read with that pin in place.
+proc top_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set sums {}
+  set counts {}
+  dict for {pin corners} $pins {
+    if {[string first / [sta::get_full_name [$pin instance]]] >= 0} {
+      continue
+    }
+    dict for {corner time} $corners {
+      dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
+      dict incr counts $corner
+    }
+  }
+  if {![dict size $sums]} {
+    fail "no top register on $clock"
+  }
+  set ranked {}
+  dict for {pin corners} $pins {
+    if {[string first / [sta::get_full_name [$pin instance]]] >= 0} {
+      continue
+    }
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set mean [expr {[dict get $sums $corner] / [dict get $counts $corner]}]
+      set off [expr {max($off, abs($time - $mean))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin]]
+  }
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+}
+
+set sdc_file [need constraints/$top.func.sdc]
+if {[llength $levels] > 1} {
+  set text [read [set handle [open $sdc_file]]]
+  close $handle
+  set split [string first "source /opt/signoff/sdc.tcl" $text]
+  if {$split < 0} {
+    fail "constraints source no sdc.tcl"
+  }
+  set head_file [file join $::env(REPORTS) flat_${corner}_head.sdc]
+  set tail_file [file join $::env(REPORTS) flat_${corner}_tail.sdc]
+  set handle [open $head_file w]
+  puts $handle [string range $text 0 [expr {$split - 1}]]
+  close $handle
+  if {[catch {read_sdc $head_file} message]} {
+    fail "cannot read constraints: $message"
+  }
+  if {!$ideal} {
+    set_propagated_clock [all_clocks]
+  }
+  source /opt/signoff/sdc.tcl
+  set rest [string range $text $split end]
+  foreach clock {clk reg_clk} {
+    set pin [top_reference $clock]
+    puts "      $label $corner: port budgets on $clock from [get_full_name [get_pins $pin]]"
+    set pattern "\\\[at_mean_arrival $clock\\\]"
+    set count [regsub -all $pattern $rest "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]" rest]
+    if {$count == 0} {
+      fail "constraints have no at_mean_arrival $clock"
+    }
+  }
+  set handle [open $tail_file w]
+  puts $handle $rest
+  close $handle
+  set sdc_file $tail_file
+}
+if {[catch {read_sdc $sdc_file} message]} {
   fail "cannot read constraints: $message"
 }
 if {!$ideal} {
@@ -88,7 +163,10 @@ if {[llength $macro_cells] > 0} {
   set_timing_derate -early 0.90 -cell_delay $macro_cells
   set_timing_derate -late  1.10 -cell_delay $macro_cells
 }
-read_parasitics $top
+# Every level again, in the same order: the top's SPEF read alone would
+# replace each net across a partition's edge with its top-level piece and
+# leave the partition's piece unjoined (run R15: 1,703 drivers).
+read_parasitics $levels
 
 # A loaded driver without parasitics, or with a network that reaches only
 # some of its loads, means a netlist and SPEF that do not belong together or

@@ -3,13 +3,14 @@
 # ============================================================================
 
 # Run with: make LEVEL=pbr_top tcl SCRIPT=scripts/path_classes.tcl, with
-# PATH_CORNER slow (setup) or fast (hold) and PATH_COUNT paths.
+# PATH_CORNER slow (setup) or fast (hold), PATH_COUNT paths and PATH_STAGE
+# the database and SPEF name (final, or 8_route before the ECO stage).
 set corners          [list $::env(PATH_CORNER)]
 set clock_tree_built 1
-set input_db         $::env(BUILD_DIR)/final.odb
+set input_db         $::env(BUILD_DIR)/$::env(PATH_STAGE).odb
 source flow/open.tcl
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+read_spef $build_dir/$::env(PATH_STAGE).spef
 
 set side  [expr {$::env(PATH_CORNER) eq "slow" ? "max" : "min"}]
 set count $::env(PATH_COUNT)
@@ -38,13 +39,16 @@ proc class_of {path} {
   if {[string match ICG* $end_ref]} {
     return "clock-gate enable"
   }
+  if {[string match */SI $end]} {
+    return "scan shift"
+  }
   if {$through_partition} {
     return "partition boundary"
   }
   if {[string match *g_spine* $start] || [string match *g_spine* $end]} {
     return "spine"
   }
-  if {[regexp {g_(host|decision|completion)} "$start $end"]} {
+  if {[regexp {g_(host|decision|completion)} "$start $end"] || [string first / $start] < 0 || [string first / $end] < 0} {
     return "port registers"
   }
   return "top logic"

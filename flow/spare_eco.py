@@ -1,0 +1,679 @@
+# ============================================================================
+# spare_eco.py : metal-only patch from spare cells on a routed database
+# ============================================================================
+
+import argparse
+import math
+import os
+import re
+import sys
+import time
+import tomllib
+
+import odb
+import openroad
+from openroad import Design, Tech
+
+FLOW_DIR     = os.path.dirname(os.path.abspath(__file__))
+FROZEN       = ("V0", "M1")
+FLOP_OWN     = ("CLK", "SE", "SI")
+RECT_OPCODE  = 14
+OPCODE_MASK  = 0x1F
+REACH_UM     = (15.0, 30.0)
+BUCKET_DBU   = 2000
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def kind_of(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master.getName())
+
+
+def centre_of(box):
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def mean(points):
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def is_tie_net(net):
+    driver = None if net is None else driver_of(net)
+    return driver is not None and driver.getInst().getMaster().getType() in ("CORE_TIEHIGH", "CORE_TIELOW")
+
+
+# ============================================================================
+# Shapes below V1
+# ============================================================================
+# A wire's path iterator gives its segments and vias but skips the router's
+# patches, so those are read from the raw opcodes (deltas) and the decoder
+# (point and layer) in step.
+def wire_shapes(wire):
+    """Shapes of a routed wire as (layer, xMin, yMin, xMax, yMax, origin)."""
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                for box in via.getBoxes():
+                    shapes.append((box.getTechLayer().getName(), box.xMin() + x, box.yMin() + y,
+                                   box.xMax() + x, box.yMax() + y, "via"))
+            else:
+                shapes.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(),
+                               shape.xMax(), shape.yMax(), "segment"))
+
+    deltas = [[wire.getData(index + offset) for offset in range(4)]
+              for index in range(wire.length()) if wire.getOpcode(index) & OPCODE_MASK == RECT_OPCODE]
+    if deltas:
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        point = (0, 0)
+        patch = 0
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                point = tuple(decoder.getPoint()[:2])
+            elif opcode == odb.dbWireDecoder.RECT:
+                dx1, dy1, dx2, dy2 = deltas[patch]
+                patch += 1
+                shapes.append((decoder.getLayer().getName(), point[0] + dx1, point[1] + dy1,
+                               point[0] + dx2, point[1] + dy2, "patch"))
+    return shapes
+
+
+def swire_shapes(net):
+    shapes = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                x, y = box.getViaXY()
+                for part in via.getBoxes():
+                    shapes.append((part.getTechLayer().getName(), part.xMin() + x, part.yMin() + y,
+                                   part.xMax() + x, part.yMax() + y, "via"))
+            else:
+                shapes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(),
+                               box.xMax(), box.yMax(), "segment"))
+    return shapes
+
+
+def snapshot(block):
+    """Instances and every wire and special wire shape on V0 and M1."""
+    instances = {inst.getName(): (inst.getMaster().getName(), *inst.getLocation(), inst.getOrient())
+                 for inst in block.getInsts()}
+    shapes = {}
+    for net in block.getNets():
+        found = swire_shapes(net)
+        if net.getWire() is not None:
+            found += wire_shapes(net.getWire())
+        for layer, *box, _ in found:
+            if layer in FROZEN:
+                shapes.setdefault((layer, *box), []).append(net.getName())
+    return {"instances": instances, "shapes": shapes}
+
+
+class Buckets:
+    """Rectangles in square buckets, for the ones that touch a rectangle."""
+
+    def __init__(self):
+        self.cells = {}
+
+    def add(self, box, item):
+        for column in range(box[0] // BUCKET_DBU, box[2] // BUCKET_DBU + 1):
+            for row in range(box[1] // BUCKET_DBU, box[3] // BUCKET_DBU + 1):
+                self.cells.setdefault((column, row), []).append(item)
+
+    def near(self, box):
+        found = {}
+        for column in range(box[0] // BUCKET_DBU, box[2] // BUCKET_DBU + 1):
+            for row in range(box[1] // BUCKET_DBU, box[3] // BUCKET_DBU + 1):
+                for item in self.cells.get((column, row), ()):
+                    found[id(item)] = item
+        return found.values()
+
+
+def placed_box(inst, x0, y0, x1, y1):
+    """A master rectangle in the block, by the instance's orientation."""
+    master = inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    left, bottom = inst.getBBox().xMin(), inst.getBBox().yMin()
+    orient = inst.getOrient()
+    if orient in ("R90", "R270", "MXR90", "MYR90"):
+        raise RuntimeError(f"{inst.getName()} has orientation {orient}, which the mask check does not take")
+    if orient in ("MY", "R180"):
+        x0, x1 = width - x1, width - x0
+    if orient in ("MX", "R180"):
+        y0, y1 = height - y1, height - y0
+    return (left + x0, bottom + y0, left + x1, bottom + y1)
+
+
+def cell_shapes(block, layer_name):
+    """Pin and obstruction rectangles of every instance on one layer."""
+    boxes = Buckets()
+    cache = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() not in cache:
+            own = [box for mterm in master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+            own += list(master.getObstructions())
+            cache[master.getName()] = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in own
+                                       if box.getTechLayer() is not None
+                                       and box.getTechLayer().getName() == layer_name]
+        for rect in cache[master.getName()]:
+            placed = placed_box(inst, *rect)
+            boxes.add(placed, placed)
+    return boxes
+
+
+def subtract(pieces, cover):
+    """Parts of the pieces outside one covering rectangle."""
+    left = []
+    for x0, y0, x1, y1 in pieces:
+        cx0, cy0, cx1, cy1 = cover
+        if cx0 >= x1 or cx1 <= x0 or cy0 >= y1 or cy1 <= y0:
+            left.append((x0, y0, x1, y1))
+            continue
+        if y0 < cy0:
+            left.append((x0, y0, x1, cy0))
+        if cy1 < y1:
+            left.append((x0, cy1, x1, y1))
+        middle_bottom, middle_top = max(y0, cy0), min(y1, cy1)
+        if x0 < cx0:
+            left.append((x0, middle_bottom, cx0, middle_top))
+        if cx1 < x1:
+            left.append((cx1, middle_bottom, x1, middle_top))
+    return left
+
+
+def compare(before, after, block):
+    """Changes below V1: instances, and V0 and M1 shapes that alter the mask."""
+    failures = []
+    dbu = block.getDbUnitsPerMicron()
+
+    # Instances
+    moved = [name for name in before["instances"]
+             if name in after["instances"] and before["instances"][name] != after["instances"][name]]
+    removed = [name for name in before["instances"] if name not in after["instances"]]
+    added = [name for name in after["instances"] if name not in before["instances"]]
+    print(f"below V1  instances: {len(before['instances'])} before, {len(after['instances'])} after, "
+          f"{len(moved)} changed in master, place or orientation, {len(removed)} removed, {len(added)} added")
+    for name in (moved + removed + added)[:10]:
+        print(f"          {name}: {before['instances'].get(name)} -> {after['instances'].get(name)}")
+    if moved or removed or added:
+        failures.append("instances")
+
+    # Shapes: a changed rectangle counts only where neither the cells' own
+    # geometry nor the routing of the other database covers it, since a V1
+    # via on a pin puts its M1 enclosure inside the pin.
+    for layer in FROZEN:
+        old = {key for key in before["shapes"] if key[0] == layer}
+        new = {key for key in after["shapes"] if key[0] == layer}
+        gone, came = sorted(old - new), sorted(new - old)
+        cells = cell_shapes(block, layer)
+        covers = {"old": Buckets(), "new": Buckets()}
+        for side, keys in (("old", old), ("new", new)):
+            for key in keys:
+                covers[side].add(key[1:], key[1:])
+        outside = []
+        for label, keys, other in (("removed", gone, "new"), ("added", came, "old")):
+            for key in keys:
+                pieces = [key[1:]]
+                for cover in list(cells.near(key[1:])) + list(covers[other].near(key[1:])):
+                    pieces = subtract(pieces, cover)
+                    if not pieces:
+                        break
+                if pieces:
+                    nets = (before if label == "removed" else after)["shapes"][key]
+                    outside.append((label, key, nets, pieces))
+        print(f"below V1  {layer} shapes: {len(old)} before, {len(new)} after, {len(gone)} removed and "
+              f"{len(came)} added, {len(outside)} of them change the {layer} mask")
+        for label, key, nets, pieces in outside[:10]:
+            box = ", ".join(f"{value / dbu:.3f}" for value in key[1:])
+            print(f"          {label} {layer} ({box}) um on {' '.join(nets)}, uncovered {pieces[0]}")
+        if outside:
+            failures.append(f"{layer} mask")
+    return failures
+
+
+# ============================================================================
+# Spares
+# ============================================================================
+def spare_inputs(inst):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.isInputSignal() and iterm.getMTerm().getName() not in FLOP_OWN]
+
+
+def is_free(inst):
+    """A spare whose inputs are all tied and whose output drives nothing."""
+    if not all(is_tie_net(iterm.getNet()) for iterm in spare_inputs(inst)):
+        return False
+    if inst.findITerm("SI") is not None:
+        return True
+    return all(iterm.getNet() is None or len(iterm.getNet().getITerms()) == 1
+               for iterm in inst.getITerms() if iterm.isOutputSignal())
+
+
+def free_spares(block):
+    spares = {}
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") and inst.getMaster().getType() not in ("CORE_TIEHIGH", "CORE_TIELOW"):
+            if is_free(inst):
+                spares.setdefault(kind_of(inst.getMaster()), []).append(inst)
+    return spares
+
+
+def match_instances(block, pattern):
+    compiled = re.compile(pattern)
+    return [inst for inst in block.getInsts() if compiled.fullmatch(plain(inst.getName()))]
+
+
+def survey(block, groups, spares):
+    """Free spares of each kind within reach of each group's instances."""
+    dbu = block.getDbUnitsPerMicron()
+    print("\nfree spares near the logic, centre to centre from the nearest member")
+    kinds = sorted(spares)
+    print(f"{'group':<22} {'members':>7} {'um':>4}  " + " ".join(f"{kind:>9}" for kind in kinds))
+    for group, patterns in groups.items():
+        members = [inst for pattern in patterns for inst in match_instances(block, pattern)]
+        if not members:
+            raise RuntimeError(f"group {group} matches no instance")
+        points = [centre_of(inst.getBBox()) for inst in members]
+        for reach in REACH_UM:
+            counts = []
+            for kind in kinds:
+                counts.append(sum(1 for spare in spares[kind]
+                                  if min(math.dist(centre_of(spare.getBBox()), point) for point in points)
+                                  <= reach * dbu))
+            print(f"{group:<22} {len(members):>7} {reach:>4.0f}  " + " ".join(f"{count:>9}" for count in counts))
+
+
+def tie_report(block):
+    """Layers of the spare tie nets' wiring."""
+    nets = [net for net in block.getNets() if re.fullmatch(r"spare_\d+_low", net.getName())]
+    with_segments, with_patches, via_landings, unrouted = [], [], 0, 0
+    layers = {}
+    for net in nets:
+        if net.getWire() is None:
+            unrouted += 1
+            continue
+        for layer, *_, origin in wire_shapes(net.getWire()):
+            layers[(layer, origin)] = layers.get((layer, origin), 0) + 1
+        shapes = wire_shapes(net.getWire())
+        if any(layer == "M1" and origin == "segment" for layer, *_, origin in shapes):
+            with_segments.append(net.getName())
+        if any(layer == "M1" and origin == "patch" for layer, *_, origin in shapes):
+            with_patches.append(net.getName())
+        via_landings += sum(1 for layer, *_, origin in shapes if layer == "M1" and origin == "via")
+    print(f"\ntie nets  {len(nets)}, {unrouted} without wire, {len(with_segments)} with M1 segments, "
+          f"{len(with_patches)} with M1 patches, {via_landings} M1 via enclosures (V1 landings)")
+    print("tie nets  shapes by layer: " + ", ".join(f"{layer} {origin} {count}"
+                                                  for (layer, origin), count in sorted(layers.items())))
+    for name in (with_segments + with_patches)[:5]:
+        print(f"          M1 wiring on {name}")
+
+
+def clock_leaf(inst):
+    """Where a flop's clock pin hangs: a leaf buffer, the port's own net, or nothing."""
+    net = inst.findITerm("CLK").getNet()
+    if net is None:
+        return "unconnected"
+    if net.getBTerms():
+        return "clock port net, no leaf buffer"
+    driver = driver_of(net)
+    if driver is None:
+        return "undriven net"
+    sinks = [iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "CLK"]
+    shared = any(not sink.getName().startswith("spare_") for sink in sinks)
+    return f"leaf {kind_of(driver.getInst().getMaster())}, " + \
+           ("shared with logic flops" if shared else "spare flops only")
+
+
+def clock_report(block, spares):
+    """Where the spare flops' clock pins hang on the tree."""
+    flops = [inst for inst in block.getInsts()
+             if inst.getName().startswith("spare_") and inst.findITerm("SI") is not None]
+    leaves = {}
+    for inst in flops:
+        leaves.setdefault(clock_leaf(inst), []).append(inst)
+    print(f"\nspare flops  {len(flops)}, {len(spares.get('SDFHx1', []))} free")
+    for label, members in sorted(leaves.items()):
+        print(f"          {len(members):>4}  {label}")
+
+
+# ============================================================================
+# Patch
+# ============================================================================
+class Cell:
+    def __init__(self, entry):
+        self.name = entry["name"]
+        self.kind = entry["kind"]
+        self.inputs = entry.get("inputs", {})
+        self.output = entry.get("output")
+        self.near = entry.get("near")
+        self.at = entry.get("at_um")
+        self.spare = None
+        self.target = None
+
+
+def resolve(block, cells, groups):
+    """Nets and anchor points for every patch cell."""
+    dbu = block.getDbUnitsPerMicron()
+    by_name = {cell.name: cell for cell in cells}
+    for cell in cells:
+        cell.nets = {}
+        cell.anchors = []
+        cell.links = []
+        if cell.at is not None:
+            cell.target = (cell.at[0] * dbu, cell.at[1] * dbu)
+        if cell.near is not None:
+            members = [inst for pattern in groups[cell.near] for inst in match_instances(block, pattern)]
+            cell.anchors.append(mean([centre_of(inst.getBBox()) for inst in members]))
+    for cell in cells:
+        for pin, source in cell.inputs.items():
+            if "cell" in source:
+                other = by_name[source["cell"]]
+                cell.links.append(other)
+                other.links.append(cell)
+                continue
+            if "net" in source:
+                net = block.findNet(source["net"])
+            else:
+                found = match_instances(block, source["of"])
+                if len(found) != 1:
+                    raise RuntimeError(f"{cell.name}/{pin}: '{source['of']}' matches {len(found)} instances")
+                iterm = found[0].findITerm(source["pin"])
+                net = None if iterm is None else iterm.getNet()
+            if net is None:
+                raise RuntimeError(f"{cell.name}/{pin}: no net for {source}")
+            cell.nets[pin] = net
+            driver = driver_of(net)
+            if driver is not None:
+                cell.anchors.append(centre_of(driver.getBBox()))
+            elif net.getBTerms():
+                cell.anchors.append(centre_of(net.getBTerms()[0].getBBox()))
+    return by_name
+
+
+def place_targets(cells):
+    """Targets by relaxation: each cell at the mean of its pins' places."""
+    fixed = [cell for cell in cells if cell.target is not None]
+    free = [cell for cell in cells if cell.target is None]
+    known = [point for cell in cells for point in cell.anchors] + [cell.target for cell in fixed]
+    if not known:
+        raise RuntimeError("the patch connects to nothing placed")
+    start = mean(known)
+    for cell in free:
+        cell.target = start
+    for _ in range(2000):
+        moved = 0.0
+        for cell in free:
+            points = cell.anchors + [other.target for other in cell.links]
+            target = mean(points) if points else start
+            moved = max(moved, math.dist(target, cell.target))
+            cell.target = target
+        if moved < 1:
+            break
+
+
+def choose_spares(cells, spares):
+    """Nearest free spare of each kind, refined on the chosen cells' places."""
+    taken = set()
+    for _ in range(4):
+        for cell in cells:
+            if cell.spare is not None:
+                taken.discard(cell.spare.getName())
+            if cell.at is not None:
+                point = cell.target
+            else:
+                points = cell.anchors + [centre_of(other.spare.getBBox()) if other.spare is not None else other.target
+                                         for other in cell.links]
+                point = mean(points)
+            pool = [inst for inst in spares.get(cell.kind, []) if inst.getName() not in taken]
+            if not pool:
+                raise RuntimeError(f"no free spare {cell.kind} left for {cell.name}")
+            cell.spare = min(pool, key=lambda inst: math.dist(centre_of(inst.getBBox()), point))
+            taken.add(cell.spare.getName())
+
+
+def reconnect(iterm, net):
+    """Move a pin to a net; spares and ties are dont_touch, so lift it meanwhile."""
+    inst = iterm.getInst()
+    held = [item for item in (inst, iterm.getNet(), net) if item is not None and item.isDoNotTouch()]
+    for item in held:
+        item.setDoNotTouch(False)
+    if iterm.getNet() is not None:
+        iterm.disconnect()
+    iterm.connect(net)
+    for item in held:
+        item.setDoNotTouch(True)
+
+
+def connect_patch(block, cells, by_name):
+    touched = {}
+    for cell in cells:
+        if cell.output is not None:
+            output = [iterm for iterm in cell.spare.getITerms() if iterm.isOutputSignal()][0]
+            net = block.findNet(cell.output) or odb.dbNet.create(block, cell.output)
+            reconnect(output, net)
+            touched[net.getName()] = net
+    for cell in cells:
+        for pin, source in cell.inputs.items():
+            iterm = cell.spare.findITerm(pin)
+            if iterm is None:
+                raise RuntimeError(f"{cell.spare.getMaster().getName()} has no pin {pin}")
+            net = cell.nets.get(pin) or block.findNet(by_name[source["cell"]].output)
+            tie = iterm.getNet()
+            if not is_tie_net(tie):
+                raise RuntimeError(f"{cell.spare.getName()}/{pin} is not tied")
+            touched[tie.getName()] = tie
+            reconnect(iterm, net)
+            touched[net.getName()] = net
+    return touched
+
+
+# ============================================================================
+# Apply
+# ============================================================================
+def tcl(design, command):
+    return design.evalTclString(command)
+
+
+def apply(args):
+    os.makedirs(args.work, exist_ok=True)
+    with open(args.patch, "rb") as handle:
+        patch = tomllib.load(handle)
+    name = os.path.splitext(os.path.basename(args.patch))[0]
+
+    # Open
+    # The -threads option does not reach the router in Python mode: the
+    # trial's detailed route ran on one thread with it. Set the count here.
+    openroad.set_thread_count(int(os.environ.get("THREADS", "2")))
+    tech = Tech()
+    design = Design(tech)
+    tcl(design, f"set input_db {args.db}; set corners slow; set skip_sdc 1; source {FLOW_DIR}/open.tcl")
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    before = snapshot(block)
+    spares = free_spares(block)
+    print(f"free spares: " + ", ".join(f"{kind} {len(members)}" for kind, members in sorted(spares.items())))
+
+    # Reports before the patch
+    groups = patch.get("near", {})
+    survey(block, groups, spares)
+    tie_report(block)
+    clock_report(block, spares)
+
+    # Spares for the patch
+    cells = [Cell(entry) for entry in patch["cell"]]
+    by_name = resolve(block, cells, groups)
+    place_targets(cells)
+    choose_spares(cells, spares)
+    print(f"\n{'patch cell':<16} {'kind':<10} {'spare':<22} {'x um':>7} {'y um':>7} {'off um':>7}")
+    for cell in cells:
+        x, y = centre_of(cell.spare.getBBox())
+        print(f"{cell.name:<16} {cell.kind:<10} {cell.spare.getName():<22} {x / dbu:7.2f} {y / dbu:7.2f} "
+              f"{math.dist((x, y), cell.target) / dbu:7.2f}"
+              + (f"  clock {cell.spare.findITerm('CLK').getNet().getName()}: {clock_leaf(cell.spare)}"
+                 if cell.spare.findITerm("CLK") is not None else ""))
+    if args.plan:
+        return 0
+
+    # Connect and route
+    layers = f"{os.environ['MIN_LAYER']}-{os.environ['MAX_LAYER']}"
+    clock_layers = os.environ.get("CLOCK_LAYERS", "")
+    tcl(design, f"set_routing_layers -signal {layers}" + (f" -clock {clock_layers}" if clock_layers else ""))
+    start = time.time()
+    tcl(design, "global_route -start_incremental")
+    touched = connect_patch(block, cells, by_name)
+    extra = {}
+    for net_name in args.reroute:
+        net = block.findNet(net_name)
+        if net is None:
+            raise RuntimeError(f"no net {net_name} to route again")
+        extra[net_name] = net
+    for net in list(touched.values()) + list(extra.values()):
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    print(f"\ntouched nets: {len(touched)} (" + " ".join(sorted(touched)) + ")")
+    tcl(design, "global_route -end_incremental -allow_congestion")
+    grouted = time.time()
+
+    # The tree's non-default rules make the router judge their untouched
+    # wires afresh against the rails, as in the flow's ECO stage.
+    for net in block.getNets():
+        if net.getNonDefaultRule() is not None:
+            net.setNonDefaultRule(None)
+
+    # The router can stop on an untouched pin without an access point
+    # (DRT-1231). That pin's net then loses its wires and the route runs
+    # again; such nets can also be given up front with --reroute.
+    drc_report = os.path.join(args.work, f"{name}_drc.rpt")
+    for attempt in range(3):
+        status = tcl(design, f"set failed [catch {{detailed_route -output_drc {drc_report} "
+                             '-droute_end_iter 64 -verbose 1} message]; format "%s %s" $failed $message')
+        failed, _, message = status.partition(" ")
+        if failed == "0":
+            break
+        pins = re.findall(r"Pin (\S+) does not have access point", message)
+        if not pins or attempt == 2:
+            raise RuntimeError(f"detailed route stopped: {message}")
+        for pin in pins:
+            inst_name, pin_name = pin.rsplit("/", 1)
+            net = block.findInst(inst_name).findITerm(pin_name).getNet()
+            print(f"route again: {net.getName()}, for {pin} without access point")
+            extra[net.getName()] = net
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+    finished = time.time()
+    with open(drc_report) as handle:
+        drc_count = sum(1 for line in handle if line.startswith("violation type"))
+
+    # Results
+    used = os.path.join(args.work, f"{name}_spares.txt")
+    with open(used, "w") as handle:
+        handle.write("".join(f"{cell.spare.getName()}\n" for cell in cells))
+    output_db = os.path.join(args.work, f"{name}.odb")
+    tcl(design, f"write_db {output_db}")
+
+    after = snapshot(block)
+    failures = compare(before, after, block)
+    kinds = {}
+    for cell in cells:
+        kinds[cell.kind] = kinds.get(cell.kind, 0) + 1
+    print(f"\nspares used  {len(cells)}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    print(f"touched nets {len(touched)}, and {len(extra)} untouched nets routed again"
+          + (f" ({' '.join(sorted(extra))})" if extra else ""))
+    print(f"route        {finished - start:.0f} s wall ({grouted - start:.0f} s global, "
+          f"{finished - grouted:.0f} s detailed)")
+    print(f"DRC          {drc_count} after detailed route ({drc_report})")
+    print(f"written      {output_db}, {used}")
+
+    if args.timing:
+        timing(design, cells, touched)
+    print(f"\n{'FAIL' if failures else 'PASS'}  below V1: " + (", ".join(failures) if failures else "no change"))
+    return 1 if failures else 0
+
+
+def timing(design, cells, touched):
+    """Setup at the slow corner through the new and the loaded nets."""
+    tcl(design, f"read_sdc $::env(SDC_FUNC); set_propagated_clock [all_clocks]")
+    tcl(design, "define_process_corner -ext_model_index 0 X; "
+                "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules")
+    print(f"\n{'net':<44} {'role':<8} {'slack ps':>9}  endpoint")
+    outputs = {cell.output for cell in cells if cell.output is not None}
+    for net_name in sorted(touched):
+        if re.fullmatch(r"spare_\d+_low", net_name):
+            continue
+        role = "new" if net_name in outputs else "loaded"
+        result = tcl(design, f"""
+            set paths [find_timing_paths -through [get_nets {{{net_name}}}] -path_delay max]
+            if {{[llength $paths] == 0}} {{
+              set result "none -"
+            }} else {{
+              set path [lindex $paths 0]
+              set result "[format %.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]"
+            }}
+            set result
+        """)
+        slack, _, endpoint = result.partition(" ")
+        print(f"{net_name:<44} {role:<8} {slack:>9}  {endpoint}")
+    for cell in cells:
+        if cell.kind.startswith("SDF"):
+            tcl(design, f"report_checks -to [get_pins {{{cell.spare.getName()}/D}}] -path_delay max "
+                        f"-fields {{slew cap fanout}} -digits 1")
+
+
+# ============================================================================
+# Compare
+# ============================================================================
+def read_database(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+def compare_files(args):
+    reference = snapshot(read_database(args.reference))
+    revised_block = read_database(args.revised)
+    failures = compare(reference, snapshot(revised_block), revised_block)
+    print(f"{'FAIL' if failures else 'PASS'}  below V1 {args.revised} against {args.reference}: "
+          + (", ".join(failures) if failures else "no change"))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    run = commands.add_parser("apply")
+    run.add_argument("--db", required=True)
+    run.add_argument("--patch", required=True)
+    run.add_argument("--work", required=True)
+    run.add_argument("--timing", action="store_true")
+    run.add_argument("--plan", action="store_true", help="choose the spares and stop")
+    run.add_argument("--reroute", nargs="*", default=[], help="untouched nets to route again")
+    check = commands.add_parser("compare")
+    check.add_argument("--reference", required=True)
+    check.add_argument("--revised", required=True)
+    args = parser.parse_args()
+    sys.exit(apply(args) if args.command == "apply" else compare_files(args))
+
+
+if __name__ == "__main__":
+    main()
