@@ -92,7 +92,7 @@ The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the reference model's tests, the sign-off function checks
 at every level (lock, design, bench, mutants, coverage), the slice flow
 through global placement with its checks, the plan checker against a
-planted fault, and `signoff run --early` at every level. A clean clone at commit bd777e7 ran `.ci/run` in 15 minutes on this machine (HOME empty, CI=true).
+planted fault, and `signoff run --early` at every level. A clean clone at commit ed58e25 ran `.ci/run` in 15 minutes on this machine (HOME empty, CI=true).
 
 | Command | Result |
 |---|---|
