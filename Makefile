@@ -322,3 +322,11 @@ clean-level:
 	rm -rf $(B)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Rev B, layer comparison and hand-off views
+# ----------------------------------------------------------------------------
+include flow/revb.mk
+include flow/revb_layout.mk
+include flow/xor.mk
+include flow/handoff.mk

@@ -90,6 +90,35 @@ R15   A register reset cuts a DPID read that waits    Serious   The core side st
       pending when the old done arrives, so B                   done. B waits in the core side and is launched   reads of other registers), model case
       returns the old data and its own done                     after it.                                        ``test_register_reset_abandons_access``
       completes the next access.
+R16   At full load a commit flips the banks with one  Serious   A port yields its slot only to a port that is    Rev B bench run ``revb``, phases ``both_bank``
+      request of each port of a slice in cycles 4               not blocked. When both are blocked, each         (a commit at full load on bindings of both
+      and 5. Both fail the bank bit check, and if a             replays in its own slots as in rev A.            ports) and ``both_held`` (both heads on held
+      blocked port yields to any port with a                                                                     bindings). Every request must leave, in order
+      request, each yields to the other and the
+      slice stops. Two heads on held bindings end
+      the same way.
+R17   Port 0 waits on held binding 5 while host 1     Serious   The yield flag is set by a held-flag failure     Rev B bench run ``revb``, phases ``release``
+      sends every cycle. The commit clears the held             only, not by a bank bit failure, and is cleared  (port 0's head leaves within 96 cycles of the
+      flag, but a port that yields until a replay               by the commit.                                   last completion of its binding while port 1 is
+      passes gets no slot again while port 1 is                                                                  at full load) and ``bank_no_yield`` (after a
+      loaded. A bank bit replay on a slice with no                                                               bank bit replay port 0 keeps its share)
+      batch binding would block a port in the same
+      way.
+R18   Hosts 2 and 5 each send an UNBOUND request in   Serious   The interface specification defines              Rev B bench run ``revb``, phases ``flag_two``
+      one cycle. No rule says which host the flag               ``DEC_ERROR[19:16]`` (bits, access, reset),      and ``flag_eight`` (two and eight hosts in one
+      captures, nor whether it takes the decision at            sets the flag on the transfer at the pins and    cycle, with and without ``dec_ready``
+      the pins, and under ``dec_ready`` backpressure            captures the lowest-numbered host, with rows in  backpressure)
+      the two choices differ. The interface                     its table of outcomes.
+      specification still calls the field reserved.
+R19   The flag holds host 2, and a clearing write     Serious   The host field loads when the flag is clear or   Rev B bench run ``revb``, phase ``flag_clear``
+      meets host 5's UNBOUND decision in one cycle.             is being cleared in that cycle. Rev A's rule     (clearing writes while host 5 sends UNBOUND
+      The event wins and the host field loads only              that an event beats a clear is stated in the     requests in every cycle)
+      while the flag is clear, so host 5's error is             table of outcomes.
+      reported as host 2's.
+R20   Rev B connects spare flops and gates to logic,  Serious   The ECO writes the list of spares that it used.  Spare check on rev B with the list, and once
+      and the spare check still requires their                  The spare check treats those as logic, judges    with a used spare left off it, which must fail
+      inputs to be tied and counts them toward share            share and reach on the rest, and fails on an
+      and reach.                                                unlisted spare with an untied input.
 ====  ==============================================  ========  ===============================================  ==============================================
 
 Faults found later are reviewed in the same way and added to this table.
@@ -100,3 +129,8 @@ R11, R12, R13 and R15, and the interface specification now states each
 rule, with the derivation of R13's overshoot in its section 5.3. The core
 reset run with a one-cycle pulse found the fault in the port ready of R14,
 and the core ready flag now also takes its reset from the pin register.
+R16 to R20 were found by a review of the rev B plan (section 11 of the
+Hatchery-PBR specification), which also noted that the flag's reset and
+load terms need spare gates beyond the 20 of the grant term, and that the
+frozen-layout comparison must keep placement and base layers rather than
+logic, since spare flops take over functions under their own names.

@@ -424,7 +424,8 @@ Address              Name                    Domain  Access  Fields
 0x0000               ID                      reg     RO      [31:0] 0x50425201
 0x0004               CORE_STATUS             reg     RO      [0] READY: core out of reset and swept
 0x0040               DEC_ERROR               core    W1C     [7:0] NO_HIT seen for host port h (bit h),
-                                                             [15:8] ECC seen for host port h (bit 8+h)
+                                                             [15:8] ECC seen for host port h (bit 8+h),
+                                                             [19:16] rev B only (section 11.2)
 0x0044               OUTSTANDING_LIMIT       core    RW      [7:0] limit, reset 240, writes above 240
                                                              store 240
 0x0048               DROPPED                 core    WC      [15:0] dropped completion reports,
@@ -542,6 +543,8 @@ Register reset and a core-side access in   No response. The next core-side acces
 flight                                     for the partition's done of the cancelled one
                                            and returns its own data (section 2.2).
 AXI read and write offered together        Write first.
+DEC_ERROR clearing write and a new event   The bit stays set. The event wins over the
+of the same bit in one cycle               clear.
 =========================================  =================================================
 
 9 Port budgets
@@ -638,3 +641,69 @@ Port                   Width  Description
 ``poll_bubble``        4      Bubble request to slice s
 ``init_done``          1      The counter macros are cleared after reset
 =====================  =====  ==========================================================
+
+11 Rev B
+========
+
+Rev B changes one rule of the lookup slice and adds one field to
+``DEC_ERROR``. Every other port, register and rule of this specification
+holds for both revisions.
+
+11.1 Grant
+----------
+
+In rev B a port whose head request waits on a held binding gives its grant
+slot to the other port of its slice, as long as that port is not blocked
+itself (section 11.1 of the Hatchery-PBR specification). Decisions of each
+host port still leave in request order, and the outcome of every lookup is
+the same as in rev A. What changes is the share of the slots. While one
+port of a slice waits on a held binding, the other port can take every
+cycle. After the commit that releases the binding, the waiting port's head
+request leaves at the decision pins within 96 ``clk`` cycles of the last
+completion report of that binding at the completion pins, with
+``dec_ready`` high. A replay caused only by the bank bit check gives no
+slot away.
+
+11.2 Unbound flag
+-----------------
+
+Rev B defines bits 19:16 of ``DEC_ERROR``, as given in the following table.
+Bits 31:20 stay reserved.
+
+==========  ============  ======  =====  ===============================================
+Bits        Field         Access  Reset  Description
+==========  ============  ======  =====  ===============================================
+[16]        UNBOUND_SEEN  W1C     0      A decision with status UNBOUND has left since
+                                         the flag was last cleared
+[19:17]     UNBOUND_HOST  RO      0      Host port of the decision that last loaded the
+                                         field
+==========  ============  ======  =====  ===============================================
+
+Both fields are core-side registers and are reset by ``rst_n`` alone. A
+register reset leaves them unchanged. A decision sets UNBOUND_SEEN in the
+cycle of its transfer at the decision pins (``dec_valid`` and ``dec_ready``
+both high), so a decision held back by a low ``dec_ready`` sets nothing
+until it is taken. UNBOUND_HOST loads the host port of such a transfer in a
+cycle in which UNBOUND_SEEN is clear, or is being cleared by a write. A
+write with bit 16 set clears UNBOUND_SEEN, and a write with bit 16 clear
+leaves UNBOUND_SEEN alone. A write never changes UNBOUND_HOST, so after a
+clear alone the field still reads the last host captured.
+
+The outcomes where an UNBOUND decision meets another event are given in
+the following table.
+
+=========================================  =================================================
+Case                                       Outcome
+=========================================  =================================================
+UNBOUND transfers of several host ports    UNBOUND_HOST takes the lowest-numbered host
+in one cycle, flag clear                   port among them.
+UNBOUND transfer while the flag is set     Both fields keep their values.
+Clearing write and an UNBOUND transfer in  UNBOUND_SEEN stays set, and UNBOUND_HOST takes
+one cycle                                  the host port of the new transfer (the lowest-
+                                           numbered of several).
+UNBOUND decision waiting on a low          Nothing is set until the decision is taken.
+``dec_ready``                              Decisions taken in one cycle compete as above,
+                                           whatever their order of arrival.
+UNBOUND transfer and a core reset          The reset wins and both fields read zero.
+=========================================  =================================================
+

@@ -170,9 +170,10 @@ A request whose binding is held is not issued. In cycle 6 its port is marked
 blocked, the port's younger requests in cycles 2 to 5 are squashed, and the
 port's request queue is rewound to the blocked request. The request queue
 keeps each request until its cycle 6 check for this reason, and the request
-order of the port is kept. The other port is not affected. In this revision a
+order of the port is kept. The other port is not affected. In rev A a
 blocked port keeps its alternation slot and replays its head request in it
-until the commit clears the held flag.
+until the commit clears the held flag. Rev B changes this rule (section
+11.1).
 
 3.6 Bank bit check
 ------------------
@@ -452,11 +453,12 @@ in flight is cancelled. A core reset therefore unbinds every binding.
 ------------------------
 
 While ``reg_rst_n`` is low the AXI port is idle and the register-domain
-registers return to their reset values. A configuration request in flight is
-cancelled on both sides, and a late response from the core is ignored.
-Lookups, completions and a running rebind batch continue undisturbed. The
-first AXI transfer can be accepted in the first ``reg_clk`` cycle after
-``reg_rst_n`` rises.
+registers return to their reset values. A core-side access in flight is
+abandoned by the register side without a response, but its partition still
+carries it out, and the core side discards its done (finding R15).
+Lookups, completions and a running rebind batch continue undisturbed. An AXI
+transfer offered from the first ``reg_clk`` cycle after ``reg_rst_n`` rises
+is accepted within four ``reg_clk`` cycles.
 
 7 Derived sizes and margins
 ===========================
@@ -967,19 +969,88 @@ output is unknown after reset, and flat timing across the hierarchy.
 11 Rev B
 ========
 
-Rev B carries two changes, and both revisions are delivered.
+Rev B carries two changes, and both revisions are delivered. Rev A's RTL,
+testbench and scripts stay as they are, so that make rebuilds rev A. The
+rev B RTL and testbench are patches that make applies to a copy, and rev B's
+layout is made from rev A's routed databases by one scripted ECO stage on
+each changed level. The controller does not change.
 
-* In the slice, a blocked port no longer takes its alternation slot from the
-  other port. The slot goes to the other port whenever it has a request. This
-  is a term of about 20 gates in the grant of cycle 2.
-* At the top, a sticky flag is set by the first decision with status UNBOUND
-  and captures its 3-bit host port. It is write-one-to-clear and sits in the
-  reserved field ``DEC_ERROR[31:16]`` of the Hatchery-PBR interface
-  specification.
+11.1 Grant
+----------
 
-Rev B is made with rev A's spare cells only. No cell is added, moved or
-resized, devices, M1 and V0 stay identical at every level, and a layer XOR of
-the two GDS shows changes on V1 and above only. The flag and its host port
-take four of the top's spare scan flops, and the grant term takes spare gates
-from the clusters around the slice's grant logic. Rev B is proved equivalent
-to the rev A RTL with the two changes applied.
+In rev A a blocked port keeps its alternation slot (section 3.5). In rev B
+a port whose head request waits on a held binding gives its slot to the
+other port. Each port has a yield flag for this, with the following rules.
+
+* The flag is set in cycle 6 when the port's request fails because its
+  binding is held and its bank bit equals the active bank. A request that
+  fails only on the bank bit (section 3.6) leaves the flag as it is, because
+  its replay reads the new bank at once. So does a request checked just
+  after a commit, whose held flag was read before the commit cleared it,
+  since its bank bit is stale.
+* The flag is cleared by the commit, in the cycle in which the slice flips
+  its banks and clears its held flags, and by ``rst_n``. A replay that
+  passes does not clear it.
+* In a slot of a port whose flag is set, the other port is granted if it is
+  eligible in that slot, that is, if it has a head request and a credit and
+  is not blocked. Otherwise the slot's owner replays its head request as in
+  rev A. Poll bubbles keep the plain alternation (section 3.8).
+
+A blocked port therefore never yields to another blocked port. When both
+ports of a slice are blocked, each replays in its own slots and both leave
+once their bindings are released (finding R16 of the Hatchery-PBR design
+review). A yielding port takes its own slots again in the cycle after the
+commit, however busy the other port is, so its head request leaves at the
+decision pins within 96 ``clk`` cycles of the last completion report that
+drains its binding, with ``dec_ready`` high (finding R17). The 96 cycles
+allow 17 for the report's port register and its completion pick at full
+load (section 4.4), 3 for its counter write, 48 for two poll requests with
+their bubbles (a poll that reads the row just before the write misses it,
+and with the other port issuing in every cycle each poll needs a bubble,
+section 4.7), 8 for the commit across the spine, and 20 for the waiting
+port's slot and the pipeline. Rev A's held replays leave idle slots, so its
+polls need no bubble and it releases sooner (31 cycles at most in the
+testbench's ``revb`` run, against 74 for rev B).
+
+The term needs two flops and about 20 gates in the slice, taken from the
+spare clusters around the grant logic of cycle 2.
+
+11.2 Unbound flag
+-----------------
+
+At the top, ``DEC_ERROR[16]`` (UNBOUND_SEEN) is set by a decision with
+status UNBOUND, and ``DEC_ERROR[19:17]`` (UNBOUND_HOST) captures its host
+port. Section 11 of the Hatchery-PBR interface specification gives the
+field and its outcomes. The flag takes the decision's transfer at the pins
+(``dec_valid`` and ``dec_ready`` high), in the same cycle as rev A's
+NO_HIT and ECC bits of ``DEC_ERROR``, so the flag's logic taps the status
+nets where rev A's ``DEC_ERROR`` logic receives them. Among several UNBOUND
+transfers in one cycle the lowest-numbered host is captured. The host field
+loads when the flag is clear or is being cleared in that cycle (finding
+R19), so a clearing write never leaves an old host beside a new error.
+
+The flag and its host field take four of the top's spare scan flops, which
+have no reset and only an inverted output, so their reset to zero and the
+load and clear terms take spare gates as well (about 60 to 70 in all). The
+longest new wire runs from the decision port registers on the east edge to
+the register logic in the north-east, about 300 um, and is timed at SS with
+spare buffers.
+
+11.3 Layout rules
+-----------------
+
+Rev B is made with rev A's spare cells only. No cell is added, moved,
+resized or removed, fill included. Devices, M1 and V0 stay identical at every
+level, and a layer XOR of the two GDS shows changes on V1 and above only.
+A spare is connected by taking its tie connection off above M1 and wiring
+its pins from M2 up, and setup and hold on the new paths are met with spare
+cells and routing alone. The ECO writes the list of spare cells that it
+used. The spare check treats the listed cells as logic and judges share and
+reach on the spares left, and an unlisted spare with an input that is not
+tied fails it (finding R20). The used spare flops stay on their scan
+chains.
+
+Rev B is proved equivalent to the rev A RTL with the two changes applied.
+Its sign-off has the rev A limits, keeps rev A's placement, base layers,
+pins, outline and clock tree, and counts no added, removed, resized or
+moved cell. The top's rev B is built on the rev B slice views.

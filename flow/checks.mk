@@ -32,8 +32,12 @@ scan-shift:
 	@python3 scripts/scan_shift.py --level $(LEVEL) --final $(CHECK_ROOT) --work $(CHECK_DIR)/scan_shift \
 	  --threads $(THREADS)
 
+# An ECO's list of the spares it connected, which count as logic
+SPARES_USED ?=
+
 check-spares:
-	@$(CHECK_ODBPY) scripts/check_spares.py --db $(FINAL_DB) --level $(LEVEL) 2>&1 | grep -v 'memory leak'; \
+	@$(CHECK_ODBPY) scripts/check_spares.py --db $(FINAL_DB) --level $(LEVEL) $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  2>&1 | grep -v 'memory leak'; \
 	  exit $${PIPESTATUS[0]}
 
 check-physical:
@@ -53,7 +57,7 @@ TIMING_SESSIONS  := $(foreach corner,$(CORNERS),$(if $(BLOCKS),flat.$(corner)) \
 CLOCK_SESSIONS   := $(foreach corner,$(CORNERS),$(if $(BLOCKS),flat,$(LEVEL)).$(corner))
 
 session_levels    = $(if $(filter flat,$(1)),$(LEVEL) $(BLOCKS),$(1))
-session_views     = $(if $(filter $(LEVEL),$(1)),$(foreach block,$(BLOCKS),build/$(block)/$(block)_$(2).lib))
+session_views     = $(if $(filter $(LEVEL),$(1)),$(foreach block,$(BLOCKS),$(CHECK_ROOT)/$(block)/$(block)_$(2).lib))
 session_partition = $(if $(filter $(BLOCKS),$(1)),1,$(if $(filter $(LEVEL),$(1)),$(IS_PARTITION),0))
 
 define sta_session

@@ -3,6 +3,8 @@
 # ============================================================================
 
 import argparse
+import gzip
+import itertools
 import math
 import os
 import re
@@ -21,6 +23,8 @@ RECT_OPCODE  = 14
 OPCODE_MASK  = 0x1F
 REACH_UM     = (15.0, 30.0)
 BUCKET_DBU   = 2000
+SEARCH_DEPTH = 10
+MAX_INPUTS   = 12
 
 
 def plain(name):
@@ -358,6 +362,181 @@ def clock_report(block, spares):
 
 
 # ============================================================================
+# Logic functions
+# ============================================================================
+# Output functions of the kit's cells, read from the Liberty files, turned
+# into Python expressions over the pins' truth tables.
+def cell_functions(libraries):
+    functions = {}
+    for path in libraries:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for part in re.split(r"\n\s*cell\s*\(\s*\"?", text)[1:]:
+            name = re.match(r"(\w+?_ASAP7_75t_\w+?)\"?\s*\)", part)
+            if name is None:
+                continue
+            kind = re.sub(r"_ASAP7_75t_\w+$", "", name.group(1))
+            for pin in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s*\}", part, re.S):
+                found = re.search(r'function\s*:\s*"([^"]+)"', pin.group(2))
+                if found and "IQ" not in found.group(1):
+                    expression = found.group(1).replace("!", " ~").replace("*", " & ").replace("+", " | ")
+                    functions.setdefault(kind, {})[pin.group(1)] = expression
+    return functions
+
+
+class Logic:
+    """Truth tables of nets over a few register and port inputs."""
+
+    def __init__(self, block, functions):
+        self.block = block
+        self.functions = functions
+
+    def tables(self, inputs):
+        """Propagate tables from input nets through combinational cells."""
+        count = len(inputs)
+        rows = 1 << count
+        full = (1 << rows) - 1
+        values = {}
+        for index, (net, inverted) in enumerate(inputs):
+            table = sum(1 << row for row in range(rows) if (row >> index) & 1)
+            values[net.getId()] = (full & ~table) if inverted else table
+        frontier = [net for net, _ in inputs]
+        for _ in range(SEARCH_DEPTH):
+            reached = []
+            for net in frontier:
+                for iterm in net.getITerms():
+                    if not iterm.isInputSignal():
+                        continue
+                    inst = iterm.getInst()
+                    pins = self.functions.get(kind_of(inst.getMaster()))
+                    if pins is None:
+                        continue
+                    known = {}
+                    for other in inst.getITerms():
+                        if not other.isInputSignal():
+                            continue
+                        other_net = other.getNet()
+                        if other_net is None:
+                            break
+                        if other_net.getSigType() == "GROUND" or is_tie_net(other_net) and \
+                                driver_of(other_net).getInst().getMaster().getType() == "CORE_TIELOW":
+                            known[other.getMTerm().getName()] = 0
+                        elif other_net.getSigType() == "POWER" or is_tie_net(other_net):
+                            known[other.getMTerm().getName()] = full
+                        elif other_net.getId() in values:
+                            known[other.getMTerm().getName()] = values[other_net.getId()]
+                        else:
+                            break
+                    else:
+                        for output, expression in pins.items():
+                            out = inst.findITerm(output)
+                            if out is None or out.getNet() is None or out.getNet().getId() in values:
+                                continue
+                            values[out.getNet().getId()] = eval(expression, {}, known) & full
+                            reached.append(out.getNet())
+            frontier = reached
+            if not frontier:
+                break
+        return values, rows, full
+
+
+def register_value(inst):
+    """A flop's output net and whether it carries the stored value inverted."""
+    output = inst.findITerm("QN") or inst.findITerm("Q")
+    if output is None or output.getNet() is None:
+        raise RuntimeError(f"{inst.getName()} has no output net")
+    return output.getNet(), output.getMTerm().getName() == "QN"
+
+
+def find_signal(block, logic, name, entry):
+    """Nets that carry a function of registers and ports, in each polarity."""
+    variables = []
+    for variable, source in entry["inputs"].items():
+        if isinstance(source, dict):
+            port = block.findBTerm(source["port"])
+            if port is None or port.getNet() is None:
+                raise RuntimeError(f"signal {name}: no port {source['port']}")
+            variables.append((variable, [(port.getNet(), False)]))
+            continue
+        compiled = re.compile(source)
+        found = []
+        for inst in block.getInsts():
+            match = compiled.fullmatch(plain(inst.getName()))
+            if match:
+                found.append((int(match.group(1)) if match.groups() else 0, inst))
+        if not found:
+            raise RuntimeError(f"signal {name}: '{source}' matches no register")
+        variables.append((variable, [register_value(inst) for _, inst in sorted(found, key=lambda pair: pair[0])]))
+    inputs = [bit for _, bits in variables for bit in bits]
+    if len(inputs) > MAX_INPUTS:
+        raise RuntimeError(f"signal {name}: {len(inputs)} inputs, at most {MAX_INPUTS}")
+
+    values, rows, full = logic.tables(inputs)
+    target = 0
+    for row in range(rows):
+        position = 0
+        scope = {}
+        for variable, bits in variables:
+            scope[variable] = sum(((row >> (position + bit)) & 1) << bit for bit in range(len(bits)))
+            position += len(bits)
+        if eval(entry["function"], {}, scope):
+            target |= 1 << row
+    nets = {"true": [], "inverted": []}
+    for net in block.getNets():
+        table = values.get(net.getId())
+        if table == target:
+            nets["true"].append(net)
+        elif table == full & ~target:
+            nets["inverted"].append(net)
+    return nets
+
+
+def fanout_leaves(net, depth=0):
+    """Input pins that a net reaches through buffers."""
+    leaves = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if kind_of(inst.getMaster()).startswith("BUF") and depth < 8:
+            output = [other for other in inst.getITerms() if other.isOutputSignal()][0]
+            if output.getNet() is not None:
+                leaves += fanout_leaves(output.getNet(), depth + 1)
+                continue
+        leaves.append(iterm)
+    return leaves
+
+
+def reads_register(inst, registers, depth=2):
+    """The cell has an input driven by one of the registers, through buffers
+    and inverters."""
+    names = {register.getName() for register in registers}
+    for iterm in inst.getITerms():
+        net = iterm.getNet() if iterm.isInputSignal() else None
+        for _ in range(depth + 1):
+            driver = None if net is None else driver_of(net)
+            if driver is None:
+                break
+            if driver.getInst().getName() in names:
+                return True
+            if not re.match(r"(BUF|INV)", kind_of(driver.getInst().getMaster())):
+                break
+            net = [other for other in driver.getInst().getITerms() if other.isInputSignal()][0].getNet()
+    return False
+
+
+def feeds_only(iterm, keep):
+    """The pin's cell drives, through buffers, only the kept pins."""
+    outputs = [other for other in iterm.getInst().getITerms() if other.isOutputSignal()]
+    if len(outputs) != 1 or outputs[0].getNet() is None:
+        return False
+    leaves = fanout_leaves(outputs[0].getNet())
+    names = {f"{plain(leaf.getInst().getName())}/{leaf.getMTerm().getName()}" for leaf in leaves}
+    return bool(names) and names <= keep
+
+
+# ============================================================================
 # Patch
 # ============================================================================
 class Cell:
@@ -365,17 +544,90 @@ class Cell:
         self.name = entry["name"]
         self.kind = entry["kind"]
         self.inputs = entry.get("inputs", {})
-        self.output = entry.get("output")
+        self.output = entry.get("output", f"eco_{entry['name']}")
+        self.drives = entry.get("drives", [])
         self.near = entry.get("near")
         self.at = entry.get("at_um")
         self.spare = None
         self.target = None
+        self.net = None
 
 
-def resolve(block, cells, groups):
-    """Nets and anchor points for every patch cell."""
+def is_flop(kind):
+    return kind.startswith("SDF")
+
+
+def find_pin(block, text):
+    """INSTANCE/PIN, the instance as a pattern on plain names."""
+    pattern, pin = text.rsplit("/", 1)
+    found = match_instances(block, pattern)
+    if len(found) != 1:
+        raise RuntimeError(f"'{text}' matches {len(found)} instances")
+    iterm = found[0].findITerm(pin)
+    if iterm is None:
+        raise RuntimeError(f"{found[0].getName()} has no pin {pin}")
+    return iterm
+
+
+def pick_net(nets):
+    """A net for a new load: inside the block, a register's output first."""
+    inside = [net for net in nets if not net.getBTerms() and driver_of(net) is not None]
+    if not inside:
+        return None
+    flops = [net for net in inside if driver_of(net).getInst().getMaster().isSequential()]
+    return (flops or inside)[0]
+
+
+def resolve_signals(block, patch, moved_drivers):
+    """The patch's named signals, each as a net in each polarity found."""
+    libraries = os.environ["LIBS_TYPICAL"].split()
+    logic = Logic(block, cell_functions(libraries))
+    signals = {}
+    print(f"\n{'signal':<22} {'true':>5} {'inv':>5}  net used (true / inverted)")
+    for name, entry in patch.get("signal", {}).items():
+        if entry.get("direct"):
+            register = match_instances(block, next(iter(entry["inputs"].values())))
+            if len(register) != 1:
+                raise RuntimeError(f"signal {name}: the register pattern matches {len(register)} instances")
+            net, inverted = register_value(register[0])
+            value = eval(entry["function"], {}, {next(iter(entry["inputs"])): 1})
+            found = {"true": [net] if value != inverted else [], "inverted": [net] if value == inverted else []}
+        else:
+            found = find_signal(block, logic, name, entry)
+            for polarity in found:
+                found[polarity] = [net for net in found[polarity] if driver_of(net) is None
+                                   or driver_of(net).getInst().getName() not in moved_drivers]
+        signals[name] = {polarity: pick_net(nets) for polarity, nets in found.items()}
+        print(f"{name:<22} {len(found['true']):>5} {len(found['inverted']):>5}  "
+              + " / ".join(net.getName() if net is not None else "-" for net in signals[name].values()))
+    return signals
+
+
+def resolve(block, cells, groups, signals, near_only=False):
+    """Nets and anchor points for every patch cell, with inverters added for
+    signals that exist only in the other polarity."""
     dbu = block.getDbUnitsPerMicron()
     by_name = {cell.name: cell for cell in cells}
+    inverters = []
+    for cell in cells:
+        for pin, source in cell.inputs.items():
+            if "signal" not in source:
+                continue
+            nets = signals[source["signal"]]
+            wanted = "inverted" if source.get("inverted") else "true"
+            other = "true" if wanted == "inverted" else "inverted"
+            if nets[wanted] is None and nets[other] is None:
+                raise RuntimeError(f"{cell.name}/{pin}: no net carries {source['signal']}")
+            if nets[wanted] is None:
+                name = f"inv_{source['signal']}_{wanted}"
+                if name not in by_name:
+                    inverter = Cell({"name": name, "kind": "INVx1",
+                                     "inputs": {"A": {"signal": source["signal"], "inverted": wanted == "true"}}})
+                    by_name[name] = inverter
+                    inverters.append(inverter)
+                cell.inputs[pin] = {"cell": name}
+    cells.extend(inverters)
+
     for cell in cells:
         cell.nets = {}
         cell.anchors = []
@@ -385,6 +637,9 @@ def resolve(block, cells, groups):
         if cell.near is not None:
             members = [inst for pattern in groups[cell.near] for inst in match_instances(block, pattern)]
             cell.anchors.append(mean([centre_of(inst.getBBox()) for inst in members]))
+        for text in cell.drives:
+            if not near_only:
+                cell.anchors.append(centre_of(find_pin(block, text).getInst().getBBox()))
     for cell in cells:
         for pin, source in cell.inputs.items():
             if "cell" in source:
@@ -392,7 +647,11 @@ def resolve(block, cells, groups):
                 cell.links.append(other)
                 other.links.append(cell)
                 continue
-            if "net" in source:
+            if "signal" in source:
+                net = signals[source["signal"]]["inverted" if source.get("inverted") else "true"]
+            elif "net_of" in source:
+                net = find_pin(block, source["net_of"]).getNet()
+            elif "net" in source:
                 net = block.findNet(source["net"])
             else:
                 found = match_instances(block, source["of"])
@@ -404,11 +663,40 @@ def resolve(block, cells, groups):
                 raise RuntimeError(f"{cell.name}/{pin}: no net for {source}")
             cell.nets[pin] = net
             driver = driver_of(net)
+            if near_only:
+                continue
             if driver is not None:
                 cell.anchors.append(centre_of(driver.getBBox()))
             elif net.getBTerms():
                 cell.anchors.append(centre_of(net.getBTerms()[0].getBBox()))
     return by_name
+
+
+def resolve_moves(block, patch):
+    """Loads to move onto a patch cell's output: the source net's input pins,
+    through buffers, less those whose cell feeds only the kept pins."""
+    moves = []
+    for entry in patch.get("move", []):
+        found = match_instances(block, entry["from"]["of"])
+        if len(found) != 1:
+            raise RuntimeError(f"move: '{entry['from']['of']}' matches {len(found)} instances")
+        net = found[0].findITerm(entry["from"]["pin"]).getNet()
+        keep = set(entry.get("keep", []))
+        partners = [register for pattern in entry.get("keep_beside", []) for register in match_instances(block, pattern)]
+        # The scan chain through the register stays as it is.
+        leaves = [leaf for leaf in fanout_leaves(net)
+                  if f"{plain(leaf.getInst().getName())}/{leaf.getMTerm().getName()}" not in keep
+                  and leaf.getMTerm().getName() not in FLOP_OWN and not feeds_only(leaf, keep)
+                  and not reads_register(leaf.getInst(), partners)]
+        kept = len(fanout_leaves(net)) - len(leaves)
+        print(f"\nmove      {len(leaves)} loads of {net.getName()} to {entry['to']}, {kept} kept for "
+              + ", ".join(sorted(keep)) + ", the scan chain and cells beside "
+              + ", ".join(register.getName() for register in partners))
+        for leaf in leaves:
+            print(f"          {leaf.getInst().getName()}/{leaf.getMTerm().getName()} "
+                  f"({leaf.getInst().getMaster().getName()})")
+        moves.append((entry["to"], leaves))
+    return moves
 
 
 def place_targets(cells):
@@ -465,26 +753,38 @@ def reconnect(iterm, net):
         item.setDoNotTouch(True)
 
 
-def connect_patch(block, cells, by_name):
+def connect_patch(block, cells, by_name, moves):
     touched = {}
     for cell in cells:
-        if cell.output is not None:
-            output = [iterm for iterm in cell.spare.getITerms() if iterm.isOutputSignal()][0]
-            net = block.findNet(cell.output) or odb.dbNet.create(block, cell.output)
-            reconnect(output, net)
-            touched[net.getName()] = net
+        output = [iterm for iterm in cell.spare.getITerms() if iterm.isOutputSignal()][0]
+        if is_flop(cell.kind):
+            # A spare flop keeps its output net, which carries on its chain.
+            cell.net = output.getNet()
+        else:
+            cell.net = block.findNet(cell.output) or odb.dbNet.create(block, cell.output)
+            reconnect(output, cell.net)
+        touched[cell.net.getName()] = cell.net
     for cell in cells:
         for pin, source in cell.inputs.items():
             iterm = cell.spare.findITerm(pin)
             if iterm is None:
                 raise RuntimeError(f"{cell.spare.getMaster().getName()} has no pin {pin}")
-            net = cell.nets.get(pin) or block.findNet(by_name[source["cell"]].output)
+            net = cell.nets.get(pin) or by_name[source["cell"]].net
             tie = iterm.getNet()
             if not is_tie_net(tie):
                 raise RuntimeError(f"{cell.spare.getName()}/{pin} is not tied")
             touched[tie.getName()] = tie
             reconnect(iterm, net)
             touched[net.getName()] = net
+    for cell in cells:
+        for text in cell.drives:
+            iterm = find_pin(block, text)
+            touched[iterm.getNet().getName()] = iterm.getNet()
+            reconnect(iterm, cell.net)
+    for target, leaves in moves:
+        for leaf in leaves:
+            touched[leaf.getNet().getName()] = leaf.getNet()
+            reconnect(leaf, by_name[target].net)
     return touched
 
 
@@ -521,8 +821,13 @@ def apply(args):
     clock_report(block, spares)
 
     # Spares for the patch
+    moves = resolve_moves(block, patch)
+    moved_drivers = {leaf.getInst().getName() for _, leaves in moves for leaf in leaves}
+    signals = resolve_signals(block, patch, moved_drivers)
     cells = [Cell(entry) for entry in patch["cell"]]
-    by_name = resolve(block, cells, groups)
+    # A patch whose inputs are tapped beside existing logic anchors every
+    # cell there alone (anchors = "near"), not at the inputs' drivers.
+    by_name = resolve(block, cells, groups, signals, patch.get("anchors") == "near")
     place_targets(cells)
     choose_spares(cells, spares)
     print(f"\n{'patch cell':<16} {'kind':<10} {'spare':<22} {'x um':>7} {'y um':>7} {'off um':>7}")
@@ -541,7 +846,7 @@ def apply(args):
     tcl(design, f"set_routing_layers -signal {layers}" + (f" -clock {clock_layers}" if clock_layers else ""))
     start = time.time()
     tcl(design, "global_route -start_incremental")
-    touched = connect_patch(block, cells, by_name)
+    touched = connect_patch(block, cells, by_name, moves)
     extra = {}
     for net_name in args.reroute:
         net = block.findNet(net_name)
@@ -564,7 +869,8 @@ def apply(args):
     # The router can stop on an untouched pin without an access point
     # (DRT-1231). That pin's net then loses its wires and the route runs
     # again; such nets can also be given up front with --reroute.
-    drc_report = os.path.join(args.work, f"{name}_drc.rpt")
+    drc_report = os.path.join(args.work, "reports", "eco_drc.rpt")
+    os.makedirs(os.path.dirname(drc_report), exist_ok=True)
     for attempt in range(3):
         status = tcl(design, f"set failed [catch {{detailed_route -output_drc {drc_report} "
                              '-droute_end_iter 64 -verbose 1} message]; format "%s %s" $failed $message')
@@ -586,10 +892,11 @@ def apply(args):
         drc_count = sum(1 for line in handle if line.startswith("violation type"))
 
     # Results
-    used = os.path.join(args.work, f"{name}_spares.txt")
+    used = os.path.join(args.work, "spares_used.txt")
     with open(used, "w") as handle:
-        handle.write("".join(f"{cell.spare.getName()}\n" for cell in cells))
-    output_db = os.path.join(args.work, f"{name}.odb")
+        handle.write(f"# spares used by {args.patch}: instance, kind, patch cell\n")
+        handle.write("".join(f"{cell.spare.getName()} {cell.kind} {cell.name}\n" for cell in cells))
+    output_db = os.path.join(args.work, "eco.odb")
     tcl(design, f"write_db {output_db}")
 
     after = snapshot(block)
@@ -617,7 +924,7 @@ def timing(design, cells, touched):
     tcl(design, "define_process_corner -ext_model_index 0 X; "
                 "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules")
     print(f"\n{'net':<44} {'role':<8} {'slack ps':>9}  endpoint")
-    outputs = {cell.output for cell in cells if cell.output is not None}
+    outputs = {cell.net.getName() for cell in cells}
     for net_name in sorted(touched):
         if re.fullmatch(r"spare_\d+_low", net_name):
             continue

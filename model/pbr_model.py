@@ -52,6 +52,7 @@ PHASE_COMMIT   = 5
 PHASE_CATCH_UP = 6
 
 ID_VALUE               = 0x50425201
+REVISIONS              = ("A", "B")
 OUTSTANDING_LIMIT_MAX  = 240
 OUTSTANDING_OVERSHOOT  = 12
 SATURATE_16            = 0xFFFF
@@ -87,6 +88,8 @@ DPID_ROUTE_WORDS  = DPIDS // 8
 DEC_BASE_BITS     = 0x00FFFFFF
 DEC_CTRL_BITS     = 0x000007F1
 DEC_ERROR_BITS    = 0x0000FFFF
+UNBOUND_SEEN_BIT  = 16
+UNBOUND_HOST_LSB  = 17
 BATCH_COUNT_BITS  = 0x000001FF
 ECC_INJECT_BITS   = 0x00007F7F
 STAGE_KEY_BITS    = 0x0000FF07
@@ -318,9 +321,20 @@ class PbrModel:
     moves it one phase. The depth of the request path is not modelled here
     (see request_path_overshoot). A register access can also be split into
     start_access() and finish_access() to place a reset between the two.
+
+    A decision leaves at the decision pins only when cycle() names its port
+    in dec_ready, and decisions_taken[port] counts the decisions of the port
+    that have left. Rev B's UNBOUND flag is set by that transfer. The NO_HIT
+    and ECC bits are set when the decision is made, as if dec_ready were
+    always high.
     """
 
-    def __init__(self, decoders_per_port=DECODERS_PER_PORT, auto_rebind=True):
+    def __init__(self, decoders_per_port=DECODERS_PER_PORT, auto_rebind=True, revision="A"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+
+        # Rev B's grant change moves only grant slots, which are not modelled
+        self.revision = revision
         self.decoders_per_port = decoders_per_port
         self.auto_rebind = auto_rebind
 
@@ -352,6 +366,8 @@ class PbrModel:
 
         self.outstanding_limit = OUTSTANDING_LIMIT_MAX
         self.dec_error = 0
+        self.unbound_seen = 0
+        self.unbound_host = 0
         self.dropped = 0
         self.ecc_corrected = [0] * SLICES
         self.ecc_uncorrectable = [0] * SLICES
@@ -363,6 +379,9 @@ class PbrModel:
         self.batches_committed = 0
         self.batch_records = []
         self.batch_mask = 0
+
+        # Decisions not yet taken are lost with the port registers
+        self.decisions_taken = [len(made) for made in self.decisions]
 
     def core_reset_begin(self):
         self.core_in_reset = True
@@ -461,7 +480,8 @@ class PbrModel:
         if name == "CORE_STATUS":
             return int(self.core_ready), OKAY
         if name == "DEC_ERROR":
-            return self.dec_error, OKAY
+            unbound = self.unbound_seen << UNBOUND_SEEN_BIT | self.unbound_host << UNBOUND_HOST_LSB
+            return self.dec_error | unbound, OKAY
         if name == "OUTSTANDING_LIMIT":
             return self.outstanding_limit, OKAY
         if name == "DROPPED":
@@ -516,7 +536,7 @@ class PbrModel:
         if name in READ_ONLY:
             return OKAY
         if name == "DEC_ERROR":
-            self.dec_error &= ~data & DEC_ERROR_BITS
+            self._clear_dec_error(data)
         elif name == "OUTSTANDING_LIMIT":
             self.outstanding_limit = min(data & 0xFF, OUTSTANDING_LIMIT_MAX)
         elif name == "DROPPED":
@@ -579,6 +599,11 @@ class PbrModel:
         if access.data is None:
             return self.reg_read(access.addr)
         return self.reg_write(access.addr, access.data, access.strobe)
+
+    def _clear_dec_error(self, data):
+        self.dec_error &= ~data & DEC_ERROR_BITS
+        if data >> UNBOUND_SEEN_BIT & 1:
+            self.unbound_seen = 0
 
     def _pack_outstanding(self, first_port):
         return sum((self.outstanding[first_port + k] & COUNT_MASK) << 8 * k for k in range(4))
@@ -670,18 +695,24 @@ class PbrModel:
         self._settle()
         return accepted
 
-    def cycle(self, completions=(), requests=()):
-        """Completion reports (stream, port, binding) and requests (port, addr,
-        opcode, tag) of one clk cycle.
+    def cycle(self, completions=(), requests=(), dec_ready=(), dec_error_write=0):
+        """Completion reports (stream, port, binding), requests (port, addr,
+        opcode, tag), the host ports whose dec_ready is high and the data of a
+        DEC_ERROR write, all of one clk cycle.
 
-        Reports go first, in ascending stream order, so that each one is
-        checked against the count before this cycle's decisions are added.
+        The write clears its bits first, so that an event of this cycle sets
+        its bit again. Reports go next, in ascending stream order, so that
+        each one is checked against the count before this cycle's decisions
+        are added. Each port in dec_ready then hands over its oldest decision
+        not yet taken, if it has one, which may be one made in this cycle.
         Returns the accepted flag of every report by stream and the list of
         requests that were taken.
         """
         if not self.core_ready:
             raise PortNotReady("core in reset")
         ready = [self.host_ready(port) for port in range(HOST_PORTS)]
+
+        self._clear_dec_error(dec_error_write)
 
         accepted = {}
         for stream, port, binding in sorted(completions):
@@ -695,7 +726,26 @@ class PbrModel:
                 taken.append((port, addr, opcode, tag))
 
         self._settle()
+        self._take_decisions(dec_ready)
         return accepted, taken
+
+    def _take_decisions(self, ports):
+        unbound = []
+        for port in set(ports):
+            index = self.decisions_taken[port]
+            if index == len(self.decisions[port]):
+                continue
+            self.decisions_taken[port] += 1
+            if self.decisions[port][index].status == UNBOUND:
+                unbound.append(port)
+
+        if self.revision != "B" or not unbound:
+            return
+
+        # Flag clear or cleared now
+        if not self.unbound_seen:
+            self.unbound_host = min(unbound)
+        self.unbound_seen = 1
 
     # ------------------------------------------------------------------------
     # Rebind sequencer

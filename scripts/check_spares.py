@@ -2,8 +2,9 @@
 # check_spares.py : spare cell share, reach, ties, clocks and chains
 # ============================================================================
 
-# Run with: openroad -python -exit scripts/check_spares.py --db final.odb --level LEVEL
-# Spares are the instances named spare_*. Exit status 1 on any miss.
+# Run with: openroad -python -exit scripts/check_spares.py --db final.odb --level LEVEL [--used FILE]
+# Spares are the instances named spare_*, less those that an ECO lists as
+# used, which count as logic. Exit status 1 on any miss.
 
 import argparse
 import math
@@ -108,6 +109,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--used", help="spares that an ECO connected, one instance name a line")
     args = parser.parse_args()
 
     def fail(message):
@@ -124,6 +126,17 @@ def main():
         fail(f"{args.db} holds no design")
     dbu = block.getDbUnitsPerMicron()
 
+    # Spares an ECO used
+    used = set()
+    if args.used is not None:
+        if not os.path.isfile(args.used):
+            fail(f"missing file {args.used}")
+        with open(args.used) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        unknown = sorted(name for name in used if block.findInst(name) is None)
+        if unknown:
+            fail(f"{len(unknown)} used spares not in the design, first {unknown[0]}")
+
     # ------------------------------------------------------------------------
     # Instances and spares
     # ------------------------------------------------------------------------
@@ -132,9 +145,10 @@ def main():
                  and inst.getMaster().getType().startswith("CORE")
                  and inst.getMaster().getType() not in NOT_INSTANCES]
     unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
-    spare_all = [inst for inst in instances if inst.getName().startswith("spare_")]
+    spare_all = [inst for inst in instances if inst.getName().startswith("spare_") and inst.getName() not in used]
     spares = [inst for inst in spare_all if inst.getMaster().getType() not in TIES]
-    logic = [inst for inst in instances if not inst.getName().startswith("spare_")]
+    logic = [inst for inst in instances if not inst.getName().startswith("spare_") or inst.getName() in used]
+    used_flops = [inst for inst in logic if inst.getName() in used and inst.findITerm("SI") is not None]
     kinds = {}
     for inst in spares:
         kinds.setdefault(kind_of(inst.getMaster()), []).append(inst)
@@ -171,6 +185,7 @@ def main():
     # ------------------------------------------------------------------------
     loose, off_tree, off_chain = [], [], []
     flops = [inst for inst in spares if inst.findITerm("SI") is not None]
+    chained = flops + used_flops
     for inst in spares:
         for iterm in inst.getITerms():
             if not iterm.isInputSignal():
@@ -181,8 +196,9 @@ def main():
             if not is_tied(iterm.getNet()):
                 loose.append(f"{inst.getName()}/{name}")
 
+    # Used spare flops keep their clock leaf and their place in the chain.
     own_leaves = 0
-    for inst in flops:
+    for inst in chained:
         # On the tree: the clock net leads back to a clock port. A leaf that
         # clocks no flop of the logic is counted but allowed.
         clock = inst.findITerm("CLK").getNet()
@@ -212,6 +228,8 @@ def main():
         if not passed:
             misses.append(label)
 
+    if args.used is not None:
+        print(f"used  {len(used)} spares listed as logic, {len(used_flops)} of them flops")
     print(f"{'PASS' if not misses else 'FAIL'}  spares {args.level}: {len(spares)} spares "
           f"({100 * share:.2f}% of {len(instances)} instances), {len(kinds)} kinds, "
           f"{own_leaves} of {len(flops)} spare flops on leaves of their own"

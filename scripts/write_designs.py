@@ -3,6 +3,7 @@
 # write_designs.py : writes designs/*.json from the RTL and bench files
 # ============================================================================
 
+import argparse
 import glob
 import json
 import pathlib
@@ -38,6 +39,10 @@ RUNS = [
 ]
 
 INSTANCE = {"pbr_slice": "dut.u_slice0", "pbr_rebind": "dut.u_rebind"}
+
+# Rev B is the patched copy that make revb-source writes.
+REVB_SOURCE = "build/revb/src"
+REVB_LEVELS = ("pbr_slice", "pbr_top")
 
 
 def level_files(level):
@@ -100,6 +105,25 @@ def design(level):
     return result
 
 
-for level in ("pbr_slice", "pbr_rebind", "pbr_top"):
-    path = ROOT / "designs" / f"{level}.json"
-    path.write_text(json.dumps(design(level), indent=2) + "\n")
+def revb_design(level):
+    result = design(level)
+    bench = result["bench"]
+    result["files"] = [f"{REVB_SOURCE}/{f}" for f in result["files"]]
+    bench["files"] = [f"{REVB_SOURCE}/{f}" for f in bench["files"]]
+    bench["data"] = [f"{REVB_SOURCE}/{f}" for f in bench["data"]]
+    bench["plusargs"] = RUNS + ["+test=revb"]
+    return result
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--revb", action="store_true", help="write the rev B designs on the patched copy")
+args = parser.parse_args()
+
+if args.revb:
+    for level in REVB_LEVELS:
+        path = ROOT / "designs" / f"{level}_revb.json"
+        path.write_text(json.dumps(revb_design(level), indent=2) + "\n")
+else:
+    for level in ("pbr_slice", "pbr_rebind", "pbr_top"):
+        path = ROOT / "designs" / f"{level}.json"
+        path.write_text(json.dumps(design(level), indent=2) + "\n")

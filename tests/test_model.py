@@ -350,6 +350,12 @@ def test_dec_error_w1c(model):
     assert read(model, DEC_ERROR) == 0x40
 
 
+def test_dec_error_event_beats_clear(model):
+    model.lookup(1, 0)
+    model.cycle(requests=[(3, 0, 0, 0)], dec_error_write=0b1010)
+    assert read(model, DEC_ERROR) == 1 << 3
+
+
 # ============================================================================
 # Register map
 # ============================================================================
@@ -865,3 +871,130 @@ def test_register_reset_abandons_access(bound_port0):
     assert model.finish_access(route_write) == OKAY
     assert model.lookup(0, region(0x10)).egress == 9
     assert read(model, dpid_route_address(0x456 // 8)) == 0x3000_0000
+
+
+# ============================================================================
+# Rev B unbound flag
+# ============================================================================
+
+@pytest.fixture
+def rev_b():
+    """Rev B, every host port with decoder 0 over region 0x10 on unbound binding 0x99."""
+    model = PbrModel(revision="B")
+    for port in range(8):
+        program_decoder(model, port, 0, 0x10, 0x10)
+        program_slots(model, port, 0, [0x99])
+    return model
+
+
+def decide_unbound(model, ports):
+    for port in ports:
+        assert model.lookup(port, region(0x10)).status == UNBOUND
+
+
+def unbound_flag(model):
+    """UNBOUND_SEEN and UNBOUND_HOST, with bits 31:20 reserved."""
+    value = read(model, DEC_ERROR)
+    assert value >> 20 == 0
+    return value >> 16 & 1, value >> 17 & 7
+
+
+@pytest.mark.parametrize("ports, host", [
+    ((4,), 4),
+    ((2, 5), 2),
+    ((5, 2), 2),
+    ((7, 3, 6), 3),
+    ((7, 6, 5, 4, 3, 2, 1, 0), 0),
+])
+def test_unbound_flag_takes_lowest_host(rev_b, ports, host):
+    decide_unbound(rev_b, ports)
+    rev_b.cycle(dec_ready=ports)
+    assert unbound_flag(rev_b) == (1, host)
+
+
+def test_unbound_transfer_while_set_keeps_fields(rev_b):
+    decide_unbound(rev_b, [5, 2, 0])
+    rev_b.cycle(dec_ready=[5])
+    rev_b.cycle(dec_ready=[2, 0])
+    assert unbound_flag(rev_b) == (1, 5)
+
+
+@pytest.mark.parametrize("ports, host", [((5,), 5), ((6, 4), 4)])
+def test_clear_meets_unbound_transfer(rev_b, ports, host):
+    decide_unbound(rev_b, [2])
+    rev_b.cycle(dec_ready=[2])
+    decide_unbound(rev_b, ports)
+    rev_b.cycle(dec_ready=ports, dec_error_write=1 << 16)
+    assert unbound_flag(rev_b) == (1, host)
+
+
+def test_unbound_flag_waits_for_dec_ready(rev_b):
+    decide_unbound(rev_b, [5])
+    rev_b.cycle()
+    assert unbound_flag(rev_b) == (0, 0)
+
+    # Ready without a decision
+    rev_b.cycle(dec_ready=[0, 1])
+    assert unbound_flag(rev_b) == (0, 0)
+
+    # Later decision, lower host
+    decide_unbound(rev_b, [2])
+    rev_b.cycle(dec_ready=[5, 2])
+    assert unbound_flag(rev_b) == (1, 2)
+
+
+def test_dec_ready_takes_oldest_decision(rev_b):
+    assert rev_b.lookup(3, region(0x11)).status == NO_HIT
+    decide_unbound(rev_b, [3])
+    rev_b.cycle(dec_ready=[3])
+    assert unbound_flag(rev_b) == (0, 0)
+    rev_b.cycle(dec_ready=[3])
+    assert unbound_flag(rev_b) == (1, 3)
+    rev_b.cycle(dec_ready=[3])
+    assert rev_b.decisions_taken[3] == 2
+
+
+def test_unbound_clear_alone(rev_b):
+    decide_unbound(rev_b, [6])
+    rev_b.cycle(dec_ready=[6])
+
+    # Writes without bit 16
+    write(rev_b, DEC_ERROR, 0xFFFE_FFFF)
+    assert unbound_flag(rev_b) == (1, 6)
+
+    # Clear keeps the host
+    write(rev_b, DEC_ERROR, 1 << 16)
+    assert unbound_flag(rev_b) == (0, 6)
+
+    decide_unbound(rev_b, [3])
+    rev_b.cycle(dec_ready=[3])
+    assert unbound_flag(rev_b) == (1, 3)
+
+
+def test_register_reset_leaves_unbound_flag(rev_b):
+    decide_unbound(rev_b, [4])
+    rev_b.cycle(dec_ready=[4])
+    rev_b.register_reset()
+    assert unbound_flag(rev_b) == (1, 4)
+
+
+def test_core_reset_clears_unbound_flag(rev_b):
+    decide_unbound(rev_b, [6, 3])
+    rev_b.cycle(dec_ready=[6])
+    rev_b.core_reset()
+    assert unbound_flag(rev_b) == (0, 0)
+
+    # Waiting decision lost
+    rev_b.cycle(dec_ready=[3])
+    assert unbound_flag(rev_b) == (0, 0)
+
+
+def test_rev_a_reads_zero_above_bit_15(model):
+    for port in (2, 5):
+        program_decoder(model, port, 0, 0x10, 0x10)
+        program_slots(model, port, 0, [0x99])
+        assert model.lookup(port, region(0x10)).status == UNBOUND
+    model.cycle(dec_ready=[2, 5])
+    assert read(model, DEC_ERROR) == 0
+    write(model, DEC_ERROR, 0xFFFF_FFFF)
+    assert read(model, DEC_ERROR) == 0

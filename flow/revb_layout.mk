@@ -1,0 +1,73 @@
+# ============================================================================
+# revb_layout.mk : rev B layout from rev A's routed databases
+# ============================================================================
+
+# Included from the Makefile. Rev B changes the slice and the top; the
+# controller's rev B is rev A's, so build/revb/pbr_rebind links to it.
+RB             := build/revb/$(LEVEL)
+RB_BLOCK_LEFS  := $(foreach b,$(BLOCKS),build/revb/$(b)/$(b).lef)
+RB_BLOCK_LIBS  := $(foreach b,$(BLOCKS),build/revb/$(b)/$(b)_slow.lib)
+RB_BLOCK_GDS   := $(foreach b,$(BLOCKS),build/revb/$(b)/final.gds)
+RB_ENV         := env BUILD_DIR=$(RB) BLOCK_LIBS="$(RB_BLOCK_LIBS)" BLOCK_LEFS="$(RB_BLOCK_LEFS)"
+RB_SIGNOFF     := build/signoff-revb
+
+.PHONY: revb-layout revb-abstract revb-controller revb-checks
+
+revb-controller:
+	@mkdir -p build/revb $(RB_SIGNOFF)
+	@ln -sfn ../pbr_rebind build/revb/pbr_rebind
+	@ln -sfn ../signoff/pbr_rebind $(RB_SIGNOFF)/pbr_rebind
+
+# ----------------------------------------------------------------------------
+# ECO, views and GDS
+# ----------------------------------------------------------------------------
+# The ECO connects rev A's spares, routes the touched nets again from M2 up
+# and compares every instance and the V0 and M1 shapes with rev A's.
+$(RB)/eco.odb: $(B)/final.odb eco/revb/$(LEVEL).toml flow/spare_eco.py $(RB_BLOCK_LIBS)
+	@mkdir -p $(RB)
+	$(RB_ENV) $(RUN) 13_revb_eco $(ODBPY) flow/spare_eco.py apply --db $(B)/final.odb \
+	  --patch eco/revb/$(LEVEL).toml --work $(RB) --timing
+	@grep -E '^(PASS|FAIL)  below V1|^spares used|^route  |^DRC  ' $(RB)/logs/13_revb_eco.log
+
+$(RB)/final.odb: $(RB)/eco.odb flow/revb_final.tcl
+	$(RB_ENV) STAGE=final $(RUN) 14_revb_final $(OPENROAD) flow/revb_final.tcl
+
+$(RB)/final.gds: $(RB)/final.odb $(RB_BLOCK_GDS)
+	$(RB_ENV) $(RUN) 15_revb_gds env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r flow/gds.py \
+	  -rd def_file=$(RB)/final.def -rd out=$@ -rd design=$(LEVEL) -rd lyt=$(LYT_FILE) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(RB_BLOCK_LEFS)" \
+	  -rd gds_files="$(SC_GDS) $(RB_BLOCK_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd blocks="$(BLOCKS)"
+
+$(RB)/$(LEVEL).lef: $(RB)/final.odb flow/abstract.tcl flow/view_limits.py $(SDC_FUNC)
+	$(RB_ENV) $(RUN) 16_revb_abstract_slow env VIEW_CORNER=slow $(OPENROAD) flow/abstract.tcl
+	$(RB_ENV) $(RUN) 16_revb_abstract_fast env VIEW_CORNER=fast $(OPENROAD) flow/abstract.tcl
+	$(RB_ENV) $(RUN) 16_revb_abstract_typical env VIEW_CORNER=typical $(OPENROAD) flow/abstract.tcl
+
+build/revb/pbr_slice/pbr_slice_slow.lib build/revb/pbr_slice/final.gds: revb-slice-views
+build/revb/pbr_rebind/pbr_rebind_slow.lib build/revb/pbr_rebind/final.gds: revb-controller
+
+.PHONY: revb-slice-views
+revb-slice-views:
+	@if [ "$(LEVEL)" != pbr_slice ]; then $(MAKE) --no-print-directory LEVEL=pbr_slice revb-layout; fi
+
+revb-layout: revb-source $(RB)/final.gds $(if $(BLOCKS),,$(RB)/$(LEVEL).lef)
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) revb-synth
+
+# ----------------------------------------------------------------------------
+# Sign-off and own checks of rev B
+# ----------------------------------------------------------------------------
+revb-checks: revb-controller
+	@status=0; \
+	signoff run signoff/$(LEVEL)_revb.toml --out $(RB_SIGNOFF)/$(LEVEL) || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) CHECK_ROOT=build/revb SPARES_USED=$(RB)/spares_used.txt \
+	  own-checks || status=1; \
+	if [ -n "$(BLOCKS)" ]; then \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) CHECK_ROOT=build/revb IR_SIGNOFF_DIR=$(RB_SIGNOFF) \
+	    FOUR_STATE_RTL=build/revb/src/rtl flat-checks || status=1; \
+	fi; \
+	for level in $(LEVEL) $(BLOCKS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level B=build/revb/$$level REFERENCE_GDS=build/$$level/final.gds \
+	    CANDIDATE_GDS=build/revb/$$level/final.gds layer-xor || status=1; \
+	done; \
+	exit $$status
