@@ -249,6 +249,8 @@ ci:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/ci/$$level || exit 1; \
 	done
+	$(MAKE) revb-source
+	signoff run signoff/pbr_top_revb.toml --only lock,design,bench --out build/ci/pbr_top-revb
 	$(MAKE) ci-flow
 	$(MAKE) LEVEL=pbr_slice check-floorplan-fault
 	signoff run signoff/pbr_slice.toml --early build/pbr_slice/ci_legalized.odb

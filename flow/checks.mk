@@ -22,7 +22,7 @@ IS_PARTITION := $(if $(BLOCKS),0,1)
 # partitions' Liberty views come from the flow's own folders.
 CHECK_MACRO_LIBS := $(sort $(MACRO_LIBS) $(INNER_LIBS))
 
-.PHONY: scan-shift partition-latency flat-timing clock-tree check-spares check-physical four-state ir-partitions \
+.PHONY: scan-shift partition-latency flat-timing clock-tree check-spares check-spares-fault check-physical four-state ir-partitions \
         own-checks flat-checks timing-sessions clock-sessions
 
 # ----------------------------------------------------------------------------
@@ -39,6 +39,20 @@ check-spares:
 	@$(CHECK_ODBPY) scripts/check_spares.py --db $(FINAL_DB) --level $(LEVEL) $(if $(SPARES_USED),--used $(SPARES_USED)) \
 	  2>&1 | grep -v 'memory leak'; \
 	  exit $${PIPESTATUS[0]}
+
+# With one used spare left off the list, the spare check must fail on its
+# connected inputs.
+check-spares-fault:
+	@test -f "$(SPARES_USED)" || { echo "FAIL  check-spares-fault: no list of used spares"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@grep -v '^#' $(SPARES_USED) | sed '$$d' > $(CHECK_DIR)/spares_used_short.txt
+	@echo "left off: $$(grep -v '^#' $(SPARES_USED) | tail -n 1)"
+	@if $(CHECK_ODBPY) scripts/check_spares.py --db $(FINAL_DB) --level $(LEVEL) --used $(CHECK_DIR)/spares_used_short.txt \
+	    2>&1 | grep -v 'memory leak' | grep -E '^FAIL'; then \
+	  echo "PASS  check-spares-fault: the spare check fails with a used spare left off the list"; \
+	else \
+	  echo "FAIL  check-spares-fault: the spare check passed with a used spare left off the list"; exit 1; \
+	fi
 
 check-physical:
 	@$(CHECK_ODBPY) scripts/check_physical.py --db $(FINAL_DB) --level $(LEVEL) 2>&1 | grep -v 'memory leak'; \

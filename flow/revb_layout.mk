@@ -23,11 +23,15 @@ revb-controller:
 # ----------------------------------------------------------------------------
 # The ECO connects rev A's spares, routes the touched nets again from M2 up
 # and compares every instance and the V0 and M1 shapes with rev A's.
-$(RB)/eco.odb: $(B)/final.odb eco/revb/$(LEVEL).toml flow/spare_eco.py $(RB_BLOCK_LIBS)
+$(RB)/eco.odb: $(B)/final.odb eco/revb/$(LEVEL).toml flow/spare_eco.py flow/revb_droute.tcl $(RB_BLOCK_LIBS)
 	@mkdir -p $(RB)
-	$(RB_ENV) $(RUN) 13_revb_eco $(ODBPY) flow/spare_eco.py apply --db $(B)/final.odb \
-	  --patch eco/revb/$(LEVEL).toml --work $(RB) --timing
-	@grep -E '^(PASS|FAIL)  below V1|^spares used|^route  |^DRC  ' $(RB)/logs/13_revb_eco.log
+	$(RB_ENV) $(RUN) 13_1_revb_connect $(ODBPY) flow/spare_eco.py apply --db $(B)/final.odb \
+	  --patch eco/revb/$(LEVEL).toml --work $(RB) --route-later
+	$(RB_ENV) $(RUN) 13_2_revb_droute $(OPENROAD) flow/revb_droute.tcl
+	$(RB_ENV) $(RUN) 13_3_revb_compare $(ODBPY) flow/spare_eco.py finish --reference $(B)/final.odb \
+	  --routed $(RB)/eco_routed.odb --touched $(RB)/touched_nets.txt
+	@grep -E '^(PASS|FAIL)  below V1|^below V1' $(RB)/logs/13_3_revb_compare.log
+	mv $(RB)/eco_routed.odb $@
 
 $(RB)/final.odb: $(RB)/eco.odb flow/revb_final.tcl
 	$(RB_ENV) STAGE=final $(RUN) 14_revb_final $(OPENROAD) flow/revb_final.tcl
@@ -62,6 +66,8 @@ revb-checks: revb-controller
 	signoff run signoff/$(LEVEL)_revb.toml --out $(RB_SIGNOFF)/$(LEVEL) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) CHECK_ROOT=build/revb SPARES_USED=$(RB)/spares_used.txt \
 	  own-checks || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) CHECK_ROOT=build/revb SPARES_USED=$(RB)/spares_used.txt \
+	  check-spares-fault || status=1; \
 	if [ -n "$(BLOCKS)" ]; then \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) CHECK_ROOT=build/revb IR_SIGNOFF_DIR=$(RB_SIGNOFF) \
 	    FOUR_STATE_RTL=build/revb/src/rtl flat-checks || status=1; \

@@ -248,6 +248,14 @@ def compare(before, after, block):
                     outside.append((label, key, nets, pieces))
         print(f"below V1  {layer} shapes: {len(old)} before, {len(new)} after, {len(gone)} removed and "
               f"{len(came)} added, {len(outside)} of them change the {layer} mask")
+        classes = {}
+        for label, key, nets, pieces in outside:
+            for net_name in nets:
+                kind = "tie" if net_name.endswith("_low") else "new" if net_name.startswith("eco_") else "existing"
+                classes[(label, kind)] = classes.get((label, kind), 0) + 1
+        if classes:
+            print(f"          by net: " + ", ".join(f"{label} on {kind} nets {count}"
+                                              for (label, kind), count in sorted(classes.items())))
         for label, key, nets, pieces in outside[:10]:
             box = ", ".join(f"{value / dbu:.3f}" for value in key[1:])
             print(f"          {label} {layer} ({box}) um on {' '.join(nets)}, uncovered {pieces[0]}")
@@ -802,8 +810,6 @@ def apply(args):
     name = os.path.splitext(os.path.basename(args.patch))[0]
 
     # Open
-    # The -threads option does not reach the router in Python mode: the
-    # trial's detailed route ran on one thread with it. Set the count here.
     openroad.set_thread_count(int(os.environ.get("THREADS", "2")))
     tech = Tech()
     design = Design(tech)
@@ -845,7 +851,8 @@ def apply(args):
     clock_layers = os.environ.get("CLOCK_LAYERS", "")
     tcl(design, f"set_routing_layers -signal {layers}" + (f" -clock {clock_layers}" if clock_layers else ""))
     start = time.time()
-    tcl(design, "global_route -start_incremental")
+    if not args.route_later:
+        tcl(design, "global_route -start_incremental")
     touched = connect_patch(block, cells, by_name, moves)
     extra = {}
     for net_name in args.reroute:
@@ -853,11 +860,14 @@ def apply(args):
         if net is None:
             raise RuntimeError(f"no net {net_name} to route again")
         extra[net_name] = net
-    for net in list(touched.values()) + list(extra.values()):
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
     print(f"\ntouched nets: {len(touched)} (" + " ".join(sorted(touched)) + ")")
-    tcl(design, "global_route -end_incremental -allow_congestion")
+    with open(os.path.join(args.work, "route_nets.txt"), "w") as handle:
+        handle.write("".join(f"{net_name}\n" for net_name in sorted(list(touched) + list(extra))))
+    if not args.route_later:
+        for net in list(touched.values()) + list(extra.values()):
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        tcl(design, "global_route -end_incremental -allow_congestion")
     grouted = time.time()
 
     # The tree's non-default rules make the router judge their untouched
@@ -865,6 +875,25 @@ def apply(args):
     for net in block.getNets():
         if net.getNonDefaultRule() is not None:
             net.setNonDefaultRule(None)
+
+    # Spares used
+    used = os.path.join(args.work, "spares_used.txt")
+    with open(used, "w") as handle:
+        handle.write(f"# spares used by {args.patch}: instance, kind, patch cell\n")
+        handle.write("".join(f"{cell.spare.getName()} {cell.kind} {cell.name}\n" for cell in cells))
+    with open(os.path.join(args.work, "touched_nets.txt"), "w") as handle:
+        handle.write("".join(f"{net_name} {'new' if net_name.startswith('eco_') else 'loaded'}\n"
+                             for net_name in sorted(touched) if not re.fullmatch(r"spare_\d+_low", net_name)))
+
+    # In Python mode the router keeps to one thread, so both routes can run
+    # in a Tcl session of its own on the connected database, which takes
+    # the touched nets' wires off between its incremental global routes.
+    if args.route_later:
+        output_db = os.path.join(args.work, "eco_connected.odb")
+        tcl(design, f"write_db {output_db}")
+        print(f"\nroute        left to a session of its own (route_nets.txt)")
+        print(f"written      {output_db}, {used}")
+        return 0
 
     # The router can stop on an untouched pin without an access point
     # (DRT-1231). That pin's net then loses its wires and the route runs
@@ -892,10 +921,6 @@ def apply(args):
         drc_count = sum(1 for line in handle if line.startswith("violation type"))
 
     # Results
-    used = os.path.join(args.work, "spares_used.txt")
-    with open(used, "w") as handle:
-        handle.write(f"# spares used by {args.patch}: instance, kind, patch cell\n")
-        handle.write("".join(f"{cell.spare.getName()} {cell.kind} {cell.name}\n" for cell in cells))
     output_db = os.path.join(args.work, "eco.odb")
     tcl(design, f"write_db {output_db}")
 
@@ -965,6 +990,40 @@ def compare_files(args):
     return 1 if failures else 0
 
 
+def finish(args):
+    """Below-V1 comparison and slow-corner timing of a routed ECO database."""
+    reference = snapshot(read_database(args.reference))
+    tech = Tech()
+    design = Design(tech)
+    tcl(design, f"set input_db {args.routed}; set corners slow; set skip_sdc 1; source {FLOW_DIR}/open.tcl")
+    block = design.getBlock()
+    failures = compare(reference, snapshot(block), block)
+    with open(args.touched) as handle:
+        touched = dict(line.split() for line in handle if line.strip())
+    tcl(design, "read_sdc $::env(SDC_FUNC); set_propagated_clock [all_clocks]")
+    tcl(design, "define_process_corner -ext_model_index 0 X; "
+                "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules")
+    print(f"\n{'net':<44} {'role':<8} {'setup ps':>9} {'hold ps':>9}  endpoint (setup)")
+    for net_name, role in sorted(touched.items()):
+        result = tcl(design, f"""
+            set result ""
+            foreach delay {{max min}} {{
+              set paths [find_timing_paths -through [get_nets {{{net_name}}}] -path_delay $delay]
+              if {{[llength $paths] == 0}} {{
+                append result " - -"
+              }} else {{
+                set path [lindex $paths 0]
+                append result " [format %.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]"
+              }}
+            }}
+            string trim $result
+        """)
+        setup, setup_end, hold, _ = (result.split() + ["-"] * 4)[:4]
+        print(f"{net_name:<44} {role:<8} {setup:>9} {hold:>9}  {setup_end}")
+    print(f"\n{'FAIL' if failures else 'PASS'}  below V1: " + (", ".join(failures) if failures else "no change"))
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -975,11 +1034,17 @@ def main():
     run.add_argument("--timing", action="store_true")
     run.add_argument("--plan", action="store_true", help="choose the spares and stop")
     run.add_argument("--reroute", nargs="*", default=[], help="untouched nets to route again")
+    run.add_argument("--route-later", action="store_true", help="write the connected database and stop")
+    done = commands.add_parser("finish")
+    done.add_argument("--reference", required=True)
+    done.add_argument("--routed", required=True)
+    done.add_argument("--touched", required=True)
     check = commands.add_parser("compare")
     check.add_argument("--reference", required=True)
     check.add_argument("--revised", required=True)
     args = parser.parse_args()
-    sys.exit(apply(args) if args.command == "apply" else compare_files(args))
+    commands = {"apply": apply, "compare": compare_files, "finish": finish}
+    sys.exit(commands[args.command](args))
 
 
 if __name__ == "__main__":

@@ -47,6 +47,10 @@ R14    pbr_top       3e501c3    ECO of R13  +0.8      0         +4.7      0     
 R15    pbr_slice     7aa0360    GDS         +35.2     0         +5.9      0          0          113.5 x 113.7
 R15    pbr_rebind    7aa0360    GDS         +5.6      0         +7.0      0          0          105.9 x 106.1
 R15    pbr_top       7aa0360    GDS         +10.0     0         +2.0      0          0          366.1 x 262.4
+R16    pbr_slice     a295c43    GDS         +35.2     0         +5.9      0          0          113.5 x 113.7
+R16    pbr_rebind    a295c43    GDS         +5.6      0         +7.0      0          0          105.9 x 106.1
+R16    pbr_top       a295c43    GDS         +6.0      0         +7.9      0          0          366.1 x 262.4
+R17    pbr_slice     rev B      ECO of R16  not run   not run   not run   not run    33 (router) 113.5 x 113.7
 =====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -64,7 +68,11 @@ routed database through the ECO stage of 3e501c3, both at four threads
 (record ``top_closure.rst``). R12 to R14 end with a whole ``signoff run``. R15 is every level from
 the RTL with the flow of 7aa0360 in the development build, at ``make
 signoff``'s thread counts, each with a whole ``signoff run`` (record
-``closure.rst``). Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
+``closure.rst``). R16 is ``make signoff`` on a clean clone of a295c43 in
+230 minutes, then ``signoff run --record`` at every level (record
+``clean_signoff.rst``). R17 is the rev B ECO of R16's slice, which routed
+with 33 violations left and failed its comparison below V1, so it has no
+sign-off figures (record ``revb_eco.rst``). Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
 fix), so the slice would not build as R1 did. R2's slack is the flow's own
 figure at global route. R2 was stopped in its ECO stage when the rtl check
 on its netlist showed the synthesis naming fault of the first full pass
@@ -107,6 +115,10 @@ The runs that decided something have a record each:
 * ``closure.rst``: every level rebuilt with trimmed SRAM leaf buffers,
   partition pin limits and spares near the top's logic, and the flat
   session fully annotated (R15).
+* ``clean_signoff.rst``: ``make signoff`` from a clean clone of a295c43,
+  230 minutes (R16).
+* ``revb_eco.rst``: the first rev B ECO of the slice on R16's database, whose
+  reroute changes 29 M1 via enclosures (R17).
 
 ``reports/`` holds excerpts of the final runs' placement and congestion
 reports and of the R runs' sign-off reports, and ``pictures/`` the placement

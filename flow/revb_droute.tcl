@@ -1,0 +1,68 @@
+# ============================================================================
+# revb_droute.tcl : detailed route of the rev B patch
+# ============================================================================
+
+set corners  {slow}
+set input_db $::env(BUILD_DIR)/eco_connected.odb
+set skip_sdc 1
+source flow/open.tcl
+
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+if {[info exists ::env(CLOCK_LAYERS)] && $::env(CLOCK_LAYERS) ne ""} {
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+}
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route of the touched nets
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+set handle [open $::env(BUILD_DIR)/route_nets.txt]
+set names [split [string trim [read $handle]] "\n"]
+close $handle
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name to route again"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $names] nets to route again"
+global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The router can stop on an untouched pin without an access point
+# (DRT-1231). That pin's net then loses its wires and the route runs again.
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc $build_dir/reports/eco_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  # The error carries only its number, so the pins come from the log.
+  set log [open $::env(BUILD_DIR)/logs/13_2_revb_droute.log]
+  set pins [lsort -unique [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]]
+  close $log
+  if {$pins eq "" || $attempt == 3} {
+    error "detailed route stopped: $message"
+  }
+  foreach pin [lsearch -all -inline -not -glob $pins {Pin *}] {
+    set split [string last / $pin]
+    set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "route again: [$net getName], for $pin without access point"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+write_db $build_dir/eco_routed.odb

@@ -11,16 +11,23 @@ block, the spine and the port registers.
 ![Routed top level](runs/pictures/pbr_top_layout.png)
 
 Every level has been taken through clock trees, routing, an ECO stage,
-fill and GDS, and through a whole `signoff run` (runs R1 to R15 in
-[runs/README.rst](runs/README.rst); the latest in
-[runs/closure.rst](runs/closure.rst)). In R15, every level built from the
-RTL with the flow of commit 7aa0360, the slice and the rebind controller
-end with SIGNOFF PASS. The top ends with SIGNOFF OPEN and is not signed off:
-every check passes but the IR drop, whose row in `signoff/pending` is a
-`tool:` item (the sign-off solver puts each partition's current at the
-middle of its supply stripes); the project's own IR check stands in for it
-and passes. Three own checks miss at the top and the controller (open items
-below). The RTL is frozen.
+fill and GDS, and through a whole `signoff run` (runs R1 to R17 in
+[runs/README.rst](runs/README.rst)). The latest, R16, is `make signoff` on a
+clean clone of commit a295c43, every level from the RTL in 230 minutes
+([runs/clean_signoff.rst](runs/clean_signoff.rst)); later commits change no
+input of any flow stage. In R16 the slice and the rebind controller end with
+SIGNOFF PASS. The top ends with SIGNOFF OPEN and is not signed off: every
+check passes but the IR drop, whose row in `signoff/pending` is a `tool:`
+item (the sign-off solver puts each partition's current at the middle of
+its supply stripes); the project's own IR check stands in for it and
+passes. Two own checks miss (open items below). The RTL of rev A is frozen.
+
+Rev B is specified (specification, section 11; interface specification,
+section 11), and its RTL and testbench changes are patches in `eco/revb/`
+that make applies to a copy; the rev B testbench passes all its runs on the
+patched RTL. Its layout is not done: the first spare ECO of the slice (R17,
+[runs/revb_eco.rst](runs/revb_eco.rst)) routes with 33 violations left and
+changes 29 M1 via enclosures, so rev B is neither routed nor signed off.
 
 ## Targets and results
 
@@ -33,29 +40,29 @@ notes say.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.6 ps controller, +10.0 ps top; flat +5.6 ps | R15 |
-| Hold, 8 ps uncertainty, every corner | met | hold slack +5.9 ps slice, +7.0 ps controller, +2.0 ps top (SS); flat +6.0 ps at FF | R15 |
-| Throughput | 4 lookups per cycle | 4.000 (completions 4.001) | R15, bench workload |
-| Throughput during a drain | at least 3.9375 | 3.966 | R15, bench workload |
-| Decision latency | at most 12 cycles | 9 | R15, bench workload |
-| Cells per slice | 22,000 | 22,078 at synthesis, 25,246 placed with the tree, spares and repair, `DECODERS_PER_PORT` = 18 | R15 |
-| Cells of the controller | 24,300 (first estimate 18,000) | 24,262 at synthesis, 26,681 placed | R15 |
-| Cells of the top's own logic | 10,000 | 7,452 at synthesis, 15,065 placed with the tree, 1,251 spares and repair | R15 |
-| SLVT share | at most 25% | 2.6% slice, 4.2% controller, 1.1% top | R15 |
-| Insertion delay | 350 ps partition, 595 ps top | 199.4 to 247.6 ps slice, 228.3 to 252.1 ps controller alone; flat 506.2 to 595.6 ps at SS (miss) | own clock-tree script, R15 |
-| Clock skew | 80 ps partition, 100 ps block | 48.2 ps slice, 23.9 ps controller alone; flat 89.4 ps at SS and 49.7 ps at FF | own clock-tree script, R15 |
-| SRAM clock pins within their flops' range | every pin | slice 6 of 6 at both corners; controller 17 of 17 at SS, 15 of 17 at FF (miss); flat 41 of 41 at SS, 39 of 41 at FF | own clock-tree script, R15 |
-| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | top 43.6 ps at SS | R15 |
-| Slew at partition input pins | the cells' 320 ps | worst 72.5 ps at the top (R14: 393 ps, not judged then) | R15 |
-| Static IR drop | 0.75% partition, 1.75% top | slice and controller pass sign-off; top 0.717% VDD and 0.771% VSS by the own check `ir-partitions`; sign-off reads 4.34% and 3.75% (`tool:` row) | R15 |
-| Power at TT, workload activity | reported | slice 40.7 mW, controller 75.4 mW, block 245.7 mW with each partition at its own run's power | R15 |
-| Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.46%), 1,251 top (8.30%, the reach rule's count); reach misses 80 port buffers at the top | `check-spares`, R15 |
-| Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 x 1,234 or 1,233 slice, 4 x 729 controller, 5 chains of 25,428 flops at the top | `scan-shift`, R15 |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | sign-off's coverage and mutants checks pass at every level; survivors: controller 103, slice 108 | R15 |
-| Global-route overflow | none | 0 at every level | R15 |
-| DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level, on the windows the deck drew | R15 |
-| Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | R15 |
-| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN, IR drop on a `tool:` row | R15 |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.6 ps controller, +6.0 ps top; flat +5.6 ps | R16 |
+| Hold, 8 ps uncertainty, every corner | met | hold slack +5.9 ps slice, +7.0 ps controller, +7.9 ps top; flat +1.5 ps at FF | R16 |
+| Throughput | 4 lookups per cycle | 4.000 (completions 4.001) | R16, bench workload |
+| Throughput during a drain | at least 3.9375 | 3.966 | R16, bench workload |
+| Decision latency | at most 12 cycles | 9 | R16, bench workload |
+| Cells per slice | 22,000 | 22,078 at synthesis, 25,246 placed with the tree, spares and repair, `DECODERS_PER_PORT` = 18 | R16 |
+| Cells of the controller | 24,300 (first estimate 18,000) | 24,262 at synthesis, 26,681 placed | R16 |
+| Cells of the top's own logic | 10,000 | 7,452 at synthesis, 15,102 placed with the tree, 1,269 spares and repair | R16 |
+| SLVT share | at most 25% | 2.6% slice, 4.2% controller, 1.1% top | R16 |
+| Insertion delay | 350 ps partition, 595 ps top | 192.5 to 244.9 ps in the slices, 215.3 to 239.2 ps in the controller, 508.0 to 589.4 ps from the top's clock pin at SS | own clock-tree script, R16 |
+| Clock skew | 80 ps partition, 100 ps block | 48.2 ps slice, 23.9 ps controller; 81.5 ps at SS and 55.3 ps at FF over the block | own clock-tree script, R16 |
+| SRAM clock pins within their flops' range | every pin | 41 of 41 at SS, 39 of 41 at FF (miss, in the controller) | own clock-tree script, R16 |
+| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | top 41.7 ps | R16 |
+| Static IR drop | 0.75% partition, 1.75% top | slice and controller pass sign-off; top 0.725% VDD and 0.779% VSS by the own check `ir-partitions`; sign-off reads 4.34% and 3.75% (`tool:` row) | R16 |
+| Power at TT, workload activity | reported | slice 40.7 mW, controller 75.4 mW, block 245.7 mW with each partition at its own run's power | R16 |
+| Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.46%), 1,269 top (8.40%, the reach rule's count); reach misses 7 to 9 repair buffers at the top | `check-spares`, R16 |
+| Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 chains of 4,934 flops in all in the slice, 4 x 729 controller, 5 chains of 25,430 flops at the top | `scan-shift`, R16 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | sign-off's coverage and mutants checks pass at every level; survivors: controller 103, slice 108 | R16 |
+| Global-route overflow | none | 0 at every level | R16 |
+| DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | R16 |
+| Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | R16 |
+| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN, IR drop on a `tool:` row | R16 |
+| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench passes all 12 runs); slice ECO routes with 33 violations and changes 29 M1 shapes; not signed off | R17 |
 
 ## Documents
 
@@ -65,6 +72,7 @@ notes say.
 | [doc/interface.rst](doc/interface.rst) | Ports, registers and the outcome where requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan and the test or run for each |
 | [doc/model_checking.rst](doc/model_checking.rst) | The Murphi models of the rebind protocol and the pipelines |
+| [doc/integration.rst](doc/integration.rst) | Integration notes: pins, clocks, resets, budgets, insertion delay, supplies, scan, hand-off views |
 | [runs/README.rst](runs/README.rst) | Run table and records of the runs that decided something |
 
 ## Tools
@@ -79,7 +87,8 @@ sign-off command; only its verdict SIGNOFF PASS is signed off.
 | OpenROAD and OpenSTA | Floorplan, power grid, placement, clock tree, routing, ECO, extraction, flat timing |
 | Verilator | Testbench, scan shift simulation |
 | Icarus Verilog | Four-state simulation of the top RTL |
-| KLayout | GDS merge and pictures |
+| KLayout (and its Python module) | GDS merge, pictures and the layer XOR of two revisions |
+| GNU patch | Rev B sources, patched on a copy |
 | Rumur | Murphi models (`make model`, outside CI) |
 | Python 3 with pytest | Reference model tests |
 
@@ -92,7 +101,9 @@ The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the reference model's tests, the sign-off function checks
 at every level (lock, design, bench, mutants, coverage), the slice flow
 through global placement with its checks, the plan checker against a
-planted fault, and `signoff run --early` at every level. A clean clone at commit ed58e25 ran `.ci/run` in 15 minutes on this machine (HOME empty, CI=true).
+planted fault, the rev B testbench on the patched copy (`signoff run
+signoff/pbr_top_revb.toml --only lock,design,bench`), and `signoff run
+--early` at every level.
 
 | Command | Result |
 |---|---|
@@ -104,6 +115,10 @@ planted fault, and `signoff run --early` at every level. A clean clone at commit
 | `make LEVEL=pbr_top layout-image` | Picture of the routed layout from the final GDS |
 | `make LEVEL=pbr_slice partition-latency` | A partition's mean clock latency to its flops, which the top's trunk is timed to (`PARTITION_CLOCK_PS`) |
 | `make LEVEL=pbr_slice check-floorplan` | The placed level held to its floorplan and scan plan |
+| `make LEVEL=pbr_slice revb-layout` | Rev B of a level from rev A's routed database: spare ECO, views, GDS, and synthesis of the patched RTL (`revb-source`, `revb-synth`) |
+| `make LEVEL=pbr_slice revb-checks` | Rev B sign-off, own checks with the list of used spares, the spare check's planted miss and the layer XOR against rev A |
+| `make LEVEL=pbr_slice layer-xor REFERENCE_GDS=...` | Layer by layer XOR of two GDS files; fails on any change below V1 (`layer-xor-fault` plants one) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level under `build/handoff/`, with a manifest |
 | `make model` | Both Murphi models and their planted faults |
 | `make decoder-study` | Slice cell counts against `DECODERS_PER_PORT` |
 | `python3 -m pytest tests` | Reference model tests |
@@ -118,7 +133,7 @@ inputs changes. `designs/*.json` are written by `scripts/write_designs.py`.
 
 ## Open items
 
-The top is not signed off: `signoff run` on R15 ends with SIGNOFF OPEN, and
+The top is not signed off: `signoff run` on R16 ends with SIGNOFF OPEN, and
 `signoff/pending` lists what is open, with its figure and cause; the own
 checks that miss stand there too, under keys without a colon.
 
@@ -126,31 +141,36 @@ checks that miss stand there too, under keys without a colon.
   puts a hardened partition's current on one node of each of its supply pin
   shapes, at the partition's centre line, so the current runs along the
   partition's own M6 stripes to their middles, and the check reads 4.34% on
-  VDD and 3.75% on VSS against 1.75% (R15). In the partition the current
-  enters along the stripes, and its own run covers that drop. The own check
+  VDD and 3.75% on VSS against 1.75% (R15 and R16, tried again with
+  signoff 1.6d). In the partition the current enters along the stripes, and
+  its own run covers that drop. The own check
   `make LEVEL=pbr_top ir-partitions` (`scripts/ir_partitions.tcl`) stands in
   for it: the same bumps, powers and resistances, with each stripe cut into
-  5.4 um pieces of its own; it passes with 0.717% and 0.771% (R15), and it
+  5.4 um pieces of its own; it passes with 0.725% and 0.779% (R16), and it
   failed on R11's sparser mesh (1.97% and 1.99%).
-- The flat clock tree's insertion at SS reaches 595.6 ps against 595
-  (R15). The earlier flat figures were read with partly annotated nets.
 - Two of the controller's SRAM clock pins land up to 0.5 ps after its
-  latest flop at FF, though each SRAM's leaf buffer is sized to its leaf.
-- At the top, 80 port input buffers lie beyond 15 um of a spare cluster.
-  `flow/spares.py` now counts the ports as logic, which has not been built.
-- The top's hold margin at SS is +2.0 ps and its setup +10.0 ps, both on
-  port inputs whose hold cells and register clocks set them.
-- `make signoff` has not run on a clean clone of the present commit. R15
-  was built level by level in the development build, and the flat timing
-  script and `flow/spares.py` changed after it. R12 (3b7d257) is the last
-  clean `make signoff`, 149 minutes.
-- The rev B spare ECO has been tried only in part (record
-  `runs/closure.rst`): spares of every kind lie near the slice's grant
-  logic, the spare tie nets have no M1 wiring and the spare flops are on
-  clock leaves, but the trial's incremental route did not finish.
+  latest flop at FF (155.6 against 155.1 ps alone, R15), though each SRAM's
+  leaf buffer is sized to its leaf; flat, the same two pins miss (R16).
+- At the top, 7 to 9 repair buffers on long channel nets lie beyond 15 um of
+  a spare cluster (R16; 80 port buffers in R15, before the ports counted).
+- The top's margins are +6.0 ps setup and +7.9 ps hold (R16), and flat hold
+  at FF is +1.5 ps; R15's worst paths were port-register inputs. A clean
+  rebuild repeats them within the record check's 2%, but they were not
+  raised.
+- Rev B: the spare ECO reroutes whole nets, which re-lands V1 vias at the
+  ends of existing M1 pins (29 M1 shapes in R17) and leaves 33 routing
+  violations. It must keep rev A's wires of the nets it loads or unties and
+  route only the new branches. Rev B's sign-off, layer XOR and hand-off have
+  not run on a rev B layout. The top's rev B patch is planned on R16's top
+  (every signal found) but not applied.
+- The hand-off's SDC files source the sign-off tool's `sdc.tcl` for the
+  mean clock arrival. `make handoff` wrote rev A's 33 views from R16's build
+  ([runs/reports/handoff_r16.txt](runs/reports/handoff_r16.txt)); the three
+  SPEF files of a level are one extraction, since ASAP7 has one set of
+  rules, and rev B has no views.
 
 The RTL is frozen (specification, section 7.8): it is that of commit
-dd4a33a, which every run from R1 to R15 was built from, and none of their
+dd4a33a, which every run from R1 to R16 was built from, and none of their
 misses calls for an RTL change. The outlines are fixed as built.
 
 Known weaknesses:
@@ -167,6 +187,10 @@ Known weaknesses:
 - The flat session takes its port budgets from the top's registers by its
   own copy of the rule that the SDC's `at_mean_arrival` applies, since
   flat that helper would count the partitions' flops too.
+- Rev B's release bound after a commit was first given as 64 cycles; the
+  rev B testbench measured up to 74, since at full load every poll of the
+  drain needs a bubble, and the bound is now derived as 96 (specification,
+  section 11.1).
 - Mutant survivors: the controller's mutant 103 (a reset term whose effect
   the next sweep clears before any read) and the slice's mutant 108 (a
   configuration data register loaded every cycle, which the router's held
