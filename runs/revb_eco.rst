@@ -66,7 +66,11 @@ loads or unties and add only the new branches and the cut of a tie's stub,
 as the sign-off tool's help text describes for held masks: route the
 changed nets in a scratch session from the DEF with every other net made
 special, and splice the new wiring into the patched database. That was not
-built in R17. Rev B is therefore not routed, not signed off, and the layer
+built in R17. A scratch route that kept the wires of the 18 nets that only
+gained loads (and rerouted the new nets, the tie nets and the alternation
+register's net, whose loads moved) was started on the same connected
+database and stopped before its first iteration ended, to leave the cores to
+the record runs, so it gave no figure. Rev B is therefore not routed, not signed off, and the layer
 XOR (``scripts/layer_xor.py``), the rev B sign-off configurations and the
 hand-off of rev B have not run on a rev B layout.
 
