@@ -250,7 +250,10 @@ ci:
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/ci/$$level || exit 1; \
 	done
 	$(MAKE) revb-source
-	signoff run signoff/pbr_top_revb.toml --only lock,design,bench --out build/ci/pbr_top-revb
+	for level in pbr_slice pbr_top; do \
+	  signoff run signoff/$${level}_revb.toml --only lock,design,bench,mutants,coverage \
+	    --out build/ci/$$level-revb || exit 1; \
+	done
 	$(MAKE) ci-flow
 	$(MAKE) LEVEL=pbr_slice check-floorplan-fault
 	signoff run signoff/pbr_slice.toml --early build/pbr_slice/ci_legalized.odb
@@ -281,9 +284,11 @@ decoder-study:
 # ----------------------------------------------------------------------------
 # The partitions build side by side; their sign-off runs and own checks then
 # run beside the top's build, since the top's power check reads the
-# partitions' own runs. Every sign-off run and own script runs even when an
-# earlier one fails, and the target fails if any did. Each level runs at a
-# thread count of its own, pinned, since results repeat only at one count.
+# partitions' own runs. Rev B follows, as ECOs on rev A's routed slice and
+# top; the controller is the same in both revisions. Every sign-off run and
+# own script runs even when an earlier one fails, and the target fails if
+# any did. Each level runs at a thread count of its own, pinned, since
+# results repeat only at one count.
 PARTITIONS       := pbr_slice pbr_rebind
 THREADS_pbr_slice  := 8
 THREADS_pbr_rebind := 6
@@ -307,6 +312,12 @@ signoff:
 	signoff run signoff/pbr_top.toml --out build/signoff/pbr_top || status=1; \
 	$(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) own-checks || status=1; \
 	$(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) flat-checks || status=1; \
+	$(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) revb-layout > build/revb.make.log 2>&1 || \
+	  { tail -n 20 build/revb.make.log; status=1; }; \
+	echo "rev B built: $$(( ($$(date +%s) - start) / 60 )) min" | tee -a build/signoff_time.txt; \
+	for level in pbr_slice pbr_top; do \
+	  $(MAKE) LEVEL=$$level THREADS=$(THREADS_pbr_top) revb-checks || status=1; \
+	done; \
 	end=$$(date +%s); \
 	echo "make signoff: $$(( (end - start) / 60 )) min, status $$status" | tee -a build/signoff_time.txt; \
 	exit $$status

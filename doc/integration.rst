@@ -31,7 +31,7 @@ centre column holds the register block in the north and ``u_rebind`` in the
 south, next to the completion pins. The partitions route on M1 to M6. The
 top routes signals on M1 to M7, and M8 and M9 carry its power mesh.
 
-In run R15 the slice and the controller end sign-off with SIGNOFF PASS. The
+In run R16 the slice and the controller end sign-off with SIGNOFF PASS. The
 top ends with SIGNOFF OPEN, on its IR drop alone (section 7).
 
 2 Pins
@@ -236,8 +236,8 @@ the mean clock arrival at the top level's registers at the corner being
 timed, not from the clock pin, as defined in section 9 of the Hatchery-PBR
 interface specification. The constraints take as reference the register
 whose clock arrival lies nearest that mean at each corner (the
-``at_mean_arrival`` helper of the sign-off tool). The partitions' flops are
-not counted in the mean. Every port has a minimum delay of 0. The budgets
+``at_mean_arrival`` procedure of the sign-off tool). The partitions' flops
+are not counted in the mean. Every port has a minimum delay of 0. The budgets
 are given in the following table.
 
 ===================================  ===============  ==========  ===========
@@ -276,7 +276,8 @@ Block pin to any flop                         595             100
 
 The measured insertion delays, from the earliest to the latest flop, are
 given in the following table. The partitions' figures are those of each
-partition alone, from its clock pin.
+partition alone, from its clock pin. The records of R16 keep no figures of
+the partitions alone, so their rows give those of R15.
 
 ===================  ======  ===============  ===============  =======  =======  ====
 Tree                 Flops   SS (ps)          FF (ps)          Skew at  Skew at  Run
@@ -284,15 +285,15 @@ Tree                 Flops   SS (ps)          FF (ps)          Skew at  Skew at 
 ===================  ======  ===============  ===============  =======  =======  ====
 ``pbr_slice``        4,934   199.4 to 247.6   118.5 to 153.0   48.2     34.5     R15
 ``pbr_rebind``       2,916   228.3 to 252.1   135.2 to 155.1   23.9     19.9     R15
-Block, ``clk``       25,330  506.2 to 595.6   323.5 to 373.2   89.4     49.7     R15
-Block, ``reg_clk``   98      535.0 to 557.7   314.9 to 325.9   22.7     11.0     R15
+Block, ``clk``       25,332  508.0 to 589.4   317.5 to 372.7   81.5     55.3     R16
+Block, ``reg_clk``   98      535.1 to 558.1   315.0 to 326.1   23.0     11.2     R16
 ===================  ======  ===============  ===============  =======  =======  ====
 
-In R15 the latest ``clk`` flop at SS lies in ``u_slice3``, beyond the limit
-from the block pin. Because the port budgets count from the mean arrival at
-the top level's registers (section 5), the chip's flops that drive and take
-the block's ports must be balanced with that arrival rather than with the
-clock pins.
+In R16 the latest ``clk`` flop at SS lies in ``u_slice3``, and the block
+meets the limit from the block pin with 5.6 ps to spare. Because the port
+budgets count from the mean arrival at the top level's registers
+(section 5), the chip's flops that drive and take the block's ports must be
+balanced with that arrival rather than with the clock pins.
 
 7 Supplies and IR drop
 ======================
@@ -331,11 +332,11 @@ way. The results are given in the following table.
 ===================================================  =============================  ====
 Figure                                               Value                          Run
 ===================================================  =============================  ====
-IR drop of each partition, sign-off                  Passes                         R15
-IR drop at the top, current of each partition        0.717% on VDD, 0.771% on VSS   R15
+IR drop of each partition, sign-off                  Passes                         R16
+IR drop at the top, current of each partition        0.725% on VDD, 0.779% on VSS   R16
 spread over its supply pins (project's check)
-IR drop at the top, sign-off's solver                4.34% on VDD, 3.75% on VSS     R15
-Power at TT, workload activity                       Slice 40.7 mW, controller      R15
+IR drop at the top, sign-off's solver                4.34% on VDD, 3.75% on VSS     R16
+Power at TT, workload activity                       Slice 40.7 mW, controller      R16
                                                      75.4 mW, block 245.7 mW
 ===================================================  =============================  ====
 
@@ -351,7 +352,8 @@ All flops are scan flops, and each chain stays within one clock. Chains 0 to
 3 run on ``clk`` from ``scan_in[k]`` through a segment of the top level's
 flops, then through ``u_slice0`` to ``u_slice3`` in order and ``u_rebind``,
 to ``scan_out[k]``. Chain 4 runs on ``reg_clk`` through the register block
-only. The chains are listed in the following table.
+only. Run R16 reports no length for each chain, so the chains are listed
+with the lengths of R15 in the following table.
 
 =====  ===========  =====  =========  ====
 Chain  Clock        Flops  Inverting  Run
@@ -366,7 +368,8 @@ Chain  Clock        Flops  Inverting  Run
 The scan flops have only an inverted output, so a chain with an odd number
 of flops returns its data inverted. The flow stitches the chains by
 location after global placement, so their lengths and polarity belong to one
-build. The shift simulation of R15 passes through all five chains.
+build. In R16 the shift simulation passes through all five chains, which
+hold 25,430 flops in all.
 
 A chain is shifted in these steps:
 

@@ -14,9 +14,12 @@ if {[info exists ::env(CLOCK_LAYERS)] && $::env(CLOCK_LAYERS) ne ""} {
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Global route of the touched nets
+# Global route
 # ----------------------------------------------------------------------------
-global_route -start_incremental
+# The connect step made the new nets in a session of its own, and a fresh
+# session has no global route to start an incremental one from. A full
+# global route gives every net guides; the detailed router then lays only
+# the nets that have no wires.
 set handle [open $::env(BUILD_DIR)/route_nets.txt]
 set names [split [string trim [read $handle]] "\n"]
 close $handle
@@ -30,13 +33,16 @@ foreach name $names {
   }
 }
 puts "ECO: [llength $names] nets to route again"
-global_route -end_incremental -allow_congestion
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$::env(MAX_LAYER) 0.15
+global_route -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-
-# The router can stop on an untouched pin without an access point
+# Nets that keep their wires stay as they are through the router's first
+# passes. The router can stop on an untouched pin without an access point
 # (DRT-1231). That pin's net then loses its wires and the route runs again.
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set failed [catch {

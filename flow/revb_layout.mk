@@ -21,17 +21,30 @@ revb-controller:
 # ----------------------------------------------------------------------------
 # ECO, views and GDS
 # ----------------------------------------------------------------------------
-# The ECO connects rev A's spares, routes the touched nets again from M2 up
-# and compares every instance and the V0 and M1 shapes with rev A's.
+# The ECO connects rev A's spares, routes the new nets and the branches to
+# nets that gain loads from M2 up, splices the branches in, and compares
+# every instance and the V0 and M1 shapes with rev A's.
 $(RB)/eco.odb: $(B)/final.odb eco/revb/$(LEVEL).toml flow/spare_eco.py flow/revb_droute.tcl $(RB_BLOCK_LIBS)
 	@mkdir -p $(RB)
 	$(RB_ENV) $(RUN) 13_1_revb_connect $(ODBPY) flow/spare_eco.py apply --db $(B)/final.odb \
 	  --patch eco/revb/$(LEVEL).toml --work $(RB) --route-later
 	$(RB_ENV) $(RUN) 13_2_revb_droute $(OPENROAD) flow/revb_droute.tcl
-	$(RB_ENV) $(RUN) 13_3_revb_compare $(ODBPY) flow/spare_eco.py finish --reference $(B)/final.odb \
-	  --routed $(RB)/eco_routed.odb --touched $(RB)/touched_nets.txt
-	@grep -E '^(PASS|FAIL)  below V1|^below V1' $(RB)/logs/13_3_revb_compare.log
-	mv $(RB)/eco_routed.odb $@
+	$(RB_ENV) $(RUN) 13_3_revb_splice $(ODBPY) flow/spare_eco.py splice --reference $(B)/final.odb \
+	  --routed $(RB)/eco_routed.odb --taps $(RB)/taps.json --proxies $(RB)/proxies.json --out $(RB)/eco_spliced.odb
+	$(RB_ENV) $(RUN) 13_4_revb_compare $(ODBPY) flow/spare_eco.py finish --reference $(B)/final.odb \
+	  --routed $(RB)/eco_spliced.odb --touched $(RB)/touched_nets.txt
+	@grep -E '^(PASS|FAIL)  below V1|^below V1' $(RB)/logs/13_4_revb_compare.log
+	mv $(RB)/eco_spliced.odb $@
+
+# The comparison must fail on the connected database, whose new nets have
+# no wires yet.
+.PHONY: revb-compare-fault
+revb-compare-fault:
+	-$(RB_ENV) $(RUN) 13_5_revb_compare_fault $(ODBPY) flow/spare_eco.py finish --reference $(B)/final.odb \
+	  --routed $(RB)/eco_connected.odb --touched $(RB)/touched_nets.txt > /dev/null
+	@grep -q '^FAIL  below V1: .*touched nets without wires' $(RB)/logs/13_5_revb_compare_fault.log
+	@grep '^wires' $(RB)/logs/13_5_revb_compare_fault.log
+	@echo "the comparison fails on the connected database, as it must"
 
 $(RB)/final.odb: $(RB)/eco.odb flow/revb_final.tcl
 	$(RB_ENV) STAGE=final $(RUN) 14_revb_final $(OPENROAD) flow/revb_final.tcl
@@ -53,7 +66,8 @@ build/revb/pbr_rebind/pbr_rebind_slow.lib build/revb/pbr_rebind/final.gds: revb-
 
 .PHONY: revb-slice-views
 revb-slice-views:
-	@if [ "$(LEVEL)" != pbr_slice ]; then $(MAKE) --no-print-directory LEVEL=pbr_slice revb-layout; fi
+	@if [ "$(LEVEL)" != pbr_slice ]; then \
+	  $(MAKE) --no-print-directory LEVEL=pbr_slice THREADS=$(THREADS_pbr_slice) revb-layout; fi
 
 revb-layout: revb-source $(RB)/final.gds $(if $(BLOCKS),,$(RB)/$(LEVEL).lef)
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) revb-synth

@@ -5,6 +5,7 @@
 import argparse
 import gzip
 import itertools
+import json
 import math
 import os
 import re
@@ -100,6 +101,101 @@ def wire_shapes(wire):
                 shapes.append((decoder.getLayer().getName(), point[0] + dx1, point[1] + dy1,
                                point[0] + dx2, point[1] + dy2, "patch"))
     return shapes
+
+
+# ============================================================================
+# Wires as items
+# ============================================================================
+# The router writes every segment, via and patch as a path of its own, so a
+# wire reads as a list of items and is written back the same way:
+#   ("seg", layer, x1, y1, x2, y2, ext1, ext2)   ext None: half the width
+#   ("via", bottom layer, x, y, via name)
+#   ("rect", layer, x, y, dx1, dy1, dx2, dy2)
+def wire_items(wire):
+    deltas = [[wire.getData(index + offset) for offset in range(4)]
+              for index in range(wire.length()) if wire.getOpcode(index) & OPCODE_MASK == RECT_OPCODE]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    items = []
+    layer = None
+    point = None
+    patch = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.PATH:
+            if decoder.getWireType() != "ROUTED":
+                raise RuntimeError(f"{wire.getNet().getName()}: wire type {decoder.getWireType()}")
+            layer, point = decoder.getLayer(), None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            if opcode == odb.dbWireDecoder.POINT:
+                x, y = decoder.getPoint()[:2]
+                ext = None
+            else:
+                x, y, ext = decoder.getPoint_ext()[:3]
+            if point is not None:
+                items.append(("seg", layer.getName(), point[0], point[1], x, y, point[2], ext))
+            point = (x, y, ext)
+        elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            if opcode != odb.dbWireDecoder.TECH_VIA:
+                raise RuntimeError(f"{wire.getNet().getName()}: block via {via.getName()}")
+            items.append(("via", via.getBottomLayer().getName(), point[0], point[1], via.getName()))
+            layer = via.getTopLayer() if layer == via.getBottomLayer() else via.getBottomLayer()
+            point = (point[0], point[1], None)
+        elif opcode == odb.dbWireDecoder.RECT:
+            items.append(("rect", decoder.getLayer().getName(), point[0], point[1], *deltas[patch]))
+            patch += 1
+        elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
+            continue
+        else:
+            raise RuntimeError(f"{wire.getNet().getName()}: wire opcode {opcode} is not read here")
+    return items
+
+
+def write_items(net, items):
+    """Replace a net's wire by the items, each as a path of its own."""
+    tech = net.getBlock().getTech()
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    if not items:
+        return
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for item in items:
+        kind, layer = item[0], tech.findLayer(item[1])
+        encoder.newPath(layer, "ROUTED")
+        if kind == "seg":
+            _, _, x1, y1, x2, y2, ext1, ext2 = item
+            for x, y, ext in ((x1, y1, ext1), (x2, y2, ext2)):
+                if ext is None:
+                    encoder.addPoint(x, y)
+                else:
+                    encoder.addPoint(x, y, ext)
+        elif kind == "via":
+            encoder.addPoint(item[2], item[3])
+            encoder.addTechVia(tech.findVia(item[4]))
+        else:
+            encoder.addPoint(item[2], item[3])
+            encoder.addRect(*item[4:8])
+    encoder.end()
+
+
+def item_box(item, tech):
+    """Bounding box of a segment or patch item on its own layer."""
+    if item[0] == "rect":
+        _, _, x, y, dx1, dy1, dx2, dy2 = item
+        return (x + dx1, y + dy1, x + dx2, y + dy2)
+    _, layer, x1, y1, x2, y2, ext1, ext2 = item
+    half = tech.findLayer(layer).getWidth() // 2
+    (x1, y1, ext1), (x2, y2, ext2) = sorted([(x1, y1, ext1), (x2, y2, ext2)])
+    ext1 = half if ext1 is None else ext1
+    ext2 = half if ext2 is None else ext2
+    if y1 == y2:
+        return (x1 - ext1, y1 - half, x2 + ext2, y1 + half)
+    return (x1 - half, y1 - ext1, x1 + half, y2 + ext2)
 
 
 def swire_shapes(net):
@@ -206,6 +302,31 @@ def subtract(pieces, cover):
     return left
 
 
+def mask_changes(before, after, block, layer):
+    """Shapes on one layer that differ and are covered neither by the cells'
+    own geometry nor by the other database's routing."""
+    old = {key for key in before["shapes"] if key[0] == layer}
+    new = {key for key in after["shapes"] if key[0] == layer}
+    gone, came = sorted(old - new), sorted(new - old)
+    cells = cell_shapes(block, layer)
+    covers = {"old": Buckets(), "new": Buckets()}
+    for side, keys in (("old", old), ("new", new)):
+        for key in keys:
+            covers[side].add(key[1:], key[1:])
+    outside = []
+    for label, keys, other in (("removed", gone, "new"), ("added", came, "old")):
+        for key in keys:
+            pieces = [key[1:]]
+            for cover in list(cells.near(key[1:])) + list(covers[other].near(key[1:])):
+                pieces = subtract(pieces, cover)
+                if not pieces:
+                    break
+            if pieces:
+                nets = (before if label == "removed" else after)["shapes"][key]
+                outside.append((label, key, nets, pieces))
+    return old, new, gone, came, outside
+
+
 def compare(before, after, block):
     """Changes below V1: instances, and V0 and M1 shapes that alter the mask."""
     failures = []
@@ -227,25 +348,7 @@ def compare(before, after, block):
     # geometry nor the routing of the other database covers it, since a V1
     # via on a pin puts its M1 enclosure inside the pin.
     for layer in FROZEN:
-        old = {key for key in before["shapes"] if key[0] == layer}
-        new = {key for key in after["shapes"] if key[0] == layer}
-        gone, came = sorted(old - new), sorted(new - old)
-        cells = cell_shapes(block, layer)
-        covers = {"old": Buckets(), "new": Buckets()}
-        for side, keys in (("old", old), ("new", new)):
-            for key in keys:
-                covers[side].add(key[1:], key[1:])
-        outside = []
-        for label, keys, other in (("removed", gone, "new"), ("added", came, "old")):
-            for key in keys:
-                pieces = [key[1:]]
-                for cover in list(cells.near(key[1:])) + list(covers[other].near(key[1:])):
-                    pieces = subtract(pieces, cover)
-                    if not pieces:
-                        break
-                if pieces:
-                    nets = (before if label == "removed" else after)["shapes"][key]
-                    outside.append((label, key, nets, pieces))
+        old, new, gone, came, outside = mask_changes(before, after, block, layer)
         print(f"below V1  {layer} shapes: {len(old)} before, {len(new)} after, {len(gone)} removed and "
               f"{len(came)} added, {len(outside)} of them change the {layer} mask")
         classes = {}
@@ -797,6 +900,267 @@ def connect_patch(block, cells, by_name, moves):
 
 
 # ============================================================================
+# Branches on routed nets
+# ============================================================================
+# A net that only gains loads keeps its wires. Each group of new loads gets
+# a net of its own that ends on a pin laid on the track just beyond a free
+# end of the loaded net's wire, an end-to-end gap away, so the router lays
+# only the branch and never sees the net broken. The splice then bridges
+# the gap on that track and joins the branch to the net.
+TAP_LAYERS  = ("M2", "M3", "M4", "M5")
+TAP_PIN_UM  = 0.054
+TAP_GAP_UM  = 0.070
+TAP_CLEAR_UM = 0.060
+CLUSTER_UM  = 6.0
+
+
+def iterm_name(iterm):
+    return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+
+
+def pin_sets(block):
+    return {net.getName(): {iterm_name(iterm) for iterm in net.getITerms()} for net in block.getNets()}
+
+
+def clusters_of(iterms, dbu):
+    """Single-linkage groups of pins within CLUSTER_UM of each other."""
+    groups = []
+    for iterm in iterms:
+        centre = centre_of(iterm.getInst().getBBox())
+        joined = [group for group in groups
+                  if any(math.dist(centre, other) <= CLUSTER_UM * dbu for _, other in group)]
+        merged = [(iterm, centre)] + [member for group in joined for member in group]
+        groups = [group for group in groups if group not in joined] + [merged]
+    return [[iterm for iterm, _ in group] for group in groups]
+
+
+def layer_shapes(block):
+    """Every wire, special wire, cell and port rectangle on the tap layers."""
+    found = {layer: cell_shapes(block, layer) for layer in TAP_LAYERS}
+    for net in block.getNets():
+        shapes = swire_shapes(net)
+        if net.getWire() is not None:
+            shapes += wire_shapes(net.getWire())
+        for layer, x0, y0, x1, y1, _ in shapes:
+            if layer in found:
+                found[layer].add((x0, y0, x1, y1), (x0, y0, x1, y1))
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() in found:
+                    rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                    found[layer.getName()].add(rect, rect)
+    return found
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def plan_taps(block, net, gained, serial, shapes):
+    """A tap pin beyond a free end of the net's wire for each group of loads."""
+    tech = block.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    pin_length = round(TAP_PIN_UM * dbu)
+    gap = round(TAP_GAP_UM * dbu)
+    clear = round(TAP_CLEAR_UM * dbu)
+    items = wire_items(net.getWire())
+    own = {}
+    for layer_name, x0, y0, x1, y1, _ in wire_shapes(net.getWire()):
+        own.setdefault(layer_name, []).append((x0, y0, x1, y1))
+    chosen = []
+    for members in clusters_of(gained, dbu):
+        centre = mean([centre_of(iterm.getInst().getBBox()) for iterm in members])
+        best = None
+        for item in items:
+            if item[0] != "seg" or item[1] not in TAP_LAYERS:
+                continue
+            layer = tech.findLayer(item[1])
+            spacing = layer.getSpacing()
+            box = item_box(item, tech)
+            horizontal = item[3] == item[5]
+            axis = 0 if horizontal else 1
+            low, high = (box[1], box[3]) if horizontal else (box[0], box[2])
+            for end, direction in ((box[2 + axis], 1), (box[axis], -1)):
+                # The net's own metal may reach past the segment's end.
+                reach = end
+                near = [other for other in own[item[1]] if other[1 - axis] < high and low < other[3 - axis]]
+                changed = True
+                while changed:
+                    changed = False
+                    for other in near:
+                        if other[axis] <= reach <= other[2 + axis]:
+                            far = other[2 + axis] if direction > 0 else other[axis]
+                            if (far - reach) * direction > 0:
+                                reach, changed = far, True
+                start = reach + direction * gap
+                stop = start + direction * pin_length
+                zone_low, zone_high = sorted((reach + direction, stop + direction * clear))
+                lateral = (low - spacing + 1, high + spacing - 1)
+                zone = (zone_low, lateral[0], zone_high, lateral[1]) if horizontal \
+                    else (lateral[0], zone_low, lateral[1], zone_high)
+                if any(overlaps(zone, other) for other in shapes[item[1]].near(zone)):
+                    continue
+                pin_low, pin_high = sorted((start, stop))
+                pin = (pin_low, low, pin_high, high) if horizontal else (low, pin_low, high, pin_high)
+                middle = ((pin[0] + pin[2]) // 2, (pin[1] + pin[3]) // 2)
+                distance = abs(middle[0] - centre[0]) + abs(middle[1] - centre[1])
+                if best is None or distance < best[0]:
+                    anchor = (item[2], item[3]) if (item[2 + axis] - item[4 + axis]) * direction > 0 \
+                        else (item[4], item[5])
+                    bridge = ("seg", item[1], anchor[0], anchor[1],
+                              middle[0] if horizontal else anchor[0],
+                              anchor[1] if horizontal else middle[1], None, None)
+                    best = (distance, item[1], pin, zone, bridge)
+        if best is None:
+            return None
+        chosen.append((members, best))
+        shapes[best[1]].add(best[3], best[3])
+    taps = []
+    for members, (distance, layer_name, pin, zone, bridge) in chosen:
+        name = f"eco_tap_{serial + len(taps)}"
+        branch = odb.dbNet_create(block, name)
+        for iterm in members:
+            reconnect(iterm, branch)
+        bterm = odb.dbBTerm_create(branch, name)
+        bterm.setIoType("INPUT")
+        bterm.setSigType("SIGNAL")
+        bpin = odb.dbBPin_create(bterm)
+        odb.dbBox_create(bpin, tech.findLayer(layer_name), *pin)
+        bpin.setPlacementStatus("PLACED")
+        taps.append({"tap": name, "net": net.getName(), "layer": layer_name, "pin": list(pin),
+                     "bridge": list(bridge), "distance_um": distance / dbu,
+                     "members": [iterm_name(iterm) for iterm in members]})
+    return taps
+
+
+# ============================================================================
+# Pin proxies
+# ============================================================================
+# A V1 that the router lands on an M1 pin can put its enclosure past the
+# pin's end, which changes the M1 mask. So the router never reaches a pin of
+# the nets that it lays: each pin is taken off its net while the route runs
+# and stands in as a port on the M2 landing of its V1. The V1 is rev A's own
+# where the pin had one (on its old net, or on a tie), and otherwise one
+# inside the pin on an M2 track, clear of every other V1 and M2 shape. The
+# splice puts the pins and their V1s back.
+VIA_NAME = "VIA12"
+
+
+def via_boxes(tech, via_name, x, y):
+    boxes = {}
+    for box in tech.findVia(via_name).getBoxes():
+        boxes[box.getTechLayer().getName()] = (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+    return boxes
+
+
+def inside(box, rects):
+    """The box lies in one of the rectangles."""
+    return any(r[0] <= box[0] and box[2] <= r[2] and r[1] <= box[1] and box[3] <= r[3] for r in rects)
+
+
+def new_landing(block, rects, shapes, tracks):
+    """A V1 inside the pin on an M2 track, clear of other V1 and M2 shapes."""
+    tech = block.getTech()
+    space = {layer: tech.findLayer(layer).getSpacing() for layer in ("V1", "M2")}
+    found = []
+    for x0, y0, x1, y1 in rects:
+        if y1 - y0 < x1 - x0:
+            continue
+        x = (x0 + x1) // 2
+        for y in range(y0, y1 + 1):
+            if y % tracks[0] not in tracks[1]:
+                continue
+            boxes = via_boxes(tech, VIA_NAME, x, y)
+            if not inside(boxes["M1"], rects):
+                continue
+            clear = True
+            for layer in ("V1", "M2"):
+                grown = (boxes[layer][0] - space[layer], boxes[layer][1] - space[layer],
+                         boxes[layer][2] + space[layer], boxes[layer][3] + space[layer])
+                if any(overlaps(grown, other) for other in shapes[layer].near(grown)):
+                    clear = False
+            if clear:
+                found.append((abs(y - (y0 + y1) // 2), x, y))
+    return min(found)[1:] if found else None
+
+
+def plan_proxies(block, nets, pins_before, serial):
+    tech = block.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    old_net = {}
+    for net_name, members in pins_before.items():
+        for member in members:
+            old_net[member] = net_name
+    shapes = {"V1": Buckets(), "M2": Buckets()}
+    for net in block.getNets():
+        found = swire_shapes(net) + (wire_shapes(net.getWire()) if net.getWire() is not None else [])
+        for layer, x0, y0, x1, y1, _ in found:
+            if layer in shapes:
+                shapes[layer].add((x0, y0, x1, y1), (x0, y0, x1, y1))
+    grid = block.findTrackGrid(tech.findLayer("M2"))
+    period = 270 if dbu == 1000 else round(0.270 * dbu)
+    tracks = (period, {y % period for y in grid.getGridY()})
+    items_of = {}
+    proxies = []
+    for net in nets:
+        for iterm in list(net.getITerms()):
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            name = iterm_name(iterm)
+            inst = iterm.getInst()
+            rects = [placed_box(inst, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                     for mpin in iterm.getMTerm().getMPins() for box in mpin.getGeometry()
+                     if box.getTechLayer() is not None and box.getTechLayer().getName() == "M1"]
+            landings = []
+            source = old_net.get(name)
+            if source is not None:
+                if source not in items_of:
+                    wire = block.findNet(source).getWire()
+                    items_of[source] = wire_items(wire) if wire is not None else []
+                for item in items_of[source]:
+                    if item[0] == "via" and item[1] == "M1":
+                        m1 = via_boxes(tech, item[4], item[2], item[3])["M1"]
+                        if any(overlaps(m1, rect) for rect in rects):
+                            landings.append((item[2], item[3], item[4], "rev A"))
+            if not landings:
+                point = new_landing(block, rects, shapes, tracks)
+                if point is None:
+                    raise RuntimeError(f"{name}: no V1 landing inside the pin")
+                landings.append((*point, VIA_NAME, "new"))
+                for layer, box in via_boxes(tech, VIA_NAME, *point).items():
+                    if layer in shapes:
+                        shapes[layer].add(box, box)
+            port = f"eco_pin_{serial + len(proxies)}"
+            reconnect_off(iterm)
+            held = net.isDoNotTouch()
+            net.setDoNotTouch(False)
+            bterm = odb.dbBTerm_create(net, port)
+            bterm.setIoType("INOUT")
+            bterm.setSigType("SIGNAL")
+            bpin = odb.dbBPin_create(bterm)
+            for x, y, via_name, _ in landings:
+                odb.dbBox_create(bpin, tech.findLayer("M2"), *via_boxes(tech, via_name, x, y)["M2"])
+            bpin.setPlacementStatus("PLACED")
+            net.setDoNotTouch(held)
+            proxies.append({"port": port, "net": net.getName(), "pin": name,
+                            "vias": [list(landing) for landing in landings]})
+    return proxies
+
+
+def reconnect_off(iterm):
+    """Take a pin off its net; spares and ties are dont_touch, so lift it meanwhile."""
+    inst, net = iterm.getInst(), iterm.getNet()
+    held = [item for item in (inst, net) if item is not None and item.isDoNotTouch()]
+    for item in held:
+        item.setDoNotTouch(False)
+    iterm.disconnect()
+    for item in held:
+        item.setDoNotTouch(True)
+
+
+# ============================================================================
 # Apply
 # ============================================================================
 def tcl(design, command):
@@ -853,7 +1217,40 @@ def apply(args):
     start = time.time()
     if not args.route_later:
         tcl(design, "global_route -start_incremental")
+    pins_before = pin_sets(block)
     touched = connect_patch(block, cells, by_name, moves)
+    reported = sorted(touched)
+    taps = []
+    if args.route_later:
+        # Nets that lose a pin (ties, moved loads) and new nets are routed
+        # whole; nets that only gain loads get branches.
+        branch = []
+        for net_name, net in sorted(touched.items()):
+            now = {iterm_name(iterm): iterm for iterm in net.getITerms()}
+            before_pins = pins_before.get(net_name, set())
+            gained = [iterm for key, iterm in sorted(now.items()) if key not in before_pins]
+            lost = before_pins - set(now)
+            if gained and not lost and net.getWire() is not None and net_name in pins_before:
+                branch.append((net, gained))
+        shapes = layer_shapes(block) if branch else None
+        for net, gained in list(branch):
+            found = plan_taps(block, net, gained, len(taps), shapes)
+            if found is None:
+                # No wire end with room on its track: routed whole.
+                print(f"  {net.getName()}: no free wire end for a tap, routed whole")
+                branch.remove((net, gained))
+                continue
+            taps += found
+            del touched[net.getName()]
+            for tap in found:
+                touched[tap["tap"]] = block.findNet(tap["tap"])
+        print(f"\nbranches: {len(branch)} nets keep their wires, with {len(taps)} taps")
+        for tap in taps:
+            print(f"  {tap['tap']:<12} on {tap['net']:<24} {tap['layer']} pin at "
+                  f"({(tap['pin'][0] + tap['pin'][2]) / 2 / dbu:.3f}, {(tap['pin'][1] + tap['pin'][3]) / 2 / dbu:.3f}) um, "
+                  f"{tap['distance_um']:.2f} um from {len(tap['members'])} loads")
+        with open(os.path.join(args.work, "taps.json"), "w") as handle:
+            json.dump(taps, handle, indent=1)
     extra = {}
     for net_name in args.reroute:
         net = block.findNet(net_name)
@@ -870,6 +1267,20 @@ def apply(args):
         tcl(design, "global_route -end_incremental -allow_congestion")
     grouted = time.time()
 
+    if args.route_later:
+        proxies = []
+        if args.pin_proxies:
+            proxies = plan_proxies(block, list(touched.values()) + list(extra.values()), pins_before, 0)
+        with open(os.path.join(args.work, "proxies.json"), "w") as handle:
+            json.dump(proxies, handle, indent=1)
+        landed = {}
+        for proxy in proxies:
+            for via in proxy["vias"]:
+                landed[via[3]] = landed.get(via[3], 0) + 1
+        if args.pin_proxies:
+            print(f"proxies   {len(proxies)} pins stand in as ports on their V1 landings ("
+                  + ", ".join(f"{count} {kind}" for kind, count in sorted(landed.items())) + ")")
+
     # The tree's non-default rules make the router judge their untouched
     # wires afresh against the rails, as in the flow's ECO stage.
     for net in block.getNets():
@@ -883,7 +1294,7 @@ def apply(args):
         handle.write("".join(f"{cell.spare.getName()} {cell.kind} {cell.name}\n" for cell in cells))
     with open(os.path.join(args.work, "touched_nets.txt"), "w") as handle:
         handle.write("".join(f"{net_name} {'new' if net_name.startswith('eco_') else 'loaded'}\n"
-                             for net_name in sorted(touched) if not re.fullmatch(r"spare_\d+_low", net_name)))
+                             for net_name in reported if not re.fullmatch(r"spare_\d+_low", net_name)))
 
     # In Python mode the router keeps to one thread, so both routes can run
     # in a Tcl session of its own on the connected database, which takes
@@ -1000,6 +1411,14 @@ def finish(args):
     failures = compare(reference, snapshot(block), block)
     with open(args.touched) as handle:
         touched = dict(line.split() for line in handle if line.strip())
+
+    # Every touched net must have come out of the route with wires.
+    bare = [name for name in touched
+            if block.findNet(name) is not None and block.findNet(name).getWire() is None]
+    print(f"\nwires     {len(touched) - len(bare)} of {len(touched)} touched nets routed"
+          + (f", none on {' '.join(bare[:10])}" if bare else ""))
+    if bare:
+        failures.append("touched nets without wires")
     tcl(design, "read_sdc $::env(SDC_FUNC); set_propagated_clock [all_clocks]")
     tcl(design, "define_process_corner -ext_model_index 0 X; "
                 "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules")
@@ -1024,6 +1443,110 @@ def finish(args):
     return 1 if failures else 0
 
 
+# ============================================================================
+# Splice
+# ============================================================================
+def pin_boxes(block, layer_name):
+    """Signal pins' rectangles on one layer, with their instance terminals."""
+    boxes = Buckets()
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getNet() is None or iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in iterm.getMTerm().getMPins():
+                for box in mpin.getGeometry():
+                    if box.getTechLayer() is not None and box.getTechLayer().getName() == layer_name:
+                        placed = placed_box(inst, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                        boxes.add(placed, (placed, iterm))
+    return boxes
+
+
+def splice(args):
+    """Bridge each routed branch to its net, and put back rev A's M1
+    enclosures that the route took away from pins, as patches on the pins'
+    nets."""
+    reference = snapshot(read_database(args.reference))
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.routed)
+    block = database.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    with open(args.taps) as handle:
+        taps = json.load(handle)
+    failures = []
+
+    # Pins back on their nets, with their V1s
+    with open(args.proxies) as handle:
+        proxies = json.load(handle)
+    for proxy in proxies:
+        net = block.findNet(proxy["net"])
+        inst_name, pin_name = proxy["pin"].rsplit("/", 1)
+        iterm = block.findInst(inst_name).findITerm(pin_name)
+        bterm = block.findBTerm(proxy["port"])
+        if net is None or iterm is None or bterm is None:
+            raise RuntimeError(f"{proxy['port']}: net, pin or port missing")
+        held = net.isDoNotTouch()
+        net.setDoNotTouch(False)
+        odb.dbBTerm_destroy(bterm)
+        net.setDoNotTouch(held)
+        reconnect(iterm, net)
+        if net.getWire() is None:
+            failures.append(f"{proxy['net']} not routed")
+            continue
+        write_items(net, wire_items(net.getWire()) + [("via", "M1", x, y, via_name)
+                                                     for x, y, via_name, _ in proxy["vias"]])
+    print(f"pins      {len(proxies)} back on their nets")
+
+    # Branches
+    for tap in taps:
+        net, branch = block.findNet(tap["net"]), block.findNet(tap["tap"])
+        if net is None or branch is None:
+            raise RuntimeError(f"{tap['tap']}: net {tap['net']} or its branch is missing")
+        if branch.getWire() is None:
+            failures.append(f"{tap['tap']} not routed")
+            continue
+        items = wire_items(net.getWire()) + [tuple(tap["bridge"])]
+        items += wire_items(branch.getWire())
+        write_items(net, items)
+        for iterm in list(branch.getITerms()):
+            reconnect(iterm, net)
+        bterm = block.findBTerm(tap["tap"])
+        odb.dbBTerm_destroy(bterm)
+        odb.dbNet_destroy(branch)
+    print(f"branches  {len(taps)} joined")
+
+    # M1 enclosures taken away from pins
+    restored = 0
+    after = snapshot(block)
+    _, _, _, _, outside = mask_changes(reference, after, block, "M1")
+    pins = pin_boxes(block, "M1")
+    patches = {}
+    for label, key, nets, pieces in outside:
+        if label != "removed":
+            continue
+        box = key[1:]
+        owners = {iterm.getNet().getName(): iterm for placed, iterm in pins.near(box)
+                  if placed[0] <= box[2] and box[0] <= placed[2] and placed[1] <= box[3] and box[1] <= placed[3]}
+        if len(owners) != 1:
+            failures.append(f"M1 {box} touches pins of {sorted(owners) or 'no net'}")
+            continue
+        net_name, iterm = next(iter(owners.items()))
+        x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+        patches.setdefault(net_name, []).append(("rect", "M1", x, y, box[0] - x, box[1] - y, box[2] - x, box[3] - y))
+        print(f"  M1 ({', '.join(f'{value / dbu:.3f}' for value in box)}) um was on {' '.join(nets)}, "
+              f"back as a patch on {net_name} at {iterm_name(iterm)}")
+    for net_name, items in patches.items():
+        net = block.findNet(net_name)
+        write_items(net, (wire_items(net.getWire()) if net.getWire() is not None else []) + items)
+        restored += len(items)
+    print(f"M1        {restored} enclosures put back as patches")
+
+    odb.write_db(database, args.out)
+    print(f"written   {args.out}")
+    for failure in failures:
+        print(f"FAIL  splice: {failure}")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1035,15 +1558,22 @@ def main():
     run.add_argument("--plan", action="store_true", help="choose the spares and stop")
     run.add_argument("--reroute", nargs="*", default=[], help="untouched nets to route again")
     run.add_argument("--route-later", action="store_true", help="write the connected database and stop")
+    run.add_argument("--pin-proxies", action="store_true", help="route to ports on the pins' V1 landings")
     done = commands.add_parser("finish")
     done.add_argument("--reference", required=True)
     done.add_argument("--routed", required=True)
     done.add_argument("--touched", required=True)
+    join = commands.add_parser("splice")
+    join.add_argument("--reference", required=True)
+    join.add_argument("--routed", required=True)
+    join.add_argument("--taps", required=True)
+    join.add_argument("--proxies", required=True)
+    join.add_argument("--out", required=True)
     check = commands.add_parser("compare")
     check.add_argument("--reference", required=True)
     check.add_argument("--revised", required=True)
     args = parser.parse_args()
-    commands = {"apply": apply, "compare": compare_files, "finish": finish}
+    commands = {"apply": apply, "compare": compare_files, "finish": finish, "splice": splice}
     sys.exit(commands[args.command](args))
 
 

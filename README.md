@@ -25,9 +25,11 @@ passes. Two own checks miss (open items below). The RTL of rev A is frozen.
 Rev B is specified (specification, section 11; interface specification,
 section 11), and its RTL and testbench changes are patches in `eco/revb/`
 that make applies to a copy; the rev B testbench passes all its runs on the
-patched RTL. Its layout is not done: the first spare ECO of the slice (R17,
-[runs/revb_eco.rst](runs/revb_eco.rst)) routes with 33 violations left and
-changes 29 M1 via enclosures, so rev B is neither routed nor signed off.
+patched RTL, with mutants and coverage. Its layout is not done: the slice's
+spare ECO now keeps the wires of the nets it loads and routes only branches
+to them (R18, [runs/revb_eco.rst](runs/revb_eco.rst)), but it still ends
+with routing violations and with new V1 enclosures past the ends of M1 pins,
+so rev B is neither routed to the metal-only rule nor signed off.
 
 ## Targets and results
 
@@ -57,12 +59,12 @@ notes say.
 | Power at TT, workload activity | reported | slice 40.7 mW, controller 75.4 mW, block 245.7 mW with each partition at its own run's power | R16 |
 | Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.46%), 1,269 top (8.40%, the reach rule's count); reach misses 7 to 9 repair buffers at the top | `check-spares`, R16 |
 | Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 chains of 4,934 flops in all in the slice, 4 x 729 controller, 5 chains of 25,430 flops at the top | `scan-shift`, R16 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | sign-off's coverage and mutants checks pass at every level; survivors: controller 103, slice 108 | R16 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | sign-off's coverage and mutants checks pass at every level, rev B's slice and top too; survivors: controller 103, slice 108 (rev B 109, the same term) | R16; rev B [runs/reports/revb_function_r18.txt](runs/reports/revb_function_r18.txt) |
 | Global-route overflow | none | 0 at every level | R16 |
 | DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | R16 |
 | Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | R16 |
 | Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN, IR drop on a `tool:` row | R16 |
-| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench passes all 12 runs); slice ECO routes with 33 violations and changes 29 M1 shapes; not signed off | R17 |
+| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench, mutants and coverage pass); slice ECO with branches: see R18 in [runs/revb_eco.rst](runs/revb_eco.rst); not signed off | R18 |
 
 ## Documents
 
@@ -101,13 +103,14 @@ The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the reference model's tests, the sign-off function checks
 at every level (lock, design, bench, mutants, coverage), the slice flow
 through global placement with its checks, the plan checker against a
-planted fault, the rev B testbench on the patched copy (`signoff run
-signoff/pbr_top_revb.toml --only lock,design,bench`), and `signoff run
---early` at every level.
+planted fault, the rev B function checks on the patched copy (`signoff run
+signoff/pbr_slice_revb.toml` and `pbr_top_revb.toml` with `--only
+lock,design,bench,mutants,coverage`), and `signoff run --early` at every
+level.
 
 | Command | Result |
 |---|---|
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at every level and the own checks below |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at every level and the own checks below, then rev B's ECOs, sign-off and checks (`revb-layout`, `revb-checks`) |
 | `make LEVEL=pbr_slice gds` | One level to GDS (stages `synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`) |
 | `make LEVEL=pbr_top gds` | The top on the partitions' routed views, which are brought up to date first |
 | `make LEVEL=pbr_slice own-checks` | Scan shift simulation through every chain, spare cells, SLVT share, utilization and channels |
@@ -117,6 +120,7 @@ signoff/pbr_top_revb.toml --only lock,design,bench`), and `signoff run
 | `make LEVEL=pbr_slice check-floorplan` | The placed level held to its floorplan and scan plan |
 | `make LEVEL=pbr_slice revb-layout` | Rev B of a level from rev A's routed database: spare ECO, views, GDS, and synthesis of the patched RTL (`revb-source`, `revb-synth`) |
 | `make LEVEL=pbr_slice revb-checks` | Rev B sign-off, own checks with the list of used spares, the spare check's planted miss and the layer XOR against rev A |
+| `make LEVEL=pbr_slice revb-compare-fault` | The ECO's comparison run on the connected database before the route, where it must fail on the new nets without wires |
 | `make LEVEL=pbr_slice layer-xor REFERENCE_GDS=...` | Layer by layer XOR of two GDS files; fails on any change below V1 (`layer-xor-fault` plants one) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level under `build/handoff/`, with a manifest |
 | `make model` | Both Murphi models and their planted faults |
@@ -157,12 +161,17 @@ checks that miss stand there too, under keys without a colon.
   at FF is +1.5 ps; R15's worst paths were port-register inputs. A clean
   rebuild repeats them within the record check's 2%, but they were not
   raised.
-- Rev B: the spare ECO reroutes whole nets, which re-lands V1 vias at the
-  ends of existing M1 pins (29 M1 shapes in R17) and leaves 33 routing
-  violations. It must keep rev A's wires of the nets it loads or unties and
-  route only the new branches. Rev B's sign-off, layer XOR and hand-off have
-  not run on a rev B layout. The top's rev B patch is planned on R16's top
-  (every signal found) but not applied.
+- Rev B: the slice's spare ECO (R18) keeps the wires of the 18 nets that
+  only gain loads and routes branches to free ends of them, and puts back
+  rev A's M1 enclosures that the route takes off pins. The router still
+  lands some new V1s at the ends of M1 pins, whose enclosures reach past the
+  pins, and leaves routing violations (see the record for the figures), so
+  the comparison below V1 fails. R17's new nets were never routed, since
+  that session's incremental global route gave them no guides; R18 found
+  and fixed it. Rev B's sign-off, layer XOR and hand-off have not run on a
+  rev B layout, and the top's rev B patch is planned on R16's top (every
+  signal found) but not applied. `make signoff` now builds rev B after
+  rev A, so it fails until the ECO passes.
 - The hand-off's SDC files source the sign-off tool's `sdc.tcl` for the
   mean clock arrival. `make handoff` wrote rev A's 33 views from R16's build
   ([runs/reports/handoff_r16.txt](runs/reports/handoff_r16.txt)); the three
@@ -192,7 +201,8 @@ Known weaknesses:
   drain needs a bubble, and the bound is now derived as 96 (specification,
   section 11.1).
 - Mutant survivors: the controller's mutant 103 (a reset term whose effect
-  the next sweep clears before any read) and the slice's mutant 108 (a
+  the next sweep clears before any read) and the slice's mutant 108 (rev B's
+  109, the same term; a
   configuration data register loaded every cycle, which the router's held
   data hides at the top's pins). Neither shows at the top's pins in the
   cases tried; the slice's would show at its own pins, which no bench of the
