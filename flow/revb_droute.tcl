@@ -3,7 +3,7 @@
 # ============================================================================
 
 set corners  {slow}
-set input_db $::env(BUILD_DIR)/eco_connected.odb
+set input_db $::env(BUILD_DIR)/eco_access.odb
 set skip_sdc 1
 source flow/open.tcl
 
@@ -33,6 +33,20 @@ foreach name $names {
   }
 }
 puts "ECO: [llength $names] nets to route again"
+
+# The instances on those nets stand on clones of their masters whose pins
+# on them are shrunk by the V1's M1 enclosure (spare_eco.py access), so
+# that no enclosure reaches past a real pin; the splice puts the real
+# masters back. A timing session cannot swap masters without Liberty, so
+# a clone's pin without an access point stops the route.
+set clones {}
+set handle [open $::env(BUILD_DIR)/pbr_pin_access.txt]
+foreach line [split [string trim [read $handle]] "\n"] {
+  set fields [split $line " "]
+  dict set clones [lindex $fields 0] [lindex $fields 1]
+}
+close $handle
+puts "pin access: [dict size $clones] instances on clones with shrunk pins"
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$::env(MAX_LAYER) 0.15
@@ -44,6 +58,7 @@ global_route -allow_congestion -verbose
 # Nets that keep their wires stay as they are through the router's first
 # passes. The router can stop on an untouched pin without an access point
 # (DRT-1231). That pin's net then loses its wires and the route runs again.
+set rerouted {}
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set failed [catch {
     detailed_route \
@@ -63,12 +78,23 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   }
   foreach pin [lsearch -all -inline -not -glob $pins {Pin *}] {
     set split [string last / $pin]
+    if {[dict exists $clones [string range $pin 0 [expr {$split - 1}]]]} {
+      error "pin access: shrunk pin $pin has no access point"
+    }
     set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
     puts "route again: [$net getName], for $pin without access point"
+    lappend rerouted [$net getName]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
 }
+
+# The comparison checks that these nets got their wires back.
+set handle [open $::env(BUILD_DIR)/rerouted_nets.txt w]
+foreach name [lsort -unique $rerouted] {
+  puts $handle "$name rerouted"
+}
+close $handle
 
 write_db $build_dir/eco_routed.odb

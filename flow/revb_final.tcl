@@ -12,6 +12,30 @@ source flow/open.tcl
 set_propagated_clock [all_clocks]
 check_placement
 
+# The instances that stood on pin-access clones for the ECO's route lost
+# their pins' access points when the splice put their real masters back,
+# and the router's rule checks need one on every pin: every access point
+# goes, and pin_access finds them all again.
+set block [ord::get_db_block]
+set access_sets {}
+foreach inst [$block getInsts] {
+  lappend access_sets [$inst getPinAccessIdx]
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach index [lsort -unique -integer $access_sets] {
+      if {$index >= 0} {
+        $master clearPinAccess $index
+      }
+    }
+  }
+}
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+pin_access
+
 # ----------------------------------------------------------------------------
 # Database and views
 # ----------------------------------------------------------------------------

@@ -22,19 +22,33 @@ revb-controller:
 # ECO, views and GDS
 # ----------------------------------------------------------------------------
 # The ECO connects rev A's spares, routes the new nets and the branches to
-# nets that gain loads from M2 up, splices the branches in, and compares
-# every instance and the V0 and M1 shapes with rev A's.
+# nets that gain loads from M2 up, on clones of the touched cells whose
+# pins are shrunk so that no V1 enclosure reaches past a real pin, splices
+# the branches in, and compares every instance and the V0 and M1 shapes
+# with rev A's.
 $(RB)/eco.odb: $(B)/final.odb eco/revb/$(LEVEL).toml flow/spare_eco.py flow/revb_droute.tcl $(RB_BLOCK_LIBS)
 	@mkdir -p $(RB)
 	$(RB_ENV) $(RUN) 13_1_revb_connect $(ODBPY) flow/spare_eco.py apply --db $(B)/final.odb \
 	  --patch eco/revb/$(LEVEL).toml --work $(RB) --route-later
+	$(RB_ENV) $(RUN) 13_1_revb_access $(ODBPY) flow/spare_eco.py access --work $(RB)
 	$(RB_ENV) $(RUN) 13_2_revb_droute $(OPENROAD) flow/revb_droute.tcl
 	$(RB_ENV) $(RUN) 13_3_revb_splice $(ODBPY) flow/spare_eco.py splice --reference $(B)/final.odb \
 	  --routed $(RB)/eco_routed.odb --taps $(RB)/taps.json --proxies $(RB)/proxies.json --out $(RB)/eco_spliced.odb
 	$(RB_ENV) $(RUN) 13_4_revb_compare $(ODBPY) flow/spare_eco.py finish --reference $(B)/final.odb \
-	  --routed $(RB)/eco_spliced.odb --touched $(RB)/touched_nets.txt
+	  --routed $(RB)/eco_spliced.odb --touched $(RB)/touched_nets.txt --rerouted $(RB)/rerouted_nets.txt
 	@grep -E '^(PASS|FAIL)  below V1|^below V1' $(RB)/logs/13_4_revb_compare.log
 	mv $(RB)/eco_spliced.odb $@
+
+# The splice must fail where a bridge ends at its tap pin's centre and
+# misses the branch's wire (R19's first splice: five opens at sign-off).
+.PHONY: revb-splice-fault
+revb-splice-fault:
+	-$(RB_ENV) $(RUN) 13_6_revb_splice_fault $(ODBPY) flow/spare_eco.py splice --reference $(B)/final.odb \
+	  --routed $(RB)/eco_routed.odb --taps $(RB)/taps.json --proxies $(RB)/proxies.json \
+	  --out $(RB)/splice_fault.odb --fault-short-bridge > /dev/null
+	@grep -q "^FAIL  splice: .*the bridge does not meet" $(RB)/logs/13_6_revb_splice_fault.log
+	@grep -c "^FAIL  splice:" $(RB)/logs/13_6_revb_splice_fault.log
+	@echo "the splice fails on bridges that end at the pin's centre, as it must"
 
 # The comparison must fail on the connected database, whose new nets have
 # no wires yet.

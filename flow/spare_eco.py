@@ -783,6 +783,40 @@ def resolve(block, cells, groups, signals, near_only=False):
     return by_name
 
 
+def register_ends(inst, depth=0, seen=None):
+    """The registers, macros and ports that a cell's output reaches through
+    logic."""
+    seen = set() if seen is None else seen
+    found = set()
+    for iterm in inst.getITerms():
+        if not iterm.isOutputSignal() or iterm.getNet() is None:
+            continue
+        net = iterm.getNet()
+        if net.getBTerms():
+            found.add(None)
+        for load in net.getITerms():
+            if not load.isInputSignal():
+                continue
+            other = load.getInst()
+            if other.getMaster().isSequential() or other.getMaster().isBlock():
+                found.add(other.getName())
+            elif depth >= SEARCH_DEPTH * 2:
+                found.add(None)
+            elif other.getName() not in seen:
+                seen.add(other.getName())
+                found |= register_ends(other, depth + 1, seen)
+    return found
+
+
+def feeds_only_registers(inst, registers):
+    """Every register that the cell's output reaches is one of the kept
+    registers: its read of the source stays (the poll victim's next state
+    reads the alternation register, not the slot owner)."""
+    names = {register.getName() for register in registers}
+    ends = register_ends(inst)
+    return bool(ends) and bool(names) and ends <= names
+
+
 def resolve_moves(block, patch):
     """Loads to move onto a patch cell's output: the source net's input pins,
     through buffers, less those whose cell feeds only the kept pins."""
@@ -798,7 +832,8 @@ def resolve_moves(block, patch):
         leaves = [leaf for leaf in fanout_leaves(net)
                   if f"{plain(leaf.getInst().getName())}/{leaf.getMTerm().getName()}" not in keep
                   and leaf.getMTerm().getName() not in FLOP_OWN and not feeds_only(leaf, keep)
-                  and not reads_register(leaf.getInst(), partners)]
+                  and not reads_register(leaf.getInst(), partners)
+                  and not feeds_only_registers(leaf.getInst(), partners)]
         kept = len(fanout_leaves(net)) - len(leaves)
         print(f"\nmove      {len(leaves)} loads of {net.getName()} to {entry['to']}, {kept} kept for "
               + ", ".join(sorted(keep)) + ", the scan chain and cells beside "
@@ -1149,6 +1184,142 @@ def plan_proxies(block, nets, pins_before, serial):
     return proxies
 
 
+# ============================================================================
+# Pin access inside the pins
+# ============================================================================
+# The router lands a V1 anywhere on a pin, up to its very end, and the
+# via's M1 enclosure then reaches past the pin: new M1. For the routing
+# session, the instances on nets that are routed again take clones of their
+# masters whose pins on those nets are shrunk by the enclosure: vertical
+# rectangles lose the enclosure's half height at each end, wider ones its
+# half width at each side, rectangles lower than the enclosure go, and so
+# do short ones where a long one is left. A V1 on a clone's pin then
+# has its enclosure inside the real pin. The clones go on in a database
+# without a timing session (access), since a timing session cannot swap to
+# a master without Liberty, and the splice puts the real masters back.
+ACCESS_LIB = "pbr_pin_access"
+ACCESS_LIB_NAME = "pbr_pin_access.lef"  # read_lef names the library by its file
+
+
+def shrunk_rects(rects, half_x, half_y, width):
+    kept = []
+    for x0, y0, x1, y1 in rects:
+        if x1 - x0 > width:
+            x0, x1 = x0 + half_x, x1 - half_x
+        y0, y1 = y0 + half_y, y1 - half_y
+        if x1 > x0 and y1 > y0:
+            kept.append((x0, y0, x1, y1))
+    # On a short rectangle the router can land at the pin's side (a V1 half
+    # off the pin): such rectangles go where a longer one is left. A pin one
+    # grid step narrower has no access point at all (DRT-0073).
+    long = [rect for rect in kept if rect[3] - rect[1] >= 4 * half_y]
+    return long or kept
+
+
+def lef_rect(layer, box, dbu):
+    return f"      LAYER {layer} ;\n        RECT " + " ".join(f"{value / dbu:.4f}" for value in box) + " ;\n"
+
+
+def plan_access_clones(block, net_names, work):
+    """Writes pin_access.lef (clone masters) and pin_access.txt
+    (instance, clone, master) for the routing session."""
+    tech = block.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    enclosure = via_boxes(tech, VIA_NAME, 0, 0)["M1"]
+    half_x, half_y = (enclosure[2] - enclosure[0]) // 2, (enclosure[3] - enclosure[1]) // 2
+    width = tech.findLayer("M1").getWidth()
+    routed = set(net_names)
+    clones, swaps, kept_whole = {}, [], []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isCore():
+            continue
+        pins = sorted(iterm.getMTerm().getName() for iterm in inst.getITerms()
+                      if iterm.getNet() is not None and iterm.getNet().getName() in routed
+                      and iterm.getSigType() not in ("POWER", "GROUND"))
+        if not pins:
+            continue
+        key = (master.getName(), tuple(pins))
+        if key not in clones:
+            clones[key] = f"{master.getName()}_PA{len(clones)}"
+        swaps.append((inst.getName(), clones[key], master.getName()))
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', ""]
+    masters = {master.getName(): master for lib in block.getDb().getLibs() for master in lib.getMasters()}
+    for (master_name, pins), clone in sorted(clones.items(), key=lambda item: item[1]):
+        master = masters[master_name]
+        lines += [f"MACRO {clone}", "  CLASS CORE ;", "  ORIGIN 0 0 ;",
+                  f"  SIZE {master.getWidth() / dbu:.4f} BY {master.getHeight() / dbu:.4f} ;",
+                  "  SYMMETRY X Y ;", f"  SITE {master.getSite().getName()} ;"]
+        for mterm in master.getMTerms():
+            lines += [f"  PIN {mterm.getName()}", f"    DIRECTION {mterm.getIoType()} ;",
+                      f"    USE {mterm.getSigType()} ;"]
+            for mpin in mterm.getMPins():
+                lines.append("    PORT")
+                boxes = [(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                         for box in mpin.getGeometry() if box.getTechLayer() is not None]
+                if mterm.getName() in pins:
+                    m1 = [box for layer, box in boxes if layer == "M1"]
+                    small = shrunk_rects(m1, half_x, half_y, width)
+                    if m1 and not small:
+                        kept_whole.append(f"{master_name}/{mterm.getName()}")
+                        small = m1
+                    boxes = [(layer, box) for layer, box in boxes if layer != "M1"] + [("M1", box) for box in small]
+                lines += [lef_rect(layer, box, dbu).rstrip("\n") for layer, box in boxes]
+                lines.append("    END")
+            lines.append(f"  END {mterm.getName()}")
+        obstructions = [box for box in master.getObstructions() if box.getTechLayer() is not None]
+        if obstructions:
+            lines.append("  OBS")
+            lines += [lef_rect(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()),
+                               dbu).rstrip("\n") for box in obstructions]
+            lines.append("  END")
+        lines += [f"END {clone}", ""]
+    lines.append("END LIBRARY")
+    with open(os.path.join(work, f"{ACCESS_LIB}.lef"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(work, f"{ACCESS_LIB}.txt"), "w") as handle:
+        handle.write("".join(f"{inst} {clone} {master}\n" for inst, clone, master in swaps))
+    print(f"access    {len(swaps)} instances on {len(clones)} clone masters with pins shrunk by "
+          f"({half_x / dbu:.4f}, {half_y / dbu:.4f}) um" + (f"; kept whole: {' '.join(sorted(set(kept_whole)))}"
+                                                           if kept_whole else ""))
+
+
+def swap_masters(block, swaps, clone_lib, back):
+    """Clones on (back False) or real masters back (back True), in a
+    database without a timing session, whose callbacks want Liberty."""
+    db = block.getDb()
+    for inst_name, clone_name, master_name in swaps:
+        inst = block.findInst(inst_name)
+        master = db.findMaster(master_name) if back else clone_lib.findMaster(clone_name)
+        if inst is None or master is None:
+            raise RuntimeError(f"pin access: no instance {inst_name} or master {master_name if back else clone_name}")
+        held = inst.isDoNotTouch()
+        inst.setDoNotTouch(False)
+        if not inst.swapMaster(master):
+            raise RuntimeError(f"pin access: {inst_name} does not take {master.getName()}")
+        inst.setDoNotTouch(held)
+
+
+def read_swaps(work):
+    with open(os.path.join(work, f"{ACCESS_LIB}.txt")) as handle:
+        return [line.split() for line in handle if line.strip()]
+
+
+def access(args):
+    """The connected database with the clones on, for the routing session."""
+    database = odb.dbDatabase.create()
+    odb.read_db(database, os.path.join(args.work, "eco_connected.odb"))
+    clone_lib = odb.read_lef(database, os.path.join(args.work, f"{ACCESS_LIB}.lef"))
+    if clone_lib is None or clone_lib.getName() != ACCESS_LIB_NAME:
+        raise RuntimeError(f"pin access: {ACCESS_LIB}.lef gave no library {ACCESS_LIB_NAME}")
+    swaps = read_swaps(args.work)
+    swap_masters(database.getChip().getBlock(), swaps, clone_lib, back=False)
+    out = os.path.join(args.work, "eco_access.odb")
+    odb.write_db(database, out)
+    print(f"access    {len(swaps)} instances on clones, written {out}")
+    return 0
+
+
 def reconnect_off(iterm):
     """Take a pin off its net; spares and ties are dont_touch, so lift it meanwhile."""
     inst, net = iterm.getInst(), iterm.getNet()
@@ -1252,7 +1423,9 @@ def apply(args):
         with open(os.path.join(args.work, "taps.json"), "w") as handle:
             json.dump(taps, handle, indent=1)
     extra = {}
-    for net_name in args.reroute:
+    # Untouched nets that the patch's route would short (the patch lists
+    # them from a first route's violations) lose their wires too.
+    for net_name in list(args.reroute) + patch.get("reroute", {}).get("nets", []):
         net = block.findNet(net_name)
         if net is None:
             raise RuntimeError(f"no net {net_name} to route again")
@@ -1260,6 +1433,8 @@ def apply(args):
     print(f"\ntouched nets: {len(touched)} (" + " ".join(sorted(touched)) + ")")
     with open(os.path.join(args.work, "route_nets.txt"), "w") as handle:
         handle.write("".join(f"{net_name}\n" for net_name in sorted(list(touched) + list(extra))))
+    if args.route_later:
+        plan_access_clones(block, list(touched) + list(extra), args.work)
     if not args.route_later:
         for net in list(touched.values()) + list(extra.values()):
             if net.getWire() is not None:
@@ -1294,7 +1469,8 @@ def apply(args):
         handle.write("".join(f"{cell.spare.getName()} {cell.kind} {cell.name}\n" for cell in cells))
     with open(os.path.join(args.work, "touched_nets.txt"), "w") as handle:
         handle.write("".join(f"{net_name} {'new' if net_name.startswith('eco_') else 'loaded'}\n"
-                             for net_name in reported if not re.fullmatch(r"spare_\d+_low", net_name)))
+                             for net_name in reported if not re.fullmatch(r"spare_\d+_low", net_name))
+                     + "".join(f"{net_name} rerouted\n" for net_name in sorted(extra)))
 
     # In Python mode the router keeps to one thread, so both routes can run
     # in a Tcl session of its own on the connected database, which takes
@@ -1411,11 +1587,15 @@ def finish(args):
     failures = compare(reference, snapshot(block), block)
     with open(args.touched) as handle:
         touched = dict(line.split() for line in handle if line.strip())
+    # Untouched nets that the route took up again (DRT-1231) must have wires too.
+    if args.rerouted:
+        with open(args.rerouted) as handle:
+            touched.update(dict(line.split() for line in handle if line.strip()))
 
     # Every touched net must have come out of the route with wires.
     bare = [name for name in touched
             if block.findNet(name) is not None and block.findNet(name).getWire() is None]
-    print(f"\nwires     {len(touched) - len(bare)} of {len(touched)} touched nets routed"
+    print(f"\nwires     {len(touched) - len(bare)} of {len(touched)} touched and rerouted nets routed"
           + (f", none on {' '.join(bare[:10])}" if bare else ""))
     if bare:
         failures.append("touched nets without wires")
@@ -1461,6 +1641,27 @@ def pin_boxes(block, layer_name):
     return boxes
 
 
+def across_pin(tap, tech):
+    """The bridge from the loaded net's free end runs on across the whole
+    tap pin, since the branch's route can join the pin anywhere on it."""
+    kind, layer, x0, y0, x1, y1, ext0, ext1 = tap["bridge"]
+    half = tech.findLayer(layer).getWidth() // 2
+    pin = tap["pin"]
+    if y0 == y1:
+        x1 = pin[0] + half if x1 < x0 else pin[2] - half
+    else:
+        y1 = pin[1] + half if y1 < y0 else pin[3] - half
+    return (kind, layer, x0, y0, x1, y1, ext0, ext1)
+
+
+def meets(bridge, wire, tech):
+    """The bridge overlaps a shape of the branch's wire on its layer."""
+    _, layer, x0, y0, x1, y1, _, _ = bridge
+    half = tech.findLayer(layer).getWidth() // 2
+    box = (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
+    return any(name == layer and overlaps(box, (a, b, c, d)) for name, a, b, c, d, _ in wire_shapes(wire))
+
+
 def splice(args):
     """Bridge each routed branch to its net, and put back rev A's M1
     enclosures that the route took away from pins, as patches on the pins'
@@ -1473,6 +1674,17 @@ def splice(args):
     with open(args.taps) as handle:
         taps = json.load(handle)
     failures = []
+
+    # Real masters back, and the clones' library gone
+    clone_lib = database.findLib(ACCESS_LIB_NAME)
+    if clone_lib is None:
+        raise RuntimeError(f"no library {ACCESS_LIB_NAME} in {args.routed}")
+    swaps = read_swaps(os.path.dirname(args.taps))
+    swap_masters(block, swaps, clone_lib, back=True)
+    if any(master.getLib().getName() == ACCESS_LIB_NAME for master in (inst.getMaster() for inst in block.getInsts())):
+        raise RuntimeError("pin access: an instance still has a clone master")
+    odb.dbLib_destroy(clone_lib)
+    print(f"access    {len(swaps)} instances back on their masters, {ACCESS_LIB} removed")
 
     # Pins back on their nets, with their V1s
     with open(args.proxies) as handle:
@@ -1504,7 +1716,10 @@ def splice(args):
         if branch.getWire() is None:
             failures.append(f"{tap['tap']} not routed")
             continue
-        items = wire_items(net.getWire()) + [tuple(tap["bridge"])]
+        bridge = tuple(tap["bridge"]) if args.fault_short_bridge else across_pin(tap, block.getTech())
+        if not meets(bridge, branch.getWire(), block.getTech()):
+            failures.append(f"{tap['tap']}: the bridge does not meet the branch's wire")
+        items = wire_items(net.getWire()) + [bridge]
         items += wire_items(branch.getWire())
         write_items(net, items)
         for iterm in list(branch.getITerms()):
@@ -1563,17 +1778,22 @@ def main():
     done.add_argument("--reference", required=True)
     done.add_argument("--routed", required=True)
     done.add_argument("--touched", required=True)
+    done.add_argument("--rerouted", help="nets that the route took up again")
     join = commands.add_parser("splice")
     join.add_argument("--reference", required=True)
     join.add_argument("--routed", required=True)
     join.add_argument("--taps", required=True)
     join.add_argument("--proxies", required=True)
     join.add_argument("--out", required=True)
+    join.add_argument("--fault-short-bridge", action="store_true",
+                      help="bridge only to the tap pin's centre, as R19's first splice did")
+    clones = commands.add_parser("access")
+    clones.add_argument("--work", required=True)
     check = commands.add_parser("compare")
     check.add_argument("--reference", required=True)
     check.add_argument("--revised", required=True)
     args = parser.parse_args()
-    commands = {"apply": apply, "compare": compare_files, "finish": finish, "splice": splice}
+    commands = {"access": access, "apply": apply, "compare": compare_files, "finish": finish, "splice": splice}
     sys.exit(commands[args.command](args))
 
 

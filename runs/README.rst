@@ -51,6 +51,11 @@ R16    pbr_slice     a295c43    GDS         +35.2     0         +5.9      0     
 R16    pbr_rebind    a295c43    GDS         +5.6      0         +7.0      0          0          105.9 x 106.1
 R16    pbr_top       a295c43    GDS         +6.0      0         +7.9      0          0          366.1 x 262.4
 R17    pbr_slice     rev B      ECO of R16  not run   not run   not run   not run    33 (router) 113.5 x 113.7
+R18    pbr_slice     rev B      ECO of R16  not run   not run   not run   not run    33 (router) 113.5 x 113.7
+R19    pbr_slice     rev B      ECO of R16  -47.7     -1,089    +5.8      not run    0 (35       113.5 x 113.7
+                                                                                      router)
+R20    pbr_slice     rev B      ECO of R16  -38.0     -661      +5.8      not run    0 (41       113.5 x 113.7
+                                                                                      router)
 =====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -72,7 +77,13 @@ signoff``'s thread counts, each with a whole ``signoff run`` (record
 230 minutes, then ``signoff run --record`` at every level (record
 ``clean_signoff.rst``). R17 is the rev B ECO of R16's slice, which routed
 with 33 violations left and failed its comparison below V1, so it has no
-sign-off figures (record ``revb_eco.rst``). Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
+sign-off figures (record ``revb_eco.rst``). R18 is the same ECO with
+branches to the nets that only gain loads, R19 with the route on clones
+whose pins are shrunk (comparison below V1 and layer XOR pass, sign-off
+fails), and R20 with R19's sign-off faults mended. R18 to R20 ran in the
+development build on R16's routed slice; R18's flow is that of a8b605c, and
+R20's that of the commit that records it (record ``revb_eco.rst``). Their
+WNS, TNS and hold are sign-off's on the rev B layout. Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
 fix), so the slice would not build as R1 did. R2's slack is the flow's own
 figure at global route. R2 was stopped in its ECO stage when the rtl check
 on its netlist showed the synthesis naming fault of the first full pass

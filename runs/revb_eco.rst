@@ -155,15 +155,168 @@ neighbouring net. The router reports them against the pin, which the
 splice replaces by its bridge, so whether they remain was not judged. No
 rule deck has judged the spliced database.
 
-7 Next step
+7 R19: V1 landings inside the pins
+==================================
+
+R18's 21 M1 changes were all V1 enclosures (0.018 by 0.022 um on M1) that
+the router put at the very end of a pin, with the via's centre on the
+pin's edge. R19 keeps R18's stage and adds one step between the connect
+and the route, ``spare_eco.py access``. Every instance with a pin on a net
+that is routed again stands, for the route only, on a clone of its master
+(``build/revb/LEVEL/pbr_pin_access.lef``, written from the database's own
+masters) whose pins on those nets are shrunk by the enclosure: a vertical
+rectangle loses 0.011 um at each end, a wider one also 0.009 um at each
+side, a rectangle lower than the enclosure goes, and so does a short one
+where a longer one is left. A V1 on a clone's pin then has its enclosure
+inside the real pin. The clones go on in a database without a timing
+session, since a timing session cannot swap to a master without Liberty
+(the swap crashed in OpenSTA's callback), and the splice puts the real
+masters back and removes the clones' library. The clones keep the masters'
+size, site, obstructions and every other pin.
+
+Three runs of the stage were made in the development build on R16's
+routed slice (``make LEVEL=pbr_slice THREADS=8 build/revb/pbr_slice/eco.odb``),
+and one trial stopped before routing:
+
+==========================================  ===========  ===========  ===========
+Figure                                      R19a         R19b         R19
+==========================================  ===========  ===========  ===========
+Instances on clones                         69           234          69
+Untouched nets routed again                 1 (DRT-1231) 17           1 (DRT-1231)
+Routing violations at the end (router)      35           48           35
+M1 changes after the splice                 2            2            0
+Rev A M1 enclosures put back as patches     35           62           35
+Instances or V0 changed                     0            0            0
+==========================================  ===========  ===========  ===========
+
+* R19a shrank the pins' ends only. Its two M1 changes are on two tie nets,
+  on the A pin of a spare XOR2xp5 in two clusters, whose short vertical
+  rectangle (0.054 um) took a V1 centred on its side: the enclosure reaches
+  0.009 um past the pin in x.
+* A trial that also made every 0.018 um wide rectangle one grid step
+  narrower at each side stopped at once: the router found no access point
+  on 46 pins (DRT-0073).
+* R19b dropped short rectangles where a long one is left, and also routed
+  again the 16 untouched nets that R19a's violations named (the clock leaf
+  among them left out), as a ``[reroute]`` table in the patch. It ended
+  with more violations (48), now between those nets and their own
+  neighbours, and with two M1 changes on two of them, again on a pin's
+  side. The table was taken out again; ``spare_eco.py`` still reads one.
+* R19 is R19b without the table. Its comparison passes: no instance, V0 or
+  M1 shape differs from rev A's. The layer XOR of its GDS against R16's
+  (``make LEVEL=pbr_slice B=build/revb/pbr_slice REFERENCE_GDS=build/pbr_slice/final.gds layer-xor``)
+  passes: every layer below V1 is identical, and M2 to M6 and V1 to V5
+  differ (R20's output is ``runs/reports/revb_layer_xor_slice_r20.txt``).
+
+R19 then went through rev B's views and GDS (``make LEVEL=pbr_slice
+revb-layout``) and a whole ``signoff run signoff/pbr_slice_revb.toml``. That
+run fails; what it found:
+
+* **equiv: poll_victim_reg's next state differs** from the patched RTL's
+  synthesis. The move of the alternation register's loads to the slot
+  owner took one gate (``_25253_``, an OA211x2) whose output reaches only
+  the poll victim's register, whose next state in rev B still reads the
+  alternation register. The move kept only cells that read the poll
+  victim within two levels. ``resolve_moves`` now also keeps every load
+  whose logic reaches only the registers named in ``keep_beside``
+  (``feeds_only_registers``), and R20 moves four loads in place of five.
+* **lvs, routing, parasitics: 5 nets open**, the nets of 5 of the 20
+  branches. Each bridge ran from the loaded net's free end to the tap pin's
+  centre, and where the branch's route joined the pin at its far half the
+  two did not touch. The bridge now runs across the whole pin, and the
+  splice fails where a bridge does not meet its branch's wire.
+  ``make LEVEL=pbr_slice revb-splice-fault`` runs the old bridges on the
+  routed database and must see the splice fail.
+* **routing: the router's rule check stopped on DRT-1011** (no access
+  point for ``_21939_/A1``): the instances that stood on clones lost their
+  pins' access points when the splice put the real masters back.
+  ``revb_final.tcl`` now runs ``pin_access`` first.
+* **slack: setup at SS misses by 47.7 ps** (57 of 10,426 endpoints, 1.089
+  ns in all), worst from ``g_request[0].u_request_queue.write_pointer[1]_reg``
+  to ``g_request[1].u_request_queue.head[4]_reg``. Rev A's slice has +35.2
+  ps. With five nets open the figure is not final, and the paths were not
+  read.
+* frozen (placement, base layers, pins, outline, clock tree), placement,
+  grid, design, structure, electrical, clocks, sdc, corners and the rest
+  that ran passed. The drc check had not ended when the run was read.
+
+8 R20
+====
+
+R20 is R19 with its sign-off faults mended: the move keeps every load of
+the alternation register whose logic reaches only the poll victim's
+register (four loads move, not five), each bridge runs across its whole
+tap pin and the splice checks that it meets the branch's wire, and
+``revb_final.tcl`` clears every pin's access points and runs
+``pin_access`` before it writes the views. The routing session also writes
+the untouched nets that it took up again (``rerouted_nets.txt``), and
+``finish`` checks that they got wires back. R20 ran the whole stage again
+(``make LEVEL=pbr_slice THREADS=8 build/revb/pbr_slice/eco.odb``, 17
+minutes, 872 s of them in the route), then ``make LEVEL=pbr_slice THREADS=8
+revb-layout`` and ``signoff run signoff/pbr_slice_revb.toml -j 8``. It was
+not repeated.
+
+=======================================  ===========  ===========
+Figure                                   R19          R20
+=======================================  ===========  ===========
+Loads of the alternation register moved  5            4
+Routing violations at the end (router)   35           41
+M1 changes after the splice              0            0
+Layer XOR below V1                       identical    identical
+Sign-off: equiv and rtl                  fail         pass
+Sign-off: lvs (opens)                    5 nets       0
+Sign-off: routing                        fail         pass
+Sign-off: frozen                         pass         pass
+Sign-off: setup at SS                    -47.7 ps     -38.0 ps
+Sign-off: hold (worst corner)            +5.8 ps      +5.8 ps
+Sign-off: drc                            pass         pass
+Sign-off verdict                         FAIL         FAIL: slack
+                                                      and record
+=======================================  ===========  ===========
+
+``make LEVEL=pbr_slice revb-splice-fault`` runs the splice with R19's
+bridges on R20's routed database, and the splice fails on exactly the five
+taps (``eco_tap_9``, 10, 12, 15 and 18) whose nets R19's sign-off found
+open.
+
+Every other check of R20's run passed (28), among them frozen with no
+change to placement, base layers, pins, outline or clock tree, the goals
+(no cell added, removed, resized or moved; 50 nets rerouted), equiv and
+rtl against the patched RTL, lvs, routing, bench, gatesim and mutants. The
+record check fails because ``runs/signoff.csv`` has no row for
+``pbr_slice-revb`` yet: a ``--record`` run has not been made, since the
+verdict is not a pass. Both misses now stand in ``signoff/pending``
+(``pbr_slice-revb:slack:setup/func/SS`` and ``pbr_slice-revb:record``);
+``signoff run signoff/pbr_slice_revb.toml --only slack,record`` on R20
+then reads both as open. The whole run was made before the rows, and
+ended with SIGNOFF FAIL.
+
+R20's setup miss is the rev B logic itself (``runs/reports/revb_slice_eco_r20.txt``):
+40 of 10,426 endpoints miss, by 0.661 ns in all, and the worst path runs
+from ``g_request[0].u_request_queue.write_pointer[1]_reg`` through the
+head-valid term (``_30222_``, AND4x1), three spares of the patch
+(``spare_19_AO22x1``, ``spare_19_NOR2xp33`` and the slot owner
+``spare_18_AO22x1``, 138 ps together, the slot owner at 67 ps of slew on
+4.9 fF) and the moved load ``_30215_`` into the grant's select and the
+request queue's head. In rev A that select came from the alternation
+register's output directly. The drc check's deck ran on a sample of 36 of
+the die's 144 windows, as for rev A, so the patch's area may not have been
+judged.
+
+
+9 Next step
 ===========
 
-The router must not land a V1 on any M1 pin of a net that it lays. Two
-parts of the stage can give that. Ties and the alternation register's net
-should lose only the branch to a pin that leaves them, cut from the decoded
-wire, and keep every other via. A pin that had a V1 in rev A (every spare
-input, on its tie) should stand in as a port on that V1's M2 landing, as
-the fourth trial did, but only where the port keeps the end-of-line rules
-with its neighbours, and the spare flops' D pins on M2 need their own
-handling. Only the spare outputs then need new landings. The top's patch
-waits for the slice.
+Rev B's slice now keeps devices, M1 and V0, and the open items are
+timing and the router's own violations:
+
+* Setup on the new grant path: the slot owner's spare (an AO22x1) drives
+  four loads over the branch wires, and the eligibility term reaches it
+  through two more spares. With spares only, a stronger or nearer spare of
+  each kind, a spare buffer after the slot owner, or the select's two
+  inputs computed in parallel are the options; none has been tried.
+* The router's violations at the end of its route (41 in R20) are mostly
+  shorts and end-of-line keep-outs between patch or tie nets and
+  untouched ones. Routing those untouched nets again made it worse (R19b).
+* The top's patch, the controller's XOR and rev B's hand-off views wait for
+  the slice.

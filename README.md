@@ -11,11 +11,12 @@ block, the spine and the port registers.
 ![Routed top level](runs/pictures/pbr_top_layout.png)
 
 Every level has been taken through clock trees, routing, an ECO stage,
-fill and GDS, and through a whole `signoff run` (runs R1 to R17 in
-[runs/README.rst](runs/README.rst)). The latest, R16, is `make signoff` on a
+fill and GDS, and through a whole `signoff run` (runs R1 to R16 in
+[runs/README.rst](runs/README.rst); the rev B runs R17 to R20 are in the
+same table). The latest, R16, is `make signoff` on a
 clean clone of commit a295c43, every level from the RTL in 230 minutes
 ([runs/clean_signoff.rst](runs/clean_signoff.rst)); later commits change no
-input of any flow stage. In R16 the slice and the rebind controller end with
+input of any rev A flow stage. In R16 the slice and the rebind controller end with
 SIGNOFF PASS. The top ends with SIGNOFF OPEN and is not signed off: every
 check passes but the IR drop, whose row in `signoff/pending` is a `tool:`
 item (the sign-off solver puts each partition's current at the middle of
@@ -25,11 +26,17 @@ passes. Two own checks miss (open items below). The RTL of rev A is frozen.
 Rev B is specified (specification, section 11; interface specification,
 section 11), and its RTL and testbench changes are patches in `eco/revb/`
 that make applies to a copy; the rev B testbench passes all its runs on the
-patched RTL, with mutants and coverage. Its layout is not done: the slice's
-spare ECO now keeps the wires of the nets it loads and routes only branches
-to them (R18, [runs/revb_eco.rst](runs/revb_eco.rst)), but it still ends
-with routing violations and with new V1 enclosures past the ends of M1 pins,
-so rev B is neither routed to the metal-only rule nor signed off.
+patched RTL, with mutants and coverage. The slice's spare ECO now leaves
+devices, M1 and V0 as they are: the route runs on clones of the touched
+cells whose pins are shrunk by the V1 enclosure, and the layer XOR of the
+rev B GDS against rev A's shows change only from V1 up (R19 and R20,
+[runs/revb_eco.rst](runs/revb_eco.rst)). Rev B is still not signed off.
+On R20 the slice's rev B sign-off passes every check (frozen placement,
+base layers and clock tree, no cell added, removed, resized or moved,
+equiv and rtl against the patched RTL, lvs, routing, drc) but setup at SS,
+which misses by 38.0 ps on the new grant path through three spares, and
+the record, which has no row for rev B yet. The top's rev B patch is not
+applied.
 
 ## Targets and results
 
@@ -64,7 +71,7 @@ notes say.
 | DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | R16 |
 | Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | R16 |
 | Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN, IR drop on a `tool:` row | R16 |
-| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench, mutants and coverage pass); slice ECO with branches: see R18 in [runs/revb_eco.rst](runs/revb_eco.rst); not signed off | R18 |
+| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench, mutants and coverage pass); slice: layer XOR identical below V1 ([runs/reports/revb_layer_xor_slice_r20.txt](runs/reports/revb_layer_xor_slice_r20.txt)), sign-off SIGNOFF FAIL on setup at SS (-38.0 ps, 40 endpoints) and the missing record row only, hold +5.8 ps; top not patched | R20 |
 
 ## Documents
 
@@ -120,6 +127,7 @@ level.
 | `make LEVEL=pbr_slice check-floorplan` | The placed level held to its floorplan and scan plan |
 | `make LEVEL=pbr_slice revb-layout` | Rev B of a level from rev A's routed database: spare ECO, views, GDS, and synthesis of the patched RTL (`revb-source`, `revb-synth`) |
 | `make LEVEL=pbr_slice revb-checks` | Rev B sign-off, own checks with the list of used spares, the spare check's planted miss and the layer XOR against rev A |
+| `make LEVEL=pbr_slice revb-splice-fault` | The ECO's splice run with bridges that end at the tap pin's centre, where it must fail on the branches that they miss |
 | `make LEVEL=pbr_slice revb-compare-fault` | The ECO's comparison run on the connected database before the route, where it must fail on the new nets without wires |
 | `make LEVEL=pbr_slice layer-xor REFERENCE_GDS=...` | Layer by layer XOR of two GDS files; fails on any change below V1 (`layer-xor-fault` plants one) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level under `build/handoff/`, with a manifest |
@@ -145,8 +153,13 @@ checks that miss stand there too, under keys without a colon.
   puts a hardened partition's current on one node of each of its supply pin
   shapes, at the partition's centre line, so the current runs along the
   partition's own M6 stripes to their middles, and the check reads 4.34% on
-  VDD and 3.75% on VSS against 1.75% (R15 and R16, tried again with
-  signoff 1.6d). In the partition the current enters along the stripes, and
+  VDD and 3.75% on VSS against 1.75% (R15 and R16). Tried again on
+  R16's top with signoff 1.6d as issued now, with the partitions' own
+  sign-off runs in place: the same 4.34% and 3.75% at `u_rebind`
+  ([runs/reports/top_ir_retry_r16.txt](runs/reports/top_ir_retry_r16.txt)).
+  Without those runs the check passes with 0.60%, because it then gives the
+  partitions no power at all, and says that nothing fails under the row:
+  that pass is not taken. In the partition the current enters along the stripes, and
   its own run covers that drop. The own check
   `make LEVEL=pbr_top ir-partitions` (`scripts/ir_partitions.tcl`) stands in
   for it: the same bumps, powers and resistances, with each stripe cut into
@@ -161,17 +174,24 @@ checks that miss stand there too, under keys without a colon.
   at FF is +1.5 ps; R15's worst paths were port-register inputs. A clean
   rebuild repeats them within the record check's 2%, but they were not
   raised.
-- Rev B: the slice's spare ECO (R18) keeps the wires of the 18 nets that
-  only gain loads and routes branches to free ends of them, and puts back
-  rev A's M1 enclosures that the route takes off pins. The router still
-  lands some new V1s at the ends of M1 pins, whose enclosures reach past the
-  pins, and leaves routing violations (see the record for the figures), so
-  the comparison below V1 fails. R17's new nets were never routed, since
-  that session's incremental global route gave them no guides; R18 found
-  and fixed it. Rev B's sign-off, layer XOR and hand-off have not run on a
-  rev B layout, and the top's rev B patch is planned on R16's top (every
-  signal found) but not applied. `make signoff` now builds rev B after
-  rev A, so it fails until the ECO passes.
+- Rev B: the slice's spare ECO keeps the wires of the nets that only gain
+  loads and routes branches to them (R18), and routes on clones of the
+  touched cells whose pins are shrunk by the V1's M1 enclosure, so that no
+  enclosure reaches past a real pin (R19). Its comparison below V1 and its
+  layer XOR pass: devices, M1 and V0 are rev A's. R19's sign-off found a
+  moved load that feeds only the poll victim (equiv and rtl), 5 open branch
+  nets (bridges that stopped at the tap pin's centre) and the router's rule
+  check stopped on pins without access points; R20 mends all three and
+  passes them. R20 still misses setup at SS by 38.0 ps (40 endpoints): the
+  grant's select now comes through three spares (AO22x1, NOR2xp33 and the
+  slot owner's AO22x1) where rev A read a register. The router ends with 41
+  violations of its own, which the sign-off deck's sampled windows did not
+  flag. `runs/signoff.csv` has no rev B row, since no rev B run passed;
+  both misses are rows in `signoff/pending`. The
+  top's rev B patch is planned on R16's top (every signal found) but not
+  applied, so the top's and the controller's rev B, rev B's hand-off views
+  and release 1.0 are not done. `make signoff` builds rev B after rev A,
+  so it fails until rev B passes.
 - The hand-off's SDC files source the sign-off tool's `sdc.tcl` for the
   mean clock arrival. `make handoff` wrote rev A's 33 views from R16's build
   ([runs/reports/handoff_r16.txt](runs/reports/handoff_r16.txt)); the three
