@@ -453,6 +453,9 @@ port, clock, reset or budget changes, and the controller is not changed.
 
 Rev B is made from the routed databases of rev A with rev A's spare cells
 only, and changes layers from V1 upwards, so the placement, pins, outline
-and clock tree stay those of rev A. The details are still being specified.
-The rev B views will be written from the rev B build in the same form as
-those of rev A.
+and clock tree stay those of rev A (specification, section 11). The slice's
+rev B is signed off (run R23), and its views keep rev A's pins. The top's
+rev B is not signed off: it misses setup on the UNBOUND flag's capture,
+worst from ``dec_ready[4]`` (run R23). No rev B view has been
+handed off yet; they will be written from the rev B build in the same form
+as those of rev A.

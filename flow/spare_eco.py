@@ -1220,33 +1220,74 @@ def lef_rect(layer, box, dbu):
     return f"      LAYER {layer} ;\n        RECT " + " ".join(f"{value / dbu:.4f}" for value in box) + " ;\n"
 
 
-def plan_access_clones(block, net_names, work):
+def master_box(inst, box):
+    """A block rectangle in the instance's master, by its orientation (the
+    inverse of placed_box)."""
+    master = inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    left, bottom = inst.getBBox().xMin(), inst.getBBox().yMin()
+    x0, y0, x1, y1 = box[0] - left, box[1] - bottom, box[2] - left, box[3] - bottom
+    orient = inst.getOrient()
+    if orient in ("MY", "R180"):
+        x0, x1 = width - x1, width - x0
+    if orient in ("MX", "R180"):
+        y0, y1 = height - y1, height - y0
+    return (x0, y0, x1, y1)
+
+
+def kept_landings(inst, iterm):
+    """M1 shapes of the pin's net's kept wire (the V1 enclosures on the
+    pin) that touch the pin, in the master's frame."""
+    wire = iterm.getNet().getWire()
+    if wire is None:
+        return []
+    pin_rects = [placed_box(inst, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                 for mpin in iterm.getMTerm().getMPins() for box in mpin.getGeometry()
+                 if box.getTechLayer() is not None and box.getTechLayer().getName() == "M1"]
+    found = []
+    for layer, x0, y0, x1, y1, _ in wire_shapes(wire):
+        if layer == "M1" and any(overlaps((x0, y0, x1, y1), rect) for rect in pin_rects):
+            found.append(master_box(inst, (x0, y0, x1, y1)))
+    return sorted(set(found))
+
+
+def plan_access_clones(block, net_names, work, kept_names=()):
     """Writes pin_access.lef (clone masters) and pin_access.txt
-    (instance, clone, master) for the routing session."""
+    (instance, clone, master) for the routing session. Pins on the routed
+    nets are shrunk; pins on nets that keep their wires (kept_names) are
+    shrunk too, but keep the M1 of their kept V1 landings, so that the
+    router's repair can move such a landing only onto the shrunk pin and
+    still finds the kept wire joined to the pin."""
     tech = block.getTech()
     dbu = block.getDbUnitsPerMicron()
     enclosure = via_boxes(tech, VIA_NAME, 0, 0)["M1"]
     half_x, half_y = (enclosure[2] - enclosure[0]) // 2, (enclosure[3] - enclosure[1]) // 2
     width = tech.findLayer("M1").getWidth()
-    routed = set(net_names)
-    clones, swaps, kept_whole = {}, [], []
+    routed = set(net_names) | set(kept_names)
+    kept = set(kept_names)
+    clones, swaps, kept_whole, landings = {}, [], [], {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if not master.isCore():
             continue
-        pins = sorted(iterm.getMTerm().getName() for iterm in inst.getITerms()
-                      if iterm.getNet() is not None and iterm.getNet().getName() in routed
-                      and iterm.getSigType() not in ("POWER", "GROUND"))
-        if not pins:
+        iterms = [iterm for iterm in inst.getITerms()
+                  if iterm.getNet() is not None and iterm.getNet().getName() in routed
+                  and iterm.getSigType() not in ("POWER", "GROUND")]
+        if not iterms:
             continue
-        key = (master.getName(), tuple(pins))
+        pins = sorted(iterm.getMTerm().getName() for iterm in iterms)
+        extra = tuple(sorted((iterm.getMTerm().getName(), tuple(kept_landings(inst, iterm)))
+                             for iterm in iterms if iterm.getNet().getName() in kept))
+        key = (master.getName(), tuple(pins), extra)
         if key not in clones:
             clones[key] = f"{master.getName()}_PA{len(clones)}"
         swaps.append((inst.getName(), clones[key], master.getName()))
+        landings[inst.getName()] = sum(len(boxes) for _, boxes in extra)
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', ""]
     masters = {master.getName(): master for lib in block.getDb().getLibs() for master in lib.getMasters()}
-    for (master_name, pins), clone in sorted(clones.items(), key=lambda item: item[1]):
+    for (master_name, pins, extra), clone in sorted(clones.items(), key=lambda item: item[1]):
         master = masters[master_name]
+        extra = dict(extra)
         lines += [f"MACRO {clone}", "  CLASS CORE ;", "  ORIGIN 0 0 ;",
                   f"  SIZE {master.getWidth() / dbu:.4f} BY {master.getHeight() / dbu:.4f} ;",
                   "  SYMMETRY X Y ;", f"  SITE {master.getSite().getName()} ;"]
@@ -1263,6 +1304,7 @@ def plan_access_clones(block, net_names, work):
                     if m1 and not small:
                         kept_whole.append(f"{master_name}/{mterm.getName()}")
                         small = m1
+                    small = small + [box for box in extra.get(mterm.getName(), ()) if box not in small]
                     boxes = [(layer, box) for layer, box in boxes if layer != "M1"] + [("M1", box) for box in small]
                 lines += [lef_rect(layer, box, dbu).rstrip("\n") for layer, box in boxes]
                 lines.append("    END")
@@ -1279,6 +1321,8 @@ def plan_access_clones(block, net_names, work):
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(work, f"{ACCESS_LIB}.txt"), "w") as handle:
         handle.write("".join(f"{inst} {clone} {master}\n" for inst, clone, master in swaps))
+    print(f"access    {sum(landings.values())} M1 shapes of kept wires stay on {sum(1 for n in landings.values() if n)} "
+          f"instances' pins of nets that keep their wires")
     print(f"access    {len(swaps)} instances on {len(clones)} clone masters with pins shrunk by "
           f"({half_x / dbu:.4f}, {half_y / dbu:.4f}) um" + (f"; kept whole: {' '.join(sorted(set(kept_whole)))}"
                                                            if kept_whole else ""))
@@ -1434,7 +1478,13 @@ def apply(args):
     with open(os.path.join(args.work, "route_nets.txt"), "w") as handle:
         handle.write("".join(f"{net_name}\n" for net_name in sorted(list(touched) + list(extra))))
     if args.route_later:
-        plan_access_clones(block, list(touched) + list(extra), args.work)
+        # The nets that keep their wires and get branches are cloned too:
+        # the router's repair can take up their wires near the new ones
+        # (R21's top: a V1 on _04651_'s driver moved to the pin's end), and
+        # their kept V1 landings stay on the pins (R22's top: the router
+        # found a kept wire cut from a shrunk pin, DRT-0206).
+        plan_access_clones(block, list(touched) + list(extra), args.work,
+                           kept_names=[net.getName() for net, _ in branch])
     if not args.route_later:
         for net in list(touched.values()) + list(extra.values()):
             if net.getWire() is not None:

@@ -56,6 +56,15 @@ R19    pbr_slice     rev B      ECO of R16  -47.7     -1,089    +5.8      not ru
                                                                                       router)
 R20    pbr_slice     rev B      ECO of R16  -38.0     -661      +5.8      not run    0 (41       113.5 x 113.7
                                                                                       router)
+R21    pbr_slice     rev B      ECO of R16  +36.9     0         pass      not run    0 (52       113.5 x 113.7
+                                                                                      router)
+R21    pbr_top       rev B      ECO of R16  not run   not run   not run   not run    0 (router) 366.1 x 262.4
+R22    pbr_slice     rev B      ECO of R16  pass      0         pass      not run    0 (54       113.5 x 113.7
+                                                                                      router)
+R22    pbr_top       rev B      ECO of R16  not run   not run   not run   not run    not run    366.1 x 262.4
+R23    pbr_slice     rev B      ECO of R16  +36.9     0         +5.6      not run    0 (51       113.5 x 113.7
+                                                                                      router)
+R23    pbr_top       rev B      ECO of R16  -798.0    -2,817    +7.8      not run    0          366.1 x 262.4
 =====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -80,9 +89,17 @@ with 33 violations left and failed its comparison below V1, so it has no
 sign-off figures (record ``revb_eco.rst``). R18 is the same ECO with
 branches to the nets that only gain loads, R19 with the route on clones
 whose pins are shrunk (comparison below V1 and layer XOR pass, sign-off
-fails), and R20 with R19's sign-off faults mended. R18 to R20 ran in the
-development build on R16's routed slice; R18's flow is that of a8b605c, and
-R20's that of the commit that records it (record ``revb_eco.rst``). Their
+fails), and R20 with R19's sign-off faults mended. R21 moves the slot
+owner's head-valid terms to its last gate (the slice's sign-off fails only
+on the pending row it mends) and is the first run of the top's patch,
+which fails its comparison below V1 on one M1 shape; R22 clones the pins
+of the nets that keep their wires (the slice's sign-off finds three of
+them open, and the top's route stops on DRT-0206); R23 keeps those pins'
+V1 landings (slice SIGNOFF PASS, recorded; top SIGNOFF FAIL on setup and
+slew). R18 to R23 ran in the development build on R16's routed databases;
+R18's flow is that of a8b605c, R20's that of 2cf2183, and R23's that of
+the commit that records it (record ``revb_eco.rst``); R21 and R22 ran
+with intermediate states of it that were not committed. Their
 WNS, TNS and hold are sign-off's on the rev B layout. Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
 fix), so the slice would not build as R1 did. R2's slack is the flow's own
 figure at global route. R2 was stopped in its ECO stage when the rtl check

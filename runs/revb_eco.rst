@@ -1,5 +1,5 @@
 =====================================================
-Run record: rev B ECO of the slice (R17 and R18)
+Run record: rev B ECO of the slice and the top (R17 to R23)
 =====================================================
 
 1 Run
@@ -304,19 +304,119 @@ the die's 144 windows, as for rev A, so the patch's area may not have been
 judged.
 
 
-9 Next step
-===========
+9 R21 to R23
+============
 
-Rev B's slice now keeps devices, M1 and V0, and the open items are
-timing and the router's own violations:
+R21 takes the head-valid terms out of the middle of the slot owner. Each
+take term is now formed from registers first (``grab_0`` is turn, the
+other port's yield, not blocked and credit; ``grab_1`` the same for
+port 1), and each head-valid term enters one gate before the owner: port
+0's through an inverter into the owner's AO22x1, port 1's through the
+NAND2 that makes ``take_1_n``. The logic is the same function as R20's
+(the equiv and rtl checks pass on it). The owner, the inverter and that
+NAND2 are placed first, at the spares of cluster 19 beside the moved
+loads and the pointer compare (``at_um`` in the patch); R20's owner stood
+12 um away, at cluster 28. R21's quick timing after the splice gave the
+owner's net +209.4 ps at the slow corner where R20's gave +175.4 ps, and
+its sign-off run had setup at SS pass (+36.9 ps, worst path now an SRAM
+read in rev A's logic).
 
-* Setup on the new grant path: the slot owner's spare (an AO22x1) drives
-  four loads over the branch wires, and the eligibility term reaches it
-  through two more spares. With spares only, a stronger or nearer spare of
-  each kind, a spare buffer after the slot owner, or the select's two
-  inputs computed in parallel are the options; none has been tried.
-* The router's violations at the end of its route (41 in R20) are mostly
-  shorts and end-of-line keep-outs between patch or tie nets and
-  untouched ones. Routing those untouched nets again made it worse (R19b).
-* The top's patch, the controller's XOR and rev B's hand-off views wait for
-  the slice.
+R21's top ECO (``make LEVEL=pbr_top THREADS=10 revb-layout``, first run of
+the top's patch) routed with no violation left but failed its comparison
+below V1 on one M1 shape: the router's repair took up the kept wire of
+``_04651_`` (the local-access term, with four branches, three of them
+within 0.6 um of its driver) and put its driver's V1 at the pin's end,
+11 nm past the pin. R22 cloned the pins of the nets that keep their wires
+too; the top's route then stopped on DRT-0206, a kept wire cut from a
+shrunk pin, and the slice's sign-off found three such nets open (lvs,
+routing and parasitics). R23 keeps, on those clones, the M1 of each kept
+V1 landing as part of the pin (``kept_landings``; 86 shapes on 73
+instances in the slice, 138 on 133 in the top), and gives the top's reset
+and local-access terms one spare buffer each, so that each of their nets
+gains one branch and not four. R23 ran ``make LEVEL=pbr_top THREADS=10
+revb-layout`` in the development build, which builds the slice's rev B
+first at eight threads, then ``signoff run`` on both. It was not repeated.
+
+=======================================  ===========  ===========  ===========
+Figure                                   R20 slice    R23 slice    R23 top
+=======================================  ===========  ===========  ===========
+Spares used                              21           21           61
+Branches to nets that keep their wires   20           20           44
+Instances on clones in the route         69           139          323
+Routing violations at the end (router)   41           51           0
+M1 changes after the splice              0            0            0
+Layer XOR below V1                       identical    identical    identical
+Sign-off: setup at SS                    -38.0 ps     +36.9 ps     -798.0 ps
+Sign-off: hold (worst corner)            +5.8 ps      +5.6 ps      +7.8 ps
+Sign-off verdict                         FAIL         PASS         FAIL: slack
+                                                                   and slew
+=======================================  ===========  ===========  ===========
+
+The slice's R23 sign-off (``signoff run signoff/pbr_slice_revb.toml -j 5
+--record``) ends with SIGNOFF PASS, 29 checks passing, and recorded the
+``pbr_slice-revb`` rows of ``runs/signoff.csv``; the two pending rows of
+R20 are gone. The request queues' ``head[4]`` registers, R20's worst
+endpoints, now have +54.0 ps. Excerpts are in
+``runs/reports/revb_slice_eco_r23.txt``, and the layer XORs in
+``runs/reports/revb_layer_xor_slice_r23.txt``,
+``runs/reports/revb_layer_xor_top_r23.txt`` and
+``runs/reports/revb_layer_xor_rebind_r23.txt``. The controller's rev B is
+rev A's database through a link, so its XOR compares one file with itself
+and says nothing more than that. The slice's own checks on rev B (``make
+LEVEL=pbr_slice CHECK_ROOT=build/revb SPARES_USED=build/revb/pbr_slice/spares_used.txt
+own-checks``: scan shift, the spare check with the list of the 21 used
+spares, and the physical check) pass, and ``check-spares-fault`` fails
+with the last used spare left off the list, as it must (design review,
+finding R20). The top's own and flat checks were not run on rev B. The router's 51 violations in the slice
+are its own count; the sign-off deck judged a sample of the die's windows,
+as for rev A, and passed.
+
+The top's R23 ECO (``eco/revb/pbr_top.toml``: the unbound flag, its
+lowest-host capture and clear, and the read of ``DEC_ERROR[19:16]``) takes
+61 spares, 4 of them flops, and 44 branches on 40 nets that keep their
+wires. Its route ended with no violation, and the comparison below V1 and
+the layer XOR pass. Its sign-off run (``signoff run
+signoff/pbr_top_revb.toml -j 8 --record``) passes equiv and rtl against
+the patched RTL, lvs, routing, frozen, the goals, bench, gatesim and
+mutants, and reads the IR drop of rev A (4.34% and 3.75%, the ``tool:``
+row). It fails setup and slew:
+
+* Setup misses by 798.0 ps at SS (9 of 6,690 endpoints, 2.817 ns in
+  all), 441.6 ps at TT and 230.9 ps at FF, from ``dec_ready[4]`` to the
+  host and flag registers of the flag. The input arrives at 1.025 ns
+  (0.45 ns after its reference clock pin) and the capture is due at
+  1.450 ns; the path takes 1.223 ns through eight spares
+  (``runs/reports/revb_top_eco_r23.txt``).
+* 61 pins exceed the 0.32 ns slew limit at SS, worst
+  ``spare_84_OAI21xp5/A2`` at 0.704 ns.
+
+The cause is the place of the inputs. The signal query finds hosts 4 to
+7's valid, ready and status nets only at their ports on the die's right
+edge (x = 361 um), while the patch's cells stand beside the router's
+``DEC_ERROR`` registers (x = 200 to 250 um), so each of those branches
+runs 160 to 270 um. The port buffer ``input3712`` then drives 41.8 fF at
+206 ps of slew, and the xp5 and xp33 spares drive long wires. A query for
+an existing net that carries a transfer (valid and ready, with or without
+the status bits) found none at any host. The misses and the missing
+record row are rows in ``signoff/pending``; the whole run was made before
+them and ended with SIGNOFF FAIL.
+
+
+10 Next step
+============
+
+* The top's unbound flag. Moving hosts 4 to 7's event cells beside their
+  ports, with a spare buffer on each long wire, would shorten the path's
+  first part (0.38 ns in R23 from the port to the host's event gate, most
+  of it the port buffer's long branch), but the six spares after it, each an xp5 or x1 gate with three
+  or four loads 10 to 50 um away, took 0.84 ns of the path in R23, twice
+  the 425 ps that the input's budget leaves. So spares alone are not
+  expected to close it. The way that fits is a flag that captures a
+  registered event, which gives the encoder a whole cycle and changes rev
+  B's RTL and its specification (the flag and host would load one cycle
+  after the transfer); it has not been specified or tried.
+* The router's own violations in the slice (51 in R23), which the sign-off
+  deck's sampled windows do not judge.
+* Rev B's hand-off views (``make handoff`` takes rev A's build only),
+  ``make signoff`` on a clean clone with rev B's final flow, and release
+  1.0.

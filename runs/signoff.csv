@@ -37,6 +37,25 @@ pbr_slice,setup_slack_ns,0.035183
 pbr_slice,synth_cells,22078
 pbr_slice,timed_endpoints,21142
 pbr_slice,wire_length_um,157116
+pbr_slice-revb,bench_completions_per_cycle,4.001
+pbr_slice-revb,bench_drain_lookups_per_cycle,3.966
+pbr_slice-revb,bench_latency_cycles,9
+pbr_slice-revb,bench_lookups_per_cycle,4
+pbr_slice-revb,bench_outstanding_peak,252
+pbr_slice-revb,bench_steady_from_ns,9888
+pbr_slice-revb,bench_steady_to_ns,20128
+pbr_slice-revb,cell_area_um2,3987.18
+pbr_slice-revb,core_area_um2,12410.4
+pbr_slice-revb,die_area_um2,12896.3
+pbr_slice-revb,excepted_endpoints,0
+pbr_slice-revb,exceptions,2
+pbr_slice-revb,hold_slack_ns,0.005615
+pbr_slice-revb,period_ns,1
+pbr_slice-revb,power_mw,40.7412
+pbr_slice-revb,setup_slack_ns,0.036906
+pbr_slice-revb,synth_cells,22081
+pbr_slice-revb,timed_endpoints,21146
+pbr_slice-revb,wire_length_um,157435
 pbr_top,bench_completions_per_cycle,4.001
 pbr_top,bench_drain_lookups_per_cycle,3.966
 pbr_top,bench_latency_cycles,9

@@ -92,6 +92,38 @@ inputs   = { reset = { port = "rst_n" } }
 function = "not reset"
 
 # ----------------------------------------------------------------------------
+# Slot owner's last gates, chosen first
+# ----------------------------------------------------------------------------
+# The head-valid terms arrive last (a pointer compare), so each enters the
+# owner one gate before its output, and the rest of each take term is
+# formed from registers. These three cells take the spares of the cluster
+# beside the owner's loads and the pointer compare (OA211 and OA21 cells
+# near (19.5, 32) um): run R20 took port 0's head through three spares, the
+# owner 12 um from its loads, and missed setup at the slow corner by 38 ps.
+# The spares are picked in the patch's order, so these come before the rest.
+[[cell]]
+name      = "slot_owner_n"
+at_um     = [20.44, 32.27]
+kind      = "AO22x1"
+inputs.A1 = { cell = "grab_0" }
+inputs.A2 = { cell = "head_0" }
+inputs.B1 = { signal = "turn_n" }
+inputs.B2 = { cell = "take_1_n" }
+
+[[cell]]
+name      = "head_0"
+at_um     = [19.74, 32.00]
+kind      = "INVx1"
+inputs.A  = { signal = "head_0_n" }
+
+[[cell]]
+name      = "take_1_n"
+at_um     = [19.87, 32.53]
+kind      = "NAND2xp5"
+inputs.A  = { cell = "grab_1" }
+inputs.B  = { signal = "head_1" }
+
+# ----------------------------------------------------------------------------
 # Shared terms
 # ----------------------------------------------------------------------------
 [[cell]]
@@ -129,11 +161,6 @@ name      = "stop"
 kind      = "NAND2xp5"
 inputs.A  = { signal = "reset_n" }
 inputs.B  = { signal = "commit_n" }
-
-[[cell]]
-name      = "turn"
-kind      = "INVx1"
-inputs.A  = { signal = "turn_n" }
 
 # ----------------------------------------------------------------------------
 # Yield flag of port 0, held inverted
@@ -184,6 +211,7 @@ inputs.D  = { cell = "next_1_n" }
 # ----------------------------------------------------------------------------
 # Slot owner
 # ----------------------------------------------------------------------------
+# The rest of the take terms, from registers.
 [[cell]]
 name      = "waits_0_n"
 kind      = "NAND2xp5"
@@ -191,47 +219,34 @@ inputs.A  = { cell = "yield_1" }
 inputs.B  = { signal = "blocked_0_n" }
 
 [[cell]]
-name      = "ready_0_n"
+name      = "lacks_0"
 kind      = "AO22x1"
-inputs.A1 = { signal = "credit_0_n" }
-inputs.A2 = { signal = "credit_0_n" }
-inputs.B1 = { signal = "head_0_n" }
-inputs.B2 = { signal = "head_0_n" }
+inputs.A1 = { signal = "turn_n" }
+inputs.A2 = { signal = "turn_n" }
+inputs.B1 = { signal = "credit_0_n" }
+inputs.B2 = { signal = "credit_0_n" }
 
+# turn & yield[1] & !blocked[0] & credit_ok[0]
 [[cell]]
-name      = "take_0"
+name      = "grab_0"
 kind      = "NOR2xp33"
 inputs.A  = { cell = "waits_0_n" }
-inputs.B  = { cell = "ready_0_n" }
+inputs.B  = { cell = "lacks_0" }
 
+# blocked[1] | !credit_ok[1]
 [[cell]]
-name      = "waits_1"
+name      = "lacks_1"
+kind      = "OAI21xp5"
+inputs.A1 = { signal = "blocked_1", inverted = true }
+inputs.A2 = { signal = "blocked_1", inverted = true }
+inputs.B  = { signal = "credit_1" }
+
+# yield[0] & !blocked[1] & credit_ok[1]
+[[cell]]
+name      = "grab_1"
 kind      = "NOR2xp33"
 inputs.A  = { cell = "yield_0_n" }
-inputs.B  = { signal = "blocked_1" }
-
-[[cell]]
-name      = "ready_1"
-kind      = "AO22x1"
-inputs.A1 = { signal = "credit_1" }
-inputs.A2 = { signal = "head_1" }
-inputs.B1 = { signal = "credit_1" }
-inputs.B2 = { signal = "head_1" }
-
-[[cell]]
-name      = "take_1_n"
-kind      = "OAI21xp5"
-inputs.A1 = { cell = "waits_1" }
-inputs.A2 = { cell = "waits_1" }
-inputs.B  = { cell = "ready_1" }
-
-[[cell]]
-name      = "slot_owner_n"
-kind      = "AO22x1"
-inputs.A1 = { cell = "turn" }
-inputs.A2 = { cell = "take_0" }
-inputs.B1 = { signal = "turn_n" }
-inputs.B2 = { cell = "take_1_n" }
+inputs.B  = { cell = "lacks_1" }
 
 [[move]]
 from = { pin = "QN", of = 'turn_reg' }

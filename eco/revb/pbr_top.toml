@@ -422,6 +422,25 @@ kind      = "INVx1"
 inputs.A  = { cell = "lowest_0_n" }
 
 # ----------------------------------------------------------------------------
+# Buffered taps
+# ----------------------------------------------------------------------------
+# The reset and the local-access term each reach four patch cells that lie
+# 20 to 50 um apart. Each goes through one spare buffer, so that its net
+# gains one branch and not four: run R21 put four branches on each, three
+# of the local term's within 0.6 um of its driver, and the router's repair
+# moved that driver's V1 to the pin's end (an M1 change) in R21 and cut the
+# kept wire in R22.
+[[cell]]
+name      = "run"
+kind      = "BUFx2"
+inputs.A  = { signal = "run" }
+
+[[cell]]
+name      = "local"
+kind      = "BUFx2"
+inputs.A  = { signal = "local" }
+
+# ----------------------------------------------------------------------------
 # Flag
 # ----------------------------------------------------------------------------
 [[cell]]
@@ -445,7 +464,7 @@ inputs.B  = { cell = "stays_n" }
 [[cell]]
 name      = "flag_next_n"
 kind      = "NAND2xp5"
-inputs.A  = { signal = "run" }
+inputs.A  = { cell = "run" }
 inputs.B  = { cell = "flag_set" }
 
 [[cell]]
@@ -480,7 +499,7 @@ inputs.B2 = { cell = "lowest_0" }
 [[cell]]
 name      = "host_0_next_n"
 kind      = "NAND2xp5"
-inputs.A  = { signal = "run" }
+inputs.A  = { cell = "run" }
 inputs.B  = { cell = "host_0_hold" }
 
 [[cell]]
@@ -500,7 +519,7 @@ inputs.B2 = { cell = "lowest_1" }
 [[cell]]
 name      = "host_1_next_n"
 kind      = "NAND2xp5"
-inputs.A  = { signal = "run" }
+inputs.A  = { cell = "run" }
 inputs.B  = { cell = "host_1_hold" }
 
 [[cell]]
@@ -520,7 +539,7 @@ inputs.B2 = { cell = "lowest_2" }
 [[cell]]
 name      = "host_2_next_n"
 kind      = "NAND2xp5"
-inputs.A  = { signal = "run" }
+inputs.A  = { cell = "run" }
 inputs.B  = { cell = "host_2_hold" }
 
 [[cell]]
@@ -537,7 +556,7 @@ name      = "read_16"
 kind      = "AO22x1"
 drives    = ['access_rdata\[16\]_reg/D']
 inputs.A1 = { cell = "flag" }
-inputs.A2 = { signal = "local" }
+inputs.A2 = { cell = "local" }
 inputs.B1 = { net_of = 'access_rdata\[16\]_reg/D' }
 inputs.B2 = { net_of = 'access_rdata\[16\]_reg/D' }
 
@@ -546,7 +565,7 @@ name      = "read_17"
 kind      = "AO22x1"
 drives    = ['access_rdata\[17\]_reg/D']
 inputs.A1 = { cell = "host_0" }
-inputs.A2 = { signal = "local" }
+inputs.A2 = { cell = "local" }
 inputs.B1 = { net_of = 'access_rdata\[17\]_reg/D' }
 inputs.B2 = { net_of = 'access_rdata\[17\]_reg/D' }
 
@@ -555,7 +574,7 @@ name      = "read_18"
 kind      = "AO22x1"
 drives    = ['access_rdata\[18\]_reg/D']
 inputs.A1 = { cell = "host_1" }
-inputs.A2 = { signal = "local" }
+inputs.A2 = { cell = "local" }
 inputs.B1 = { net_of = 'access_rdata\[18\]_reg/D' }
 inputs.B2 = { net_of = 'access_rdata\[18\]_reg/D' }
 
@@ -564,6 +583,6 @@ name      = "read_19"
 kind      = "AO22x1"
 drives    = ['access_rdata\[19\]_reg/D']
 inputs.A1 = { cell = "host_2" }
-inputs.A2 = { signal = "local" }
+inputs.A2 = { cell = "local" }
 inputs.B1 = { net_of = 'access_rdata\[19\]_reg/D' }
 inputs.B2 = { net_of = 'access_rdata\[19\]_reg/D' }

@@ -12,7 +12,7 @@ block, the spine and the port registers.
 
 Every level has been taken through clock trees, routing, an ECO stage,
 fill and GDS, and through a whole `signoff run` (runs R1 to R16 in
-[runs/README.rst](runs/README.rst); the rev B runs R17 to R20 are in the
+[runs/README.rst](runs/README.rst); the rev B runs R17 to R23 are in the
 same table). The latest, R16, is `make signoff` on a
 clean clone of commit a295c43, every level from the RTL in 230 minutes
 ([runs/clean_signoff.rst](runs/clean_signoff.rst)); later commits change no
@@ -26,17 +26,18 @@ passes. Two own checks miss (open items below). The RTL of rev A is frozen.
 Rev B is specified (specification, section 11; interface specification,
 section 11), and its RTL and testbench changes are patches in `eco/revb/`
 that make applies to a copy; the rev B testbench passes all its runs on the
-patched RTL, with mutants and coverage. The slice's spare ECO now leaves
-devices, M1 and V0 as they are: the route runs on clones of the touched
-cells whose pins are shrunk by the V1 enclosure, and the layer XOR of the
-rev B GDS against rev A's shows change only from V1 up (R19 and R20,
-[runs/revb_eco.rst](runs/revb_eco.rst)). Rev B is still not signed off.
-On R20 the slice's rev B sign-off passes every check (frozen placement,
-base layers and clock tree, no cell added, removed, resized or moved,
-equiv and rtl against the patched RTL, lvs, routing, drc) but setup at SS,
-which misses by 38.0 ps on the new grant path through three spares, and
-the record, which has no row for rev B yet. The top's rev B patch is not
-applied.
+patched RTL, with mutants and coverage. Rev B is a spare-cell ECO on rev
+A's routed databases that leaves devices, M1 and V0 as they are: the route
+runs on clones of the touched cells whose pins are shrunk by the V1
+enclosure, and the layer XOR of each rev B GDS against rev A's shows
+change only from V1 up (R23, [runs/revb_eco.rst](runs/revb_eco.rst)). In
+R23 the slice's rev B ends with SIGNOFF PASS (setup +36.9 ps at SS, hold
++5.6 ps, recorded in `runs/signoff.csv`). The top's rev B patch is applied
+and its logic passes equiv, rtl, lvs, frozen and the goals, but it misses
+setup by 798 ps at SS on the unbound flag's capture from `dec_ready[4]`
+and the slew limit on 61 pins, since hosts 4 to 7 are tapped at their
+ports on the die's right edge, up to 270 um from the patch; it is not
+signed off. The controller's rev B is rev A's.
 
 ## Targets and results
 
@@ -71,7 +72,7 @@ notes say.
 | DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | R16 |
 | Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | R16 |
 | Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN, IR drop on a `tool:` row | R16 |
-| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench, mutants and coverage pass); slice: layer XOR identical below V1 ([runs/reports/revb_layer_xor_slice_r20.txt](runs/reports/revb_layer_xor_slice_r20.txt)), sign-off SIGNOFF FAIL on setup at SS (-38.0 ps, 40 endpoints) and the missing record row only, hold +5.8 ps; top not patched | R20 |
+| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench, mutants and coverage pass); layer XOR identical below V1 at the slice, the top and the controller ([runs/reports/revb_layer_xor_slice_r23.txt](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r23.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); slice SIGNOFF PASS (setup +36.9 ps, hold +5.6 ps); top SIGNOFF FAIL on setup (-798.0 ps at SS, 9 endpoints) and slew (61 pins at SS) | R23 |
 
 ## Documents
 
@@ -174,29 +175,39 @@ checks that miss stand there too, under keys without a colon.
   at FF is +1.5 ps; R15's worst paths were port-register inputs. A clean
   rebuild repeats them within the record check's 2%, but they were not
   raised.
-- Rev B: the slice's spare ECO keeps the wires of the nets that only gain
-  loads and routes branches to them (R18), and routes on clones of the
-  touched cells whose pins are shrunk by the V1's M1 enclosure, so that no
-  enclosure reaches past a real pin (R19). Its comparison below V1 and its
-  layer XOR pass: devices, M1 and V0 are rev A's. R19's sign-off found a
-  moved load that feeds only the poll victim (equiv and rtl), 5 open branch
-  nets (bridges that stopped at the tap pin's centre) and the router's rule
-  check stopped on pins without access points; R20 mends all three and
-  passes them. R20 still misses setup at SS by 38.0 ps (40 endpoints): the
-  grant's select now comes through three spares (AO22x1, NOR2xp33 and the
-  slot owner's AO22x1) where rev A read a register. The router ends with 41
-  violations of its own, which the sign-off deck's sampled windows did not
-  flag. `runs/signoff.csv` has no rev B row, since no rev B run passed;
-  both misses are rows in `signoff/pending`. The
-  top's rev B patch is planned on R16's top (every signal found) but not
-  applied, so the top's and the controller's rev B, rev B's hand-off views
-  and release 1.0 are not done. `make signoff` builds rev B after rev A,
-  so it fails until rev B passes.
+- Rev B: the spare ECO keeps the wires of the nets that only gain loads
+  and routes branches to them (R18), and routes on clones of the touched
+  cells whose pins are shrunk by the V1's M1 enclosure, so that no
+  enclosure reaches past a real pin (R19). Since R23 the pins of the nets
+  that keep their wires are shrunk too but keep their kept V1 landings,
+  after the router's repair moved such a landing past a pin's end at the
+  top (R21) and, with the landings off the clones, cut three kept wires
+  in the slice and one at the top (R22). The comparison below V1 and the
+  layer XOR pass at every level. R21 moved the slot owner's head-valid
+  terms to its last gate and its last gates beside their loads, and the
+  slice's setup went from -38.0 ps (R20) to +36.9 ps. The slice's router
+  ends with 51 violations of its own, which the sign-off deck's sampled
+  windows did not flag; the top's ends with none.
+- Rev B of the top misses setup at SS by 798 ps (9 endpoints), at TT by
+  442 ps and at FF by 231 ps, all from `dec_ready[4]` to the unbound
+  flag's host and flag registers, and the slew limit on 61 pins at SS
+  (worst 0.704 ns at `spare_84_OAI21xp5`): the patch finds hosts 4 to 7's
+  valid, ready and status nets only at their ports on the die's right
+  edge, 160 to 270 um from the patch beside the router, and eight spare
+  gates lie between `dec_ready` and the flops, against 425 ps from the
+  input's budget to the capture. These misses and the top's missing record
+  row are rows in `signoff/pending`. The six spares beside the router
+  alone took 0.84 ns of the path, twice that budget, so spares alone are
+  not expected to close it, even with the ports' cells moved beside the
+  ports; a flag that captures a registered event would, but changes rev
+  B's RTL and specification, and has not been tried. Rev B's
+  hand-off views and release 1.0 are not done, and `make signoff` has not
+  been run with rev B's final flow.
 - The hand-off's SDC files source the sign-off tool's `sdc.tcl` for the
   mean clock arrival. `make handoff` wrote rev A's 33 views from R16's build
   ([runs/reports/handoff_r16.txt](runs/reports/handoff_r16.txt)); the three
   SPEF files of a level are one extraction, since ASAP7 has one set of
-  rules, and rev B has no views.
+  rules, and rev B has no views (`make handoff` takes rev A's build only).
 
 The RTL is frozen (specification, section 7.8): it is that of commit
 dd4a33a, which every run from R1 to R16 was built from, and none of their
