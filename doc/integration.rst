@@ -456,6 +456,6 @@ only, and changes layers from V1 upwards, so the placement, pins, outline
 and clock tree stay those of rev A (specification, section 11). The slice's
 rev B is signed off (run R23), and its views keep rev A's pins. The top's
 rev B is not signed off: it misses setup on the UNBOUND flag's capture,
-worst from ``dec_ready[4]`` (run R23). No rev B view has been
+worst from ``dec_ready[6]`` (run R24). No rev B view has been
 handed off yet; they will be written from the rev B build in the same form
 as those of rev A.

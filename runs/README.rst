@@ -65,6 +65,7 @@ R22    pbr_top       rev B      ECO of R16  not run   not run   not run   not ru
 R23    pbr_slice     rev B      ECO of R16  +36.9     0         +5.6      not run    0 (51       113.5 x 113.7
                                                                                       router)
 R23    pbr_top       rev B      ECO of R16  -798.0    -2,817    +7.8      not run    0          366.1 x 262.4
+R24    pbr_top       rev B      ECO of R16  -308.8    -1,080    +3.1      not run    0          366.1 x 262.4
 =====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -96,9 +97,10 @@ which fails its comparison below V1 on one M1 shape; R22 clones the pins
 of the nets that keep their wires (the slice's sign-off finds three of
 them open, and the top's route stops on DRT-0206); R23 keeps those pins'
 V1 landings (slice SIGNOFF PASS, recorded; top SIGNOFF FAIL on setup and
-slew). R18 to R23 ran in the development build on R16's routed databases;
-R18's flow is that of a8b605c, R20's that of 2cf2183, and R23's that of
-the commit that records it (record ``revb_eco.rst``); R21 and R22 ran
+slew), and R24 is R23's top with hosts 4 to 7's event cells beside their
+ports (setup and slew still miss). R18 to R24 ran in the development build on R16's routed databases;
+R18's flow is that of a8b605c, R20's that of 2cf2183, R23's that of
+439ee2c, and R24's that of the commit that records it (record ``revb_eco.rst``); R21 and R22 ran
 with intermediate states of it that were not committed. Their
 WNS, TNS and hold are sign-off's on the rev B layout. Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
 fix), so the slice would not build as R1 did. R2's slack is the flow's own

@@ -1,6 +1,6 @@
-=====================================================
-Run record: rev B ECO of the slice and the top (R17 to R23)
-=====================================================
+===========================================================
+Run record: rev B ECO of the slice and the top (R17 to R24)
+===========================================================
 
 1 Run
 =====
@@ -304,7 +304,7 @@ the die's 144 windows, as for rev A, so the patch's area may not have been
 judged.
 
 
-9 R21 to R23
+9 R21 to R24
 ============
 
 R21 takes the head-valid terms out of the middle of the slot owner. Each
@@ -337,20 +337,22 @@ gains one branch and not four. R23 ran ``make LEVEL=pbr_top THREADS=10
 revb-layout`` in the development build, which builds the slice's rev B
 first at eight threads, then ``signoff run`` on both. It was not repeated.
 
-=======================================  ===========  ===========  ===========
-Figure                                   R20 slice    R23 slice    R23 top
-=======================================  ===========  ===========  ===========
-Spares used                              21           21           61
-Branches to nets that keep their wires   20           20           44
-Instances on clones in the route         69           139          323
-Routing violations at the end (router)   41           51           0
-M1 changes after the splice              0            0            0
-Layer XOR below V1                       identical    identical    identical
-Sign-off: setup at SS                    -38.0 ps     +36.9 ps     -798.0 ps
-Sign-off: hold (worst corner)            +5.8 ps      +5.6 ps      +7.8 ps
-Sign-off verdict                         FAIL         PASS         FAIL: slack
-                                                                   and slew
-=======================================  ===========  ===========  ===========
+=======================================  ===========  ===========  ===========  ===========
+Figure                                   R20 slice    R23 slice    R23 top      R24 top
+=======================================  ===========  ===========  ===========  ===========
+Spares used                              21           21           61           65
+Branches to nets that keep their wires   20           20           44           44
+Instances on clones in the route         69           139          323          353
+Routing violations at the end (router)   41           51           0            0
+M1 changes after the splice              0            0            0            0
+Layer XOR below V1                       identical    identical    identical    identical
+Sign-off: setup at SS                    -38.0 ps     +36.9 ps     -798.0 ps    -308.8 ps
+Sign-off: setup at TT                    pass         pass         -441.6 ps    -60.1 ps
+Sign-off: slew, pins over at SS          0            0            61           3
+Sign-off: hold (worst corner)            +5.8 ps      +5.6 ps      +7.8 ps      +3.1 ps
+Sign-off verdict                         FAIL         PASS         FAIL: levels
+                                                                   and slew     (then open)
+=======================================  ===========  ===========  ===========  ===========
 
 The slice's R23 sign-off (``signoff run signoff/pbr_slice_revb.toml -j 5
 --record``) ends with SIGNOFF PASS, 29 checks passing, and recorded the
@@ -359,7 +361,7 @@ R20 are gone. The request queues' ``head[4]`` registers, R20's worst
 endpoints, now have +54.0 ps. Excerpts are in
 ``runs/reports/revb_slice_eco_r23.txt``, and the layer XORs in
 ``runs/reports/revb_layer_xor_slice_r23.txt``,
-``runs/reports/revb_layer_xor_top_r23.txt`` and
+``runs/reports/revb_layer_xor_top_r24.txt`` and
 ``runs/reports/revb_layer_xor_rebind_r23.txt``. The controller's rev B is
 rev A's database through a link, so its XOR compares one file with itself
 and says nothing more than that. The slice's own checks on rev B (``make
@@ -401,20 +403,44 @@ the status bits) found none at any host. The misses and the missing
 record row are rows in ``signoff/pending``; the whole run was made before
 them and ended with SIGNOFF FAIL.
 
+R24 is R23's top with hosts 4 to 7's event cells (the transfer NAND2, the
+status OAI21 and the event NOR2) pinned beside their ports on the right
+edge (``at_um``), each with a spare buffer (``event_4_far`` to
+``event_7_far``) that drives the long wire to the encoder. It ran ``make
+LEVEL=pbr_top THREADS=10 build/revb/pbr_top/final.gds`` on R23's slice
+views, then a whole ``signoff run signoff/pbr_top_revb.toml -j 10``, with
+R23's pending rows in place. The route ended with no violation, the
+comparison below V1 and the layer XOR pass. Setup at SS went from -798.0
+ps to -308.8 ps (5 endpoints, 1.080 ns in all), at TT from -441.6 to -60.1
+ps, and FF passes; the slew limit is missed on 3 pins at SS (worst
+``spare_88_NAND2xp5/A`` at 0.364 ns) where R23 missed it on 61
+(``runs/reports/revb_top_eco_r24.txt``). The worst path now runs from
+``dec_ready[6]`` through the port's cells in 0.22 ns, and then through
+six encoder spares in 0.51 ns. The patch's anchors are the router's
+registers and each cell's linked cells, so the pinned cells pulled the
+encoder and hosts 0 to 3's event cells to x = 287 to 359 um. Host 0's
+event cells then stand 120 um from its inputs, and the extra load on
+``dec_ready[0]``'s net takes rev A's path from ``dec_ready[0]`` to
+``g_decision[0].u_port.u_main_gate.u_icg`` to -4.4 ps (it was +6.0 ps). Hold is +3.1 ps at SS. Every other check passes but
+levels: building the top had written the slice's rev B GDS again (same
+geometry, a new file), which no run of the slice had judged. The slice's
+rev B sign-off made again on that GDS (``signoff run
+signoff/pbr_slice_revb.toml -j 14``) ends with SIGNOFF PASS, 30 checks with
+the record, and ``signoff run signoff/pbr_top_revb.toml --only levels`` then
+passes, so the top's misses are the four pending rows (ir, setup, slew and
+record); a whole run of the top after the slice's has not been made.
+
 
 10 Next step
 ============
 
-* The top's unbound flag. Moving hosts 4 to 7's event cells beside their
-  ports, with a spare buffer on each long wire, would shorten the path's
-  first part (0.38 ns in R23 from the port to the host's event gate, most
-  of it the port buffer's long branch), but the six spares after it, each an xp5 or x1 gate with three
-  or four loads 10 to 50 um away, took 0.84 ns of the path in R23, twice
-  the 425 ps that the input's budget leaves. So spares alone are not
-  expected to close it. The way that fits is a flag that captures a
-  registered event, which gives the encoder a whole cycle and changes rev
-  B's RTL and its specification (the flag and host would load one cycle
-  after the transfer); it has not been specified or tried.
+* The top's unbound flag, from R24's paths: pin hosts 0 to 3's event cells
+  beside their inputs and the encoder's cells beside the router and the
+  flag's flops (``near`` or ``at_um``), so that the relaxation no longer
+  pulls them towards hosts 4 to 7, and put a spare buffer on the encoder's
+  nets with four loads. If the encoder still does not fit, the way that
+  fits is a flag that captures a registered event, which changes rev B's
+  RTL and specification; it has not been specified or tried.
 * The router's own violations in the slice (51 in R23), which the sign-off
   deck's sampled windows do not judge.
 * Rev B's hand-off views (``make handoff`` takes rev A's build only),

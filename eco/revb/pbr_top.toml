@@ -168,6 +168,11 @@ function = "reset"
 # ----------------------------------------------------------------------------
 # Unbound transfers
 # ----------------------------------------------------------------------------
+# Hosts 4 to 7's valid, ready and status nets exist only at their ports on
+# the die's right edge, so their event cells stand there (at_um, beside the
+# nets' ends) and a spare buffer each drives the long wire to the encoder.
+# Run R23 read them beside the router over 160 to 270 um branches and
+# missed setup by 798 ps; R24 with these cells missed by 309 ps.
 [[cell]]
 name      = "taken_0_n"
 kind      = "NAND2xp5"
@@ -246,12 +251,14 @@ inputs.B  = { cell = "status_3_n" }
 
 [[cell]]
 name      = "taken_4_n"
+at_um     = [358.0, 179.5]
 kind      = "NAND2xp5"
 inputs.A  = { signal = "valid_4" }
 inputs.B  = { signal = "ready_4" }
 
 [[cell]]
 name      = "status_4_n"
+at_um     = [358.0, 179.5]
 kind      = "OAI21xp5"
 inputs.A1 = { signal = "unbound_4" }
 inputs.A2 = { signal = "unbound_4" }
@@ -259,18 +266,27 @@ inputs.B  = { signal = "not_ecc_4" }
 
 [[cell]]
 name      = "event_4"
+at_um     = [358.0, 179.5]
 kind      = "NOR2xp33"
 inputs.A  = { cell = "taken_4_n" }
 inputs.B  = { cell = "status_4_n" }
 
 [[cell]]
+name      = "event_4_far"
+at_um     = [358.0, 179.5]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_4" }
+
+[[cell]]
 name      = "taken_5_n"
+at_um     = [358.0, 181.0]
 kind      = "NAND2xp5"
 inputs.A  = { signal = "valid_5" }
 inputs.B  = { signal = "ready_5" }
 
 [[cell]]
 name      = "status_5_n"
+at_um     = [358.0, 181.0]
 kind      = "OAI21xp5"
 inputs.A1 = { signal = "unbound_5" }
 inputs.A2 = { signal = "unbound_5" }
@@ -278,18 +294,27 @@ inputs.B  = { signal = "not_ecc_5" }
 
 [[cell]]
 name      = "event_5"
+at_um     = [358.0, 181.0]
 kind      = "NOR2xp33"
 inputs.A  = { cell = "taken_5_n" }
 inputs.B  = { cell = "status_5_n" }
 
 [[cell]]
+name      = "event_5_far"
+at_um     = [358.0, 181.0]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_5" }
+
+[[cell]]
 name      = "taken_6_n"
+at_um     = [358.0, 114.0]
 kind      = "NAND2xp5"
 inputs.A  = { signal = "valid_6" }
 inputs.B  = { signal = "ready_6" }
 
 [[cell]]
 name      = "status_6_n"
+at_um     = [358.0, 114.0]
 kind      = "OAI21xp5"
 inputs.A1 = { signal = "unbound_6" }
 inputs.A2 = { signal = "unbound_6" }
@@ -297,18 +322,27 @@ inputs.B  = { signal = "not_ecc_6" }
 
 [[cell]]
 name      = "event_6"
+at_um     = [358.0, 114.0]
 kind      = "NOR2xp33"
 inputs.A  = { cell = "taken_6_n" }
 inputs.B  = { cell = "status_6_n" }
 
 [[cell]]
+name      = "event_6_far"
+at_um     = [358.0, 114.0]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_6" }
+
+[[cell]]
 name      = "taken_7_n"
+at_um     = [358.0, 60.5]
 kind      = "NAND2xp5"
 inputs.A  = { signal = "valid_7" }
 inputs.B  = { signal = "ready_7" }
 
 [[cell]]
 name      = "status_7_n"
+at_um     = [358.0, 60.5]
 kind      = "OAI21xp5"
 inputs.A1 = { signal = "unbound_7" }
 inputs.A2 = { signal = "unbound_7" }
@@ -316,9 +350,16 @@ inputs.B  = { signal = "not_ecc_7" }
 
 [[cell]]
 name      = "event_7"
+at_um     = [358.0, 60.5]
 kind      = "NOR2xp33"
 inputs.A  = { cell = "taken_7_n" }
 inputs.B  = { cell = "status_7_n" }
+
+[[cell]]
+name      = "event_7_far"
+at_um     = [358.0, 60.5]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_7" }
 
 # ----------------------------------------------------------------------------
 # Lowest host
@@ -340,16 +381,16 @@ inputs.B  = { cell = "event_3" }
 [[cell]]
 name      = "pair_2_n"
 kind      = "AOI21xp5"
-inputs.A1 = { cell = "event_4" }
-inputs.A2 = { cell = "event_4" }
-inputs.B  = { cell = "event_5" }
+inputs.A1 = { cell = "event_4_far" }
+inputs.A2 = { cell = "event_4_far" }
+inputs.B  = { cell = "event_5_far" }
 
 [[cell]]
 name      = "pair_3_n"
 kind      = "AOI21xp5"
-inputs.A1 = { cell = "event_6" }
-inputs.A2 = { cell = "event_6" }
-inputs.B  = { cell = "event_7" }
+inputs.A1 = { cell = "event_6_far" }
+inputs.A2 = { cell = "event_6_far" }
+inputs.B  = { cell = "event_7_far" }
 
 [[cell]]
 name      = "low_half"
@@ -404,9 +445,9 @@ inputs.B2 = { cell = "event_2" }
 name      = "even_high_n"
 kind      = "AO22x1"
 inputs.A1 = { cell = "pair_2" }
-inputs.A2 = { cell = "event_4" }
+inputs.A2 = { cell = "event_4_far" }
 inputs.B1 = { cell = "pair_2_n" }
-inputs.B2 = { cell = "event_6" }
+inputs.B2 = { cell = "event_6_far" }
 
 [[cell]]
 name      = "lowest_0_n"

@@ -12,7 +12,7 @@ block, the spine and the port registers.
 
 Every level has been taken through clock trees, routing, an ECO stage,
 fill and GDS, and through a whole `signoff run` (runs R1 to R16 in
-[runs/README.rst](runs/README.rst); the rev B runs R17 to R23 are in the
+[runs/README.rst](runs/README.rst); the rev B runs R17 to R24 are in the
 same table). The latest, R16, is `make signoff` on a
 clean clone of commit a295c43, every level from the RTL in 230 minutes
 ([runs/clean_signoff.rst](runs/clean_signoff.rst)); later commits change no
@@ -34,9 +34,8 @@ change only from V1 up (R23, [runs/revb_eco.rst](runs/revb_eco.rst)). In
 R23 the slice's rev B ends with SIGNOFF PASS (setup +36.9 ps at SS, hold
 +5.6 ps, recorded in `runs/signoff.csv`). The top's rev B patch is applied
 and its logic passes equiv, rtl, lvs, frozen and the goals, but it misses
-setup by 798 ps at SS on the unbound flag's capture from `dec_ready[4]`
-and the slew limit on 61 pins, since hosts 4 to 7 are tapped at their
-ports on the die's right edge, up to 270 um from the patch; it is not
+setup by 308.8 ps at SS (R24; 798.0 ps in R23) on the unbound flag's
+capture from `dec_ready[6]`, and the slew limit on 3 pins; it is not
 signed off. The controller's rev B is rev A's.
 
 ## Targets and results
@@ -72,7 +71,7 @@ notes say.
 | DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | R16 |
 | Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | R16 |
 | Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN, IR drop on a `tool:` row | R16 |
-| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench, mutants and coverage pass); layer XOR identical below V1 at the slice, the top and the controller ([runs/reports/revb_layer_xor_slice_r23.txt](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r23.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); slice SIGNOFF PASS (setup +36.9 ps, hold +5.6 ps); top SIGNOFF FAIL on setup (-798.0 ps at SS, 9 endpoints) and slew (61 pins at SS) | R23 |
+| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench, mutants and coverage pass); layer XOR identical below V1 at the slice, the top and the controller ([runs/reports/revb_layer_xor_slice_r23.txt](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r24.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); slice SIGNOFF PASS (setup +36.9 ps, hold +5.6 ps, R23); top not signed off: setup -308.8 ps at SS (5 endpoints) and -60.1 ps at TT, slew over on 3 pins at SS, both pending rows (R24) | R23, R24 |
 
 ## Documents
 
@@ -188,21 +187,32 @@ checks that miss stand there too, under keys without a colon.
   slice's setup went from -38.0 ps (R20) to +36.9 ps. The slice's router
   ends with 51 violations of its own, which the sign-off deck's sampled
   windows did not flag; the top's ends with none.
-- Rev B of the top misses setup at SS by 798 ps (9 endpoints), at TT by
-  442 ps and at FF by 231 ps, all from `dec_ready[4]` to the unbound
-  flag's host and flag registers, and the slew limit on 61 pins at SS
-  (worst 0.704 ns at `spare_84_OAI21xp5`): the patch finds hosts 4 to 7's
-  valid, ready and status nets only at their ports on the die's right
-  edge, 160 to 270 um from the patch beside the router, and eight spare
-  gates lie between `dec_ready` and the flops, against 425 ps from the
-  input's budget to the capture. These misses and the top's missing record
-  row are rows in `signoff/pending`. The six spares beside the router
-  alone took 0.84 ns of the path, twice that budget, so spares alone are
-  not expected to close it, even with the ports' cells moved beside the
-  ports; a flag that captures a registered event would, but changes rev
-  B's RTL and specification, and has not been tried. Rev B's
+- Rev B of the top misses setup at SS by 308.8 ps (5 endpoints) and at TT
+  by 60.1 ps, and the slew limit on 3 pins at SS (R24), all through the
+  unbound flag's patch, whose worst paths start at the `dec_ready` inputs.
+  R23 tapped hosts 4 to 7's
+  valid, ready and status nets at their ports on the die's right edge over
+  branches of 160 to 270 um and missed by 798.0 ps; R24 pins those hosts'
+  event cells beside their ports with a spare buffer each. On the worst
+  path the six spares of the lowest-host encoder still take 0.51 ns of the
+  425 ps that
+  the input's budget leaves, and the patch's anchors pulled the encoder and
+  hosts 0 to 3's cells towards the right edge, which also takes rev A's
+  path from `dec_ready[0]` to its port's clock gate to -4.4 ps. The misses
+  and the top's missing record row are rows in `signoff/pending`. Pinning
+  the encoder beside the router has not been tried; a flag that captures
+  a registered event would give it a whole cycle, but changes rev B's RTL
+  and specification. Rev B's
   hand-off views and release 1.0 are not done, and `make signoff` has not
   been run with rev B's final flow.
+- Building the top's rev B writes the slice's rev B GDS again, with the
+  same content, since its stamp reads the calling make's environment; the
+  top's levels check then finds a slice GDS that no run of the slice has
+  judged (R24), so the slice's rev B sign-off has to follow the top's rev B
+  build. In the same way the top's power-grid stamp reads
+  `PDN_M5_PITCH_UM` from the calling make, so a direct `make
+  LEVEL=pbr_top` in a build made by `make signoff` would redo the top from
+  its power grid. Neither is fixed.
 - The hand-off's SDC files source the sign-off tool's `sdc.tcl` for the
   mean clock arrival. `make handoff` wrote rev A's 33 views from R16's build
   ([runs/reports/handoff_r16.txt](runs/reports/handoff_r16.txt)); the three
