@@ -119,6 +119,13 @@ R20   Rev B connects spare flops and gates to logic,  Serious   The ECO writes t
       and the spare check still requires their                  The spare check treats those as logic, judges    with a used spare left off it, which must fail
       inputs to be tied and counts them toward share            share and reach on the rest, and fails on an
       and reach.                                                unlisted spare with an untied input.
+R21   Host 6 sends an UNBOUND decision with           Serious   Each host's transfer is registered in a spare    Rev B sign-off of the top, setup at SS, TT and
+      ``dec_ready`` arriving at its budget. The path            flop beside its ready net, so ``dec_ready``      FF (run R25), and the rev B bench run ``revb``
+      to the host field passes the port's hold                  passes one gate to a register. The fields read   (phases ``flag_two``, ``flag_eight``,
+      buffer, three event gates, a 100 um wire and              through the registered transfers, and an open    ``flag_clear``), whose outcomes at the pins
+      six encoder gates, 0.73 ns at SS against the              register, set when the flag is clear or being    are unchanged
+      0.42 ns left of the cycle, so rev B's top                 cleared, says whether they load the host field,
+      misses setup by 309 ps (run R24).                         so what a read returns is unchanged.
 ====  ==============================================  ========  ===============================================  ==============================================
 
 Faults found later are reviewed in the same way and added to this table.
@@ -134,3 +141,5 @@ Hatchery-PBR specification), which also noted that the flag's reset and
 load terms need spare gates beyond the 20 of the grant term, and that the
 frozen-layout comparison must keep placement and base layers rather than
 logic, since spare flops take over functions under their own names.
+R21 was found by the rev B top's sign-off runs, R23 and R24, and changes the
+flag's registers without changing its outcomes at the pins.

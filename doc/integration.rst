@@ -382,12 +382,13 @@ A chain is shifted in these steps:
 9 Hand-off views
 ================
 
-``make handoff`` writes the views of all levels of one revision
-(``REVISION``, ``revA`` by default) from the finished build. It fails and
-writes nothing when a view is missing, is older than the final database of
-its level, or is not the one that a level was finished with. For each level
-it writes the files in the following table into
-``build/handoff/REVISION/LEVEL``.
+``make handoff`` writes the views of all levels of both revisions, rev A
+from ``build`` and rev B from ``build/revb``, in which the controller is
+rev A's. A revision whose check fails gets no views, and the target then
+fails. The check fails when a view is missing, is older than the final
+database of its level, or is not the one that a level was finished with.
+For each level it writes the files in the following table into
+``build/handoff/REVISION/LEVEL`` (``revA`` or ``revB``).
 
 =========================  ===================================================
 File                       Content
@@ -455,7 +456,10 @@ Rev B is made from the routed databases of rev A with rev A's spare cells
 only, and changes layers from V1 upwards, so the placement, pins, outline
 and clock tree stay those of rev A (specification, section 11). The slice's
 rev B is signed off (run R23), and its views keep rev A's pins. The top's
-rev B is not signed off: it misses setup on the UNBOUND flag's capture,
-worst from ``dec_ready[6]`` (run R24). No rev B view has been
-handed off yet; they will be written from the rev B build in the same form
-as those of rev A.
+rev B passes every sign-off check but the IR drop, as rev A's top does
+(run R27). Its setup margin at SS is +0.5 ps, on rev A's own worst path
+from ``dec_ready[0]`` (+6.0 ps in rev A), and its hold margin +3.0 ps. Each
+host's UNBOUND transfer is registered beside its ready net, so
+``dec_ready`` takes one more gate input in rev B and the port budgets of
+section 5 are unchanged. ``make handoff`` writes rev B's views in the same
+form as rev A's, under ``build/handoff/revB``.

@@ -1023,18 +1023,40 @@ status UNBOUND, and ``DEC_ERROR[19:17]`` (UNBOUND_HOST) captures its host
 port. Section 11 of the Hatchery-PBR interface specification gives the
 field and its outcomes. The flag takes the decision's transfer at the pins
 (``dec_valid`` and ``dec_ready`` high), in the same cycle as rev A's
-NO_HIT and ECC bits of ``DEC_ERROR``, so the flag's logic taps the status
-nets where rev A's ``DEC_ERROR`` logic receives them. Among several UNBOUND
-transfers in one cycle the lowest-numbered host is captured. The host field
-loads when the flag is clear or is being cleared in that cycle (finding
-R19), so a clearing write never leaves an old host beside a new error.
+NO_HIT and ECC bits of ``DEC_ERROR``. Among several UNBOUND transfers in
+one cycle the lowest-numbered host is captured. The host field loads when
+the flag is clear or is being cleared in that cycle (finding R19), so a
+clearing write never leaves an old host beside a new error.
 
-The flag and its host field take four of the top's spare scan flops, which
-have no reset and only an inverted output, so their reset to zero and the
-load and clear terms take spare gates as well (about 60 to 70 in all). The
-longest new wire runs from the decision port registers on the east edge to
-the register logic in the north-east, about 300 um, and is timed at SS with
-spare buffers.
+``dec_ready`` arrives with 0.42 ns of the cycle left at SS, too little for
+the lowest-host encoder and the field's load term after it (finding R21).
+Each host's transfer is therefore registered first, in a spare flop beside
+that host's ready net, and the fields are read through these registers in
+the next cycle. The following table gives the registers.
+
+===============  =====  ====================================================
+Register         Bits   Next value (all but the transfers are cleared by
+                        ``rst_n``)
+===============  =====  ====================================================
+Transfers        8      UNBOUND transfer of each host in this cycle
+Open             1      The flag is clear or is being cleared
+Kept             1      The flag is set and is not being cleared
+Host             3      The host field as read in this cycle
+===============  =====  ====================================================
+
+The flag reads as Kept, or as any registered transfer while Open is set,
+and the host field reads as the lowest registered host while Open is set
+and a transfer is registered, else as the Host register. What a read
+returns is therefore what the interface specification states in every
+cycle. A transfer taken while ``rst_n`` is low is registered but masked,
+since Open is then clear.
+
+The 13 registers take spare scan flops, which have no reset and only an
+inverted output, so their reset and the load and clear terms take spare
+gates as well (74 spare cells in all). The transfers' registers of hosts
+4 to 7 stand at the east edge beside their ready nets, and the longest new
+wire, about 170 um, runs from them through the encoder to the response
+register beside the router, with a whole cycle to cross.
 
 11.3 Layout rules
 -----------------

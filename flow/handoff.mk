@@ -5,9 +5,11 @@
 # Included from the Makefile. MANIFEST.txt is written last, so a revision's
 # folder without one is incomplete.
 
+HANDOFF_REVISIONS := revA revB
 REVISION        ?= revA
 # Build folder of each revision
 BUILD_ROOT_revA := build
+BUILD_ROOT_revB := build/revb
 BUILD_ROOT      ?= $(BUILD_ROOT_$(REVISION))
 HANDOFF_ROOT    ?= build/handoff
 HANDOFF_DIR      = $(HANDOFF_ROOT)/$(REVISION)
@@ -20,7 +22,7 @@ HANDOFF_CORNERS    := slow typical fast
 HANDOFF_OPENROAD   ?= $(OPENROAD)
 HANDOFF_MAKE       := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: handoff handoff-check handoff-views
+.PHONY: handoff handoff-revision handoff-check handoff-views
 
 # ----------------------------------------------------------------------------
 # Files
@@ -86,7 +88,14 @@ handoff-check:
 # ----------------------------------------------------------------------------
 # Hand-off of every level
 # ----------------------------------------------------------------------------
-handoff: handoff-check
+# Both revisions are written, each checked on its own; one that fails its
+# check leaves the other's views in place and fails the target.
+handoff:
+	@status=0; for revision in $(HANDOFF_REVISIONS); do \
+	  $(HANDOFF_MAKE) REVISION=$$revision handoff-revision || status=1; \
+	done; exit $$status
+
+handoff-revision: handoff-check
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 
 	@set -e; for level in $(HANDOFF_LEVELS); do \

@@ -60,8 +60,11 @@ revb-compare-fault:
 	@grep '^wires' $(RB)/logs/13_5_revb_compare_fault.log
 	@echo "the comparison fails on the connected database, as it must"
 
+# Each of the two stages records the hashes of the constraints and views
+# that it was made with, as rev A's stamps do, for the hand-off's check.
 $(RB)/final.odb: $(RB)/eco.odb flow/revb_final.tcl
 	$(RB_ENV) STAGE=final $(RUN) 14_revb_final $(OPENROAD) flow/revb_final.tcl
+	sha256sum $(SDC_FUNC) $(RB_BLOCK_LIBS) | cut -c1-64 > $(RB)/.final.sha
 
 $(RB)/final.gds: $(RB)/final.odb $(RB_BLOCK_GDS)
 	$(RB_ENV) $(RUN) 15_revb_gds env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -r flow/gds.py \
@@ -69,6 +72,7 @@ $(RB)/final.gds: $(RB)/final.odb $(RB_BLOCK_GDS)
 	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(RB_BLOCK_LEFS)" \
 	  -rd gds_files="$(SC_GDS) $(RB_BLOCK_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd blocks="$(BLOCKS)"
+	$(if $(BLOCKS),sha256sum $(RB_BLOCK_GDS),true) | cut -c1-64 > $(RB)/.gds.sha
 
 $(RB)/$(LEVEL).lef: $(RB)/final.odb flow/abstract.tcl flow/view_limits.py $(SDC_FUNC)
 	$(RB_ENV) $(RUN) 16_revb_abstract_slow env VIEW_CORNER=slow $(OPENROAD) flow/abstract.tcl

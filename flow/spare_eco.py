@@ -708,6 +708,13 @@ def resolve_signals(block, patch, moved_drivers):
             for polarity in found:
                 found[polarity] = [net for net in found[polarity] if driver_of(net) is None
                                    or driver_of(net).getInst().getName() not in moved_drivers]
+        # Only the nets that a cell of the given kind drives, such as the
+        # output of an input's hold buffer
+        if entry.get("driver_master"):
+            pattern = re.compile(entry["driver_master"])
+            for polarity in found:
+                found[polarity] = [net for net in found[polarity] if driver_of(net) is not None
+                                   and pattern.fullmatch(driver_of(net).getInst().getMaster().getName())]
         signals[name] = {polarity: pick_net(nets) for polarity, nets in found.items()}
         print(f"{name:<22} {len(found['true']):>5} {len(found['inverted']):>5}  "
               + " / ".join(net.getName() if net is not None else "-" for net in signals[name].values()))

@@ -66,6 +66,9 @@ R23    pbr_slice     rev B      ECO of R16  +36.9     0         +5.6      not ru
                                                                                       router)
 R23    pbr_top       rev B      ECO of R16  -798.0    -2,817    +7.8      not run    0          366.1 x 262.4
 R24    pbr_top       rev B      ECO of R16  -308.8    -1,080    +3.1      not run    0          366.1 x 262.4
+R25    pbr_top       rev B      ECO of R16  -126.1    -350.8    -28.2     not run    not run    366.1 x 262.4
+R26    pbr_top       rev B      ECO of R16  -3.3      -3.3      +3.0      not run    not run    366.1 x 262.4
+R27    pbr_top       rev B      ECO of R16  +0.5      0         +3.0      not run    0          366.1 x 262.4
 =====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -98,9 +101,12 @@ of the nets that keep their wires (the slice's sign-off finds three of
 them open, and the top's route stops on DRT-0206); R23 keeps those pins'
 V1 landings (slice SIGNOFF PASS, recorded; top SIGNOFF FAIL on setup and
 slew), and R24 is R23's top with hosts 4 to 7's event cells beside their
-ports (setup and slew still miss). R18 to R24 ran in the development build on R16's routed databases;
+ports (setup and slew still miss). R25 to R27 register each host's UNBOUND
+transfer beside its ready net (R25 misses setup, hold and equiv, R26 setup
+by 3.3 ps on rev A's own worst path, R27 passes every check but the IR
+``tool:`` row). R18 to R27 ran in the development build on R16's routed databases;
 R18's flow is that of a8b605c, R20's that of 2cf2183, R23's that of
-439ee2c, and R24's that of the commit that records it (record ``revb_eco.rst``); R21 and R22 ran
+439ee2c, R24's that of 0c196ea, and R27's that of the commit that records it (record ``revb_eco.rst``); R21, R22, R25 and R26 ran
 with intermediate states of it that were not committed. Their
 WNS, TNS and hold are sign-off's on the rev B layout. Hold is the worst over the corners. At 2c9d202 the slice's tree stage differs (its SRAM clock
 fix), so the slice would not build as R1 did. R2's slack is the flow's own

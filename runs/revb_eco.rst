@@ -431,18 +431,95 @@ passes, so the top's misses are the four pending rows (ir, setup, slew and
 record); a whole run of the top after the slice's has not been made.
 
 
-10 Next step
+10 R25 to R27: registered transfers
+===================================
+
+R24's worst path could not fit by placement alone. ``dec_ready`` arrives
+0.45 ns after its reference clock pin, 1.03 ns at SS, and the capture is
+due at 1.45 ns. Of those 0.42 ns the port's hold buffer and input buffer
+take 0.14 ns, and the encoder and the host field's load term need six
+gate levels more. R25 therefore registers each host's UNBOUND transfer in
+a spare flop beside its ready net, so that ``dec_ready`` passes one gate
+to a register, and reads the fields through those registers in the next
+cycle (specification, section 11.2, and design review, finding R21). What
+a read returns is unchanged: the rev B testbench passes its 16 runs on the
+changed RTL, with mutants and coverage
+(``signoff run signoff/pbr_top_revb.toml --only lock,design,bench,mutants,coverage``).
+Each run below is ``make LEVEL=pbr_top THREADS=10
+build/revb/pbr_top/final.gds`` with the slice's and controller's views and
+rev A's top given as old files (``make -o``), so that the slice's rev B
+views were not made again, then ``signoff run signoff/pbr_top_revb.toml
+-j 10``.
+
+* R25 (74 spares) moved the miss to the read of the host field: setup at
+  SS -126.1 ps from hosts 4 and 5's event registers to
+  ``access_rdata[17:19]``. The encoder stood between the two sides and its
+  xp5 and xp33 gates drove 100 um wires (0.25 ns slews, 5 pins over the
+  limit). Hold missed by 28.2 ps at SS from ``dec_ready[5]`` to its event
+  register, since the port registers' clocks come from gated branches up
+  to 55 ps before the spare flops'. equiv failed on three read data
+  registers: synthesis had recoded the host field as a one-hot state
+  machine of eight registers, so no spare flop had a partner. The run was
+  stopped after these checks.
+* R26 (90 spares) forms hosts 4 to 7's half of the encoder at the east
+  edge and drives its three results across through spare buffers, takes
+  ``kept`` inverted so that the flag is one NAND2 from the load term, puts
+  two spare buffers before each event register, reads host 5's ready
+  after its port's hold buffer (``driver_master`` in the patch), and keeps
+  the host field binary in the RTL (``fsm_encoding`` = none). Slew, hold
+  and equiv passed; setup at SS missed by 3.3 ps on one endpoint, rev A's
+  own worst path from ``dec_ready[0]`` to its port's clock gate (+6.0 ps
+  in R16), which the new tap on that ready net had slowed.
+* R27 reads host 0's ready through the inverter that rev A already hangs
+  on that net, with an AO22 in place of the NAND2.
+
+The following table gives the figures of the three runs.
+
+=======================================  ===========  ===========  ===========
+Figure                                   R25 top      R26 top      R27 top
+=======================================  ===========  ===========  ===========
+Spares used (13 of them flops)           74           90           90
+Routing violations at the end (router)   0            0            0
+M1 changes after the splice              0            0            0
+Sign-off: setup at SS                    -126.1 ps    -3.3 ps      +0.5 ps
+Sign-off: setup at TT                    +133.9 ps    +134.3 ps    +136.8 ps
+Sign-off: hold (worst corner)            -28.2 ps     +3.0 ps      +3.0 ps
+Sign-off: slew, pins over at SS          5            0            0
+Sign-off: equiv                          fail         pass         pass
+=======================================  ===========  ===========  ===========
+
+R27's route ended with no violation, the comparison below V1 passes
+(0 of 41,323 M1 shapes change the mask), and the layer XOR is identical
+below V1 (``runs/reports/revb_layer_xor_top_r27.txt``). Its first whole
+sign-off run passed every check but the IR drop, the ``tool:`` row,
+which read rev A's 4.34% and 3.75% again with signoff 1.6d, and levels:
+the slice's rev B report lists the patched source tree among its inputs,
+and the top's RTL change made it stale. The slice's rev B sign-off was
+made again on the same layout, then the top's whole run with
+``--record`` (R27_FINAL). Excerpts are in
+``runs/reports/revb_top_eco_r27.txt``.
+
+The top's own checks on rev B (``make LEVEL=pbr_top THREADS=4
+CHECK_ROOT=build/revb SPARES_USED=build/revb/pbr_top/spares_used.txt
+own-checks`` and ``flat-checks``) were run on R27. Scan shift passes
+through the 5 chains (25,430 flops, with the 13 used spare flops on them),
+and so do the physical check, flat timing (setup +0.5 ps at SS, hold +1.0
+ps at FF), the four-state run of the rev B RTL and the IR check with the
+partitions spread (0.725% on VDD and 0.787% on VSS). The clock tree check
+misses as in rev A, on the controller's two SRAM clock pins at FF. The
+spare check counts the 90 used spares as logic and misses reach around
+the router, where the patch took the spares of about 20 clusters (NAND2xp5
+reaches 9,954 and BUFx2 10,338 of 13,781 logic cells within 15 um);
+``check-spares-fault`` fails with a used spare left off the list, as it
+must. Both misses are pending rows.
+
+11 Next step
 ============
 
-* The top's unbound flag, from R24's paths: pin hosts 0 to 3's event cells
-  beside their inputs and the encoder's cells beside the router and the
-  flag's flops (``near`` or ``at_um``), so that the relaxation no longer
-  pulls them towards hosts 4 to 7, and put a spare buffer on the encoder's
-  nets with four loads. If the encoder still does not fit, the way that
-  fits is a flag that captures a registered event, which changes rev B's
-  RTL and specification; it has not been specified or tried.
+* ``make signoff`` on a clean clone, which builds both revisions and
+  their checks, recorded with ``--record``, then ``signoff run
+  --release`` at every level for both revisions, for release 1.0.
 * The router's own violations in the slice (51 in R23), which the sign-off
   deck's sampled windows do not judge.
-* Rev B's hand-off views (``make handoff`` takes rev A's build only),
-  ``make signoff`` on a clean clone with rev B's final flow, and release
-  1.0.
+* The spare reach around the top's router after rev B, which a later ECO
+  would find thin.

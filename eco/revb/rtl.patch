@@ -94,52 +94,71 @@
  );
  
    localparam int PARTITIONS = SLICES + 1;
-@@ -140,6 +143,39 @@
+@@ -140,6 +143,58 @@
      end
    end
  
-+  // The host field also loads in the cycle of a clearing write, so a clear
-+  // never leaves an old host beside a new error.
-+  logic       unbound_seen_q;
-+  logic [2:0] unbound_host_q;
-+  logic       unbound_clear;
-+  logic       unbound_load;
-+  logic [2:0] unbound_first;
++  // Unbound flag
++  // The decision pins leave too little of the cycle for the lowest-host
++  // encoder, so each host's transfer is registered first. The fields read
++  // through the registered transfers, as if each transfer had set them in
++  // its own cycle: the open register says whether the transfers just taken
++  // load the host field, and the kept register holds the flag apart from
++  // them. The host field also loads in the cycle of a clearing write, so a
++  // clear never leaves an old host beside a new error.
++  logic [HOST_PORTS-1:0] unbound_set_q;
++  logic                  unbound_open_q;
++  logic                  unbound_kept_q;
++  // Kept as three binary bits, as the spare flops hold them
++  (* fsm_encoding = "none" *)
++  logic [2:0]            unbound_host_q;
++  logic                  unbound_clear;
++  logic                  unbound_load;
++  logic                  unbound_seen;
++  logic [2:0]            unbound_first;
++  logic [2:0]            unbound_host;
 +
 +  assign unbound_clear = local_launch & cap_write_q & cap_wdata_q[16];
-+  assign unbound_load  = (|unbound_set) & (~unbound_seen_q | unbound_clear);
++  assign unbound_load  = (|unbound_set_q) & unbound_open_q;
++  assign unbound_seen  = unbound_kept_q | unbound_load;
++  assign unbound_host  = unbound_load ? unbound_first : unbound_host_q;
 +
 +  // Lowest-numbered host
 +  always_comb begin
 +    unbound_first = '0;
 +    for (int h = HOST_PORTS-1; h >= 0; h--) begin
-+      if (unbound_set[h]) begin
++      if (unbound_set_q[h]) begin
 +        unbound_first = 3'(h);
 +      end
 +    end
 +  end
 +
++  // A transfer taken in reset is masked by the open register.
++  always_ff @(posedge clk) begin
++    unbound_set_q <= unbound_set;
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      unbound_seen_q <= 1'b0;
++      unbound_open_q <= 1'b0;
++      unbound_kept_q <= 1'b0;
 +      unbound_host_q <= '0;
 +    end else begin
-+      unbound_seen_q <= (unbound_seen_q & ~unbound_clear) | (|unbound_set);
-+      if (unbound_load) begin
-+        unbound_host_q <= unbound_first;
-+      end
++      unbound_open_q <= ~unbound_seen | unbound_clear;
++      unbound_kept_q <= unbound_seen & ~unbound_clear;
++      unbound_host_q <= unbound_host;
 +    end
 +  end
 +
    // --------------------------------------------------------------------------
    // Responses
    // --------------------------------------------------------------------------
-@@ -152,7 +188,7 @@
+@@ -152,7 +207,7 @@
    logic                  response_any;
  
    always_comb begin
 -    response_rdata = {{(32-2*HOST_PORTS){1'b0}}, dec_error_q & {2*HOST_PORTS{local_launch}}};
-+    response_rdata = {12'b0, {unbound_host_q, unbound_seen_q, dec_error_q} & {20{local_launch}}};
++    response_rdata = {12'b0, {unbound_host, unbound_seen, dec_error_q} & {20{local_launch}}};
      for (int p = 0; p < PARTITIONS; p++) begin
        response_rdata = response_rdata | (cfg_rdata[p*32 +: 32] & {32{cfg_done[p]}});
      end

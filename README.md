@@ -12,7 +12,7 @@ block, the spine and the port registers.
 
 Every level has been taken through clock trees, routing, an ECO stage,
 fill and GDS, and through a whole `signoff run` (runs R1 to R16 in
-[runs/README.rst](runs/README.rst); the rev B runs R17 to R24 are in the
+[runs/README.rst](runs/README.rst); the rev B runs R17 to R27 are in the
 same table). The latest, R16, is `make signoff` on a
 clean clone of commit a295c43, every level from the RTL in 230 minutes
 ([runs/clean_signoff.rst](runs/clean_signoff.rst)); later commits change no
@@ -30,13 +30,14 @@ patched RTL, with mutants and coverage. Rev B is a spare-cell ECO on rev
 A's routed databases that leaves devices, M1 and V0 as they are: the route
 runs on clones of the touched cells whose pins are shrunk by the V1
 enclosure, and the layer XOR of each rev B GDS against rev A's shows
-change only from V1 up (R23, [runs/revb_eco.rst](runs/revb_eco.rst)). In
-R23 the slice's rev B ends with SIGNOFF PASS (setup +36.9 ps at SS, hold
-+5.6 ps, recorded in `runs/signoff.csv`). The top's rev B patch is applied
-and its logic passes equiv, rtl, lvs, frozen and the goals, but it misses
-setup by 308.8 ps at SS (R24; 798.0 ps in R23) on the unbound flag's
-capture from `dec_ready[6]`, and the slew limit on 3 pins; it is not
-signed off. The controller's rev B is rev A's.
+change only from V1 up ([runs/revb_eco.rst](runs/revb_eco.rst)). The
+slice's rev B ends with SIGNOFF PASS (R23: setup +36.9 ps at SS, hold +5.6
+ps). The top's rev B registers each host's UNBOUND transfer in a spare
+flop beside its ready net and reads the flag through those registers (R27,
+design review finding R21): every check passes but the IR drop, the same
+`tool:` row as rev A's top, so it is not signed off for the same reason
+(setup +0.5 ps at SS on rev A's own worst path, hold +3.0 ps). The
+controller's rev B is rev A's.
 
 ## Targets and results
 
@@ -71,7 +72,7 @@ notes say.
 | DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | R16 |
 | Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | R16 |
 | Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN, IR drop on a `tool:` row | R16 |
-| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench, mutants and coverage pass); layer XOR identical below V1 at the slice, the top and the controller ([runs/reports/revb_layer_xor_slice_r23.txt](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r24.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); slice SIGNOFF PASS (setup +36.9 ps, hold +5.6 ps, R23); top not signed off: setup -308.8 ps at SS (5 endpoints) and -60.1 ps at TT, slew over on 3 pins at SS, both pending rows (R24) | R23, R24 |
+| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench, mutants and coverage pass); layer XOR identical below V1 at the slice, the top and the controller ([runs/reports/revb_layer_xor_slice_r23.txt](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r27.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); slice SIGNOFF PASS (setup +36.9 ps, hold +5.6 ps, R23); top: every sign-off check passes but the IR `tool:` row (setup +0.5 ps at SS, hold +3.0 ps, flat setup +0.5 ps and hold +1.0 ps, R27); the spare check's reach misses around the router after the patch took 90 spares (pending row) | R23, R27 |
 
 ## Documents
 
@@ -130,7 +131,7 @@ level.
 | `make LEVEL=pbr_slice revb-splice-fault` | The ECO's splice run with bridges that end at the tap pin's centre, where it must fail on the branches that they miss |
 | `make LEVEL=pbr_slice revb-compare-fault` | The ECO's comparison run on the connected database before the route, where it must fail on the new nets without wires |
 | `make LEVEL=pbr_slice layer-xor REFERENCE_GDS=...` | Layer by layer XOR of two GDS files; fails on any change below V1 (`layer-xor-fault` plants one) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level under `build/handoff/`, with a manifest |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level of rev A and rev B under `build/handoff/`, with a manifest for each |
 | `make model` | Both Murphi models and their planted faults |
 | `make decoder-study` | Slice cell counts against `DECODERS_PER_PORT` |
 | `python3 -m pytest tests` | Reference model tests |
@@ -187,24 +188,20 @@ checks that miss stand there too, under keys without a colon.
   slice's setup went from -38.0 ps (R20) to +36.9 ps. The slice's router
   ends with 51 violations of its own, which the sign-off deck's sampled
   windows did not flag; the top's ends with none.
-- Rev B of the top misses setup at SS by 308.8 ps (5 endpoints) and at TT
-  by 60.1 ps, and the slew limit on 3 pins at SS (R24), all through the
-  unbound flag's patch, whose worst paths start at the `dec_ready` inputs.
-  R23 tapped hosts 4 to 7's
-  valid, ready and status nets at their ports on the die's right edge over
-  branches of 160 to 270 um and missed by 798.0 ps; R24 pins those hosts'
-  event cells beside their ports with a spare buffer each. On the worst
-  path the six spares of the lowest-host encoder still take 0.51 ns of the
-  425 ps that
-  the input's budget leaves, and the patch's anchors pulled the encoder and
-  hosts 0 to 3's cells towards the right edge, which also takes rev A's
-  path from `dec_ready[0]` to its port's clock gate to -4.4 ps. The misses
-  and the top's missing record row are rows in `signoff/pending`. Pinning
-  the encoder beside the router has not been tried; a flag that captures
-  a registered event would give it a whole cycle, but changes rev B's RTL
-  and specification. Rev B's
-  hand-off views and release 1.0 are not done, and `make signoff` has not
-  been run with rev B's final flow.
+- Rev B of the top: R23 and R24 read the UNBOUND transfers at the pins and
+  missed setup by 798.0 and 308.8 ps, since `dec_ready` leaves 0.42 ns of
+  the cycle and the encoder needs more. R25 to R27 register each host's
+  transfer beside its ready net and read the fields through those
+  registers, with the same outcomes at the pins; R27's sign-off passes
+  every check but the IR `tool:` row, and its own checks pass but two: the
+  spare check, whose reach misses around the router after the patch took
+  90 spares (NAND2xp5 reaches 9,954 of 13,781 logic cells), and the clock
+  tree check's two SRAM pins of the controller, as in rev A. Both are
+  pending rows. Setup at SS is +0.5 ps on rev A's own worst path, from
+  `dec_ready[0]` to its port's clock gate, which is +6.0 ps in rev A; host
+  0 reads ready through rev A's inverter on that net, since a new tap cost
+  the path 9.3 ps (R26). `make signoff` has not been run with rev B's
+  final flow, and release 1.0 is not made.
 - Building the top's rev B writes the slice's rev B GDS again, with the
   same content, since its stamp reads the calling make's environment; the
   top's levels check then finds a slice GDS that no run of the slice has
@@ -212,12 +209,16 @@ checks that miss stand there too, under keys without a colon.
   build. In the same way the top's power-grid stamp reads
   `PDN_M5_PITCH_UM` from the calling make, so a direct `make
   LEVEL=pbr_top` in a build made by `make signoff` would redo the top from
-  its power grid. Neither is fixed.
+  its power grid. Neither is fixed. The slice's rev B report also lists
+  the patched source tree among its inputs, so a change to the top's rev
+  B RTL makes the top's levels check fail until the slice's rev B
+  sign-off is made again (R27).
 - The hand-off's SDC files source the sign-off tool's `sdc.tcl` for the
-  mean clock arrival. `make handoff` wrote rev A's 33 views from R16's build
-  ([runs/reports/handoff_r16.txt](runs/reports/handoff_r16.txt)); the three
-  SPEF files of a level are one extraction, since ASAP7 has one set of
-  rules, and rev B has no views (`make handoff` takes rev A's build only).
+  mean clock arrival. `make handoff` writes both revisions; from the
+  development build it wrote rev A's 33 views and rev B's
+  ([runs/reports/handoff_r27.txt](runs/reports/handoff_r27.txt)). The
+  three SPEF files of a level are one extraction, since ASAP7 has one set
+  of rules.
 
 The RTL is frozen (specification, section 7.8): it is that of commit
 dd4a33a, which every run from R1 to R16 was built from, and none of their
