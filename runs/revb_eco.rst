@@ -496,7 +496,12 @@ which read rev A's 4.34% and 3.75% again with signoff 1.6d, and levels:
 the slice's rev B report lists the patched source tree among its inputs,
 and the top's RTL change made it stale. The slice's rev B sign-off was
 made again on the same layout, then the top's whole run with
-``--record`` (R27_FINAL). Excerpts are in
+``--record`` (``signoff run signoff/pbr_top_revb.toml -j 8 --record``),
+which ends with SIGNOFF OPEN: 29 checks pass and only the IR drop is
+open, on its ``tool:`` row. A run of the top started while the slice's
+run was still writing its report had failed levels once more, and passed
+it under ``--only levels`` after. The ``pbr_top-revb`` rows of
+``runs/signoff.csv`` come from the OPEN run. Excerpts are in
 ``runs/reports/revb_top_eco_r27.txt``.
 
 The top's own checks on rev B (``make LEVEL=pbr_top THREADS=4

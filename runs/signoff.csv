@@ -75,3 +75,22 @@ pbr_top,setup_slack_ns,0.005978
 pbr_top,synth_cells,7452
 pbr_top,timed_endpoints,14276
 pbr_top,wire_length_um,293253
+pbr_top-revb,bench_completions_per_cycle,4.001
+pbr_top-revb,bench_drain_lookups_per_cycle,3.966
+pbr_top-revb,bench_latency_cycles,9
+pbr_top-revb,bench_lookups_per_cycle,4
+pbr_top-revb,bench_outstanding_peak,252
+pbr_top-revb,bench_steady_from_ns,9888
+pbr_top-revb,bench_steady_to_ns,20128
+pbr_top-revb,cell_area_um2,2383.25
+pbr_top-revb,core_area_um2,93387.8
+pbr_top-revb,die_area_um2,96084.5
+pbr_top-revb,excepted_endpoints,0
+pbr_top-revb,exceptions,4
+pbr_top-revb,hold_slack_ns,0.002971
+pbr_top-revb,period_ns,1
+pbr_top-revb,power_mw,245.745
+pbr_top-revb,setup_slack_ns,0.000548
+pbr_top-revb,synth_cells,7495
+pbr_top-revb,timed_endpoints,14302
+pbr_top-revb,wire_length_um,296258

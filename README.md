@@ -34,9 +34,10 @@ change only from V1 up ([runs/revb_eco.rst](runs/revb_eco.rst)). The
 slice's rev B ends with SIGNOFF PASS (R23: setup +36.9 ps at SS, hold +5.6
 ps). The top's rev B registers each host's UNBOUND transfer in a spare
 flop beside its ready net and reads the flag through those registers (R27,
-design review finding R21): every check passes but the IR drop, the same
-`tool:` row as rev A's top, so it is not signed off for the same reason
-(setup +0.5 ps at SS on rev A's own worst path, hold +3.0 ps). The
+design review finding R21) and ends with SIGNOFF OPEN: every check passes
+but the IR drop, the same `tool:` row as rev A's top, so it is not signed
+off for the same reason (setup +0.5 ps at SS on rev A's own worst path,
+hold +3.0 ps; recorded in `runs/signoff.csv`). The
 controller's rev B is rev A's.
 
 ## Targets and results
@@ -71,7 +72,7 @@ notes say.
 | Global-route overflow | none | 0 at every level | R16 |
 | DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | R16 |
 | Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | R16 |
-| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN, IR drop on a `tool:` row | R16 |
+| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN, IR drop on a `tool:` row (R16); rev B: slice SIGNOFF PASS (R23), top SIGNOFF OPEN on the same row (R27) | R16, R23, R27 |
 | Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench, mutants and coverage pass); layer XOR identical below V1 at the slice, the top and the controller ([runs/reports/revb_layer_xor_slice_r23.txt](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r27.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); slice SIGNOFF PASS (setup +36.9 ps, hold +5.6 ps, R23); top: every sign-off check passes but the IR `tool:` row (setup +0.5 ps at SS, hold +3.0 ps, flat setup +0.5 ps and hold +1.0 ps, R27); the spare check's reach misses around the router after the patch took 90 spares (pending row) | R23, R27 |
 
 ## Documents
