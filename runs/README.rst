@@ -14,62 +14,59 @@ Timing is at the SS corner (0.63 V, 100 C) with 5% late derates, 10% on
 the SRAMs' typical-only views and 30 ps of setup uncertainty, with scan
 flops and clock gates in. The runs are listed in the following table.
 
-=====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
-Run    Level         Commit     Stage       WNS (ps)  TNS (ps)  Hold      Overflow   DRC        Die (um)
-=====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
-P1     pbr_slice     bbcb549    placement   +51.3     0         not run   0          not run    112.2 x 111.8
-P2     pbr_slice     b61e79b    placement   +57.2     0         not run   0          not run    113.6 x 113.7
-P3     pbr_rebind    4cb94aa    placement   -7.5      -16.1     not run   0          not run    103.1 x 103.1
-P4     pbr_top       bbcb549    placement   +80.3     0         not run   3,884      not run    366.1 x 258.7
-P5     pbr_top       3172748    placement   +126.4    0         not run   0          not run    366.1 x 262.4
-P6     pbr_rebind    c4b2c4b    placement   +1.0      0         not run   0          not run    105.9 x 106.1
-F1     pbr_slice     c4b2c4b    placement   +57.2     0         not run   0          not run    113.6 x 113.7
-F2     pbr_rebind    c4b2c4b    placement   +1.0      0         not run   0          not run    105.9 x 106.1
-F3     pbr_top       c4b2c4b    placement   +119.0    0         not run   0          not run    366.1 x 262.4
-R1     pbr_slice     356a718    GDS         +32.8     0         +6.2      0          0 (511     113.5 x 113.7
-                                                                                      router)
-R2     pbr_rebind    45c4da4    detailed    +4.3      0         +5.1      0          0 (router) 105.9 x 106.1
-                                route
-R3     pbr_rebind    356a718    GDS         +6.7      0         +7.7      0          0          105.9 x 106.1
-R4     pbr_top       2c9d202    GDS         -13.6     -82.4     -25.1     0          0           366.1 x 262.4
-R5     pbr_slice     af9f133    GDS         +21.5     0         +8.0      0          0          113.5 x 113.7
-R6     pbr_rebind    af9f133    GDS         +7.9      0         +6.5      0          0          105.9 x 106.1
-R7     pbr_rebind    069a947    GDS         +6.0      0         +7.4      0          0          105.9 x 106.1
-R8     pbr_top       abe8242    GDS         +30.5     0         -12.6     0          0          366.1 x 262.4
-R9     pbr_top       6894103    ECO of R8   -0.8      -1.1      -1.6      0          0          366.1 x 262.4
-R10    pbr_top       5d46d5c    ECO of R8   -66.3     -136.2    pass      0          not run    366.1 x 262.4
-R11    pbr_top       6fecf11    ECO of R8   -0.8      -1.1      -1.6      0          0          366.1 x 262.4
-R12    pbr_slice     3b7d257    GDS         +23.1     0         +7.9      0          0          113.5 x 113.7
-R12    pbr_rebind    3b7d257    GDS         +5.9      0         +8.0      0          0          105.9 x 106.1
-R12    pbr_top       3b7d257    GDS         -8.0      -8.0      +1.1      0          0          366.1 x 262.4
-R13    pbr_top       f5dfcd3    GDS         +1.5      0         +5.5      0          0          366.1 x 262.4
-R14    pbr_top       3e501c3    ECO of R13  +0.8      0         +4.7      0          0          366.1 x 262.4
-R15    pbr_slice     7aa0360    GDS         +35.2     0         +5.9      0          0          113.5 x 113.7
-R15    pbr_rebind    7aa0360    GDS         +5.6      0         +7.0      0          0          105.9 x 106.1
-R15    pbr_top       7aa0360    GDS         +10.0     0         +2.0      0          0          366.1 x 262.4
-R16    pbr_slice     a295c43    GDS         +35.2     0         +5.9      0          0          113.5 x 113.7
-R16    pbr_rebind    a295c43    GDS         +5.6      0         +7.0      0          0          105.9 x 106.1
-R16    pbr_top       a295c43    GDS         +6.0      0         +7.9      0          0          366.1 x 262.4
-R17    pbr_slice     rev B      ECO of R16  not run   not run   not run   not run    33 (router) 113.5 x 113.7
-R18    pbr_slice     rev B      ECO of R16  not run   not run   not run   not run    33 (router) 113.5 x 113.7
-R19    pbr_slice     rev B      ECO of R16  -47.7     -1,089    +5.8      not run    0 (35       113.5 x 113.7
-                                                                                      router)
-R20    pbr_slice     rev B      ECO of R16  -38.0     -661      +5.8      not run    0 (41       113.5 x 113.7
-                                                                                      router)
-R21    pbr_slice     rev B      ECO of R16  +36.9     0         pass      not run    0 (52       113.5 x 113.7
-                                                                                      router)
-R21    pbr_top       rev B      ECO of R16  not run   not run   not run   not run    0 (router) 366.1 x 262.4
-R22    pbr_slice     rev B      ECO of R16  pass      0         pass      not run    0 (54       113.5 x 113.7
-                                                                                      router)
-R22    pbr_top       rev B      ECO of R16  not run   not run   not run   not run    not run    366.1 x 262.4
-R23    pbr_slice     rev B      ECO of R16  +36.9     0         +5.6      not run    0 (51       113.5 x 113.7
-                                                                                      router)
-R23    pbr_top       rev B      ECO of R16  -798.0    -2,817    +7.8      not run    0          366.1 x 262.4
-R24    pbr_top       rev B      ECO of R16  -308.8    -1,080    +3.1      not run    0          366.1 x 262.4
-R25    pbr_top       rev B      ECO of R16  -126.1    -350.8    -28.2     not run    not run    366.1 x 262.4
-R26    pbr_top       rev B      ECO of R16  -3.3      -3.3      +3.0      not run    not run    366.1 x 262.4
-R27    pbr_top       rev B      ECO of R16  +0.5      0         +3.0      not run    0          366.1 x 262.4
-=====  ============  =========  ==========  ========  ========  ========  =========  =========  ==============
+===  ==========  =======  ==============  ========  ========  =======  ========  ==============  =============
+Run  Level       Commit   Stage           WNS (ps)  TNS (ps)  Hold     Overflow  DRC             Die (um)
+===  ==========  =======  ==============  ========  ========  =======  ========  ==============  =============
+P1   pbr_slice   bbcb549  placement       +51.3     0         not run  0         not run         112.2 x 111.8
+P2   pbr_slice   b61e79b  placement       +57.2     0         not run  0         not run         113.6 x 113.7
+P3   pbr_rebind  4cb94aa  placement       -7.5      -16.1     not run  0         not run         103.1 x 103.1
+P4   pbr_top     bbcb549  placement       +80.3     0         not run  3,884     not run         366.1 x 258.7
+P5   pbr_top     3172748  placement       +126.4    0         not run  0         not run         366.1 x 262.4
+P6   pbr_rebind  c4b2c4b  placement       +1.0      0         not run  0         not run         105.9 x 106.1
+F1   pbr_slice   c4b2c4b  placement       +57.2     0         not run  0         not run         113.6 x 113.7
+F2   pbr_rebind  c4b2c4b  placement       +1.0      0         not run  0         not run         105.9 x 106.1
+F3   pbr_top     c4b2c4b  placement       +119.0    0         not run  0         not run         366.1 x 262.4
+R1   pbr_slice   356a718  GDS             +32.8     0         +6.2     0         0 (511 router)  113.5 x 113.7
+R2   pbr_rebind  45c4da4  detailed route  +4.3      0         +5.1     0         0 (router)      105.9 x 106.1
+R3   pbr_rebind  356a718  GDS             +6.7      0         +7.7     0         0               105.9 x 106.1
+R4   pbr_top     2c9d202  GDS             -13.6     -82.4     -25.1    0         0               366.1 x 262.4
+R5   pbr_slice   af9f133  GDS             +21.5     0         +8.0     0         0               113.5 x 113.7
+R6   pbr_rebind  af9f133  GDS             +7.9      0         +6.5     0         0               105.9 x 106.1
+R7   pbr_rebind  069a947  GDS             +6.0      0         +7.4     0         0               105.9 x 106.1
+R8   pbr_top     abe8242  GDS             +30.5     0         -12.6    0         0               366.1 x 262.4
+R9   pbr_top     6894103  ECO of R8       -0.8      -1.1      -1.6     0         0               366.1 x 262.4
+R10  pbr_top     5d46d5c  ECO of R8       -66.3     -136.2    pass     0         not run         366.1 x 262.4
+R11  pbr_top     6fecf11  ECO of R8       -0.8      -1.1      -1.6     0         0               366.1 x 262.4
+R12  pbr_slice   3b7d257  GDS             +23.1     0         +7.9     0         0               113.5 x 113.7
+R12  pbr_rebind  3b7d257  GDS             +5.9      0         +8.0     0         0               105.9 x 106.1
+R12  pbr_top     3b7d257  GDS             -8.0      -8.0      +1.1     0         0               366.1 x 262.4
+R13  pbr_top     f5dfcd3  GDS             +1.5      0         +5.5     0         0               366.1 x 262.4
+R14  pbr_top     3e501c3  ECO of R13      +0.8      0         +4.7     0         0               366.1 x 262.4
+R15  pbr_slice   7aa0360  GDS             +35.2     0         +5.9     0         0               113.5 x 113.7
+R15  pbr_rebind  7aa0360  GDS             +5.6      0         +7.0     0         0               105.9 x 106.1
+R15  pbr_top     7aa0360  GDS             +10.0     0         +2.0     0         0               366.1 x 262.4
+R16  pbr_slice   a295c43  GDS             +35.2     0         +5.9     0         0               113.5 x 113.7
+R16  pbr_rebind  a295c43  GDS             +5.6      0         +7.0     0         0               105.9 x 106.1
+R16  pbr_top     a295c43  GDS             +6.0      0         +7.9     0         0               366.1 x 262.4
+R17  pbr_slice   rev B    ECO of R16      not run   not run   not run  not run   33 (router)     113.5 x 113.7
+R18  pbr_slice   rev B    ECO of R16      not run   not run   not run  not run   33 (router)     113.5 x 113.7
+R19  pbr_slice   rev B    ECO of R16      -47.7     -1,089    +5.8     not run   0 (35 router)   113.5 x 113.7
+R20  pbr_slice   rev B    ECO of R16      -38.0     -661      +5.8     not run   0 (41 router)   113.5 x 113.7
+R21  pbr_slice   rev B    ECO of R16      +36.9     0         pass     not run   0 (52 router)   113.5 x 113.7
+R21  pbr_top     rev B    ECO of R16      not run   not run   not run  not run   0 (router)      366.1 x 262.4
+R22  pbr_slice   rev B    ECO of R16      pass      0         pass     not run   0 (54 router)   113.5 x 113.7
+R22  pbr_top     rev B    ECO of R16      not run   not run   not run  not run   not run         366.1 x 262.4
+R23  pbr_slice   rev B    ECO of R16      +36.9     0         +5.6     not run   0 (51 router)   113.5 x 113.7
+R23  pbr_top     rev B    ECO of R16      -798.0    -2,817    +7.8     not run   0               366.1 x 262.4
+R24  pbr_top     rev B    ECO of R16      -308.8    -1,080    +3.1     not run   0               366.1 x 262.4
+R25  pbr_top     rev B    ECO of R16      -126.1    -350.8    -28.2    not run   not run         366.1 x 262.4
+R26  pbr_top     rev B    ECO of R16      -3.3      -3.3      +3.0     not run   not run         366.1 x 262.4
+R27  pbr_top     rev B    ECO of R16      +0.5      0         +3.0     not run   0               366.1 x 262.4
+R28  pbr_slice   6a263d7  GDS             +36.4     0         +5.3     0         0               113.5 x 113.7
+R28  pbr_rebind  6a263d7  GDS             +5.6      0         +7.0     0         0               105.9 x 106.1
+R28  pbr_top     6a263d7  GDS             +17.9     0         +8.0     0         0               366.1 x 262.4
+R28  pbr_slice   rev B    ECO of R28      not run   not run   not run  0         not run         113.5 x 113.7
+===  ==========  =======  ==============  ========  ========  =======  ========  ==============  =============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
 their views. R5 to R11 are the second full pass (record ``second_pass.rst``):
@@ -104,7 +101,11 @@ slew), and R24 is R23's top with hosts 4 to 7's event cells beside their
 ports (setup and slew still miss). R25 to R27 register each host's UNBOUND
 transfer beside its ready net (R25 misses setup, hold and equiv, R26 setup
 by 3.3 ps on rev A's own worst path, R27 passes every check but the IR
-``tool:`` row). R18 to R27 ran in the development build on R16's routed databases;
+``tool:`` row). R28 is ``make signoff`` on a clean clone of 6a263d7 in 207 minutes,
+which rebuilt rev A as another layout than R16 from the slice's clock-tree
+stage on; its rev B stopped in the slice's ECO, whose comparison below V1
+found one M1 shape changed, so R28 has no rev B sign-off figures (record
+``clean_signoff.rst``). R18 to R27 ran in the development build on R16's routed databases;
 R18's flow is that of a8b605c, R20's that of 2cf2183, R23's that of
 439ee2c, R24's that of 0c196ea, and R27's that of the commit that records it (record ``revb_eco.rst``); R21, R22, R25 and R26 ran
 with intermediate states of it that were not committed. Their
@@ -119,13 +120,13 @@ router's own count. R4's hold figure is the worst over the corners (SS).
 
 The named paths of the final runs are given in the following table.
 
-=========================================  =====  ==========
-Path                                       Run    Slack (ps)
-=========================================  =====  ==========
-Decoder to interleave SRAM address         F1     +68.8
-Counter loop (add, compare, forward)       F2     +189.5
-Commit, controller to every slice          F3     +565.8
-=========================================  =====  ==========
+====================================  ===  ==========
+Path                                  Run  Slack (ps)
+====================================  ===  ==========
+Decoder to interleave SRAM address    F1   +68.8
+Counter loop (add, compare, forward)  F2   +189.5
+Commit, controller to every slice     F3   +565.8
+====================================  ===  ==========
 
 Runs F1 to F3 are ``make LEVEL=pbr_top place groute images check-floorplan``
 with ``THREADS=4``, which rebuilds the partitions' views first. The top alone
@@ -152,7 +153,8 @@ The runs that decided something have a record each:
   partition pin limits and spares near the top's logic, and the flat
   session fully annotated (R15).
 * ``clean_signoff.rst``: ``make signoff`` from a clean clone of a295c43,
-  230 minutes (R16).
+  230 minutes (R16), and of 6a263d7 with rev B, 207 minutes (R28), with
+  the release runs.
 * ``revb_eco.rst``: the first rev B ECO of the slice on R16's database, whose
   reroute changes 29 M1 via enclosures (R17).
 

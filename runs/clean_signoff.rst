@@ -1,6 +1,10 @@
-=====================================================
-Run record: make signoff from a clean clone (R16)
-=====================================================
+==============================================================
+Run record: make signoff from a clean clone (R16 and R28)
+==============================================================
+
+Sections 1 to 4 are R16, on a clean clone of a295c43. Sections 5 to 9 are
+R28, on a clean clone of 6a263d7, the first ``make signoff`` that also
+builds rev B.
 
 1 Run
 =====
@@ -86,3 +90,202 @@ in R16. In R15 the worst 20 of each were port-register inputs (``cpl_*``
 into the completion port registers, with two hold cells each) and then
 scan-shift hops. The record check shows that a clean rebuild repeats the top
 within 2% of the period, but the margins themselves were not raised.
+
+5 Run R28
+=========
+
+R28 is ``make signoff`` on a fresh clone of commit 6a263d7, with
+``build/`` a new link to an empty folder, ``CI=true`` and an empty
+``HOME``, started with ``env -i`` and only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT``, ``PYTHON_EXE`` and ``LANG`` passed on. An earlier start of the same
+target in another environment was stopped, and its last two steps ended
+in R28's first minute; after that no other run used the machine's cores
+while the partitions were built. The target's own
+timer (``build/signoff_time.txt``) gives:
+
+===========================================  ========
+Step                                         Minutes
+===========================================  ========
+Partitions built (slice 8, controller 6)     110
+Top built (10 threads)                       154
+Rev A sign-off and own checks, rev B stage   196
+``make signoff`` ends, status 1              207
+===========================================  ========
+
+The whole target took 12,451 s (207 minutes). It ended with status 1: rev
+B was not built (section 7), and the own checks that stand in
+``signoff/pending`` failed as listed there (section 8).
+
+The clone had no ``../shared`` beside it while the partitions' sign-off
+runs were made, so their lock check was not applicable. A link to the
+locked limits was put beside the clone before the top's run, whose lock
+check passes, and before every run of section 8.
+
+6 Rev A results
+===============
+
+Each level's verdict in ``make signoff``'s own ``signoff run``:
+
+============  =====================================================  ===========
+Level         Verdict                                                Setup, hold
+============  =====================================================  ===========
+pbr_slice     SIGNOFF PASS (28 passed)                               +36.4, +5.3
+pbr_rebind    SIGNOFF PASS (28 passed)                               +5.6, +7.0
+pbr_top       SIGNOFF FAIL: record failed, ir open (28 passed)       +17.9, +8.0
+============  =====================================================  ===========
+
+Setup is the worst at SS and hold the worst over the corners, in ps. The
+top's record check failed on one figure: cell area 2,318.9 um2, where R16
+recorded 2,383.2 (2.7% less, the bar is 2%). Every other main figure lies
+within 2% of R16's. The ir check is the ``tool:`` row of rev A's top: it
+was tried again in this run and reads 4.34% on VDD and 3.74% on VSS, at
+``u_rebind``, as in R15 and R16.
+
+R28 does not repeat R16. The controller's final database is identical
+(the same SHA-256). The slice's is identical up to and including its
+placed database, and differs from the clock-tree stage on: that stage's
+last detailed placement mirrored 9,035 cells, where R16's mirrored 9,034
+(``DPL-0020``). The stage was then run again alone from the same placed
+database at eight threads, once in the development environment and once
+with R28's environment (``CI=true``, empty ``HOME``, ``env -i``). Both
+runs gave R16's database, bit for bit. R28 ran the stage while the
+controller was built beside it, so the stage's result depends on
+something that only that run had, which was not found. Its effect is
+small at the slice (setup +36.4 against +35.2 ps), but the top is built
+on the slice's views and comes out as another layout: 14,476 placed
+instances against 15,102, 1,260 spares against 1,269 (140 clusters), and
+setup +17.9 against +6.0 ps.
+
+=============================  ==================  ==================
+Figure                         R16                 R28
+=============================  ==================  ==================
+Slice setup, hold (ps)         +35.2, +5.9         +36.4, +5.3
+Slice placed cells             25,246              25,256
+Controller setup, hold (ps)    +5.6, +7.0          +5.6, +7.0
+Top setup, hold (ps)           +6.0, +7.9          +17.9, +8.0
+Top placed cells               15,102              14,476
+Top cell area (um2)            2,383.2             2,318.9
+Top port skew (ps)             41.7                34.9
+Top power at TT (mW)           245.7               244.9
+Flat setup at SS (ps)          +5.6                +5.6
+Flat hold at FF (ps)           +1.5                +7.0
+Flat insertion at SS (ps)      508.0 to 589.4      392.5 to 481.9
+Flat skew at SS, FF (ps)       81.5, 55.3          89.3, 40.3
+SRAM pins in range, SS / FF    41 / 39 of 41       41 / 39 of 41
+Top spares                     1,269 (8.40%)       1,260 (8.70%)
+Top logic beyond spare reach   7 to 9              7 to 10
+Own IR drop, VDD / VSS         0.725 / 0.779%      0.736 / 0.690%
+Scan shift at the top          5 chains, 25,430    5 chains, 25,429
+Wall time                      230 min             207 min
+=============================  ==================  ==================
+
+The own checks that miss are the same as R16's: the flat clock-tree
+check's two SRAM clock pins of the controller at FF (``g_issue[3]``'s
+``rclk`` at 287.4 ps flat), and the top's spare reach (7 to 10 of 13,076
+logic cells beyond 15 um, the first ``clkbuf_0_reg_clk`` at (181.5,
+199.7) um and ``delaybuf_17_clk`` at (183.0, 184.5) um). Scan shift, the
+physical checks, flat timing, the four-state run and ``ir-partitions``
+pass at every level where they run.
+
+7 Rev B in R28
+==============
+
+``revb-layout`` stopped in the slice's ECO, at its comparison below V1:
+
+::
+
+  below V1  instances: 60438 before, 60438 after, 0 changed in master, place or orientation, 0 removed, 0 added
+  below V1  V0 shapes: 0 before, 0 after, 0 removed and 0 added, 0 of them change the V0 mask
+  below V1  M1 shapes: 82561 before, 82607 after, 33 removed and 79 added, 1 of them change the M1 mask
+            by net: added on existing nets 1
+            added M1 (34.164, 32.848, 34.182, 32.870) um on net1346, uncovered (34164, 32848, 34182, 32859)
+  FAIL  below V1: M1 mask
+
+``net1346`` is on neither the list of touched nets nor the list of nets
+that the route took up again. The router ended with 47 violations of its
+own (R23 on R16's slice: 51). On R16's slice the same patch changed no M1
+shape (R23).
+
+The databases of the stage were read afterwards, net by net. ``net1346``
+(``place1346/Y``, a BUFx5 with 41 loads) runs beside the new branch
+``eco_tap_18``, and the router's repair of a short between the two on M2
+at (35.02, 32.00) um, still in its final report, took up the part of
+``net1346`` between x = 32.5 and 35.0 um and laid it again. Its new V1
+lands on the bottom bar of ``_25164_/A2`` (an AOI22x1 that is not among
+the clones, so its pin is not shrunk), whose M1 enclosure reaches 11 nm
+below the pin. The shape is already in the routed database, before the
+splice. In R16's rev A the same net has its V1 at that very place, as rev
+A's own shape, which is why R23 saw no change there. In R28 six nets
+outside both lists changed wires; three more got a new V1 on an unshrunk
+pin that stays inside the pin. The router keeps an untouched net's wires
+only in its first passes and may take any wire that is not FIXED up
+later, so R23's M1 result was not something the stage guarantees. A
+change that writes every wire outside the routed and kept nets as FIXED
+for the route, and checks in the splice that each comes back as rev A's,
+was tried once on R28's slice, in a scratch copy of the build at four
+threads, and is not in the flow. The route ended with R28's 47 violations
+and the same report, no untouched net changed, and the comparison found no
+M1 shape that changes the mask; but it failed on ``net2045``, the net that
+the route's retry on DRT-1231 takes up and routes again, which came out
+with no wire. It had gone FIXED for the first route, and the router's
+source, read but not tested here, marks such a net fixed for the rest of
+the session, so the retry's route leaves it out. The nets of that retry
+have to stay ROUTED. The change was not tried on R16's slice. The ECO scripts find their cells and spares by query, so they
+ran on R28's layout unchanged, but the route's outcome at the M1 level
+follows the layout. The comparison did what it is there for and stopped
+the build, so no rev B GDS, view or netlist was written, and the rev B
+levels of ``revb-checks`` all fail for want of their files: their
+sign-off runs end with SIGNOFF FAIL, passing only lock, design, bench,
+coverage and mutants, which need no layout. Rev B's only figures are
+therefore R23's and R27's, on R16's databases.
+
+8 Record and release runs
+=========================
+
+After ``make signoff``, each rev A level of R28's build had a
+``signoff run --record`` of its own (``-j 3`` for the partitions, ``-j 5``
+for the top), which wrote its figures to ``runs/signoff.csv``, and then a
+``signoff run --release``: a release compares figures with the record,
+and ``signoff`` refuses both flags in one run. Rev B was not built in
+R28, so its release runs were made in the development build on R23's
+slice and R27's top, whose rows the record already holds.
+
+==============  ======  ================================  ============================================================
+Configuration   Layout  ``--record`` run                  ``--release`` run
+==============  ======  ================================  ============================================================
+pbr_slice       R28     SIGNOFF PASS, 28 passed           SIGNOFF PASS, 29 passed
+pbr_rebind      R28     SIGNOFF PASS, 28 passed           SIGNOFF PASS, 29 passed
+pbr_top         R28     SIGNOFF OPEN, 28 passed, ir open  SIGNOFF FAIL, 29 passed; failed: ir, the open ``tool:`` row, which a release does not allow
+pbr_slice_revb  R23     R23's                             SIGNOFF PASS, 30 passed
+pbr_top_revb    R27     R27's                             SIGNOFF FAIL, 30 passed; failed: ir, the same open ``tool:`` row
+==============  ======  ================================  ============================================================
+
+The ``--record`` runs count 28 checks, since the record check itself is
+not judged in them. In every release run the lock and record checks pass;
+at the top the only check that fails is ir, whose open ``tool:`` row a
+release does not allow. A first release run of rev B's top, with its
+``--out`` under ``build/release/``, found no run of the rev B slice beside
+its folder and took rev A's slice report, so it failed levels, and the
+record check on power, which then left out the slices' power (82.8
+against 245.7 mW). It was made again with ``--out
+build/release-revb/pbr_top`` and the rev B slice's release report beside
+it, which is the run in the table. Excerpts are in
+``runs/reports/release_runs_r28.txt``.
+
+9 What stays open
+=================
+
+* Rev B from a clean checkout: ``make signoff`` does not yet build rev B,
+  because a rebuild of rev A is not R16 and the slice ECO's route then
+  changes one M1 shape. The ECO's route must leave every untouched net's
+  wires as they are on any rev A layout (section 7), and the rebuild
+  should repeat R16.
+* The rebuild's variation: one clock-tree stage run of the slice gave
+  another database from the same input, and its cause was not found.
+* The top's record check fails on R28's build against R16's record, by
+  the cell area alone. R28's figures were written with ``--record`` for
+  the three rev A levels (section 8); R16's top, on which rev B's R27
+  stands, now lies 2.7% above that record in cell area.
+* The pending rows of rev A (the controller's two SRAM clock pins, the
+  top's spare reach, the IR ``tool:`` row) stand as before, with R28's
+  figures beside R16's.

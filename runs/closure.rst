@@ -1,6 +1,6 @@
-==================================================
+=======================================================
 Run record: SRAM clocks, partition pins and flat timing
-==================================================
+=======================================================
 
 1 Run
 =====

@@ -178,16 +178,16 @@ Three runs of the stage were made in the development build on R16's
 routed slice (``make LEVEL=pbr_slice THREADS=8 build/revb/pbr_slice/eco.odb``),
 and one trial stopped before routing:
 
-==========================================  ===========  ===========  ===========
-Figure                                      R19a         R19b         R19
-==========================================  ===========  ===========  ===========
-Instances on clones                         69           234          69
-Untouched nets routed again                 1 (DRT-1231) 17           1 (DRT-1231)
-Routing violations at the end (router)      35           48           35
-M1 changes after the splice                 2            2            0
-Rev A M1 enclosures put back as patches     35           62           35
-Instances or V0 changed                     0            0            0
-==========================================  ===========  ===========  ===========
+=======================================  ============  ====  ============
+Figure                                   R19a          R19b  R19
+=======================================  ============  ====  ============
+Instances on clones                      69            234   69
+Untouched nets routed again              1 (DRT-1231)  17    1 (DRT-1231)
+Routing violations at the end (router)   35            48    35
+M1 changes after the splice              2             2     0
+Rev A M1 enclosures put back as patches  35            62    35
+Instances or V0 changed                  0             0     0
+=======================================  ============  ====  ============
 
 * R19a shrank the pins' ends only. Its two M1 changes are on two tie nets,
   on the A pin of a spare XOR2xp5 in two clusters, whose short vertical
@@ -241,7 +241,7 @@ run fails; what it found:
   that ran passed. The drc check had not ended when the run was read.
 
 8 R20
-====
+=====
 
 R20 is R19 with its sign-off faults mended: the move keeps every load of
 the alternation register whose logic reaches only the poll victim's
@@ -337,22 +337,21 @@ gains one branch and not four. R23 ran ``make LEVEL=pbr_top THREADS=10
 revb-layout`` in the development build, which builds the slice's rev B
 first at eight threads, then ``signoff run`` on both. It was not repeated.
 
-=======================================  ===========  ===========  ===========  ===========
-Figure                                   R20 slice    R23 slice    R23 top      R24 top
-=======================================  ===========  ===========  ===========  ===========
-Spares used                              21           21           61           65
-Branches to nets that keep their wires   20           20           44           44
-Instances on clones in the route         69           139          323          353
-Routing violations at the end (router)   41           51           0            0
-M1 changes after the splice              0            0            0            0
-Layer XOR below V1                       identical    identical    identical    identical
-Sign-off: setup at SS                    -38.0 ps     +36.9 ps     -798.0 ps    -308.8 ps
-Sign-off: setup at TT                    pass         pass         -441.6 ps    -60.1 ps
-Sign-off: slew, pins over at SS          0            0            61           3
-Sign-off: hold (worst corner)            +5.8 ps      +5.6 ps      +7.8 ps      +3.1 ps
-Sign-off verdict                         FAIL         PASS         FAIL: levels
-                                                                   and slew     (then open)
-=======================================  ===========  ===========  ===========  ===========
+======================================  =========  =========  =====================  ===========
+Figure                                  R20 slice  R23 slice  R23 top                R24 top
+======================================  =========  =========  =====================  ===========
+Spares used                             21         21         61                     65
+Branches to nets that keep their wires  20         20         44                     44
+Instances on clones in the route        69         139        323                    353
+Routing violations at the end (router)  41         51         0                      0
+M1 changes after the splice             0          0          0                      0
+Layer XOR below V1                      identical  identical  identical              identical
+Sign-off: setup at SS                   -38.0 ps   +36.9 ps   -798.0 ps              -308.8 ps
+Sign-off: setup at TT                   pass       pass       -441.6 ps              -60.1 ps
+Sign-off: slew, pins over at SS         0          0          61                     3
+Sign-off: hold (worst corner)           +5.8 ps    +5.6 ps    +7.8 ps                +3.1 ps
+Sign-off verdict                        FAIL       PASS       FAIL: levels and slew  (then open)
+======================================  =========  =========  =====================  ===========
 
 The slice's R23 sign-off (``signoff run signoff/pbr_slice_revb.toml -j 5
 --record``) ends with SIGNOFF PASS, 29 checks passing, and recorded the
@@ -521,9 +520,14 @@ must. Both misses are pending rows.
 11 Next step
 ============
 
-* ``make signoff`` on a clean clone, which builds both revisions and
-  their checks, recorded with ``--record``, then ``signoff run
-  --release`` at every level for both revisions, for release 1.0.
+* ``make signoff`` on a clean clone (R28, record ``clean_signoff.rst``)
+  rebuilt rev A as another layout than R16, and the slice's ECO on it
+  stopped at the comparison below V1: the router's repair took up part of
+  an untouched net and landed a new V1 whose M1 enclosure reaches past an
+  unshrunk pin. The route has to hold every wire outside the routed and
+  kept nets fixed, and the splice has to check that each comes back as
+  rev A's; then rev B has to be made again on R16's databases and on a
+  clean rebuild, with its sign-off, for release 1.0.
 * The router's own violations in the slice (51 in R23), which the sign-off
   deck's sampled windows do not judge.
 * The spare reach around the top's router after rev B, which a later ECO

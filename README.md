@@ -10,18 +10,36 @@ block, the spine and the port registers.
 
 ![Routed top level](runs/pictures/pbr_top_layout.png)
 
+The picture is rev A's routed top (R16), drawn from its GDS by `make
+LEVEL=pbr_top layout-image`: the four slices in the corners, each with its
+SRAMs (dark) along its outer edge, the rebind controller at the bottom
+centre with its own SRAMs, and the top's register block, spine and port
+registers in the channels between them. The die is 366.1 x 262.4 um.
+
 Every level has been taken through clock trees, routing, an ECO stage,
 fill and GDS, and through a whole `signoff run` (runs R1 to R16 in
-[runs/README.rst](runs/README.rst); the rev B runs R17 to R27 are in the
-same table). The latest, R16, is `make signoff` on a
-clean clone of commit a295c43, every level from the RTL in 230 minutes
-([runs/clean_signoff.rst](runs/clean_signoff.rst)); later commits change no
-input of any rev A flow stage. In R16 the slice and the rebind controller end with
-SIGNOFF PASS. The top ends with SIGNOFF OPEN and is not signed off: every
-check passes but the IR drop, whose row in `signoff/pending` is a `tool:`
-item (the sign-off solver puts each partition's current at the middle of
-its supply stripes); the project's own IR check stands in for it and
-passes. Two own checks miss (open items below). The RTL of rev A is frozen.
+[runs/README.rst](runs/README.rst); the rev B runs R17 to R27 and R28 are
+in the same table). R16 is `make signoff` on a clean clone of commit
+a295c43, every level from the RTL in 230 minutes
+([runs/clean_signoff.rst](runs/clean_signoff.rst)); it is rev A, whose
+routed databases rev B is built on. In R16 the slice and the rebind
+controller end with SIGNOFF PASS. The top ends with SIGNOFF OPEN and is
+not signed off: every check passes but the IR drop, whose row in
+`signoff/pending` is a `tool:` item (the sign-off solver puts each
+partition's current at the middle of its supply stripes); the project's
+own IR check stands in for it and passes. Two own checks miss (open items
+below). The RTL of rev A is frozen.
+
+R28 is `make signoff` on a clean clone of 6a263d7, which builds both
+revisions, in 207 minutes (same record). It did not repeat R16: one run of
+the slice's clock-tree stage mirrored one cell more than R16's, though the
+stage run again alone from the same input gives R16's database, and the
+top built on those views is another layout (setup +17.9 ps, 4% fewer
+cells). Its slice and controller end with SIGNOFF PASS, and its top with
+SIGNOFF FAIL on the record check alone (cell area 2.7% under R16's
+record) besides the open IR row. Rev B was not built in R28: the slice's
+ECO on that layout changed one M1 shape, and its comparison below V1
+stopped the build.
 
 Rev B is specified (specification, section 11; interface specification,
 section 11), and its RTL and testbench changes are patches in `eco/revb/`
@@ -40,40 +58,73 @@ off for the same reason (setup +0.5 ps at SS on rev A's own worst path,
 hold +3.0 ps; recorded in `runs/signoff.csv`). The
 controller's rev B is rev A's.
 
+## Release 1.0
+
+Release 1.0 is not made. Its candidate is commit 6a263d7, on which R28 ran
+`make signoff` from a clean clone; it did not build rev B (above), and the
+top is not signed off at either revision because of the IR `tool:` row.
+`signoff run --release` was run at every level of both revisions, each in
+a run of its own after the `--record` runs: rev A's on R28's build, rev B's
+on R23's and R27's layouts in the development build, since R28 has none.
+What each run says:
+
+| Level | Layout | `signoff run --release` |
+|---|---|---|
+| `pbr_slice` | R28 | SIGNOFF PASS, 29 checks passed |
+| `pbr_rebind` | R28 | SIGNOFF PASS, 29 checks passed |
+| `pbr_top` | R28 | SIGNOFF FAIL, 29 passed; failed: ir, the open `tool:` row, which a release does not allow |
+| `pbr_slice_revb` | R23 | SIGNOFF PASS, 30 checks passed |
+| `pbr_top_revb` | R27 | SIGNOFF FAIL, 30 passed; failed: ir, the same open `tool:` row |
+
+The figures and verdicts of these runs are in
+[runs/clean_signoff.rst](runs/clean_signoff.rst), section 8, with excerpts
+in [runs/reports/release_runs_r28.txt](runs/reports/release_runs_r28.txt).
+Closed: the partitions' sign-off at both revisions, the rev B
+specification and patches, the ECO scripts on R16's databases, the layer
+XOR and the hand-off views. Open:
+the IR `tool:` row at the top (both revisions), rev B from a clean
+checkout, and the own checks listed under open items.
+
 ## Targets and results
 
-The table below gives each target of the specification against the latest
-measured figure. R runs are the routed runs of the run table, at the commit
-named there; sign-off figures come from `signoff run` on them, and own
-figures from `make own-checks` and `make LEVEL=pbr_top flat-checks`. Figures
-that rest on the SRAMs' typical-only views are estimates, as the sign-off
-notes say.
+The table below gives each target of the specification against the
+measured figures of rev A and rev B. Rev A is R16, `make signoff` on a
+clean clone of a295c43, whose routed databases rev B is built on; R28,
+`make signoff` on a clean clone of 6a263d7, rebuilt rev A as another
+layout (section "Release 1.0" below) and its figures are given where they
+differ in kind. Rev B's slice is R23 (flow of 439ee2c) and its top R27
+(flow of 911d981), both ECOs of R16's databases in the development build;
+the controller's rev B is rev A's database. Sign-off figures come from
+`signoff run`, own figures from `make own-checks` and `make
+LEVEL=pbr_top flat-checks`. Figures that rest on the SRAMs' typical-only
+views are estimates, as the sign-off notes say.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Rev A (R16, a295c43) | Rev B (R23, 439ee2c; R27, 911d981) |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.6 ps controller, +6.0 ps top; flat +5.6 ps | R16 |
-| Hold, 8 ps uncertainty, every corner | met | hold slack +5.9 ps slice, +7.0 ps controller, +7.9 ps top; flat +1.5 ps at FF | R16 |
-| Throughput | 4 lookups per cycle | 4.000 (completions 4.001) | R16, bench workload |
-| Throughput during a drain | at least 3.9375 | 3.966 | R16, bench workload |
-| Decision latency | at most 12 cycles | 9 | R16, bench workload |
-| Cells per slice | 22,000 | 22,078 at synthesis, 25,246 placed with the tree, spares and repair, `DECODERS_PER_PORT` = 18 | R16 |
-| Cells of the controller | 24,300 (first estimate 18,000) | 24,262 at synthesis, 26,681 placed | R16 |
-| Cells of the top's own logic | 10,000 | 7,452 at synthesis, 15,102 placed with the tree, 1,269 spares and repair | R16 |
-| SLVT share | at most 25% | 2.6% slice, 4.2% controller, 1.1% top | R16 |
-| Insertion delay | 350 ps partition, 595 ps top | 192.5 to 244.9 ps in the slices, 215.3 to 239.2 ps in the controller, 508.0 to 589.4 ps from the top's clock pin at SS | own clock-tree script, R16 |
-| Clock skew | 80 ps partition, 100 ps block | 48.2 ps slice, 23.9 ps controller; 81.5 ps at SS and 55.3 ps at FF over the block | own clock-tree script, R16 |
-| SRAM clock pins within their flops' range | every pin | 41 of 41 at SS, 39 of 41 at FF (miss, in the controller) | own clock-tree script, R16 |
-| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | top 41.7 ps | R16 |
-| Static IR drop | 0.75% partition, 1.75% top | slice and controller pass sign-off; top 0.725% VDD and 0.779% VSS by the own check `ir-partitions`; sign-off reads 4.34% and 3.75% (`tool:` row) | R16 |
-| Power at TT, workload activity | reported | slice 40.7 mW, controller 75.4 mW, block 245.7 mW with each partition at its own run's power | R16 |
-| Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.46%), 1,269 top (8.40%, the reach rule's count); reach misses 7 to 9 repair buffers at the top | `check-spares`, R16 |
-| Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 chains of 4,934 flops in all in the slice, 4 x 729 controller, 5 chains of 25,430 flops at the top | `scan-shift`, R16 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | sign-off's coverage and mutants checks pass at every level, rev B's slice and top too; survivors: controller 103, slice 108 (rev B 109, the same term) | R16; rev B [runs/reports/revb_function_r18.txt](runs/reports/revb_function_r18.txt) |
-| Global-route overflow | none | 0 at every level | R16 |
-| DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | R16 |
-| Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | R16 |
-| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN, IR drop on a `tool:` row (R16); rev B: slice SIGNOFF PASS (R23), top SIGNOFF OPEN on the same row (R27) | R16, R23, R27 |
-| Rev B | metal-only, devices, M1 and V0 identical | RTL and testbench patched (rev B bench, mutants and coverage pass); layer XOR identical below V1 at the slice, the top and the controller ([runs/reports/revb_layer_xor_slice_r23.txt](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r27.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); slice SIGNOFF PASS (setup +36.9 ps, hold +5.6 ps, R23); top: every sign-off check passes but the IR `tool:` row (setup +0.5 ps at SS, hold +3.0 ps, flat setup +0.5 ps and hold +1.0 ps, R27); the spare check's reach misses around the router after the patch took 90 spares (pending row) | R23, R27 |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.6 ps controller, +6.0 ps top; flat +5.6 ps (R28: +36.4, +5.6, +17.9; flat +5.6) | +36.9 ps slice (R23); controller as rev A; +0.5 ps top, flat +0.5 ps (R27) |
+| Hold, 8 ps uncertainty, every corner | met | +5.9 ps slice, +7.0 ps controller, +7.9 ps top; flat +1.5 ps at FF (R28: +5.3, +7.0, +8.0; flat +7.0) | +5.6 ps slice (R23); +3.0 ps top, flat +1.0 ps at FF (R27) |
+| Throughput | 4 lookups per cycle | 4.000 (completions 4.001), bench workload | 4.000, rev B bench workload (R23, R27) |
+| Throughput during a drain | at least 3.9375 | 3.966 | 3.966 (R23, R27) |
+| Decision latency | at most 12 cycles | 9 | 9 (R23, R27) |
+| Cells per slice | 22,000 | 22,078 at synthesis, 25,246 placed with the tree, spares and repair, `DECODERS_PER_PORT` = 18 | 22,081 at synthesis of the patched RTL; 25,246 placed (21 spares used, none added) |
+| Cells of the controller | 24,300 (first estimate 18,000) | 24,262 at synthesis, 26,681 placed | unchanged |
+| Cells of the top's own logic | 10,000 | 7,452 at synthesis, 15,102 placed with the tree, 1,269 spares and repair (R28: 14,476 placed) | 7,495 at synthesis of the patched RTL; 15,102 placed (90 spares used, none added) |
+| SLVT share | at most 25% | 2.6% slice, 4.2% controller, 1.1% top | unchanged (no cell changed) |
+| Insertion delay | 350 ps partition, 595 ps top | 192.5 to 244.9 ps in the slices, 215.3 to 239.2 ps in the controller, 508.0 to 589.4 ps from the top's clock pin at SS (R28: 392.5 to 481.9 ps) | rev A's tree; flat 508.0 to 589.0 ps at SS (R27) |
+| Clock skew | 80 ps partition, 100 ps block | 48.2 ps slice, 23.9 ps controller; 81.5 ps at SS and 55.3 ps at FF over the block | 81.0 ps at SS and 55.9 ps at FF over the block (R27) |
+| SRAM clock pins within their flops' range | every pin | 41 of 41 at SS, 39 of 41 at FF (miss, in the controller; R28 the same) | the same miss (R27) |
+| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | top 41.7 ps (R28: 34.9 ps) | top 41.9 ps (R27) |
+| Static IR drop | 0.75% partition, 1.75% top | slice 0.196% and controller 0.623% pass sign-off; top 0.725% VDD and 0.779% VSS by the own check `ir-partitions`; sign-off reads 4.34% and 3.75% (`tool:` row; R28 the same) | slice as rev A (R23); top 0.725% and 0.787% by `ir-partitions`, sign-off 4.34% (`tool:` row, R27) |
+| Power at TT, workload activity | reported | slice 40.7 mW, controller 75.4 mW, block 245.7 mW with each partition at its own run's power | slice 40.7 mW, block 245.7 mW (R23, R27) |
+| Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.46%), 1,269 top (8.40%, the reach rule's count); reach misses 7 to 9 repair buffers at the top | slice: 21 used, the check passes with the used list (R23); top: 90 used, 1,179 left (7.81%), reach misses around the router (pending row, R27) |
+| Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 chains of 4,934 flops in all in the slice, 4 x 729 controller, 5 chains of 25,430 flops at the top | passes with the used spare flops on their chains: slice (R23), top 5 chains of 25,430 flops (R27) |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | sign-off's coverage and mutants checks pass at every level; survivors: controller 103, slice 108 | pass at the slice and the top on the patched RTL; slice survivor 109, the same term ([runs/reports/revb_function_r18.txt](runs/reports/revb_function_r18.txt)) |
+| Global-route overflow | none | 0 at every level | 0 in the ECO's global route of the touched nets, slice (R23) and top (R27) |
+| DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | pass at the slice and the top (R23, R27) |
+| Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | unchanged; cells added, removed, resized and moved all 0 (goals) |
+| Metal-only rev B | devices, M1 and V0 identical | (rev A) | layer XOR identical below V1 at the slice, the top and the controller ([slice](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r27.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); in R28 the slice's ECO on the rebuilt rev A changed one M1 shape and stopped |
+| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN on the IR `tool:` row (R16). R28: slice and controller PASS, top FAIL on the record check (cell area 2.7% under R16's) with the IR row open | slice SIGNOFF PASS (R23); top SIGNOFF OPEN on the same IR `tool:` row (R27); not built in R28 |
+| Release bars (`signoff run --release`) | nothing open | R28: slice and controller SIGNOFF PASS; top SIGNOFF FAIL on the open IR `tool:` row alone | on R23 and R27: slice SIGNOFF PASS; top SIGNOFF FAIL on the same row alone |
 
 ## Documents
 
@@ -201,8 +252,14 @@ checks that miss stand there too, under keys without a colon.
   pending rows. Setup at SS is +0.5 ps on rev A's own worst path, from
   `dec_ready[0]` to its port's clock gate, which is +6.0 ps in rev A; host
   0 reads ready through rev A's inverter on that net, since a new tap cost
-  the path 9.3 ps (R26). `make signoff` has not been run with rev B's
-  final flow, and release 1.0 is not made.
+  the path 9.3 ps (R26).
+- `make signoff` from a clean checkout does not build rev B (R28). The
+  rebuild of rev A is not R16: one run of the slice's clock-tree stage
+  gave another database from the same placed input (one more cell
+  mirrored), whose cause was not found, and the slice's ECO on that layout
+  changed one M1 shape on a net that it had not touched, so the comparison
+  below V1 stopped the build. Rev B's figures are R23's and R27's, on R16's
+  databases, and release 1.0 is not made (section "Release 1.0").
 - Building the top's rev B writes the slice's rev B GDS again, with the
   same content, since its stamp reads the calling make's environment; the
   top's levels check then finds a slice GDS that no run of the slice has
