@@ -282,44 +282,67 @@ decoder-study:
 # ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------------
-# The partitions build side by side; their sign-off runs and own checks then
-# run beside the top's build, since the top's power check reads the
-# partitions' own runs. Rev B follows, as ECOs on rev A's routed slice and
-# top; the controller is the same in both revisions. Every sign-off run and
-# own script runs even when an earlier one fails, and the target fails if
-# any did. Each level runs at a thread count of its own, pinned, since
-# results repeat only at one count.
+# The partitions build side by side. Each later step starts as soon as what
+# it reads is there, beside the rest:
+#   - the partitions' sign-off runs and own checks, beside the top's build
+#     (the top's sign-off reads their reports, and its power check their
+#     runs);
+#   - the slice's rev B ECO on its routed rev A database, beside the top's
+#     build, then its rev B sign-off and own checks;
+#   - the top's rev A sign-off, own and flat checks, beside the top's rev B
+#     ECO, which reads the slice's rev B views;
+#   - the top's rev B sign-off and checks last, once the slice's rev B run
+#     is written (its levels check reads it).
+# The controller is the same in both revisions. Every sign-off run and own
+# script runs even when an earlier one fails, and the target fails if any
+# did. Each level runs at a thread count of its own, pinned, since results
+# repeat only at one count; the ECO of a level runs at that level's count.
+# SIGNOFF_ARGS goes to every sign-off run (--record on a release commit).
 PARTITIONS       := pbr_slice pbr_rebind
 THREADS_pbr_slice  := 8
 THREADS_pbr_rebind := 6
 THREADS_pbr_top    := 10
+SIGNOFF_ARGS     ?=
+STAMP             = echo "$(1): $$(( ($$(date +%s) - start) / 60 )) min" | tee -a build/signoff_time.txt
 
 signoff:
-	@mkdir -p build; start=$$(date +%s); status=0; \
+	@mkdir -p build/revb; rm -f build/signoff_time.txt build/revb/.slice_layout.status; \
+	start=$$(date +%s); status=0; top_b=0; \
 	$(foreach level,$(PARTITIONS),$(MAKE) LEVEL=$(level) THREADS=$(THREADS_$(level)) gds abstract layout-image \
 	  > build/$(level).make.log 2>&1 & ) \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	[ $$status -eq 0 ] || { echo "a partition build failed"; tail -n 20 build/*.make.log; exit 1; }; \
-	echo "partitions built: $$(( ($$(date +%s) - start) / 60 )) min" | tee build/signoff_time.txt; \
+	$(call STAMP,partitions built); \
 	( st=0; for level in $(PARTITIONS); do \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level || st=1; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out build/signoff/$$level || st=1; \
 	    $(MAKE) LEVEL=$$level THREADS=4 own-checks || st=1; \
 	  done; exit $$st ) > build/partitions.signoff.log 2>&1 & part=$$!; \
+	( st=0; $(MAKE) LEVEL=pbr_slice THREADS=$(THREADS_pbr_slice) revb-layout > build/revb_slice.make.log 2>&1 || st=1; \
+	  echo $$st > build/revb/.slice_layout.status; \
+	  [ $$st -eq 0 ] || { tail -n 20 build/revb_slice.make.log; exit 1; }; \
+	  $(call STAMP,slice rev B built); \
+	  $(MAKE) LEVEL=pbr_slice THREADS=$(THREADS_pbr_slice) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" revb-checks \
+	    > build/revb_slice.signoff.log 2>&1 ) & slice_b=$$!; \
 	$(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) gds layout-image > build/pbr_top.make.log 2>&1 || \
-	  { tail -n 20 build/pbr_top.make.log; wait $$part; exit 1; }; \
-	echo "top built: $$(( ($$(date +%s) - start) / 60 )) min" | tee -a build/signoff_time.txt; \
-	wait $$part || status=1; cat build/partitions.signoff.log; \
-	signoff run signoff/pbr_top.toml --out build/signoff/pbr_top || status=1; \
-	$(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) own-checks || status=1; \
-	$(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) flat-checks || status=1; \
-	$(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) revb-layout > build/revb.make.log 2>&1 || \
-	  { tail -n 20 build/revb.make.log; status=1; }; \
-	echo "rev B built: $$(( ($$(date +%s) - start) / 60 )) min" | tee -a build/signoff_time.txt; \
-	for level in pbr_slice pbr_top; do \
-	  $(MAKE) LEVEL=$$level THREADS=$(THREADS_pbr_top) revb-checks || status=1; \
-	done; \
-	end=$$(date +%s); \
-	echo "make signoff: $$(( (end - start) / 60 )) min, status $$status" | tee -a build/signoff_time.txt; \
+	  { tail -n 20 build/pbr_top.make.log; wait $$part $$slice_b; exit 1; }; \
+	$(call STAMP,top built); \
+	wait $$part || status=1; \
+	( st=0; signoff run signoff/pbr_top.toml $(SIGNOFF_ARGS) --out build/signoff/pbr_top || st=1; \
+	  $(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) own-checks || st=1; \
+	  $(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) flat-checks || st=1; \
+	  exit $$st ) > build/pbr_top.signoff.log 2>&1 & top_a=$$!; \
+	while [ ! -f build/revb/.slice_layout.status ]; do sleep 30; done; \
+	if [ "$$(cat build/revb/.slice_layout.status)" = 0 ]; then \
+	  if $(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) revb-layout > build/revb.make.log 2>&1; then \
+	    top_b=1; $(call STAMP,top rev B built); \
+	  else tail -n 20 build/revb.make.log; status=1; fi; \
+	else echo "the slice's rev B layout failed: no top rev B"; status=1; fi; \
+	wait $$slice_b || status=1; \
+	wait $$top_a || status=1; \
+	cat build/partitions.signoff.log build/pbr_top.signoff.log build/revb_slice.signoff.log; \
+	if [ $$top_b -eq 1 ]; then \
+	  $(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" revb-checks || status=1; fi; \
+	$(call STAMP,make signoff status $$status); \
 	exit $$status
 
 # Supply bumps of the top as sign-off power sources (committed, generated)

@@ -2,8 +2,11 @@
 # revb_droute.tcl : detailed route of the rev B patch
 # ============================================================================
 
+# One attempt a session: eco_access.odb first, then eco_retry.odb, which
+# the attempt before wrote (see the detailed route below).
+set attempt  $::env(ECO_ROUTE_ATTEMPT)
 set corners  {slow}
-set input_db $::env(BUILD_DIR)/eco_access.odb
+set input_db $::env(BUILD_DIR)/$::env(ECO_ROUTE_INPUT)
 set skip_sdc 1
 source flow/open.tcl
 
@@ -56,45 +59,46 @@ global_route -allow_congestion -verbose
 # Detailed route
 # ----------------------------------------------------------------------------
 # Nets that keep their wires stay as they are through the router's first
-# passes. The router can stop on an untouched pin without an access point
-# (DRT-1231). That pin's net then loses its wires and the route runs again.
-set rerouted {}
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  set failed [catch {
-    detailed_route \
-      -output_drc $build_dir/reports/eco_drc.rpt \
-      -droute_end_iter 64 \
-      -verbose 1
-  } message]
-  if {!$failed} {
-    break
-  }
-  # The error carries only its number, so the pins come from the log.
-  set log [open $::env(BUILD_DIR)/logs/13_2_revb_droute.log]
-  set pins [lsort -unique [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]]
-  close $log
-  if {$pins eq "" || $attempt == 3} {
-    error "detailed route stopped: $message"
-  }
-  foreach pin [lsearch -all -inline -not -glob $pins {Pin *}] {
-    set split [string last / $pin]
-    if {[dict exists $clones [string range $pin 0 [expr {$split - 1}]]]} {
-      error "pin access: shrunk pin $pin has no access point"
-    }
-    set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "route again: [$net getName], for $pin without access point"
-    lappend rerouted [$net getName]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+# passes, and every other net's wire is FIXED (spare_eco.py access). The
+# router can stop on an untouched pin without an access point (DRT-1231).
+# That pin's net then loses its wire, and the route runs again in a new
+# session: the router keeps the design that it read for the session, so a
+# net that it read with a FIXED wire would stay fixed in a second route of
+# the same session and come out with no wire at all.
+set failed [catch {
+  detailed_route \
+    -output_drc $build_dir/reports/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+} message]
+
+if {!$failed} {
+  write_db $build_dir/eco_routed.odb
+  exit 0
 }
 
+# The error carries only its number, so the pins come from the log.
+set log [open $::env(BUILD_DIR)/logs/13_2_revb_droute_$attempt.log]
+set pins [lsort -unique [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]]
+close $log
+if {$pins eq "" || $attempt >= 3} {
+  error "detailed route stopped: $message"
+}
 # The comparison checks that these nets got their wires back.
-set handle [open $::env(BUILD_DIR)/rerouted_nets.txt w]
-foreach name [lsort -unique $rerouted] {
-  puts $handle "$name rerouted"
+set handle [open $::env(BUILD_DIR)/rerouted_nets.txt a]
+foreach pin [lsearch -all -inline -not -glob $pins {Pin *}] {
+  set split [string last / $pin]
+  if {[dict exists $clones [string range $pin 0 [expr {$split - 1}]]]} {
+    error "pin access: shrunk pin $pin has no access point"
+  }
+  set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  puts "route again: [$net getName], for $pin without access point"
+  puts $handle "[$net getName] rerouted"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 close $handle
-
-write_db $build_dir/eco_routed.odb
+write_db $build_dir/eco_retry.odb
+puts "written $build_dir/eco_retry.odb for attempt [expr {$attempt + 1}]"
+exit 3

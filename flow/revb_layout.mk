@@ -31,7 +31,16 @@ $(RB)/eco.odb: $(B)/final.odb eco/revb/$(LEVEL).toml flow/spare_eco.py flow/revb
 	$(RB_ENV) $(RUN) 13_1_revb_connect $(ODBPY) flow/spare_eco.py apply --db $(B)/final.odb \
 	  --patch eco/revb/$(LEVEL).toml --work $(RB) --route-later
 	$(RB_ENV) $(RUN) 13_1_revb_access $(ODBPY) flow/spare_eco.py access --work $(RB)
-	$(RB_ENV) $(RUN) 13_2_revb_droute $(OPENROAD) flow/revb_droute.tcl
+	rm -f $(RB)/rerouted_nets.txt $(RB)/eco_retry.odb $(RB)/eco_routed.odb
+	touch $(RB)/rerouted_nets.txt
+	@input=eco_access.odb; for attempt in 1 2 3; do \
+	  status=0; \
+	  $(RB_ENV) ECO_ROUTE_INPUT=$$input ECO_ROUTE_ATTEMPT=$$attempt \
+	    $(RUN) 13_2_revb_droute_$$attempt $(OPENROAD) flow/revb_droute.tcl || status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ]; then exit 1; fi; \
+	  input=eco_retry.odb; \
+	done; test -f $(RB)/eco_routed.odb
 	$(RB_ENV) $(RUN) 13_3_revb_splice $(ODBPY) flow/spare_eco.py splice --reference $(B)/final.odb \
 	  --routed $(RB)/eco_routed.odb --taps $(RB)/taps.json --proxies $(RB)/proxies.json --out $(RB)/eco_spliced.odb
 	$(RB_ENV) $(RUN) 13_4_revb_compare $(ODBPY) flow/spare_eco.py finish --reference $(B)/final.odb \
@@ -95,7 +104,7 @@ revb-layout: revb-source $(RB)/final.gds $(if $(BLOCKS),,$(RB)/$(LEVEL).lef)
 # ----------------------------------------------------------------------------
 revb-checks: revb-controller
 	@status=0; \
-	signoff run signoff/$(LEVEL)_revb.toml --out $(RB_SIGNOFF)/$(LEVEL) || status=1; \
+	signoff run signoff/$(LEVEL)_revb.toml $(SIGNOFF_ARGS) --out $(RB_SIGNOFF)/$(LEVEL) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) CHECK_ROOT=build/revb SPARES_USED=$(RB)/spares_used.txt \
 	  own-checks || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) CHECK_ROOT=build/revb SPARES_USED=$(RB)/spares_used.txt \

@@ -125,7 +125,7 @@ def wire_items(wire):
         if opcode == odb.dbWireDecoder.END_DECODE:
             break
         if opcode == odb.dbWireDecoder.PATH:
-            if decoder.getWireType() != "ROUTED":
+            if decoder.getWireType() not in ("ROUTED", "FIXED"):
                 raise RuntimeError(f"{wire.getNet().getName()}: wire type {decoder.getWireType()}")
             layer, point = decoder.getLayer(), None
         elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
@@ -154,7 +154,7 @@ def wire_items(wire):
     return items
 
 
-def write_items(net, items):
+def write_items(net, items, wire_type="ROUTED"):
     """Replace a net's wire by the items, each as a path of its own."""
     tech = net.getBlock().getTech()
     if net.getWire() is not None:
@@ -166,7 +166,7 @@ def write_items(net, items):
     encoder.begin(wire)
     for item in items:
         kind, layer = item[0], tech.findLayer(item[1])
-        encoder.newPath(layer, "ROUTED")
+        encoder.newPath(layer, wire_type)
         if kind == "seg":
             _, _, x1, y1, x2, y2, ext1, ext2 = item
             for x, y, ext in ((x1, y1, ext1), (x2, y2, ext2)):
@@ -181,6 +181,18 @@ def write_items(net, items):
             encoder.addPoint(item[2], item[3])
             encoder.addRect(*item[4:8])
     encoder.end()
+
+
+def wire_type(wire):
+    """The wire type of a wire's first path."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    decoder.next()
+    return decoder.getWireType()
+
+
+def wire_ops(wire):
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
 
 
 def item_box(item, tech):
@@ -1364,10 +1376,26 @@ def access(args):
     if clone_lib is None or clone_lib.getName() != ACCESS_LIB_NAME:
         raise RuntimeError(f"pin access: {ACCESS_LIB}.lef gave no library {ACCESS_LIB_NAME}")
     swaps = read_swaps(args.work)
-    swap_masters(database.getChip().getBlock(), swaps, clone_lib, back=False)
+    block = database.getChip().getBlock()
+    swap_masters(block, swaps, clone_lib, back=False)
+    # The router's repair takes up any ROUTED wire near a violation, also on
+    # nets that the patch does not touch, and lands their V1s on real pins,
+    # up to a pin's end (the rebuild's net1346 at _25164_/A2). Only the nets
+    # that it routes and the nets that keep their wires for a branch stand
+    # on clones, so every other wire goes FIXED for the route, which the
+    # router neither rips up nor writes back; the splice makes them ROUTED.
+    with open(os.path.join(args.work, "route_nets.txt")) as handle:
+        routed = set(handle.read().split())
+    with open(os.path.join(args.work, "taps.json")) as handle:
+        routed |= {tap["net"] for tap in json.load(handle)}
+    fixed = 0
+    for net in block.getNets():
+        if net.getName() not in routed and net.getWire() is not None:
+            write_items(net, wire_items(net.getWire()), "FIXED")
+            fixed += 1
     out = os.path.join(args.work, "eco_access.odb")
     odb.write_db(database, out)
-    print(f"access    {len(swaps)} instances on clones, written {out}")
+    print(f"access    {len(swaps)} instances on clones, {fixed} untouched nets' wires FIXED, written {out}")
     return 0
 
 
@@ -1723,7 +1751,8 @@ def splice(args):
     """Bridge each routed branch to its net, and put back rev A's M1
     enclosures that the route took away from pins, as patches on the pins'
     nets."""
-    reference = snapshot(read_database(args.reference))
+    reference_block = read_database(args.reference)
+    reference = snapshot(reference_block)
     database = odb.dbDatabase.create()
     odb.read_db(database, args.routed)
     block = database.getChip().getBlock()
@@ -1731,6 +1760,19 @@ def splice(args):
     with open(args.taps) as handle:
         taps = json.load(handle)
     failures = []
+
+    # The untouched nets' wires, FIXED for the route, ROUTED again, and
+    # each the same as rev A's, op for op.
+    unfixed = 0
+    for net in block.getNets():
+        if net.getWire() is None or wire_type(net.getWire()) != "FIXED":
+            continue
+        write_items(net, wire_items(net.getWire()))
+        unfixed += 1
+        old = reference_block.findNet(net.getName())
+        if old is None or old.getWire() is None or wire_ops(old.getWire()) != wire_ops(net.getWire()):
+            failures.append(f"{net.getName()}: untouched wire is not rev A's")
+    print(f"untouched {unfixed} nets' wires back from FIXED to ROUTED")
 
     # Real masters back, and the clones' library gone
     clone_lib = database.findLib(ACCESS_LIB_NAME)
