@@ -1380,14 +1380,14 @@ def access(args):
     swap_masters(block, swaps, clone_lib, back=False)
     # The router's repair takes up any ROUTED wire near a violation, also on
     # nets that the patch does not touch, and lands their V1s on real pins,
-    # up to a pin's end (the rebuild's net1346 at _25164_/A2). Only the nets
-    # that it routes and the nets that keep their wires for a branch stand
-    # on clones, so every other wire goes FIXED for the route, which the
-    # router neither rips up nor writes back; the splice makes them ROUTED.
+    # up to a pin's end (the rebuild's net1346 at _25164_/A2), or routes a
+    # net that keeps its wire for a branch anew, away from the free end that
+    # its bridge starts from (the rebuild's _00140_, open at sign-off). So
+    # every wire but those of the nets that the route lays afresh goes FIXED
+    # for the route, which the router neither rips up nor writes back; the
+    # splice makes them ROUTED again.
     with open(os.path.join(args.work, "route_nets.txt")) as handle:
         routed = set(handle.read().split())
-    with open(os.path.join(args.work, "taps.json")) as handle:
-        routed |= {tap["net"] for tap in json.load(handle)}
     fixed = 0
     for net in block.getNets():
         if net.getName() not in routed and net.getWire() is not None:
@@ -1395,7 +1395,7 @@ def access(args):
             fixed += 1
     out = os.path.join(args.work, "eco_access.odb")
     odb.write_db(database, out)
-    print(f"access    {len(swaps)} instances on clones, {fixed} untouched nets' wires FIXED, written {out}")
+    print(f"access    {len(swaps)} instances on clones, {fixed} nets' wires FIXED, written {out}")
     return 0
 
 
@@ -1740,7 +1740,8 @@ def across_pin(tap, tech):
 
 
 def meets(bridge, wire, tech):
-    """The bridge overlaps a shape of the branch's wire on its layer."""
+    """The bridge overlaps a shape of the wire (the branch's, or the kept
+    wire of the net that it joins) on its layer."""
     _, layer, x0, y0, x1, y1, _, _ = bridge
     half = tech.findLayer(layer).getWidth() // 2
     box = (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
@@ -1761,8 +1762,8 @@ def splice(args):
         taps = json.load(handle)
     failures = []
 
-    # The untouched nets' wires, FIXED for the route, ROUTED again, and
-    # each the same as rev A's, op for op.
+    # The wires that the route kept, FIXED for it, ROUTED again, and each
+    # the same as rev A's, op for op.
     unfixed = 0
     for net in block.getNets():
         if net.getWire() is None or wire_type(net.getWire()) != "FIXED":
@@ -1771,8 +1772,8 @@ def splice(args):
         unfixed += 1
         old = reference_block.findNet(net.getName())
         if old is None or old.getWire() is None or wire_ops(old.getWire()) != wire_ops(net.getWire()):
-            failures.append(f"{net.getName()}: untouched wire is not rev A's")
-    print(f"untouched {unfixed} nets' wires back from FIXED to ROUTED")
+            failures.append(f"{net.getName()}: kept wire is not rev A's")
+    print(f"kept      {unfixed} nets' wires back from FIXED to ROUTED, each compared with rev A's")
 
     # Real masters back, and the clones' library gone
     clone_lib = database.findLib(ACCESS_LIB_NAME)
@@ -1818,6 +1819,8 @@ def splice(args):
         bridge = tuple(tap["bridge"]) if args.fault_short_bridge else across_pin(tap, block.getTech())
         if not meets(bridge, branch.getWire(), block.getTech()):
             failures.append(f"{tap['tap']}: the bridge does not meet the branch's wire")
+        if net.getWire() is None or not meets(bridge, net.getWire(), block.getTech()):
+            failures.append(f"{tap['tap']}: the bridge does not meet {tap['net']}'s kept wire")
         items = wire_items(net.getWire()) + [bridge]
         items += wire_items(branch.getWire())
         write_items(net, items)
