@@ -66,6 +66,12 @@ R28  pbr_slice   6a263d7  GDS             +36.4     0         +5.3     0        
 R28  pbr_rebind  6a263d7  GDS             +5.6      0         +7.0     0         0               105.9 x 106.1
 R28  pbr_top     6a263d7  GDS             +17.9     0         +8.0     0         0               366.1 x 262.4
 R28  pbr_slice   rev B    ECO of R28      not run   not run   not run  0         not run         113.5 x 113.7
+R29  pbr_slice   ffb20b0  GDS             +35.2     0         +5.9     0         0               113.5 x 113.7
+R29  pbr_rebind  ffb20b0  GDS             +5.6      0         +7.0     0         0               105.9 x 106.1
+R29  pbr_top     ffb20b0  GDS             +14.4     0         +4.5     0         0               366.1 x 262.4
+R29  pbr_slice   rev B    ECO of R29      +36.9     0         +5.6     0         0 (0 router)    113.5 x 113.7
+R30  pbr_slice   rev B    ECO of R29      +36.9     0         +5.6     0         0 (0 router)    113.5 x 113.7
+R31  pbr_top     rev B    ECO of R29      +14.4     0         +4.5     0         0 (0 router)    366.1 x 262.4
 ===  ==========  =======  ==============  ========  ========  =======  ========  ==============  =============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -105,7 +111,16 @@ by 3.3 ps on rev A's own worst path, R27 passes every check but the IR
 which rebuilt rev A as another layout than R16 from the slice's clock-tree
 stage on; its rev B stopped in the slice's ECO, whose comparison below V1
 found one M1 shape changed, so R28 has no rev B sign-off figures (record
-``clean_signoff.rst``). R18 to R27 ran in the development build on R16's routed databases;
+``clean_signoff.rst``). R29 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+ffb20b0 with its steps overlapped, which rebuilt R16's layout: its
+partitions' figures are R16's to the last digit. Its slice rev B held
+every untouched wire FIXED for the route and failed its sign-off on one
+open net whose kept wire the router laid anew (parasitics, lvs and
+routing; the WNS shown is sign-off's on that layout), and its top rev B
+was stopped in its route. R30 and R31 are the slice's and the top's rev
+B with the flow of 812fb8e, which holds the kept wires too, on R29's rev
+A databases in the development build (records ``clean_signoff.rst`` and
+``revb_eco.rst``). R18 to R27 ran in the development build on R16's routed databases;
 R18's flow is that of a8b605c, R20's that of 2cf2183, R23's that of
 439ee2c, R24's that of 0c196ea, and R27's that of the commit that records it (record ``revb_eco.rst``); R21, R22, R25 and R26 ran
 with intermediate states of it that were not committed. Their
@@ -153,10 +168,12 @@ The runs that decided something have a record each:
   partition pin limits and spares near the top's logic, and the flat
   session fully annotated (R15).
 * ``clean_signoff.rst``: ``make signoff`` from a clean clone of a295c43,
-  230 minutes (R16), and of 6a263d7 with rev B, 207 minutes (R28), with
-  the release runs.
-* ``revb_eco.rst``: the first rev B ECO of the slice on R16's database, whose
-  reroute changes 29 M1 via enclosures (R17).
+  230 minutes (R16), of 6a263d7 with rev B, 207 minutes (R28), and of
+  ffb20b0 with its steps overlapped (R29), with the rev B runs R30 and R31
+  and the release runs.
+* ``revb_eco.rst``: the rev B ECOs of the slice and the top, from the
+  first on R16's slice, whose reroute changes 29 M1 via enclosures (R17),
+  to the route that holds every rev A wire (R29 to R31).
 
 ``reports/`` holds excerpts of the final runs' placement and congestion
 reports and of the R runs' sign-off reports, and ``pictures/`` the placement

@@ -1,10 +1,12 @@
-==============================================================
-Run record: make signoff from a clean clone (R16 and R28)
-==============================================================
+====================================================================
+Run record: make signoff from a clean clone (R16, R28 and R29)
+====================================================================
 
 Sections 1 to 4 are R16, on a clean clone of a295c43. Sections 5 to 9 are
 R28, on a clean clone of 6a263d7, the first ``make signoff`` that also
-builds rev B.
+builds rev B. Sections 10 to 13 are R29, on a clean clone of ffb20b0,
+with the steps overlapped, and the rev B runs R30 and R31 that followed
+it.
 
 1 Run
 =====
@@ -116,7 +118,7 @@ The whole target took 12,451 s (207 minutes). It ended with status 1: rev
 B was not built (section 7), and the own checks that stand in
 ``signoff/pending`` failed as listed there (section 8).
 
-The clone had no ``../shared`` beside it while the partitions' sign-off
+The clone had no locked limits beside it while the partitions' sign-off
 runs were made, so their lock check was not applicable. A link to the
 locked limits was put beside the clone before the top's run, whose lock
 check passes, and before every run of section 8.
@@ -289,3 +291,132 @@ it, which is the run in the table. Excerpts are in
 * The pending rows of rev A (the controller's two SRAM clock pins, the
   top's spare reach, the IR ``tool:`` row) stand as before, with R28's
   figures beside R16's.
+
+10 Run R29
+==========
+
+R29 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit
+ffb20b0 under ``/var/cache``, on a new machine whose build folders were
+all empty, so every level was built from the RTL. From ffb20b0 on the
+target starts each step as soon as what it reads is there: the
+partitions' sign-off runs and own checks and the slice's rev B ECO run
+beside the top's build, and the top's rev A sign-off and checks beside
+the top's rev B ECO. Every ``signoff run`` gets ``--record``, which
+writes its figures to the clone's ``runs/signoff.csv``. The clone had no
+locked limits beside it while the partitions' sign-off runs were made, so
+their lock check was not applicable; a link to them was put beside the
+clone before the top's run.
+
+===========================================  ========
+Step (``build/signoff_time.txt``)            Minutes
+===========================================  ========
+Partitions built (slice 8, controller 6)     97
+Slice rev B built (its ECO, views, GDS)      133
+Top built (10 threads)                       179
+``make signoff`` ends, status 1              259
+===========================================  ========
+
+The whole target took 15,555 s (259 minutes) and ended with status 1:
+the slice's rev B failed its sign-off (section 12), the top's rev B was
+not built, and the own checks that stand in ``signoff/pending`` failed
+as listed there (the top's spare reach, 8 to 10 of 13,662 logic cells,
+the first ``wire4476`` at (199.2, 201.0) um as in R16, and the flat
+clock-tree check's two SRAM clock pins of the controller at FF).
+
+From minute 150 on, the development build ran R30 and R31 (section 12)
+beside R29, and both top ECOs routed at once; at minute 189 the two routes
+and the sign-off runs held 39 of the machine's 47 GB. R29's own top rev B
+route, at ffb20b0's flow on a slice rev B that had already failed its
+sign-off (section 12), was stopped in its first attempt to leave the
+memory to R31, so R29 has no top rev B and its wall time after minute
+150 is not that of a run alone.
+
+11 Rev A results in R29
+=======================
+
+Each level's verdict in ``make signoff``'s own ``signoff run --record``:
+
+============  =====================================================  ===========
+Level         Verdict                                                Setup, hold
+============  =====================================================  ===========
+pbr_slice     SIGNOFF PASS (27 passed)                               +35.2, +5.9
+pbr_rebind    SIGNOFF PASS (27 passed)                               +5.6, +7.0
+pbr_top       SIGNOFF OPEN: ir open (28 passed)                      +14.4, +4.5
+============  =====================================================  ===========
+
+R29 repeats R16, not R28. The clock-tree stage of the slice mirrored
+9,034 cells (``DPL-0020``), as R16's did, where R28's mirrored 9,035, and
+every figure that the partitions' ``--record`` runs wrote is R16's to the
+last digit (setup, hold, power, cell area, wire length, endpoints).
+The top's figures lie close to R16's but are not the same: cell area
+2,381.5 against 2,383.2 um2, wire length 293,491 against 293,253 um,
+power 245.74 against 245.73 mW, 14,276 timed endpoints in both, setup
++14.4 against +6.0 ps and hold +4.5 against +7.9 ps. A ``--record`` run
+does not judge the record check, so R29's top was not judged against
+R16's record; cell area, wire length and power lie within 0.1% of it. Why the top differs from R16's on the same
+partition figures was not looked into. Of the three ``make signoff``
+runs from a clean clone, R16 and R29 built this slice and R28 another,
+and the slice's clock-tree stage run again alone from R28's placed
+database gave R16's too (section 6); the cause of R28's one extra
+mirrored cell is still not found. The ir check, the top's ``tool:``
+row, was tried again in this run with signoff 1.6d and reads 4.34% on VDD
+and 3.75% on VSS at ``u_rebind``, as in R15, R16 and R28.
+
+12 Rev B in R29, R30 and R31
+============================
+
+The slice's rev B ECO ran in R29 with the flow of ffb20b0, which holds
+every untouched wire FIXED for the route. It passed the comparison below
+V1, but its sign-off ended with SIGNOFF FAIL on one open net,
+``_00140_``, in the parasitics, lvs and routing checks: the router laid
+that net, which keeps its wire for a branch, anew, away from the point
+where the branch's bridge starts (``revb_eco.rst``, section 11). Commit
+812fb8e holds the kept nets' wires FIXED too and makes the splice fail
+where a bridge misses its net's kept wire; the new check fails on R29's
+routed database at that one branch. The top's rev B in R29 was stopped
+(section 10).
+
+R30 and R31 are the two ECOs with the flow of 812fb8e on R29's rev A
+databases, in the development build, at the levels' thread counts:
+
+==============  ======  ==============================================  ===========
+Configuration   Run     Verdict                                         Setup, hold
+==============  ======  ==============================================  ===========
+pbr_slice_revb  R29     SIGNOFF FAIL: parasitics, lvs, routing (open)   +36.9, +5.6
+pbr_slice_revb  R30     SIGNOFF PASS (30 passed)                        +36.9, +5.6
+pbr_top_revb    R31     SIGNOFF OPEN: ir open (30 passed)               +14.4, +4.5
+==============  ======  ==============================================  ===========
+
+R30's record check passes against R23's row, R31's against R27's (setup +14.4 against +0.5 ps, hold +4.5 against +3.0 ps, since R29's rev A top has +14.4 ps where R16's has +6.0 ps). The
+layer XOR of each against R29's rev A is identical below V1.
+
+13 Record and release runs
+==========================
+
+R29's ``--record`` runs rewrote the clone's rows of ``pbr_slice``,
+``pbr_rebind`` and ``pbr_top`` with R29's figures, and those of
+``pbr_slice-revb`` with the failing run's. The rev A rows are taken into
+``runs/signoff.csv``; the partitions' are R16's unchanged, and the top's
+R29's (cell area 2,381.5 um2, setup +14.4 ps, hold +4.5 ps), in place of R28's. The rev B rows stay R23's and R27's: R30 and R31 pass their
+record checks against them.
+
+After R29, ``signoff run --release`` ran in the
+development build on R29's rev A partitions and top and on R30's slice rev
+B, each alone (``-j 3`` for the partitions, ``-j 4`` for the top), with
+``--out`` under ``build/release/`` and ``build/release-revb/`` so that the
+partitions' release reports stand beside the tops', and with the rev A
+rows above in ``runs/signoff.csv``:
+
+==============  ======  ============================================================
+Configuration   Layout  ``--release`` run
+==============  ======  ============================================================
+pbr_slice       R29     SIGNOFF PASS, 29 passed
+pbr_rebind      R29     SIGNOFF PASS, 29 passed
+pbr_top         R29     not finished before this record
+pbr_slice_revb  R30     SIGNOFF PASS, 30 passed
+pbr_top_revb    R31     not run before this record
+==============  ======  ============================================================
+
+Excerpts are in ``runs/reports/release_runs_r29.txt``. R28's release run
+of rev B's top, on R27, failed on the IR ``tool:`` row alone (section 8).
+

@@ -1,5 +1,5 @@
 ===========================================================
-Run record: rev B ECO of the slice and the top (R17 to R24)
+Run record: rev B ECO of the slice and the top (R17 to R31)
 ===========================================================
 
 1 Run
@@ -517,18 +517,100 @@ reaches 9,954 and BUFx2 10,338 of 13,781 logic cells within 15 um);
 ``check-spares-fault`` fails with a used spare left off the list, as it
 must. Both misses are pending rows.
 
-11 Next step
+11 R29 to R31: every kept wire held for the route
+=================================================
+
+R28 showed that the router's repair may take up any ROUTED wire, also on a
+net that the patch does not touch (``clean_signoff.rst``, section 7).
+From ffb20b0 on, ``spare_eco.py access`` writes every wire outside the
+nets that the route lays as FIXED, which the router neither rips up nor
+writes back, and the splice makes each ROUTED again and fails where one
+is not rev A's, op for op. The route runs one attempt per session
+(``flow/revb_droute.tcl``): when it stops on a pin without an access
+point (DRT-1231), the attempt takes that pin's net's wire off, writes
+``eco_retry.odb`` and exits with status 3, and make starts the next
+attempt in a new session, since a session keeps the wire types that it
+read and a net read FIXED would stay fixed in a second route of the same
+session.
+
+R29 is ``make signoff`` on a clean clone of ffb20b0
+(``clean_signoff.rst``, section 10). At ffb20b0 the nets that keep their
+wires for a branch stayed ROUTED. The slice's ECO on R29's rev A, which
+is R16's layout again, routed in two attempts (the first stopped on
+DRT-1231 at ``g_decision[0].u_decision_queue.backlog[321]_reg/SE``, whose
+net ``net2045`` the second attempt laid again), ended with no violation
+of its own, brought back 25,004 wires from FIXED with each equal to rev
+A's, and changed no M1 shape that the mask shows. Its sign-off failed on
+one open, in parasitics, lvs and routing::
+
+  fail opens: 1 of 25066 nets open: _00140_ (spare_20_OAI21xp5/A1 on M1 at 31.995 32.553 um does not reach _36745_/B)
+
+``_00140_`` keeps its wire and gains two loads through the branch
+``eco_tap_2``, whose bridge starts at the free end of the net's M3 wire at
+(22.185, 30.357) um. The databases of the stage, read after the run,
+show that the router laid the whole of ``_00140_`` anew: its M3 now runs
+at x = 22.221 um, so the bridge met the branch but not the net. The
+splice checked only the first. At 812fb8e the kept nets' wires go FIXED
+as well, so every wire that rev A has is held for the route and compared
+op for op after it, and the splice fails where a bridge misses its net's
+kept wire. Run on R29's routed database, that new check fails at
+``eco_tap_2`` alone::
+
+  kept      25004 nets' wires back from FIXED to ROUTED, each compared with rev A's
+  branches  20 joined
+  FAIL  splice: eco_tap_2: the bridge does not meet _00140_'s kept wire
+
+R30 is the slice's rev B with the flow of 812fb8e on R29's rev A
+database, and R31 the top's rev B with the same flow on R29's rev A top
+and R30's slice views, both in the development build at the levels'
+thread counts (slice 8, top 10): ``make LEVEL=pbr_slice THREADS=8 -o
+build/pbr_slice/final.odb revb-layout`` and ``revb-checks``, then ``make
+LEVEL=pbr_top THREADS=10 -o build/pbr_top/final.odb`` (and the
+partitions' rev B views as old files) ``build/revb/pbr_top/final.gds``,
+``revb-synth`` and ``revb-checks``.
+
+=======================================  ===============  ===============
+Figure                                   R30 slice        R31 top
+=======================================  ===============  ===============
+Route attempts                           2 (DRT-1231)     1
+Nets laid by the route                   45               162
+Wires held FIXED, back equal to rev A's  25,022           15,211
+Branches joined                          20               52
+Routing violations at the end (router)   0 (R23: 51)      0
+M1 shapes changed, changing the mask     135, 0           663, 0
+Sign-off verdict                         SIGNOFF PASS     SIGNOFF OPEN (ir)
+Sign-off: setup at SS                    +36.9 ps         +14.4 ps
+Sign-off: hold (worst corner)            +5.6 ps          +4.5 ps
+Record check against R23 / R27           21 of 21 pass    21 of 21 pass
+=======================================  ===============  ===============
+
+R30's figures are R23's: the same spares (``spares_used.txt``, 22 lines)
+and the same setup, hold and power within the record check's bar. Its own
+checks pass (scan shift through the 4 chains with the used spare flops,
+the spare check with the used list, the physical check), the planted
+spare miss fails as it must, and the layer XOR against R29's rev A is
+identical below V1. R31's own checks on rev B (``revb-checks``): scan shift passes through
+the 5 chains (25,430 flops, with the used spare flops on them), and so do
+flat timing (setup +5.6 ps at SS, hold +1.0 ps at FF), the physical check
+and the IR check with the partitions spread (0.734% on VDD and 0.787% on
+VSS). As in R27, the flat clock-tree check misses the controller's two
+SRAM clock pins at FF, and the spare check misses reach around the
+router, where the patch took the spares of about 20 clusters (NAND2xp5
+reaches 9,911 of 13,751 logic cells within 15 um); both are pending rows.
+The planted spare miss fails as it must, and the layer XOR of the top
+against R29's rev A is identical below V1
+(``runs/reports/revb_layer_xor_top_r31.txt``). R31's top has 14.4 ps of
+setup where R27's had 0.5 ps because R29's rev A top has +14.4 ps where
+R16's has +6.0 ps; the patch's own paths were not the worst in either.
+Excerpts are in ``runs/reports/revb_slice_eco_r30.txt`` and
+``runs/reports/revb_top_eco_r31.txt``.
+
+12 Next step
 ============
 
-* ``make signoff`` on a clean clone (R28, record ``clean_signoff.rst``)
-  rebuilt rev A as another layout than R16, and the slice's ECO on it
-  stopped at the comparison below V1: the router's repair took up part of
-  an untouched net and landed a new V1 whose M1 enclosure reaches past an
-  unshrunk pin. The route has to hold every wire outside the routed and
-  kept nets fixed, and the splice has to check that each comes back as
-  rev A's; then rev B has to be made again on R16's databases and on a
-  clean rebuild, with its sign-off, for release 1.0.
-* The router's own violations in the slice (51 in R23), which the sign-off
-  deck's sampled windows do not judge.
+* ``make signoff`` on a clean clone of a commit with the flow of 812fb8e,
+  which builds both revisions with every kept wire held; R29 ran the
+  flow of ffb20b0 and R30 and R31 the fixed ECO in the development build
+  on R29's rev A.
 * The spare reach around the top's router after rev B, which a later ECO
   would find thin.

@@ -25,18 +25,18 @@ pbr_slice,bench_lookups_per_cycle,4
 pbr_slice,bench_outstanding_peak,252
 pbr_slice,bench_steady_from_ns,9888
 pbr_slice,bench_steady_to_ns,20128
-pbr_slice,cell_area_um2,3988.2
+pbr_slice,cell_area_um2,3987.18
 pbr_slice,core_area_um2,12410.4
 pbr_slice,die_area_um2,12896.3
 pbr_slice,excepted_endpoints,0
 pbr_slice,exceptions,2
-pbr_slice,hold_slack_ns,0.005302
+pbr_slice,hold_slack_ns,0.005924
 pbr_slice,period_ns,1
-pbr_slice,power_mw,40.7376
-pbr_slice,setup_slack_ns,0.036405
+pbr_slice,power_mw,40.7381
+pbr_slice,setup_slack_ns,0.035183
 pbr_slice,synth_cells,22078
 pbr_slice,timed_endpoints,21142
-pbr_slice,wire_length_um,157169
+pbr_slice,wire_length_um,157116
 pbr_slice-revb,bench_completions_per_cycle,4.001
 pbr_slice-revb,bench_drain_lookups_per_cycle,3.966
 pbr_slice-revb,bench_latency_cycles,9
@@ -63,18 +63,18 @@ pbr_top,bench_lookups_per_cycle,4
 pbr_top,bench_outstanding_peak,252
 pbr_top,bench_steady_from_ns,9888
 pbr_top,bench_steady_to_ns,20128
-pbr_top,cell_area_um2,2318.91
+pbr_top,cell_area_um2,2381.5
 pbr_top,core_area_um2,93387.8
 pbr_top,die_area_um2,96084.5
 pbr_top,excepted_endpoints,0
 pbr_top,exceptions,4
-pbr_top,hold_slack_ns,0.008033
+pbr_top,hold_slack_ns,0.004481
 pbr_top,period_ns,1
-pbr_top,power_mw,244.893
-pbr_top,setup_slack_ns,0.017947
+pbr_top,power_mw,245.743
+pbr_top,setup_slack_ns,0.014429
 pbr_top,synth_cells,7452
-pbr_top,timed_endpoints,14274
-pbr_top,wire_length_um,291315
+pbr_top,timed_endpoints,14276
+pbr_top,wire_length_um,293491
 pbr_top-revb,bench_completions_per_cycle,4.001
 pbr_top-revb,bench_drain_lookups_per_cycle,3.966
 pbr_top-revb,bench_latency_cycles,9

@@ -17,29 +17,24 @@ centre with its own SRAMs, and the top's register block, spine and port
 registers in the channels between them. The die is 366.1 x 262.4 um.
 
 Every level has been taken through clock trees, routing, an ECO stage,
-fill and GDS, and through a whole `signoff run` (runs R1 to R16 in
-[runs/README.rst](runs/README.rst); the rev B runs R17 to R27 and R28 are
-in the same table). R16 is `make signoff` on a clean clone of commit
-a295c43, every level from the RTL in 230 minutes
+fill and GDS, and through a whole `signoff run` (runs R1 to R31 in
+[runs/README.rst](runs/README.rst)). R16 is `make signoff` on a clean
+clone of commit a295c43, every level from the RTL in 230 minutes
 ([runs/clean_signoff.rst](runs/clean_signoff.rst)); it is rev A, whose
-routed databases rev B is built on. In R16 the slice and the rebind
-controller end with SIGNOFF PASS. The top ends with SIGNOFF OPEN and is
-not signed off: every check passes but the IR drop, whose row in
-`signoff/pending` is a `tool:` item (the sign-off solver puts each
-partition's current at the middle of its supply stripes); the project's
-own IR check stands in for it and passes. Two own checks miss (open items
-below). The RTL of rev A is frozen.
-
-R28 is `make signoff` on a clean clone of 6a263d7, which builds both
-revisions, in 207 minutes (same record). It did not repeat R16: one run of
-the slice's clock-tree stage mirrored one cell more than R16's, though the
-stage run again alone from the same input gives R16's database, and the
-top built on those views is another layout (setup +17.9 ps, 4% fewer
-cells). Its slice and controller end with SIGNOFF PASS, and its top with
-SIGNOFF FAIL on the record check alone (cell area 2.7% under R16's
-record) besides the open IR row. Rev B was not built in R28: the slice's
-ECO on that layout changed one M1 shape, and its comparison below V1
-stopped the build.
+routed databases rev B is built on. R29, `make signoff` on a clean clone
+of ffb20b0 on a new machine, rebuilt the same layout: the partitions'
+sign-off figures are R16's to the last digit, and the top's lie within
+0.1% of R16's in cell area, wire length and power (setup +14.4 ps against
++6.0 ps). In R16 and R29 the slice and the rebind controller end with
+SIGNOFF PASS. The top ends with SIGNOFF OPEN and is not signed off: every
+check passes but the IR drop, whose row in `signoff/pending` is a `tool:`
+item (the sign-off solver puts each partition's current at the middle of
+its supply stripes); the project's own IR check stands in for it and
+passes. Two own checks miss (open items below). The RTL of rev A is
+frozen. R28, `make signoff` on a clean clone of 6a263d7, is the one
+rebuild that did not repeat R16: one run of the slice's clock-tree stage
+mirrored one cell more, and the top built on that slice is another
+layout; the cause was not found.
 
 Rev B is specified (specification, section 11; interface specification,
 section 11), and its RTL and testbench changes are patches in `eco/revb/`
@@ -47,74 +42,79 @@ that make applies to a copy; the rev B testbench passes all its runs on the
 patched RTL, with mutants and coverage. Rev B is a spare-cell ECO on rev
 A's routed databases that leaves devices, M1 and V0 as they are: the route
 runs on clones of the touched cells whose pins are shrunk by the V1
-enclosure, and the layer XOR of each rev B GDS against rev A's shows
-change only from V1 up ([runs/revb_eco.rst](runs/revb_eco.rst)). The
-slice's rev B ends with SIGNOFF PASS (R23: setup +36.9 ps at SS, hold +5.6
-ps). The top's rev B registers each host's UNBOUND transfer in a spare
-flop beside its ready net and reads the flag through those registers (R27,
-design review finding R21) and ends with SIGNOFF OPEN: every check passes
-but the IR drop, the same `tool:` row as rev A's top, so it is not signed
-off for the same reason (setup +0.5 ps at SS on rev A's own worst path,
-hold +3.0 ps; recorded in `runs/signoff.csv`). The
-controller's rev B is rev A's.
+enclosure, every wire that rev A has is held FIXED for the route and
+compared with rev A's after it, and the layer XOR of each rev B GDS
+against rev A's shows change only from V1 up
+([runs/revb_eco.rst](runs/revb_eco.rst)). With that flow (812fb8e), on
+R29's rev A in the development build, the slice's rev B ends with SIGNOFF
+PASS (R30: setup +36.9 ps at SS, hold +5.6 ps, R23's figures) and the
+top's rev B ends with SIGNOFF OPEN on the IR `tool:` row alone (R31: 30 checks pass, setup +14.4 ps at SS, hold +4.5 ps, against R27's +0.5 and +3.0 ps on R16's top). The top's rev B registers each host's UNBOUND
+transfer in a spare flop beside its ready net and reads the flag through
+those registers (design review finding R21). The controller's rev B is
+rev A's. In R29 itself the slice's rev B, at ffb20b0's flow, failed its
+sign-off on one open net, which 812fb8e fixed; `make signoff` has not yet
+built both revisions from a clean checkout of a commit with that fix.
 
 ## Release 1.0
 
-Release 1.0 is not made. Its candidate is commit 6a263d7, on which R28 ran
-`make signoff` from a clean clone; it did not build rev B (above), and the
-top is not signed off at either revision because of the IR `tool:` row.
-`signoff run --release` was run at every level of both revisions, each in
-a run of its own after the `--record` runs: rev A's on R28's build, rev B's
-on R23's and R27's layouts in the development build, since R28 has none.
-What each run says:
+Release 1.0 is not made. Its candidate is the commit that records R29 to
+R31: its flow is that of 812fb8e, which holds every rev A wire for the
+rev B route, but `make signoff` has not yet built both revisions from a
+clean checkout of it (R29 ran ffb20b0, whose slice rev B failed on one
+open net; R30 and R31 are the fixed ECOs in the development build on
+R29's rev A). The top is not signed off at either revision because of
+the IR `tool:` row. `signoff run --release` was run on those layouts at
+every level of both revisions but rev B's top, each in a run of its own,
+with the partitions' release reports beside the top's:
 
 | Level | Layout | `signoff run --release` |
 |---|---|---|
-| `pbr_slice` | R28 | SIGNOFF PASS, 29 checks passed |
-| `pbr_rebind` | R28 | SIGNOFF PASS, 29 checks passed |
-| `pbr_top` | R28 | SIGNOFF FAIL, 29 passed; failed: ir, the open `tool:` row, which a release does not allow |
-| `pbr_slice_revb` | R23 | SIGNOFF PASS, 30 checks passed |
-| `pbr_top_revb` | R27 | SIGNOFF FAIL, 30 passed; failed: ir, the same open `tool:` row |
+| `pbr_slice` | R29 | SIGNOFF PASS, 29 checks passed |
+| `pbr_rebind` | R29 | SIGNOFF PASS, 29 checks passed |
+| `pbr_top` | R29 | not finished before this record |
+| `pbr_slice_revb` | R30 | SIGNOFF PASS, 30 checks passed |
+| `pbr_top_revb` | R31 | not run before this record (on R27, after R28: SIGNOFF FAIL, 30 passed; failed: ir, the open `tool:` row) |
 
 The figures and verdicts of these runs are in
-[runs/clean_signoff.rst](runs/clean_signoff.rst), section 8, with excerpts
-in [runs/reports/release_runs_r28.txt](runs/reports/release_runs_r28.txt).
+[runs/clean_signoff.rst](runs/clean_signoff.rst), section 13, with excerpts
+in [runs/reports/release_runs_r29.txt](runs/reports/release_runs_r29.txt).
 Closed: the partitions' sign-off at both revisions, the rev B
-specification and patches, the ECO scripts on R16's databases, the layer
-XOR and the hand-off views. Open:
-the IR `tool:` row at the top (both revisions), rev B from a clean
-checkout, and the own checks listed under open items.
+specification and patches, the ECO scripts, the layer XOR and the
+hand-off views. Open: the IR `tool:` row at the top (both revisions),
+`make signoff` building both revisions on the release commit, and the own
+checks listed under open items.
 
 ## Targets and results
 
 The table below gives each target of the specification against the
 measured figures of rev A and rev B. Rev A is R16, `make signoff` on a
-clean clone of a295c43, whose routed databases rev B is built on; R28,
-`make signoff` on a clean clone of 6a263d7, rebuilt rev A as another
-layout (section "Release 1.0" below) and its figures are given where they
-differ in kind. Rev B's slice is R23 (flow of 439ee2c) and its top R27
-(flow of 911d981), both ECOs of R16's databases in the development build;
-the controller's rev B is rev A's database. Sign-off figures come from
+clean clone of a295c43, and R29, `make signoff` on a clean clone of
+ffb20b0, which rebuilt R16's layout (R29's figures are given where they
+differ from R16's). Rev B's slice is R30 and its top R31, both with the
+flow of 812fb8e on R29's rev A databases in the development build; R23
+and R27 are the same patches on R16's databases with the flows of 439ee2c
+and 911d981, whose figures R30 repeats and R31 is compared with. The
+controller's rev B is rev A's database. Sign-off figures come from
 `signoff run`, own figures from `make own-checks` and `make
 LEVEL=pbr_top flat-checks`. Figures that rest on the SRAMs' typical-only
 views are estimates, as the sign-off notes say.
 
-| Target | Specification | Rev A (R16, a295c43) | Rev B (R23, 439ee2c; R27, 911d981) |
+| Target | Specification | Rev A (R16, a295c43; R29, ffb20b0) | Rev B (R30, R31, 812fb8e; R23, R27) |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.6 ps controller, +6.0 ps top; flat +5.6 ps (R28: +36.4, +5.6, +17.9; flat +5.6) | +36.9 ps slice (R23); controller as rev A; +0.5 ps top, flat +0.5 ps (R27) |
-| Hold, 8 ps uncertainty, every corner | met | +5.9 ps slice, +7.0 ps controller, +7.9 ps top; flat +1.5 ps at FF (R28: +5.3, +7.0, +8.0; flat +7.0) | +5.6 ps slice (R23); +3.0 ps top, flat +1.0 ps at FF (R27) |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.6 ps controller, +6.0 ps top; flat +5.6 ps (R29: top +14.4, flat +5.6) | +36.9 ps slice (R30, R23); controller as rev A; top +14.4 ps (R31), +0.5 ps (R27) |
+| Hold, 8 ps uncertainty, every corner | met | +5.9 ps slice, +7.0 ps controller, +7.9 ps top; flat +1.5 ps at FF (R29: top +4.5, flat +1.1) | +5.6 ps slice (R30, R23); top +4.5 ps (R31), +3.0 ps (R27) |
 | Throughput | 4 lookups per cycle | 4.000 (completions 4.001), bench workload | 4.000, rev B bench workload (R23, R27) |
 | Throughput during a drain | at least 3.9375 | 3.966 | 3.966 (R23, R27) |
 | Decision latency | at most 12 cycles | 9 | 9 (R23, R27) |
 | Cells per slice | 22,000 | 22,078 at synthesis, 25,246 placed with the tree, spares and repair, `DECODERS_PER_PORT` = 18 | 22,081 at synthesis of the patched RTL; 25,246 placed (21 spares used, none added) |
 | Cells of the controller | 24,300 (first estimate 18,000) | 24,262 at synthesis, 26,681 placed | unchanged |
-| Cells of the top's own logic | 10,000 | 7,452 at synthesis, 15,102 placed with the tree, 1,269 spares and repair (R28: 14,476 placed) | 7,495 at synthesis of the patched RTL; 15,102 placed (90 spares used, none added) |
+| Cells of the top's own logic | 10,000 | 7,452 at synthesis, 15,102 placed with the tree, 1,269 spares and repair | 7,495 at synthesis of the patched RTL; 15,102 placed (90 spares used, none added) |
 | SLVT share | at most 25% | 2.6% slice, 4.2% controller, 1.1% top | unchanged (no cell changed) |
-| Insertion delay | 350 ps partition, 595 ps top | 192.5 to 244.9 ps in the slices, 215.3 to 239.2 ps in the controller, 508.0 to 589.4 ps from the top's clock pin at SS (R28: 392.5 to 481.9 ps) | rev A's tree; flat 508.0 to 589.0 ps at SS (R27) |
-| Clock skew | 80 ps partition, 100 ps block | 48.2 ps slice, 23.9 ps controller; 81.5 ps at SS and 55.3 ps at FF over the block | 81.0 ps at SS and 55.9 ps at FF over the block (R27) |
-| SRAM clock pins within their flops' range | every pin | 41 of 41 at SS, 39 of 41 at FF (miss, in the controller; R28 the same) | the same miss (R27) |
-| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | top 41.7 ps (R28: 34.9 ps) | top 41.9 ps (R27) |
-| Static IR drop | 0.75% partition, 1.75% top | slice 0.196% and controller 0.623% pass sign-off; top 0.725% VDD and 0.779% VSS by the own check `ir-partitions`; sign-off reads 4.34% and 3.75% (`tool:` row; R28 the same) | slice as rev A (R23); top 0.725% and 0.787% by `ir-partitions`, sign-off 4.34% (`tool:` row, R27) |
+| Insertion delay | 350 ps partition, 595 ps top | 192.5 to 244.9 ps in the slices, 215.3 to 239.2 ps in the controller, 508.0 to 589.4 ps from the top's clock pin at SS (R29: 505.1 to 589.9 ps) | rev A's tree; flat 508.0 to 589.0 ps at SS (R27) |
+| Clock skew | 80 ps partition, 100 ps block | 48.2 ps slice, 23.9 ps controller; 81.5 ps at SS and 55.3 ps at FF over the block (R29: 84.8 and 49.9 ps) | 81.0 ps at SS and 55.9 ps at FF over the block (R27) |
+| SRAM clock pins within their flops' range | every pin | 41 of 41 at SS, 39 of 41 at FF (miss, in the controller; R29 the same) | the same miss (R27) |
+| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | top 41.7 ps (R29: 39.1 ps) | top 41.9 ps (R27) |
+| Static IR drop | 0.75% partition, 1.75% top | slice 0.196% and controller 0.623% pass sign-off; top 0.725% VDD and 0.779% VSS by the own check `ir-partitions`; sign-off reads 4.34% and 3.75% (`tool:` row; R29 the same, own check 0.734% and 0.787%) | slice as rev A (R23); top 0.725% and 0.787% by `ir-partitions`, sign-off 4.34% (`tool:` row, R27) |
 | Power at TT, workload activity | reported | slice 40.7 mW, controller 75.4 mW, block 245.7 mW with each partition at its own run's power | slice 40.7 mW, block 245.7 mW (R23, R27) |
 | Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.46%), 1,269 top (8.40%, the reach rule's count); reach misses 7 to 9 repair buffers at the top | slice: 21 used, the check passes with the used list (R23); top: 90 used, 1,179 left (7.81%), reach misses around the router (pending row, R27) |
 | Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 chains of 4,934 flops in all in the slice, 4 x 729 controller, 5 chains of 25,430 flops at the top | passes with the used spare flops on their chains: slice (R23), top 5 chains of 25,430 flops (R27) |
@@ -122,9 +122,9 @@ views are estimates, as the sign-off notes say.
 | Global-route overflow | none | 0 at every level | 0 in the ECO's global route of the touched nets, slice (R23) and top (R27) |
 | DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | pass at the slice and the top (R23, R27) |
 | Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | unchanged; cells added, removed, resized and moved all 0 (goals) |
-| Metal-only rev B | devices, M1 and V0 identical | (rev A) | layer XOR identical below V1 at the slice, the top and the controller ([slice](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r27.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); in R28 the slice's ECO on the rebuilt rev A changed one M1 shape and stopped |
-| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN on the IR `tool:` row (R16). R28: slice and controller PASS, top FAIL on the record check (cell area 2.7% under R16's) with the IR row open | slice SIGNOFF PASS (R23); top SIGNOFF OPEN on the same IR `tool:` row (R27); not built in R28 |
-| Release bars (`signoff run --release`) | nothing open | R28: slice and controller SIGNOFF PASS; top SIGNOFF FAIL on the open IR `tool:` row alone | on R23 and R27: slice SIGNOFF PASS; top SIGNOFF FAIL on the same row alone |
+| Metal-only rev B | devices, M1 and V0 identical | (rev A) | layer XOR identical below V1 at the slice, the top and the controller ([slice](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r27.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); R30 and R31 the same ([slice](runs/reports/revb_slice_eco_r30.txt), [top](runs/reports/revb_top_eco_r31.txt)), with every rev A wire held for the route |
+| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN on the IR `tool:` row (R16, R29) | slice SIGNOFF PASS (R30, R23); top SIGNOFF OPEN on the same IR `tool:` row (R31), SIGNOFF OPEN on the same row (R27); R29's slice rev B at ffb20b0's flow SIGNOFF FAIL on one open net |
+| Release bars (`signoff run --release`) | nothing open | R29: slice and controller SIGNOFF PASS; top not finished before this record | R30: slice SIGNOFF PASS, 30 checks passed; R31's top not run (R27: top SIGNOFF FAIL on the IR row alone) |
 
 ## Documents
 
@@ -210,6 +210,9 @@ checks that miss stand there too, under keys without a colon.
   R16's top with signoff 1.6d as issued now, with the partitions' own
   sign-off runs in place: the same 4.34% and 3.75% at `u_rebind`
   ([runs/reports/top_ir_retry_r16.txt](runs/reports/top_ir_retry_r16.txt)).
+  Tried again in R29 and R31 (rev B), with signoff 1.6d: 4.34% and
+  3.75% at `u_rebind` once more
+  ([runs/reports/make_signoff_r29.txt](runs/reports/make_signoff_r29.txt)).
   Without those runs the check passes with 0.60%, because it then gives the
   partitions no power at all, and says that nothing fails under the row:
   that pass is not taken. In the partition the current enters along the stripes, and
@@ -238,8 +241,9 @@ checks that miss stand there too, under keys without a colon.
   layer XOR pass at every level. R21 moved the slot owner's head-valid
   terms to its last gate and its last gates beside their loads, and the
   slice's setup went from -38.0 ps (R20) to +36.9 ps. The slice's router
-  ends with 51 violations of its own, which the sign-off deck's sampled
-  windows did not flag; the top's ends with none.
+  ended with 51 violations of its own in R23, which the sign-off deck's
+  sampled windows did not flag; with every rev A wire held FIXED for the
+  route (R30) it ends with none, as the top's does.
 - Rev B of the top: R23 and R24 read the UNBOUND transfers at the pins and
   missed setup by 798.0 and 308.8 ps, since `dec_ready` leaves 0.42 ns of
   the cycle and the encoder needs more. R25 to R27 register each host's
@@ -253,13 +257,20 @@ checks that miss stand there too, under keys without a colon.
   `dec_ready[0]` to its port's clock gate, which is +6.0 ps in rev A; host
   0 reads ready through rev A's inverter on that net, since a new tap cost
   the path 9.3 ps (R26).
-- `make signoff` from a clean checkout does not build rev B (R28). The
-  rebuild of rev A is not R16: one run of the slice's clock-tree stage
-  gave another database from the same placed input (one more cell
-  mirrored), whose cause was not found, and the slice's ECO on that layout
-  changed one M1 shape on a net that it had not touched, so the comparison
-  below V1 stopped the build. Rev B's figures are R23's and R27's, on R16's
-  databases, and release 1.0 is not made (section "Release 1.0").
+- `make signoff` from a clean checkout has not yet built both revisions
+  on one commit. R28 (6a263d7) rebuilt rev A as another layout than R16,
+  and its slice ECO changed one M1 shape on a net that it had not
+  touched. R29 (ffb20b0) rebuilt R16's layout and held every untouched
+  wire FIXED for the route, but the router laid a net that keeps its
+  wire for a branch anew, away from the branch's bridge, and the slice's
+  rev B failed its sign-off on that open net. 812fb8e holds every rev A
+  wire and fails the splice where a bridge misses its net; R30 and R31
+  are that flow on R29's rev A, in the development build. R29's top rev
+  B was stopped in its route to leave the machine's memory to R31.
+- R28's one extra mirrored cell in the slice's clock-tree stage is not
+  explained, and R29's top, on partitions whose figures are R16's to the
+  last digit, differs slightly from R16's top (setup +14.4 against +6.0
+  ps, hold +4.5 against +7.9 ps); that difference was not looked into.
 - Building the top's rev B writes the slice's rev B GDS again, with the
   same content, since its stamp reads the calling make's environment; the
   top's levels check then finds a slice GDS that no run of the slice has
