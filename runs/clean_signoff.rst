@@ -412,7 +412,7 @@ Configuration   Layout  ``--release`` run
 ==============  ======  ============================================================
 pbr_slice       R29     SIGNOFF PASS, 29 passed
 pbr_rebind      R29     SIGNOFF PASS, 29 passed
-pbr_top         R29     not finished before this record
+pbr_top         R29     SIGNOFF FAIL, 29 passed; failed: ir, the open ``tool:`` row
 pbr_slice_revb  R30     SIGNOFF PASS, 30 passed
 pbr_top_revb    R31     not run before this record
 ==============  ======  ============================================================

@@ -71,7 +71,7 @@ with the partitions' release reports beside the top's:
 |---|---|---|
 | `pbr_slice` | R29 | SIGNOFF PASS, 29 checks passed |
 | `pbr_rebind` | R29 | SIGNOFF PASS, 29 checks passed |
-| `pbr_top` | R29 | not finished before this record |
+| `pbr_top` | R29 | SIGNOFF FAIL, 29 checks passed; failed: ir, the open `tool:` row, which a release does not allow |
 | `pbr_slice_revb` | R30 | SIGNOFF PASS, 30 checks passed |
 | `pbr_top_revb` | R31 | not run before this record (on R27, after R28: SIGNOFF FAIL, 30 passed; failed: ir, the open `tool:` row) |
 
@@ -124,7 +124,7 @@ views are estimates, as the sign-off notes say.
 | Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | unchanged; cells added, removed, resized and moved all 0 (goals) |
 | Metal-only rev B | devices, M1 and V0 identical | (rev A) | layer XOR identical below V1 at the slice, the top and the controller ([slice](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r27.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); R30 and R31 the same ([slice](runs/reports/revb_slice_eco_r30.txt), [top](runs/reports/revb_top_eco_r31.txt)), with every rev A wire held for the route |
 | Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN on the IR `tool:` row (R16, R29) | slice SIGNOFF PASS (R30, R23); top SIGNOFF OPEN on the same IR `tool:` row (R31), SIGNOFF OPEN on the same row (R27); R29's slice rev B at ffb20b0's flow SIGNOFF FAIL on one open net |
-| Release bars (`signoff run --release`) | nothing open | R29: slice and controller SIGNOFF PASS; top not finished before this record | R30: slice SIGNOFF PASS, 30 checks passed; R31's top not run (R27: top SIGNOFF FAIL on the IR row alone) |
+| Release bars (`signoff run --release`) | nothing open | R29: slice and controller SIGNOFF PASS; top SIGNOFF FAIL on the open IR `tool:` row alone | R30: slice SIGNOFF PASS, 30 checks passed; R31's top not run (R27: top SIGNOFF FAIL on the IR row alone) |
 
 ## Documents
 
@@ -170,7 +170,7 @@ level.
 
 | Command | Result |
 |---|---|
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at every level and the own checks below, then rev B's ECOs, sign-off and checks (`revb-layout`, `revb-checks`) |
+| `make signoff` | Every level of both revisions from a clean checkout: rev A to GDS, `signoff run` at every level and the own checks below, and rev B's ECOs, sign-off and checks (`revb-layout`, `revb-checks`), each step started as soon as its inputs are there; `SIGNOFF_ARGS=--record` passes `--record` to every sign-off run, and `build/signoff_time.txt` holds each step's time |
 | `make LEVEL=pbr_slice gds` | One level to GDS (stages `synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`) |
 | `make LEVEL=pbr_top gds` | The top on the partitions' routed views, which are brought up to date first |
 | `make LEVEL=pbr_slice own-checks` | Scan shift simulation through every chain, spare cells, SLVT share, utilization and channels |
