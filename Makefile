@@ -47,11 +47,16 @@ all: place groute images
 # ----------------------------------------------------------------------------
 # A stamp holds the hashes of a stage's own inputs and settings and is
 # rewritten only when they change, so stages rerun by content, not by date.
+# Two makes may bring one partition's stamps up to date at once (make
+# signoff run again on a build: the top's views and the slice's rev B), so
+# each writes its own temporary, named by its shell's process number
+# ($$$$$$$$ here is $$ to the shell), and replaces the stamp in one rename.
 define stamp_rule
 $(B)/.$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | cut -c1-64; echo '$(foreach v,$(3),$(v)=$($(v)))'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; \
+	{ sha256sum $(2) | cut -c1-64; echo '$(foreach v,$(3),$(v)=$($(v)))'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 SYNTH_FILES  := flow/synth.tcl $(RTL_FILES)
