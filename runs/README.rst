@@ -72,6 +72,11 @@ R29  pbr_top     ffb20b0  GDS             +14.4     0         +4.5     0        
 R29  pbr_slice   rev B    ECO of R29      +36.9     0         +5.6     0         0 (0 router)    113.5 x 113.7
 R30  pbr_slice   rev B    ECO of R29      +36.9     0         +5.6     0         0 (0 router)    113.5 x 113.7
 R31  pbr_top     rev B    ECO of R29      +14.4     0         +4.5     0         0 (0 router)    366.1 x 262.4
+R32  pbr_slice   8c18cfd  GDS             +35.2     0         +5.9     0         0               113.5 x 113.7
+R32  pbr_rebind  8c18cfd  GDS             +5.6      0         +7.0     0         0               105.9 x 106.1
+R32  pbr_top     8c18cfd  GDS             +7.4      0         +5.0     0         0               366.1 x 262.4
+R32  pbr_slice   rev B    ECO of R32      +36.9     0         +5.6     0         0 (0 router)    113.5 x 113.7
+R32  pbr_top     rev B    ECO of R32      +6.1      0         +5.0     0         1 short         366.1 x 262.4
 ===  ==========  =======  ==============  ========  ========  =======  ========  ==============  =============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -120,7 +125,16 @@ routing; the WNS shown is sign-off's on that layout), and its top rev B
 was stopped in its route. R30 and R31 are the slice's and the top's rev
 B with the flow of 812fb8e, which holds the kept wires too, on R29's rev
 A databases in the development build (records ``clean_signoff.rst`` and
-``revb_eco.rst``). R18 to R27 ran in the development build on R16's routed databases;
+``revb_eco.rst``). R32 is ``make signoff SIGNOFF_ARGS=--record`` on a
+clean clone of 8c18cfd. Its first target lost the top's detailed route to
+the out-of-memory killer, with release runs beside it. A second target on
+the built clone stopped on a race between two makes on one stamp (fixed
+in cbab4a5), and the top's steps were run by hand with the same targets.
+It built both revisions of every level. The partitions and the slice's
+rev B repeat R29 and R30, and the top is a third layout (the detailed
+placer's mirroring differs by one cell). Its rev B top fails sign-off on
+one short that the ECO's route made (record ``clean_signoff.rst``). R18
+to R27 ran in the development build on R16's routed databases;
 R18's flow is that of a8b605c, R20's that of 2cf2183, R23's that of
 439ee2c, R24's that of 0c196ea, and R27's that of the commit that records it (record ``revb_eco.rst``); R21, R22, R25 and R26 ran
 with intermediate states of it that were not committed. Their
@@ -170,7 +184,7 @@ The runs that decided something have a record each:
 * ``clean_signoff.rst``: ``make signoff`` from a clean clone of a295c43,
   230 minutes (R16), of 6a263d7 with rev B, 207 minutes (R28), and of
   ffb20b0 with its steps overlapped (R29), with the rev B runs R30 and R31
-  and the release runs.
+  and the release runs, and of 8c18cfd with both revisions (R32).
 * ``revb_eco.rst``: the rev B ECOs of the slice and the top, from the
   first on R16's slice, whose reroute changes 29 M1 via enclosures (R17),
   to the route that holds every rev A wire (R29 to R31).

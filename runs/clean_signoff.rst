@@ -1,12 +1,13 @@
-====================================================================
-Run record: make signoff from a clean clone (R16, R28 and R29)
-====================================================================
+===================================================================
+Run record: make signoff from a clean clone (R16, R28, R29 and R32)
+===================================================================
 
 Sections 1 to 4 are R16, on a clean clone of a295c43. Sections 5 to 9 are
 R28, on a clean clone of 6a263d7, the first ``make signoff`` that also
 builds rev B. Sections 10 to 13 are R29, on a clean clone of ffb20b0,
 with the steps overlapped, and the rev B runs R30 and R31 that followed
-it.
+it. Sections 14 to 17 are R32, on a clean clone of 8c18cfd, which built
+both revisions of every level with the rev B flow of 812fb8e.
 
 1 Run
 =====
@@ -420,3 +421,208 @@ pbr_top_revb    R31     not run before this record
 Excerpts are in ``runs/reports/release_runs_r29.txt``. R28's release run
 of rev B's top, on R27, failed on the IR ``tool:`` row alone (section 8).
 
+14 Run R32
+==========
+
+R32 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit
+8c18cfd under ``/var/cache``, with the clone's build folder empty, so that
+every level was built from the RTL. The locked limits stood beside the
+clone, so every ``--record`` run compared them. Its flow is that of
+812fb8e, which holds every rev A wire FIXED for the rev B route.
+
+The target did not run through in one piece. ``signoff run --release`` on
+the two partitions was started beside it as soon as they were built. At
+minute 128 those two release runs, the partitions' ``--record`` runs, the
+slice's rev B ECO and the top's detailed route were all running, and the
+kernel's out-of-memory killer stopped the top's detailed route (14.9 GB)
+in its first pass. The target waited for its other steps and ended after
+9,417 s with status 2.
+
+``make signoff SIGNOFF_ARGS=--record`` was then started again in the
+same clone. By their stamps the partitions and the slice's rev B were up
+to date, and it ran their sign-off runs and own checks again. The top's
+build stopped at once, because two makes rewrote
+``build/pbr_slice/.synth.sha`` at the same moment and one removed the
+other's temporary (``mv: cannot stat 'build/pbr_slice/.synth.sha.new'``).
+The first make brought the top's partition views up to date and the
+second was the slice's rev B make. That target ended after 2,276 s with
+status 2. Commit cbab4a5 gives each make a temporary of its own. With two
+such makes side by side, the stamp rule failed 20 times in 20 before the
+commit and none after it.
+
+The top's steps were then run by hand in the clone, with ``make
+signoff``'s targets and thread counts, in its order and overlap. First
+came ``make LEVEL=pbr_top THREADS=10 gds layout-image``, from the
+detailed route on, with the partitions' views held as built. Then
+``signoff run signoff/pbr_top.toml --record``, ``own-checks`` and
+``flat-checks`` ran beside ``make LEVEL=pbr_top revb-layout``, and last
+came ``make LEVEL=pbr_top SIGNOFF_ARGS=--record revb-checks``. While the
+top's routes ran after that, every other process had a higher
+out-of-memory score than the route.
+
+=================================================  =======  ================
+Step                                               Minutes  Invocation
+=================================================  =======  ================
+Partitions built (slice 8, controller 6)           100      first target
+Top's detailed route killed (out of memory)        128      first target
+Slice rev B built (its ECO, views, GDS)            140      first target
+First target ends, status 2                        157      first target
+Top's build started again from its detailed route  165      by hand
+Second target ends, status 2                       200      second target
+Top built                                          221      by hand
+Top rev B built (ECO, views, GDS)                  254      by hand
+Top's rev A sign-off and own checks end            269      by hand
+Top's rev B sign-off and own checks end            298      by hand
+=================================================  =======  ================
+
+R32 therefore built both revisions of every level on 8c18cfd with ``make
+signoff``'s targets, but not as one ``make signoff``. Its wall time from
+the first start to the last check is 298 minutes. That time holds the
+killed route, the second target's repeated sign-off runs and the release
+runs beside them, so it is not the time of a run alone. Item 7 of the
+release, one ``make signoff`` that builds both revisions on the release
+commit, is still open.
+
+15 Results in R32
+=================
+
+Each level's verdict in its ``signoff run --record``:
+
+==============  ========================================================  ===========
+Configuration   Verdict                                                   Setup, hold
+==============  ========================================================  ===========
+pbr_slice       SIGNOFF PASS (28 passed), in both targets                 +35.2, +5.9
+pbr_rebind      SIGNOFF PASS (28 passed), in both targets                 +5.6, +7.0
+pbr_slice_revb  SIGNOFF PASS (29 passed), in both targets                 +36.9, +5.6
+pbr_top         SIGNOFF OPEN: ir open (28 passed)                         +7.4, +5.0
+pbr_top_revb    SIGNOFF FAIL: routing, lvs, levels; ir open (26 passed)   +6.1, +5.0
+==============  ========================================================  ===========
+
+The partitions repeat R16 and R29. The slice's clock-tree stage mirrored
+9,034 cells, and every partition figure that ``--record`` wrote is R29's
+to the last digit. The slice's rev B repeats R30 (setup +36.9 ps, hold
++5.6 ps, 21,146 endpoints), and its own checks pass: spares with the used
+list, the check's planted miss, scan shift with the used spare flops on
+their chains, and the layer XOR (every layer below V1 identical).
+
+The top is a third layout on the same partitions. Its cell area is 2,384.2
+um2 (R29 2,381.5, R16 2,383.2), its wire length 293,186 um and its power
+245.74 mW, with setup +7.4 ps and hold +5.0 ps. R32's top and R29's agree
+up to global placement. Their placement reports agree too, but the
+detailed placer mirrored 2,571 cells in R32's place stage (``DPL-0020``)
+against 2,572 in R29's, and nine spare flops (``SDFHx1``) lie in the
+other orientation. The layouts part from there, as the slice's did in R28
+(one cell more in its clock-tree stage). The placer's mirroring is
+therefore not repeatable from run to run here, on spare flops whose inputs
+are tied. Why it is not was not looked into.
+
+The top's own checks in R32:
+
+* Scan shift passes through 5 chains of 25,430 flops. The physical check
+  passes.
+* The spare check misses reach for 7 to 9 of 13,702 logic cells, first
+  ``wire4476`` at (199.2, 201.0) um, as in R16 and R29. That miss is a
+  pending row.
+* The flat clock-tree check passes at SS: insertion 512.4 to 589.6 ps
+  against 595 and skew 77.2 ps. At FF, 39 of 41 SRAM clock pins lie in
+  their flops' range, with the first outside ``u_rebind``'s
+  ``g_issue[3]`` rclk at 351.5 ps. That miss is the controller's pending
+  row.
+* ``ir-partitions`` passes with 0.726% on VDD and 0.779% on VSS.
+* Flat timing passes setup at SS with +5.6 ps. It misses hold at FF by
+  1.9 ps on one endpoint, which no pending row lists: from
+  ``u_slice0/dec_dpid[9]_reg`` to the top's
+  ``g_decision[0].u_port.skid_data_q[40]_reg``. The top's own run, on the
+  partitions' views, reads +5.0 ps there. The launch clock arrives at
+  313.1 ps through the slice's output clock gate, the capture clock at
+  379.6 ps through the port's skid clock gate, and the data takes 74.2 ps
+  through the slice's ``output1924`` buffer. In R16 and R29 flat hold was
+  +1.5 and +1.1 ps, so a margin of a few picoseconds between the views and
+  flat timing, which the closure notes of the flow describe, is not kept
+  at this boundary in every layout.
+
+The top's rev B in R32 fails on one short on M3 between
+``_04625_`` and ``net3021`` at (234.513, 118.767) um, found by the routing
+and lvs checks. ``_04625_`` keeps its rev A wire and gains a branch to the spare
+buffer ``spare_63_BUFx2`` from ``eco_tap_17``, an M3 pin at (234.513,
+118.596) um just above the end of its kept M3 segment. The router laid
+the branch on M3 straight up from that pin along x = 234.513 um to y =
+120.252 um, across ``net3021``'s rev A M3 segment from y = 118.719 to
+118.812 um at the same x. ``net3021`` is not among the 162 routed nets,
+so its wire was held FIXED. The router still ended with 0 violations, and
+the splice and the comparison (every untouched net op for op against rev
+A, every bridge on its kept wire) passed, because neither looks for
+shorts between nets. Why the router did not see the held wire as an
+obstacle was not found in this run. Its levels check fails as well, for another cause: ``pbr_slice: no run
+of its own has judged this GDS``. Building the top's rev B wrote the
+slice's rev B GDS again (at minute 221, when ``make LEVEL=pbr_top
+revb-layout`` started), after both targets' sign-off runs of the slice's
+rev B had judged it. This is the ordering fault that the README lists
+(R24): the slice's rev B sign-off has to follow the top's rev B build, but
+``make signoff`` starts it as soon as the slice's rev B is built. Without
+a judged slice report, the top's rev B power counts each slice only at
+its Liberty figure (82.79 mW for the block, against 245.74 mW at rev A),
+as the power check's note says.
+
+The top's rev B own checks (``revb-checks``) in R32:
+
+* Scan shift passes through 5 chains of 25,430 flops, with the used
+  spare flops on their chains. The spare check's planted miss fails as it
+  must.
+* The spare check with the used list misses reach as in R27, the pending
+  row: 1,179 spares (7.80%) are left, but NAND2xp5 reaches only 9,964 and
+  BUFx2 only 10,348 of 13,792 logic cells within 15 um.
+* Flat timing passes setup with +5.6 ps. It misses hold at FF by 2.0 ps
+  on one endpoint, rev A's miss above.
+* The flat clock tree matches rev A's, with the same two SRAM pins of the
+  controller at FF. The four-state check passes, and ``ir-partitions``
+  passes with 0.726% and 0.785%.
+* The layer XOR of the top, the slice and the controller against R32's
+  rev A is identical below V1 at all three. The controller is identical
+  on every layer.
+
+Excerpts are in ``runs/reports/make_signoff_r32.txt``.
+
+16 Record and release runs of R32
+=================================
+
+R32's ``--record`` runs rewrote the clone's rows. Those of the
+partitions are R16's and R29's unchanged, and those of the slice's rev B
+differ from R23's in the last digits of power and wire length (40.7411
+against 40.7412 mW, 157,441 against 157,435 um). The top's rows are R32's
+(cell area 2,384.18 um2, setup +7.4 ps, hold +5.0 ps). None of them was
+taken into ``runs/signoff.csv``: R32's rev A top misses flat hold, and
+its rev B top fails sign-off. The committed rows stay R29's for rev A and
+R23's and R27's for rev B.
+
+``signoff run --release`` ran in the clone on R32's layouts, with
+``--out`` under ``build/release/`` and ``build/release-revb/``. Each
+release run read the clone's ``runs/signoff.csv``, which by then held
+R32's own ``--record`` rows, so its record check compares R32 with
+itself. The partitions' two release runs ran beside the partitions'
+``--record`` runs and the top's route that was killed (section 14). The
+tops' release runs ran beside the top's rev B sign-off and checks.
+
+==============  ======  ============================================================
+Configuration   Layout  ``--release`` run
+==============  ======  ============================================================
+pbr_slice       R32     SIGNOFF PASS, 29 passed
+pbr_rebind      R32     SIGNOFF PASS, 29 passed
+pbr_slice_revb  R32     SIGNOFF PASS, 30 passed
+pbr_top         R32     SIGNOFF FAIL, 29 passed; failed: ir, the open ``tool:`` row
+pbr_top_revb    R32     SIGNOFF FAIL, 27 passed; failed: routing, lvs, levels, ir
+==============  ======  ============================================================
+
+Excerpts are in ``runs/reports/release_runs_r32.txt``. Release 1.0 is not
+made (README). The rev B top fails on a short, rev A's top misses flat
+hold by 1.9 ps, and both tops are open on the IR ``tool:`` row.
+
+17 IR check tried again
+=======================
+
+As asked for each ``tool:`` row, the ir check was run again alone with
+signoff 1.6d on R29's top in the development build (``signoff run
+signoff/pbr_top.toml --only ir``, 627 s). It reads 4.3423% on VDD and
+3.7481% on VSS at ``u_rebind`` (183.054, 62.973) um, as before. R32's top
+reads 4.3421% and 3.748%, and R32's rev B top 4.3413% and 3.7436%. The
+pending rows stay.

@@ -17,7 +17,7 @@ centre with its own SRAMs, and the top's register block, spine and port
 registers in the channels between them. The die is 366.1 x 262.4 um.
 
 Every level has been taken through clock trees, routing, an ECO stage,
-fill and GDS, and through a whole `signoff run` (runs R1 to R31 in
+fill and GDS, and through a whole `signoff run` (runs R1 to R32 in
 [runs/README.rst](runs/README.rst)). R16 is `make signoff` on a clean
 clone of commit a295c43, every level from the RTL in 230 minutes
 ([runs/clean_signoff.rst](runs/clean_signoff.rst)); it is rev A, whose
@@ -34,7 +34,15 @@ passes. Two own checks miss (open items below). The RTL of rev A is
 frozen. R28, `make signoff` on a clean clone of 6a263d7, is the one
 rebuild that did not repeat R16: one run of the slice's clock-tree stage
 mirrored one cell more, and the top built on that slice is another
-layout; the cause was not found.
+layout. R32, on a clean clone of 8c18cfd, built the same partitions once
+more and a third top layout: the detailed placer mirrored one cell fewer
+in the top's place stage than in R29's, so that nine spare flops lie in
+the other orientation. The placer's mirroring is not repeatable from run
+to run here, and that explains R28 too (one cell more in the slice's
+clock-tree stage); why it is not repeatable was not looked into. R32's
+top ends with SIGNOFF OPEN on the IR row alone (setup +7.4 ps, hold +5.0
+ps), but its flat timing misses hold at FF by 1.9 ps on one path from a
+slice into the top (open items below).
 
 Rev B is specified (specification, section 11; interface specification,
 section 11), and its RTL and testbench changes are patches in `eco/revb/`
@@ -52,37 +60,66 @@ top's rev B ends with SIGNOFF OPEN on the IR `tool:` row alone (R31: 30 checks p
 transfer in a spare flop beside its ready net and reads the flag through
 those registers (design review finding R21). The controller's rev B is
 rev A's. In R29 itself the slice's rev B, at ffb20b0's flow, failed its
-sign-off on one open net, which 812fb8e fixed; `make signoff` has not yet
-built both revisions from a clean checkout of a commit with that fix.
+sign-off on one open net, which 812fb8e fixed. R32 built both revisions of every level on 8c18cfd, with that flow,
+though not as one run (its first `make signoff` lost the top's route to
+the out-of-memory killer, and the rest ran by hand with the same
+targets). Its slice rev B ends with SIGNOFF PASS again (+36.9 ps, +5.6
+ps). Its top rev B ends with SIGNOFF FAIL on one short on M3: the router
+laid an ECO branch across a held wire of another net and reported no
+violation, and no check of the ECO flow looks for shorts. It also fails
+the levels check, because `make signoff` runs the slice's rev B sign-off
+before the top's rev B build, which writes the slice's rev B GDS again.
 
 ## Release 1.0
 
-Release 1.0 is not made. Its candidate is the commit that records R29 to
-R31: its flow is that of 812fb8e, which holds every rev A wire for the
-rev B route, but `make signoff` has not yet built both revisions from a
-clean checkout of it (R29 ran ffb20b0, whose slice rev B failed on one
-open net; R30 and R31 are the fixed ECOs in the development build on
-R29's rev A). The top is not signed off at either revision because of
-the IR `tool:` row. `signoff run --release` was run on those layouts at
-every level of both revisions but rev B's top, each in a run of its own,
-with the partitions' release reports beside the top's:
+Release 1.0 is not made, and no commit is named as release 1.0. R32 (8c18cfd,
+[runs/clean_signoff.rst](runs/clean_signoff.rst), sections 14 to 17) is
+the first build of both revisions of every level on one commit with the
+rev B flow of 812fb8e. Its partitions and its slice rev B pass sign-off
+and the release bars. Its top is not signed off at either revision, for
+these reasons:
+
+- Both tops are open on the IR `tool:` row. With that row open,
+  `--release` fails, as it must.
+- R32's rev A top misses flat hold at FF by 1.9 ps on one path, an own
+  check that no pending row lists.
+- R32's rev B top fails sign-off on one short (routing and lvs).
+- `make signoff` did not run through as one run. Release runs beside it
+  ran the machine out of memory, and a second `make signoff` on the built
+  clone hit a race between two makes on one stamp, which cbab4a5 fixes.
+
+`signoff run --release` ran on R32's layouts at every level of both
+revisions, each with the partitions' release reports beside the top's:
 
 | Level | Layout | `signoff run --release` |
 |---|---|---|
-| `pbr_slice` | R29 | SIGNOFF PASS, 29 checks passed |
-| `pbr_rebind` | R29 | SIGNOFF PASS, 29 checks passed |
-| `pbr_top` | R29 | SIGNOFF FAIL, 29 checks passed; failed: ir, the open `tool:` row, which a release does not allow |
-| `pbr_slice_revb` | R30 | SIGNOFF PASS, 30 checks passed |
-| `pbr_top_revb` | R31 | not run before this record (on R27, after R28: SIGNOFF FAIL, 30 passed; failed: ir, the open `tool:` row) |
+| `pbr_slice` | R32 | SIGNOFF PASS, 29 checks passed |
+| `pbr_rebind` | R32 | SIGNOFF PASS, 29 checks passed |
+| `pbr_slice_revb` | R32 | SIGNOFF PASS, 30 checks passed |
+| `pbr_top` | R32 | SIGNOFF FAIL, 29 checks passed; failed: ir, the open `tool:` row, which a release does not allow |
+| `pbr_top_revb` | R32 | SIGNOFF FAIL, 27 checks passed; failed: routing and lvs (the short), levels, and ir (the open `tool:` row) |
 
-The figures and verdicts of these runs are in
-[runs/clean_signoff.rst](runs/clean_signoff.rst), section 13, with excerpts
-in [runs/reports/release_runs_r29.txt](runs/reports/release_runs_r29.txt).
-Closed: the partitions' sign-off at both revisions, the rev B
-specification and patches, the ECO scripts, the layer XOR and the
-hand-off views. Open: the IR `tool:` row at the top (both revisions),
-`make signoff` building both revisions on the release commit, and the own
-checks listed under open items.
+Excerpts are in
+[runs/reports/release_runs_r32.txt](runs/reports/release_runs_r32.txt),
+and R29's release runs in
+[runs/reports/release_runs_r29.txt](runs/reports/release_runs_r29.txt).
+`runs/signoff.csv` keeps R29's rev A rows and R23's and R27's rev B rows.
+
+Closed:
+
+- the partitions' sign-off at both revisions;
+- the rev B specification and patches;
+- the ECO scripts;
+- the layer XOR;
+- the hand-off views.
+
+Open:
+
+- the IR `tool:` row at the top, at both revisions;
+- the rev B top's short in R32;
+- the flat hold miss of R32's rev A top;
+- one `make signoff` that builds both revisions on the release commit;
+- the own checks listed under open items.
 
 ## Targets and results
 
@@ -90,19 +127,23 @@ The table below gives each target of the specification against the
 measured figures of rev A and rev B. Rev A is R16, `make signoff` on a
 clean clone of a295c43, and R29, `make signoff` on a clean clone of
 ffb20b0, which rebuilt R16's layout (R29's figures are given where they
-differ from R16's). Rev B's slice is R30 and its top R31, both with the
+differ from R16's). R32, on a clean clone of 8c18cfd (section 14 of the
+run record for how it ran), built the same partitions and another top
+layout, whose figures are given where they differ. Rev B's slice is R30
+and its top R31, both with the
 flow of 812fb8e on R29's rev A databases in the development build; R23
 and R27 are the same patches on R16's databases with the flows of 439ee2c
-and 911d981, whose figures R30 repeats and R31 is compared with. The
+and 911d981, whose figures R30 repeats and R31 is compared with; R32's
+slice rev B repeats R30. The
 controller's rev B is rev A's database. Sign-off figures come from
 `signoff run`, own figures from `make own-checks` and `make
 LEVEL=pbr_top flat-checks`. Figures that rest on the SRAMs' typical-only
 views are estimates, as the sign-off notes say.
 
-| Target | Specification | Rev A (R16, a295c43; R29, ffb20b0) | Rev B (R30, R31, 812fb8e; R23, R27) |
+| Target | Specification | Rev A (R16, a295c43; R29, ffb20b0; R32, 8c18cfd) | Rev B (R30, R31, 812fb8e; R23, R27; R32, 8c18cfd) |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.6 ps controller, +6.0 ps top; flat +5.6 ps (R29: top +14.4, flat +5.6) | +36.9 ps slice (R30, R23); controller as rev A; top +14.4 ps (R31), +0.5 ps (R27) |
-| Hold, 8 ps uncertainty, every corner | met | +5.9 ps slice, +7.0 ps controller, +7.9 ps top; flat +1.5 ps at FF (R29: top +4.5, flat +1.1) | +5.6 ps slice (R30, R23); top +4.5 ps (R31), +3.0 ps (R27) |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.6 ps controller, +6.0 ps top; flat +5.6 ps (R29: top +14.4, flat +5.6; R32: top +7.4, flat +5.6) | +36.9 ps slice (R30, R23, R32); controller as rev A; top +14.4 ps (R31), +0.5 ps (R27) |
+| Hold, 8 ps uncertainty, every corner | met | +5.9 ps slice, +7.0 ps controller, +7.9 ps top; flat +1.5 ps at FF (R29: top +4.5, flat +1.1; R32: top +5.0, flat -1.9 ps on one path, a miss) | +5.6 ps slice (R30, R23, R32); top +4.5 ps (R31), +3.0 ps (R27) |
 | Throughput | 4 lookups per cycle | 4.000 (completions 4.001), bench workload | 4.000, rev B bench workload (R23, R27) |
 | Throughput during a drain | at least 3.9375 | 3.966 | 3.966 (R23, R27) |
 | Decision latency | at most 12 cycles | 9 | 9 (R23, R27) |
@@ -110,10 +151,10 @@ views are estimates, as the sign-off notes say.
 | Cells of the controller | 24,300 (first estimate 18,000) | 24,262 at synthesis, 26,681 placed | unchanged |
 | Cells of the top's own logic | 10,000 | 7,452 at synthesis, 15,102 placed with the tree, 1,269 spares and repair | 7,495 at synthesis of the patched RTL; 15,102 placed (90 spares used, none added) |
 | SLVT share | at most 25% | 2.6% slice, 4.2% controller, 1.1% top | unchanged (no cell changed) |
-| Insertion delay | 350 ps partition, 595 ps top | 192.5 to 244.9 ps in the slices, 215.3 to 239.2 ps in the controller, 508.0 to 589.4 ps from the top's clock pin at SS (R29: 505.1 to 589.9 ps) | rev A's tree; flat 508.0 to 589.0 ps at SS (R27) |
-| Clock skew | 80 ps partition, 100 ps block | 48.2 ps slice, 23.9 ps controller; 81.5 ps at SS and 55.3 ps at FF over the block (R29: 84.8 and 49.9 ps) | 81.0 ps at SS and 55.9 ps at FF over the block (R27) |
+| Insertion delay | 350 ps partition, 595 ps top | 192.5 to 244.9 ps in the slices, 215.3 to 239.2 ps in the controller, 508.0 to 589.4 ps from the top's clock pin at SS (R29: 505.1 to 589.9 ps; R32: 512.4 to 589.6 ps) | rev A's tree; flat 508.0 to 589.0 ps at SS (R27) |
+| Clock skew | 80 ps partition, 100 ps block | 48.2 ps slice, 23.9 ps controller; 81.5 ps at SS and 55.3 ps at FF over the block (R29: 84.8 and 49.9 ps; R32: 77.2 and 58.8 ps) | 81.0 ps at SS and 55.9 ps at FF over the block (R27) |
 | SRAM clock pins within their flops' range | every pin | 41 of 41 at SS, 39 of 41 at FF (miss, in the controller; R29 the same) | the same miss (R27) |
-| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | top 41.7 ps (R29: 39.1 ps) | top 41.9 ps (R27) |
+| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | top 41.7 ps (R29: 39.1 ps; R32: 43.3 ps) | top 41.9 ps (R27) |
 | Static IR drop | 0.75% partition, 1.75% top | slice 0.196% and controller 0.623% pass sign-off; top 0.725% VDD and 0.779% VSS by the own check `ir-partitions`; sign-off reads 4.34% and 3.75% (`tool:` row; R29 the same, own check 0.734% and 0.787%) | slice as rev A (R23); top 0.725% and 0.787% by `ir-partitions`, sign-off 4.34% (`tool:` row, R27) |
 | Power at TT, workload activity | reported | slice 40.7 mW, controller 75.4 mW, block 245.7 mW with each partition at its own run's power | slice 40.7 mW, block 245.7 mW (R23, R27) |
 | Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.46%), 1,269 top (8.40%, the reach rule's count); reach misses 7 to 9 repair buffers at the top | slice: 21 used, the check passes with the used list (R23); top: 90 used, 1,179 left (7.81%), reach misses around the router (pending row, R27) |
@@ -123,8 +164,8 @@ views are estimates, as the sign-off notes say.
 | DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | pass at the slice and the top (R23, R27) |
 | Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | unchanged; cells added, removed, resized and moved all 0 (goals) |
 | Metal-only rev B | devices, M1 and V0 identical | (rev A) | layer XOR identical below V1 at the slice, the top and the controller ([slice](runs/reports/revb_layer_xor_slice_r23.txt), [top](runs/reports/revb_layer_xor_top_r27.txt), [controller](runs/reports/revb_layer_xor_rebind_r23.txt)); R30 and R31 the same ([slice](runs/reports/revb_slice_eco_r30.txt), [top](runs/reports/revb_top_eco_r31.txt)), with every rev A wire held for the route |
-| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN on the IR `tool:` row (R16, R29) | slice SIGNOFF PASS (R30, R23); top SIGNOFF OPEN on the same IR `tool:` row (R31), SIGNOFF OPEN on the same row (R27); R29's slice rev B at ffb20b0's flow SIGNOFF FAIL on one open net |
-| Release bars (`signoff run --release`) | nothing open | R29: slice and controller SIGNOFF PASS; top SIGNOFF FAIL on the open IR `tool:` row alone | R30: slice SIGNOFF PASS, 30 checks passed; R31's top not run (R27: top SIGNOFF FAIL on the IR row alone) |
+| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN on the IR `tool:` row (R16, R29, R32) | slice SIGNOFF PASS (R30, R23, R32); top SIGNOFF OPEN on the same IR `tool:` row (R31), SIGNOFF OPEN on the same row (R27); R29's slice rev B at ffb20b0's flow SIGNOFF FAIL on one open net; R32's top SIGNOFF FAIL on one short (routing, lvs) and on the levels check (the slice's rev B GDS written again after its sign-off) |
+| Release bars (`signoff run --release`) | nothing open | R29 and R32: slice and controller SIGNOFF PASS; R29's top SIGNOFF FAIL on the open IR `tool:` row alone; R32's top SIGNOFF FAIL on the open IR `tool:` row alone (29 checks passed) | R30 and R32: slice SIGNOFF PASS, 30 checks passed; R32's top SIGNOFF FAIL on the short, the levels check and the IR row (27 checks passed) (R27: top SIGNOFF FAIL on the IR row alone) |
 
 ## Documents
 
@@ -213,6 +254,9 @@ checks that miss stand there too, under keys without a colon.
   Tried again in R29 and R31 (rev B), with signoff 1.6d: 4.34% and
   3.75% at `u_rebind` once more
   ([runs/reports/make_signoff_r29.txt](runs/reports/make_signoff_r29.txt)).
+  Tried again alone on R29's top (`--only ir`) and in R32 at both
+  revisions, with signoff 1.6d: 4.34% and 3.75% again (run record,
+  section 17).
   Without those runs the check passes with 0.60%, because it then gives the
   partitions no power at all, and says that nothing fails under the row:
   that pass is not taken. In the partition the current enters along the stripes, and
@@ -257,8 +301,8 @@ checks that miss stand there too, under keys without a colon.
   `dec_ready[0]` to its port's clock gate, which is +6.0 ps in rev A; host
   0 reads ready through rev A's inverter on that net, since a new tap cost
   the path 9.3 ps (R26).
-- `make signoff` from a clean checkout has not yet built both revisions
-  on one commit. R28 (6a263d7) rebuilt rev A as another layout than R16,
+- No single `make signoff` from a clean checkout has yet built both
+  revisions on one commit. R28 (6a263d7) rebuilt rev A as another layout than R16,
   and its slice ECO changed one M1 shape on a net that it had not
   touched. R29 (ffb20b0) rebuilt R16's layout and held every untouched
   wire FIXED for the route, but the router laid a net that keeps its
@@ -266,11 +310,38 @@ checks that miss stand there too, under keys without a colon.
   rev B failed its sign-off on that open net. 812fb8e holds every rev A
   wire and fails the splice where a bridge misses its net; R30 and R31
   are that flow on R29's rev A, in the development build. R29's top rev
-  B was stopped in its route to leave the machine's memory to R31.
-- R28's one extra mirrored cell in the slice's clock-tree stage is not
-  explained, and R29's top, on partitions whose figures are R16's to the
-  last digit, differs slightly from R16's top (setup +14.4 against +6.0
-  ps, hold +4.5 against +7.9 ps); that difference was not looked into.
+  B was stopped in its route to leave the machine's memory to R31. R32
+  (8c18cfd) built both revisions with 812fb8e's flow, but its first `make
+  signoff` lost the top's detailed route to the out-of-memory killer,
+  with release runs beside it. Its second `make signoff` on the built
+  clone stopped at once on a race between two makes on one stamp, which
+  cbab4a5 fixes, and the top's steps then ran by hand with the same
+  targets.
+- R32's rev B top fails sign-off on one short on M3 between `_04625_`
+  and `net3021` at (234.513, 118.767) um, in the routing and lvs checks.
+  The router laid the ECO branch of `_04625_` from its tap `eco_tap_17`
+  straight up M3 across `net3021`'s held rev A segment, and reported 0
+  violations. The ECO flow's splice and comparison look for no shorts
+  between nets. The cause, and a check that fails on it, are open.
+- R32's rev A top misses flat hold at FF by 1.9 ps on one path, from
+  `u_slice0/dec_dpid[9]_reg` to `g_decision[0].u_port.skid_data_q[40]_reg`.
+  The top's own run on the partitions' views reads +5.0 ps there. R16's
+  and R29's tops have +1.5 and +1.1 ps flat. R32's rev B top misses on
+  the same path by 2.0 ps. This miss has no pending row.
+- In R32 the top's rev B also fails the levels check. Building the top's
+  rev B wrote the slice's rev B GDS again after the slice's rev B sign-off
+  had judged it (the ordering fault below, R24), and `make signoff`
+  starts the slice's rev B sign-off as soon as the slice's rev B is built.
+  Its power check then counted the slices at their Liberty figure only
+  (82.79 mW for the block).
+- The detailed placer's mirroring is not repeatable from run to run. The
+  slice's clock-tree stage mirrored one cell more in R28 than in R16 and
+  R29. The top's place stage mirrored 2,571 cells in R32 against 2,572 in
+  R29, and nine spare flops lie in the other orientation, on partitions
+  whose figures are R16's to the last digit. From there the layouts part:
+  the top's setup is +6.0, +14.4 and +7.4 ps in R16, R29 and R32. Why
+  the placer is not repeatable was not looked into, and R16's top was not
+  compared with R29's in this way.
 - Building the top's rev B writes the slice's rev B GDS again, with the
   same content, since its stamp reads the calling make's environment; the
   top's levels check then finds a slice GDS that no run of the slice has
