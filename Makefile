@@ -29,7 +29,7 @@ export THREADS RTL_FILES MACROS MACRO_LEFS MACRO_LIBS INNER_LIBS BLOCK_LEFS BLOC
 export ADDER_ARCH ABC_LOAD_FF SDC_FUNC SDC_SHIFT
 export CORE_UTILIZATION UTIL_TOLERANCE ASPECT_RATIO CORE_MARGIN_UM MACRO_HALO_UM
 export PDN_M5_PITCH_UM DPID_CHANNEL_UM MACRO_ROW_MIN_UM MIN_LAYER MAX_LAYER SUPPLY_PIN_LAYER PIN_LAYER_H PIN_LAYER_V
-export LEAF_SLEW_PS LEAF_BUFFER CLOCK_LAYERS TREE_CLOCK CLOCK_BALANCE_PERCENTILE CLOCK_DELAY_STEP_PS CLOCK_DELAY_BUFFER TRUNK_STEP_UM TRUNK_BUFFER TRUNK_DELAY_BUFFER TRUNK_TRIM_BUFFERS SRAM_TRIM_BUFFERS PARTITION_CLOCK_PS
+export LEAF_SLEW_PS LEAF_BUFFER CLOCK_LAYERS TREE_CLOCK CLOCK_BALANCE_PERCENTILE CLOCK_DELAY_STEP_PS CLOCK_DELAY_BUFFER TRUNK_STEP_UM TRUNK_BUFFER TRUNK_DELAY_BUFFER TRUNK_TRIM_BUFFERS SRAM_TRIM_BUFFERS PARTITION_CLOCK_PS PARTITION_HOLD_DERATE
 export SCAN_CHAINS SCAN_DOMAINS CTS_ARGS DPL_MAX_DISPLACEMENT GRT_ITERATIONS PLACE_DENSITY NAMED_PATHS CELL_ESTIMATE
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -76,9 +76,9 @@ GRT_FILES    := flow/open.tcl flow/congestion.tcl
 GRT_VARS     := MIN_LAYER MAX_LAYER GRT_ITERATIONS
 CTS_FILES    := flow/open.tcl flow/cts.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
 CTS_VARS     := MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT CTS_ARGS TREE_CLOCK CLOCK_BALANCE_PERCENTILE CLOCK_DELAY_STEP_PS \
-                CLOCK_DELAY_BUFFER TRUNK_STEP_UM TRUNK_BUFFER TRUNK_DELAY_BUFFER TRUNK_TRIM_BUFFERS SRAM_TRIM_BUFFERS PARTITION_CLOCK_PS LEAF_SLEW_PS LEAF_BUFFER
+                CLOCK_DELAY_BUFFER TRUNK_STEP_UM TRUNK_BUFFER TRUNK_DELAY_BUFFER TRUNK_TRIM_BUFFERS SRAM_TRIM_BUFFERS PARTITION_CLOCK_PS PARTITION_HOLD_DERATE LEAF_SLEW_PS LEAF_BUFFER
 ROUTE_G_FILES := flow/open.tcl flow/groute.tcl flow/report.tcl $(SDC_FUNC) $(BLOCK_LIBS)
-ROUTE_G_VARS := MIN_LAYER MAX_LAYER GRT_ITERATIONS DPL_MAX_DISPLACEMENT CLOCK_LAYERS
+ROUTE_G_VARS := MIN_LAYER MAX_LAYER GRT_ITERATIONS DPL_MAX_DISPLACEMENT CLOCK_LAYERS PARTITION_HOLD_DERATE
 ROUTE_D_FILES := flow/open.tcl flow/droute.tcl
 ROUTE_D_VARS := MIN_LAYER MAX_LAYER
 ECO_FILES    := flow/open.tcl flow/extract.tcl flow/eco.tcl $(SDC_FUNC) $(BLOCK_LIBS)
@@ -94,7 +94,7 @@ $(eval $(call stamp_rule,groute,$(GRT_FILES),$(GRT_VARS)))
 $(eval $(call stamp_rule,cts,$(CTS_FILES),$(CTS_VARS)))
 $(eval $(call stamp_rule,grt,$(ROUTE_G_FILES),$(ROUTE_G_VARS)))
 $(eval $(call stamp_rule,drt,$(ROUTE_D_FILES),$(ROUTE_D_VARS)))
-$(eval $(call stamp_rule,eco,$(ECO_FILES),MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT CLOCK_LAYERS ECO_ROUNDS))
+$(eval $(call stamp_rule,eco,$(ECO_FILES),MIN_LAYER MAX_LAYER DPL_MAX_DISPLACEMENT CLOCK_LAYERS ECO_ROUNDS PARTITION_HOLD_DERATE))
 $(eval $(call stamp_rule,final,$(FINAL_FILES),FILL_CELLS))
 $(eval $(call stamp_rule,gds,$(GDS_FILES),SC_GDS GDS_ALLOW_EMPTY))
 
@@ -293,9 +293,14 @@ decoder-study:
 #     (the top's sign-off reads their reports, and its power check their
 #     runs);
 #   - the slice's rev B ECO on its routed rev A database, beside the top's
-#     build, then its rev B sign-off and own checks;
+#     build;
 #   - the top's rev A sign-off, own and flat checks, beside the top's rev B
-#     ECO, which reads the slice's rev B views;
+#     ECO, which reads the slice's rev B views and can write the slice's
+#     rev B GDS again;
+#   - the slice's rev B sign-off and own checks once the top's rev B ECO
+#     has ended, so that the GDS that they judge is the one that the top's
+#     rev B holds (R32: run beside the ECO, they judged a GDS that the ECO
+#     then wrote again, and the top's levels check failed);
 #   - the top's rev B sign-off and checks last, once the slice's rev B run
 #     is written (its levels check reads it).
 # The controller is the same in both revisions. Every sign-off run and own
@@ -325,9 +330,7 @@ signoff:
 	( st=0; $(MAKE) LEVEL=pbr_slice THREADS=$(THREADS_pbr_slice) revb-layout > build/revb_slice.make.log 2>&1 || st=1; \
 	  echo $$st > build/revb/.slice_layout.status; \
 	  [ $$st -eq 0 ] || { tail -n 20 build/revb_slice.make.log; exit 1; }; \
-	  $(call STAMP,slice rev B built); \
-	  $(MAKE) LEVEL=pbr_slice THREADS=$(THREADS_pbr_slice) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" revb-checks \
-	    > build/revb_slice.signoff.log 2>&1 ) & slice_b=$$!; \
+	  $(call STAMP,slice rev B built) ) & slice_b=$$!; \
 	$(MAKE) LEVEL=pbr_top THREADS=$(THREADS_pbr_top) gds layout-image > build/pbr_top.make.log 2>&1 || \
 	  { tail -n 20 build/pbr_top.make.log; wait $$part $$slice_b; exit 1; }; \
 	$(call STAMP,top built); \
@@ -343,6 +346,10 @@ signoff:
 	  else tail -n 20 build/revb.make.log; status=1; fi; \
 	else echo "the slice's rev B layout failed: no top rev B"; status=1; fi; \
 	wait $$slice_b || status=1; \
+	if [ "$$(cat build/revb/.slice_layout.status)" = 0 ]; then \
+	  $(MAKE) LEVEL=pbr_slice THREADS=$(THREADS_pbr_slice) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" revb-checks \
+	    > build/revb_slice.signoff.log 2>&1 || status=1; \
+	  $(call STAMP,slice rev B checked); fi; \
 	wait $$top_a || status=1; \
 	cat build/partitions.signoff.log build/pbr_top.signoff.log build/revb_slice.signoff.log; \
 	if [ $$top_b -eq 1 ]; then \

@@ -145,6 +145,7 @@ repair_design -slew_margin 10
 size_up_slew_drivers 320 10
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+partition_hold_derate
 repair_timing -hold -hold_margin 8
 
 # Only new and resized cells are legalised; the rest are locked meanwhile.

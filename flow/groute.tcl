@@ -38,6 +38,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+partition_hold_derate
 repair_timing -hold -hold_margin 5
 if {$::env(DPL_MAX_DISPLACEMENT) ne ""} {
   detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)

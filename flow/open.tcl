@@ -78,3 +78,29 @@ set_dont_use $::env(DONT_USE)
 if {![info exists skip_sdc]} {
   read_sdc $::env(SDC_FUNC)
 }
+
+# A level built from partitions repairs hold with their launches made
+# earlier than its constraints make them (PARTITION_HOLD_DERATE, on every
+# partition instance): the partitions' fast views read hold at the top
+# better than flat timing across the hierarchy does. The repair stages call
+# this after they read the constraints; sign-off reads the constraints alone.
+proc partition_hold_derate {} {
+  if {![info exists ::env(PARTITION_HOLD_DERATE)] || $::env(PARTITION_HOLD_DERATE) eq ""} {
+    return
+  }
+  if {$::env(BLACKBOXES) eq ""} {
+    error "PARTITION_HOLD_DERATE is set on a level without partitions"
+  }
+  set instances {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(BLACKBOXES)} {
+      lappend instances [get_cells [$inst getName]]
+    }
+  }
+  set names [lsort [lmap inst $instances {get_full_name $inst}]]
+  if {[llength $names] == 0} {
+    error "PARTITION_HOLD_DERATE: no instance of $::env(BLACKBOXES)"
+  }
+  set_timing_derate -early $::env(PARTITION_HOLD_DERATE) -cell_delay $instances
+  puts "hold repair: early cell derate $::env(PARTITION_HOLD_DERATE) on [join $names { }]"
+}

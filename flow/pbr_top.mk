@@ -76,6 +76,14 @@ LEAF_SLEW_PS     := 50
 # flops, from its own database with the views' constraints (make
 # partition-latency on runs R5 and R7)
 PARTITION_CLOCK_PS := pbr_slice:223 pbr_rebind:227
+# Early cell derate on the partitions' instances for the top's hold repairs,
+# in place of the constraints' 0.95: flat timing across the hierarchy read
+# hold from a slice's register to a port register's skid buffer at -1.9 ps
+# (run R32, u_slice0 dec_dpid[9] to skid_data_q[40]; R29 +1.1, R16 +1.5),
+# where the top, which reads the slice's fast view, had repaired to its
+# margin. At 0.90 each partition's clock-to-output arcs are read 5% of
+# their delay earlier at the repair than sign-off reads them.
+PARTITION_HOLD_DERATE := 0.90
 
 # ----------------------------------------------------------------------------
 # Placement
