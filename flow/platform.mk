@@ -94,6 +94,10 @@ TRUNK_DELAY_BUFFER       := BUFx4_ASAP7_75t_L
 TRUNK_TRIM_BUFFERS       := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
                             BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 PARTITION_CLOCK_PS       :=
+# Set by a level built from partitions (flow/pbr_top.mk). The default here
+# keeps the top's value, which its make exports, out of the partitions'
+# makes that it runs for their views.
+PARTITION_HOLD_DERATE    :=
 # Sizes tried for each SRAM's own leaf buffer (flow/cts.tcl)
 SRAM_TRIM_BUFFERS        := $(TRUNK_TRIM_BUFFERS) BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # Rounds of the ECO stage on the routed database (1 or 2)
