@@ -415,7 +415,14 @@ and SHA-256. It is written last, so a folder without it is incomplete.
 The timing models are written in functional mode, one corner in each
 session, since with several corners loaded the fast model would take the
 slow delays. They carry no driving cell on any input, the kit's transition
-limit on each input and the remaining load limit on each output. Shift-mode
+limit on each input and the remaining load limit on each output. The fast
+models read hold at a partition's outputs better than flat timing across
+the hierarchy does: in run R32 a path from a slice's register to a port
+register of the top read +5.0 ps on the models and -1.9 ps flat. The top's
+hold repairs therefore read each partition's launches at an early derate
+of 0.90 in place of the constraints' 0.95 (``PARTITION_HOLD_DERATE``), and
+a chip that times the block on its own models should keep a similar margin
+at the block's outputs, or time hold flat. Shift-mode
 timing at the chip is to be run on the netlists and parasitics with the
 shift constraints. The kit has one set of extraction rules, so the three
 SPEF files of a level hold the same extraction. No chip net can cross the

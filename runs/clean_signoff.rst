@@ -626,3 +626,115 @@ signoff/pbr_top.toml --only ir``, 627 s). It reads 4.3423% on VDD and
 3.7481% on VSS at ``u_rebind`` (183.054, 62.973) um, as before. R32's top
 reads 4.3421% and 3.748%, and R32's rev B top 4.3413% and 3.7436%. The
 pending rows stay.
+
+18 Run R33
+==========
+
+R33 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+2b98fc8, started at 07:13 UTC with no other build beside it (the
+continuous-integration run of 2b98fc8 ran beside its first 23 minutes).
+2b98fc8 adds two changes to R32's flow. The top's hold repairs, at the
+tree, global-route and ECO stages, read each partition's launches at an
+early cell derate of 0.90 in place of the constraints' 0.95
+(``PARTITION_HOLD_DERATE`` in ``flow/pbr_top.mk``), since flat timing had
+read R32's path from a slice's register to a port register 6.9 ps worse
+than the top's own run on the partitions' views. Sign-off reads the
+constraints alone. And ``make signoff`` runs the slice's rev B sign-off
+and checks after the top's rev B ECO, which can write the slice's rev B
+GDS again (R32's levels failure).
+
+The partitions were built in 125 minutes. The top's build then stopped
+in its first step. The top's make exports ``PARTITION_HOLD_DERATE``, and
+the make that it runs to bring the slice's views up to date took the
+value from the environment, since no partition set it. The slice's
+clock-tree stamp changed, its tree stage ran again, and it stopped on the
+derate's own guard (``PARTITION_HOLD_DERATE is set on a level without
+partitions``), so that no slice database was written. The target waited
+for the partitions' ``--record`` runs and own checks and for the slice's
+rev B ECO, and ended after 173 minutes with status 2.
+
+Commit 7dfb958 gives the variable an empty default in the platform
+settings, so that each partition's make sets it empty. The clone was
+brought to 7dfb958. The slice's clock-tree stamp, which the stopped stage
+had rewritten with the derate, was written again by its own rule, which
+gave the content that the slice had been built with, and dated before
+the stage's database. The rest then ran in the clone with ``make
+signoff``'s targets, thread counts, order and overlap, from a script:
+``make LEVEL=pbr_top THREADS=10 gds layout-image`` (with the environment
+that ``make signoff`` gives it), then the top's ``signoff run --record``,
+``own-checks`` and ``flat-checks`` beside ``make LEVEL=pbr_top
+revb-layout``, then the slice's ``revb-checks`` and last the top's
+``revb-checks``, both with ``SIGNOFF_ARGS=--record``.
+
+=================================================  =====  ===========================
+Step                                               UTC    Invocation
+=================================================  =====  ===========================
+Target started on a clean clone of 2b98fc8         07:13  ``make signoff``
+Partitions built (slice 8 threads, controller 6)   09:18  ``make signoff``
+Top's first step stops (slice view make)           09:34  ``make signoff``
+Clone brought to 7dfb958; top's build started      09:49  by hand, target's command
+Slice rev B built; target ends, status 2           10:06  ``make signoff``
+Top built (91 minutes)                             11:21  by hand
+Top rev B built (ECO, views, GDS)                  11:53  script, target's order
+Top's rev A sign-off and own checks end            12:13  script
+Slice's rev B sign-off and checks end              12:13  script
+=================================================  =====  ===========================
+
+The top's build took 91 minutes and the partitions' 125. That is not the
+time of one ``make signoff``: the target stopped at minute 141 and its
+remaining steps ran beside its end. The top's rev B sign-off and checks
+had not ended when this section was written. Item 7 of the release, one ``make signoff``
+that builds both revisions on the release commit, therefore stays open.
+Excerpts are in ``runs/reports/make_signoff_r33.txt``.
+
+19 Results in R33
+=================
+
+Each level's verdict in its ``signoff run --record``:
+
+==============  ================================================  ===========
+Configuration   Verdict                                           Setup, hold
+==============  ================================================  ===========
+pbr_slice       SIGNOFF PASS (28 passed)                          +35.2, +5.9
+pbr_rebind      SIGNOFF PASS (28 passed)                          +5.6, +7.0
+pbr_slice_revb  SIGNOFF PASS (29 passed)                          +36.9, +5.6
+pbr_top         SIGNOFF OPEN: ir open (28 passed)                 +9.7, +2.5
+==============  ================================================  ===========
+
+The partitions repeat R16, R29 and R32: every figure that ``--record``
+wrote for them is R29's to the last digit. The slice's rev B repeats R30
+and R32 (setup +36.9 ps, hold +5.6 ps, 21,146 endpoints, wire 157,441
+um). Its own checks pass: scan shift through 4 chains of 4,934 flops with
+the used spare flops on their chains, the spare check with the used list
+(573 spares left, 2.27%), its planted miss, and the layer XOR against
+R33's rev A, where every layer below V1 is identical and 10 layers from
+M2 to M6 differ.
+
+The top is a fourth layout on the same partitions, since its hold
+repairs read the partitions' launches earlier. Its cell area is 2,393.2
+um2 (R32 2,384.2, R29 2,381.5), its wire length 294,152 um and its power
+245.73 mW. Setup is +9.7 ps at SS. Hold is +2.5 ps, at SS on the input
+``host_addr[290]`` into ``g_host[5].u_port.skid_data_q[47]_reg``, and
++7.3 ps at FF. Port skew is 41.6 ps against 50. The ir check reads 4.34%
+on VDD and 3.75% on VSS, the open ``tool:`` row.
+
+The top's own checks in R33:
+
+* Scan shift passes through 5 chains of 25,430 flops. The physical check
+  passes.
+* Flat timing passes: setup +5.6 ps at SS, and hold +7.0 ps at FF, +9.1
+  ps on the worst path that crosses a partition's edge, where R32 read
+  -1.9 ps. The top's own session on the partitions' views reads +17.7 ps
+  across the edges, so flat timing still reads 8.6 ps less there; the
+  derate of the hold repairs leaves that gap inside the repair's margin.
+* The flat clock-tree check passes at SS: insertion 505.3 to 594.9 ps
+  against 595, skew 89.6 ps against 100, and 41 of 41 SRAM clock pins in
+  their flops' range. At FF, 39 of 41 SRAM pins lie in range, the first
+  outside ``u_rebind``'s ``g_issue[3]`` rclk at 353.1 ps: the
+  controller's pending row.
+* The spare check misses reach for 6 to 8 of 13,793 logic cells, first
+  ``wire4476`` at (199.2, 201.0) um, as in R16, R29 and R32: the pending
+  row. The share is 8.35%.
+* The four-state check passes, and ``ir-partitions`` passes with 0.722%
+  on VDD and 0.775% on VSS.
+

@@ -10,7 +10,7 @@ block, the spine and the port registers.
 
 ![Routed top level](runs/pictures/pbr_top_layout.png)
 
-The picture is rev A's routed top (R16), drawn from its GDS by `make
+The picture is rev A's routed top (R33), drawn from its GDS by `make
 LEVEL=pbr_top layout-image`: the four slices in the corners, each with its
 SRAMs (dark) along its outer edge, the rebind controller at the bottom
 centre with its own SRAMs, and the top's register block, spine and port
