@@ -31,8 +31,9 @@ centre column holds the register block in the north and ``u_rebind`` in the
 south, next to the completion pins. The partitions route on M1 to M6. The
 top routes signals on M1 to M7, and M8 and M9 carry its power mesh.
 
-In run R16 the slice and the controller end sign-off with SIGNOFF PASS. The
-top ends with SIGNOFF OPEN, on its IR drop alone (section 7).
+In run R33, the layouts of release 1.0, the slice and the controller end
+sign-off with SIGNOFF PASS at both revisions. The top ends with SIGNOFF
+OPEN at both revisions, on its IR drop alone (section 7).
 
 2 Pins
 ======
@@ -276,8 +277,9 @@ Block pin to any flop                         595             100
 
 The measured insertion delays, from the earliest to the latest flop, are
 given in the following table. The partitions' figures are those of each
-partition alone, from its clock pin. The records of R16 keep no figures of
-the partitions alone, so their rows give those of R15.
+partition alone, from its clock pin. No later run records figures of the
+partitions alone, so their rows give those of R15; the partitions' sign-off
+figures in R33 are R16's to the last digit. The block's rows are R33's.
 
 ===================  ======  ===============  ===============  =======  =======  ====
 Tree                 Flops   SS (ps)          FF (ps)          Skew at  Skew at  Run
@@ -285,12 +287,12 @@ Tree                 Flops   SS (ps)          FF (ps)          Skew at  Skew at 
 ===================  ======  ===============  ===============  =======  =======  ====
 ``pbr_slice``        4,934   199.4 to 247.6   118.5 to 153.0   48.2     34.5     R15
 ``pbr_rebind``       2,916   228.3 to 252.1   135.2 to 155.1   23.9     19.9     R15
-Block, ``clk``       25,332  508.0 to 589.4   317.5 to 372.7   81.5     55.3     R16
-Block, ``reg_clk``   98      535.1 to 558.1   315.0 to 326.1   23.0     11.2     R16
+Block, ``clk``       25,332  505.3 to 594.9   321.5 to 371.3   89.6     49.9     R33
+Block, ``reg_clk``   98      534.9 to 557.7   314.7 to 325.9   22.8     11.2     R33
 ===================  ======  ===============  ===============  =======  =======  ====
 
-In R16 the latest ``clk`` flop at SS lies in ``u_slice3``, and the block
-meets the limit from the block pin with 5.6 ps to spare. Because the port
+In R33 the block meets the limit from the block pin with 0.1 ps to spare
+(R16: 5.6 ps, with the latest ``clk`` flop at SS in ``u_slice3``). Because the port
 budgets count from the mean arrival at the top level's registers
 (section 5), the chip's flops that drive and take the block's ports must be
 balanced with that arrival rather than with the clock pins.
@@ -332,11 +334,11 @@ way. The results are given in the following table.
 ===================================================  =============================  ====
 Figure                                               Value                          Run
 ===================================================  =============================  ====
-IR drop of each partition, sign-off                  Passes                         R16
-IR drop at the top, current of each partition        0.725% on VDD, 0.779% on VSS   R16
+IR drop of each partition, sign-off                  Passes                         R33
+IR drop at the top, current of each partition        0.722% on VDD, 0.775% on VSS   R33
 spread over its supply pins (project's check)
-IR drop at the top, sign-off's solver                4.34% on VDD, 3.75% on VSS     R16
-Power at TT, workload activity                       Slice 40.7 mW, controller      R16
+IR drop at the top, sign-off's solver                4.34% on VDD, 3.75% on VSS     R33
+Power at TT, workload activity                       Slice 40.7 mW, controller      R33
                                                      75.4 mW, block 245.7 mW
 ===================================================  =============================  ====
 
@@ -352,24 +354,24 @@ All flops are scan flops, and each chain stays within one clock. Chains 0 to
 3 run on ``clk`` from ``scan_in[k]`` through a segment of the top level's
 flops, then through ``u_slice0`` to ``u_slice3`` in order and ``u_rebind``,
 to ``scan_out[k]``. Chain 4 runs on ``reg_clk`` through the register block
-only. Run R16 reports no length for each chain, so the chains are listed
-with the lengths of R15 in the following table.
+only. The chains of run R33 are listed in the following table.
 
 =====  ===========  =====  =========  ====
 Chain  Clock        Flops  Inverting  Run
 =====  ===========  =====  =========  ====
-0      ``clk``      6,335  yes        R15
-1      ``clk``      6,335  yes        R15
-2      ``clk``      6,330  no         R15
-3      ``clk``      6,330  no         R15
-4      ``reg_clk``  98     no         R15
+0      ``clk``      6,335  yes        R33
+1      ``clk``      6,335  yes        R33
+2      ``clk``      6,331  yes        R33
+3      ``clk``      6,331  yes        R33
+4      ``reg_clk``  98     no         R33
 =====  ===========  =====  =========  ====
 
 The scan flops have only an inverted output, so a chain with an odd number
 of flops returns its data inverted. The flow stitches the chains by
 location after global placement, so their lengths and polarity belong to one
-build. In R16 the shift simulation passes through all five chains, which
-hold 25,430 flops in all.
+build (R15's chains 2 and 3 had 6,330 flops and did not invert). In R33
+the shift simulation passes through all five chains, which hold 25,430
+flops in all, at both revisions.
 
 A chain is shifted in these steps:
 
@@ -462,10 +464,10 @@ port, clock, reset or budget changes, and the controller is not changed.
 Rev B is made from the routed databases of rev A with rev A's spare cells
 only, and changes layers from V1 upwards, so the placement, pins, outline
 and clock tree stay those of rev A (specification, section 11). The slice's
-rev B is signed off (run R23), and its views keep rev A's pins. The top's
+rev B is signed off (run R33), and its views keep rev A's pins. The top's
 rev B passes every sign-off check but the IR drop, as rev A's top does
-(run R27). Its setup margin at SS is +0.5 ps, on rev A's own worst path
-from ``dec_ready[0]`` (+6.0 ps in rev A), and its hold margin +3.0 ps. Each
+(run R33). Its setup margin at SS is +14.8 ps, from the input
+``cpl_binding[36]`` (+9.7 ps in rev A), and its hold margin +7.4 ps. Each
 host's UNBOUND transfer is registered beside its ready net, so
 ``dec_ready`` takes one more gate input in rev B and the port budgets of
 section 5 are unchanged. ``make handoff`` writes rev B's views in the same

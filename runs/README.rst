@@ -81,6 +81,7 @@ R33  pbr_slice   2b98fc8  GDS             +35.2     0         +5.9     0        
 R33  pbr_rebind  2b98fc8  GDS             +5.6      0         +7.0     0         0               105.9 x 106.1
 R33  pbr_top     7dfb958  GDS             +9.7      0         +2.5     0         0               366.1 x 262.4
 R33  pbr_slice   rev B    ECO of R33      +36.9     0         +5.6     0         0 (0 router)    113.5 x 113.7
+R33  pbr_top     rev B    ECO of R33      +14.8     0         +7.4     0         0 (0 router)    366.1 x 262.4
 ===  ==========  =======  ==============  ========  ========  =======  ========  ==============  =============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -144,8 +145,9 @@ target stopped at the top's first step, because the top's setting reached
 the slice's view make (fixed in 7dfb958); the top and the rest of the
 target's steps then ran in the clone at 7dfb958 with the target's
 commands and order. Its partitions and slice rev B repeat R29 and R30,
-and its top is a fourth layout whose flat hold passes (record
-``clean_signoff.rst``). R18
+and its top is a fourth layout whose flat hold passes; both tops end
+with SIGNOFF OPEN on the IR ``tool:`` row alone, and R33 is release 1.0's
+layout (record ``clean_signoff.rst``). R18
 to R27 ran in the development build on R16's routed databases;
 R18's flow is that of a8b605c, R20's that of 2cf2183, R23's that of
 439ee2c, R24's that of 0c196ea, and R27's that of the commit that records it (record ``revb_eco.rst``); R21, R22, R25 and R26 ran

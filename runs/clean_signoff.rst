@@ -678,12 +678,14 @@ Top built (91 minutes)                             11:21  by hand
 Top rev B built (ECO, views, GDS)                  11:53  script, target's order
 Top's rev A sign-off and own checks end            12:13  script
 Slice's rev B sign-off and checks end              12:13  script
+Top's rev B sign-off and checks end                13:22  script
 =================================================  =====  ===========================
 
-The top's build took 91 minutes and the partitions' 125. That is not the
-time of one ``make signoff``: the target stopped at minute 141 and its
-remaining steps ran beside its end. The top's rev B sign-off and checks
-had not ended when this section was written. Item 7 of the release, one ``make signoff``
+From the first start to the last check R33 took 369 minutes, of which
+the partitions' build was 125 and the top's 91. That is not the time of
+one ``make signoff``: the target stopped at minute 141, the top's build
+began 15 minutes later, and the remaining steps ran in the target's order
+from there. Item 7 of the release, one ``make signoff``
 that builds both revisions on the release commit, therefore stays open.
 Excerpts are in ``runs/reports/make_signoff_r33.txt``.
 
@@ -699,6 +701,7 @@ pbr_slice       SIGNOFF PASS (28 passed)                          +35.2, +5.9
 pbr_rebind      SIGNOFF PASS (28 passed)                          +5.6, +7.0
 pbr_slice_revb  SIGNOFF PASS (29 passed)                          +36.9, +5.6
 pbr_top         SIGNOFF OPEN: ir open (28 passed)                 +9.7, +2.5
+pbr_top_revb    SIGNOFF OPEN: ir open (29 passed)                 +14.8, +7.4
 ==============  ================================================  ===========
 
 The partitions repeat R16, R29 and R32: every figure that ``--record``
@@ -737,4 +740,79 @@ The top's own checks in R33:
   row. The share is 8.35%.
 * The four-state check passes, and ``ir-partitions`` passes with 0.722%
   on VDD and 0.775% on VSS.
+
+The top's rev B in R33, on R33's rev A top and the slice's rev B views:
+
+* The ECO connected 90 spares (``build/revb/pbr_top/spares_used.txt``),
+  routed 162 nets again from M2 up in one detailed route with 0
+  violations, and joined 52 branches. 15,341 nets kept their rev A wires,
+  each compared with rev A's op for op, and 115 M1 enclosures that the
+  route had taken from pins were put back. The comparison below V1 passes,
+  with 130 of 130 touched and rerouted nets routed. The slice's rev B ECO
+  connected 21 spares; its first detailed route stopped on a pin without
+  an access point on an untouched net (``net2045``), whose wire was taken
+  off, and the second ended with 0 violations.
+* Sign-off ends with SIGNOFF OPEN on the ir row alone, with 29 checks
+  passed, among them frozen, goals (cells added, removed, resized and
+  moved all 0), routing, lvs, drc and levels. R32's short does not
+  recur, and the levels check passes, since the slice's rev B sign-off now
+  follows the top's rev B ECO. Setup is +14.8 ps at SS, from the input
+  ``cpl_binding[36]``, and hold +7.4 ps at FF. The ir check reads 4.34%
+  and 3.75%, as at rev A.
+* Scan shift passes through 5 chains of 25,430 flops with the used spare
+  flops on their chains. The spare check with the used list misses reach
+  as in R27 and R32, the pending row: 1,179 spares (7.76%) are left, but
+  NAND2xp5 reaches only 10,039 and BUFx2 only 10,397 of 13,883 logic
+  cells within 15 um. Its planted miss fails as it must.
+* Flat timing passes: setup +5.6 ps at SS, hold +7.0 ps at FF and +9.1 ps
+  across the partitions' edges. The flat clock tree is rev A's, with the
+  same two SRAM pins of the controller outside their flops' range at FF.
+  The four-state check passes, and ``ir-partitions`` passes with 0.722%
+  and 0.780%.
+* The layer XOR against R33's rev A is identical below V1 at all three
+  levels. Twelve layers from V1 up or marker layers differ at the top and ten at the
+  slice, and the controller is identical on every layer
+  (``runs/reports/revb_layer_xor_*_r33.txt``).
+
+20 Record and release runs of R33
+=================================
+
+R33's ``--record`` runs rewrote the clone's ``runs/signoff.csv``. The
+partitions' rows are R29's unchanged. The slice's rev B rows differ from
+R23's in the last digits of power and wire length (40.7411 against 40.7412
+mW, 157,441 against 157,435 um), as in R32. The top's rows are R33's:
+cell area 2,393.23 um2, setup +9.7 ps, hold +2.5 ps, power 245.732 mW and
+wire 294,152 um. The top's rev B rows are R33's as well: setup +14.8 ps,
+hold +7.4 ps, wire 297,140 um. These rows are taken into ``runs/signoff.csv``, so
+that the record describes release 1.0's layouts.
+
+``signoff run --release`` ran in the clone on R33's layouts, with
+``--out`` under ``build/release/`` and ``build/release-revb/`` so that
+each top's release run finds the partitions' release reports beside its
+own. Each read the clone's ``runs/signoff.csv`` with R33's rows. The
+partitions' release runs ran beside the top's build, the tops' beside the
+top's rev B checks, each with the kernel's out-of-memory score at its
+highest so that a shortage would stop a release run first.
+
+==============  ======  ============================================================
+Configuration   Layout  ``--release`` run
+==============  ======  ============================================================
+pbr_slice       R33     SIGNOFF PASS, 29 passed
+pbr_rebind      R33     SIGNOFF PASS, 29 passed
+pbr_slice_revb  R33     SIGNOFF PASS, 30 passed
+pbr_top         R33     SIGNOFF FAIL, 29 passed; failed: ir, the open ``tool:`` row alone
+pbr_top_revb    R33     SIGNOFF FAIL, 30 passed; failed: ir, the open ``tool:`` row alone
+==============  ======  ============================================================
+
+Excerpts are in ``runs/reports/release_runs_r33.txt``, written with
+``make_signoff_r33.txt`` and the layer XOR outputs by
+``scripts/run_excerpts.sh``. Release 1.0 is commit 7dfb958 (README).
+
+21 IR check tried again
+=======================
+
+As asked for each ``tool:`` row, the ir check ran again with signoff 1.6d
+in every top run of R33. Rev A's top reads 4.34% on VDD and 3.75% on VSS,
+and rev B's top the same. The pending rows stay, and ``ir-partitions`` stands in for
+the check at both revisions (0.722% and 0.775% on rev A).
 

@@ -51,11 +51,11 @@ pbr_slice-revb,excepted_endpoints,0
 pbr_slice-revb,exceptions,2
 pbr_slice-revb,hold_slack_ns,0.005615
 pbr_slice-revb,period_ns,1
-pbr_slice-revb,power_mw,40.7412
+pbr_slice-revb,power_mw,40.7411
 pbr_slice-revb,setup_slack_ns,0.036906
 pbr_slice-revb,synth_cells,22081
 pbr_slice-revb,timed_endpoints,21146
-pbr_slice-revb,wire_length_um,157435
+pbr_slice-revb,wire_length_um,157441
 pbr_top,bench_completions_per_cycle,4.001
 pbr_top,bench_drain_lookups_per_cycle,3.966
 pbr_top,bench_latency_cycles,9
@@ -63,18 +63,18 @@ pbr_top,bench_lookups_per_cycle,4
 pbr_top,bench_outstanding_peak,252
 pbr_top,bench_steady_from_ns,9888
 pbr_top,bench_steady_to_ns,20128
-pbr_top,cell_area_um2,2381.5
+pbr_top,cell_area_um2,2393.23
 pbr_top,core_area_um2,93387.8
 pbr_top,die_area_um2,96084.5
 pbr_top,excepted_endpoints,0
 pbr_top,exceptions,4
-pbr_top,hold_slack_ns,0.004481
+pbr_top,hold_slack_ns,0.00254
 pbr_top,period_ns,1
-pbr_top,power_mw,245.743
-pbr_top,setup_slack_ns,0.014429
+pbr_top,power_mw,245.732
+pbr_top,setup_slack_ns,0.009721
 pbr_top,synth_cells,7452
 pbr_top,timed_endpoints,14276
-pbr_top,wire_length_um,293491
+pbr_top,wire_length_um,294152
 pbr_top-revb,bench_completions_per_cycle,4.001
 pbr_top-revb,bench_drain_lookups_per_cycle,3.966
 pbr_top-revb,bench_latency_cycles,9
@@ -82,15 +82,15 @@ pbr_top-revb,bench_lookups_per_cycle,4
 pbr_top-revb,bench_outstanding_peak,252
 pbr_top-revb,bench_steady_from_ns,9888
 pbr_top-revb,bench_steady_to_ns,20128
-pbr_top-revb,cell_area_um2,2383.25
+pbr_top-revb,cell_area_um2,2393.23
 pbr_top-revb,core_area_um2,93387.8
 pbr_top-revb,die_area_um2,96084.5
 pbr_top-revb,excepted_endpoints,0
 pbr_top-revb,exceptions,4
-pbr_top-revb,hold_slack_ns,0.002971
+pbr_top-revb,hold_slack_ns,0.007418
 pbr_top-revb,period_ns,1
-pbr_top-revb,power_mw,245.745
-pbr_top-revb,setup_slack_ns,0.000548
+pbr_top-revb,power_mw,245.75
+pbr_top-revb,setup_slack_ns,0.01475
 pbr_top-revb,synth_cells,7495
 pbr_top-revb,timed_endpoints,14302
-pbr_top-revb,wire_length_um,296258
+pbr_top-revb,wire_length_um,297140

@@ -33,10 +33,11 @@ routine='^PASS  (chain|reach|plain channel)|^PASS  [a-z]+ +[0-9]+ of [0-9]+ item
   echo "logs of the run's checkout."
   echo
   echo "== step times (build/signoff_time.txt, and build/rest_time.txt where steps ran after the target)"
-  for file in signoff_time.txt rest_time.txt pbr_top.make.rc; do
-    [ -f "$build/$file" ] && cat "$build/$file"
+  for file in build/signoff_time.txt signoff.rc build/pbr_top.make.rc build/rest_time.txt; do
+    if [ -f "$clone/$file" ]; then
+      sed "s|^|$file: |" "$clone/$file"
+    fi
   done
-  [ -f "$clone/signoff.rc" ] && cat "$clone/signoff.rc"
   for file in partitions.signoff.log pbr_top.signoff.log revb_slice.signoff.log revb_top.signoff.log; do
     echo
     echo "== $file"
