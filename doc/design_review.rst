@@ -17,8 +17,8 @@ R1    A request on batch binding 0x21 is in cycle 4   Serious   Each request car
       the old DPID after the drain was declared
       complete.
 R2    Pipelines that take only queue heads idle when  Serious   A pipeline takes any queued report for its       Bench run ``workload`` (over 10,000 cycles,
-      no head is for their slice and retire about               slice and merges all queued reports of the row   completions in random order over 16 streams,
-      3.63 reports per cycle against 4 issued. The              that it reads into one write.                    ``FIGURE lookups_per_cycle`` and
+      no head is for their slice and retire about               slice and merges queued reports of the row that  completions in random order over 16 streams,
+      3.63 reports per cycle against 4 issued. The              it reads into one write.                         ``FIGURE lookups_per_cycle`` and
       outstanding counts reach the limit in about                                                                ``FIGURE completions_per_cycle``) and the
       5,000 cycles and the engine then runs near 3.6                                                             pipeline model's merge
       lookups per cycle.
@@ -57,7 +57,7 @@ R9    Each completion stream's two slots stayed busy  Serious   A slot is freed 
       five cycles and the merge took the lowest-                taken, the merge may take a report before its    lookups and 4.000 completions per cycle).
       numbered slot first. Completions ran at 3.77              drop verdict and leaves it out if dropped, and   No top-level run yet fails when a dropped
       per cycle, the outstanding counts reached the             the merge picks round robin over the streams.    report is counted (listed as open)
-      limit near cycle 15,000 and the engine fell to            The queues stay two deep.
+      limit near cycle 15,000 and the engine fell to            Each queue has four entries (R22).
       3.897 lookups per cycle.
 R10   ``host_ready`` was still high in the cycle in   Serious   The port registers take the reset from the pin   Bench run ``core_reset`` (ready and valid
       which the partitions entered a core reset, so             register, one edge ahead of the logic behind     outputs checked on every edge of the reset)
@@ -99,10 +99,10 @@ R16   At full load a commit flips the banks with one  Serious   A port yields it
       the same way.
 R17   Port 0 waits on held binding 5 while host 1     Serious   The yield flag is set by a held-flag failure     Rev B bench run ``revb``, phases ``release``
       sends every cycle. The commit clears the held             only, not by a bank bit failure, and is cleared  (port 0's head leaves within 96 cycles of the
-      flag, but a port that yields until a replay               by the commit.                                   last completion of its binding while port 1 is
-      passes gets no slot again while port 1 is                                                                  at full load) and ``bank_no_yield`` (after a
-      loaded. A bank bit replay on a slice with no                                                               bank bit replay port 0 keeps its share)
-      batch binding would block a port in the same
+      flag, but a port that yields until a replay               by the commit.                                   last completion of its one-record batch while
+      passes gets no slot again while port 1 is                                                                  port 1 is at full load) and ``bank_no_yield``
+      loaded. A bank bit replay on a slice with no                                                               (after a bank bit replay port 0 keeps its
+      batch binding would block a port in the same                                                               share)
       way.
 R18   Hosts 2 and 5 each send an UNBOUND request in   Serious   The interface specification defines              Rev B bench run ``revb``, phases ``flag_two``
       one cycle. No rule says which host the flag               ``DEC_ERROR[19:16]`` (bits, access, reset),      and ``flag_eight`` (two and eight hosts in one
@@ -126,6 +126,25 @@ R21   Host 6 sends an UNBOUND decision with           Serious   Each host's tran
       six encoder gates, 0.73 ns at SS against the              register, set when the flag is clear or being    are unchanged
       0.42 ns left of the cycle, so rev B's top                 cleared, says whether they load the host field,
       misses setup by 309 ps (run R24).                         so what a read returns is unchanged.
+R22   Each report returns on its decision's egress    Serious   Each stream has four queue entries, and a        Bench run ``workload``, last phase (reports on
+      port and the route table spreads the DPIDs                pipeline merges one report of each stream into   egress ports 0 to 7, 4.000 lookups per cycle on
+      over egress ports 0 to 7. A stream whose two              the row that it writes. A stream keeps taking    seeds 1 to 4), which fails on the two-entry
+      slots hold reports for other slices drops                 reports while some wait for their slice's turn   queues with 3.34 to 3.65
+      ``cpl_ready``, and a report for an idle slice             (specification, sections 4.4 and 7.5).
+      waits behind them. The engine falls to 3.59 to
+      3.68 lookups per cycle.
+R23   A read of OUTSTANDING_LIMIT is offered one      Serious   A ``clk`` copy of the core ready flag, which     Bench run ``core_reset``, last phase (reads
+      ``clk`` cycle before ``rst_n`` falls. The port            falls on the edge after the pin register takes   and writes offered before a reset of one to
+      chooses it at the ``reg_clk`` edge at E0 or               the reset, gates the ready outputs of a          four cycles or with it, both ``reg_clk``
+      E0+1, raises ``axil_arready`` for the next                core-side address, and the transaction is        phases), which fails on the ungated ready
+      ``reg_clk`` cycle and takes the address at                chosen again once the core is ready              outputs in 24 of its 32 cases
+      E0+2 or E0+3, when the core is already in                 (specification, section 5.2).
+      reset.
+R24   Flat timing across the hierarchy reported       Serious   Every session of ``make LEVEL=pbr_top            ``make LEVEL=pbr_top flat-timing``, and
+      setup only at SS and hold only at FF, in the              flat-timing`` runs in the functional and the     ``flat-timing-fault``, which plants 300 ps of
+      functional mode alone, so hold across the                 shift mode, and reports and judges setup and     hold uncertainty in the shift mode at SS and
+      partitions' edges at SS and every shift path              hold at SS and hold at FF.                       must fail
+      rested on the partitions' views.
 ====  ==============================================  ========  ===============================================  ==============================================
 
 Faults found later are reviewed in the same way and added to this table.
@@ -142,4 +161,6 @@ load terms need spare gates beyond the 20 of the grant term, and that the
 frozen-layout comparison must keep placement and base layers rather than
 logic, since spare flops take over functions under their own names.
 R21 was found by the rev B top's sign-off runs, R23 and R24, and changes the
-flag's registers without changing its outcomes at the pins.
+flag's registers without changing its outcomes at the pins. R22 and R23 were
+found by cases run against the testbench's reference at the pins, and R24 by
+reading the flat timing script against the requirements.

@@ -212,9 +212,9 @@ reset.
 While the core is in reset or sweeping, ``CORE_STATUS.READY`` is low, the
 AXI4-Lite port does not accept an address of a core-side register, and a
 core-side access in flight is answered with SLVERR. Register-domain
-addresses are still served. The first request can be accepted at most 270
-``clk`` cycles after ``rst_n`` rises. A core reset of a single ``clk`` cycle
-has the same effect as a longer one.
+addresses are still served. ``host_ready`` and ``cpl_ready`` are high again
+at most 270 ``clk`` cycles after ``rst_n`` rises. A core reset of a single
+``clk`` cycle has the same effect as a longer one.
 
 4.2 Register reset alone
 ------------------------
@@ -223,11 +223,12 @@ The register reset ``reg_rst_n`` is used at the top level only. The
 AXI4-Lite outputs are low from the second ``reg_clk`` edge after
 ``reg_rst_n`` is first sampled low, and the register-domain registers return
 to their reset values. An access in flight is abandoned without a response.
-Lookups, completions and a running rebind batch continue undisturbed. A
-core-side access that had already reached a partition is finished there and
-its result is discarded, and the next core-side access waits for it. The
-first AXI transfer can be accepted within four ``reg_clk`` cycles after
-``reg_rst_n`` rises.
+``reg_rst_n`` is held low for at least two ``reg_clk`` cycles. Lookups,
+completions and a running rebind batch continue undisturbed. A core-side
+access that had already reached a partition is finished there and its result
+is discarded, and the next core-side access waits for it. The first AXI
+transfer can be accepted within four ``reg_clk`` cycles of the first
+``reg_clk`` edge at which ``reg_rst_n`` is sampled high.
 
 5 Port budgets
 ==============

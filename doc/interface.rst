@@ -32,7 +32,8 @@ Port           Direction  Description
                           rising edges aligned with ``clk``
 ``rst_n``      in         Core reset, active low, synchronous to ``clk``
 ``reg_rst_n``  in         Register reset, active low, synchronous to
-                          ``reg_clk``
+                          ``reg_clk``. ``reg_rst_n`` is held low for at
+                          least two ``reg_clk`` cycles.
 =============  =========  ================================================
 
 The two clocks are timed together. No signal crosses between them
@@ -63,7 +64,11 @@ until the memories are swept, it behaves as follows.
   them after a core reset.
 * The AXI4-Lite port does not accept an address of a core-side register
   (``axil_awready`` or ``axil_arready`` stays low for it). Register-domain
-  addresses are still served.
+  addresses are still served, and a read of one may pass a core-side write
+  that waits. An address that maps to no register is answered with SLVERR at
+  once, except one inside the DEC or INTERLEAVE range (0x1000 to 0x2FFF),
+  which waits like a core-side address and is answered with SLVERR by its
+  slice.
 * A core-side access whose address was accepted and whose done had not been
   sampled when the reset arrived is cancelled and answered with SLVERR, for
   a read and for a write alike. A write answered in this way may or may not
@@ -71,10 +76,9 @@ until the memories are swept, it behaves as follows.
 
 A core reset therefore unbinds every binding. The switch resets its egress
 side with ``rst_n``, so no completion report for a decision made before the
-reset arrives after it. The first request can be accepted in the cycle in
-which ``host_ready`` is high again, at most 270 ``clk`` cycles after
-``rst_n`` rises (the 256-cycle sweep, the reset register stages and the
-registered ready).
+reset arrives after it. ``host_ready`` and ``cpl_ready`` are high again at
+most 270 ``clk`` cycles after ``rst_n`` rises (the 256-cycle sweep, the
+reset register stages and the registered ready).
 
 The core ready flag (``CORE_STATUS.READY``) is a ``clk`` register that
 falls on the edge at which the port registers enter reset and stays low
@@ -94,10 +98,11 @@ AXI4-Lite outputs are low from the second ``reg_clk`` edge after
 ``reg_rst_n`` is first sampled low. While it is in force, the AXI4-Lite port
 is idle (all ready and valid outputs low) and the register-domain registers
 return to reset values. An access in flight is abandoned without a response,
-because the master is reset with the port. The core domain keeps working:
-lookups, completions and a running rebind batch are not disturbed. The first
-AXI transfer can be accepted within four ``reg_clk`` cycles after
-``reg_rst_n`` rises.
+because the master is reset with the port. ``reg_rst_n`` is held low for at
+least two ``reg_clk`` cycles. The core domain keeps working: lookups,
+completions and a running rebind batch are not disturbed. The first AXI
+transfer can be accepted within four ``reg_clk`` cycles of the first
+``reg_clk`` edge at which ``reg_rst_n`` is sampled high.
 
 A core-side access that had already reached the core is still carried out by
 its partition, which cannot be reached by ``reg_rst_n``. The core side of
@@ -190,7 +195,8 @@ The port is an AXI4-Lite slave on ``reg_clk`` with 16-bit addresses and
 32-bit data. AWPROT and ARPROT are not used, and WSTRB must be all ones (a
 write with another strobe is answered with SLVERR and not performed). The
 port serves one transaction at a time, and a read and a write that are
-offered together are taken write first.
+offered together are taken write first. A read offered while a write address
+is offered waits until that write is taken, whether or not its data has come.
 
 ====================  =========  =====
 Port                  Direction  Width
@@ -287,8 +293,9 @@ The code word is {P, C[5:0], E[26:0]}. Data bit i sits at the i-th position,
 counting from 1, of the Hamming positions 1 to 33 that are not a power of
 two (data bit 0 at position 3, bit 1 at 5, bit 26 at 33). C[k] is the XOR
 of the data bits whose position has bit k set, and P is the XOR of all 33
-other bits. On a read, a single-bit error is corrected and counted, and a
-double error gives an ECC decision.
+other bits. On a read, a single-bit error is corrected and a double error
+gives an ECC decision. Corrected and uncorrectable reads are counted once for
+each decision, so a replayed lookup counts once.
 
 4.4 DPID route table
 --------------------
@@ -302,8 +309,9 @@ Every slice holds a copy, and a write updates all four.
 For an OK decision, egress is the route table entry of the entry's DPID, and
 the decision carries DPID, LD and the binding index. The latency from the
 cycle in which ``host_valid`` and ``host_ready`` are high to the cycle in
-which ``dec_valid`` is high is 9 cycles, when the port's decision path is
-free and no held binding or configuration access intervenes.
+which ``dec_valid`` is high is 9 cycles when the other port of its slice has
+no request at the grant, and at most 10 at the rated load. Both figures hold
+with ``dec_ready`` high and no held binding or configuration access.
 
 5 Rebind
 ========
@@ -410,7 +418,9 @@ through the ``reg_clk`` to ``clk`` handshake (section 7), and are not
 accepted while the core is in reset or sweeping its memories. Bits that a
 table does not list are reserved, read as zero and ignore writes. Access
 types are RO (read only), RW (read and write), W1C (write one to clear), WC
-(any write clears) and WO (write only, reads return zero).
+(any write clears) and WO (write only, reads return zero). A write to an RO
+register is answered with OKAY and changes nothing. An address whose bits 1:0
+are not zero maps to no register.
 
 6.1 Register map
 ----------------
@@ -434,19 +444,25 @@ Address              Name                    Domain  Access  Fields
 0x0050               BATCH_COUNT             core    RW      [8:0] records in the batch, 1 to 256
 0x0054               REBIND_STATUS           core    RO      [0] BUSY, [3:1] PHASE (0 idle, 1 stage,
                                                              2 hold, 3 wait, 4 drain, 5 commit,
-                                                             6 catch-up), [31:16] batches committed
+                                                             6 catch-up), [31:16] batches committed,
+                                                             counted at the commit and wrapping after
+                                                             65,535
 0x0058               OUTSTANDING_LO          core    RO      [8h+7:8h] outstanding count of host port
                                                              h, h = 0 to 3
 0x005C               OUTSTANDING_HI          core    RO      the same for h = 4 to 7
 0x0060 + 4s          ECC_COUNT               core    WC      [15:0] corrected reads of slice s,
-                                                             [31:16] uncorrectable reads, saturating
+                                                             [31:16] uncorrectable reads, saturating,
+                                                             counted once for each decision, so a
+                                                             replayed lookup counts once
 0x0070               ECC_INJECT              core    RW      [5:0] BIT_A, [6] ENABLE_A, [13:8] BIT_B,
                                                              [14] ENABLE_B: code word bits inverted
                                                              in every shadow-bank write of the next
                                                              batch, cleared when that batch ends. A
                                                              write while BUSY is high is accepted and
                                                              applies from the next shadow-bank write
-                                                             of the running batch
+                                                             of the running batch. A bit selected by
+                                                             both is inverted once, and a number
+                                                             above 33 selects no bit
 0x1000 + 0x200h      DEC_BASE                core    RW      [23:0] base, address bits 51:28
 + 0x10d
 0x1004 + 0x200h      DEC_LIMIT               core    RW      [23:0] limit, address bits 51:28
@@ -457,8 +473,11 @@ Address              Name                    Domain  Access  Fields
 + 4r                                                         decoder d, where r = 4d + m
 0x4000 + 4w          DPID_ROUTE              core    RW      nibble j: egress port of DPID 8w + j,
                                                              w = 0 to 511
-0x8000 + 8r          STAGE_ENTRY             core    RW      [26:0] entry of record r (held until the
-                                                             STAGE_KEY write)
+0x8000 + 8r          STAGE_ENTRY             core    RW      [26:0] entry of record r, one holding
+                                                             register for all records: a STAGE_KEY
+                                                             write of record r stores the entry last
+                                                             written, and a read returns record r as
+                                                             stored
 0x8004 + 8r          STAGE_KEY               core    RW      [2:0] host port, [15:8] binding; the write
                                                              stores the whole record r
 ===================  ======================  ======  ======  ===========================================
@@ -531,8 +550,10 @@ Issue and completion of one binding in     Separate counters, both counted. The 
 one cycle                                  free.
 Two completions of one binding             Both counted, in either order.
 Completion and OK decision of one host     Both counted in the outstanding count.
-port in one cycle                          A report is checked against the count before
-                                           the same cycle's decisions are added.
+port in one cycle                          A report is checked against a count that holds
+                                           every OK decision of its host that has left the
+                                           decision pins. Decisions still in the pipeline
+                                           may or may not be counted.
 Several completions of one host port in    Taken in ascending stream order, each checked
 one cycle                                  against the count left by the earlier ones.
 Staging access, or a BATCH_COUNT or        SLVERR and not performed, up to the end of
@@ -545,6 +566,8 @@ flight                                     for the partition's done of the cance
 AXI read and write offered together        Write first.
 DEC_ERROR clearing write and a new event   The bit stays set. The event wins over the
 of the same bit in one cycle               clear.
+ECC_COUNT or DROPPED clearing write and a  The clear wins, and that count is lost.
+new count in one cycle
 =========================================  =================================================
 
 9 Port budgets
@@ -659,10 +682,11 @@ host port still leave in request order, and the outcome of every lookup is
 the same as in rev A. What changes is the share of the slots. While one
 port of a slice waits on a held binding, the other port can take every
 cycle. After the commit that releases the binding, the waiting port's head
-request leaves at the decision pins within 96 ``clk`` cycles of the last
-completion report of that binding at the completion pins, with
-``dec_ready`` high. A replay caused only by the bank bit check gives no
-slot away.
+request leaves at the decision pins within 96 + 40 x (N - 1) ``clk`` cycles
+of the last completion report of any binding of the batch, N being its
+number of records, with ``dec_ready`` high, in both revisions. The
+controller drains the records one at a time, in record order. A replay
+caused only by the bank bit check gives no slot away.
 
 11.2 Unbound flag
 -----------------

@@ -106,9 +106,11 @@ one counter row is tracked in the pipeline model. The slice leaves a
 bubble slot in the cycle after the request arrives, not within 8 cycles,
 and the wait-for-idle time is 2 cycles instead of 16. The pipeline model
 counts the merged reports in C2 and reads the counter in the next cycle.
-The controller counts them in C3 and C4 (two halves of the slots, then
-their sum) and reads the counter in C4, so its report path is one cycle
-longer than the model's. The protocol model runs one batch, the pipeline
+The controller counts them in C3 and C4 (one bit a stream for each byte,
+then the pick) and reads the counter in C4, so its report path is one cycle
+longer than the model's. The model's report streams have two slots and
+merge every matching slot, while the controller's have four entries and
+merge one report of each stream in a cycle. The protocol model runs one batch, the pipeline
 model one batch with a bank flip, so a second batch on the same binding is
 not covered.
 

@@ -157,11 +157,12 @@ way calculation are split over cycles 2 and 3.
 3.4 Grant
 ---------
 
-The grant alternates between the two ports, and a port without a request
-gives its slot to the other port. A port is granted only when its decision
-queue has a free entry for the request, counting the requests already in the
-pipeline. A low ``dec_ready`` therefore never stalls an SRAM read, and the
-pipeline has no stall condition.
+The grant alternates between the two ports, and a port without a request,
+or without a free decision-queue entry, gives its slot to the other port. A
+port is granted only when its decision queue has a free entry for the
+request, counting the requests already in the pipeline. A low ``dec_ready``
+therefore never stalls an SRAM read, and the pipeline has no stall
+condition.
 
 3.5 Held bindings, squash and replay
 ------------------------------------
@@ -255,19 +256,22 @@ issue pipeline adds one to one byte of a row.
 4.4 Completions
 ---------------
 
-Each of the 16 completion streams has a queue of two entries. The completion
-pipeline of a slice may take any queued report for that slice, not only a
-queue head. It merges every queued report for the counter row that it reads
-into the same write, with eight byte adders and the write mask. Completions
+Each of the 16 completion streams has a queue of four entries, and a report
+enters the lowest free entry. ``cpl_ready`` of a stream is registered, so it
+stays high only while two entries will be free at the next edge, and rises
+again once one is free. The completion pipeline of a slice may take any
+queued report for that slice, not only a queue head. It merges queued
+reports for the counter row that it reads into the same write, one from each
+stream in a cycle, with eight byte adders and the write mask. Completions
 carry only counts, so the order in which they are counted does not matter.
-The merge lets a pipeline retire more than one report per cycle (section 7.5
-and finding R2).
+The merge lets a pipeline retire more than one report per cycle, and the
+four entries let a stream keep taking reports for other slices while some
+of its reports wait (section 7.5 and findings R2 and R22).
 
 In each cycle the first stage of a slice's completion pipeline picks one
 queued report for that slice, and the pick is round robin over the streams.
-A slot is freed in the cycle its report is picked or merged, and
-``cpl_ready`` of the stream rises one cycle later. The pick follows the rules
-in the following table.
+An entry is freed in the cycle its report is picked or merged. The pick
+follows the rules in the following table.
 
 ===============================  ==============================================
 Case                             Rule
@@ -277,13 +281,14 @@ Reports of several streams       The next stream above the last one picked
                                  ascending stream order, and stream 0 follows
                                  stream 15. After reset the lowest-numbered
                                  stream wins.
-Both slots of one stream         When both hold reports for the slice, they
-                                 are taken in turn. After reset the first
-                                 slot, which a report enters when both are
-                                 free, goes first.
+Entries of one stream            The next entry above the last one picked
+                                 that holds a report for the slice goes first,
+                                 and entry 0 follows entry 3. After reset the
+                                 lowest-numbered entry goes first.
 Report of the row being counted  Merged into that row's write, whatever its
-                                 turn. A report is merged from the cycle after
-                                 its arrival on.
+                                 turn, if no lower entry of its stream is
+                                 merged in the same cycle. A report is merged
+                                 from the cycle after its arrival on.
 Report in its arrival cycle      May be picked. Its drop verdict follows it
                                  down the pipeline, and a dropped report is
                                  left out of the count.
@@ -378,7 +383,12 @@ toggles on every ``reg_clk`` edge and is compared with its value of the cycle
 before. Either reset clears both the request and the done, and a done that
 arrives with no request pending is ignored. While the core is in reset or
 sweeping its memories, ``CORE_STATUS.READY`` is low and the AXI port does not
-accept an address of a core-side register (finding R4). Both clocks come from
+accept an address of a core-side register (finding R4). The port chooses a
+transaction one ``reg_clk`` cycle before it raises the ready outputs, and a
+core reset can begin in that cycle. A ``clk`` copy of the core ready flag,
+which falls on the same edge as the flag, therefore gates the ready outputs
+of a core-side address, so no such address is taken from the edge at which
+the partitions enter reset until the sweep ends (finding R23). Both clocks come from
 the chip's clock unit and are timed together, so the crossing has no
 synchronizer.
 
@@ -456,9 +466,11 @@ While ``reg_rst_n`` is low the AXI port is idle and the register-domain
 registers return to their reset values. A core-side access in flight is
 abandoned by the register side without a response, but its partition still
 carries it out, and the core side discards its done (finding R15).
-Lookups, completions and a running rebind batch continue undisturbed. An AXI
+``reg_rst_n`` is held low for at least two ``reg_clk`` cycles. Lookups,
+completions and a running rebind batch continue undisturbed. An AXI
 transfer offered from the first ``reg_clk`` cycle after ``reg_rst_n`` rises
-is accepted within four ``reg_clk`` cycles.
+is accepted within four ``reg_clk`` cycles of the first ``reg_clk`` edge at
+which ``reg_rst_n`` is sampled high.
 
 7 Derived sizes and margins
 ===========================
@@ -505,7 +517,9 @@ Binding entry          27 data bits + 6 Hamming bits + 1 overall        ``fakera
 DPID route table       4,096 entries x 4 bits = 16,384 bits = 64 rows   ``fakeram7_64x256``
                        x 256 bits, DPID[11:6] selects the row
 Counters of a slice    2 ports x 256 bindings = 512 bindings x 8 bits   ``fakeregfile_64x64``
-                       = 64 rows x 64 bits, 8 bindings a row
+                       = 64 rows x 64 bits, 8 bindings a row. Binding
+                       b of local port p is byte b[2:0] of row
+                       {p, b[7:3]}.
 Staging record         3 + 8 + 27 = 38 bits in a 64-bit word, 256       ``fakeram_256x64``
                        records
 =====================  ===============================================  ===================
@@ -534,15 +548,59 @@ limit.
 -------------------
 
 At full load each slice issues one OK decision per cycle, so each completion
-pipeline must retire on average one report per cycle, and 4 in all. With
-pipelines that take only queue heads, a pipeline idles whenever no head is for
-its slice, and saturated queues retire only about 3.63 reports per cycle in
-all. The shortfall of about 0.37 reports per cycle fills the 8 x 240 = 1,920
-allowed outstanding decisions in about 5,000 cycles, after which
-``host_stop`` would hold the engine near 3.6 lookups per cycle. Taking any
-queued report and merging a whole row removes this limit. A workload must run
-well past 5,000 cycles to show the difference, so the workload run lasts more
-than 10,000 cycles.
+pipeline must retire on average one report per cycle, and 4 in all. A
+pipeline that finds no report for its slice in a cycle loses that cycle for
+good, and only the merge, which retires several reports of one row in a
+single write, makes it up. With pipelines that take only queue heads, a
+pipeline idles whenever no head is for its slice, and saturated queues
+retire only about 3.63 reports per cycle in all (finding R2). The shortfall
+fills the 8 x 240 = 1,920 allowed outstanding decisions in about 5,000
+cycles, after which ``host_stop`` holds the engine near 3.6 lookups per
+cycle. A workload must run well past 5,000 cycles to show a shortfall, so
+the workload run measures 10,000 cycles or more.
+
+In normal use each report returns on the stream of its decision's egress
+port, and the memory traffic of eight host ports goes to the other eight
+egress ports, so about half of the streams carry all the reports, at about
+0.5 reports per cycle each and up to about 0.7 on the busiest. Each of
+these streams holds reports for all four slices. A report for one slice
+waits for that slice's turn, and while the reports of a stream wait,
+``cpl_ready`` holds back the reports behind them, for idle slices too. The
+merge then finds too few reports in the queues to make up the lost cycles.
+With two entries a stream, eight streams hold 16 reports for four slices,
+and the engine falls to 3.34 to 3.65 lookups per cycle (``workload`` run,
+last phase, seeds 1 to 4). Four entries a stream double what the queues
+hold, and a stream stays ready while two of them are free. The merge takes
+one report of each stream in a cycle, so it counts one bit a stream for
+each byte, half the bits of the two-entry queues' merge.
+
+The load that a stream can carry at four lookups per cycle then depends on
+how the reports spread. The busiest stream takes its reports from four
+round robin picks that it shares with every other loaded stream, and its
+entries fill when its share falls below its load. In the last phase of the
+``workload`` run, with the route table spread over N egress ports
+(``+egress_streams``, seeds 1 to 4), the results are as follows.
+
+=========  ================================  ===============================
+Streams N  Busiest stream, offered load      Lookups per cycle
+=========  ================================  ===============================
+8          0.625 to 0.719                    4.000 on every seed
+7          0.719 to 0.750                    4.000
+7          0.875                             3.940
+6          0.812                             4.000
+6          0.844 to 0.906                    3.940 to 3.982
+5          0.938 to 0.969                    3.827 to 3.857
+=========  ================================  ===============================
+
+Four lookups per cycle therefore hold while no stream is offered more than
+0.8 reports per cycle. Above that, up to the one report per cycle that a
+stream can take, the engine runs at 3.83 to 3.98 lookups per cycle.
+
+The queue depth changes neither the outstanding limit of section 7.4, which
+counts requests on the issue path, nor the drain cost of section 7.6, since
+a poll still takes one pick in which no report is picked. The streams still
+take turns one report at a time, so the rule at the end of section 4.4
+holds with four entries, as the ``outstanding`` run checks.
 
 7.6 Drain cost
 --------------
@@ -1001,16 +1059,23 @@ ports of a slice are blocked, each replays in its own slots and both leave
 once their bindings are released (finding R16 of the Hatchery-PBR design
 review). A yielding port takes its own slots again in the cycle after the
 commit, however busy the other port is, so its head request leaves at the
-decision pins within 96 ``clk`` cycles of the last completion report that
-drains its binding, with ``dec_ready`` high (finding R17). The 96 cycles
-allow 17 for the report's port register and its completion pick at full
-load (section 4.4), 3 for its counter write, 48 for two poll requests with
-their bubbles (a poll that reads the row just before the write misses it,
-and with the other port issuing in every cycle each poll needs a bubble,
-section 4.7), 8 for the commit across the spine, and 20 for the waiting
-port's slot and the pipeline. Rev A's held replays leave idle slots, so its
-polls need no bubble and it releases sooner (31 cycles at most in the
-testbench's ``revb`` run, against 74 for rev B).
+decision pins within 96 + 40 x (N - 1) ``clk`` cycles of the last
+completion report of any binding of a batch of N records, with
+``dec_ready`` high (finding R17). The 96 cycles allow 17 for the report's
+port register and its completion pick at full load (section 4.4), 3 for its
+counter write, 48 for two poll requests with their bubbles (a poll that
+reads the row just before the write misses it, and with the other port
+issuing in every cycle each poll needs a bubble, section 4.7), 8 for the
+commit across the spine, and 20 for the waiting port's slot and the
+pipeline. The controller drains the records one at a time in record order
+and commits after the last, so every record after the waiting binding's
+adds one poll with its bubble. The 40 cycles of such a record allow 2 for
+its staging read and record register, 16 for its poll to wait for an idle
+issue slot, 10 for the bubble request to cross the spine and take its slot
+(section 3.8), 7 for that slot to reach the issue counter through cycles 3
+to 6, the issue register, the spine and the controller's input register,
+3 for the counter read and the compare, and 2 spare. The bound holds in
+rev A as well.
 
 The term needs two flops and about 20 gates in the slice, taken from the
 spare clusters around the grant logic of cycle 2.

@@ -14,6 +14,8 @@ STA          := sta -no_init -exit
 CHECK_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # Before the clock tree is built, IDEAL_CLOCKS = 1 keeps the clocks ideal.
 IDEAL_CLOCKS ?= 0
+# A constraint file read after the others, for the fault run only
+FAULT_SDC    ?=
 
 # A level without partitions of its own is a partition, and its clock tree
 # is held to the partition's limits.
@@ -22,7 +24,7 @@ IS_PARTITION := $(if $(BLOCKS),0,1)
 # partitions' Liberty views come from the flow's own folders.
 CHECK_MACRO_LIBS := $(sort $(MACRO_LIBS) $(INNER_LIBS))
 
-.PHONY: scan-shift partition-latency flat-timing clock-tree check-spares check-spares-fault check-physical four-state ir-partitions \
+.PHONY: scan-shift partition-latency flat-timing flat-timing-fault clock-tree check-spares check-spares-fault check-physical four-state ir-partitions \
         own-checks flat-checks timing-sessions clock-sessions
 
 # ----------------------------------------------------------------------------
@@ -61,25 +63,32 @@ check-physical:
 # ----------------------------------------------------------------------------
 # Timing and clock sessions
 # ----------------------------------------------------------------------------
-# A session is named LEVELS.CORNER: "flat" links the level with its
+# A timing session is named LEVELS.MODE.CORNER and a clock session
+# LEVELS.CORNER (functional mode): "flat" links the level with its
 # partitions, the level's own name uses the partitions' Liberty views, and a
 # partition's name times that partition alone. Sessions run side by side and
 # each leaves a verdict file, so one failure does not hide the others.
 CORNERS          := slow fast
-TIMING_SESSIONS  := $(foreach corner,$(CORNERS),$(if $(BLOCKS),flat.$(corner)) \
-                    $(foreach level,$(LEVEL) $(BLOCKS),$(level).$(corner)))
+MODES            := func shift
+TIMING_SESSIONS  := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(if $(BLOCKS),flat.$(mode).$(corner)) \
+                    $(foreach level,$(LEVEL) $(BLOCKS),$(level).$(mode).$(corner))))
 CLOCK_SESSIONS   := $(foreach corner,$(CORNERS),$(if $(BLOCKS),flat,$(LEVEL)).$(corner))
 
+session_words     = $(subst ., ,$(1))
+session_name      = $(firstword $(call session_words,$(1)))
+session_corner    = $(lastword $(call session_words,$(1)))
+session_mode      = $(if $(word 3,$(call session_words,$(1))),$(word 2,$(call session_words,$(1))),func)
 session_levels    = $(if $(filter flat,$(1)),$(LEVEL) $(BLOCKS),$(1))
 session_views     = $(if $(filter $(LEVEL),$(1)),$(foreach block,$(BLOCKS),$(CHECK_ROOT)/$(block)/$(block)_$(2).lib))
 session_partition = $(if $(filter $(BLOCKS),$(1)),1,$(if $(filter $(LEVEL),$(1)),$(IS_PARTITION),0))
 
 define sta_session
 	@mkdir -p $(@D)
-	@env CORNER=$(subst .,,$(suffix $*)) LEVELS="$(call session_levels,$(basename $*))" \
-	  VIEW_LIBS="$(call session_views,$(basename $*),$(subst .,,$(suffix $*)))" \
-	  PARTITION=$(call session_partition,$(basename $*)) MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
-	  FINAL=$(CHECK_ROOT) REPORTS=$(@D) IDEAL_CLOCKS=$(IDEAL_CLOCKS) \
+	@env CORNER=$(call session_corner,$*) MODE=$(call session_mode,$*) \
+	  LEVELS="$(call session_levels,$(call session_name,$*))" \
+	  VIEW_LIBS="$(call session_views,$(call session_name,$*),$(call session_corner,$*))" \
+	  PARTITION=$(call session_partition,$(call session_name,$*)) MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
+	  FINAL=$(CHECK_ROOT) REPORTS=$(@D) IDEAL_CLOCKS=$(IDEAL_CLOCKS) FAULT_SDC=$(FAULT_SDC) \
 	  $(STA) $(1) > $@.log 2>&1; \
 	  grep -E '^(PASS|FAIL|      )' $@.log > $@ || true; \
 	  grep -qE '^(PASS|FAIL)  ' $@ || echo "FAIL  $*: no verdict, see $@.log" >> $@
@@ -105,6 +114,18 @@ endef
 
 flat-timing:
 	$(call verdicts,timing,$(TIMING_SESSIONS))
+
+# The flat session in shift mode at the slow corner must fail on a planted
+# hold miss: 300 ps of hold uncertainty on clk, more than any path's slack.
+flat-timing-fault:
+	@mkdir -p $(CHECK_DIR)/timing-fault
+	@echo 'set_clock_uncertainty -hold 300 [get_clocks clk]' > $(CHECK_DIR)/timing-fault/fault.sdc
+	@if $(CHECK_MAKE) CHECK_DIR=$(CHECK_DIR)/timing-fault FAULT_SDC=$(CHECK_DIR)/timing-fault/fault.sdc \
+	  $(CHECK_DIR)/timing-fault/timing/$(if $(BLOCKS),flat,$(LEVEL)).shift.slow.verdict; then :; fi; \
+	  cat $(CHECK_DIR)/timing-fault/timing/*.verdict; \
+	  if grep -q '^FAIL .*hold WNS -' $(CHECK_DIR)/timing-fault/timing/*.verdict; then \
+	    echo "flat timing fails on the planted hold miss, as it must"; \
+	  else echo "FAIL  flat timing passed a planted hold miss"; exit 1; fi
 
 clock-tree:
 	$(call verdicts,clock,$(CLOCK_SESSIONS))
@@ -155,7 +176,7 @@ own-checks:
 
 flat-checks:
 	@status=0; \
-	for check in flat-timing clock-tree four-state ir-partitions; do \
+	for check in flat-timing flat-timing-fault clock-tree four-state ir-partitions; do \
 	  $(CHECK_MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -47,6 +47,9 @@ module pbr_rebind
   output logic                          init_done
 );
 
+  // Queue slots of each completion stream
+  localparam int CPL_DEPTH = 4;
+
   assign scan_out = '0;
 
   // --------------------------------------------------------------------------
@@ -358,14 +361,16 @@ module pbr_rebind
   // --------------------------------------------------------------------------
   // Completion queues, merge pipelines and counters
   // --------------------------------------------------------------------------
-  logic [2*EGRESS_PORTS-1:0]              slot_accepted;
-  logic [2*EGRESS_PORTS*3-1:0]            slot_host;
-  logic [2*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding;
-  logic [2*EGRESS_PORTS-1:0]              slot_young;
-  logic [2*EGRESS_PORTS-1:0]              slot_dropped;
-  logic [2*EGRESS_PORTS-1:0]              slot_remove [SLICES];
+  logic [CPL_DEPTH*EGRESS_PORTS-1:0]              slot_accepted;
+  logic [CPL_DEPTH*EGRESS_PORTS*3-1:0]            slot_host;
+  logic [CPL_DEPTH*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding;
+  logic [CPL_DEPTH*EGRESS_PORTS-1:0]              slot_young;
+  logic [CPL_DEPTH*EGRESS_PORTS-1:0]              slot_dropped;
+  logic [CPL_DEPTH*EGRESS_PORTS-1:0]              slot_remove [SLICES];
 
-  pbr_rebind_reports u_reports (
+  pbr_rebind_reports #(
+    .DEPTH(CPL_DEPTH)
+  ) u_reports (
     .clk          (clk),
     .rst_n        (rst_n),
     .enable       (~sweeping),
@@ -394,7 +399,8 @@ module pbr_rebind
     logic [47:0] update_add;
 
     pbr_rebind_merge #(
-      .SLICE(s)
+      .SLICE(s),
+      .DEPTH(CPL_DEPTH)
     ) u_merge (
       .clk          (clk),
       .rst_n        (rst_n),

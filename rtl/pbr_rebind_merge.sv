@@ -5,18 +5,19 @@
 module pbr_rebind_merge
   import pbr_pkg::*;
 #(
-  parameter int SLICE = 0
+  parameter int SLICE = 0,
+  parameter int DEPTH = 4
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
 
   // Queue slots
-  input  logic [2*EGRESS_PORTS-1:0]             slot_accepted,
-  input  logic [2*EGRESS_PORTS*3-1:0]           slot_host,
-  input  logic [2*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding,
-  input  logic [2*EGRESS_PORTS-1:0]             slot_young,
-  input  logic [2*EGRESS_PORTS-1:0]             slot_dropped,
-  output logic [2*EGRESS_PORTS-1:0]             slot_remove,
+  input  logic [DEPTH*EGRESS_PORTS-1:0]              slot_accepted,
+  input  logic [DEPTH*EGRESS_PORTS*3-1:0]            slot_host,
+  input  logic [DEPTH*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding,
+  input  logic [DEPTH*EGRESS_PORTS-1:0]              slot_young,
+  input  logic [DEPTH*EGRESS_PORTS-1:0]              slot_dropped,
+  output logic [DEPTH*EGRESS_PORTS-1:0]              slot_remove,
 
   // Drain poll of a row of this slice
   input  logic                                  poll_want,
@@ -30,7 +31,9 @@ module pbr_rebind_merge
   output logic [8*6-1:0]                        update_add
 );
 
-  localparam int SLOTS = 2 * EGRESS_PORTS;
+  localparam int STREAMS = EGRESS_PORTS;
+  localparam int SLOTS   = DEPTH * EGRESS_PORTS;
+  localparam int SUB     = $clog2(DEPTH);
 
   logic [SLOTS-1:0] mine;
   logic [5:0]       slot_row [SLOTS];
@@ -46,29 +49,38 @@ module pbr_rebind_merge
   // C2 registers and the row match
   // --------------------------------------------------------------------------
   // A report that arrived at the last edge is left to C1, because its K2
-  // verdict would come too late for C3.
+  // verdict would come too late for C3. At most one report of a stream is
+  // merged in a cycle, the lowest matching slot, so that C3 counts one bit a
+  // stream for each byte.
   logic             c2_valid;
   logic             c2_poll;
   logic [5:0]       c2_row;
+  logic [SLOTS-1:0] match;
   logic [SLOTS-1:0] merged;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      merged[i] = mine[i] & ~slot_young[i] & c2_valid & (slot_row[i] == c2_row);
+      match[i] = mine[i] & ~slot_young[i] & c2_valid & (slot_row[i] == c2_row);
+    end
+    for (int e = 0; e < STREAMS; e++) begin
+      logic seen;
+      seen = 1'b0;
+      for (int d = 0; d < DEPTH; d++) begin
+        merged[DEPTH*e+d] = match[DEPTH*e+d] & ~seen;
+        seen              = seen | match[DEPTH*e+d];
+      end
     end
   end
 
   // --------------------------------------------------------------------------
   // C1: round robin pick of one queued report
   // --------------------------------------------------------------------------
-  // Streams take turns, and within a stream the two slots alternate. The
-  // pick does not wait for the C2 match, and a picked report that C2 merges
-  // in the same cycle is counted by C2 only.
-  localparam int STREAMS = EGRESS_PORTS;
-
+  // Streams take turns, and so do the slots of a stream. The pick does not
+  // wait for the C2 match, and a picked report that C2 merges in the same
+  // cycle is counted by C2 only.
   logic [STREAMS-1:0] wants;
-  logic [STREAMS-1:0] second;
-  logic [STREAMS-1:0] odd_first;
+  logic [DEPTH-1:0]   sub_above [STREAMS];
+  logic [DEPTH-1:0]   sub_pick  [STREAMS];
   logic [STREAMS-1:0] above;
   logic [STREAMS-1:0] masked;
   logic [STREAMS-1:0] earlier;
@@ -77,10 +89,23 @@ module pbr_rebind_merge
   logic               any;
   logic               masked_any;
 
+  // Slot of each stream
   always_comb begin
     for (int e = 0; e < STREAMS; e++) begin
-      wants[e]  = mine[2*e] | mine[2*e+1];
-      second[e] = mine[2*e+1] & (~mine[2*e] | odd_first[e]);
+      logic [DEPTH-1:0] here;
+      logic [DEPTH-1:0] here_masked;
+      logic             seen;
+      logic             seen_masked;
+      here        = mine[DEPTH*e +: DEPTH];
+      here_masked = here & sub_above[e];
+      wants[e]    = |here;
+      seen        = 1'b0;
+      seen_masked = 1'b0;
+      for (int d = 0; d < DEPTH; d++) begin
+        sub_pick[e][d] = (|here_masked) ? (here_masked[d] & ~seen_masked) : (here[d] & ~seen);
+        seen           = seen | here[d];
+        seen_masked    = seen_masked | here_masked[d];
+      end
     end
   end
 
@@ -126,11 +151,20 @@ module pbr_rebind_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      above     <= '0;
-      odd_first <= '0;
+      above <= '0;
+      for (int e = 0; e < STREAMS; e++) sub_above[e] <= '0;
     end else if (any & ~forced) begin
-      above     <= masked_any ? masked_earlier : earlier;
-      odd_first <= (odd_first & ~winner) | (winner & ~second);
+      above <= masked_any ? masked_earlier : earlier;
+      for (int e = 0; e < STREAMS; e++) begin
+        if (winner[e]) begin
+          for (int d = 0; d < DEPTH; d++) begin
+            logic below;
+            below = 1'b0;
+            for (int k = 0; k <= d; k++) below = below | sub_pick[e][k];
+            sub_above[e][d] <= ~below;
+          end
+        end
+      end
     end
   end
 
@@ -138,36 +172,46 @@ module pbr_rebind_merge
 
   always_comb begin
     for (int e = 0; e < STREAMS; e++) begin
-      pick[2*e]   = winner[e] & ~second[e] & ~forced;
-      pick[2*e+1] = winner[e] & second[e] & ~forced;
+      for (int d = 0; d < DEPTH; d++) begin
+        pick[DEPTH*e+d] = winner[e] & sub_pick[e][d] & ~forced;
+      end
     end
   end
 
   assign slot_remove = merged | pick;
 
   // Row, stream and age of the pick
-  logic [5:0] stream_row [STREAMS];
-  logic [5:0] pick_row;
-  logic [3:0] pick_stream;
-  logic       pick_second;
-  logic       pick_young;
+  logic [5:0]     stream_row [STREAMS];
+  logic [SUB-1:0] stream_sub [STREAMS];
+  logic           stream_young [STREAMS];
+  logic [5:0]     pick_row;
+  logic [3:0]     pick_stream;
+  logic [SUB-1:0] pick_sub;
+  logic           pick_young;
 
   always_comb begin
     pick_row    = '0;
     pick_stream = '0;
-    pick_second = 1'b0;
+    pick_sub    = '0;
     pick_young  = 1'b0;
     for (int e = 0; e < STREAMS; e++) begin
-      stream_row[e] = second[e] ? slot_row[2*e+1] : slot_row[2*e];
-      pick_row      = pick_row | ({6{winner[e]}} & stream_row[e]);
-      pick_stream   = pick_stream | ({4{winner[e]}} & 4'(e));
-      pick_second   = pick_second | (winner[e] & second[e]);
-      pick_young    = pick_young | (winner[e] & (second[e] ? slot_young[2*e+1] : slot_young[2*e]));
+      stream_row[e]   = '0;
+      stream_sub[e]   = '0;
+      stream_young[e] = 1'b0;
+      for (int d = 0; d < DEPTH; d++) begin
+        stream_row[e]   = stream_row[e] | ({6{sub_pick[e][d]}} & slot_row[DEPTH*e+d]);
+        stream_sub[e]   = stream_sub[e] | ({SUB{sub_pick[e][d]}} & SUB'(d));
+        stream_young[e] = stream_young[e] | (sub_pick[e][d] & slot_young[DEPTH*e+d]);
+      end
+      pick_row    = pick_row | ({6{winner[e]}} & stream_row[e]);
+      pick_stream = pick_stream | ({4{winner[e]}} & 4'(e));
+      pick_sub    = pick_sub | ({SUB{winner[e]}} & stream_sub[e]);
+      pick_young  = pick_young | (winner[e] & stream_young[e]);
     end
   end
 
   logic       c2_pick;
-  logic [4:0] c2_slot;
+  logic [SUB+3:0] c2_slot;
   logic       c2_young;
 
   always_ff @(posedge clk) begin
@@ -183,30 +227,28 @@ module pbr_rebind_merge
   always_ff @(posedge clk) begin
     c2_poll  <= take;
     c2_row   <= take ? poll_row : pick_row;
-    c2_slot  <= {pick_stream, pick_second};
+    c2_slot  <= {pick_stream, pick_sub};
     c2_young <= pick_young;
   end
 
   // --------------------------------------------------------------------------
-  // C3: count the merged reports of each byte in two halves
+  // C3: count the merged reports of each byte
   // --------------------------------------------------------------------------
   // A freed slot keeps its binding for one more cycle, because ready rises one
   // cycle after the removal at the earliest. So the picked report's byte is
   // read in C2 and a merged report's byte in C3. A report picked in the cycle
   // after its arrival gets its verdict in C3, any other picked report in C2.
   // In C2, c3_match still holds the slots merged in the pick cycle.
-  localparam int HALF = SLOTS / 2;
-
   logic             c3_valid;
   logic             c3_poll;
   logic             c3_pick;
   logic [5:0]       c3_row;
   logic [2:0]       c3_byte;
-  logic [4:0]       c3_slot;
+  logic [SUB+3:0]   c3_slot;
   logic             c3_young;
   logic [SLOTS-1:0] c3_match;
-  logic [SLOTS-1:0] byte_match [8];
-  logic [4:0]       half_count [8][2];
+  logic [STREAMS-1:0] byte_match [8];
+  logic [4:0]       byte_count [8];
   logic             pick_live;
   logic [7:0]       pick_add;
 
@@ -231,21 +273,23 @@ module pbr_rebind_merge
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        byte_match[k][i] = c3_match[i] & ~slot_dropped[i] & (slot_binding[BINDING_BITS*i +: 3] == 3'(k));
+      for (int e = 0; e < STREAMS; e++) begin
+        byte_match[k][e] = 1'b0;
+        for (int d = 0; d < DEPTH; d++) begin
+          byte_match[k][e] = byte_match[k][e] | (c3_match[DEPTH*e+d] & ~slot_dropped[DEPTH*e+d]
+                                                 & (slot_binding[BINDING_BITS*(DEPTH*e+d) +: 3] == 3'(k)));
+        end
       end
     end
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_byte
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      pbr_rebind_popcount #(
-        .WIDTH(HALF)
-      ) u_count (
-        .bits (byte_match[k][HALF*half +: HALF]),
-        .count(half_count[k][half])
-      );
-    end
+    pbr_rebind_popcount #(
+      .WIDTH(STREAMS)
+    ) u_count (
+      .bits (byte_match[k]),
+      .count(byte_count[k])
+    );
   end
 
   assign pick_live = c3_pick & ~(c3_young & slot_dropped[c3_slot]);
@@ -257,12 +301,12 @@ module pbr_rebind_merge
   end
 
   // --------------------------------------------------------------------------
-  // C4: add the halves and the pick, counter stage A
+  // C4: add the pick, counter stage A
   // --------------------------------------------------------------------------
   logic       c4_valid;
   logic       c4_poll;
   logic [5:0] c4_row;
-  logic [4:0] c4_count [8][2];
+  logic [4:0] c4_count [8];
   logic [7:0] c4_pick;
 
   always_ff @(posedge clk) begin
@@ -278,14 +322,13 @@ module pbr_rebind_merge
     c4_row  <= c3_row;
     c4_pick <= pick_add;
     for (int k = 0; k < 8; k++) begin
-      c4_count[k][0] <= half_count[k][0];
-      c4_count[k][1] <= half_count[k][1];
+      c4_count[k] <= byte_count[k];
     end
   end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      update_add[6*k +: 6] = {1'b0, c4_count[k][0]} + {1'b0, c4_count[k][1]} + {5'd0, c4_pick[k]};
+      update_add[6*k +: 6] = {1'b0, c4_count[k]} + {5'd0, c4_pick[k]};
     end
   end
 

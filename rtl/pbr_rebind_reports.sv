@@ -4,7 +4,9 @@
 
 module pbr_rebind_reports
   import pbr_pkg::*;
-(
+#(
+  parameter int DEPTH = 4
+) (
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 enable,
@@ -15,13 +17,13 @@ module pbr_rebind_reports
   input  logic [EGRESS_PORTS*BINDING_BITS-1:0] cpl_binding,
   output logic [EGRESS_PORTS-1:0]              cpl_ready,
 
-  // Queue slots, two per stream, to the merge pipelines
-  output logic [2*EGRESS_PORTS-1:0]            slot_accepted,
-  output logic [2*EGRESS_PORTS*3-1:0]          slot_host,
-  output logic [2*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding,
-  output logic [2*EGRESS_PORTS-1:0]            slot_young,
-  output logic [2*EGRESS_PORTS-1:0]            slot_dropped,
-  input  logic [2*EGRESS_PORTS-1:0]            slot_remove,
+  // Queue slots, DEPTH per stream, to the merge pipelines
+  output logic [DEPTH*EGRESS_PORTS-1:0]              slot_accepted,
+  output logic [DEPTH*EGRESS_PORTS*3-1:0]            slot_host,
+  output logic [DEPTH*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding,
+  output logic [DEPTH*EGRESS_PORTS-1:0]              slot_young,
+  output logic [DEPTH*EGRESS_PORTS-1:0]              slot_dropped,
+  input  logic [DEPTH*EGRESS_PORTS-1:0]              slot_remove,
 
   // OK decisions of each host port in this cycle
   input  logic [HOST_PORTS-1:0]                issue,
@@ -35,29 +37,33 @@ module pbr_rebind_reports
 );
 
   localparam int STREAMS = EGRESS_PORTS;
-  localparam int SLOTS   = 2 * EGRESS_PORTS;
+  localparam int SLOTS   = DEPTH * EGRESS_PORTS;
 
   logic [SLOTS-1:0]        full;
   logic [2:0]              host    [SLOTS];
   logic [BINDING_BITS-1:0] binding [SLOTS];
 
   // --------------------------------------------------------------------------
-  // Arrival into a free slot
+  // Arrival into the lowest free slot
   // --------------------------------------------------------------------------
   logic [SLOTS-1:0] arrive;
 
   always_comb begin
     for (int e = 0; e < STREAMS; e++) begin
-      arrive[2*e]   = cpl_valid[e] & cpl_ready[e] & ~full[2*e];
-      arrive[2*e+1] = cpl_valid[e] & cpl_ready[e] & full[2*e];
+      logic taken;
+      taken = ~(cpl_valid[e] & cpl_ready[e]);
+      for (int d = 0; d < DEPTH; d++) begin
+        arrive[DEPTH*e+d] = ~taken & ~full[DEPTH*e+d];
+        taken             = taken | ~full[DEPTH*e+d];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (arrive[i]) begin
-        host[i]    <= cpl_host[3*(i/2) +: 3];
-        binding[i] <= cpl_binding[BINDING_BITS*(i/2) +: BINDING_BITS];
+        host[i]    <= cpl_host[3*(i/DEPTH) +: 3];
+        binding[i] <= cpl_binding[BINDING_BITS*(i/DEPTH) +: BINDING_BITS];
       end
     end
   end
@@ -214,7 +220,7 @@ module pbr_rebind_reports
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      verdict_drop[i] = checking[i] & drop[i/2];
+      verdict_drop[i] = checking[i] & drop[i/DEPTH];
       held_drop[i]    = verdict_drop[i] & full[i] & ~young[i];
     end
   end
@@ -245,18 +251,34 @@ module pbr_rebind_reports
   assign slot_dropped  = was_dropped;
 
   // Ready does not look at cpl_valid: a stream that was ready may have taken
-  // a report into one of the slots counted as free.
+  // a report into one of the slots counted as free, so it stays ready only
+  // with two slots free.
   logic [SLOTS-1:0] leaving;
 
   assign leaving = ~full | slot_remove | held_drop;
+
+  logic [STREAMS-1:0] two_leaving;
+  logic [STREAMS-1:0] one_leaving;
+
+  always_comb begin
+    for (int e = 0; e < STREAMS; e++) begin
+      logic seen;
+      seen           = 1'b0;
+      two_leaving[e] = 1'b0;
+      for (int d = 0; d < DEPTH; d++) begin
+        two_leaving[e] = two_leaving[e] | (seen & leaving[DEPTH*e+d]);
+        seen           = seen | leaving[DEPTH*e+d];
+      end
+      one_leaving[e] = seen;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < STREAMS; e++) begin
       if (!rst_n) begin
         cpl_ready[e] <= 1'b0;
       end else begin
-        cpl_ready[e] <= enable & ((leaving[2*e] & leaving[2*e+1])
-                                  | (~cpl_ready[e] & (leaving[2*e] | leaving[2*e+1])));
+        cpl_ready[e] <= enable & (two_leaving[e] | (~cpl_ready[e] & one_leaving[e]));
       end
     end
   end

@@ -76,6 +76,7 @@ module pbr_top
   logic              router_rst_n;
   logic              register_rst_n;
   logic              core_ready;
+  logic              core_open;
   logic [SLICES-1:0] slice_init_done;
   logic              rebind_init_done;
 
@@ -93,7 +94,8 @@ module pbr_top
     .completion_rst_n(completion_rst_n),
     .router_rst_n    (router_rst_n),
     .register_rst_n  (register_rst_n),
-    .core_ready      (core_ready)
+    .core_ready      (core_ready),
+    .core_open       (core_open)
   );
 
   // ==========================================================================
@@ -217,6 +219,7 @@ module pbr_top
     .rst_n       (register_rst_n),
     .scan_en     (scan_en),
     .core_ready  (core_ready),
+    .core_open   (core_open),
     .axil_awvalid(axil_awvalid),
     .axil_awready(axil_awready),
     .axil_awaddr (axil_awaddr),

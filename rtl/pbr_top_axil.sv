@@ -9,6 +9,7 @@ module pbr_top_axil
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic                     core_ready,
+  input  logic                     core_open,
 
   // AXI4-Lite
   input  logic                     axil_awvalid,
@@ -93,6 +94,9 @@ module pbr_top_axil
   // Ready is registered, so a transaction is chosen from the valid inputs
   // one cycle before its ready is raised. A core-side address is held back
   // while the core is not ready, and a read may then pass the waiting write.
+  // A core reset that begins after the choice closes the ready outputs of a
+  // core-side address through core_open, and the transaction is chosen
+  // again once the core is ready.
   logic               write_accept_q;
   logic               read_accept_q;
   logic               pending_q;
@@ -137,17 +141,23 @@ module pbr_top_axil
   // Both channels of a write are taken in the same cycle. A core-side access
   // is forwarded only if the core is still ready and the strobe is full;
   // everything else is answered here.
+  logic open;
+  logic write_take;
+  logic read_take;
   logic accept;
   logic strobe_full;
   logic forward;
   logic local_answer;
   logic local_error;
 
-  assign accept       = write_accept_q | read_accept_q;
+  assign open         = ~(|sel_target_q) | core_open;
+  assign write_take   = write_accept_q & open;
+  assign read_take    = read_accept_q & open;
+  assign accept       = write_take | read_take;
   assign strobe_full  = &axil_wstrb;
-  assign forward      = accept & (|sel_target_q) & core_ready & (read_accept_q | strobe_full);
+  assign forward      = accept & (|sel_target_q) & core_ready & (read_take | strobe_full);
   assign local_answer = accept & ~forward;
-  assign local_error  = ~(sel_id_q | sel_status_q) | (write_accept_q & ~strobe_full);
+  assign local_error  = ~(sel_id_q | sel_status_q) | (write_take & ~strobe_full);
 
   logic accept_clk;
 
@@ -159,7 +169,7 @@ module pbr_top_axil
   );
 
   always_ff @(posedge accept_clk) begin
-    req_addr  <= write_accept_q ? axil_awaddr : axil_araddr;
+    req_addr  <= write_take ? axil_awaddr : axil_araddr;
     req_wdata <= axil_wdata;
   end
 
@@ -245,9 +255,9 @@ module pbr_top_axil
     rdata_q <= answer_rdata;
   end
 
-  assign axil_awready = write_accept_q;
-  assign axil_wready  = write_accept_q;
-  assign axil_arready = read_accept_q;
+  assign axil_awready = write_take;
+  assign axil_wready  = write_take;
+  assign axil_arready = read_take;
   assign axil_bvalid  = bvalid_q;
   assign axil_bresp   = {error_q, 1'b0};
   assign axil_rvalid  = rvalid_q;

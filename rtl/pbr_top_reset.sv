@@ -20,7 +20,8 @@ module pbr_top_reset
   output logic              completion_rst_n,
   output logic              router_rst_n,
   output logic              register_rst_n,
-  output logic              core_ready
+  output logic              core_ready,
+  output logic              core_open
 );
 
   // --------------------------------------------------------------------------
@@ -94,5 +95,21 @@ module pbr_top_reset
   end
 
   assign core_ready = core_ready_q;
+
+  // --------------------------------------------------------------------------
+  // Core open, for the AXI4-Lite ready outputs
+  // --------------------------------------------------------------------------
+  // The AXI4-Lite port raises its ready outputs one reg_clk cycle after it
+  // chooses a transaction, and a core reset can begin in between. This copy
+  // of core ready falls on the same edge and gates those outputs, so no
+  // core-side address is taken once the core is in reset. It rises one edge
+  // later than core ready and drives only the port.
+  logic core_open_q;
+
+  always_ff @(posedge clk) begin
+    core_open_q <= core_ready_q & rst_pin_q;
+  end
+
+  assign core_open = core_open_q;
 
 endmodule

@@ -5,12 +5,14 @@
 # Run with: sta -no_init -exit scripts/flat_timing.tcl, from make flat-timing.
 # LEVELS names the top first and then the partitions linked into it flat;
 # with one level, partitions come from their Liberty views (VIEW_LIBS).
+# MODE selects the constraints (func or shift).
 
 set corner  $::env(CORNER)
+set mode    [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set levels  $::env(LEVELS)
 set top     [lindex $levels 0]
 set final   $::env(FINAL)
-set label   [expr {[llength $levels] > 1 ? "flat $top" : $top}]
+set label   [expr {[llength $levels] > 1 ? "flat $top $mode" : "$top $mode"}]
 
 proc fail {message} {
   puts "FAIL  $::label $::corner: $message"
@@ -113,7 +115,7 @@ proc top_reference {clock} {
   return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
 }
 
-set sdc_file [need constraints/$top.func.sdc]
+set sdc_file [need constraints/$top.$mode.sdc]
 if {[llength $levels] > 1} {
   set text [read [set handle [open $sdc_file]]]
   close $handle
@@ -121,8 +123,8 @@ if {[llength $levels] > 1} {
   if {$split < 0} {
     fail "constraints source no sdc.tcl"
   }
-  set head_file [file join $::env(REPORTS) flat_${corner}_head.sdc]
-  set tail_file [file join $::env(REPORTS) flat_${corner}_tail.sdc]
+  set head_file [file join $::env(REPORTS) flat_${mode}_${corner}_head.sdc]
+  set tail_file [file join $::env(REPORTS) flat_${mode}_${corner}_tail.sdc]
   set handle [open $head_file w]
   puts $handle [string range $text 0 [expr {$split - 1}]]
   close $handle
@@ -153,6 +155,13 @@ if {[catch {read_sdc $sdc_file} message]} {
 }
 if {!$ideal} {
   set_propagated_clock [all_clocks]
+}
+
+# A planted miss for the check's own fault run
+if {[info exists ::env(FAULT_SDC)] && $::env(FAULT_SDC) ne ""} {
+  if {[catch {read_sdc [need $::env(FAULT_SDC)]} message]} {
+    fail "cannot read $::env(FAULT_SDC): $message"
+  }
 }
 
 # The partitions' constraints give the macros, which have only a typical
@@ -220,42 +229,56 @@ if {$unannotated > 0} {
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
-# Setup at the slow corner, hold at the fast one. Paths that cross a
-# partition boundary are also reported on their own.
-set side      [expr {$corner eq "slow" ? "max" : "min"}]
-set check     [expr {$corner eq "slow" ? "setup" : "hold"}]
-set worst     [worst_slack -$side]
-set total     [total_negative_slack -$side]
-set failing   [sta::endpoint_violation_count $side]
+# Setup and hold at the slow corner, hold at the fast one. Paths that cross
+# a partition boundary are also reported on their own.
+set checks [expr {$corner eq "slow" ? {{setup max} {hold min}} : {{hold min}}}]
 
 set partitions [get_cells -quiet -filter "ref_name =~ pbr_*" *]
-set crossing ""
+set boundary {}
 if {[llength $partitions] > 0} {
   set boundary [get_pins -of_objects $partitions -filter "direction != internal"]
-  set paths [find_timing_paths -through $boundary -path_delay $side -group_path_count 1]
-  if {[llength $paths] > 0} {
-    set crossing [sta::time_sta_ui [[lindex $paths 0] slack]]
-  }
 }
 
 set report [file join $::env(REPORTS) timing_[string map {" " _} $label]_$corner.txt]
-report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report
-if {$crossing ne ""} {
-  report_checks -through $boundary -path_delay $side -group_path_count 3 \
-    -format full_clock_expanded -digits 1 >> $report
+file delete $report
+set figures {}
+set verdict PASS
+foreach item $checks {
+  lassign $item check side
+  set worst   [worst_slack -$side]
+  set total   [total_negative_slack -$side]
+  set failing [sta::endpoint_violation_count $side]
+
+  set crossing ""
+  if {[llength $boundary] > 0} {
+    set paths [find_timing_paths -through $boundary -path_delay $side -group_path_count 1]
+    if {[llength $paths] > 0} {
+      set crossing [sta::time_sta_ui [[lindex $paths 0] slack]]
+    }
+  }
+
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+  if {$crossing ne ""} {
+    report_checks -through $boundary -path_delay $side -group_path_count 3 \
+      -format full_clock_expanded -digits 1 >> $report
+  }
+
+  set figure [format "%s WNS %.1f ps, TNS %.1f ps, %d endpoints failing" $check $worst $total $failing]
+  if {$crossing ne ""} {
+    append figure [format ", worst across partitions %.1f ps" $crossing]
+  }
+  lappend figures $figure
+  if {$worst < 0.0 || ($crossing ne "" && $crossing < 0.0)} {
+    set verdict FAIL
+  }
 }
 
-set figure [format "%s WNS %.1f ps, TNS %.1f ps, %d endpoints failing" $check $worst $total $failing]
-append figure ", every net annotated"
-if {$crossing ne ""} {
-  append figure [format ", worst across partitions %.1f ps" $crossing]
-}
+set figure "[join $figures {; }], every net annotated"
 if {$ideal} {
   append figure ", ideal clocks"
 }
 # A session that goes on to other checks prints the figure alone.
-set verdict [expr {$worst >= 0.0 ? "PASS" : "FAIL"}]
 if {[info exists keep_session]} {
   puts "      $label $corner: $figure"
 } else {

@@ -292,9 +292,9 @@ Known weaknesses:
 - The flat session takes its port budgets from the top's registers by its
   own copy of the rule that the SDC's `at_mean_arrival` applies, since
   flat that helper would count the partitions' flops too.
-- Rev B's release bound after a commit was first given as 64 cycles; the
-  rev B testbench measured up to 74, since at full load every poll of the
-  drain needs a bubble, and the bound is now derived as 96 (specification,
+- The release of a waiting port after a commit grows with the batch,
+  because the controller drains the records one at a time in record order
+  and commits after the last (Hatchery-PBR interface specification,
   section 11.1).
 - Mutant survivors: the controller's mutant 103 (a reset term whose effect
   the next sweep clears before any read) and the slice's mutant 108 (rev B's
