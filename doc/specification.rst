@@ -678,10 +678,10 @@ core being its cell and macro area at the starting utilization plus a
 estimate of 97 x 97 um is that of the first estimate of 18,000 cells, and its
 outline from synthesis already holds the 24,300.
 
-The RTL is frozen as of the second full pass (runs R5 to R11 of the run
-table), which like the first was built from the RTL of commit dd4a33a and
-called for no RTL change; runs R12 to R14, built from the same RTL, called
-for none either. The outlines are fixed as built: the slice's die
+The outlines were fixed at the second full pass (runs R5 to R11 of the run
+table) and are kept through later RTL changes. The controller's four-entry
+completion queues (finding R22) take its synthesis from 24,271 to 32,030
+cells inside the same outline. The outlines are fixed as built: the slice's die
 is 113.454 x 113.670 um, the controller's 105.948 x 106.110 um and the
 top's 366.12 x 262.44 um, with plain channels of at most 2.03 um in the
 slice and 2.02 um in the controller and none at the top. The top is 16.1 um wider than

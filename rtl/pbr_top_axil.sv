@@ -96,9 +96,14 @@ module pbr_top_axil
   // while the core is not ready, and a read may then pass the waiting write.
   // A core reset that begins after the choice closes the ready outputs of a
   // core-side address through core_open, and the transaction is chosen
-  // again once the core is ready.
-  logic               write_accept_q;
-  logic               read_accept_q;
+  // again once the core is ready. The choice is registered by target class,
+  // so that core_open, a clk register, passes one gate to the ready outputs.
+  logic               write_local_q;
+  logic               write_core_q;
+  logic               read_local_q;
+  logic               read_core_q;
+  logic               write_accept;
+  logic               read_accept;
   logic               pending_q;
   logic               bvalid_q;
   logic               rvalid_q;
@@ -113,7 +118,9 @@ module pbr_top_axil
   logic               sel_id_q;
   logic               sel_status_q;
 
-  assign idle     = ~(write_accept_q | read_accept_q | pending_q | bvalid_q | rvalid_q);
+  assign write_accept = write_local_q | write_core_q;
+  assign read_accept  = read_local_q | read_core_q;
+  assign idle         = ~(write_accept | read_accept | pending_q | bvalid_q | rvalid_q);
   assign aw_open  = ~(|aw_target) | core_ready;
   assign ar_open  = ~(|ar_target) | core_ready;
   assign write_go = idle & axil_awvalid & axil_wvalid & aw_open;
@@ -141,7 +148,6 @@ module pbr_top_axil
   // Both channels of a write are taken in the same cycle. A core-side access
   // is forwarded only if the core is still ready and the strobe is full;
   // everything else is answered here.
-  logic open;
   logic write_take;
   logic read_take;
   logic accept;
@@ -150,9 +156,8 @@ module pbr_top_axil
   logic local_answer;
   logic local_error;
 
-  assign open         = ~(|sel_target_q) | core_open;
-  assign write_take   = write_accept_q & open;
-  assign read_take    = read_accept_q & open;
+  assign write_take   = write_local_q | (write_core_q & core_open);
+  assign read_take    = read_local_q | (read_core_q & core_open);
   assign accept       = write_take | read_take;
   assign strobe_full  = &axil_wstrb;
   assign forward      = accept & (|sel_target_q) & core_ready & (read_take | strobe_full);
@@ -186,13 +191,17 @@ module pbr_top_axil
 
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
-      write_accept_q <= 1'b0;
-      read_accept_q  <= 1'b0;
+      write_local_q  <= 1'b0;
+      write_core_q   <= 1'b0;
+      read_local_q   <= 1'b0;
+      read_core_q    <= 1'b0;
       req_valid_q    <= 1'b0;
       pending_q      <= 1'b0;
     end else begin
-      write_accept_q <= write_go;
-      read_accept_q  <= read_go;
+      write_local_q  <= write_go & ~(|aw_target);
+      write_core_q   <= write_go & (|aw_target);
+      read_local_q   <= read_go & ~(|ar_target);
+      read_core_q    <= read_go & (|ar_target);
       req_valid_q    <= forward;
       pending_q      <= forward | (pending_q & ~core_finish);
     end
