@@ -19,13 +19,14 @@ CELL_ESTIMATE    := 18000
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core area is (cell area + macro area) / utilization, near square.
-CORE_UTILIZATION := 0.52
+# The outline is fixed as built (105.948 x 106.110 um die), and the
+# four-entry completion queues start it at 60% utilization.
+CORE_UTILIZATION := 0.60
 UTIL_TOLERANCE   := 0.02
 ASPECT_RATIO     := 1.0
 CORE_MARGIN_UM   := 1.08
 MACRO_HALO_UM    := 1.0
-CORE_SIZE_UM     :=
+CORE_SIZE_UM     := 103.788 103.95
 PORT_STRIP_UM    :=
 CHANNEL_UM       :=
 DPID_CHANNEL_UM  := 0
