@@ -165,6 +165,8 @@ module pbr_tb;
 
   string   test_name;
   int      seed;
+  int      egress_streams;
+  string   egress_text;
   real     period_ns;
 
   longint  cycle = 0;
@@ -285,6 +287,8 @@ module pbr_tb;
   longint      completions_total;
   longint      cpl_stall_cycles;
   bit          cpl_in_order;
+  bit          cpl_due_order;
+  longint      stream_taken [EGRESS];
   int          stall_run   [EGRESS];
   int          stall_worst [EGRESS];
 
@@ -769,6 +773,8 @@ module pbr_tb;
     report_t report;
     int      eligible;
     int      pick;
+    int      first;
+    int      earliest;
     logic [46:0] payload;
 
     // Reset tracking
@@ -856,6 +862,7 @@ module pbr_tb;
             taken_cycle.push_back(cycle);
           end
           drive_valid[e] = 0;
+          stream_taken[e]++;
           if (report.bogus) begin
             model_dropped++;
           end else begin
@@ -922,17 +929,28 @@ module pbr_tb;
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
       if (!drive_valid[e] && !cpl_pause && report_queue[e].size() != 0) begin
         eligible = 0;
+        first = 0;
+        earliest = 0;
         /* verilator unroll_disable */ foreach (report_queue[e][i]) begin
-          if (report_queue[e][i].due_cycle <= cycle && !cpl_hold_port[report_queue[e][i].host] &&
-              !cpl_hold_binding[report_queue[e][i].host][report_queue[e][i].binding]) eligible++;
+          report = report_queue[e][i];
+          if (report.due_cycle <= cycle && !cpl_hold_port[report.host] && !cpl_hold_binding[report.host][report.binding]) begin
+            if (eligible == 0) first = i;
+            if (eligible == 0 || report.due_cycle < report_queue[e][earliest].due_cycle) earliest = i;
+            eligible++;
+          end
         end
-        if (eligible != 0) begin
-          pick = cpl_in_order ? 0 : int'($urandom_range(eligible - 1, 0));
+        if (eligible != 0 && (cpl_due_order || cpl_in_order)) begin
+          pick = cpl_due_order ? earliest : first;
+          report_drive[e] = report_queue[e][pick];
+          drive_valid[e] = 1;
+          report_queue[e].delete(pick);
+        end else if (eligible != 0) begin
+          pick = int'($urandom_range(eligible - 1, 0));
           /* verilator unroll_disable */ foreach (report_queue[e][i]) begin
-            if (report_queue[e][i].due_cycle <= cycle && !cpl_hold_port[report_queue[e][i].host] &&
-                !cpl_hold_binding[report_queue[e][i].host][report_queue[e][i].binding]) begin
+            report = report_queue[e][i];
+            if (report.due_cycle <= cycle && !cpl_hold_port[report.host] && !cpl_hold_binding[report.host][report.binding]) begin
               if (pick == 0) begin
-                report_drive[e] = report_queue[e][i];
+                report_drive[e] = report;
                 drive_valid[e] = 1;
                 report_queue[e].delete(i);
                 break;
@@ -1653,7 +1671,8 @@ module pbr_tb;
   int          spare_decoder;
   int          used_decoders [$];
 
-  task automatic program_routes(int words);
+  // Fresh route words, each DPID sent to one of egress ports 0 to streams-1
+  task automatic program_routes(int words, int streams = EGRESS);
     int          word;
     logic [31:0] value;
     used_words.delete();
@@ -1662,6 +1681,9 @@ module pbr_tb;
       if (model_route_set[8 * word]) continue;
       used_words.push_back(word);
       value = $urandom;
+      if (streams < EGRESS) begin
+        /* verilator unroll_disable */ for (int j = 0; j < 8; j++) value[4 * j +: 4] = 4'(random_range(0, streams - 1));
+      end
       write_route_word(word, value, 0);
     end
   endtask
@@ -1849,6 +1871,7 @@ module pbr_tb;
     cpl_delay_max = 40;
     cpl_pause = 0;
     cpl_in_order = 0;
+    cpl_due_order = 0;
     taken_log_on = 0;
     decisions_total = 0;
     completions_total = 0;
@@ -1858,6 +1881,7 @@ module pbr_tb;
     phases_seen = '0;
     cpl_stall_cycles = 0;
     /* verilator unroll_disable */ for (int i = 0; i < 4; i++) status_count[i] = 0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) stream_taken[e] = 0;
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
       next_tag[h] = 12'($urandom);
       gen_period[h] = 0;
@@ -1963,6 +1987,131 @@ module pbr_tb;
   // ==========================================================================
   // Run: workload
   // ==========================================================================
+  // Decoders 0 to 3 of every port keep their ranges from the standard configuration and
+  // become 8-way, with one bound binding in each of their 32 slots. The others are
+  // disabled. Every DPID of the bindings goes to one of egress ports 0 to streams-1.
+  task automatic build_narrow_egress(int streams, int addresses_per_slot);
+    int          binding;
+    int          chosen [PORTS][32];
+    bit          taken  [BINDINGS];
+    logic [26:0] entry;
+    logic [31:0] value;
+
+    program_routes(16, streams);
+    clear_batch_records();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int b = 0; b < BINDINGS; b++) taken[b] = 0;
+      /* verilator unroll_disable */ for (int i = 0; i < 32; i++) begin
+        do binding = random_range(0, 255); while (taken[binding]);
+        taken[binding] = 1;
+        chosen[h][i] = binding;
+      end
+    end
+
+    // Ports h and h+4 share the entry of each slot, each of the 128 entries with a
+    // DPID of its own. One STAGE_ENTRY write then serves two records, which keeps the
+    // 256-record batch short to program.
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS / 2; h++) begin
+      /* verilator unroll_disable */ for (int i = 0; i < 32; i++) begin
+        entry = make_entry(1, 12'(8 * used_words[(32 * h + i) / 8] + (32 * h + i) % 8), 4'($urandom));
+        add_record(h, chosen[h][i], entry);
+        add_record(h + PORTS / 2, chosen[h + PORTS / 2][i], entry);
+      end
+    end
+    /* verilator unroll_disable */ for (int r = 0; r < batch_port.size(); r++) begin
+      if (r % 2 == 0) reg_write(stage_address(r, 0), {5'b0, batch_entry[r]});
+      reg_write(stage_address(r, 1), {16'b0, 8'(batch_binding[r]), 5'b0, 3'(batch_port[r])});
+      model_stage_entry[r] = batch_entry[r];
+      model_stage_key[r] = {8'(batch_binding[r]), 5'b0, 3'(batch_port[r])};
+    end
+    run_batch(batch_port.size(), 0);
+
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int d = 4; d < DECODERS; d++) begin
+        if (model_enable[h][d]) begin
+          model_enable[h][d] = 0;
+          reg_write(dec_address(h, d, 2), decoder_control(h, d));
+        end
+      end
+      pool[h].delete();
+      /* verilator unroll_disable */ for (int d = 0; d < 4; d++) begin
+        if (!model_enable[h][d]) fail($sformatf("bench: decoder %0d of port %0d has no range to keep", d, h));
+        /* verilator unroll_disable */ for (int m = 0; m < 2; m++) begin
+          /* verilator unroll_disable */ for (int k = 0; k < 4; k++) value[8 * k +: 8] = 8'(chosen[h][8 * d + 4 * m + k]);
+          write_slot_row(h, 4 * d + m, value, 0);
+        end
+        model_mode[h][d] = 4'd3;
+        model_gran[h][d] = 3'($urandom);
+        reg_write(dec_address(h, d, 2), decoder_control(h, d));
+        /* verilator unroll_disable */ for (int way = 0; way < 8; way++) begin
+          /* verilator unroll_disable */ for (int i = 0; i < addresses_per_slot; i++) pool[h].push_back(address_for_way(h, d, way));
+        end
+      end
+    end
+  endtask
+
+  // Full load with every report on its decision's egress port, over egress_streams of
+  // the 16 streams (eight by default). Each stream returns its reports one at a time in
+  // the order in which they become due.
+  task automatic narrow_egress_load();
+    longint      window;
+    longint      decisions_start;
+    longint      taken_start [EGRESS];
+    real         offered     [EGRESS];
+    real         offered_peak;
+    real         carried;
+    real         carried_peak;
+    longint      outstanding_most;
+    logic [26:0] data;
+    bit          corrected;
+    bit          uncorrectable;
+
+    wait_quiet(4000);
+    build_narrow_egress(egress_streams, 4);
+
+    // Expected load of each stream at four lookups per cycle
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) offered[e] = 0.0;
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ foreach (pool[h][i]) begin
+        secded_decode(model_codeword[h][binding_of(h, pool[h][i])], data, corrected, uncorrectable);
+        offered[model_route[data[25:14]]] += 0.5 / real'(pool[h].size());
+      end
+    end
+    offered_peak = 0.0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) if (offered[e] > offered_peak) offered_peak = offered[e];
+    if (offered_peak >= 1.0) fail($sformatf("bench: one report stream is offered %.3f reports per cycle", offered_peak));
+
+    cpl_delay_min = 20;
+    cpl_delay_max = 150;
+    cpl_due_order = 1;
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      traffic_period(h, 2);
+      gen_phase[h] = random_range(0, 1);
+    end
+    wait_cycles(3000);
+    window = 10000;
+    decisions_start = decisions_total;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) taken_start[e] = stream_taken[e];
+    wait_cycles(int'(window));
+
+    carried_peak = 0.0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      carried = real'(stream_taken[e] - taken_start[e]) / real'(window);
+      if (carried > carried_peak) carried_peak = carried;
+    end
+    outstanding_most = 0;
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) if (outstanding_peak[h] > outstanding_most) outstanding_most = outstanding_peak[h];
+    $display("FIGURE egress_lookups_per_cycle %.3f", real'(decisions_total - decisions_start) / real'(window));
+    $display("FIGURE egress_stream_load_peak %.3f", carried_peak);
+    $display("FIGURE egress_stream_offered_peak %.3f", offered_peak);
+    if (decisions_total - decisions_start < 4 * window) begin
+      fail_at_end($sformatf("%0d decisions in the %0d-cycle window with reports on %0d egress streams, the offered load is %0d (busiest stream %.3f reports per cycle, outstanding peak %0d)",
+                            decisions_total - decisions_start, window, egress_streams, 4 * window, carried_peak, outstanding_most));
+    end
+    wait_quiet(100000);
+    cpl_due_order = 0;
+  endtask
+
   task automatic test_workload();
     int     latency;
     longint decisions_start;
@@ -2021,6 +2170,7 @@ module pbr_tb;
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) cpl_hold_binding[h][spare_binding(h)] = 0;
     wait_batch_done();
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) send_request(h, spare_address(h));
+    narrow_egress_load();
     finish_run();
   endtask
 
@@ -2173,6 +2323,126 @@ module pbr_tb;
     end
   endtask
 
+  // A core-side access offered one clk cycle before rst_n falls, or with it, and held.
+  // Let E0 be the first edge with rst_n low. The address must not be taken from E0+2
+  // until the sweep ends, and an access taken after the sweep must complete normally.
+  // The sweep has ended two edges before host_ready is seen high again, since the port
+  // registers raise host_ready one edge after CORE_STATUS.READY.
+  task automatic core_reset_meets_offer();
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          address_taken;
+    bit          data_taken;
+    bit          answered;
+    int          waited;
+    longint      sync_edge;
+    longint      fall_edge;
+    longint      taken_edge;
+    longint      sweep_end;
+    string       access;
+    string       phase_text;
+    string       lead_text;
+    string       kind;
+    string       edges_text;
+
+    wait_quiet(4000);
+    /* verilator unroll_disable */ for (int write = 0; write < 2; write++) begin
+      /* verilator unroll_disable */ for (int phase = 0; phase < 2; phase++) begin
+        /* verilator unroll_disable */ for (int lead = 1; lead >= 0; lead--) begin
+          /* verilator unroll_disable */ for (int edges = 1; edges <= 4; edges++) begin
+            if (write) access = "write";
+            else access = "read";
+            if (phase) phase_text = "E0+1 and E0+3";
+            else phase_text = "E0 and E0+2";
+            if (lead) lead_text = "one cycle before";
+            else lead_text = "with";
+            kind = $sformatf("%s of OUTSTANDING_LIMIT offered %s a %0d-cycle core reset with reg_clk edges at %s",
+                             access, lead_text, edges, phase_text);
+            previous = 32'(100 + 10 * edges + 4 * phase + 2 * lead + write);
+            value = 32'(150 + 10 * edges + 4 * phase + 2 * lead);
+            reg_write(ADDR_OUTSTANDING_LIMIT, previous);
+
+            // Offer and reset at falling clk edges
+            @(posedge reg_clk);
+            sync_edge = cycle;
+            settle();
+            repeat (1 + phase - lead) settle();
+            if (write) begin
+              axil_awaddr = ADDR_OUTSTANDING_LIMIT;
+              axil_wdata = value;
+              axil_wstrb = 4'hF;
+              axil_awvalid = 1'b1;
+              axil_wvalid = 1'b1;
+              axil_bready = 1'b1;
+            end else begin
+              axil_araddr = ADDR_OUTSTANDING_LIMIT;
+              axil_arvalid = 1'b1;
+              axil_rready = 1'b1;
+            end
+            taken_edge = NEVER;
+            answered = 0;
+            waited = 0;
+            fork
+              begin
+                repeat (lead) settle();
+                rst_n = 1'b0;
+                repeat (edges) settle();
+                rst_n = 1'b1;
+              end
+              while (!answered && !failed) begin
+                @(posedge reg_clk);
+                address_taken = write ? (axil_awvalid && axil_awready) : (axil_arvalid && axil_arready);
+                data_taken = axil_wvalid && axil_wready;
+                if (address_taken) taken_edge = cycle;
+                if (write ? (axil_bvalid && axil_bready) : (axil_rvalid && axil_rready)) begin
+                  answered = 1;
+                  response = write ? axil_bresp : axil_rresp;
+                  data = axil_rdata;
+                end
+                settle();
+                if (address_taken) begin
+                  axil_awvalid = 1'b0;
+                  axil_arvalid = 1'b0;
+                end
+                if (data_taken) axil_wvalid = 1'b0;
+                if (answered) begin
+                  axil_bready = 1'b0;
+                  axil_rready = 1'b0;
+                end
+                waited++;
+                if (waited > AXI_TIMEOUT) fail($sformatf("core register %s not answered", kind));
+              end
+            join
+            wait_core_ready();
+            fall_edge = core_fall_edge;
+            if (fall_edge != sync_edge + 2 + phase) fail($sformatf("bench: rst_n first sampled low at edge %0d, expected %0d", fall_edge, sync_edge + 2 + phase));
+            sweep_end = core_ready_edge - 2;
+            edges_text = $sformatf("offered from edge %0d, rst_n low at edges %0d to %0d, address taken at edge %0d (E0+%0d), host_ready high again at edge %0d (E0+%0d), answered %0d",
+                                   fall_edge - lead, fall_edge, fall_edge + edges - 1, taken_edge, taken_edge - fall_edge,
+                                   core_ready_edge, core_ready_edge - fall_edge, response);
+            $display("core register %s: %s", kind, edges_text);
+
+            // Taken in the reset or sweep, taken after it, or taken early
+            if (taken_edge >= fall_edge + 2 && taken_edge <= sweep_end) begin
+              fail_at_end($sformatf("core register %s taken during the core reset or sweep: %s", kind, edges_text));
+            end else if (taken_edge > sweep_end) begin
+              if (response != RESP_OKAY) fail_at_end($sformatf("core register %s taken after the sweep answered %0d: %s", kind, response, edges_text));
+              if (!write && data != 32'd240) fail_at_end($sformatf("core register %s taken after the sweep read 0x%08h, expected 240: %s", kind, data, edges_text));
+              if (write) reg_expect_late(ADDR_OUTSTANDING_LIMIT, value, $sformatf("OUTSTANDING_LIMIT after a %s taken after the sweep", kind));
+            end else begin
+              if (response != RESP_SLVERR && !(response == RESP_OKAY && (write || data == previous))) begin
+                fail_at_end($sformatf("core register %s taken before the core reset answered %0d with 0x%08h: %s", kind, response, data, edges_text));
+              end
+              reg_expect_late(ADDR_OUTSTANDING_LIMIT, 32'd240, $sformatf("OUTSTANDING_LIMIT after a %s taken before the core reset", kind));
+            end
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     logic [1:0]  response;
@@ -2295,6 +2565,7 @@ module pbr_tb;
     end
     wait_quiet(4000);
     core_reset_cuts_access();
+    core_reset_meets_offer();
     finish_run();
   endtask
 
@@ -3659,6 +3930,283 @@ module pbr_tb;
     reg_expect(ADDR_DROPPED, 32'h0, "DROPPED cleared after saturation");
   endtask
 
+  // Both ports of a slice take bindings in the same counter rows: a base row
+  // with all eight bytes and the five rows one row bit away from it, so that
+  // a report counted in a neighbouring row or byte lands in a binding that
+  // must drain later. One 16-way decoder of each port reaches them.
+  localparam int QUEUE_WAYS  = 16;
+  localparam int FLOOD_WAIT  = 2;
+  localparam int HELD_WINDOW = 250;
+
+  int          queue_decoder;
+  int          queue_row     [SLICES];
+  int          queue_binding [PORTS][QUEUE_WAYS];
+  logic [51:0] queue_address [PORTS][QUEUE_WAYS];
+
+  task automatic queue_setup();
+    logic [23:0] base;
+    int          row;
+
+    wait_quiet(4000);
+    queue_decoder = DECODERS - 7;
+    /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) queue_row[s] = random_range(0, 31);
+    clear_batch_records();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < QUEUE_WAYS; k++) begin
+        row = queue_row[slice_of(h)];
+        if (k < 8) queue_binding[h][k] = 8 * row + k;
+        else queue_binding[h][k] = 8 * (row ^ (1 << ((k - 8) % 5))) + (3 * (k - 8) + h) % 8;
+        add_record(h, queue_binding[h][k], fresh_entry(h, queue_binding[h][k], 1));
+      end
+    end
+    run_batch(QUEUE_WAYS * PORTS, 1);
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < QUEUE_WAYS; k++) model_slot[h][16 * queue_decoder + k] = 8'(queue_binding[h][k]);
+      /* verilator unroll_disable */ for (int m = 0; m < 4; m++) write_slot_row(h, 4 * queue_decoder + m, slot_row(h, 4 * queue_decoder + m), 0);
+      base = 24'(24'hC0_0000 + h * 24'h100);
+      write_decoder(h, queue_decoder, base, base, 1, 4'd4, 3'd0);
+      /* verilator unroll_disable */ for (int k = 0; k < QUEUE_WAYS; k++) queue_address[h][k] = address_for_way(h, queue_decoder, k);
+    end
+  endtask
+
+  // Takes every waiting report of the port's queue bindings out of the agent
+  function automatic int park_queue_reports(int port);
+    int count;
+    count = 0;
+    /* verilator unroll_disable */ for (int k = 0; k < QUEUE_WAYS; k++) begin
+      while (park_report(port, queue_binding[port][k])) count++;
+    end
+    return count;
+  endfunction
+
+  // The real reports of the ports in real_ports and reports for the other
+  // ports, which have nothing outstanding and so are dropped, shuffled over
+  // all streams and offered back to back. Reports of four slices in 12
+  // counter rows each keep every entry of every stream filling.
+  task automatic queue_round(logic [PORTS-1:0] real_ports, int per_port, int dropped_per_port);
+    report_t report;
+    int      expected;
+    int      dropped_before;
+
+    wait_quiet(4000);
+    dropped_before = model_dropped;
+    expected = 0;
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      if (!real_ports[h]) continue;
+      cpl_hold_port[h] = 1;
+      /* verilator unroll_disable */ for (int i = 0; i < per_port; i++) send_request(h, queue_address[h][random_range(0, QUEUE_WAYS - 1)]);
+      expected += per_port;
+    end
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) wait_decisions(h);
+    parked_reports.delete();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      if (real_ports[h]) begin
+        void'(park_queue_reports(h));
+        cpl_hold_port[h] = 0;
+      end else begin
+        /* verilator unroll_disable */ for (int i = 0; i < dropped_per_port; i++) begin
+          report = '0;
+          report.host = 3'(h);
+          report.binding = 8'(queue_binding[h][random_range(0, QUEUE_WAYS - 1)]);
+          report.bogus = 1;
+          parked_reports.push_back(report);
+        end
+        expected += dropped_per_port;
+      end
+    end
+    if (parked_reports.size() != expected) fail($sformatf("bench: %0d queue reports, expected %0d", parked_reports.size(), expected));
+    parked_reports.shuffle();
+    settle();
+    cpl_in_order = 1;
+    /* verilator unroll_disable */ foreach (parked_reports[i]) begin
+      report = parked_reports[i];
+      report.due_cycle = 0;
+      report_queue[i % EGRESS].push_back(report);
+    end
+    parked_reports.delete();
+    wait_quiet(4000);
+    cpl_in_order = 0;
+    if (model_dropped - dropped_before != dropped_per_port * (PORTS - $countones(real_ports))) fail("bench: queue round dropped count");
+    reg_expect(ADDR_DROPPED, 32'(model_dropped), $sformatf("DROPPED after a queue round with real reports of ports 0x%02h", real_ports));
+    expect_outstanding($sformatf("after a queue round with real reports of ports 0x%02h", real_ports));
+  endtask
+
+  // All streams report into the base row of one port, the first four
+  // reports of each stream on one binding. Every pick reads that row, so
+  // each stream has its lowest report past its arrival cycle merged in every
+  // cycle, up to 16 in one byte, and takes its reports back to back.
+  task automatic queue_flood(int port, int per_stream);
+    report_t same  [$];
+    report_t other [$];
+    report_t report;
+    int      binding;
+    longint  first [EGRESS];
+    longint  last  [EGRESS];
+    int      held;
+    int      worst;
+    int      worst_stream;
+
+    wait_quiet(4000);
+    binding = queue_binding[port][port % 8];
+    cpl_hold_port[port] = 1;
+    /* verilator unroll_disable */ for (int i = 0; i < 4 * EGRESS; i++) send_request(port, queue_address[port][port % 8]);
+    /* verilator unroll_disable */ for (int i = 0; i < (per_stream - 4) * EGRESS; i++) send_request(port, queue_address[port][random_range(0, 7)]);
+    wait_decisions(port);
+    parked_reports.delete();
+    if (park_queue_reports(port) != per_stream * EGRESS) fail($sformatf("bench: flood reports of port %0d", port));
+    cpl_hold_port[port] = 0;
+    /* verilator unroll_disable */ foreach (parked_reports[i]) begin
+      if (parked_reports[i].binding == 8'(binding) && same.size() < 4 * EGRESS) same.push_back(parked_reports[i]);
+      else other.push_back(parked_reports[i]);
+    end
+    parked_reports.delete();
+    other.shuffle();
+    settle();
+    taken_stream.delete();
+    taken_cycle.delete();
+    taken_log_on = 1;
+    cpl_in_order = 1;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      /* verilator unroll_disable */ for (int i = 0; i < per_stream; i++) begin
+        report = (i < 4) ? same[4 * e + i] : other[(per_stream - 4) * e + i - 4];
+        report.due_cycle = 0;
+        report_queue[e].push_back(report);
+      end
+    end
+    wait_quiet(4000);
+    cpl_in_order = 0;
+    taken_log_on = 0;
+
+    // Cycles in which a stream offered a flood report and cpl_ready was low
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      first[e] = NEVER;
+      last[e] = 0;
+    end
+    /* verilator unroll_disable */ foreach (taken_stream[i]) begin
+      if (taken_cycle[i] < first[taken_stream[i]]) first[taken_stream[i]] = taken_cycle[i];
+      if (taken_cycle[i] > last[taken_stream[i]]) last[taken_stream[i]] = taken_cycle[i];
+    end
+    worst = 0;
+    worst_stream = 0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      held = int'(last[e] - first[e]) + 1 - per_stream;
+      if (held > worst) begin
+        worst = held;
+        worst_stream = e;
+      end
+    end
+    $display("report flood of port %0d: %0d cycles held by cpl_ready at most, on stream %0d", port, worst, worst_stream);
+    if (worst > FLOOD_WAIT) begin
+      fail($sformatf("completion stream %0d was held by cpl_ready for %0d cycles while all streams reported into one row of port %0d, more than %0d",
+                     worst_stream, worst, port, FLOOD_WAIT));
+    end
+  endtask
+
+  // For each slice and stream, dropped reports of both ports of the slice
+  // arrive together on streams e and e + 8, in counter rows of their own.
+  // The idle pipeline picks one in its arrival cycle and the other in the
+  // cycle after, so on every stream a dropped report is picked before its
+  // drop verdict in each of its first two cycles.
+  task automatic dropped_pairs();
+    report_t report;
+    int      dropped_before;
+
+    wait_quiet(4000);
+    dropped_before = model_dropped;
+    /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+        settle();
+        /* verilator unroll_disable */ for (int j = 0; j < 2; j++) begin
+          report = '0;
+          report.host = 3'(2 * s + j);
+          report.binding = 8'(queue_binding[2 * s + j][random_range(0, 7)]);
+          report.bogus = 1;
+          report.due_cycle = cycle;
+          report_queue[(e + 8 * j) % EGRESS].push_back(report);
+        end
+        wait_cycles(8);
+      end
+    end
+    wait_quiet(2000);
+    if (model_dropped - dropped_before != 2 * EGRESS * SLICES) fail("bench: dropped pair count");
+    reg_expect(ADDR_DROPPED, 32'(model_dropped), "DROPPED after pairs of dropped reports");
+  endtask
+
+  // Every queue binding drains in one batch: a report counted twice, in
+  // another binding or after its drop leaves a count that never matches
+  task automatic queue_drain();
+    int     order [$];
+    int     records;
+    longint start;
+
+    wait_quiet(4000);
+    /* verilator unroll_disable */ for (int i = 0; i < QUEUE_WAYS * PORTS; i++) order.push_back(i);
+    order.shuffle();
+    clear_batch_records();
+    /* verilator unroll_disable */ foreach (order[i]) begin
+      add_record(order[i] / QUEUE_WAYS, queue_binding[order[i] / QUEUE_WAYS][order[i] % QUEUE_WAYS],
+                 fresh_entry(order[i] / QUEUE_WAYS, queue_binding[order[i] / QUEUE_WAYS][order[i] % QUEUE_WAYS], 1));
+    end
+    records = batch_port.size();
+    stage_records(0);
+    start = cycle;
+    batch_timeout = 96 + 40 * (records - 1);
+    run_batch(records, 0);
+    batch_timeout = 40000;
+    $display("batch of the %0d queue bindings: %0d cycles", records, cycle - start);
+  endtask
+
+  // For each byte of the base row in each slice, a binding has 16 reports
+  // held while its batch polls, and the batch must stay in its drain. The
+  // reports then come back on all 16 streams in one cycle, and the batch
+  // must end within 96 cycles. A byte count that errs on every write of the
+  // row meets the held count or runs past the drained one.
+  task automatic held_drains();
+    int     port;
+    int     binding;
+    longint start;
+    int     worst;
+
+    wait_quiet(4000);
+    /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < 8; k++) begin
+        port = 2 * s + k % 2;
+        cpl_hold_binding[port][queue_binding[port][k]] = 1;
+        /* verilator unroll_disable */ for (int i = 0; i < EGRESS; i++) send_request(port, queue_address[port][k]);
+      end
+    end
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) wait_decisions(h);
+    worst = 0;
+    /* verilator unroll_disable */ for (int s = 0; s < SLICES && !failed; s++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < 8 && !failed; k++) begin
+        port = 2 * s + k % 2;
+        binding = queue_binding[port][k];
+        clear_batch_records();
+        add_record(port, binding, fresh_entry(port, binding, 1));
+        start_batch(1);
+        expect_busy_for(HELD_WINDOW, 4, $sformatf("binding %0d of port %0d with %0d reports held", binding, port, EGRESS));
+        parked_reports.delete();
+        while (park_report(port, binding)) begin
+        end
+        if (parked_reports.size() != EGRESS) fail($sformatf("bench: %0d held reports of binding %0d of port %0d", parked_reports.size(), binding, port));
+        cpl_hold_binding[port][binding] = 0;
+        settle();
+        /* verilator unroll_disable */ foreach (parked_reports[i]) begin
+          parked_reports[i].due_cycle = 0;
+          report_queue[i % EGRESS].push_back(parked_reports[i]);
+        end
+        parked_reports.delete();
+        start = cycle;
+        batch_timeout = 96;
+        wait_batch_done();
+        batch_timeout = 40000;
+        if (cycle - start > worst) worst = int'(cycle - start);
+      end
+    end
+    $display("held drains: longest batch end %0d cycles after the reports", worst);
+    wait_quiet(4000);
+  endtask
+
   task automatic test_outstanding();
     build_standard(4, 8, 0, 4);
     error_decisions();
@@ -3677,6 +4225,14 @@ module pbr_tb;
     report_storm(6, 4, 0);
     drain_storm_rows();
     report_rotation();
+    queue_setup();
+    queue_round(8'hFF, 64, 0);
+    queue_round(8'h55, 64, 48);
+    queue_round(8'hAA, 64, 48);
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) queue_flood(h, 12);
+    dropped_pairs();
+    queue_drain();
+    held_drains();
     limit_zero();
     dropped_saturation();
     finish_run();
@@ -4149,11 +4705,21 @@ module pbr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    egress_streams = 8;
+    if ($test$plusargs("egress_streams")) begin
+      egress_text = "";
+      void'($value$plusargs("egress_streams=%s", egress_text));
+      egress_streams = (egress_text.len() >= 1 && egress_text.len() <= 2) ? egress_text.atoi() : 0;
+      /* verilator unroll_disable */ for (int i = 0; i < egress_text.len(); i++) if (egress_text[i] < "0" || egress_text[i] > "9") egress_streams = 0;
+    end
     name_hash = 0;
     /* verilator unroll_disable */ for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 31 + int'(test_name[i]);
     void'($urandom(seed * 7919 + name_hash));
     $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
     if (DECODERS < 12) fail($sformatf("the bench needs at least 12 decoders per port, the design has %0d", DECODERS));
+    if (egress_streams < 2 || egress_streams > EGRESS) begin
+      fail($sformatf("bench: +egress_streams=%s is not a number of egress streams from 2 to %0d", egress_text, EGRESS));
+    end
     power_on();
     case (test_name)
       "workload":     test_workload();

@@ -1,6 +1,6 @@
---- a/tb/pbr_tb.sv	2026-12-24 01:48:41.831596528 +0000
-+++ b/tb/pbr_tb.sv	2026-12-24 02:20:41.947192869 +0000
-@@ -186,6 +186,8 @@
+--- a/tb/pbr_tb.sv
++++ b/tb/pbr_tb.sv
+@@ -188,6 +188,8 @@
    bit          model_route_set [4096];
    logic [14:0] model_ecc_inject;
    logic [15:0] model_dec_error;
@@ -9,7 +9,7 @@
    int          model_dropped;
    int          model_corrected     [SLICES];
    int          model_uncorrectable [SLICES];
-@@ -267,6 +269,9 @@
+@@ -269,6 +271,9 @@
    longint      host_stall_cycles;
    bit          dec_stop       [PORTS];
    longint      outstanding_peak [PORTS];
@@ -19,8 +19,8 @@
  
    // --------------------------------------------------------------------------
    // Completion side
-@@ -287,6 +292,8 @@
-   bit          cpl_in_order;
+@@ -291,6 +296,8 @@
+   longint      stream_taken [EGRESS];
    int          stall_run   [EGRESS];
    int          stall_worst [EGRESS];
 +  int          watch_binding [PORTS];
@@ -28,7 +28,7 @@
  
    // --------------------------------------------------------------------------
    // Resets
-@@ -657,6 +664,13 @@
+@@ -661,6 +668,13 @@
      end
      if (status == STATUS_NO_HIT) model_dec_error[port] = 1'b1;
      if (status == STATUS_ECC) model_dec_error[8 + port] = 1'b1;
@@ -42,7 +42,7 @@
      status_count[status]++;
      decisions_total++;
      decisions_port[port]++;
-@@ -720,6 +734,8 @@
+@@ -724,6 +738,8 @@
      outstanding_bound = 240 + PAST_LIMIT;
      model_ecc_inject = '0;
      model_dec_error = '0;
@@ -51,15 +51,15 @@
      model_dropped = 0;
      model_batches = 0;
      /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
-@@ -770,6 +786,7 @@
-     int      eligible;
-     int      pick;
+@@ -776,6 +792,7 @@
+     int      first;
+     int      earliest;
      logic [46:0] payload;
 +    logic [PORTS-1:0] unbound_now;
  
      // Reset tracking
      if (!rst_n) begin
-@@ -829,6 +846,7 @@
+@@ -835,6 +852,7 @@
        end
  
        // Decisions
@@ -67,7 +67,7 @@
        /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
          payload = {dec_egress[4 * h +: 4], dec_dpid[12 * h +: 12], dec_ld[4 * h +: 4], dec_binding[8 * h +: 8],
                     dec_tag[12 * h +: 12], dec_opcode[5 * h +: 5], dec_status[2 * h +: 2]};
-@@ -838,7 +856,12 @@
+@@ -844,7 +862,12 @@
          dec_hold_valid[h] = dec_valid[h] && !dec_ready[h];
          dec_hold_payload[h] = payload;
          if (dec_valid[h] && dec_ready[h]) check_decision(h);
@@ -80,7 +80,7 @@
  
        // Completion reports taken
        /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
-@@ -861,6 +884,7 @@
+@@ -868,6 +891,7 @@
            end else begin
              done_count[report.host]++;
              binding_outstanding[report.host][report.binding]--;
@@ -88,15 +88,15 @@
              if (report.old_batch) batch_old_outstanding--;
              completions_total++;
            end
-@@ -1857,6 +1881,7 @@
+@@ -1880,6 +1904,7 @@
      meet_new = 0;
      phases_seen = '0;
      cpl_stall_cycles = 0;
 +    unbound_first = '0;
      /* verilator unroll_disable */ for (int i = 0; i < 4; i++) status_count[i] = 0;
+     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) stream_taken[e] = 0;
      /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
-       next_tag[h] = 12'($urandom);
-@@ -1875,6 +1900,9 @@
+@@ -1899,6 +1924,9 @@
        outstanding_peak[h] = 0;
        last_latency[h] = 0;
        cpl_hold_port[h] = 0;
@@ -106,7 +106,7 @@
        /* verilator unroll_disable */ for (int b = 0; b < BINDINGS; b++) cpl_hold_binding[h][b] = 0;
        /* verilator unroll_disable */ for (int s = 0; s < SLOTS; s++) model_slot[h][s] = '0;
      end
-@@ -1916,6 +1944,11 @@
+@@ -1940,6 +1968,11 @@
      reg_expect(ADDR_OUTSTANDING_LIMIT, 32'd240, "OUTSTANDING_LIMIT");
    endtask
  
@@ -118,7 +118,7 @@
    task automatic check_counters();
      logic [31:0] data;
      logic [31:0] expected;
-@@ -1925,7 +1958,7 @@
+@@ -1949,7 +1982,7 @@
        reg_expect(half == 0 ? ADDR_OUTSTANDING_LO : ADDR_OUTSTANDING_HI, expected, half == 0 ? "OUTSTANDING_LO" : "OUTSTANDING_HI");
      end
      reg_expect(ADDR_DROPPED, 32'(model_dropped), "DROPPED");
@@ -127,7 +127,7 @@
      /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
        reg_read(16'(ADDR_ECC_COUNT + 4 * s), data);
        if (!model_ecc_uncertain[s] && data != {16'(model_uncorrectable[s]), 16'(model_corrected[s])}) begin
-@@ -2764,6 +2797,7 @@
+@@ -3035,6 +3068,7 @@
      ecc_lookups(2);
      reg_write(ADDR_DEC_ERROR, 32'hFFFF_FFFF);
      model_dec_error = '0;
@@ -135,7 +135,7 @@
      /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) traffic_percent(h, 50);
      wait_cycles(1000);
      finish_run();
-@@ -2819,7 +2853,7 @@
+@@ -3090,7 +3124,7 @@
      check_counters();
      reg_write(ADDR_DEC_ERROR, 32'h0000_FFFF);
      model_dec_error = '0;
@@ -144,7 +144,7 @@
  
      // Reports for a host port with nothing outstanding are dropped
      /* verilator unroll_disable */ for (int i = 0; i < 3; i++) begin
-@@ -4140,6 +4174,505 @@
+@@ -4696,6 +4730,505 @@
    endtask
  
    // ==========================================================================
@@ -650,7 +650,7 @@
    // Main
    // ==========================================================================
    int name_hash;
-@@ -4167,6 +4700,7 @@
+@@ -4733,6 +5266,7 @@
        "config_load":  test_config_load();
        "scenarios":    test_scenarios();
        "outstanding":  test_outstanding();
