@@ -82,6 +82,9 @@ R33  pbr_rebind  2b98fc8  GDS             +5.6      0         +7.0     0        
 R33  pbr_top     7dfb958  GDS             +9.7      0         +2.5     0         0               366.1 x 262.4
 R33  pbr_slice   rev B    ECO of R33      +36.9     0         +5.6     0         0 (0 router)    113.5 x 113.7
 R33  pbr_top     rev B    ECO of R33      +14.8     0         +7.4     0         0 (0 router)    366.1 x 262.4
+R34  pbr_slice   02ff728  GDS             +35.2     0         +5.9     0         0               113.5 x 113.7
+R34  pbr_rebind  02ff728  GDS             +1.5      0         +5.2     0         0               113.2 x 113.4
+R34  pbr_rebind  3ed4acd  clock tree      +10.8     0         +6.1     not run   not run         105.9 x 106.1
 ===  ==========  =======  ==============  ========  ========  =======  ========  ==============  =============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -147,7 +150,13 @@ target's steps then ran in the clone at 7dfb958 with the target's
 commands and order. Its partitions and slice rev B repeat R29 and R30,
 and its top is a fourth layout whose flat hold passes; both tops end
 with SIGNOFF OPEN on the IR ``tool:`` row alone, and R33 is release 1.0's
-layout (record ``clean_signoff.rst``). R18
+layout (record ``clean_signoff.rst``). R34 is a trial of main's RTL after
+release 1.0 in the development build: the slice and the controller at
+02ff728's inputs (the controller's outline from the 52% rule, which
+fails its die goal), and the controller again at its fixed outline with
+3ed4acd's settings; the slice's figures are sign-off's, the first
+controller's too, and the second's the flow's own at the tree stage
+(record ``clean_signoff.rst``, section 22). R18
 to R27 ran in the development build on R16's routed databases;
 R18's flow is that of a8b605c, R20's that of 2cf2183, R23's that of
 439ee2c, R24's that of 0c196ea, and R27's that of the commit that records it (record ``revb_eco.rst``); R21, R22, R25 and R26 ran

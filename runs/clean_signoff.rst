@@ -816,3 +816,38 @@ in every top run of R33. Rev A's top reads 4.34% on VDD and 3.75% on VSS,
 and rev B's top the same. The pending rows stay, and ``ir-partitions`` stands in for
 the check at both revisions (0.722% and 0.775% on rev A).
 
+22 Trial run R34
+================
+
+R34 lays out main's RTL after release 1.0 (four-entry completion queues,
+the AXI4-Lite gate) level by level in a development build, with ``make
+signoff``'s commands and thread counts, to judge the changes before one
+``make signoff`` records them. It is not a sign-off run, and its steps
+overlapped with testbench and mutation runs.
+
+The slice's inputs are unchanged from release 1.0. Its rev A build
+reproduced R33's figures (setup +35.2 ps, hold +5.9 ps, 22,078 cells at
+synthesis, die 12,896 um2), and its ``signoff run`` passed every check but
+``record``, which fails because the testbench's three new figures are not
+yet in ``runs/signoff.csv``. Its own checks passed. The new flat timing
+sessions ran on it in both modes (functional SS setup +36.9 ps, hold
++18.2 ps at SS and +5.4 ps at FF, shift hold +27.6 ps at SS and +7.8 ps at
+FF), and ``flat-timing-fault`` failed on its planted hold miss with a hold
+WNS of -264.4 ps, as it must.
+
+The controller was first built with the outline rule of the floorplan
+stage, 52% utilization of synthesis' area. Its 32,021 cells took the die
+to 113.2 x 113.4 um (12,841 um2 against the goal of 11,245). It routed
+with 0 violations and passed setup by 1.5 ps and hold by 5.2 ps, but its
+``signoff run`` failed on ``goals``, on ``mutants`` (25 of 30 caught,
+before the testbench's new outstanding phase) and on ``record``. The
+top, placed around it, had its south port strip covered by the larger
+controller, and its completion inputs missed setup by up to 295 ps at
+the tree stage. That top also showed the AXI4-Lite gate's path, from the
+``clk`` register ``core_open_reg`` to ``axil_wready``, missing by 51.2 ps
+through four gates, which commit d1323c8 cuts to one AND-OR gate.
+
+Commit 3ed4acd holds the controller at its fixed outline, 103.788 x 103.95
+um of core, starting at 60% utilization. Its trial build placed at 63.4%
+with -65.3 ps of setup before the tree and +10.8 ps after the tree's
+repair, at 65.6% utilization.

@@ -18,6 +18,35 @@ the bottom centre with its own SRAMs, and the top's register block, spine
 and port registers in the channels between them. The die is 366.1 x 262.4
 um.
 
+## Main after release 1.0
+
+Main changes the RTL of the controller and the top and one own check
+after release 1.0. None of it is laid out and signed off yet in one
+`make signoff`; the layouts of release 1.0 below are of the release's
+RTL, not of main's.
+
+- Each completion stream has a queue of four entries, and each slice's
+  merge takes one report of each stream into the row that it writes
+  (specification, sections 4.4 and 7.5; design review R22). With every
+  report on its decision's egress port and the route table over eight
+  egress ports, the engine gives 4.000 lookups per cycle (bench run
+  `workload`, last phase, seeds 1 to 4), where the two-entry queues gave
+  3.34 to 3.65. Four lookups per cycle hold while no stream is offered
+  more than 0.8 reports per cycle.
+- The AXI4-Lite port's ready outputs of a core-side address are gated by
+  a `clk` copy of the core ready flag, so no core-side address is taken
+  once the core is in reset (specification, section 5.2; design review
+  R23; bench run `core_reset`, last phase).
+- `make LEVEL=pbr_top flat-timing` runs every session in the functional
+  and the shift mode, reports and judges setup and hold at SS and hold at
+  FF, and `flat-timing-fault` plants a hold miss that it must fail on
+  (design review R24).
+- The controller keeps its fixed outline (105.948 x 106.110 um) and now
+  starts at 60% utilization.
+
+Trial layouts of main's RTL (run R34, run record section 22) are listed
+there with what they showed; they are not sign-off results.
+
 ## Release 1.0
 
 Release 1.0 is commit 7dfb958: its RTL, revision B patches, constraints,
@@ -177,7 +206,7 @@ level.
 | `make LEVEL=pbr_slice gds` | One level to GDS (stages `synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`) |
 | `make LEVEL=pbr_top gds` | The top on the partitions' routed views, which are brought up to date first |
 | `make LEVEL=pbr_slice own-checks` | Scan shift simulation through every chain, spare cells, SLVT share, utilization and channels |
-| `make LEVEL=pbr_top flat-checks` | Flat timing and clock trees across the hierarchy, four-state simulation, IR drop with the partitions' current spread over their pins (`ir-partitions`) |
+| `make LEVEL=pbr_top flat-checks` | Flat timing across the hierarchy in the functional and the shift mode (setup and hold at SS, hold at FF) with its planted hold miss (`flat-timing-fault`), clock trees, four-state simulation, IR drop with the partitions' current spread over their pins (`ir-partitions`) |
 | `make LEVEL=pbr_top layout-image` | Picture of the routed layout from the final GDS |
 | `make LEVEL=pbr_slice partition-latency` | A partition's mean clock latency to its flops, which the top's trunk is timed to (`PARTITION_CLOCK_PS`) |
 | `make LEVEL=pbr_slice check-floorplan` | The placed level held to its floorplan and scan plan |
@@ -201,6 +230,28 @@ where every result goes; make rebuilds each stage when the content of its
 inputs changes. `designs/*.json` are written by `scripts/write_designs.py`.
 
 ## Open items
+
+Main's RTL (section "Main after release 1.0") has no layout that is signed
+off at any level. The items below the first three are release 1.0's.
+
+- One `make signoff SIGNOFF_ARGS=--record` on a clean clone of main, with
+  rev B's ECOs made again on the new rev A databases, has not been run.
+  The trial R34 built the slice (sign-off passes but for `record`, which
+  waits for the testbench's three new figures in `runs/signoff.csv`) and
+  the controller, whose fixed outline now starts at 60% utilization and
+  whose route and sign-off at that outline were not reached in R34. No
+  top was laid out on main's RTL with the controller at its outline, so
+  the flat figures of the new sessions at the top (hold at SS, the shift
+  mode) are not known yet, nor whether the AXI4-Lite gate's path from
+  the `clk` register `core_open_reg` to the ready outputs meets the 800
+  ps output budget since d1323c8.
+- With every report on its decision's egress port, four lookups per
+  cycle hold while no stream is offered more than 0.8 reports per cycle.
+  Streams offered 0.84 to 0.97 give 3.83 to 3.98 lookups per cycle
+  (specification, section 7.5), so the rated load is not held up to the
+  one report per cycle that a stream can take.
+- The Murphi model of the completion path still has two slots a stream
+  and merges every matching slot (model checking, section 4).
 
 The top is not signed off: `signoff run` on R33's top ends with SIGNOFF
 OPEN at both revisions, and `signoff/pending` lists what is open, with its
@@ -267,9 +318,10 @@ without a colon.
   three SPEF files of a level are one extraction, since ASAP7 has one set
   of rules.
 
-The RTL is frozen (specification, section 7.8): it is that of commit
-dd4a33a, which every run from R1 to R16 was built from, and none of their
-misses calls for an RTL change. The outlines are fixed as built.
+Release 1.0's RTL is that of commit dd4a33a, which every rev A run from R1 to
+R33 was built from. Main's RTL differs in the controller's completion
+queues and the top's AXI4-Lite port (above). The outlines are fixed as
+built (specification, section 7.8).
 
 Known weaknesses:
 
