@@ -55,8 +55,9 @@ East   ``dec_*``. Host ports 6 and 7 south of the centre channel, 0 to 3
 South  ``cpl_*``, each pin below the controller pin that its port register
        serves.
 North  ``axil_*`` in two groups beside the middle of the edge, with
-       ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n`` and ``scan_en`` at
-       the middle and ``scan_in`` and ``scan_out`` east of it.
+       ``axil_awready``, ``axil_wready``, ``axil_arready``, ``clk``,
+       ``reg_clk``, ``rst_n``, ``reg_rst_n`` and ``scan_en`` at the
+       middle and ``scan_in`` and ``scan_out`` east of it.
 =====  ==================================================================
 
 Every port but the clocks and ``scan_en`` is registered at the block

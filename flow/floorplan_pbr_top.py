@@ -152,9 +152,15 @@ place_edge_pins(block, streams(decision_fields, [5, 4]), "east", channel_high, c
 # clocks, resets and scan in the middle of the north.
 place_pins_below(block, rebind, streams(completion_fields, range(16)), layer_v)
 middle = (core.xMin() + core.xMax()) // 2
-axil = ports(block, r"axil_.*")
+
+# The ready outputs stand together at the middle, since a clk register
+# (core_open) reaches all three through one gate within the 170 ps that the
+# reg_clk output budget leaves after the last clk edge of a reg_clk cycle.
+ready_names = ("axil_awready", "axil_wready", "axil_arready")
+ready = ports(block, *ready_names)
+axil = [term for term in ports(block, r"axil_.*") if term.getName() not in ready_names]
 place_edge_pins(block, axil[:len(axil) // 2], "north", column_a, middle - 4 * dbu, layer_v)
-place_edge_pins(block, ports(block, r"rst_n", r"clk", r"reg_clk", r"reg_rst_n", r"scan_en"), "north",
+place_edge_pins(block, ready + ports(block, r"rst_n", r"clk", r"reg_clk", r"reg_rst_n", r"scan_en"), "north",
                 middle - 4 * dbu, middle + 4 * dbu, layer_v)
 place_edge_pins(block, axil[len(axil) // 2:] + ports(block, r"scan_in.*", r"scan_out.*"), "north",
                 middle + 4 * dbu, column_b, layer_v)
