@@ -71,3 +71,12 @@ NAMED_PATHS      := counter_loop
 # ----------------------------------------------------------------------------
 # Rip-up rounds before the congestion map is taken as it stands
 GRT_ITERATIONS   := 50
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+# A second round on the extracted result of the first: in run R35 the first
+# round estimated +5.0 ps of setup on its rerouted nets, and sign-off read
+# -5.0 ps on the extracted result (rst_n through an AND3x1 into
+# g_complete[0].u_merge.slot_dropped[28]_reg).
+ECO_ROUNDS       := 2
