@@ -27,10 +27,16 @@ until cycle 6, cycles 2 to 6, held flags, squash, rewind and replay, the
 bank bit chosen in cycle 4 and checked in cycle 6, and the poll bubble. The
 controller has the issue path (slice register, spine, input register), the
 issue counter read-modify-write (stage A read, stage B add and write with
-forward), two completion streams queued two deep, the rank and check stages
-against the outstanding count, the merge pipeline (C1 select, C2 match and
-free, then the counter read and the add and write) and the drain polls
-through both counters.
+forward), two completion streams with queues of four entries, the rank and
+check stages against the outstanding count, the merge pipeline (C1 pick, C2
+merge and count, then the counter read and the add and write) and the drain
+polls through both counters. A report enters the lowest entry that was free
+before the edge. ``cpl_ready`` stays high only while two entries will be free
+at the next edge, and it rises again once one is free. C1 picks one queued
+report round robin over the streams and over the entries of a stream, and C2
+merges the lowest entry of each stream that holds an older report of the
+row. Reports for other slices hold entries of both streams for the whole
+run, so that a stream runs out of entries.
 A read of the row that stage B writes in the same cycle returns a poisoned
 value. Any use of it is an error, which covers every value the macro could
 return.
@@ -49,7 +55,8 @@ Ownership     Every decision uses the entry from before the batch until   Every 
 Data          After catch-up both banks hold the record in force (the     Every counter update starts from the
               last record of the binding, or the old entry).              true count (no loss, no double count).
                                                                           No report for an issued decision is
-                                                                          dropped.
+                                                                          dropped, and none arrives at a full
+                                                                          queue.
 Order         Decisions of each port leave in request order.              The same, under replay and squash.
 Deadlock      From every state the batch can end and every request can    A poll waits at most 10 cycles for a
               be decided (liveness).                                      counter slot. From every state the
@@ -71,10 +78,12 @@ Protocol            2 slices of one port, 2 bindings each, 2 records (every plac
                     cycles, issue path 2 cycles, wait 4 cycles
 Pipeline            1 slice, port 0 with 2 requests on the batch binding and one
                     binding of the same counter row, port 1 with unbounded traffic on
-                    a third binding, queues of 5, 2 report streams of 2 slots, rebind
-                    path 3 cycles, issue path 3 cycles, decision to report 4 cycles,
-                    wait 5 cycles, bubble after 2 cycles without an idle slot
-Pipeline, liveness  As above with queues of 3
+                    a third binding, queues of 5, 2 report streams of 4 entries with
+                    2 and 3 entries held by reports for other slices, rebind path 3
+                    cycles, issue path 3 cycles, decision to report 4 cycles, wait 5
+                    cycles, bubble after 2 cycles without an idle slot
+Pipeline, liveness  As above with queues of 3, and 1 and 2 entries held for other
+                    slices
 ==================  ==================================================================
 
 ``make -C model`` builds and runs the three configurations and fails on any
@@ -84,15 +93,20 @@ in the following table.
 ==================  ===========  =============  ========  ========
 Run                 States       Rules fired    Time (s)  Result
 ==================  ===========  =============  ========  ========
-Protocol            2,457,276    9,768,188      85        pass
-Pipeline            7,481,249    21,797,104     78        pass
-Pipeline, liveness  3,138,613    8,232,211      147       pass
+Protocol            2,457,276    9,768,188      96        pass
+Pipeline            9,640,878    28,830,635     117       pass
+Pipeline, liveness  2,547,686    7,039,335      167       pass
 ==================  ===========  =============  ========  ========
 
-The pipeline model with queues of 5 and liveness took 426 s, so liveness is
-checked with queues of 3. At that depth port 1 cannot fill every grant slot,
-so the bubble is checked by the bounded-wait invariant of the full-size run
-instead.
+The pipeline model with queues of 5 and liveness did not end within the
+300 s limit, so liveness is checked with queues of 3. At that depth port 1
+cannot fill every grant slot, so the bubble is checked by the bounded-wait
+invariant of the full-size run instead. With 2 and 3 entries held for other
+slices, as in the full-size run, the liveness run explored 4,145,626 states
+in 244 s, too close to the limit, so it holds one entry fewer of each
+stream. The second stream's single free entry, with a ``cpl_ready`` that is
+never high in two cycles in a row, is therefore checked by the invariants of
+the full-size run only.
 
 4 Left out
 ==========
@@ -108,11 +122,15 @@ and the wait-for-idle time is 2 cycles instead of 16. The pipeline model
 counts the merged reports in C2 and reads the counter in the next cycle.
 The controller counts them in C3 and C4 (one bit a stream for each byte,
 then the pick) and reads the counter in C4, so its report path is one cycle
-longer than the model's. The model's report streams have two slots and
-merge every matching slot, while the controller's have four entries and
-merge one report of each stream in a cycle. The protocol model runs one batch, the pipeline
-model one batch with a bank flip, so a second batch on the same binding is
-not covered.
+longer than the model's. The model has 2 report streams instead of 16 and
+one merge pipeline instead of four. Its reports for other slices hold their
+entries for the whole run, so an entry freed by another slice's pipeline,
+and a ``cpl_ready`` that rises on that removal, are not covered. The only
+reports for the slice are those of port 0, and they all count into one row,
+so C2 never meets a report of another row and at most two entries of a
+stream hold reports for the slice. The protocol model runs one batch, the pipeline model one
+batch with a bank flip, so a second batch on the same binding is not
+covered.
 
 5 Findings and decisions
 ========================
@@ -138,15 +156,17 @@ The whole 64-bit row is forwarded, because the colliding read is undefined
 in every byte, not only the byte that was written. A poll is an update
 with zero increments, so it sees updates in flight through the same path.
 
-**Merge pipeline.** C1 must not choose a row that C2 frees in the same
-cycle, or every other cycle is spent on a row without reports. C1 therefore
-skips the slots that C2 matches. A completion poll takes a C1 slot and
-merges the reports of its row on the way.
+**Merge pipeline.** C1 picks a report without waiting for the row match of
+C2, so it can pick a report that C2 merges in the same cycle. That pick is
+left out of the count of the next C2. Without that rule the model counts the
+report twice, and the completion count passes the number of requests. A
+completion poll takes a C1 slot and merges the reports of its row on the
+way.
 
 **Report check.** An issue event reaches the outstanding count at the end
 of cycle 9 of its request, and its report can be checked in cycle 13 at
 the earliest (decision at the pins in cycle 9, report back in cycle 10, top
-port register, queue slot, rank). No report for an issued decision is
+port register, queue entry, rank). No report for an issued decision is
 dropped in the model.
 
 **Order under replay.** Without the squash of younger requests of the
@@ -166,22 +186,24 @@ controller input register).
 
 Each check was seen to fail once with a rule broken by the ``FAULT``
 constant. ``make -C model faults`` repeats the runs and passes only when
-every one gives a counterexample. The results are listed in the following
-table.
+every one gives a counterexample. With 4 threads the states explored before
+the counterexample differ from run to run. The results of one run are
+listed in the following table.
 
 =====  ==============================  ===================================================  ===========  ========
 Model  Broken rule                     Failure                                              States       Time (s)
 =====  ==============================  ===================================================  ===========  ========
-Prot.  1 no bank-bit check             old entry used after the commit                      2,261,151    15
-Prot.  2 no wait before drain          commit with decisions outstanding                    1,931,694    13
-Prot.  3 no catch-up                   banks equal and the record in force after catch-up   2,102,893    15
-Prot.  4 replay without squash         decision out of request order                        1,460,998    9
-Prot.  5 commit keeps held flags       liveness: batch ends and every request is decided    2,361,380    175
-Pipe.  1 no bank-bit check             entry of the wrong bank used                         10,763       0
-Pipe.  2 no counter forward            undefined counter data used                          41,500       0
-Pipe.  3 wait of 1 cycle               drained binding has a decision outstanding           457          0
-Pipe.  4 replay without squash         decision out of request order                        709          0
-Pipe.  5 no poll bubble                a poll waits for a counter slot at most the bound    1,715,351    10
+Prot.  1 no bank-bit check             old entry used after the commit                      2,222,249    19
+Prot.  2 no wait before drain          commit with decisions outstanding                    1,895,297    16
+Prot.  3 no catch-up                   banks equal and the record in force after catch-up   2,068,856    18
+Prot.  4 replay without squash         decision out of request order                        1,485,486    12
+Prot.  5 commit keeps held flags       liveness: batch ends and every request is decided    2,361,380    214
+Pipe.  1 no bank-bit check             entry of the wrong bank used                         39,471       0
+Pipe.  2 no counter forward            undefined counter data used                          182,222      0
+Pipe.  3 wait of 1 cycle               drained binding has a decision outstanding           3,380        0
+Pipe.  4 replay without squash         decision out of request order                        436          0
+Pipe.  5 no poll bubble                a poll waits for a counter slot at most the bound    5,776,238    54
+Pipe.  6 ready with one entry free     no free entry behind ready                           86,988       0
 =====  ==============================  ===================================================  ===========  ========
 
 7 Counterexamples for the testbench

@@ -14,22 +14,27 @@ CFLAGS      = -O2 -mcx16
 # Configurations: name, model, constant overrides
 PASS_RUNS  = protocol pipeline pipeline_live
 FAULT_RUNS = protocol_f1 protocol_f2 protocol_f3 protocol_f4 protocol_f5 \
-             pipeline_f1 pipeline_f2 pipeline_f3 pipeline_f4 pipeline_f5
+             pipeline_f1 pipeline_f2 pipeline_f3 pipeline_f4 pipeline_f5 \
+             pipeline_f6
 
 protocol_model      = rebind_protocol.m
 protocol_edit       =
 pipeline_model      = pipeline.m
 pipeline_edit       = -e 's/^  LIVE_CHECK: *1;/  LIVE_CHECK: 0;/'
 pipeline_live_model = pipeline.m
-pipeline_live_edit  = -e 's/^  QUEUE: *5;/  QUEUE:      3;/'
+pipeline_live_edit  = -e 's/^  QUEUE: *5;/  QUEUE:      3;/' \
+                      -e 's/^  OTHER_ENTRIES: *2;/  OTHER_ENTRIES: 1;/'
 
-define fault_config
+define protocol_fault
 protocol_f$(1)_model = rebind_protocol.m
 protocol_f$(1)_edit  = -e 's/^  FAULT: *0;/  FAULT: $(1);/'
+endef
+define pipeline_fault
 pipeline_f$(1)_model = pipeline.m
 pipeline_f$(1)_edit  = $(pipeline_edit) -e 's/^  FAULT: *0;/  FAULT: $(1);/'
 endef
-$(foreach f,1 2 3 4 5,$(eval $(call fault_config,$(f))))
+$(foreach f,1 2 3 4 5,$(eval $(call protocol_fault,$(f))))
+$(foreach f,1 2 3 4 5 6,$(eval $(call pipeline_fault,$(f))))
 
 .PHONY: all faults clean
 .SECONDEXPANSION:

@@ -5,18 +5,21 @@
 -- One rule is one clock cycle. Binding 0 is the batch binding and binding 1
 -- shares its counter row (local port 0). Binding 2 is port 1 background
 -- traffic, which may fill every grant slot forever; its counts and reports
--- are not tracked.
+-- are not tracked. Reports for other slices hold the lowest OTHER_ENTRIES
+-- entries of completion stream 0 and one more of stream 1 for the whole run,
+-- so that at the default sizes stream 1 has a single entry left.
 
 const
   QUEUE:      5;     -- requests a port holds until they pass cycle 6
   REQUESTS:   2;     -- requests of port 0 over the run
   RB_DELAY:   3;     -- controller register, spine, slice input register
   ISS_DELAY:  2;     -- slice issue register, spine; then the counter A stage
-  DEC_DELAY:  4;     -- decision to report in a controller queue slot, minimum
+  DEC_DELAY:  4;     -- decision to report in a controller queue entry, minimum
   WAIT_CYCLES: 5;    -- hold sent to drain start, the least that passes
   PATIENCE:   2;     -- idle slots awaited before a bubble (16 in the design)
   POLL_BOUND: 10;    -- PATIENCE + bubble round trip
-  SLOTS:      2;     -- queue slots per completion stream
+  ENTRIES:    4;     -- queue entries per completion stream (CPL_DEPTH)
+  OTHER_ENTRIES: 2;  -- stream 0 entries held for other slices
   STREAMS:    2;
   LIVE_CHECK: 1;     -- 0 makes the liveness property trivially true
 
@@ -26,7 +29,12 @@ const
   --   3 wait of one cycle between hold and drain
   --   4 replay without squash of younger requests
   --   5 no poll bubble
+  --   6 cpl_ready high with one entry free at the next edge
   FAULT: 0;
+
+  -- Queue entry contents
+  OTHER:      2;     -- report for another slice
+  EMPTY:      3;
 
 type
   port_t:    0..1;
@@ -37,10 +45,10 @@ type
   count_t:   0..REQUESTS;
   byte_t:    0..REQUESTS+1;       -- REQUESTS+1 is the undefined read
   stream_t:  0..STREAMS-1;
-  slot_t:    0..SLOTS-1;
-  choice_t:  0..2;                -- 2 is no report
+  entry_t:   0..ENTRIES-1;
+  choice_t:  0..2;                -- 2 is no request or no report
+  report_t:  0..EMPTY;            -- binding 0 or 1, OTHER or EMPTY
   phase_t:   enum { IDLE, HOLD, WAIT, DRAIN, COMMIT, DONE };
-  slot_state_t: enum { EMPTY, ARRIVED, RANKED, ACCEPTED };
   rb_op_t:   enum { RB_HOLD, RB_COMMIT };
 
   lookup_t: record
@@ -69,10 +77,10 @@ type
     data:    row_t;
   end;
 
-  slot_record_t: record
-    state:   slot_state_t;
+  check_t: record
+    valid:   boolean;
     binding: 0..1;
-    rank:    0..1;
+    rank:    0..STREAMS-1;
   end;
 
   rb_t: record
@@ -105,15 +113,20 @@ var
   iss_last:   row_t;
 
   -- Controller completion queues and counters
-  slot:       array [stream_t] of array [slot_t] of slot_record_t;
+  entry:      array [stream_t] of array [entry_t] of report_t;
+  fresh:      array [stream_t] of 0..ENTRIES;  -- entry written at the last edge
   ready:      array [stream_t] of boolean;
+  check:      array [stream_t] of check_t;   -- K2
   outstanding: 0..REQUESTS;
+  next_stream: stream_t;                     -- round robin of C1
+  next_entry: array [stream_t] of entry_t;
   cpl_a:      update_t;
   cpl_b:      update_t;
   cpl_mem:    row_t;
   cpl_last:   row_t;
   cpl_c1:     boolean;                       -- C1 chose row 0
   cpl_c1_poll: boolean;
+  cpl_pick:   choice_t;                      -- binding C2 counts for the pick
 
   -- Sequencer
   phase:      phase_t;
@@ -227,9 +240,12 @@ var
   ranked:      0..STREAMS;
   iss_port0:   boolean;
   report:      array [stream_t] of choice_t;
-  taken:       boolean;
-  free:        0..SLOTS;
-  first:       boolean;
+  free:        0..ENTRIES;
+  w:           stream_t;
+  merge:       array [stream_t] of 0..ENTRIES;  -- ENTRIES for none
+  pick:        0..STREAMS;                      -- STREAMS for none
+  pick_entry:  entry_t;
+  lowest:      0..ENTRIES;
 begin
   report[0] := report0;
   report[1] := report1;
@@ -277,19 +293,24 @@ begin
   counter_b(cpl_b, cpl_mem, cpl_last, cpl_seen, result_cpl, got_cpl);
   cpl_b := cpl_a;
 
-  -- C2: merge every accepted report of the row and free its slots
+  -- C2: count the pick and merge the lowest older entry of each stream
+  for e: stream_t do
+    merge[e] := ENTRIES;
+  end;
   if cpl_c1 then
     cpl_a.valid := true;
     cpl_a.poll := cpl_c1_poll;
     cpl_a.row := 0;
     merged[0] := 0;
     merged[1] := 0;
+    if cpl_pick < 2 then
+      merged[cpl_pick] := 1;
+    end;
     for e: stream_t do
-      for k: slot_t do
-        if slot[e][k].state = ACCEPTED then
-          merged[slot[e][k].binding] := merged[slot[e][k].binding] + 1;
-          undefine slot[e][k];
-          slot[e][k].state := EMPTY;
+      for k: entry_t do
+        if merge[e] = ENTRIES & entry[e][k] < OTHER & fresh[e] != k then
+          merge[e] := k;
+          merged[entry[e][k]] := merged[entry[e][k]] + 1;
         end;
       end;
     end;
@@ -300,9 +321,14 @@ begin
     clear_update(cpl_a);
   end;
 
-  -- C1 sees the slots without the row that C2 takes
-  c1_any := exists e: stream_t do exists k: slot_t do slot[e][k].state = ACCEPTED end end;
+  -- C1: round robin over the streams, then over the entries of the winner
+  -- C1 does not wait for the match of C2. A pick that C2 merges in the same
+  -- cycle is left out of the next C2 count, so it is counted once.
+  c1_any := exists e: stream_t do exists k: entry_t do entry[e][k] < OTHER end end;
   cpl_c1_poll := false;
+  cpl_pick := 2;
+  pick := STREAMS;
+  pick_entry := 0;
   if want_cpl & (!c1_any | wait_cpl = PATIENCE) then
     cpl_c1 := true;
     cpl_c1_poll := true;
@@ -313,20 +339,34 @@ begin
     if want_cpl then
       wait_cpl := wait_cpl + 1;
     end;
+    if c1_any then
+      for i := 0 to STREAMS - 1 do
+        w := (next_stream + i) % STREAMS;
+        if pick = STREAMS & exists k: entry_t do entry[w][k] < OTHER end then
+          pick := w;
+          for j := ENTRIES - 1 to 0 by -1 do
+            if entry[w][(next_entry[w] + j) % ENTRIES] < OTHER then
+              pick_entry := (next_entry[w] + j) % ENTRIES;
+            end;
+          end;
+        end;
+      end;
+      if merge[pick] != pick_entry then
+        cpl_pick := entry[pick][pick_entry];
+      end;
+      next_stream := (pick + 1) % STREAMS;
+      next_entry[pick] := (pick_entry + 1) % ENTRIES;
+    end;
   end;
 
   ------------------------------------------------------- report check K2, K1
   -- K2: each ranked report against the count, then add this cycle's issues
   ranked := 0;
   for e: stream_t do
-    for k: slot_t do
-      if slot[e][k].state = RANKED then
-        ranked := ranked + 1;
-        assert slot[e][k].rank < outstanding "report for an issued decision dropped";
-        slot[e][k].state := ACCEPTED;
-        undefine slot[e][k].rank;
-        accepted[slot[e][k].binding] := accepted[slot[e][k].binding] + 1;
-      end;
+    if check[e].valid then
+      ranked := ranked + 1;
+      assert check[e].rank < outstanding "report for an issued decision dropped";
+      accepted[check[e].binding] := accepted[check[e].binding] + 1;
     end;
   end;
   outstanding := outstanding - ranked;
@@ -335,44 +375,64 @@ begin
   end;
 
   -- K1: rank among the reports that arrived together, in stream order
-  first := exists j: slot_t do slot[0][j].state = ARRIVED end;
+  ranked := 0;
   for e: stream_t do
-    for k: slot_t do
-      if slot[e][k].state = ARRIVED then
-        slot[e][k].state := RANKED;
-        slot[e][k].rank := 0;
-        if e = 1 & first then
-          slot[e][k].rank := 1;
-        end;
-      end;
+    undefine check[e];
+    check[e].valid := false;
+    if fresh[e] < ENTRIES then
+      check[e].valid := true;
+      check[e].binding := entry[e][fresh[e]];
+      check[e].rank := ranked;
+      ranked := ranked + 1;
     end;
   end;
 
-  -- Reports enter a free slot while ready was high
+  ------------------------------------------------ queue entries and ready
   for e: stream_t do
+    -- Entries free at the next edge, taken or not
+    free := 0;
+    lowest := ENTRIES;
+    for k := ENTRIES - 1 to 0 by -1 do
+      if entry[e][k] = EMPTY then
+        free := free + 1;
+        lowest := k;
+      end;
+    end;
+    if merge[e] < ENTRIES then
+      entry[e][merge[e]] := EMPTY;
+      free := free + 1;
+    end;
+    if pick = e & merge[e] != pick_entry then
+      entry[e][pick_entry] := EMPTY;
+      free := free + 1;
+    end;
+
+    -- A report takes the lowest entry that was free before the edge
+    fresh[e] := ENTRIES;
     if report[e] < 2 then
       assert ready[e] "report offered while not ready";
-      taken := false;
-      for k: slot_t do
-        if !taken & slot[e][k].state = EMPTY then
-          slot[e][k].state := ARRIVED;
-          slot[e][k].binding := report[e];
-          undefine slot[e][k].rank;
-          taken := true;
-        end;
-      end;
-      assert taken "no free slot behind ready";
+      assert lowest < ENTRIES "no free entry behind ready";
+      entry[e][lowest] := report[e];
+      fresh[e] := lowest;
       owed[report[e]] := owed[report[e]] - 1;
     end;
-  end;
-  for e: stream_t do
-    free := 0;
-    for k: slot_t do
-      if slot[e][k].state = EMPTY then
-        free := free + 1;
-      end;
+
+    if FAULT = 6 then
+      ready[e] := free > 0;
+    else
+      ready[e] := free > 1 | (!ready[e] & free > 0);
     end;
-    ready[e] := free > 0;
+  end;
+
+  -- Reset the round robin once no report of port 0 is left to pick, so
+  -- that states differ only in what can still change the run
+  if issued[0] + issued[1] = REQUESTS & owed[0] = 0 & owed[1] = 0 &
+     (forall i: 0..DEC_DELAY-1 do dec_line[i] = 2 end) &
+     (forall e: stream_t do forall k: entry_t do entry[e][k] >= OTHER end end) then
+    next_stream := 0;
+    for e: stream_t do
+      next_entry[e] := 0;
+    end;
   end;
 
   ------------------------------------------------------------------ slice
@@ -624,17 +684,26 @@ startstate
     accepted[k] := 0;
   end;
   for e: stream_t do
-    for k: slot_t do
-      undefine slot[e][k];
-      slot[e][k].state := EMPTY;
+    for k: entry_t do
+      if k < OTHER_ENTRIES + e then
+        entry[e][k] := OTHER;
+      else
+        entry[e][k] := EMPTY;
+      end;
     end;
+    fresh[e] := ENTRIES;
     ready[e] := true;
+    undefine check[e];
+    check[e].valid := false;
+    next_entry[e] := 0;
   end;
+  next_stream := 0;
   outstanding := 0;
   clear_update(cpl_a);
   clear_update(cpl_b);
   cpl_c1 := false;
   cpl_c1_poll := false;
+  cpl_pick := 2;
   phase := IDLE;
   undefine timer;
   want_iss := false;
