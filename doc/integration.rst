@@ -33,7 +33,10 @@ top routes signals on M1 to M7, and M8 and M9 carry its power mesh.
 
 In run R33, the layouts of release 1.0, the slice and the controller end
 sign-off with SIGNOFF PASS at both revisions. The top ends with SIGNOFF
-OPEN at both revisions, on its IR drop alone (section 7).
+OPEN at both revisions, on its IR drop alone (section 7). In run R35, the
+layouts of main with the four-entry completion queues, the slice and the
+controller end with SIGNOFF PASS and the top with SIGNOFF OPEN on its IR
+drop alone. Each figure below names its run.
 
 2 Pins
 ======
@@ -291,6 +294,8 @@ Tree                 Flops   SS (ps)          FF (ps)          Skew at  Skew at 
 ``pbr_rebind``       2,916   228.3 to 252.1   135.2 to 155.1   23.9     19.9     R15
 Block, ``clk``       25,332  505.3 to 594.9   321.5 to 371.3   89.6     49.9     R33
 Block, ``reg_clk``   98      534.9 to 557.7   314.7 to 325.9   22.8     11.2     R33
+Block, ``clk``       25,995  415.8 to 482.1   256.8 to 312.3   66.4     55.5     R35
+Block, ``reg_clk``   100     460.7 to 490.4   271.9 to 288.2   29.7     16.3     R35
 ===================  ======  ===============  ===============  =======  =======  ====
 
 In R33 the block meets the limit from the block pin with 0.1 ps to spare
@@ -336,12 +341,12 @@ way. The results are given in the following table.
 ===================================================  =============================  ====
 Figure                                               Value                          Run
 ===================================================  =============================  ====
-IR drop of each partition, sign-off                  Passes                         R33
-IR drop at the top, current of each partition        0.722% on VDD, 0.775% on VSS   R33
+IR drop of each partition, sign-off                  Passes                         R35
+IR drop at the top, current of each partition        0.650% on VDD, 0.687% on VSS   R35
 spread over its supply pins (project's check)
-IR drop at the top, sign-off's solver                4.34% on VDD, 3.75% on VSS     R33
-Power at TT, workload activity                       Slice 40.7 mW, controller      R33
-                                                     75.4 mW, block 245.7 mW
+IR drop at the top, sign-off's solver                4.47% on VDD, 3.85% on VSS     R35
+Power at TT, workload activity                       Slice 40.6 mW, controller      R35
+                                                     77.6 mW, block 246.4 mW
 ===================================================  =============================  ====
 
 Sign-off's solver puts the current of a partition on one node of each of its
@@ -356,24 +361,24 @@ All flops are scan flops, and each chain stays within one clock. Chains 0 to
 3 run on ``clk`` from ``scan_in[k]`` through a segment of the top level's
 flops, then through ``u_slice0`` to ``u_slice3`` in order and ``u_rebind``,
 to ``scan_out[k]``. Chain 4 runs on ``reg_clk`` through the register block
-only. The chains of run R33 are listed in the following table.
+only. The chains of run R35 are listed in the following table.
 
 =====  ===========  =====  =========  ====
 Chain  Clock        Flops  Inverting  Run
 =====  ===========  =====  =========  ====
-0      ``clk``      6,335  yes        R33
-1      ``clk``      6,335  yes        R33
-2      ``clk``      6,331  yes        R33
-3      ``clk``      6,331  yes        R33
-4      ``reg_clk``  98     no         R33
+0      ``clk``      6,502  no         R35
+1      ``clk``      6,501  yes        R35
+2      ``clk``      6,496  no         R35
+3      ``clk``      6,496  no         R35
+4      ``reg_clk``  100    no         R35
 =====  ===========  =====  =========  ====
 
 The scan flops have only an inverted output, so a chain with an odd number
 of flops returns its data inverted. The flow stitches the chains by
 location after global placement, so their lengths and polarity belong to one
-build (R15's chains 2 and 3 had 6,330 flops and did not invert). In R33
-the shift simulation passes through all five chains, which hold 25,430
-flops in all, at both revisions.
+build (R33's had 6,335, 6,335, 6,331, 6,331 and 98 flops, the first four
+inverting). In R35 the shift simulation passes through all five chains,
+which hold 26,095 flops in all.
 
 A chain is shifted in these steps:
 

@@ -85,6 +85,11 @@ R33  pbr_top     rev B    ECO of R33      +14.8     0         +7.4     0        
 R34  pbr_slice   02ff728  GDS             +35.2     0         +5.9     0         0               113.5 x 113.7
 R34  pbr_rebind  02ff728  GDS             +1.5      0         +5.2     0         0               113.2 x 113.4
 R34  pbr_rebind  3ed4acd  clock tree      +10.8     0         +6.1     not run   not run         105.9 x 106.1
+R35  pbr_slice   d724fa9  GDS             +35.2     0         +5.9     0         0               113.5 x 113.7
+R35  pbr_rebind  d724fa9  GDS             +5.8      0         +8.1     0         0               105.9 x 106.1
+R35  pbr_top     d724fa9  GDS             +8.7      0         +5.8     0         0               366.1 x 262.4
+R35  pbr_slice   rev B    ECO of R35      +36.9     0         +5.6     0         0 (0 router)    113.5 x 113.7
+R35  pbr_top     rev B    ECO of R35      +8.6      0         -2.2     0         0 (0 router)    366.1 x 262.4
 ===  ==========  =======  ==============  ========  ========  =======  ========  ==============  =============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -156,7 +161,13 @@ release 1.0 in the development build: the slice and the controller at
 fails its die goal), and the controller again at its fixed outline with
 3ed4acd's settings; the slice's figures are sign-off's, the first
 controller's too, and the second's the flow's own at the tree stage
-(record ``clean_signoff.rst``, section 22). R18
+(record ``clean_signoff.rst``, section 22). R35 is ``make signoff
+SIGNOFF_ARGS=--record`` on main at d724fa9 in the development build, on
+R34's slice and on R34's controller at its fixed outline up to its first
+ECO round, both with main's inputs; it was started three times, after a
+mend of the top's ready pins (778c2db) and a second ECO round of the
+controller (d724fa9), and its slice and controller pass sign-off (record
+``clean_signoff.rst``, section 23). R18
 to R27 ran in the development build on R16's routed databases;
 R18's flow is that of a8b605c, R20's that of 2cf2183, R23's that of
 439ee2c, R24's that of 0c196ea, and R27's that of the commit that records it (record ``revb_eco.rst``); R21, R22, R25 and R26 ran

@@ -11,19 +11,16 @@ and rev B, a metal-only change made from rev A's spare cells.
 
 ![Routed top level](runs/pictures/pbr_top_layout.png)
 
-The picture is rev A's routed top of release 1.0 (run R33), drawn from its
-GDS by `make LEVEL=pbr_top layout-image`: the four slices in the corners,
-each with its SRAMs (dark) along its outer edge, the rebind controller at
-the bottom centre with its own SRAMs, and the top's register block, spine
-and port registers in the channels between them. The die is 366.1 x 262.4
-um.
+The picture is rev A's routed top of main (run R35), drawn from its GDS by
+`make LEVEL=pbr_top layout-image`: the four slices in the corners, each
+with its SRAMs (dark) along its outer edge, the rebind controller at the
+bottom centre with its own SRAMs, and the top's register block, spine and
+port registers in the channels between them. The die is 366.1 x 262.4 um.
 
-## Main after release 1.0
+## Main and run R35
 
-Main changes the RTL of the controller and the top and one own check
-after release 1.0. None of it is laid out and signed off yet in one
-`make signoff`; the layouts of release 1.0 below are of the release's
-RTL, not of main's.
+Main changes the RTL of the controller and the top, the top's pin order
+and one own check after release 1.0:
 
 - Each completion stream has a queue of four entries, and each slice's
   merge takes one report of each stream into the row that it writes
@@ -36,16 +33,52 @@ RTL, not of main's.
 - The AXI4-Lite port's ready outputs of a core-side address are gated by
   a `clk` copy of the core ready flag, so no core-side address is taken
   once the core is in reset (specification, section 5.2; design review
-  R23; bench run `core_reset`, last phase).
+  R23; bench run `core_reset`, last phase). The three ready outputs stand
+  together at the middle of the north edge, beside the clocks, since that
+  register reaches them through one gate.
 - `make LEVEL=pbr_top flat-timing` runs every session in the functional
   and the shift mode, reports and judges setup and hold at SS and hold at
   FF, and `flat-timing-fault` plants a hold miss that it must fail on
   (design review R24).
-- The controller keeps its fixed outline (105.948 x 106.110 um) and now
-  starts at 60% utilization.
+- The controller keeps its fixed outline (105.948 x 106.110 um), starts
+  at 60% utilization and has a second ECO round.
 
-Trial layouts of main's RTL (run R34, run record section 22) are listed
-there with what they showed; they are not sign-off results.
+Run R35 ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 23) is
+`make signoff SIGNOFF_ARGS=--record` on main at d724fa9, in the development
+build. It is not one run from a clean checkout: the slice's databases and
+the controller's stages up to its first ECO round came from run R34 with
+the same inputs, and the target was started three times, each time after
+a mend of what the run before had shown. Its verdicts are listed in the
+following table.
+
+| Level | `signoff run --record` in R35 |
+|---|---|
+| `pbr_slice` | SIGNOFF PASS, 28 passed |
+| `pbr_rebind` | SIGNOFF PASS, 28 passed |
+| `pbr_slice_revb` | SIGNOFF PASS, 29 passed |
+| `pbr_top` | SIGNOFF OPEN, 28 passed; open: ir (`tool:` row) |
+| `pbr_top_revb` | SIGNOFF FAIL, 27 passed; failed: slack, electrical; open: ir (`tool:` row) |
+
+**The top is not signed off.** Rev A's top ends with SIGNOFF OPEN
+because of one `tool:` row alone: the sign-off IR check puts each hardened
+partition's current at the middle of its supply stripes and reads 4.47% on
+VDD and 3.85% on VSS against 1.75% at `u_rebind`. The project's own IR
+check (`make LEVEL=pbr_top ir-partitions`), which spreads each partition's
+current over its stripes, stands in for it and passes with 0.650% on VDD
+and 0.687% on VSS. The slice and the controller are signed off (SIGNOFF
+PASS) at both revisions. The own checks pass at every level but two at the
+top, both pending rows of release 1.0: the spare check's reach (4 of
+13,295 logic cells) and the flat clock-tree check, in which two of the
+controller's 41 SRAM clock pins lie outside their flops' range, now at SS
+as well as at FF. The flat timing sessions pass in both modes at SS and
+FF.
+
+**Rev B's top fails sign-off in R35.** Its ECO, with the patch's cell
+positions chosen on release 1.0's top, misses hold by 2.2 ps at FF from
+`dec_ready[7]` into host 7's new event register, and leaves two pins 0.6
+and 2.5 ps over the 320 ps slew limit where two patch cells tap long nets
+of the new rev A top (`signoff/pending` lists each with its figure).
+The slice's rev B is signed off.
 
 ## Release 1.0
 
@@ -86,7 +119,8 @@ The controller's rev B is rev A's database; the layer XOR shows it
 identical on every layer. Excerpts are in
 [runs/reports/make_signoff_r33.txt](runs/reports/make_signoff_r33.txt)
 and [runs/reports/release_runs_r33.txt](runs/reports/release_runs_r33.txt),
-and `runs/signoff.csv` holds R33's recorded figures.
+and `runs/signoff.csv` held R33's recorded figures at the release (it
+now holds R35's).
 
 Closed items of the release:
 
@@ -124,39 +158,39 @@ check):
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of rev A and rev B in R33 (partitions at 2b98fc8, top and rev B at
-7dfb958; run record sections 18 to 21). Sign-off figures come from
-`signoff run`, own figures from `make own-checks`, `make LEVEL=pbr_top
-flat-checks` and `revb-checks`. Figures that rest on the SRAMs' typical-only
-views are estimates, as the sign-off notes say. Earlier runs (R16, R29 and
-R32, with the same partitions) are in [runs/README.rst](runs/README.rst).
+figures of rev A and rev B in R35 (main at d724fa9; run record section
+23). Sign-off figures come from `signoff run`, own figures from `make
+own-checks`, `make LEVEL=pbr_top flat-checks` and `revb-checks`. Figures
+that rest on the SRAMs' typical-only views are estimates, as the sign-off
+notes say. Release 1.0's figures (R33) and earlier runs are in
+[runs/README.rst](runs/README.rst).
 
-| Target | Specification | Rev A (R33) | Rev B (R33) |
+| Target | Specification | Rev A (R35) | Rev B (R35) |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.6 ps controller, +9.7 ps top; flat +5.6 ps | +36.9 ps slice; controller as rev A; top +14.8 ps; flat +5.6 ps |
-| Hold, 8 ps uncertainty, every corner | met | +5.9 ps slice, +7.0 ps controller, +2.5 ps top (at SS, a host input; +7.3 ps at FF); flat +7.0 ps at FF, +9.1 ps across partitions' edges | +5.6 ps slice; top +7.4 ps (at FF); flat +7.0 ps at FF, +9.1 ps across partitions' edges |
-| Throughput | 4 lookups per cycle | 4.000 (completions 4.001), bench workload | 4.000, rev B bench workload |
+| Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.8 ps controller, +8.7 ps top; flat +5.8 ps; `core_open_reg` to `axil_wready` +50.6 ps | +36.9 ps slice; controller as rev A; top +8.6 ps; flat +5.8 ps |
+| Hold, 8 ps uncertainty, every corner | met | +5.9 ps slice, +8.1 ps controller, +5.8 ps top (at FF, a completion input; +6.3 ps at SS, a host input); flat, functional mode: +6.3 ps at SS and +5.8 ps at FF (+36.6 and +13.8 ps across partitions' edges); flat, shift mode: +23.6 ps at SS and +7.8 ps at FF (+72.8 and +14.4 ps across partitions' edges) | +5.6 ps slice; top -2.2 ps at FF (fails: `dec_ready[7]` into host 7's new event register), +5.9 ps at SS; flat, functional mode: +5.9 ps at SS and -2.2 ps at FF (fails, the same path); flat, shift mode: +23.6 ps at SS and +1.5 ps at FF |
+| Throughput | 4 lookups per cycle | 4.000 (completions 4.000), and 4.000 with every report on its decision's egress port over eight egress ports (busiest stream 0.637 reports per cycle), bench workload | 4.000, rev B bench workload |
 | Throughput during a drain | at least 3.9375 | 3.966 | 3.966 |
 | Decision latency | at most 12 cycles | 9 | 9 |
 | Cells per slice | 22,000 | 22,078 at synthesis, 25,246 placed with the tree, spares and repair, `DECODERS_PER_PORT` = 18 | 22,081 at synthesis of the patched RTL; 25,246 placed (21 spares used, none added) |
-| Cells of the controller | 24,300 (first estimate 18,000) | 24,262 at synthesis, 26,681 placed | unchanged |
-| Cells of the top's own logic | 10,000 | 7,452 at synthesis, 15,203 placed with the tree, 1,269 spares and repair | 15,203 placed (90 spares used, none added) |
-| SLVT share | at most 25% | 2.6% slice, 4.2% controller, 1.1% top | unchanged (no cell changed) |
-| Insertion delay | 350 ps partition, 595 ps top | 192.5 to 244.9 ps in the slices, 215.3 to 239.2 ps in the controller, 505.3 to 594.9 ps from the top's clock pin at SS | rev A's tree; the same flat figures as rev A |
-| Clock skew | 80 ps partition, 100 ps block | 48.2 ps slice, 23.9 ps controller; 89.6 ps at SS and 49.9 ps at FF over the block | rev A's tree: 89.6 ps at SS and 49.9 ps at FF over the block |
-| SRAM clock pins within their flops' range | every pin | 41 of 41 at SS, 39 of 41 at FF (miss, in the controller; pending row) | the same miss as rev A (pending row) |
-| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | slice 24.5 ps, controller 12.1 ps, top 41.6 ps | top 41.9 ps |
-| Static IR drop | 0.75% partition, 1.75% top | slice 0.196% and controller 0.623% pass sign-off; top 0.722% VDD and 0.775% VSS by the own check `ir-partitions`; sign-off reads 4.34% and 3.75% (`tool:` row) | slice 0.196%; top 0.722% and 0.780% by `ir-partitions`, sign-off 4.34% (`tool:` row) |
-| Power at TT, workload activity | reported | slice 40.7 mW, controller 75.4 mW, block 245.7 mW with each partition at its own run's power | slice 40.7 mW, block 245.8 mW |
-| Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 657 controller (2.46%), 1,269 top (8.35%); reach misses 6 to 8 repair buffers at the top (pending row) | slice: 21 used, 573 left (2.27%), the check passes with the used list; top: 90 used, 1,179 left (7.76%); reach misses around the router, NAND2xp5 reaches 10,039 and BUFx2 10,397 of 13,883 logic cells (pending row) |
-| Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 chains of 4,934 flops in all in the slice, 4 chains of 2,916 in the controller, 5 chains of 25,430 flops at the top | passes with the used spare flops on their chains: slice 4,934 flops, top 5 chains of 25,430 flops |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | sign-off's coverage and mutants checks pass at every level; survivors: controller 103, slice 108 | pass at the slice and the top on the patched RTL; slice survivor 109, the same term |
+| Cells of the controller | 24,300 (first estimate 18,000) | 32,021 at synthesis with the four-entry completion queues (specification, section 7.8), 34,591 placed | unchanged |
+| Cells of the top's own logic | 10,000 | 7,473 at synthesis, 14,715 placed with the tree, 1,278 spares and repair | 14,715 placed (90 spares used, none added) |
+| SLVT share | at most 25% | 2.6% slice, 5.0% controller, 1.5% top | unchanged (no cell changed) |
+| Insertion delay | 350 ps partition, 595 ps top | 189.8 to 239.3 ps in the slices, 205.1 to 242.6 ps in the controller, 415.8 to 482.1 ps from the top's clock pin at SS | rev A's tree |
+| Clock skew | 80 ps partition, 100 ps block | 48.2 ps slice, 37.5 ps controller; 66.4 ps at SS and 55.5 ps at FF over the block | rev A's tree |
+| SRAM clock pins within their flops' range | every pin | 39 of 41 at SS and at FF (the miss is in the controller; pending row) | the same miss as rev A (pending row) |
+| Port skew | 50 ps (sign-off's bar at 1 GHz on ASAP7) | slice 24.5 ps, controller 22.3 ps, top 36.1 ps | top 36.0 ps |
+| Static IR drop | 0.75% partition, 1.75% top | slice 0.196% and controller 0.623% pass sign-off; top 0.650% VDD and 0.687% VSS by the own check `ir-partitions`; sign-off reads 4.47% and 3.85% (`tool:` row) | slice 0.196%; top 0.650% and 0.687% by `ir-partitions`, sign-off 4.47% (`tool:` row) |
+| Power at TT, workload activity | reported | slice 40.6 mW, controller 77.6 mW, block 246.4 mW with each partition at its own run's power | slice 40.6 mW, block 246.4 mW |
+| Spare cells | 2% of instances, each kind within 15 um | 594 slice (2.35%), 774 controller (2.24%), 1,278 top (8.69%); reach misses 4 repair buffers at the top (pending row) | slice: 21 used, 573 left (2.27%), the check passes with the used list; top: 90 used, 1,188 left (8.07%); reach misses around the router, BUFx2 reaches 10,216 and NAND2xp5 10,424 of 13,385 logic cells (pending row) |
+| Scan | full scan, chains within one clock | shift simulation passes through every chain: 4 chains of 4,934 flops in the slice, 4 chains of 3,577 in the controller, 5 chains of 26,095 flops at the top | passes with the used spare flops on their chains: slice 4,934 flops, top 5 chains of 26,095 flops |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | sign-off's coverage and mutants checks pass at every level; survivors: slice 108 (control), controller 92 and 104 (control), top 25 and 28 (the controller's merge) | pass at the slice and the top on the patched RTL |
 | Global-route overflow | none | 0 at every level | 0 in the ECO's global route |
 | DRC, LVS | clean | LVS and the DRC deck's judged rules pass at every level | pass at the slice and the top |
 | Die area (goals) | 12,900, 11,245 and 96,100 um2 | 12,896, 11,242 and 96,085 um2 | unchanged; cells added, removed, resized and moved all 0 (goals) |
-| Metal-only rev B | devices, M1 and V0 identical | (rev A) | layer XOR identical below V1 at the slice, the top and the controller ([slice](runs/reports/revb_layer_xor_slice_r33.txt), [top](runs/reports/revb_layer_xor_top_r33.txt), [controller](runs/reports/revb_layer_xor_rebind_r33.txt)) |
-| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN on the IR `tool:` row | slice SIGNOFF PASS; controller rev A's; top SIGNOFF OPEN, 29 passed; open: ir (`tool:` row) |
-| Release bars (`signoff run --release`) | nothing open | slice and controller SIGNOFF PASS; top SIGNOFF FAIL on the open IR `tool:` row alone (29 passed) | slice SIGNOFF PASS, 30 passed; top SIGNOFF FAIL on the open IR `tool:` row alone (30 passed) |
+| Metal-only rev B | devices, M1 and V0 identical | (rev A) | layer XOR identical below V1 at the slice, the top and the controller ([slice](runs/reports/revb_layer_xor_slice_r35.txt), [top](runs/reports/revb_layer_xor_top_r35.txt), [controller](runs/reports/revb_layer_xor_rebind_r35.txt)) |
+| Sign-off | SIGNOFF PASS | slice and controller SIGNOFF PASS; top SIGNOFF OPEN on the IR `tool:` row | slice SIGNOFF PASS; controller rev A's; top SIGNOFF FAIL, 27 passed: hold -2.2 ps at FF and two pins up to 2.5 ps over the 320 ps slew limit, with the rev B patch's cell positions of release 1.0 (pending rows) |
+| Release bars (`signoff run --release`) | nothing open | not run on R35 | not run on R35 |
 
 ## Documents
 
@@ -231,39 +265,44 @@ inputs changes. `designs/*.json` are written by `scripts/write_designs.py`.
 
 ## Open items
 
-Main's RTL (section "Main after release 1.0") has no layout that is signed
-off at any level. The items below the first three are release 1.0's.
+The first items are main's since release 1.0; the rest stand for main
+and release 1.0 alike.
 
-- One `make signoff SIGNOFF_ARGS=--record` on a clean clone of main, with
-  rev B's ECOs made again on the new rev A databases, has not been run.
-  The trial R34 built the slice (sign-off passes but for `record`, which
-  waits for the testbench's three new figures in `runs/signoff.csv`) and
-  the controller, whose fixed outline now starts at 60% utilization and
-  whose route and sign-off at that outline were not reached in R34. No
-  top was laid out on main's RTL with the controller at its outline, so
-  the flat figures of the new sessions at the top (hold at SS, the shift
-  mode) are not known yet, nor whether the AXI4-Lite gate's path from
-  the `clk` register `core_open_reg` to the ready outputs meets the 800
-  ps output budget since d1323c8.
+- No `make signoff` on main has run from a clean checkout in one piece.
+  R35 ran in the development build on R34's slice and on the first ECO
+  round of R34's controller, both with main's inputs, and was started
+  three times (run record, section 23).
+- The top's rev B ECO of R35 misses hold by 2.2 ps at FF and leaves two
+  pins up to 2.5 ps over the slew limit (section "Main and run R35"). The
+  cell positions in `eco/revb/pbr_top.toml` were chosen on release 1.0's
+  top and have not been chosen again on R35's.
 - With every report on its decision's egress port, four lookups per
   cycle hold while no stream is offered more than 0.8 reports per cycle.
   Streams offered 0.84 to 0.97 give 3.83 to 3.98 lookups per cycle
   (specification, section 7.5), so the rated load is not held up to the
   one report per cycle that a stream can take.
-- The Murphi model of the completion path still has two slots a stream
-  and merges every matching slot (model checking, section 4).
+- Two mutants of the controller's merge, drawn at the top in R35, survive
+  the bench there: number 25 (an entry's drop flag held clear in the byte
+  match of slice 2's merge) and number 28 (one bit of an entry's binding
+  held low in the byte match of slice 1's merge). The controller's own
+  run catches 30 of 30. Catching such a mutant depends on a report
+  landing in the one entry of the one stream that it changes.
+- The Murphi pipeline model has two report streams and one merge
+  pipeline, and the reports for other slices hold their entries for the
+  whole run (model checking, section 4).
 
-The top is not signed off: `signoff run` on R33's top ends with SIGNOFF
-OPEN at both revisions, and `signoff/pending` lists what is open, with its
-figure and cause; the own checks that miss stand there too, under keys
-without a colon.
+The top is not signed off: `signoff run` on R35's top ends with SIGNOFF
+OPEN, as R33's did at both revisions, and `signoff/pending` lists what is
+open, with its figure and cause; the own checks that miss stand there too,
+under keys without a colon.
 
 - IR drop at the top, a `tool:` item: the solver that the ir check runs
   puts a hardened partition's current on one node of each of its supply pin
   shapes, at the partition's centre line, so the current runs along the
   partition's own M6 stripes to their middles, and the check reads 4.34% on
   VDD and 3.75% on VSS against 1.75% (R15, R16, R29, R31, R32 and R33 at
-  both revisions, with signoff 1.6d in R29 and after; R16's retry in
+  both revisions), and 4.47% and 3.85% in R35, whose controller draws
+  77.6 mW against 75.4 (signoff 1.6d in R29 and after; R16's retry in
   [runs/reports/top_ir_retry_r16.txt](runs/reports/top_ir_retry_r16.txt)).
   Without the partitions' own sign-off runs the check passes with 0.60%,
   because it then gives the partitions no power at all, and says that
@@ -272,14 +311,14 @@ without a colon.
   The own check `make LEVEL=pbr_top ir-partitions`
   (`scripts/ir_partitions.tcl`) stands in for it: the same bumps, powers
   and resistances, with each stripe cut into 5.4 um pieces of its own; it
-  passes with 0.722% and 0.775% (R33), and it failed on R11's sparser
-  mesh (1.97% and 1.99%).
+  passes with 0.722% and 0.775% (R33) and 0.650% and 0.687% (R35), and
+  it failed on R11's sparser mesh (1.97% and 1.99%).
 - Two of the controller's SRAM clock pins land up to 0.5 ps after its
   latest flop at FF (155.6 against 155.1 ps alone, R15), though each SRAM's
   leaf buffer is sized to its leaf; flat, the same two pins miss (R16 to
-  R33).
-- At the top, 6 to 9 repair buffers on long channel nets lie beyond 15 um
-  of a spare cluster (R16 to R33; 80 port buffers in R15, before the ports
+  R33 at FF, R35 at SS and FF).
+- At the top, 4 to 9 repair buffers on long channel nets lie beyond 15 um
+  of a spare cluster (R16 to R35; 80 port buffers in R15, before the ports
   counted). After rev B's patch took 90 spares, NAND2xp5 and BUFx2 reach
   only part of the top's logic around the router (pending row).
 - No single `make signoff` from a clean checkout has built both revisions
@@ -329,8 +368,9 @@ Known weaknesses:
   derate of 0.90, against the constraints' 0.95 that sign-off reads
   (`PARTITION_HOLD_DERATE`), because flat timing across the hierarchy
   reads hold at the partitions' outputs worse than the top's session on
-  their views: by 6.9 ps on R32's worst such path, and by 8.6 ps on
-  R33's (+9.1 against +17.7 ps). Why the views read better was not found.
+  their views: by 6.9 ps on R32's worst such path, by 8.6 ps on R33's
+  (+9.1 against +17.7 ps) and by 5.5 ps on R35's at FF (+13.8 against
+  +19.3 ps). Why the views read better was not found.
 
 - The top's clock tree is finished by the flow's own balancing and trunk
   (specification, section 9.1). The balancing works on the groups under one
@@ -348,10 +388,13 @@ Known weaknesses:
   because the controller drains the records one at a time in record order
   and commits after the last (Hatchery-PBR interface specification,
   section 11.1).
-- Mutant survivors: the controller's mutant 103 (a reset term whose effect
-  the next sweep clears before any read) and the slice's mutant 108 (rev B's
-  109, the same term; a
-  configuration data register loaded every cycle, which the router's held
-  data hides at the top's pins). Neither shows at the top's pins in the
-  cases tried; the slice's would show at its own pins, which no bench of the
-  slice alone drives.
+- Mutant survivors of the control draws in R35: the controller's mutant
+  104 (a reset term of a counter's write-back valid, whose effect the next
+  sweep clears before any read; 103 in release 1.0), the controller's
+  mutant 92 (a merge's round-robin pointer moved in every cycle, which
+  changes the order of picks but not the counts) and the slice's mutant
+  108 (rev B's 109, the same term; a configuration data register loaded
+  every cycle, which the router's held data hides at the top's pins). None
+  shows at the top's pins in the cases tried; the slice's would show at
+  its own pins, which no bench of the slice alone drives. The top's two
+  survivors are listed above.
