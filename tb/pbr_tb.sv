@@ -2050,26 +2050,11 @@ module pbr_tb;
     end
   endtask
 
-  // Full load with every report on its decision's egress port, over egress_streams of
-  // the 16 streams (eight by default). Each stream returns its reports one at a time in
-  // the order in which they become due.
-  task automatic narrow_egress_load();
-    longint      window;
-    longint      decisions_start;
-    longint      taken_start [EGRESS];
-    real         offered     [EGRESS];
-    real         offered_peak;
-    real         carried;
-    real         carried_peak;
-    longint      outstanding_most;
+  // Expected load of each stream at four lookups per cycle, from the address pools
+  function automatic void stream_offered(output real offered [EGRESS]);
     logic [26:0] data;
     bit          corrected;
     bit          uncorrectable;
-
-    wait_quiet(4000);
-    build_narrow_egress(egress_streams, 4);
-
-    // Expected load of each stream at four lookups per cycle
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) offered[e] = 0.0;
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
       /* verilator unroll_disable */ foreach (pool[h][i]) begin
@@ -2077,10 +2062,11 @@ module pbr_tb;
         offered[model_route[data[25:14]]] += 0.5 / real'(pool[h].size());
       end
     end
-    offered_peak = 0.0;
-    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) if (offered[e] > offered_peak) offered_peak = offered[e];
-    if (offered_peak >= 1.0) fail($sformatf("bench: one report stream is offered %.3f reports per cycle", offered_peak));
+  endfunction
 
+  // Every port at one request every two cycles, each report due 20 to 150 cycles
+  // after its decision and returned in due order
+  function automatic void due_order_load();
     cpl_delay_min = 20;
     cpl_delay_max = 150;
     cpl_due_order = 1;
@@ -2088,25 +2074,100 @@ module pbr_tb;
       traffic_period(h, 2);
       gen_phase[h] = random_range(0, 1);
     end
+  endfunction
+
+  // Reports whose due cycle has passed and that no stream has transferred yet
+  function automatic int reports_waiting();
+    int count;
+    count = 0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      if (drive_valid[e]) count++;
+      /* verilator unroll_disable */ foreach (report_queue[e][i]) if (report_queue[e][i].due_cycle <= cycle) count++;
+    end
+    return count;
+  endfunction
+
+  localparam int WAITING_SAMPLE = 16;
+  localparam int WAITING_GROWTH = 64;
+
+  // Decisions of a window and of its second half, transfers of each stream, and the
+  // waiting reports averaged over its first and last quarters, since a single
+  // sample swings with the delays drawn
+  task automatic watch_window(input int cycles, output longint decisions, output longint late_decisions,
+                              output longint taken [EGRESS], output real waiting_start, output real waiting_end);
+    int     samples [$];
+    int     quarter;
+    longint start;
+    longint middle;
+
+    settle();
+    start = decisions_total;
+    middle = decisions_total;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) taken[e] = stream_taken[e];
+    /* verilator unroll_disable */ for (int n = 0; n < cycles / WAITING_SAMPLE; n++) begin
+      if (n == cycles / WAITING_SAMPLE / 2) middle = decisions_total;
+      repeat (WAITING_SAMPLE) @(negedge clk);
+      samples.push_back(reports_waiting());
+    end
+    decisions = decisions_total - start;
+    late_decisions = decisions_total - middle;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) taken[e] = stream_taken[e] - taken[e];
+
+    quarter = samples.size() / 4;
+    waiting_start = 0.0;
+    waiting_end = 0.0;
+    /* verilator unroll_disable */ for (int n = 0; n < quarter; n++) begin
+      waiting_start += real'(samples[n]) / real'(quarter);
+      waiting_end += real'(samples[samples.size() - quarter + n]) / real'(quarter);
+    end
+  endtask
+
+  // Full load with every report on its decision's egress port, over egress_streams of
+  // the 16 streams (eight by default)
+  task automatic narrow_egress_load();
+    longint      window;
+    longint      decisions;
+    longint      late_decisions;
+    longint      taken   [EGRESS];
+    real         offered [EGRESS];
+    real         offered_peak;
+    real         carried;
+    real         carried_peak;
+    real         waiting_start;
+    real         waiting_end;
+    longint      outstanding_most;
+
+    wait_quiet(4000);
+    build_narrow_egress(egress_streams, 4);
+    stream_offered(offered);
+    offered_peak = 0.0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) if (offered[e] > offered_peak) offered_peak = offered[e];
+    if (offered_peak >= 1.0) fail($sformatf("bench: one report stream is offered %.3f reports per cycle", offered_peak));
+
+    due_order_load();
     wait_cycles(3000);
     window = 10000;
-    decisions_start = decisions_total;
-    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) taken_start[e] = stream_taken[e];
-    wait_cycles(int'(window));
+    watch_window(int'(window), decisions, late_decisions, taken, waiting_start, waiting_end);
 
     carried_peak = 0.0;
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
-      carried = real'(stream_taken[e] - taken_start[e]) / real'(window);
+      carried = real'(taken[e]) / real'(window);
       if (carried > carried_peak) carried_peak = carried;
     end
     outstanding_most = 0;
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) if (outstanding_peak[h] > outstanding_most) outstanding_most = outstanding_peak[h];
-    $display("FIGURE egress_lookups_per_cycle %.3f", real'(decisions_total - decisions_start) / real'(window));
+    $display("FIGURE egress_lookups_per_cycle %.3f", real'(decisions) / real'(window));
     $display("FIGURE egress_stream_load_peak %.3f", carried_peak);
     $display("FIGURE egress_stream_offered_peak %.3f", offered_peak);
-    if (decisions_total - decisions_start < 4 * window) begin
+    $display("FIGURE egress_waiting_start %.1f", waiting_start);
+    $display("FIGURE egress_waiting_end %.1f", waiting_end);
+    if (decisions < 4 * window) begin
       fail_at_end($sformatf("%0d decisions in the %0d-cycle window with reports on %0d egress streams, the offered load is %0d (busiest stream %.3f reports per cycle, outstanding peak %0d)",
-                            decisions_total - decisions_start, window, egress_streams, 4 * window, carried_peak, outstanding_most));
+                            decisions, window, egress_streams, 4 * window, carried_peak, outstanding_most));
+    end
+    if (waiting_end - waiting_start > real'(WAITING_GROWTH)) begin
+      fail_at_end($sformatf("reports due and not taken grew from %.1f to %.1f in the %0d-cycle window with reports on %0d egress streams",
+                            waiting_start, waiting_end, window, egress_streams));
     end
     wait_quiet(100000);
     cpl_due_order = 0;
@@ -2171,6 +2232,164 @@ module pbr_tb;
     wait_batch_done();
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) send_request(h, spare_address(h));
     narrow_egress_load();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: steady
+  // ==========================================================================
+  localparam int STEADY_JUDGED = 20_000;
+  localparam int STEADY_LATE   = STEADY_JUDGED / 2;
+
+  // A plusarg of decimal digits, fallback when absent and -1 when malformed
+  function automatic int plusarg_count(string name, int fallback);
+    string text;
+    int    value;
+    if (!$test$plusargs(name)) return fallback;
+    text = "";
+    void'($value$plusargs({name, "=%s"}, text));
+    value = (text.len() >= 1 && text.len() <= 6) ? text.atoi() : -1;
+    /* verilator unroll_disable */ for (int i = 0; i < text.len(); i++) if (text[i] < "0" || text[i] > "9") value = -1;
+    return value;
+  endfunction
+
+  // Decoders 0 and 1 of every port interleave 16 ways over 16 bound bindings each,
+  // every binding with a DPID of its own. Taken in random order, the bindings fill
+  // the busy streams busy_bindings at a time and then go in turn to other_streams
+  // more, or with at_random each to one of eight. The egress ports are drawn too.
+  task automatic build_steady(int busy_streams, int busy_bindings, int other_streams, bit at_random);
+    int          chosen [PORTS][32];
+    int          stream [256];
+    int          order  [256];
+    int          egress [EGRESS];
+    bit          taken  [BINDINGS];
+    int          swap;
+    int          j;
+    int          binding;
+    int          word;
+    logic [31:0] value;
+    logic [23:0] base;
+
+    // Egress ports and bindings shuffled
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) egress[e] = e;
+    /* verilator unroll_disable */ for (int e = EGRESS - 1; e > 0; e--) begin
+      j = random_range(0, e);
+      swap = egress[e];
+      egress[e] = egress[j];
+      egress[j] = swap;
+    end
+    /* verilator unroll_disable */ for (int k = 0; k < 256; k++) order[k] = k;
+    /* verilator unroll_disable */ for (int k = 255; k > 0; k--) begin
+      j = random_range(0, k);
+      swap = order[k];
+      order[k] = order[j];
+      order[j] = swap;
+    end
+    /* verilator unroll_disable */ for (int n = 0; n < 256; n++) begin
+      if (at_random) stream[order[n]] = egress[random_range(0, 7)];
+      else if (n < busy_streams * busy_bindings) stream[order[n]] = egress[n / busy_bindings];
+      else stream[order[n]] = egress[busy_streams + (n - busy_streams * busy_bindings) % other_streams];
+    end
+
+    // Binding k of the plan is binding i = k % 32 of port k / 32, with DPID
+    // 8 x used_words[k / 8] + k % 8
+    used_words.delete();
+    while (used_words.size() < 32) begin
+      word = random_range(0, 511);
+      if (model_route_set[8 * word]) continue;
+      /* verilator unroll_disable */ for (int i = 0; i < 8; i++) value[4 * i +: 4] = 4'(stream[8 * used_words.size() + i]);
+      used_words.push_back(word);
+      write_route_word(word, value, 0);
+    end
+    clear_batch_records();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int b = 0; b < BINDINGS; b++) taken[b] = 0;
+      /* verilator unroll_disable */ for (int i = 0; i < 32; i++) begin
+        do binding = random_range(0, 255); while (taken[binding]);
+        taken[binding] = 1;
+        chosen[h][i] = binding;
+        add_record(h, binding, make_entry(1, 12'(8 * used_words[(32 * h + i) / 8] + i % 8), 4'($urandom)));
+      end
+    end
+    run_batch(batch_port.size(), 1);
+
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      pool[h].delete();
+      /* verilator unroll_disable */ for (int d = 0; d < 2; d++) begin
+        /* verilator unroll_disable */ for (int m = 0; m < 4; m++) begin
+          /* verilator unroll_disable */ for (int k = 0; k < 4; k++) value[8 * k +: 8] = 8'(chosen[h][16 * d + 4 * m + k]);
+          write_slot_row(h, 4 * d + m, value, 0);
+        end
+        base = 24'(h * 24'h10_0000 + d * 24'h1000 + random_range(0, 255) * 16);
+        write_decoder(h, d, base, base + 24'(random_range(0, 3)), 1, 4'd4, 3'($urandom));
+        /* verilator unroll_disable */ for (int way = 0; way < 16; way++) begin
+          /* verilator unroll_disable */ for (int i = 0; i < 2; i++) pool[h].push_back(address_for_way(h, d, way));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_steady();
+    int          steady_case;
+    int          steady_cycles;
+    int          busy_streams;
+    int          busy_bindings;
+    int          other_streams;
+    bit          at_random;
+    real         offered [EGRESS];
+    real         offered_peak;
+    real         carried;
+    real         carried_least;
+    longint      decisions;
+    longint      late_decisions;
+    longint      taken [EGRESS];
+    real         waiting_start;
+    real         waiting_end;
+
+    steady_case = plusarg_count("case", 2);
+    steady_cycles = plusarg_count("steady_cycles", 33_000);
+    case (steady_case)
+      1:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd5, 32'd51, 32'd1, 1'b0};
+      2:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd1, 32'd51, 32'd7, 1'b0};
+      3:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd1, 32'd48, 32'd7, 1'b0};
+      4:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd1, 32'd61, 32'd7, 1'b0};
+      5:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd1, 32'd45, 32'd7, 1'b0};
+      6:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd0, 32'd0, 32'd8, 1'b1};
+      default: fail("bench: +case= takes a steady case from 1 to 6");
+    endcase
+    if (steady_cycles < STEADY_JUDGED + 3000) fail($sformatf("bench: +steady_cycles= takes %0d cycles or more", STEADY_JUDGED + 3000));
+    if (failed) return;
+    max_cycles = longint'(steady_cycles) + 40_000;
+
+    build_steady(busy_streams, busy_bindings, other_streams, at_random);
+    stream_offered(offered);
+    offered_peak = 0.0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) if (offered[e] > offered_peak) offered_peak = offered[e];
+    if (offered_peak >= 1.0) fail($sformatf("bench: one report stream is offered %.3f reports per cycle", offered_peak));
+
+    due_order_load();
+    wait_cycles(steady_cycles - STEADY_JUDGED);
+    watch_window(STEADY_JUDGED, decisions, late_decisions, taken, waiting_start, waiting_end);
+
+    // The busiest stream that carried least
+    carried_least = 1.0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      carried = real'(taken[e]) / real'(STEADY_JUDGED);
+      if (offered[e] == offered_peak && carried < carried_least) carried_least = carried;
+    end
+    $display("FIGURE steady_lookups_per_cycle %.3f", real'(late_decisions) / real'(STEADY_LATE));
+    $display("FIGURE steady_waiting_start %.1f", waiting_start);
+    $display("FIGURE steady_waiting_end %.1f", waiting_end);
+    $display("FIGURE steady_busiest_offered %.3f", offered_peak);
+    $display("FIGURE steady_busiest_carried %.3f", carried_least);
+    if (late_decisions < 4 * STEADY_LATE) begin
+      fail_at_end($sformatf("steady case %0d: %0d decisions in the last %0d cycles, the offered load is %0d",
+                            steady_case, late_decisions, STEADY_LATE, 4 * STEADY_LATE));
+    end
+    if (waiting_end - waiting_start > real'(WAITING_GROWTH)) begin
+      fail_at_end($sformatf("steady case %0d: reports due and not taken grew from %.1f to %.1f over the last %0d cycles",
+                            steady_case, waiting_start, waiting_end, STEADY_JUDGED));
+    end
     finish_run();
   endtask
 
@@ -4723,6 +4942,7 @@ module pbr_tb;
     power_on();
     case (test_name)
       "workload":     test_workload();
+      "steady":       test_steady();
       "rebind":       test_rebind();
       "core_reset":   test_core_reset();
       "reg_reset":    test_reg_reset();
