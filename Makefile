@@ -37,7 +37,7 @@ ODBPY    := openroad -python -no_init -no_splash -exit
 RUN      := flow/run.sh
 
 .PHONY: all synth floorplan pdn gpl place groute cts grt route eco final gds images layout-image abstract clean-level \
-        signoff bumps tcl ci-flow ci-checks check-floorplan check-floorplan-fault decoder-study model ci FORCE
+        signoff bumps tcl ci-flow ci-checks check-floorplan check-floorplan-fault decoder-study model bench-steady ci FORCE
 .DELETE_ON_ERROR:
 
 all: place groute images
@@ -247,6 +247,15 @@ check-floorplan-fault:
 model:
 	$(MAKE) -C model
 
+# Steady-state cases of the bench, each a run of 33,000 cycles or more, which
+# the sign-off bench's 40-second budget cannot hold
+STEADY_CASES ?= 1 2 3 4 5 6
+STEADY_SEEDS ?= 1 2 3 4
+
+bench-steady:
+	python3 scripts/bench_steady.py --design designs/pbr_top.json --work build/bench_steady \
+	  --cases "$(STEADY_CASES)" --seeds "$(STEADY_SEEDS)" --jobs $(THREADS)
+
 LEVELS := pbr_slice pbr_rebind pbr_top
 
 ci:
@@ -266,6 +275,7 @@ ci:
 	signoff run signoff/pbr_rebind.toml --early build/pbr_rebind/1_synth.v
 	$(MAKE) LEVEL=pbr_top synth
 	signoff run signoff/pbr_top.toml --early build/pbr_top/1_synth.v -D views=build/none
+	$(MAKE) bench-steady
 
 # ----------------------------------------------------------------------------
 # Decoder count study

@@ -28,8 +28,9 @@ and one own check after release 1.0:
   report on its decision's egress port and the route table over eight
   egress ports, the engine gives 4.000 lookups per cycle (bench run
   `workload`, last phase, seeds 1 to 4), where the two-entry queues gave
-  3.34 to 3.65. Four lookups per cycle hold while no stream is offered
-  more than 0.8 reports per cycle.
+  3.34 to 3.65. In that run's 10,000-cycle window four lookups per cycle
+  hold while no stream is offered more than 0.8 reports per cycle. Held
+  longer, they do not (open items).
 - The AXI4-Lite port's ready outputs of a core-side address are gated by
   a `clk` copy of the core ready flag, so no core-side address is taken
   once the core is in reset (specification, section 5.2; design review
@@ -231,8 +232,8 @@ at every level (lock, design, bench, mutants, coverage), the slice flow
 through global placement with its checks, the plan checker against a
 planted fault, the rev B function checks on the patched copy (`signoff run
 signoff/pbr_slice_revb.toml` and `pbr_top_revb.toml` with `--only
-lock,design,bench,mutants,coverage`), and `signoff run --early` at every
-level.
+lock,design,bench,mutants,coverage`), `signoff run --early` at every
+level, and the bench's steady-state cases (`make bench-steady`).
 
 | Command | Result |
 |---|---|
@@ -253,6 +254,7 @@ level.
 | `scripts/run_excerpts.sh CLONE RUN` | Report excerpts of a `make signoff` run and its release runs, from the logs of the checkout that it built in, into `runs/reports/` |
 | `make model` | Both Murphi models and their planted faults |
 | `make decoder-study` | Slice cell counts against `DECODERS_PER_PORT` |
+| `make bench-steady` | The bench's `steady` run, cases 1 to 6 on seeds 1 to 4 (`STEADY_CASES`, `STEADY_SEEDS`), in a Verilator build of its own under `build/bench_steady/`; fails on any run that fails, stops without a verdict or prints a line that it does not read |
 | `python3 -m pytest tests` | Reference model tests |
 
 Runs are pinned at a thread count (`THREADS`, four by default), and
@@ -277,10 +279,15 @@ and release 1.0 alike.
   cell positions in `eco/revb/pbr_top.toml` were chosen on release 1.0's
   top and have not been chosen again on R35's.
 - With every report on its decision's egress port, four lookups per
-  cycle hold while no stream is offered more than 0.8 reports per cycle.
-  Streams offered 0.84 to 0.97 give 3.83 to 3.98 lookups per cycle
-  (specification, section 7.5), so the rated load is not held up to the
-  one report per cycle that a stream can take.
+  cycle are not sustained once one stream is offered about 0.7 reports
+  per cycle or more. That stream takes fewer reports than it is offered,
+  the reports due on it pile up until the outstanding counts fill, and
+  `host_stop` then throttles the host ports. `make bench-steady`, and
+  with it `make ci`, fails on cases 1 to 4 of the bench's `steady` run
+  on every seed and on case 5 (0.703) on some. The `workload` run's
+  window ends before the counts fill, but its reports pile up within it
+  on seed 3, where one stream is offered 0.719; the sign-off bench runs
+  seed 1.
 - Two mutants of the controller's merge, drawn at the top in R35, survive
   the bench there: number 25 (an entry's drop flag held clear in the byte
   match of slice 2's merge) and number 28 (one bit of an entry's binding
