@@ -75,10 +75,15 @@ module pbr_rebind_merge
   // --------------------------------------------------------------------------
   // C1: round robin pick of one queued report
   // --------------------------------------------------------------------------
-  // Streams take turns, and so do the slots of a stream. The pick does not
-  // wait for the C2 match, and a picked report that C2 merges in the same
-  // cycle is counted by C2 only.
+  // Streams take turns, and so do the slots of a stream. A stream with at
+  // most one free slot goes before the others, since its cpl_ready falls
+  // unless a slot leaves, and the reports behind it wait for every slice.
+  // The pick does not wait for the C2 match, and a picked report that C2
+  // merges in the same cycle is counted by C2 only.
   logic [STREAMS-1:0] wants;
+  logic [STREAMS-1:0] pressed;
+  logic [STREAMS-1:0] urgent;
+  logic [STREAMS-1:0] candidates;
   logic [DEPTH-1:0]   sub_above [STREAMS];
   logic [DEPTH-1:0]   sub_pick  [STREAMS];
   logic [STREAMS-1:0] above;
@@ -109,14 +114,31 @@ module pbr_rebind_merge
     end
   end
 
-  assign masked = wants & above;
+  // Pressed streams
+  always_comb begin
+    for (int e = 0; e < STREAMS; e++) begin
+      logic [DEPTH-1:0] free;
+      logic             seen;
+      free       = ~slot_accepted[DEPTH*e +: DEPTH];
+      seen       = 1'b0;
+      pressed[e] = 1'b1;
+      for (int d = 0; d < DEPTH; d++) begin
+        pressed[e] = pressed[e] & ~(seen & free[d]);
+        seen       = seen | free[d];
+      end
+    end
+    urgent     = wants & pressed;
+    candidates = (|urgent) ? urgent : wants;
+  end
+
+  assign masked = candidates & above;
 
   // Prefix OR in four levels
   logic [STREAMS-1:0] prefix        [5];
   logic [STREAMS-1:0] masked_prefix [5];
 
   always_comb begin
-    prefix[0]        = wants;
+    prefix[0]        = candidates;
     masked_prefix[0] = masked;
     for (int level = 0; level < 4; level++) begin
       prefix[level+1]        = prefix[level] | (prefix[level] << (1 << level));
@@ -126,7 +148,7 @@ module pbr_rebind_merge
     masked_earlier = masked_prefix[4] << 1;
     any            = prefix[4][STREAMS-1];
     masked_any     = masked_prefix[4][STREAMS-1];
-    winner         = masked_any ? (masked & ~masked_earlier) : (wants & ~earlier);
+    winner         = masked_any ? (masked & ~masked_earlier) : (candidates & ~earlier);
   end
 
   // A poll takes an idle C1 slot, or any slot after 16 cycles. A pick is
