@@ -138,7 +138,10 @@ def judge(output, status):
         elif not any(pattern.fullmatch(line) for pattern in LINES):
             unread.append(line)
     if any(verdict.startswith("BENCH FAIL ") for verdict in verdicts):
-        return False, next(verdict for verdict in verdicts if verdict != "BENCH PASS")[len("BENCH FAIL "):], figures
+        reason = next(verdict for verdict in verdicts if verdict != "BENCH PASS")[len("BENCH FAIL "):]
+        if verdicts == [f"BENCH FAIL {reason}"] and not unread and re.fullmatch(r"steady case \d+: .*", reason):
+            return False, reason, figures
+        return False, "other: " + reason, figures
     if unread:
         return False, f"cannot parse simulation line '{unread[0]}'", figures
     if status != 0:
@@ -149,6 +152,21 @@ def judge(output, status):
     if missing:
         return False, f"no figure {missing[0]}", figures
     return True, "", figures
+
+
+def classify(case, passed, reason, listed):
+    """pass, miss or fail, and the text for the table.
+
+    A listed case must fail on its steady rule on every seed. One that passes,
+    or fails in any other way, fails the target, so that the list stays true.
+    """
+    if case not in listed:
+        return ("pass", "PASS") if passed else ("fail", "FAIL " + reason.removeprefix("other: "))
+    if passed:
+        return "fail", "FAIL a listed miss that now passes: take the case off the list"
+    if reason.startswith("steady case "):
+        return "miss", "MISS (listed) " + reason
+    return "fail", "FAIL " + reason.removeprefix("other: ")
 
 
 def run_case(work, program, case, seed, period, extra, minutes):
@@ -174,6 +192,8 @@ def main():
     parser.add_argument("--cases", default="1 2 3 4 5 6")
     parser.add_argument("--seeds", default="1 2 3 4")
     parser.add_argument("--plusargs", default="", help="further plusargs for every run")
+    parser.add_argument("--listed-misses", default="",
+                        help="cases that the design is known to miss on every seed: each run must fail on its steady rule")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--minutes", type=float, default=3.0, help="time-out of each run")
     parser.add_argument("--build-minutes", type=float, default=15.0, help="time-out of each build step")
@@ -185,6 +205,7 @@ def main():
             if shutil.which(tool) is None:
                 raise Failure(f"{tool} is not on the path")
         cases = [int(word) for word in args.cases.split()]
+        listed = {int(word) for word in args.listed_misses.split()}
         seeds = [int(word) for word in args.seeds.split()]
         if not cases or not seeds:
             raise Failure("no case or no seed to run")
@@ -208,11 +229,15 @@ def main():
         busiest = (f"{figures['steady_busiest_offered']:.3f}/{figures['steady_busiest_carried']:.3f}"
                    if "steady_busiest_carried" in figures and "steady_busiest_offered" in figures else "-")
         lookups = f"{figures['steady_lookups_per_cycle']:.3f}" if "steady_lookups_per_cycle" in figures else "-"
-        print(f"{case:>4} {seed:>4}  {lookups:>7} {waiting:>15} {busiest:>13} {seconds:>7.1f}  {'PASS' if passed else 'FAIL ' + reason}")
-    failed = [result for result in results if not result[2]]
+        print(f"{case:>4} {seed:>4}  {lookups:>7} {waiting:>15} {busiest:>13} {seconds:>7.1f}  "
+              f"{classify(case, passed, reason, listed)[1]}")
+    verdicts = [classify(case, passed, reason, listed)[0] for case, seed, passed, reason, figures, seconds in results]
+    failed = verdicts.count("fail")
+    misses = verdicts.count("miss")
     verdict = "FAIL" if failed else "PASS"
-    print(f"{verdict}  bench steady: {len(results) - len(failed)} of {len(results)} runs passed, "
-          f"build {built:.0f} s, {time.time() - start:.0f} s in all, logs in {work}")
+    print(f"{verdict}  bench steady: {verdicts.count('pass')} of {len(results)} runs passed, {misses} listed misses "
+          f"(cases {' '.join(map(str, sorted(listed))) or 'none'}), build {built:.0f} s, {time.time() - start:.0f} s in all, "
+          f"logs in {work}")
     return 1 if failed else 0
 
 

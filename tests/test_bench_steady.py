@@ -74,3 +74,13 @@ def test_missing_tool_fails(monkeypatch, capsys):
     monkeypatch.setattr(sys, "argv", ["bench_steady.py"])
     assert runner.main() == 1
     assert "FAIL  bench steady: verilator is not on the path" in capsys.readouterr().out
+
+
+def test_listed_misses():
+    classify = load_runner().classify
+    assert classify(4, False, "steady case 4: too few decisions", {4})[0] == "miss"
+    assert classify(4, True, "", {4})[0] == "fail"
+    assert classify(4, False, "the bench stopped with status 134", {4})[0] == "fail"
+    assert classify(4, False, "other: port 2: decision mismatch", {4})[0] == "fail"
+    assert classify(2, False, "steady case 2: too few decisions", {4})[0] == "fail"
+    assert classify(2, True, "", {4})[0] == "pass"
