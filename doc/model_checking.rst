@@ -33,8 +33,12 @@ merge and count, then the counter read and the add and write) and the drain
 polls through both counters. A report enters the lowest entry that was free
 before the edge. ``cpl_ready`` stays high only while two entries will be free
 at the next edge, and it rises again once one is free. C1 picks one queued
-report round robin over the streams and over the entries of a stream, and C2
-merges the lowest entry of each stream that holds an older report of the
+report for the slice. A stream is pressed when at most one of its entries
+was free before the edge, counting the entries that hold reports for other
+slices. If a pressed stream holds a report for the slice, the round robin
+runs over the pressed streams that hold one, and otherwise over every
+stream that holds one. Within the winning stream the entries take turns.
+C2 merges the lowest entry of each stream that holds an older report of the
 row. Reports for other slices hold entries of both streams for the whole
 run, so that a stream runs out of entries.
 A read of the row that stage B writes in the same cycle returns a poisoned
@@ -86,27 +90,35 @@ Pipeline, liveness  As above with queues of 3, and 1 and 2 entries held for othe
                     slices
 ==================  ==================================================================
 
-``make -C model`` builds and runs the three configurations and fails on any
-error or on a run longer than 300 s. The results, with 4 threads, are listed
-in the following table.
+``make model`` builds and runs the three configurations and fails on any
+error or on a run longer than 300 s. The results of ``make model`` with 4
+threads are listed in the following table.
 
 ==================  ===========  =============  ========  ========
 Run                 States       Rules fired    Time (s)  Result
 ==================  ===========  =============  ========  ========
-Protocol            2,457,276    9,768,188      96        pass
-Pipeline            9,640,878    28,830,635     117       pass
-Pipeline, liveness  2,547,686    7,039,335      167       pass
+Protocol            2,457,276    9,768,188      109       pass
+Pipeline            9,640,878    28,830,635     134       pass
+Pipeline, liveness  2,547,686    7,039,335      171       pass
 ==================  ===========  =============  ========  ========
 
 The pipeline model with queues of 5 and liveness did not end within the
 300 s limit, so liveness is checked with queues of 3. At that depth port 1
 cannot fill every grant slot, so the bubble is checked by the bounded-wait
 invariant of the full-size run instead. With 2 and 3 entries held for other
-slices, as in the full-size run, the liveness run explored 4,145,626 states
-in 244 s, too close to the limit, so it holds one entry fewer of each
-stream. The second stream's single free entry, with a ``cpl_ready`` that is
-never high in two cycles in a row, is therefore checked by the invariants of
-the full-size run only.
+slices, as in the full-size run, a liveness run with queues of 3 and 4
+threads passed after 4,145,626 states in 242 s, too close to the limit, so
+``make model`` holds one entry fewer of each stream. The second stream's
+single free entry, with a ``cpl_ready`` that is never high in two cycles in
+a row, is therefore checked by the invariants of the full-size run only.
+
+At the full sizes a stream that holds a report for the slice has at most one
+entry free, so C1 picks as a plain round robin over the streams would. The
+pressed streams change a pick only in the liveness run, where a report in
+stream 0 leaves two of its entries free and a report in stream 1 leaves one.
+The report of stream 1 then goes first, and C2 merges the report of stream 0
+in the next cycle. Both pipeline runs reach as many states as they did with
+the plain round robin.
 
 4 Left out
 ==========
@@ -128,7 +140,12 @@ entries for the whole run, so an entry freed by another slice's pipeline,
 and a ``cpl_ready`` that rises on that removal, are not covered. The only
 reports for the slice are those of port 0, and they all count into one row,
 so C2 never meets a report of another row and at most two entries of a
-stream hold reports for the slice. The protocol model runs one batch, the pipeline model one
+stream hold reports for the slice. C2 therefore merges a report that C1
+passed over in the cycle after any pick. In the controller a report in a
+stream with two or more entries free waits for as long as some pressed
+stream holds a report for the slice in every cycle, unless a pick or a poll
+of its row merges it. The model does not reach that case and puts no bound
+on that wait. The protocol model runs one batch, the pipeline model one
 batch with a bank flip, so a second batch on the same binding is not
 covered.
 
@@ -187,23 +204,25 @@ controller input register).
 Each check was seen to fail once with a rule broken by the ``FAULT``
 constant. ``make -C model faults`` repeats the runs and passes only when
 every one gives a counterexample. With 4 threads the states explored before
-the counterexample differ from run to run. The results of one run are
-listed in the following table.
+the counterexample differ from run to run. The pipeline faults are run at the
+full sizes, where the pressed streams never change a pick. The results of
+one ``make -C model faults`` run with 4 threads are listed in the following
+table.
 
 =====  ==============================  ===================================================  ===========  ========
 Model  Broken rule                     Failure                                              States       Time (s)
 =====  ==============================  ===================================================  ===========  ========
-Prot.  1 no bank-bit check             old entry used after the commit                      2,222,249    19
-Prot.  2 no wait before drain          commit with decisions outstanding                    1,895,297    16
-Prot.  3 no catch-up                   banks equal and the record in force after catch-up   2,068,856    18
-Prot.  4 replay without squash         decision out of request order                        1,485,486    12
-Prot.  5 commit keeps held flags       liveness: batch ends and every request is decided    2,361,380    214
-Pipe.  1 no bank-bit check             entry of the wrong bank used                         39,471       0
-Pipe.  2 no counter forward            undefined counter data used                          182,222      0
-Pipe.  3 wait of 1 cycle               drained binding has a decision outstanding           3,380        0
-Pipe.  4 replay without squash         decision out of request order                        436          0
-Pipe.  5 no poll bubble                a poll waits for a counter slot at most the bound    5,776,238    54
-Pipe.  6 ready with one entry free     no free entry behind ready                           86,988       0
+Prot.  1 no bank-bit check             old entry used after the commit                      2,203,931    19
+Prot.  2 no wait before drain          commit with decisions outstanding                    1,896,488    17
+Prot.  3 no catch-up                   banks equal and the record in force after catch-up   2,092,009    18
+Prot.  4 replay without squash         decision out of request order                        1,417,051    11
+Prot.  5 commit keeps held flags       liveness: batch ends and every request is decided    2,361,380    220
+Pipe.  1 no bank-bit check             entry of the wrong bank used                         3,963        0
+Pipe.  2 no counter forward            undefined counter data used                          61,944       0
+Pipe.  3 wait of 1 cycle               drained binding has a decision outstanding           32,794       0
+Pipe.  4 replay without squash         decision out of request order                        89,936       0
+Pipe.  5 no poll bubble                a poll waits for a counter slot at most the bound    6,548,438    74
+Pipe.  6 ready with one entry free     no free entry behind ready                           78,783       0
 =====  ==============================  ===================================================  ===========  ========
 
 7 Counterexamples for the testbench

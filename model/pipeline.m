@@ -244,6 +244,9 @@ var
   w:           stream_t;
   merge:       array [stream_t] of 0..ENTRIES;  -- ENTRIES for none
   pick:        0..STREAMS;                      -- STREAMS for none
+  spare:       0..ENTRIES;
+  urgent:      array [stream_t] of boolean;
+  candidates:  array [stream_t] of boolean;
   pick_entry:  entry_t;
   lowest:      0..ENTRIES;
 begin
@@ -323,7 +326,9 @@ begin
 
   -- C1: round robin over the streams, then over the entries of the winner
   -- C1 does not wait for the match of C2. A pick that C2 merges in the same
-  -- cycle is left out of the next C2 count, so it is counted once.
+  -- cycle is left out of the next C2 count, so it is counted once. A stream
+  -- with at most one entry free before the edge, counting the entries of
+  -- other slices, goes before the others if it holds a report for the slice.
   c1_any := exists e: stream_t do exists k: entry_t do entry[e][k] < OTHER end end;
   cpl_c1_poll := false;
   cpl_pick := 2;
@@ -340,9 +345,26 @@ begin
       wait_cpl := wait_cpl + 1;
     end;
     if c1_any then
+      -- Pressed streams
+      for e: stream_t do
+        spare := 0;
+        for k: entry_t do
+          if entry[e][k] = EMPTY then
+            spare := spare + 1;
+          end;
+        end;
+        candidates[e] := exists k: entry_t do entry[e][k] < OTHER end;
+        urgent[e] := candidates[e] & spare <= 1;
+      end;
+      if exists e: stream_t do urgent[e] end then
+        for e: stream_t do
+          candidates[e] := urgent[e];
+        end;
+      end;
+
       for i := 0 to STREAMS - 1 do
         w := (next_stream + i) % STREAMS;
-        if pick = STREAMS & exists k: entry_t do entry[w][k] < OTHER end then
+        if pick = STREAMS & candidates[w] then
           pick := w;
           for j := ENTRIES - 1 to 0 by -1 do
             if entry[w][(next_entry[w] + j) % ENTRIES] < OTHER then
