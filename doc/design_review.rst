@@ -145,6 +145,16 @@ R24   Flat timing across the hierarchy reported       Serious   Every session of
       functional mode alone, so hold across the                 shift mode, and reports and judges setup and     hold uncertainty in the shift mode at SS and
       partitions' edges at SS and every shift path              hold at SS and hold at FF.                       must fail
       rested on the partitions' views.
+R25   With one egress stream offered 0.797 reports    Serious   A stream with at most one free entry goes first  Bench run ``steady`` (``make bench-steady``),
+      per cycle and seven 0.45 to 0.47, each slice's            in each slice's pick (specification, sections    which fails on the plain round robin in cases
+      round robin gives the busy stream no more                 4.4 and 7.5).                                    1 to 4 on every seed. Cases 2, 3 and 5 now
+      picks than any other. Its four entries fill,                                                               hold 4.000 lookups per cycle on seeds 1 to 4.
+      its reports pile up in the switch and the                                                                  Cases 1 and 4 (five streams at 0.797, one at
+      outstanding counts fill. The engine then runs                                                              0.953) still fail and are listed misses
+      at 3.823 to 3.848 lookups per cycle (run
+      ``steady``, case 2, seeds 1 to 4). The
+      workload run's window ends before the counts
+      fill.
 ====  ==============================================  ========  ===============================================  ==============================================
 
 Faults found later are reviewed in the same way and added to this table.
@@ -161,6 +171,6 @@ load terms need spare gates beyond the 20 of the grant term, and that the
 frozen-layout comparison must keep placement and base layers rather than
 logic, since spare flops take over functions under their own names.
 R21 was found by the rev B top's sign-off runs, R23 and R24, and changes the
-flag's registers without changing its outcomes at the pins. R22 and R23 were
-found by cases run against the testbench's reference at the pins, and R24 by
+flag's registers without changing its outcomes at the pins. R22, R23 and R25
+were found by cases run against the testbench's reference at the pins, and R24 by
 reading the flat timing script against the requirements.

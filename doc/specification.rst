@@ -269,9 +269,12 @@ four entries let a stream keep taking reports for other slices while some
 of its reports wait (section 7.5 and findings R2 and R22).
 
 In each cycle the first stage of a slice's completion pipeline picks one
-queued report for that slice, and the pick is round robin over the streams.
-An entry is freed in the cycle its report is picked or merged. The pick
-follows the rules in the following table.
+queued report for that slice, round robin over the streams. A stream with at
+most one free entry is pressed, because its ``cpl_ready`` falls unless one of
+its entries is freed in the cycle, and the reports behind it then wait for
+every slice. Pressed streams go first. An entry is freed in the cycle its
+report is picked or merged. The pick follows the rules in the following
+table.
 
 ===============================  ==============================================
 Case                             Rule
@@ -279,7 +282,9 @@ Case                             Rule
 Reports of several streams       The next stream above the last one picked
                                  that holds a report for the slice wins, in
                                  ascending stream order, and stream 0 follows
-                                 stream 15. After reset the lowest-numbered
+                                 stream 15. Only pressed streams take part
+                                 while one of them holds a report for the
+                                 slice. After reset the lowest-numbered
                                  stream wins.
 Entries of one stream            The next entry above the last one picked
                                  that holds a report for the slice goes first,
@@ -298,9 +303,13 @@ Drain poll of the slice          Takes a cycle in which no stream holds a
                                  that cycle, and the turn stays where it was.
 ===============================  ==============================================
 
-While every stream holds reports for one slice in counter rows of its own, so
-that nothing is merged, each stream has one report picked in every 16 cycles
-and no stream waits longer, polls aside.
+While every stream holds three or more reports for one slice in counter rows
+of its own, so that nothing is merged, every stream is pressed, each has one
+report picked in every 16 cycles and no stream waits longer, polls aside. A
+stream that is not pressed has two free entries, so its ``cpl_ready`` stays
+high, but its reports wait for as long as a pressed stream holds a report for
+the same slice in every cycle. A poll of their row merges them, so a drain
+still ends.
 
 4.5 Outstanding limit
 ---------------------
@@ -561,46 +570,58 @@ the workload run measures 10,000 cycles or more.
 
 In normal use each report returns on the stream of its decision's egress
 port, and the memory traffic of eight host ports goes to the other eight
-egress ports, so about half of the streams carry all the reports, at about
-0.5 reports per cycle each and up to about 0.7 on the busiest. Each of
-these streams holds reports for all four slices. A report for one slice
-waits for that slice's turn, and while the reports of a stream wait,
-``cpl_ready`` holds back the reports behind them, for idle slices too. The
-merge then finds too few reports in the queues to make up the lost cycles.
-With two entries a stream, eight streams hold 16 reports for four slices,
-and the engine falls to 3.34 to 3.65 lookups per cycle (``workload`` run,
-last phase, seeds 1 to 4). Four entries a stream double what the queues
-hold, and a stream stays ready while two of them are free. The merge takes
-one report of each stream in a cycle, so it counts one bit a stream for
-each byte, half the bits of the two-entry queues' merge.
+egress ports, so about half of the streams carry all the reports, each of
+them for all four slices. A report for one slice waits for that slice's
+turn, and while the reports of a stream wait, ``cpl_ready`` holds back the
+reports behind them, for idle slices too. With two entries a stream, eight
+streams hold 16 reports for four slices, and the engine falls to 3.34 to
+3.65 lookups per cycle (``workload`` run, last phase, seeds 1 to 4). Four
+entries a stream double what the queues hold, and a stream stays ready while
+two of them are free. The merge takes one report of each stream in a cycle,
+so it counts one bit a stream for each byte, half the bits of the two-entry
+queues' merge.
 
-The load that a stream can carry at four lookups per cycle then depends on
-how the reports spread. The busiest stream takes its reports from four
-round robin picks that it shares with every other loaded stream, and its
-entries fill when its share falls below its load. In the last phase of the
-``workload`` run, with the route table spread over N egress ports
-(``+egress_streams``, seeds 1 to 4), the results are as follows.
+The entries of a stream are freed by the picks of the four slices. Under a
+round robin over all streams alone, the busiest stream gets no more of a
+slice's picks than any other stream that holds a report for that slice, so
+its entries fill once its load passes that share, and the outstanding counts
+then fill at the rate of its deficit. Pressed streams therefore go first
+(section 4.4). The ``steady`` run of the bench holds full load for 33,000
+cycles with every report on its decision's egress port and judges the last
+20,000 (``make bench-steady``, seeds 1 to 4). Its cases and results are
+listed in the following table.
 
-=========  ================================  ===============================
-Streams N  Busiest stream, offered load      Lookups per cycle
-=========  ================================  ===============================
-8          0.625 to 0.719                    4.000 on every seed
-7          0.719 to 0.750                    4.000
-7          0.875                             3.940
-6          0.812                             4.000
-6          0.844 to 0.906                    3.940 to 3.982
-5          0.938 to 0.969                    3.827 to 3.857
-=========  ================================  ===============================
+====  =================================  ==================  =================
+Case  Streams offered, reports per       Lookups per cycle,  Reports waiting,
+      cycle                              last 10,000 cycles  judged window
+====  =================================  ==================  =================
+1     Five at 0.797                      3.984 to 4.000      Grow by 186 to
+                                                             680
+2     One at 0.797, seven at 0.45 to     4.000               13 to 15, flat
+      0.47
+3     One at 0.750, seven at 0.45 to     4.000               12 to 14, flat
+      0.47
+4     One at 0.953, seven at 0.42 to     3.870 to 3.921      Grow by 327 to
+      0.44                                                   496
+5     One at 0.703, seven at 0.47 to     4.000               11 to 12, flat
+      0.48
+6     Eight at random, busiest 0.578 to  4.000               11 to 12, flat
+      0.625
+====  =================================  ==================  =================
 
-Four lookups per cycle therefore hold while no stream is offered more than
-0.8 reports per cycle. Above that, up to the one report per cycle that a
-stream can take, the engine runs at 3.83 to 3.98 lookups per cycle.
+Four lookups per cycle are therefore sustained while one stream is offered
+up to 0.797 reports per cycle and the others 0.47 or less, and with the
+route table spread at random over eight egress ports. They are not sustained
+with five streams at 0.797 or with one stream at 0.953. There the reports
+of a slice that falls behind fill the entries of several streams at once,
+the pressed streams share that slice's picks, and the busiest of them still
+drops ``cpl_ready`` while the switch holds reports for it.
 
-The queue depth changes neither the outstanding limit of section 7.4, which
-counts requests on the issue path, nor the drain cost of section 7.6, since
-a poll still takes one pick in which no report is picked. The streams still
-take turns one report at a time, so the rule at the end of section 4.4
-holds with four entries, as the ``outstanding`` run checks.
+The queue depth and the pick order change neither the outstanding limit of
+section 7.4, which counts requests on the issue path, nor the drain cost of
+section 7.6, since a poll still takes one pick in which no report is picked.
+The rule at the end of section 4.4 holds among pressed streams, as the
+``outstanding`` run checks.
 
 7.6 Drain cost
 --------------
@@ -681,7 +702,8 @@ outline from synthesis already holds the 24,300.
 The outlines were fixed at the second full pass (runs R5 to R11 of the run
 table) and are kept through later RTL changes. The controller's four-entry
 completion queues (finding R22) take its synthesis from 24,271 to 32,030
-cells inside the same outline. The outlines are fixed as built: the slice's die
+cells inside the same outline, and the pick order of pressed streams
+(finding R25) to 32,404 (``make LEVEL=pbr_rebind synth`` at the change). The outlines are fixed as built: the slice's die
 is 113.454 x 113.670 um, the controller's 105.948 x 106.110 um and the
 top's 366.12 x 262.44 um, with plain channels of at most 2.03 um in the
 slice and 2.02 um in the controller and none at the top. The top is 16.1 um wider than

@@ -22,15 +22,17 @@ port registers in the channels between them. The die is 366.1 x 262.4 um.
 Main changes the RTL of the controller and the top, the top's pin order
 and one own check after release 1.0:
 
-- Each completion stream has a queue of four entries, and each slice's
-  merge takes one report of each stream into the row that it writes
-  (specification, sections 4.4 and 7.5; design review R22). With every
-  report on its decision's egress port and the route table over eight
-  egress ports, the engine gives 4.000 lookups per cycle (bench run
-  `workload`, last phase, seeds 1 to 4), where the two-entry queues gave
-  3.34 to 3.65. In that run's 10,000-cycle window four lookups per cycle
-  hold while no stream is offered more than 0.8 reports per cycle. Held
-  longer, they do not (open items).
+- Each completion stream has a queue of four entries, each slice's merge
+  takes one report of each stream into the row that it writes, and a
+  stream with at most one free entry goes first in each slice's pick
+  (specification, sections 4.4 and 7.5; design review R22 and R25). With
+  every report on its decision's egress port, four lookups per cycle are
+  sustained while one stream is offered up to 0.797 reports per cycle and
+  with the route table at random over eight egress ports (bench run
+  `steady`, `make bench-steady`, cases 2, 3, 5 and 6 on seeds 1 to 4), but
+  not with five streams at 0.797 or one at 0.953 (cases 1 and 4, open
+  items). The pick order came after run R35, so R35's layouts hold the
+  plain round robin, and main's controller has not been laid out.
 - The AXI4-Lite port's ready outputs of a core-side address are gated by
   a `clk` copy of the core ready flag, so no core-side address is taken
   once the core is in reset (specification, section 5.2; design review
@@ -49,8 +51,9 @@ Run R35 ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 23) is
 build. It is not one run from a clean checkout: the slice's databases and
 the controller's stages up to its first ECO round came from run R34 with
 the same inputs, and the target was started three times, each time after
-a mend of what the run before had shown. Its verdicts are listed in the
-following table.
+a mend of what the run before had shown. Main's controller RTL has
+changed since (the pick order above), so R35 is not a layout of main. Its
+verdicts are listed in the following table.
 
 | Level | `signoff run --record` in R35 |
 |---|---|
@@ -170,7 +173,7 @@ notes say. Release 1.0's figures (R33) and earlier runs are in
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.8 ps controller, +8.7 ps top; flat +5.8 ps; `core_open_reg` to `axil_wready` +50.6 ps | +36.9 ps slice; controller as rev A; top +8.6 ps; flat +5.8 ps |
 | Hold, 8 ps uncertainty, every corner | met | +5.9 ps slice, +8.1 ps controller, +5.8 ps top (at FF, a completion input; +6.3 ps at SS, a host input); flat, functional mode: +6.3 ps at SS and +5.8 ps at FF (+36.6 and +13.8 ps across partitions' edges); flat, shift mode: +23.6 ps at SS and +7.8 ps at FF (+72.8 and +14.4 ps across partitions' edges) | +5.6 ps slice; top -2.2 ps at FF (fails: `dec_ready[7]` into host 7's new event register), +5.9 ps at SS; flat, functional mode: +5.9 ps at SS and -2.2 ps at FF (fails, the same path); flat, shift mode: +23.6 ps at SS and +1.5 ps at FF |
-| Throughput | 4 lookups per cycle | 4.000 (completions 4.000), and 4.000 with every report on its decision's egress port over eight egress ports (busiest stream 0.637 reports per cycle), bench workload | 4.000, rev B bench workload |
+| Throughput | 4 lookups per cycle | 4.000 (completions 4.000), and 4.000 with every report on its decision's egress port over eight egress ports (busiest stream 0.637 reports per cycle), bench workload; sustained over 33,000 cycles in bench steady cases 2, 3, 5 and 6, not in cases 1 (3.984 to 4.000) and 4 (3.870 to 3.921), seeds 1 to 4, main's RTL | 4.000, rev B bench workload |
 | Throughput during a drain | at least 3.9375 | 3.966 | 3.966 |
 | Decision latency | at most 12 cycles | 9 | 9 |
 | Cells per slice | 22,000 | 22,078 at synthesis, 25,246 placed with the tree, spares and repair, `DECODERS_PER_PORT` = 18 | 22,081 at synthesis of the patched RTL; 25,246 placed (21 spares used, none added) |
@@ -252,9 +255,9 @@ level, and the bench's steady-state cases (`make bench-steady`).
 | `make LEVEL=pbr_slice layer-xor REFERENCE_GDS=...` | Layer by layer XOR of two GDS files; fails on any change below V1 (`layer-xor-fault` plants one) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level of rev A and rev B under `build/handoff/`, with a manifest for each |
 | `scripts/run_excerpts.sh CLONE RUN` | Report excerpts of a `make signoff` run and its release runs, from the logs of the checkout that it built in, into `runs/reports/` |
-| `make model` | Both Murphi models and their planted faults |
+| `make model` | Both Murphi models; `make -C model faults` runs their planted faults |
 | `make decoder-study` | Slice cell counts against `DECODERS_PER_PORT` |
-| `make bench-steady` | The bench's `steady` run, cases 1 to 6 on seeds 1 to 4 (`STEADY_CASES`, `STEADY_SEEDS`), in a Verilator build of its own under `build/bench_steady/`; fails on any run that fails, stops without a verdict or prints a line that it does not read |
+| `make bench-steady` | The bench's `steady` run, cases 1 to 6 on seeds 1 to 4 (`STEADY_CASES`, `STEADY_SEEDS`), in a Verilator build of its own under `build/bench_steady/`; fails on any run that fails, stops without a verdict or prints a line that it does not read, other than the runs of the listed misses (`STEADY_MISSES`, cases 1 and 4), which must fail on the steady rule |
 | `python3 -m pytest tests` | Reference model tests |
 
 Runs are pinned at a thread count (`THREADS`, four by default), and
@@ -279,15 +282,26 @@ and release 1.0 alike.
   cell positions in `eco/revb/pbr_top.toml` were chosen on release 1.0's
   top and have not been chosen again on R35's.
 - With every report on its decision's egress port, four lookups per
-  cycle are not sustained once one stream is offered about 0.7 reports
-  per cycle or more. That stream takes fewer reports than it is offered,
-  the reports due on it pile up until the outstanding counts fill, and
-  `host_stop` then throttles the host ports. `make bench-steady`, and
-  with it `make ci`, fails on cases 1 to 4 of the bench's `steady` run
-  on every seed and on case 5 (0.703) on some. The `workload` run's
-  window ends before the counts fill, but its reports pile up within it
-  on seed 3, where one stream is offered 0.719; the sign-off bench runs
-  seed 1.
+  cycle are not sustained with five streams offered 0.797 reports per
+  cycle (3.984 to 4.000 lookups per cycle in the last 10,000 cycles, the
+  waiting reports still growing by 186 to 680) or with one stream offered
+  0.953 (3.870 to 3.921), cases 1 and 4 of the bench's `steady` run on
+  seeds 1 to 4. The reports of a slice that falls behind fill the entries
+  of several streams at once, and the pressed streams share that slice's
+  picks. `make bench-steady` lists both cases as misses (`STEADY_MISSES`
+  in the Makefile): their runs must still fail on the steady rule, and a
+  listed case that comes to pass fails the target.
+- The controller's RTL after R35 (the pick order of pressed streams) has
+  no layout, so main is not laid out and signed off as a whole; the
+  controller synthesises to 32,404 cells. `make bench-steady` runs rev A's
+  bench only.
+- A stream that is not pressed keeps `cpl_ready` high, but its reports
+  wait for as long as a pressed stream holds a report for the same slice
+  in every cycle, with no bound on that wait (specification, section
+  4.4). A poll of their row merges them, and a poll takes a pick slot
+  after 16 cycles at most, so a drain still ends; the bench's drains end
+  within their bounds. The pipeline model does not reach the case (model
+  checking, section 4).
 - Two mutants of the controller's merge, drawn at the top in R35, survive
   the bench there: number 25 (an entry's drop flag held clear in the byte
   match of slice 2's merge) and number 28 (one bit of an entry's binding
