@@ -6,7 +6,7 @@ module pbr_rebind_merge
   import pbr_pkg::*;
 #(
   parameter int SLICE = 0,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -232,9 +232,14 @@ module pbr_rebind_merge
     end
   end
 
-  logic       c2_pick;
-  logic [SUB+3:0] c2_slot;
-  logic       c2_young;
+  logic                     c2_pick;
+  logic [3:0]               c2_stream;
+  logic [SUB-1:0]           c2_sub;
+  logic [$clog2(SLOTS)-1:0] c2_slot;
+  logic                     c2_young;
+
+  // The slot number is formed in C2, since DEPTH need not be a power of two
+  assign c2_slot = $clog2(SLOTS)'(DEPTH * c2_stream + c2_sub);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,10 +252,11 @@ module pbr_rebind_merge
   end
 
   always_ff @(posedge clk) begin
-    c2_poll  <= take;
-    c2_row   <= take ? poll_row : pick_row;
-    c2_slot  <= {pick_stream, pick_sub};
-    c2_young <= pick_young;
+    c2_poll   <= take;
+    c2_row    <= take ? poll_row : pick_row;
+    c2_stream <= pick_stream;
+    c2_sub    <= pick_sub;
+    c2_young  <= pick_young;
   end
 
   // --------------------------------------------------------------------------
@@ -266,7 +272,7 @@ module pbr_rebind_merge
   logic             c3_pick;
   logic [5:0]       c3_row;
   logic [2:0]       c3_byte;
-  logic [SUB+3:0]   c3_slot;
+  logic [$clog2(SLOTS)-1:0] c3_slot;
   logic             c3_young;
   logic [SLOTS-1:0] c3_match;
   logic [STREAMS-1:0] byte_match [8];
