@@ -256,7 +256,7 @@ issue pipeline adds one to one byte of a row.
 4.4 Completions
 ---------------
 
-Each of the 16 completion streams has a queue of four entries, and a report
+Each of the 16 completion streams has a queue of five entries, and a report
 enters the lowest free entry. ``cpl_ready`` of a stream is registered, so it
 stays high only while two entries will be free at the next edge, and rises
 again once one is free. The completion pipeline of a slice may take any
@@ -265,8 +265,8 @@ reports for the counter row that it reads into the same write, one from each
 stream in a cycle, with eight byte adders and the write mask. Completions
 carry only counts, so the order in which they are counted does not matter.
 The merge lets a pipeline retire more than one report per cycle, and the
-four entries let a stream keep taking reports for other slices while some
-of its reports wait (section 7.5 and findings R2 and R22).
+five entries let a stream keep taking reports for other slices while some
+of its reports wait (section 7.5 and findings R2, R22 and R25).
 
 In each cycle the first stage of a slice's completion pipeline picks one
 queued report for that slice, round robin over the streams. A stream with at
@@ -288,7 +288,7 @@ Reports of several streams       The next stream above the last one picked
                                  stream wins.
 Entries of one stream            The next entry above the last one picked
                                  that holds a report for the slice goes first,
-                                 and entry 0 follows entry 3. After reset the
+                                 and entry 0 follows entry 4. After reset the
                                  lowest-numbered entry goes first.
 Report of the row being counted  Merged into that row's write, whatever its
                                  turn, if no lower entry of its stream is
@@ -303,7 +303,7 @@ Drain poll of the slice          Takes a cycle in which no stream holds a
                                  that cycle, and the turn stays where it was.
 ===============================  ==============================================
 
-While every stream holds three or more reports for one slice in counter rows
+While every stream holds four or more reports for one slice in counter rows
 of its own, so that nothing is merged, every stream is pressed, each has one
 report picked in every 16 cycles and no stream waits longer, polls aside. A
 stream that is not pressed has two free entries, so its ``cpl_ready`` stays
@@ -575,47 +575,54 @@ them for all four slices. A report for one slice waits for that slice's
 turn, and while the reports of a stream wait, ``cpl_ready`` holds back the
 reports behind them, for idle slices too. With two entries a stream, eight
 streams hold 16 reports for four slices, and the engine falls to 3.34 to
-3.65 lookups per cycle (``workload`` run, last phase, seeds 1 to 4). Four
-entries a stream double what the queues hold, and a stream stays ready while
-two of them are free. The merge takes one report of each stream in a cycle,
-so it counts one bit a stream for each byte, half the bits of the two-entry
-queues' merge.
+3.65 lookups per cycle (``workload`` run, last phase, seeds 1 to 4). The
+merge takes one report of each stream in a cycle, so it counts one bit a
+stream for each byte at any depth.
 
-The entries of a stream are freed by the picks of the four slices. Under a
-round robin over all streams alone, the busiest stream gets no more of a
-slice's picks than any other stream that holds a report for that slice, so
-its entries fill once its load passes that share, and the outstanding counts
-then fill at the rate of its deficit. Pressed streams therefore go first
-(section 4.4). The ``steady`` run of the bench holds full load for 33,000
-cycles with every report on its decision's egress port and judges the last
-20,000 (``make bench-steady``, seeds 1 to 4). Its cases and results are
-listed in the following table.
+The entries of a stream are freed by the picks of the four slices, and a
+stream stays ready while two of them are free, so all but two can hold
+reports that wait for their slices. Under a round robin over all streams
+alone, the busiest stream gets no more of a slice's picks than any other
+stream that holds a report for that slice, so its entries fill once its load
+passes that share, and the outstanding counts then fill at the rate of its
+deficit. Pressed streams therefore go first (section 4.4). When a slice falls
+behind, its reports fill the entries of several streams at once and the
+pressed streams share its picks, so the depth must also hold the reports of
+a slice that is behind. The ``steady`` run of the bench holds full load for
+33,000 cycles with every report on its decision's egress port and judges the
+last 20,000 (``make bench-steady``, seeds 1 to 4). Its results with pressed
+streams first are listed in the following table, for four entries a stream
+(the run on the pick change) and for five.
 
-====  =================================  ==================  =================
-Case  Streams offered, reports per       Lookups per cycle,  Reports waiting,
-      cycle                              last 10,000 cycles  judged window
-====  =================================  ==================  =================
-1     Five at 0.797                      3.984 to 4.000      Grow by 186 to
-                                                             680
-2     One at 0.797, seven at 0.45 to     4.000               13 to 15, flat
+====  =================================  ==================  ==================
+Case  Streams offered, reports per       Four entries,       Five entries,
+      cycle                              lookups per cycle   lookups per cycle
+                                         and waiting         and waiting
+====  =================================  ==================  ==================
+1     Five at 0.797                      3.984 to 4.000,     4.000, 19 to 22
+                                         grows by 186 to
+                                         680
+2     One at 0.797, seven at 0.45 to     4.000, 13 to 15     4.000, 11
       0.47
-3     One at 0.750, seven at 0.45 to     4.000               12 to 14, flat
+3     One at 0.750, seven at 0.45 to     4.000, 12 to 14     4.000, 10 to 11
       0.47
-4     One at 0.953, seven at 0.42 to     3.870 to 3.921      Grow by 327 to
-      0.44                                                   496
-5     One at 0.703, seven at 0.47 to     4.000               11 to 12, flat
+4     One at 0.953, seven at 0.42 to     3.870 to 3.921,     4.000, 16 to 58
+      0.44                               grows by 327 to
+                                         496
+5     One at 0.703, seven at 0.47 to     4.000, 11 to 12     4.000, 10 to 11
       0.48
-6     Eight at random, busiest 0.578 to  4.000               11 to 12, flat
+6     Eight at random, busiest 0.578 to  4.000, 11 to 12     4.000, 10 to 11
       0.625
-====  =================================  ==================  =================
+====  =================================  ==================  ==================
 
-Four lookups per cycle are therefore sustained while one stream is offered
-up to 0.797 reports per cycle and the others 0.47 or less, and with the
-route table spread at random over eight egress ports. They are not sustained
-with five streams at 0.797 or with one stream at 0.953. There the reports
-of a slice that falls behind fill the entries of several streams at once,
-the pressed streams share that slice's picks, and the busiest of them still
-drops ``cpl_ready`` while the switch holds reports for it.
+Lookups per cycle are those of the last 10,000 cycles, and waiting counts
+the reports due and not yet taken over the judged window. With five entries
+a stream four lookups per cycle are sustained in every case, and no case
+grows by more than 28 waiting reports. Held for 100,000 cycles
+(``scripts/bench_steady.py --cases "1 4" --plusargs +steady_cycles=100000``),
+cases 1 and 4 read 4.000 on seeds 1 to 4 with 20 to 28 reports waiting at
+the end. Five entries take the controller's synthesis from 32,404 cells to
+36,878 (section 7.8).
 
 The queue depth and the pick order change neither the outstanding limit of
 section 7.4, which counts requests on the issue path, nor the drain cost of
@@ -702,8 +709,9 @@ outline from synthesis already holds the 24,300.
 The outlines were fixed at the second full pass (runs R5 to R11 of the run
 table) and are kept through later RTL changes. The controller's four-entry
 completion queues (finding R22) take its synthesis from 24,271 to 32,030
-cells inside the same outline, and the pick order of pressed streams
-(finding R25) to 32,404 (``make LEVEL=pbr_rebind synth`` at the change). The outlines are fixed as built: the slice's die
+cells inside the same outline, and the pick order of pressed streams with
+five entries a stream (finding R25) to 36,878 cells and 6,927 um2 of cells
+and macros (``make LEVEL=pbr_rebind synth``). The outlines are fixed as built: the slice's die
 is 113.454 x 113.670 um, the controller's 105.948 x 106.110 um and the
 top's 366.12 x 262.44 um, with plain channels of at most 2.03 um in the
 slice and 2.02 um in the controller and none at the top. The top is 16.1 um wider than
