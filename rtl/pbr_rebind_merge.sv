@@ -82,17 +82,12 @@ module pbr_rebind_merge
   // merges in the same cycle is counted by C2 only.
   logic [STREAMS-1:0] wants;
   logic [STREAMS-1:0] pressed;
-  logic [STREAMS-1:0] urgent;
-  logic [STREAMS-1:0] candidates;
   logic [DEPTH-1:0]   sub_above [STREAMS];
   logic [DEPTH-1:0]   sub_pick  [STREAMS];
   logic [STREAMS-1:0] above;
-  logic [STREAMS-1:0] masked;
-  logic [STREAMS-1:0] earlier;
-  logic [STREAMS-1:0] masked_earlier;
+  logic [STREAMS-1:0] turn;
   logic [STREAMS-1:0] winner;
   logic               any;
-  logic               masked_any;
 
   // Slot of each stream
   always_comb begin
@@ -127,28 +122,37 @@ module pbr_rebind_merge
         seen       = seen | free[d];
       end
     end
-    urgent     = wants & pressed;
-    candidates = (|urgent) ? urgent : wants;
   end
 
-  assign masked = candidates & above;
-
-  // Prefix OR in four levels
-  logic [STREAMS-1:0] prefix        [5];
-  logic [STREAMS-1:0] masked_prefix [5];
+  // The pressed streams and all streams are arbitrated side by side, and the
+  // pressed result is chosen last, so that the class test does not delay the
+  // prefix.
+  logic [STREAMS-1:0] class_bits   [2];
+  logic [STREAMS-1:0] class_winner [2];
+  logic [STREAMS-1:0] class_turn   [2];
+  logic               class_any    [2];
 
   always_comb begin
-    prefix[0]        = candidates;
-    masked_prefix[0] = masked;
-    for (int level = 0; level < 4; level++) begin
-      prefix[level+1]        = prefix[level] | (prefix[level] << (1 << level));
-      masked_prefix[level+1] = masked_prefix[level] | (masked_prefix[level] << (1 << level));
+    class_bits[0] = wants;
+    class_bits[1] = wants & pressed;
+    for (int c = 0; c < 2; c++) begin
+      logic [STREAMS-1:0] masked;
+      logic [STREAMS-1:0] prefix;
+      logic [STREAMS-1:0] masked_prefix;
+      masked        = class_bits[c] & above;
+      prefix        = class_bits[c];
+      masked_prefix = masked;
+      for (int level = 0; level < 4; level++) begin
+        prefix        = prefix | (prefix << (1 << level));
+        masked_prefix = masked_prefix | (masked_prefix << (1 << level));
+      end
+      class_any[c]    = prefix[STREAMS-1];
+      class_winner[c] = masked_prefix[STREAMS-1] ? (masked & ~(masked_prefix << 1)) : (class_bits[c] & ~(prefix << 1));
+      class_turn[c]   = masked_prefix[STREAMS-1] ? (masked_prefix << 1) : (prefix << 1);
     end
-    earlier        = prefix[4] << 1;
-    masked_earlier = masked_prefix[4] << 1;
-    any            = prefix[4][STREAMS-1];
-    masked_any     = masked_prefix[4][STREAMS-1];
-    winner         = masked_any ? (masked & ~masked_earlier) : (candidates & ~earlier);
+    any    = class_any[0];
+    winner = class_any[1] ? class_winner[1] : class_winner[0];
+    turn   = class_any[1] ? class_turn[1] : class_turn[0];
   end
 
   // A poll takes an idle C1 slot, or any slot after 16 cycles. A pick is
@@ -176,7 +180,7 @@ module pbr_rebind_merge
       above <= '0;
       for (int e = 0; e < STREAMS; e++) sub_above[e] <= '0;
     end else if (any & ~forced) begin
-      above <= masked_any ? masked_earlier : earlier;
+      above <= turn;
       for (int e = 0; e < STREAMS; e++) begin
         if (winner[e]) begin
           for (int d = 0; d < DEPTH; d++) begin
