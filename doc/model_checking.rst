@@ -27,7 +27,7 @@ until cycle 6, cycles 2 to 6, held flags, squash, rewind and replay, the
 bank bit chosen in cycle 4 and checked in cycle 6, and the poll bubble. The
 controller has the issue path (slice register, spine, input register), the
 issue counter read-modify-write (stage A read, stage B add and write with
-forward), two completion streams with queues of four entries, the rank and
+forward), two completion streams with queues of five entries, the rank and
 check stages against the outstanding count, the merge pipeline (C1 pick, C2
 merge and count, then the counter read and the add and write) and the drain
 polls through both counters. A report enters the lowest entry that was free
@@ -82,11 +82,11 @@ Protocol            2 slices of one port, 2 bindings each, 2 records (every plac
                     cycles, issue path 2 cycles, wait 4 cycles
 Pipeline            1 slice, port 0 with 2 requests on the batch binding and one
                     binding of the same counter row, port 1 with unbounded traffic on
-                    a third binding, queues of 5, 2 report streams of 4 entries with
-                    2 and 3 entries held by reports for other slices, rebind path 3
+                    a third binding, queues of 5, 2 report streams of 5 entries with
+                    3 and 4 entries held by reports for other slices, rebind path 3
                     cycles, issue path 3 cycles, decision to report 4 cycles, wait 5
                     cycles, bubble after 2 cycles without an idle slot
-Pipeline, liveness  As above with queues of 3, and 1 and 2 entries held for other
+Pipeline, liveness  As above with queues of 3, and 2 and 3 entries held for other
                     slices
 ==================  ==================================================================
 
@@ -97,18 +97,19 @@ threads are listed in the following table.
 ==================  ===========  =============  ========  ========
 Run                 States       Rules fired    Time (s)  Result
 ==================  ===========  =============  ========  ========
-Protocol            2,457,276    9,768,188      109       pass
-Pipeline            9,640,878    28,830,635     134       pass
-Pipeline, liveness  2,547,686    7,039,335      171       pass
+Protocol            2,457,276    9,768,188      101       pass
+Pipeline            9,640,878    28,830,635     139       pass
+Pipeline, liveness  2,547,686    7,039,335      172       pass
 ==================  ===========  =============  ========  ========
 
-The pipeline model with queues of 5 and liveness did not end within the
-300 s limit, so liveness is checked with queues of 3. At that depth port 1
-cannot fill every grant slot, so the bubble is checked by the bounded-wait
-invariant of the full-size run instead. With 2 and 3 entries held for other
-slices, as in the full-size run, a liveness run with queues of 3 and 4
-threads passed after 4,145,626 states in 242 s, too close to the limit, so
-``make model`` holds one entry fewer of each stream. The second stream's
+A liveness run with queues of 5, 2 and 3 entries held for other slices and
+4 threads did not end within the 300 s limit, so liveness is checked with
+queues of 3. At that depth port 1 cannot fill every grant slot, so the
+bubble is checked by the bounded-wait invariant of the full-size run
+instead. With 3 and 4 entries held for other slices, as in the full-size
+run, a liveness run with queues of 3 and 4 threads passed after 4,145,626
+states and 11,091,311 rules in 248 s, too close to the limit, so ``make
+model`` holds one entry fewer of each stream. The second stream's
 single free entry, with a ``cpl_ready`` that is never high in two cycles in
 a row, is therefore checked by the invariants of the full-size run only.
 
@@ -117,8 +118,10 @@ entry free, so C1 picks as a plain round robin over the streams would. The
 pressed streams change a pick only in the liveness run, where a report in
 stream 0 leaves two of its entries free and a report in stream 1 leaves one.
 The report of stream 1 then goes first, and C2 merges the report of stream 0
-in the next cycle. Both pipeline runs reach as many states as they did with
-the plain round robin.
+in the next cycle. With four entries a stream, both pipeline runs reached as
+many states as with the plain round robin. With five entries and one more
+entry held in each stream, the free entries of each stream are unchanged,
+and the pipeline runs reach the same states and rules as with four.
 
 4 Left out
 ==========
@@ -205,24 +208,25 @@ Each check was seen to fail once with a rule broken by the ``FAULT``
 constant. ``make -C model faults`` repeats the runs and passes only when
 every one gives a counterexample. With 4 threads the states explored before
 the counterexample differ from run to run. The pipeline faults are run at the
-full sizes, where the pressed streams never change a pick. The results of
-one ``make -C model faults`` run with 4 threads are listed in the following
-table.
+full sizes, where the pressed streams never change a pick. Fault 6 sets
+``cpl_ready`` from one free entry and does not depend on the entry count.
+The results of one ``make -C model faults`` run with 4 threads are listed in
+the following table.
 
 =====  ==============================  ===================================================  ===========  ========
 Model  Broken rule                     Failure                                              States       Time (s)
 =====  ==============================  ===================================================  ===========  ========
-Prot.  1 no bank-bit check             old entry used after the commit                      2,203,931    19
-Prot.  2 no wait before drain          commit with decisions outstanding                    1,896,488    17
-Prot.  3 no catch-up                   banks equal and the record in force after catch-up   2,092,009    18
-Prot.  4 replay without squash         decision out of request order                        1,417,051    11
-Prot.  5 commit keeps held flags       liveness: batch ends and every request is decided    2,361,380    220
-Pipe.  1 no bank-bit check             entry of the wrong bank used                         3,963        0
-Pipe.  2 no counter forward            undefined counter data used                          61,944       0
-Pipe.  3 wait of 1 cycle               drained binding has a decision outstanding           32,794       0
-Pipe.  4 replay without squash         decision out of request order                        89,936       0
-Pipe.  5 no poll bubble                a poll waits for a counter slot at most the bound    6,548,438    74
-Pipe.  6 ready with one entry free     no free entry behind ready                           78,783       0
+Prot.  1 no bank-bit check             old entry used after the commit                      2,254,948    18
+Prot.  2 no wait before drain          commit with decisions outstanding                    1,899,229    15
+Prot.  3 no catch-up                   banks equal and the record in force after catch-up   2,062,526    17
+Prot.  4 replay without squash         decision out of request order                        1,459,088    11
+Prot.  5 commit keeps held flags       liveness: batch ends and every request is decided    2,361,380    210
+Pipe.  1 no bank-bit check             entry of the wrong bank used                         1,592,744    10
+Pipe.  2 no counter forward            undefined counter data used                          214,659      1
+Pipe.  3 wait of 1 cycle               drained binding has a decision outstanding           286          0
+Pipe.  4 replay without squash         decision out of request order                        2,219        0
+Pipe.  5 no poll bubble                a poll waits for a counter slot at most the bound    3,642,533    32
+Pipe.  6 ready with one entry free     no free entry behind ready                           122,888      0
 =====  ==============================  ===================================================  ===========  ========
 
 7 Counterexamples for the testbench
