@@ -249,13 +249,13 @@ model:
 
 # Steady-state cases of the bench, each a run of 33,000 cycles or more, which
 # the sign-off bench's 40-second budget cannot hold
-STEADY_CASES ?= 1 2 3 4 5 6
+STEADY_CASES ?= 1 2 3 4 5 6 7 8 9 10
 STEADY_SEEDS ?= 1 2 3 4
 
-# Cases that the completion path misses on every seed, none at present.
+# Cases that the completion path misses on every seed: 7, 8 and 9.
 # Each of their runs must fail on its steady rule, so a case that comes to
 # pass, or fails in another way, fails the target.
-STEADY_MISSES :=
+STEADY_MISSES := 7 8 9
 
 bench-steady:
 	python3 scripts/bench_steady.py --design designs/pbr_top.json --work build/bench_steady \

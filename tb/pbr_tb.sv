@@ -2256,7 +2256,8 @@ module pbr_tb;
   // Decoders 0 and 1 of every port interleave 16 ways over 16 bound bindings each,
   // every binding with a DPID of its own. Taken in random order, the bindings fill
   // the busy streams busy_bindings at a time and then go in turn to other_streams
-  // more, or with at_random each to one of eight. The egress ports are drawn too.
+  // more, or with at_random each to one of other_streams. The egress ports are
+  // drawn too.
   task automatic build_steady(int busy_streams, int busy_bindings, int other_streams, bit at_random);
     int          chosen [PORTS][32];
     int          stream [256];
@@ -2286,7 +2287,7 @@ module pbr_tb;
       order[j] = swap;
     end
     /* verilator unroll_disable */ for (int n = 0; n < 256; n++) begin
-      if (at_random) stream[order[n]] = egress[random_range(0, 7)];
+      if (at_random) stream[order[n]] = egress[random_range(0, other_streams - 1)];
       else if (n < busy_streams * busy_bindings) stream[order[n]] = egress[n / busy_bindings];
       else stream[order[n]] = egress[busy_streams + (n - busy_streams * busy_bindings) % other_streams];
     end
@@ -2355,7 +2356,11 @@ module pbr_tb;
       4:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd1, 32'd61, 32'd7, 1'b0};
       5:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd1, 32'd45, 32'd7, 1'b0};
       6:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd0, 32'd0, 32'd8, 1'b1};
-      default: fail("bench: +case= takes a steady case from 1 to 6");
+      7:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd4, 32'd61, 32'd1, 1'b0};
+      8:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd2, 32'd61, 32'd3, 1'b0};
+      9:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd3, 32'd61, 32'd2, 1'b0};
+      10:      {busy_streams, busy_bindings, other_streams, at_random} = {32'd0, 32'd0, 32'd16, 1'b1};
+      default: fail("bench: +case= takes a steady case from 1 to 10");
     endcase
     if (steady_cycles < STEADY_JUDGED + 3000) fail($sformatf("bench: +steady_cycles= takes %0d cycles or more", STEADY_JUDGED + 3000));
     if (failed) return;

@@ -256,7 +256,7 @@ level, and the bench's steady-state cases (`make bench-steady`).
 | `scripts/run_excerpts.sh CLONE RUN` | Report excerpts of a `make signoff` run and its release runs, from the logs of the checkout that it built in, into `runs/reports/` |
 | `make model` | Both Murphi models; `make -C model faults` runs their planted faults |
 | `make decoder-study` | Slice cell counts against `DECODERS_PER_PORT` |
-| `make bench-steady` | The bench's `steady` run, cases 1 to 6 on seeds 1 to 4 (`STEADY_CASES`, `STEADY_SEEDS`), in a Verilator build of its own under `build/bench_steady/`; fails on any run that fails, stops without a verdict or prints a line that it does not read; the runs of a listed miss (`STEADY_MISSES`, none at present) must fail on the steady rule instead |
+| `make bench-steady` | The bench's `steady` run, cases 1 to 10 on seeds 1 to 4 (`STEADY_CASES`, `STEADY_SEEDS`), in a Verilator build of its own under `build/bench_steady/`; fails on any run that fails, stops without a verdict or prints a line that it does not read; the runs of a listed miss (`STEADY_MISSES`, cases 7, 8 and 9) must fail on the steady rule instead |
 | `python3 -m pytest tests` | Reference model tests |
 
 Runs are pinned at a thread count (`THREADS`, four by default), and
