@@ -613,12 +613,28 @@ Case  Streams offered, reports per       Four entries,       Five entries,
       0.48
 6     Eight at random, busiest 0.578 to  4.000, 11 to 12     4.000, 10 to 11
       0.625
+7     Four at 0.953, one at 0.19         Not run             3.968 to 4.000,
+                                                             grows by 506 to
+                                                             684
+8     Two at 0.953, three at 0.69 to     Not run             3.964 to 4.000,
+      0.70                                                   grows by 353 to
+                                                             645
+9     Three at 0.953, two at 0.56 to     Not run             3.966 to 4.000,
+      0.58                                                   grows by 456 to
+                                                             733
+10    Sixteen at random, busiest 0.344   Not run             4.000, 8 to 9
+      to 0.391
 ====  =================================  ==================  ==================
 
 Lookups per cycle are those of the last 10,000 cycles, and waiting counts
 the reports due and not yet taken over the judged window. With five entries
-a stream four lookups per cycle are sustained in every case, and no case
-grows by more than 28 waiting reports. Held for 100,000 cycles
+a stream four lookups per cycle are sustained with one stream at 0.953,
+with five at 0.797 and with the route table at random over eight or 16
+egress ports, and none of those cases grows by more than 28 waiting
+reports. They are not sustained with two or more streams at 0.953 (cases 7
+to 9), where each busy stream carries only 0.929 to 0.940 reports per cycle
+because the busy streams share the picks of every slice that falls behind.
+Held for 100,000 cycles
 (``scripts/bench_steady.py --cases "1 4" --plusargs +steady_cycles=100000``),
 cases 1 and 4 read 4.000 on seeds 1 to 4 with 20 to 28 reports waiting at
 the end. Five entries take the controller's synthesis from 32,404 cells to

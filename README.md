@@ -27,9 +27,11 @@ and one own check after release 1.0:
   stream with at most one free entry goes first in each slice's pick
   (specification, sections 4.4 and 7.5; design review R22 and R25). With
   every report on its decision's egress port, four lookups per cycle are
-  sustained in all six cases of the bench's `steady` run, up to five
-  streams offered 0.797 reports per cycle or one offered 0.953 (`make
-  bench-steady`, seeds 1 to 4). The five entries and the pick order came
+  sustained with five streams offered 0.797 reports per cycle, with one
+  offered 0.953 and with the route table at random over eight or 16 egress
+  ports (bench run `steady`, cases 1 to 6 and 10, `make bench-steady`,
+  seeds 1 to 4), but not with two or more streams at 0.953 (cases 7 to 9,
+  open items). The five entries and the pick order came
   after run R35, so R35's layouts hold four entries and the plain round
   robin, and main's controller has not been laid out.
 - The AXI4-Lite port's ready outputs of a core-side address are gated by
@@ -172,7 +174,7 @@ notes say. Release 1.0's figures (R33) and earlier runs are in
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.8 ps controller, +8.7 ps top; flat +5.8 ps; `core_open_reg` to `axil_wready` +50.6 ps | +36.9 ps slice; controller as rev A; top +8.6 ps; flat +5.8 ps |
 | Hold, 8 ps uncertainty, every corner | met | +5.9 ps slice, +8.1 ps controller, +5.8 ps top (at FF, a completion input; +6.3 ps at SS, a host input); flat, functional mode: +6.3 ps at SS and +5.8 ps at FF (+36.6 and +13.8 ps across partitions' edges); flat, shift mode: +23.6 ps at SS and +7.8 ps at FF (+72.8 and +14.4 ps across partitions' edges) | +5.6 ps slice; top -2.2 ps at FF (fails: `dec_ready[7]` into host 7's new event register), +5.9 ps at SS; flat, functional mode: +5.9 ps at SS and -2.2 ps at FF (fails, the same path); flat, shift mode: +23.6 ps at SS and +1.5 ps at FF |
-| Throughput | 4 lookups per cycle | 4.000 (completions 4.000), and 4.000 with every report on its decision's egress port over eight egress ports (busiest stream 0.637 reports per cycle), bench workload; main's RTL, after R35: 4.000 sustained over 33,000 cycles in all six cases of bench steady, seeds 1 to 4 (busiest streams up to 0.953) | 4.000, rev B bench workload |
+| Throughput | 4 lookups per cycle | 4.000 (completions 4.000), and 4.000 with every report on its decision's egress port over eight egress ports (busiest stream 0.637 reports per cycle), bench workload; main's RTL, after R35: 4.000 sustained over 33,000 cycles in bench steady cases 1 to 6 and 10 (up to one stream at 0.953 or five at 0.797), seeds 1 to 4; not in cases 7 to 9 (two to four streams at 0.953: 3.964 to 4.000, growing) | 4.000, rev B bench workload |
 | Throughput during a drain | at least 3.9375 | 3.966 | 3.966 |
 | Decision latency | at most 12 cycles | 9 | 9 |
 | Cells per slice | 22,000 | 22,078 at synthesis, 25,246 placed with the tree, spares and repair, `DECODERS_PER_PORT` = 18 | 22,081 at synthesis of the patched RTL; 25,246 placed (21 spares used, none added) |
@@ -280,6 +282,17 @@ and release 1.0 alike.
   pins up to 2.5 ps over the slew limit (section "Main and run R35"). The
   cell positions in `eco/revb/pbr_top.toml` were chosen on release 1.0's
   top and have not been chosen again on R35's.
+- With every report on its decision's egress port, four lookups per
+  cycle are not sustained with two, three or four streams offered 0.953
+  reports per cycle beside lighter ones (cases 7 to 9 of the bench's
+  `steady` run: 3.964 to 4.000 lookups per cycle in the last 10,000
+  cycles, the waiting reports growing by 353 to 733, seeds 1 to 4). Each
+  busy stream carries only 0.929 to 0.940, because the busy streams share
+  the picks of every slice that falls behind. `make bench-steady` lists
+  the three cases as misses (`STEADY_MISSES`): their runs must still fail
+  on the steady rule, and a listed case that comes to pass fails the
+  target. The rated load is therefore not held up to the one report per
+  cycle that a stream can take.
 - The controller's RTL after R35 (five entries a stream, pressed streams
   first) has no layout, so main is not laid out and signed off as a whole.
   It synthesises to 36,878 cells and 6,927 um2 of cells and macros, 64% of
