@@ -306,10 +306,10 @@ Drain poll of the slice          Takes a cycle in which no stream holds a
 While every stream holds four or more reports for one slice in counter rows
 of its own, so that nothing is merged, every stream is pressed, each has one
 report picked in every 16 cycles and no stream waits longer, polls aside. A
-stream that is not pressed has two free entries, so its ``cpl_ready`` stays
-high, but its reports wait for as long as a pressed stream holds a report for
-the same slice in every cycle. A poll of their row merges them, so a drain
-still ends.
+stream that is not pressed has two or more free entries, so its
+``cpl_ready`` stays high, but its reports wait for as long as a pressed
+stream holds a report for the same slice in every cycle. A poll of their row
+merges them, so a drain still ends.
 
 4.5 Outstanding limit
 ---------------------
@@ -592,7 +592,7 @@ a slice that is behind. The ``steady`` run of the bench holds full load for
 33,000 cycles with every report on its decision's egress port and judges the
 last 20,000 (``make bench-steady``, seeds 1 to 4). Its results with pressed
 streams first are listed in the following table, for four entries a stream
-(the run on the pick change) and for five.
+(at commit fc1b50b) and for five (at commit 7605a01).
 
 ====  =================================  ==================  ==================
 Case  Streams offered, reports per       Four entries,       Five entries,

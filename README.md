@@ -31,9 +31,9 @@ and one own check after release 1.0:
   offered 0.953 and with the route table at random over eight or 16 egress
   ports (bench run `steady`, cases 1 to 6 and 10, `make bench-steady`,
   seeds 1 to 4), but not with two or more streams at 0.953 (cases 7 to 9,
-  open items). The five entries and the pick order came
-  after run R35, so R35's layouts hold four entries and the plain round
-  robin, and main's controller has not been laid out.
+  open items). The five entries and the pick order came after run R35,
+  so R35's layouts hold four entries and the plain round robin, and
+  main's controller has not been laid out.
 - The AXI4-Lite port's ready outputs of a core-side address are gated by
   a `clk` copy of the core ready flag, so no core-side address is taken
   once the core is in reset (specification, section 5.2; design review
