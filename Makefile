@@ -252,10 +252,10 @@ model:
 STEADY_CASES ?= 1 2 3 4 5 6 7 8 9 10
 STEADY_SEEDS ?= 1 2 3 4
 
-# Cases that the completion path misses on every seed: 7, 8 and 9.
+# Cases that the completion path misses on every seed, none at present.
 # Each of their runs must fail on its steady rule, so a case that comes to
 # pass, or fails in another way, fails the target.
-STEADY_MISSES := 7 8 9
+STEADY_MISSES :=
 
 bench-steady:
 	python3 scripts/bench_steady.py --design designs/pbr_top.json --work build/bench_steady \

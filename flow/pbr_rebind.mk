@@ -19,8 +19,8 @@ CELL_ESTIMATE    := 18000
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline is fixed as built (105.948 x 106.110 um die), and the
-# four-entry completion queues start it at 60% utilization.
+# The outline is fixed as built (105.948 x 106.110 um die), so CORE_SIZE_UM
+# sets the core and CORE_UTILIZATION is not read.
 CORE_UTILIZATION := 0.60
 UTIL_TOLERANCE   := 0.02
 ASPECT_RATIO     := 1.0

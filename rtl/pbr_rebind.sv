@@ -48,7 +48,7 @@ module pbr_rebind
 );
 
   // Queue slots of each completion stream
-  localparam int CPL_DEPTH = 5;
+  localparam int CPL_DEPTH = 6;
 
   assign scan_out = '0;
 

@@ -6,7 +6,7 @@ module pbr_rebind_merge
   import pbr_pkg::*;
 #(
   parameter int SLICE = 0,
-  parameter int DEPTH = 5
+  parameter int DEPTH = 6
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,

@@ -5,7 +5,7 @@
 module pbr_rebind_reports
   import pbr_pkg::*;
 #(
-  parameter int DEPTH = 5
+  parameter int DEPTH = 6
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
