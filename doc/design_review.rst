@@ -146,12 +146,12 @@ R24   Flat timing across the hierarchy reported       Serious   Every session of
       partitions' edges at SS and every shift path              hold at SS and hold at FF.                       must fail
       rested on the partitions' views.
 R25   With one egress stream offered 0.797 reports    Serious   A stream with at most one free entry goes first  Bench run ``steady`` (``make bench-steady``,
-      per cycle and seven 0.45 to 0.47, each slice's            in each slice's pick, and each stream has five   ten route tables, seeds 1 to 4), which fails
+      per cycle and seven 0.45 to 0.47, each slice's            in each slice's pick, and each stream has six    ten route tables, seeds 1 to 4), which fails
       round robin gives the busy stream no more                 entries, so that it also holds the reports of a  on four entries and the plain round robin in
-      picks than any other. Its four entries fill,              slice that falls behind (specification,          cases 1 to 4 on every seed, and with pressed
+      picks than any other. Its four entries fill,              slice that falls behind (specification,          cases 1 to 4 on every seed, with pressed
       its reports pile up in the switch and the                 sections 4.4 and 7.5).                           streams first but four entries in cases 1 and
-      outstanding counts fill. The engine then runs                                                              4. Cases 7 to 9 (two to four streams at 0.953)
-      at 3.823 to 3.848 lookups per cycle (run                                                                   still fail and are listed misses
+      outstanding counts fill. The engine then runs                                                              4, and with five entries in cases 7 to 9 (two
+      at 3.823 to 3.848 lookups per cycle (run                                                                   to four streams at 0.953)
       ``steady``, case 2, seeds 1 to 4). The
       workload run's window ends before the counts
       fill.

@@ -36,8 +36,8 @@ sign-off with SIGNOFF PASS at both revisions. The top ends with SIGNOFF
 OPEN at both revisions, on its IR drop alone (section 7). In run R35, the
 layouts of main with the four-entry completion queues, the slice and the
 controller end with SIGNOFF PASS and the top with SIGNOFF OPEN on its IR
-drop alone. The controller's RTL has changed since R35 (five entries a
-stream, pressed streams first), and no layout of it has been made. Each
+drop alone. The controller's RTL has changed since R35 (six entries a
+stream, pressed streams first), and no layout of it has been signed off. Each
 figure below names its run.
 
 2 Pins

@@ -256,7 +256,7 @@ issue pipeline adds one to one byte of a row.
 4.4 Completions
 ---------------
 
-Each of the 16 completion streams has a queue of five entries, and a report
+Each of the 16 completion streams has a queue of six entries, and a report
 enters the lowest free entry. ``cpl_ready`` of a stream is registered, so it
 stays high only while two entries will be free at the next edge, and rises
 again once one is free. The completion pipeline of a slice may take any
@@ -265,7 +265,7 @@ reports for the counter row that it reads into the same write, one from each
 stream in a cycle, with eight byte adders and the write mask. Completions
 carry only counts, so the order in which they are counted does not matter.
 The merge lets a pipeline retire more than one report per cycle, and the
-five entries let a stream keep taking reports for other slices while some
+six entries let a stream keep taking reports for other slices while some
 of its reports wait (section 7.5 and findings R2, R22 and R25).
 
 In each cycle the first stage of a slice's completion pipeline picks one
@@ -288,7 +288,7 @@ Reports of several streams       The next stream above the last one picked
                                  stream wins.
 Entries of one stream            The next entry above the last one picked
                                  that holds a report for the slice goes first,
-                                 and entry 0 follows entry 4. After reset the
+                                 and entry 0 follows entry 5. After reset the
                                  lowest-numbered entry goes first.
 Report of the row being counted  Merged into that row's write, whatever its
                                  turn, if no lower entry of its stream is
@@ -303,7 +303,7 @@ Drain poll of the slice          Takes a cycle in which no stream holds a
                                  that cycle, and the turn stays where it was.
 ===============================  ==============================================
 
-While every stream holds four or more reports for one slice in counter rows
+While every stream holds five or more reports for one slice in counter rows
 of its own, so that nothing is merged, every stream is pressed, each has one
 report picked in every 16 cycles and no stream waits longer, polls aside. A
 stream that is not pressed has two or more free entries, so its
@@ -591,54 +591,52 @@ pressed streams share its picks, so the depth must also hold the reports of
 a slice that is behind. The ``steady`` run of the bench holds full load for
 33,000 cycles with every report on its decision's egress port and judges the
 last 20,000 (``make bench-steady``, seeds 1 to 4). Its results with pressed
-streams first are listed in the following table, for four entries a stream
-(at commit fc1b50b) and for five (at commit 7605a01).
+streams first are listed in the following table, for five entries a stream
+(at commit 7605a01) and for six (at commit e1d5fc1).
 
 ====  =================================  ==================  ==================
-Case  Streams offered, reports per       Four entries,       Five entries,
+Case  Streams offered, reports per       Five entries,       Six entries,
       cycle                              lookups per cycle   lookups per cycle
                                          and waiting         and waiting
 ====  =================================  ==================  ==================
-1     Five at 0.797                      3.984 to 4.000,     4.000, 19 to 22
-                                         grows by 186 to
-                                         680
-2     One at 0.797, seven at 0.45 to     4.000, 13 to 15     4.000, 11
+1     Five at 0.797                      4.000, 19 to 22     4.000, 16 to 17
+2     One at 0.797, seven at 0.45 to     4.000, 11           4.000, 10 to 11
       0.47
-3     One at 0.750, seven at 0.45 to     4.000, 12 to 14     4.000, 10 to 11
+3     One at 0.750, seven at 0.45 to     4.000, 10 to 11     4.000, 10 to 11
       0.47
-4     One at 0.953, seven at 0.42 to     3.870 to 3.921,     4.000, 16 to 58
-      0.44                               grows by 327 to
-                                         496
-5     One at 0.703, seven at 0.47 to     4.000, 11 to 12     4.000, 10 to 11
+4     One at 0.953, seven at 0.42 to     4.000, 16 to 58     4.000, 14 to 21
+      0.44
+5     One at 0.703, seven at 0.47 to     4.000, 10 to 11     4.000, 10
       0.48
-6     Eight at random, busiest 0.578 to  4.000, 11 to 12     4.000, 10 to 11
+6     Eight at random, busiest 0.578 to  4.000, 10 to 11     4.000, 10 to 11
       0.625
-7     Four at 0.953, one at 0.19         Not run             3.968 to 4.000,
-                                                             grows by 506 to
-                                                             684
-8     Two at 0.953, three at 0.69 to     Not run             3.964 to 4.000,
-      0.70                                                   grows by 353 to
-                                                             645
-9     Three at 0.953, two at 0.56 to     Not run             3.966 to 4.000,
-      0.58                                                   grows by 456 to
-                                                             733
-10    Sixteen at random, busiest 0.344   Not run             4.000, 8 to 9
+7     Four at 0.953, one at 0.19         3.968 to 4.000,     4.000, 40 to 63
+                                         grows by 506 to
+                                         684
+8     Two at 0.953, three at 0.69 to     3.964 to 4.000,     4.000, 28 to 59
+      0.70                               grows by 353 to
+                                         645
+9     Three at 0.953, two at 0.56 to     3.966 to 4.000,     4.000, 32 to 51
+      0.58                               grows by 456 to
+                                         733
+10    Sixteen at random, busiest 0.344   4.000, 8 to 9       4.000, 8 to 9
       to 0.391
 ====  =================================  ==================  ==================
 
 Lookups per cycle are those of the last 10,000 cycles, and waiting counts
 the reports due and not yet taken over the judged window. With five entries
-a stream four lookups per cycle are sustained with one stream at 0.953,
-with five at 0.797 and with the route table at random over eight or 16
-egress ports, and none of those cases grows by more than 28 waiting
-reports. They are not sustained with two or more streams at 0.953 (cases 7
-to 9), where each busy stream carries only 0.929 to 0.940 reports per cycle
-because the busy streams share the picks of every slice that falls behind.
-Held for 100,000 cycles
-(``scripts/bench_steady.py --cases "1 4" --plusargs +steady_cycles=100000``),
-cases 1 and 4 read 4.000 on seeds 1 to 4 with 20 to 28 reports waiting at
-the end. Five entries take the controller's synthesis from 32,404 cells to
-36,878 (section 7.8).
+two or more streams at 0.953 are not sustained (cases 7 to 9), since each
+busy stream carries only 0.929 to 0.940 reports per cycle while the busy
+streams share the picks of every slice that falls behind. With six entries
+four lookups per cycle are sustained in every case, and no case grows by
+more than 14 waiting reports. Four lookups per cycle therefore hold while
+no stream is offered more than 0.953 reports per cycle, with up to four
+streams at that load, which is the highest that the bench offers. Held
+for 100,000 cycles
+(``scripts/bench_steady.py --cases "1 4 7 8 9" --plusargs +steady_cycles=100000``),
+the same cases read 4.000 on seeds 1 to 4 with 15 to 56 reports waiting at
+the end. Six entries take the controller's synthesis from 36,878 cells to
+42,063 (section 7.8).
 
 The queue depth and the pick order change neither the outstanding limit of
 section 7.4, which counts requests on the issue path, nor the drain cost of
@@ -726,7 +724,7 @@ The outlines were fixed at the second full pass (runs R5 to R11 of the run
 table) and are kept through later RTL changes. The controller's four-entry
 completion queues (finding R22) take its synthesis from 24,271 to 32,030
 cells inside the same outline, and the pick order of pressed streams with
-five entries a stream (finding R25) to 36,878 cells and 6,927 um2 of cells
+six entries a stream (finding R25) to 42,063 cells and 7,513 um2 of cells
 and macros (``make LEVEL=pbr_rebind synth``). The outlines are fixed as built: the slice's die
 is 113.454 x 113.670 um, the controller's 105.948 x 106.110 um and the
 top's 366.12 x 262.44 um, with plain channels of at most 2.03 um in the

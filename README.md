@@ -22,18 +22,17 @@ port registers in the channels between them. The die is 366.1 x 262.4 um.
 Main changes the RTL of the controller and the top, the top's pin order
 and one own check after release 1.0:
 
-- Each completion stream has a queue of five entries, each slice's merge
+- Each completion stream has a queue of six entries, each slice's merge
   takes one report of each stream into the row that it writes, and a
   stream with at most one free entry goes first in each slice's pick
   (specification, sections 4.4 and 7.5; design review R22 and R25). With
   every report on its decision's egress port, four lookups per cycle are
-  sustained with five streams offered 0.797 reports per cycle, with one
-  offered 0.953 and with the route table at random over eight or 16 egress
-  ports (bench run `steady`, cases 1 to 6 and 10, `make bench-steady`,
-  seeds 1 to 4), but not with two or more streams at 0.953 (cases 7 to 9,
-  open items). The five entries and the pick order came after run R35,
+  sustained in all ten cases of the bench's `steady` run, with up to four
+  streams offered 0.953 reports per cycle, five at 0.797 and the route
+  table at random over eight or 16 egress ports (`make bench-steady`,
+  seeds 1 to 4). The six entries and the pick order came after run R35,
   so R35's layouts hold four entries and the plain round robin, and
-  main's controller has not been laid out.
+  main's controller has not been signed off.
 - The AXI4-Lite port's ready outputs of a core-side address are gated by
   a `clk` copy of the core ready flag, so no core-side address is taken
   once the core is in reset (specification, section 5.2; design review
@@ -174,11 +173,11 @@ notes say. Release 1.0's figures (R33) and earlier runs are in
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 30 ps | 1.0 GHz | setup slack +35.2 ps slice, +5.8 ps controller, +8.7 ps top; flat +5.8 ps; `core_open_reg` to `axil_wready` +50.6 ps | +36.9 ps slice; controller as rev A; top +8.6 ps; flat +5.8 ps |
 | Hold, 8 ps uncertainty, every corner | met | +5.9 ps slice, +8.1 ps controller, +5.8 ps top (at FF, a completion input; +6.3 ps at SS, a host input); flat, functional mode: +6.3 ps at SS and +5.8 ps at FF (+36.6 and +13.8 ps across partitions' edges); flat, shift mode: +23.6 ps at SS and +7.8 ps at FF (+72.8 and +14.4 ps across partitions' edges) | +5.6 ps slice; top -2.2 ps at FF (fails: `dec_ready[7]` into host 7's new event register), +5.9 ps at SS; flat, functional mode: +5.9 ps at SS and -2.2 ps at FF (fails, the same path); flat, shift mode: +23.6 ps at SS and +1.5 ps at FF |
-| Throughput | 4 lookups per cycle | 4.000 (completions 4.000), and 4.000 with every report on its decision's egress port over eight egress ports (busiest stream 0.637 reports per cycle), bench workload; main's RTL, after R35: 4.000 sustained over 33,000 cycles in bench steady cases 1 to 6 and 10 (up to one stream at 0.953 or five at 0.797), seeds 1 to 4; not in cases 7 to 9 (two to four streams at 0.953: 3.964 to 4.000, growing) | 4.000, rev B bench workload |
+| Throughput | 4 lookups per cycle | 4.000 (completions 4.000), and 4.000 with every report on its decision's egress port over eight egress ports (busiest stream 0.637 reports per cycle), bench workload; main's RTL, after R35: 4.000 sustained over 33,000 cycles in all ten bench steady cases (up to four streams at 0.953, five at 0.797), seeds 1 to 4 | 4.000, rev B bench workload |
 | Throughput during a drain | at least 3.9375 | 3.966 | 3.966 |
 | Decision latency | at most 12 cycles | 9 | 9 |
 | Cells per slice | 22,000 | 22,078 at synthesis, 25,246 placed with the tree, spares and repair, `DECODERS_PER_PORT` = 18 | 22,081 at synthesis of the patched RTL; 25,246 placed (21 spares used, none added) |
-| Cells of the controller | 24,300 (first estimate 18,000) | 32,021 at synthesis with the four-entry completion queues, 34,591 placed; main's RTL, after R35: 36,878 at synthesis with five entries (specification, section 7.8) | unchanged |
+| Cells of the controller | 24,300 (first estimate 18,000) | 32,021 at synthesis with the four-entry completion queues, 34,591 placed; main's RTL, after R35: 42,063 at synthesis with six entries (specification, section 7.8) | unchanged |
 | Cells of the top's own logic | 10,000 | 7,473 at synthesis, 14,715 placed with the tree, 1,278 spares and repair | 14,715 placed (90 spares used, none added) |
 | SLVT share | at most 25% | 2.6% slice, 5.0% controller, 1.5% top | unchanged (no cell changed) |
 | Insertion delay | 350 ps partition, 595 ps top | 189.8 to 239.3 ps in the slices, 205.1 to 242.6 ps in the controller, 415.8 to 482.1 ps from the top's clock pin at SS | rev A's tree |
@@ -258,7 +257,7 @@ level, and the bench's steady-state cases (`make bench-steady`).
 | `scripts/run_excerpts.sh CLONE RUN` | Report excerpts of a `make signoff` run and its release runs, from the logs of the checkout that it built in, into `runs/reports/` |
 | `make model` | Both Murphi models; `make -C model faults` runs their planted faults |
 | `make decoder-study` | Slice cell counts against `DECODERS_PER_PORT` |
-| `make bench-steady` | The bench's `steady` run, cases 1 to 10 on seeds 1 to 4 (`STEADY_CASES`, `STEADY_SEEDS`), in a Verilator build of its own under `build/bench_steady/`; fails on any run that fails, stops without a verdict or prints a line that it does not read; the runs of a listed miss (`STEADY_MISSES`, cases 7, 8 and 9) must fail on the steady rule instead |
+| `make bench-steady` | The bench's `steady` run, cases 1 to 10 on seeds 1 to 4 (`STEADY_CASES`, `STEADY_SEEDS`), in a Verilator build of its own under `build/bench_steady/`; fails on any run that fails, stops without a verdict or prints a line that it does not read; the runs of a listed miss (`STEADY_MISSES`, none at present) must fail on the steady rule instead |
 | `python3 -m pytest tests` | Reference model tests |
 
 Runs are pinned at a thread count (`THREADS`, four by default), and
@@ -282,24 +281,12 @@ and release 1.0 alike.
   pins up to 2.5 ps over the slew limit (section "Main and run R35"). The
   cell positions in `eco/revb/pbr_top.toml` were chosen on release 1.0's
   top and have not been chosen again on R35's.
-- With every report on its decision's egress port, four lookups per
-  cycle are not sustained with two, three or four streams offered 0.953
-  reports per cycle beside lighter ones (cases 7 to 9 of the bench's
-  `steady` run: 3.964 to 4.000 lookups per cycle in the last 10,000
-  cycles, the waiting reports growing by 353 to 733, seeds 1 to 4). Each
-  busy stream carries only 0.929 to 0.940, because the busy streams share
-  the picks of every slice that falls behind. `make bench-steady` lists
-  the three cases as misses (`STEADY_MISSES`): their runs must still fail
-  on the steady rule, and a listed case that comes to pass fails the
-  target. The rated load is therefore not held up to the one report per
-  cycle that a stream can take.
-- The controller's RTL after R35 (five entries a stream, pressed streams
-  first) has no layout, so main is not laid out and signed off as a whole.
-  It synthesises to 36,878 cells and 6,927 um2 of cells and macros, 64% of
-  its fixed core of 10,789 um2 before the tree and repair, where R35's
-  four-entry controller had 6,361 um2 (59%) at synthesis and 63.4% once
-  placed; whether it routes and meets timing in that outline is not known. `make bench-steady` runs rev A's
-  bench only.
+- The controller's RTL after R35 (six entries a stream, pressed streams
+  first) is not signed off, so main is not laid out and signed off as a
+  whole. It synthesises to 42,063 cells and 7,513 um2 of cells and
+  macros, 70% of its fixed core of 10,789 um2 before the tree and repair,
+  where R35's four-entry controller had 6,361 um2 (59%) at synthesis.
+  `make bench-steady` runs rev A's bench only.
 - A stream that is not pressed keeps `cpl_ready` high, but its reports
   wait for as long as a pressed stream holds a report for the same slice
   in every cycle, with no bound on that wait (specification, section
