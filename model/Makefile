@@ -23,7 +23,7 @@ pipeline_model      = pipeline.m
 pipeline_edit       = -e 's/^  LIVE_CHECK: *1;/  LIVE_CHECK: 0;/'
 pipeline_live_model = pipeline.m
 pipeline_live_edit  = -e 's/^  QUEUE: *5;/  QUEUE:      3;/' \
-                      -e 's/^  OTHER_ENTRIES: *3;/  OTHER_ENTRIES: 2;/'
+                      -e 's/^  OTHER_ENTRIES: *4;/  OTHER_ENTRIES: 3;/'
 
 define protocol_fault
 protocol_f$(1)_model = rebind_protocol.m

@@ -18,8 +18,8 @@ const
   WAIT_CYCLES: 5;    -- hold sent to drain start, the least that passes
   PATIENCE:   2;     -- idle slots awaited before a bubble (16 in the design)
   POLL_BOUND: 10;    -- PATIENCE + bubble round trip
-  ENTRIES:    5;     -- queue entries per completion stream (CPL_DEPTH)
-  OTHER_ENTRIES: 3;  -- stream 0 entries held for other slices
+  ENTRIES:    6;     -- queue entries per completion stream (CPL_DEPTH)
+  OTHER_ENTRIES: 4;  -- stream 0 entries held for other slices
   STREAMS:    2;
   LIVE_CHECK: 1;     -- 0 makes the liveness property trivially true
 
