@@ -27,7 +27,7 @@ until cycle 6, cycles 2 to 6, held flags, squash, rewind and replay, the
 bank bit chosen in cycle 4 and checked in cycle 6, and the poll bubble. The
 controller has the issue path (slice register, spine, input register), the
 issue counter read-modify-write (stage A read, stage B add and write with
-forward), two completion streams with queues of five entries, the rank and
+forward), two completion streams with queues of six entries, the rank and
 check stages against the outstanding count, the merge pipeline (C1 pick, C2
 merge and count, then the counter read and the add and write) and the drain
 polls through both counters. A report enters the lowest entry that was free
@@ -82,11 +82,11 @@ Protocol            2 slices of one port, 2 bindings each, 2 records (every plac
                     cycles, issue path 2 cycles, wait 4 cycles
 Pipeline            1 slice, port 0 with 2 requests on the batch binding and one
                     binding of the same counter row, port 1 with unbounded traffic on
-                    a third binding, queues of 5, 2 report streams of 5 entries with
-                    3 and 4 entries held by reports for other slices, rebind path 3
+                    a third binding, queues of 5, 2 report streams of 6 entries with
+                    4 and 5 entries held by reports for other slices, rebind path 3
                     cycles, issue path 3 cycles, decision to report 4 cycles, wait 5
                     cycles, bubble after 2 cycles without an idle slot
-Pipeline, liveness  As above with queues of 3, and 2 and 3 entries held for other
+Pipeline, liveness  As above with queues of 3, and 3 and 4 entries held for other
                     slices
 ==================  ==================================================================
 
@@ -97,19 +97,20 @@ threads are listed in the following table.
 ==================  ===========  =============  ========  ========
 Run                 States       Rules fired    Time (s)  Result
 ==================  ===========  =============  ========  ========
-Protocol            2,457,276    9,768,188      101       pass
-Pipeline            9,640,878    28,830,635     139       pass
-Pipeline, liveness  2,547,686    7,039,335      172       pass
+Protocol            2,457,276    9,768,188      89        pass
+Pipeline            9,640,878    28,830,635     118       pass
+Pipeline, liveness  2,547,686    7,039,335      153       pass
 ==================  ===========  =============  ========  ========
 
-A liveness run with queues of 5, 2 and 3 entries held for other slices and
-4 threads did not end within the 300 s limit, so liveness is checked with
-queues of 3. At that depth port 1 cannot fill every grant slot, so the
-bubble is checked by the bounded-wait invariant of the full-size run
-instead. With 3 and 4 entries held for other slices, as in the full-size
-run, a liveness run with queues of 3 and 4 threads passed after 4,145,626
-states and 11,091,311 rules in 248 s, too close to the limit, so ``make
-model`` holds one entry fewer of each stream. The second stream's
+A liveness run with queues of 5 and one entry fewer held for other slices
+than in the full-size run, with five entries a stream and 4 threads, did
+not end within the 300 s limit, so liveness is checked with queues of 3.
+At that depth port 1 cannot fill every grant slot, so the bubble is
+checked by the bounded-wait invariant of the full-size run instead. With 4
+and 5 entries held for other slices, as in the full-size run, a liveness
+run with queues of 3 and 4 threads passed after 4,145,626 states in 237 s,
+too close to the limit, so ``make model`` holds one entry fewer of each
+stream. The second stream's
 single free entry, with a ``cpl_ready`` that is never high in two cycles in
 a row, is therefore checked by the invariants of the full-size run only.
 
@@ -121,7 +122,8 @@ The report of stream 1 then goes first, and C2 merges the report of stream 0
 in the next cycle. With four entries a stream, both pipeline runs reached as
 many states as with the plain round robin. With five entries and one more
 entry held in each stream, the free entries of each stream are unchanged,
-and the pipeline runs reach the same states and rules as with four.
+and the pipeline runs reach the same states and rules as with four, and so
+they do with six entries and two more held.
 
 4 Left out
 ==========
@@ -216,17 +218,17 @@ the following table.
 =====  ==============================  ===================================================  ===========  ========
 Model  Broken rule                     Failure                                              States       Time (s)
 =====  ==============================  ===================================================  ===========  ========
-Prot.  1 no bank-bit check             old entry used after the commit                      2,254,948    18
-Prot.  2 no wait before drain          commit with decisions outstanding                    1,899,229    15
-Prot.  3 no catch-up                   banks equal and the record in force after catch-up   2,062,526    17
-Prot.  4 replay without squash         decision out of request order                        1,459,088    11
-Prot.  5 commit keeps held flags       liveness: batch ends and every request is decided    2,361,380    210
-Pipe.  1 no bank-bit check             entry of the wrong bank used                         1,592,744    10
-Pipe.  2 no counter forward            undefined counter data used                          214,659      1
-Pipe.  3 wait of 1 cycle               drained binding has a decision outstanding           286          0
-Pipe.  4 replay without squash         decision out of request order                        2,219        0
-Pipe.  5 no poll bubble                a poll waits for a counter slot at most the bound    3,642,533    32
-Pipe.  6 ready with one entry free     no free entry behind ready                           122,888      0
+Prot.  1 no bank-bit check             old entry used after the commit                      2,231,381    17
+Prot.  2 no wait before drain          commit with decisions outstanding                    1,911,351    15
+Prot.  3 no catch-up                   banks equal and the record in force after catch-up   2,094,463    16
+Prot.  4 replay without squash         decision out of request order                        1,484,770    11
+Prot.  5 commit keeps held flags       liveness: batch ends and every request is decided    2,361,380    189
+Pipe.  1 no bank-bit check             entry of the wrong bank used                         5,457,060    52
+Pipe.  2 no counter forward            undefined counter data used                          13,541       0
+Pipe.  3 wait of 1 cycle               drained binding has a decision outstanding           4,801        0
+Pipe.  4 replay without squash         decision out of request order                        815          0
+Pipe.  5 no poll bubble                a poll waits for a counter slot at most the bound    3,675,379    35
+Pipe.  6 ready with one entry free     no free entry behind ready                           132,273      1
 =====  ==============================  ===================================================  ===========  ========
 
 7 Counterexamples for the testbench
