@@ -282,6 +282,7 @@ module pbr_tb;
   int          cpl_delay_min;
   int          cpl_delay_max;
   bit          cpl_pause;
+  bit          cpl_gap          [EGRESS];
   bit          cpl_hold_port    [PORTS];
   bit          cpl_hold_binding [PORTS][BINDINGS];
   longint      completions_total;
@@ -769,6 +770,217 @@ module pbr_tb;
     return request;
   endfunction
 
+  // ==========================================================================
+  // Completion queue mirror
+  // ==========================================================================
+  // A cycle model of the top port register of every stream, the entries of
+  // its queue, the pick and merge of every slice and both ready signals. It
+  // holds only while no batch polls and no report is dropped, and it starts
+  // with every queue empty.
+  localparam int ENTRIES = 6;
+
+  bit          mirror_on;
+  bit          mirror_full     [EGRESS][ENTRIES];
+  bit          mirror_young    [EGRESS][ENTRIES];
+  logic [2:0]  mirror_host     [EGRESS][ENTRIES];
+  logic [7:0]  mirror_binding  [EGRESS][ENTRIES];
+  bit          mirror_ready    [EGRESS];
+  bit          mirror_pin_ready  [EGRESS];
+  bit          mirror_main_valid [EGRESS];
+  report_t     mirror_main       [EGRESS];
+  bit          mirror_skid_valid [EGRESS];
+  report_t     mirror_skid       [EGRESS];
+  bit          mirror_counting [SLICES];
+  logic [5:0]  mirror_row      [SLICES];
+  int          mirror_next_stream [SLICES];
+  int          mirror_next_entry  [SLICES][EGRESS];
+  int          mirror_merges   [SLICES][EGRESS][ENTRIES];
+  int          mirror_picks    [SLICES][EGRESS][ENTRIES];
+  int          mirror_pressed_picks [SLICES];
+  int          mirror_refusals [EGRESS];
+  bit          mirror_steer;
+
+  function automatic logic [5:0] row_of(logic [2:0] host, logic [7:0] binding);
+    return {host[0], binding[7:3]};
+  endfunction
+
+  function automatic void mirror_reset();
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
+        mirror_full[e][d] = 0;
+        mirror_young[e][d] = 0;
+      end
+      mirror_ready[e] = 1;
+      mirror_pin_ready[e] = 1;
+      mirror_main_valid[e] = 0;
+      mirror_skid_valid[e] = 0;
+      mirror_refusals[e] = 0;
+    end
+    /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
+      mirror_counting[s] = 0;
+      mirror_next_stream[s] = 0;
+      mirror_pressed_picks[s] = 0;
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+        mirror_next_entry[s][e] = 0;
+        /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
+          mirror_merges[s][e][d] = 0;
+          mirror_picks[s][e][d] = 0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void mirror_edge();
+    bit         remove   [EGRESS][ENTRIES];
+    bit         pressed  [EGRESS];
+    bit         wants    [EGRESS];
+    bit         counting [SLICES];
+    logic [5:0] row      [SLICES];
+    bit         any_pressed;
+    int         winner;
+    int         entry;
+    int         free_count;
+    int         leaving;
+    int         arrival;
+    bit         push;
+    bit         pop;
+    bit         main_free;
+    report_t    report;
+    string      text;
+
+    // cpl_ready of the cycle that ends here
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      if (cpl_ready[e] !== mirror_pin_ready[e]) begin
+        text = "";
+        /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
+          if (!mirror_full[e][d]) text = {text, " free"};
+          else text = {text, $sformatf(" %0d.%0d%s", mirror_host[e][d], mirror_binding[e][d], mirror_young[e][d] ? "y" : "")};
+        end
+        fail($sformatf("completion stream %0d: cpl_ready %b, expected %b with port register %b%b, queue ready %b and entries%s",
+                       e, cpl_ready[e], mirror_pin_ready[e], mirror_main_valid[e], mirror_skid_valid[e], mirror_ready[e], text));
+        return;
+      end
+    end
+
+    // A stream is pressed with at most one free entry
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      free_count = 0;
+      /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
+        remove[e][d] = 0;
+        if (!mirror_full[e][d]) free_count++;
+      end
+      pressed[e] = (free_count <= 1);
+    end
+
+    /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
+      // Merge into the row counted in this cycle, the lowest entry of each stream
+      if (mirror_counting[s]) begin
+        /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+          /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
+            if (mirror_full[e][d] && !mirror_young[e][d] && slice_of(int'(mirror_host[e][d])) == s
+                && row_of(mirror_host[e][d], mirror_binding[e][d]) == mirror_row[s]) begin
+              remove[e][d] = 1;
+              mirror_merges[s][e][d]++;
+              break;
+            end
+          end
+        end
+      end
+
+      // Pick, pressed streams first, round robin over streams and entries
+      any_pressed = 0;
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+        wants[e] = 0;
+        /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
+          if (mirror_full[e][d] && slice_of(int'(mirror_host[e][d])) == s) wants[e] = 1;
+        end
+        if (wants[e] && pressed[e]) any_pressed = 1;
+      end
+      winner = -1;
+      /* verilator unroll_disable */ for (int i = 0; i < EGRESS; i++) begin
+        int e;
+        e = (mirror_next_stream[s] + i) % EGRESS;
+        if (wants[e] && (pressed[e] || !any_pressed)) begin
+          winner = e;
+          break;
+        end
+      end
+      counting[s] = (winner >= 0);
+      row[s] = mirror_row[s];
+      if (winner >= 0) begin
+        entry = -1;
+        /* verilator unroll_disable */ for (int i = 0; i < ENTRIES; i++) begin
+          int d;
+          d = (mirror_next_entry[s][winner] + i) % ENTRIES;
+          if (mirror_full[winner][d] && slice_of(int'(mirror_host[winner][d])) == s) begin
+            entry = d;
+            break;
+          end
+        end
+        remove[winner][entry] = 1;
+        mirror_picks[s][winner][entry]++;
+        if (any_pressed) mirror_pressed_picks[s]++;
+        row[s] = row_of(mirror_host[winner][entry], mirror_binding[winner][entry]);
+        mirror_next_stream[s] = (winner + 1) % EGRESS;
+        mirror_next_entry[s][winner] = (entry + 1) % ENTRIES;
+      end
+    end
+
+    // Queue ready from the entries left free or freed, arrival from the port
+    // register into the lowest free entry
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      leaving = 0;
+      arrival = -1;
+      /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
+        if (!mirror_full[e][d] || remove[e][d]) leaving++;
+        if (!mirror_full[e][d] && arrival < 0) arrival = d;
+      end
+      pop = mirror_main_valid[e] && mirror_ready[e];
+      if (mirror_main_valid[e] && !mirror_ready[e] && arrival >= 0) mirror_refusals[e]++;
+      if (pop && arrival < 0) begin
+        fail($sformatf("bench: completion queue mirror ready on stream %0d with all %0d entries full", e, ENTRIES));
+        return;
+      end
+      if (pop && mirror_main[e].bogus) fail("bench: dropped report offered to the completion queue mirror");
+      /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
+        mirror_young[e][d] = 0;
+        if (remove[e][d]) mirror_full[e][d] = 0;
+      end
+      if (pop) begin
+        mirror_full[e][arrival] = 1;
+        mirror_young[e][arrival] = 1;
+        mirror_host[e][arrival] = mirror_main[e].host;
+        mirror_binding[e][arrival] = mirror_main[e].binding;
+      end
+      mirror_ready[e] = (leaving >= 2) || (!mirror_ready[e] && leaving >= 1);
+
+      // Port register, an output entry and a second one for the transfer under way
+      report = report_drive[e];
+      push = cpl_valid[e] && cpl_ready[e];
+      main_free = !mirror_main_valid[e] || pop;
+      if (main_free) begin
+        if (mirror_skid_valid[e]) mirror_main[e] = mirror_skid[e];
+        else if (push) mirror_main[e] = report;
+        mirror_main_valid[e] = mirror_skid_valid[e] || push;
+        mirror_skid_valid[e] = 0;
+      end else if (push) begin
+        mirror_skid[e] = report;
+        mirror_skid_valid[e] = 1;
+      end
+      mirror_pin_ready[e] = !mirror_skid_valid[e];
+
+      // A gap before the report that fills the fifth entry leaves the next
+      // report to meet cpl_ready low with one entry free
+      free_count = 0;
+      /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) if (!mirror_full[e][d]) free_count++;
+      cpl_gap[e] = mirror_steer && mirror_refusals[e] == 0 && free_count == 2 && mirror_ready[e] && mirror_main_valid[e] && !mirror_skid_valid[e];
+    end
+    /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
+      mirror_counting[s] = counting[s];
+      mirror_row[s] = row[s];
+    end
+  endfunction
+
   function automatic void core_edge();
     report_t report;
     int      eligible;
@@ -874,6 +1086,7 @@ module pbr_tb;
         end
       end
 
+      if (mirror_on) mirror_edge();
       retire_changes();
     end
 
@@ -927,7 +1140,7 @@ module pbr_tb;
 
     // Completion reports offered
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
-      if (!drive_valid[e] && !cpl_pause && report_queue[e].size() != 0) begin
+      if (!drive_valid[e] && !cpl_pause && !cpl_gap[e] && report_queue[e].size() != 0) begin
         eligible = 0;
         first = 0;
         earliest = 0;
@@ -4431,6 +4644,226 @@ module pbr_tb;
     wait_quiet(4000);
   endtask
 
+  // Each port has 16 bindings in four counter rows, four bytes a row, behind
+  // one 16-way decoder, so the reports of a slice fall in eight rows and
+  // merge often.
+  localparam int MIRROR_WAYS   = 16;
+  localparam int MIRROR_ROUNDS = 80;
+
+  int          mirror_decoder;
+  int          mirror_bindings [PORTS][MIRROR_WAYS];
+  logic [51:0] mirror_address  [PORTS][MIRROR_WAYS];
+
+  task automatic mirror_setup();
+    int          rows  [$];
+    int          bytes [$];
+    int          taken;
+    int          found;
+    bit          used;
+    logic [23:0] base;
+
+    mirror_decoder = DECODERS - 8;
+    clear_batch_records();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      rows.delete();
+      /* verilator unroll_disable */ for (int r = 0; r < 32; r++) rows.push_back(r);
+      rows.shuffle();
+      found = 0;
+      /* verilator unroll_disable */ foreach (rows[i]) begin
+        if (found == MIRROR_WAYS) break;
+        bytes.delete();
+        /* verilator unroll_disable */ for (int k = 0; k < 8; k++) begin
+          used = 0;
+          /* verilator unroll_disable */ foreach (bound_list[h][j]) if (bound_list[h][j] == 8 * rows[i] + k) used = 1;
+          if (!used) bytes.push_back(k);
+        end
+        if (bytes.size() < 4) continue;
+        bytes.shuffle();
+        /* verilator unroll_disable */ for (taken = 0; taken < 4; taken++) begin
+          mirror_bindings[h][found] = 8 * rows[i] + bytes[taken];
+          add_record(h, mirror_bindings[h][found], fresh_entry(h, mirror_bindings[h][found], 1));
+          found++;
+        end
+      end
+    end
+    run_batch(MIRROR_WAYS * PORTS, 1);
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < MIRROR_WAYS; k++) model_slot[h][16 * mirror_decoder + k] = 8'(mirror_bindings[h][k]);
+      /* verilator unroll_disable */ for (int m = 0; m < 4; m++) write_slot_row(h, 4 * mirror_decoder + m, slot_row(h, 4 * mirror_decoder + m), 0);
+      base = 24'(24'hC8_0000 + h * 24'h100);
+      write_decoder(h, mirror_decoder, base, base, 1, 4'd4, 3'd0);
+      /* verilator unroll_disable */ for (int k = 0; k < MIRROR_WAYS; k++) mirror_address[h][k] = address_for_way(h, mirror_decoder, k);
+    end
+  endtask
+
+  // Held reports of every port, spread over the streams at random with half
+  // of them on four busy streams. Each stream offers back to back or with
+  // gaps of its own, so that queues fill unevenly, busy streams are pressed
+  // and some reports reach a full queue just after a gap.
+  task automatic mirror_round();
+    report_t report;
+    int      count [PORTS];
+    int      expected;
+    int      stream;
+    longint  due [EGRESS];
+    int      gap_percent [EGRESS];
+    int      busy [4];
+
+    wait_quiet(4000);
+    expected = 0;
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      cpl_hold_port[h] = 1;
+      count[h] = random_range(16, 64);
+      /* verilator unroll_disable */ for (int i = 0; i < count[h]; i++) send_request(h, mirror_address[h][random_range(0, MIRROR_WAYS - 1)]);
+      expected += count[h];
+    end
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) wait_decisions(h);
+    parked_reports.delete();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < MIRROR_WAYS; k++) begin
+        while (park_report(h, mirror_bindings[h][k])) begin
+        end
+      end
+      cpl_hold_port[h] = 0;
+    end
+    if (parked_reports.size() != expected) fail($sformatf("bench: %0d mirror reports, expected %0d", parked_reports.size(), expected));
+    parked_reports.shuffle();
+
+    settle();
+    cpl_in_order = 1;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      due[e] = cycle;
+      gap_percent[e] = 50 * random_range(0, 2);
+    end
+    /* verilator unroll_disable */ for (int i = 0; i < 4; i++) busy[i] = random_range(0, EGRESS - 1);
+    /* verilator unroll_disable */ foreach (parked_reports[i]) begin
+      report = parked_reports[i];
+      stream = (random_range(0, 1) == 0) ? busy[random_range(0, 3)] : random_range(0, EGRESS - 1);
+      report.due_cycle = due[stream];
+      if (random_range(0, 99) < gap_percent[stream]) due[stream] += (random_range(0, 9) < 7) ? 1 : random_range(2, 4);
+      report_queue[stream].push_back(report);
+    end
+    parked_reports.delete();
+    wait_quiet(4000);
+    cpl_in_order = 0;
+    expect_outstanding("after a round of the completion queue mirror");
+  endtask
+
+  // One report of each slice on each stream in turn, alone in the engine, so
+  // that every pick has one candidate. The turns of every slice then stand
+  // after stream 15 and after entry 0 of every stream, whatever they were.
+  task automatic mirror_align();
+    report_t report;
+    int      expected;
+
+    wait_quiet(4000);
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      cpl_hold_port[h] = 1;
+      /* verilator unroll_disable */ for (int i = 0; i < EGRESS / 2; i++) send_request(h, mirror_address[h][random_range(0, MIRROR_WAYS - 1)]);
+    end
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) wait_decisions(h);
+    parked_reports.delete();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < MIRROR_WAYS; k++) begin
+        while (park_report(h, mirror_bindings[h][k])) begin
+        end
+      end
+      cpl_hold_port[h] = 0;
+    end
+    expected = PORTS * (EGRESS / 2);
+    if (parked_reports.size() != expected) fail($sformatf("bench: %0d mirror reports, expected %0d", parked_reports.size(), expected));
+
+    // Reports of port 2s + e % 2 for slice s on stream e
+    settle();
+    cpl_in_order = 1;
+    /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+        /* verilator unroll_disable */ foreach (parked_reports[i]) begin
+          if (int'(parked_reports[i].host) == 2 * s + e % 2) begin
+            report = parked_reports[i];
+            report.due_cycle = cycle + 4 * (EGRESS * s + e);
+            report_queue[e].push_back(report);
+            parked_reports.delete(i);
+            break;
+          end
+        end
+      end
+    end
+    if (parked_reports.size() != 0) fail("bench: mirror alignment reports left over");
+    wait_quiet(4000);
+    cpl_in_order = 0;
+  endtask
+
+  // The mirror runs until every entry of every stream has been picked and
+  // merged by every slice and every stream has had a report refused with an
+  // entry free. A batch of all mirror bindings then checks that each merged
+  // report was counted in its own byte.
+  task automatic queue_mirror();
+    int     rounds;
+    int     merged;
+    int     picked;
+    int     pressed;
+    int     refused;
+    int     records;
+    longint start;
+
+    mirror_setup();
+    wait_quiet(4000);
+    mirror_reset();
+    mirror_on = 1;
+    mirror_align();
+    rounds = 0;
+    do begin
+      mirror_steer = 1;
+      mirror_round();
+      rounds++;
+      merged = 0;
+      picked = 0;
+      pressed = 0;
+      refused = 0;
+      /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
+        if (mirror_pressed_picks[s] != 0) pressed++;
+        /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+          /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
+            if (mirror_merges[s][e][d] != 0) merged++;
+            if (mirror_picks[s][e][d] != 0) picked++;
+          end
+        end
+      end
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) if (mirror_refusals[e] != 0) refused++;
+    end while (!failed && rounds < MIRROR_ROUNDS
+               && (merged < SLICES * EGRESS * ENTRIES || picked < SLICES * EGRESS * ENTRIES || refused < EGRESS));
+    mirror_on = 0;
+    mirror_steer = 0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) cpl_gap[e] = 0;
+    $display("completion queue mirror: %0d rounds, %0d of %0d entries merged and %0d picked over the four slices, pressed picks in %0d slices, refusals with an entry free on %0d streams",
+             rounds, merged, SLICES * EGRESS * ENTRIES, picked, pressed, refused);
+    /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+        /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
+          if (mirror_merges[s][e][d] == 0 || mirror_picks[s][e][d] == 0) begin
+            $display("slice %0d, stream %0d, entry %0d: %0d merges and %0d picks", s, e, d, mirror_merges[s][e][d], mirror_picks[s][e][d]);
+          end
+        end
+      end
+    end
+    if (merged < SLICES * EGRESS * ENTRIES || picked < SLICES * EGRESS * ENTRIES || refused < EGRESS || pressed < SLICES) begin
+      fail($sformatf("bench: the completion queue mirror did not reach every entry in %0d rounds", rounds));
+    end
+
+    clear_batch_records();
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      /* verilator unroll_disable */ for (int k = 0; k < MIRROR_WAYS; k++) add_record(h, mirror_bindings[h][k], fresh_entry(h, mirror_bindings[h][k], 1));
+    end
+    records = batch_port.size();
+    stage_records(0);
+    start = cycle;
+    batch_timeout = 96 + 40 * (records - 1);
+    run_batch(records, 0);
+    batch_timeout = 40000;
+    $display("batch of the %0d mirror bindings: %0d cycles", records, cycle - start);
+  endtask
+
   task automatic test_outstanding();
     build_standard(4, 8, 0, 4);
     error_decisions();
@@ -4459,6 +4892,7 @@ module pbr_tb;
     held_drains();
     limit_zero();
     dropped_saturation();
+    queue_mirror();
     finish_run();
   endtask
 
