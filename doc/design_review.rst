@@ -155,6 +155,14 @@ R25   With one egress stream offered 0.797 reports    Serious   A stream with at
       ``steady``, case 2, seeds 1 to 4). The
       workload run's window ends before the counts
       fill.
+R26   Each stream's reports for one slice sit in      Minor     After a pick, the entries above the picked one   Bench run ``outstanding``, last phase, whose
+      entries 0 and 4, and entry 0 is picked. The               go first in the stream's next pick, and entry 0  mirror of the completion path predicts
+      entry mask that C1 keeps after the pick holds             follows entry 5 (specification, section 4.4).    ``cpl_ready`` of every stream in every cycle
+      the entries below entry 0 instead of those                                                                 from the pick rules and compares it with the
+      above it, so entry 0 goes first again once it                                                              pins; it failed on the RTL before the fix
+      holds a new report for the slice, and entry 4
+      waits. The lowest entry always wins, against
+      the round robin over a stream's entries.
 ====  ==============================================  ========  ===============================================  ==============================================
 
 Faults found later are reviewed in the same way and added to this table.
@@ -173,4 +181,6 @@ logic, since spare flops take over functions under their own names.
 R21 was found by the rev B top's sign-off runs, R23 and R24, and changes the
 flag's registers without changing its outcomes at the pins. R22, R23 and R25
 were found by cases run against the testbench's reference at the pins, and R24 by
-reading the flat timing script against the requirements.
+reading the flat timing script against the requirements. R26 was found by the
+outstanding run's mirror of the completion path, written after the queues
+grew to six entries.

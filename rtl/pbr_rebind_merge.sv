@@ -184,10 +184,10 @@ module pbr_rebind_merge
       for (int e = 0; e < STREAMS; e++) begin
         if (winner[e]) begin
           for (int d = 0; d < DEPTH; d++) begin
-            logic below;
-            below = 1'b0;
-            for (int k = 0; k <= d; k++) below = below | sub_pick[e][k];
-            sub_above[e][d] <= ~below;
+            logic past;
+            past = 1'b0;
+            for (int k = 0; k < d; k++) past = past | sub_pick[e][k];
+            sub_above[e][d] <= past;
           end
         end
       end
