@@ -13,7 +13,7 @@
 #   clear     = local_launch & write & wdata[16]
 # A read of DEC_ERROR ORs seen and host into bits 19:16 of the response
 # register, as the router does for bits 15:0. Each event register stands
-# beside its host's ready net, so dec_ready passes one gate and two delay
+# beside its host's ready net, so dec_ready passes one gate and three delay
 # buffers to a register; run R24, with the encoder between the pins and
 # the host register, missed setup by 309 ps. Each flop holds its value
 # true on QN, but kept_n, which holds kept inverted.
@@ -178,9 +178,11 @@ function = "reset"
 # ----------------------------------------------------------------------------
 # Each host's cells stand beside its ready net's loads (at_um): hosts 0 to
 # 3's beside their decision port registers, hosts 4 to 7's at the east
-# edge. Two spare buffers delay each event register's input for hold: the
-# port registers' clocks come from gated branches up to 55 ps earlier than
-# the spare flops', and R25 missed hold by up to 28 ps without them.
+# edge. Three spare buffers delay each event register's input for hold:
+# the port registers' clocks come from gated branches up to 55 ps earlier
+# than the spare flops', R25 missed hold by up to 28 ps with none, and R35
+# by 2.2 ps with two, at host 7, whose spare flop hangs on a leaf 49 ps
+# later than the register that its input delay is referred to.
 # Host 0's ready net already carries rev A's worst path, from dec_ready[0]
 # to its port's clock gate (+6.0 ps), and R26's tap on it took that path
 # to -3.3 ps. Host 0 therefore reads ready through the inverter that rev A
@@ -221,10 +223,16 @@ kind      = "BUFx2"
 inputs.A  = { cell = "event_0_delay" }
 
 [[cell]]
+name      = "event_0_late"
+at_um     = [202.0, 125.0]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_0_hold" }
+
+[[cell]]
 name      = "event_0"
 at_um     = [202.0, 125.0]
 kind      = "SDFHx1"
-inputs.D  = { cell = "event_0_hold" }
+inputs.D  = { cell = "event_0_late" }
 
 [[cell]]
 name      = "status_1_n"
@@ -261,10 +269,16 @@ kind      = "BUFx2"
 inputs.A  = { cell = "event_1_delay" }
 
 [[cell]]
+name      = "event_1_late"
+at_um     = [207.0, 132.0]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_1_hold" }
+
+[[cell]]
 name      = "event_1"
 at_um     = [207.0, 132.0]
 kind      = "SDFHx1"
-inputs.D  = { cell = "event_1_hold" }
+inputs.D  = { cell = "event_1_late" }
 
 [[cell]]
 name      = "status_2_n"
@@ -301,10 +315,16 @@ kind      = "BUFx2"
 inputs.A  = { cell = "event_2_delay" }
 
 [[cell]]
+name      = "event_2_late"
+at_um     = [245.0, 124.0]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_2_hold" }
+
+[[cell]]
 name      = "event_2"
 at_um     = [245.0, 124.0]
 kind      = "SDFHx1"
-inputs.D  = { cell = "event_2_hold" }
+inputs.D  = { cell = "event_2_late" }
 
 [[cell]]
 name      = "status_3_n"
@@ -341,10 +361,16 @@ kind      = "BUFx2"
 inputs.A  = { cell = "event_3_delay" }
 
 [[cell]]
+name      = "event_3_late"
+at_um     = [200.0, 127.0]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_3_hold" }
+
+[[cell]]
 name      = "event_3"
 at_um     = [200.0, 127.0]
 kind      = "SDFHx1"
-inputs.D  = { cell = "event_3_hold" }
+inputs.D  = { cell = "event_3_late" }
 
 [[cell]]
 name      = "status_4_n"
@@ -381,10 +407,16 @@ kind      = "BUFx2"
 inputs.A  = { cell = "event_4_delay" }
 
 [[cell]]
+name      = "event_4_late"
+at_um     = [361.0, 166.0]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_4_hold" }
+
+[[cell]]
 name      = "event_4"
 at_um     = [361.0, 166.0]
 kind      = "SDFHx1"
-inputs.D  = { cell = "event_4_hold" }
+inputs.D  = { cell = "event_4_late" }
 
 [[cell]]
 name      = "status_5_n"
@@ -421,10 +453,16 @@ kind      = "BUFx2"
 inputs.A  = { cell = "event_5_delay" }
 
 [[cell]]
+name      = "event_5_late"
+at_um     = [361.0, 183.0]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_5_hold" }
+
+[[cell]]
 name      = "event_5"
 at_um     = [361.0, 183.0]
 kind      = "SDFHx1"
-inputs.D  = { cell = "event_5_hold" }
+inputs.D  = { cell = "event_5_late" }
 
 [[cell]]
 name      = "status_6_n"
@@ -461,10 +499,16 @@ kind      = "BUFx2"
 inputs.A  = { cell = "event_6_delay" }
 
 [[cell]]
+name      = "event_6_late"
+at_um     = [361.0, 114.0]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_6_hold" }
+
+[[cell]]
 name      = "event_6"
 at_um     = [361.0, 114.0]
 kind      = "SDFHx1"
-inputs.D  = { cell = "event_6_hold" }
+inputs.D  = { cell = "event_6_late" }
 
 [[cell]]
 name      = "status_7_n"
@@ -501,10 +545,16 @@ kind      = "BUFx2"
 inputs.A  = { cell = "event_7_delay" }
 
 [[cell]]
+name      = "event_7_late"
+at_um     = [361.0, 62.0]
+kind      = "BUFx2"
+inputs.A  = { cell = "event_7_hold" }
+
+[[cell]]
 name      = "event_7"
 at_um     = [361.0, 62.0]
 kind      = "SDFHx1"
-inputs.D  = { cell = "event_7_hold" }
+inputs.D  = { cell = "event_7_late" }
 
 # ----------------------------------------------------------------------------
 # Lowest host
