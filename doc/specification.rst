@@ -592,7 +592,7 @@ a slice that is behind. The ``steady`` run of the bench holds full load for
 33,000 cycles with every report on its decision's egress port and judges the
 last 20,000 (``make bench-steady``, seeds 1 to 4). Its results with pressed
 streams first are listed in the following table, for five entries a stream
-(at commit 7605a01) and for six (at commit e1d5fc1).
+(at commit 7605a01) and for six (at commit e774505).
 
 ====  =================================  ==================  ==================
 Case  Streams offered, reports per       Five entries,       Six entries,
@@ -604,19 +604,19 @@ Case  Streams offered, reports per       Five entries,       Six entries,
       0.47
 3     One at 0.750, seven at 0.45 to     4.000, 10 to 11     4.000, 10 to 11
       0.47
-4     One at 0.953, seven at 0.42 to     4.000, 16 to 58     4.000, 14 to 21
+4     One at 0.953, seven at 0.42 to     4.000, 16 to 58     4.000, 14 to 22
       0.44
 5     One at 0.703, seven at 0.47 to     4.000, 10 to 11     4.000, 10
       0.48
 6     Eight at random, busiest 0.578 to  4.000, 10 to 11     4.000, 10 to 11
       0.625
-7     Four at 0.953, one at 0.19         3.968 to 4.000,     4.000, 40 to 63
+7     Four at 0.953, one at 0.19         3.968 to 4.000,     4.000, 42 to 62
                                          grows by 506 to
                                          684
-8     Two at 0.953, three at 0.69 to     3.964 to 4.000,     4.000, 28 to 59
+8     Two at 0.953, three at 0.69 to     3.964 to 4.000,     4.000, 28 to 55
       0.70                               grows by 353 to
                                          645
-9     Three at 0.953, two at 0.56 to     3.966 to 4.000,     4.000, 32 to 51
+9     Three at 0.953, two at 0.56 to     3.966 to 4.000,     4.000, 32 to 47
       0.58                               grows by 456 to
                                          733
 10    Sixteen at random, busiest 0.344   4.000, 8 to 9       4.000, 8 to 9
@@ -629,14 +629,14 @@ two or more streams at 0.953 are not sustained (cases 7 to 9), since each
 busy stream carries only 0.929 to 0.940 reports per cycle while the busy
 streams share the picks of every slice that falls behind. With six entries
 four lookups per cycle are sustained in every case, and no case grows by
-more than 14 waiting reports. Four lookups per cycle therefore hold while
+more than 12 waiting reports. Four lookups per cycle therefore hold while
 no stream is offered more than 0.953 reports per cycle, with up to four
 streams at that load, which is the highest that the bench offers. Held
 for 100,000 cycles
 (``scripts/bench_steady.py --cases "1 4 7 8 9" --plusargs +steady_cycles=100000``),
-the same cases read 4.000 on seeds 1 to 4 with 15 to 56 reports waiting at
+the same cases read 4.000 on seeds 1 to 4 with 15 to 52 reports waiting at
 the end. Six entries take the controller's synthesis from 36,878 cells to
-42,063 (section 7.8).
+41,618 (section 7.8).
 
 The queue depth and the pick order change neither the outstanding limit of
 section 7.4, which counts requests on the issue path, nor the drain cost of
@@ -724,7 +724,7 @@ The outlines were fixed at the second full pass (runs R5 to R11 of the run
 table) and are kept through later RTL changes. The controller's four-entry
 completion queues (finding R22) take its synthesis from 24,271 to 32,030
 cells inside the same outline, and the pick order of pressed streams with
-six entries a stream (finding R25) to 42,063 cells and 7,513 um2 of cells
+six entries a stream (finding R25) to 41,618 cells and 7,465 um2 of cells
 and macros (``make LEVEL=pbr_rebind synth``). The outlines are fixed as built: the slice's die
 is 113.454 x 113.670 um, the controller's 105.948 x 106.110 um and the
 top's 366.12 x 262.44 um, with plain channels of at most 2.03 um in the

@@ -90,6 +90,7 @@ R35  pbr_rebind  d724fa9  GDS             +5.8      0         +8.1     0        
 R35  pbr_top     d724fa9  GDS             +8.7      0         +5.8     0         0               366.1 x 262.4
 R35  pbr_slice   rev B    ECO of R35      +36.9     0         +5.6     0         0 (0 router)    113.5 x 113.7
 R35  pbr_top     rev B    ECO of R35      +8.6      0         -2.2     0         0 (0 router)    366.1 x 262.4
+R36  pbr_rebind  e1d5fc1  ECO, trial      +5.2      0         +8.0     0         0 (router)      105.9 x 106.1
 ===  ==========  =======  ==============  ========  ========  =======  ========  ==============  =============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -167,7 +168,15 @@ R34's slice and on R34's controller at its fixed outline up to its first
 ECO round, both with main's inputs; it was started three times, after a
 mend of the top's ready pins (778c2db) and a second ECO round of the
 controller (d724fa9), and its slice and controller pass sign-off (record
-``clean_signoff.rst``, section 23). R18
+``clean_signoff.rst``, section 23). R36 is a trial of the controller with
+six entries a stream at e1d5fc1 in a clone of its own, with the flow of
+that commit: its figures are the flow's own at the end of the second ECO
+round (setup as the round estimates it on its rerouted nets, hold after
+the first round's repair of 51 buffers) and the router's, and no sign-off
+ran, because the fix of design review R26 (e774505) changed the RTL
+first. It placed at 76.3%, reached 79.1% after the tree with 0 overflow,
+and read -39.5 ps of setup on its first extraction, mended by the ECO
+rounds. R18
 to R27 ran in the development build on R16's routed databases;
 R18's flow is that of a8b605c, R20's that of 2cf2183, R23's that of
 439ee2c, R24's that of 0c196ea, and R27's that of the commit that records it (record ``revb_eco.rst``); R21, R22, R25 and R26 ran

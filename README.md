@@ -23,9 +23,10 @@ Main changes the RTL of the controller and the top, the top's pin order
 and one own check after release 1.0:
 
 - Each completion stream has a queue of six entries, each slice's merge
-  takes one report of each stream into the row that it writes, and a
-  stream with at most one free entry goes first in each slice's pick
-  (specification, sections 4.4 and 7.5; design review R22 and R25). With
+  takes one report of each stream into the row that it writes, a stream
+  with at most one free entry goes first in each slice's pick, and the
+  entries of a stream take turns (specification, sections 4.4 and 7.5;
+  design review R22, R25 and R26). With
   every report on its decision's egress port, four lookups per cycle are
   sustained in all ten cases of the bench's `steady` run, with up to four
   streams offered 0.953 reports per cycle, five at 0.797 and the route
@@ -177,7 +178,7 @@ notes say. Release 1.0's figures (R33) and earlier runs are in
 | Throughput during a drain | at least 3.9375 | 3.966 | 3.966 |
 | Decision latency | at most 12 cycles | 9 | 9 |
 | Cells per slice | 22,000 | 22,078 at synthesis, 25,246 placed with the tree, spares and repair, `DECODERS_PER_PORT` = 18 | 22,081 at synthesis of the patched RTL; 25,246 placed (21 spares used, none added) |
-| Cells of the controller | 24,300 (first estimate 18,000) | 32,021 at synthesis with the four-entry completion queues, 34,591 placed; main's RTL, after R35: 42,063 at synthesis with six entries (specification, section 7.8) | unchanged |
+| Cells of the controller | 24,300 (first estimate 18,000) | 32,021 at synthesis with the four-entry completion queues, 34,591 placed; main's RTL, after R35: 41,618 at synthesis with six entries (specification, section 7.8) | unchanged |
 | Cells of the top's own logic | 10,000 | 7,473 at synthesis, 14,715 placed with the tree, 1,278 spares and repair | 14,715 placed (90 spares used, none added) |
 | SLVT share | at most 25% | 2.6% slice, 5.0% controller, 1.5% top | unchanged (no cell changed) |
 | Insertion delay | 350 ps partition, 595 ps top | 189.8 to 239.3 ps in the slices, 205.1 to 242.6 ps in the controller, 415.8 to 482.1 ps from the top's clock pin at SS | rev A's tree |
@@ -280,12 +281,23 @@ and release 1.0 alike.
 - The top's rev B ECO of R35 misses hold by 2.2 ps at FF and leaves two
   pins up to 2.5 ps over the slew limit (section "Main and run R35"). The
   cell positions in `eco/revb/pbr_top.toml` were chosen on release 1.0's
-  top and have not been chosen again on R35's.
+  top and have not been chosen again on R35's. Each host's event register
+  now takes three delay buffers in place of two, since R35's hold miss at
+  host 7 lies behind a spare flop on a leaf 49 ps later than the register
+  that its input delay is referred to and its setup has 301 ps to spare
+  (R35 at SS, sign-off's parasitics);
+  the patch has not been run on a layout since. Release 1.0's rev B ECO
+  ran with the file at 7dfb958.
 - The controller's RTL after R35 (six entries a stream, pressed streams
   first) is not signed off, so main is not laid out and signed off as a
-  whole. It synthesises to 42,063 cells and 7,513 um2 of cells and
-  macros, 70% of its fixed core of 10,789 um2 before the tree and repair,
+  whole. It synthesises to 41,618 cells and 7,465 um2 of cells and
+  macros, 69% of its fixed core of 10,789 um2 before the tree and repair,
   where R35's four-entry controller had 6,361 um2 (59%) at synthesis.
+  Trial run R36 laid out the controller of e1d5fc1, six entries before
+  the fix of R26, in its fixed outline: 79.1% utilization after the tree,
+  0 overflow and 0 routing violations, and the flow's own timing at +5.1
+  ps of setup and +5.0 ps of hold at global route and +5.2 ps of setup
+  after its second ECO round; it was not signed off (run table).
   `make bench-steady` runs rev A's bench only.
 - A stream that is not pressed keeps `cpl_ready` high, but its reports
   wait for as long as a pressed stream holds a report for the same slice
@@ -294,12 +306,18 @@ and release 1.0 alike.
   after 16 cycles at most, so a drain still ends; the bench's drains end
   within their bounds. The pipeline model does not reach the case (model
   checking, section 4).
-- Two mutants of the controller's merge, drawn at the top in R35, survive
-  the bench there: number 25 (an entry's drop flag held clear in the byte
-  match of slice 2's merge) and number 28 (one bit of an entry's binding
-  held low in the byte match of slice 1's merge). The controller's own
-  run catches 30 of 30. Catching such a mutant depends on a report
-  landing in the one entry of the one stream that it changes.
+- Mutants that survive the bench on main's RTL (`signoff run --only
+  lock,design,bench,mutants,coverage` at e774505, both bars met): in the
+  controller's own run number 23 (the entry mask term of slice 0's merge
+  inverted) and number 105 (the counter's `b_valid` reset, control draw);
+  drawn at the top, number 2 (the entry mask update of slice 1's merge
+  enabled in every cycle, which differs only when a drain poll forces its
+  way in) and numbers 26 and 27 (an entry's drop flag held clear in the
+  byte match of slice 2's merge, which counts a dropped report that is
+  merged). The outstanding run's mirror of the completion path sends no
+  dropped reports and no drain polls, and starts from turns that it sets,
+  so the rule that the lowest-numbered stream and entry win after reset is
+  not checked by it.
 - The Murphi pipeline model has two report streams and one merge
   pipeline, and the reports for other slices hold their entries for the
   whole run (model checking, section 4).
