@@ -91,6 +91,7 @@ R35  pbr_top     d724fa9  GDS             +8.7      0         +5.8     0        
 R35  pbr_slice   rev B    ECO of R35      +36.9     0         +5.6     0         0 (0 router)    113.5 x 113.7
 R35  pbr_top     rev B    ECO of R35      +8.6      0         -2.2     0         0 (0 router)    366.1 x 262.4
 R36  pbr_rebind  e1d5fc1  ECO, trial      +5.2      0         +8.0     0         0 (router)      105.9 x 106.1
+R37  pbr_rebind  03641b8  GDS             -32.7     -293.8    +8.1     0         0               105.9 x 106.1
 ===  ==========  =======  ==============  ========  ========  =======  ========  ==============  =============
 
 R1 and R3 ran with the flow of 356a718, and R4 with that of 2c9d202 on
@@ -176,7 +177,11 @@ the first round's repair of 51 buffers) and the router's, and no sign-off
 ran, because the fix of design review R26 (e774505) changed the RTL
 first. It placed at 76.3%, reached 79.1% after the tree with 0 overflow,
 and read -39.5 ps of setup on its first extraction, mended by the ECO
-rounds. R18
+rounds. R37 lays out main's controller at 03641b8 (e774505's RTL) in a
+clone of its own with the target ``make LEVEL=pbr_rebind THREADS=6 gds
+abstract layout-image``, and its figures are ``signoff run --record``'s;
+setup at SS misses on the reset input (record ``clean_signoff.rst``,
+section 24). R18
 to R27 ran in the development build on R16's routed databases;
 R18's flow is that of a8b605c, R20's that of 2cf2183, R23's that of
 439ee2c, R24's that of 0c196ea, and R27's that of the commit that records it (record ``revb_eco.rst``); R21, R22, R25 and R26 ran

@@ -33,7 +33,7 @@ and one own check after release 1.0:
   table at random over eight or 16 egress ports (`make bench-steady`,
   seeds 1 to 4). The six entries and the pick order came after run R35,
   so R35's layouts hold four entries and the plain round robin, and
-  main's controller has not been signed off.
+  main's controller, laid out in run R37, has not been signed off.
 - The AXI4-Lite port's ready outputs of a core-side address are gated by
   a `clk` copy of the core ready flag, so no core-side address is taken
   once the core is in reset (specification, section 5.2; design review
@@ -297,8 +297,16 @@ and release 1.0 alike.
   the fix of R26, in its fixed outline: 79.1% utilization after the tree,
   0 overflow and 0 routing violations, and the flow's own timing at +5.1
   ps of setup and +5.0 ps of hold at global route and +5.2 ps of setup
-  after its second ECO round; it was not signed off (run table).
-  `make bench-steady` runs rev A's bench only.
+  after its second ECO round; it was not signed off (run table). Run R37
+  laid out main's controller (e774505's RTL) in the same outline: 79.2%
+  after the tree, 0 overflow and 0 routing violations, and `signoff run
+  --record` ends with SIGNOFF FAIL on setup at SS alone, -32.7 ps from
+  `rst_n` into `u_reports.fresh[14]_reg` (25 endpoints, -293.8 ps in
+  all), whose clock arrives 37 ps before the mean arrival that the input
+  delay is referred to; hold +8.1 ps, die 11,242 um2, 80.3 mW, every
+  other check passing (run record `clean_signoff.rst`, section 24). The
+  top has not been laid out on it, and `runs/signoff.csv` keeps R35's
+  figures. `make bench-steady` runs rev A's bench only.
 - A stream that is not pressed keeps `cpl_ready` high, but its reports
   wait for as long as a pressed stream holds a report for the same slice
   in every cycle, with no bound on that wait (specification, section
