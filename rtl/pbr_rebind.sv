@@ -48,9 +48,21 @@ module pbr_rebind
 );
 
   // Queue slots of each completion stream
-  localparam int CPL_DEPTH = 6;
+  localparam int CPL_DEPTH = 7;
 
   assign scan_out = '0;
+
+  // --------------------------------------------------------------------------
+  // Reset register
+  // --------------------------------------------------------------------------
+  // The reset fans out to thousands of flops, so it is registered here and
+  // its tree gets a whole cycle. The top takes this copy one stage earlier
+  // than the slices' copies, so all partitions still leave reset together.
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // --------------------------------------------------------------------------
   // Counter sweep after reset
@@ -59,7 +71,7 @@ module pbr_rebind
   logic [5:0] sweep_row;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       sweeping  <= 1'b1;
       sweep_row <= '0;
       init_done <= 1'b0;
@@ -84,7 +96,7 @@ module pbr_rebind
   logic [ENTRY_BITS-1:0]          cfg_wdata_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       iss_valid_q <= '0;
       cfg_valid_q <= 1'b0;
     end else begin
@@ -160,7 +172,7 @@ module pbr_rebind
   // Controller registers
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       limit       <= 8'd240;
       batch_count <= '0;
       ecc_inject  <= '0;
@@ -228,7 +240,7 @@ module pbr_rebind
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       cfg_done      <= 1'b0;
       stage_pending <= 1'b0;
     end else begin
@@ -247,13 +259,13 @@ module pbr_rebind
 
   pbr_clock_gate u_response_gate (
     .clk        (clk),
-    .enable     (cfg_valid_q | stage_pending | ~rst_n),
+    .enable     (cfg_valid_q | stage_pending | ~local_rst_n),
     .test_enable(scan_en),
     .gated_clk  (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       cfg_error <= 1'b0;
       cfg_rdata <= '0;
     end else if (stage_pending) begin
@@ -286,7 +298,7 @@ module pbr_rebind
 
   pbr_rebind_sequencer u_sequencer (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (local_rst_n),
     .scan_en            (scan_en),
     .start              (start),
     .batch_count        (batch_count),
@@ -344,7 +356,7 @@ module pbr_rebind
       .ADD_BITS(1)
     ) u_counter (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (local_rst_n),
       .scan_en     (scan_en),
       .clear       (sweeping),
       .clear_row   (sweep_row),
@@ -367,12 +379,15 @@ module pbr_rebind
   logic [CPL_DEPTH*EGRESS_PORTS-1:0]              slot_young;
   logic [CPL_DEPTH*EGRESS_PORTS-1:0]              slot_dropped;
   logic [CPL_DEPTH*EGRESS_PORTS-1:0]              slot_remove [SLICES];
+  logic [SLICES-1:0]                               done_valid;
+  logic [SLICES-1:0]                               done_host;
+  logic [SLICES*5-1:0]                             done_count;
 
   pbr_rebind_reports #(
     .DEPTH(CPL_DEPTH)
   ) u_reports (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .enable       (~sweeping),
     .cpl_valid    (cpl_valid),
     .cpl_host     (cpl_host),
@@ -385,6 +400,9 @@ module pbr_rebind
     .slot_dropped (slot_dropped),
     .slot_remove  (slot_remove[0] | slot_remove[1] | slot_remove[2] | slot_remove[3]),
     .issue        (issue),
+    .done_valid   (done_valid),
+    .done_host    (done_host),
+    .done_count   (done_count),
     .limit        (limit),
     .dropped_clear(accept_write & is_dropped),
     .dropped      (dropped),
@@ -403,7 +421,7 @@ module pbr_rebind
       .DEPTH(CPL_DEPTH)
     ) u_merge (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (local_rst_n),
       .slot_accepted(slot_accepted),
       .slot_host    (slot_host),
       .slot_binding (slot_binding),
@@ -416,14 +434,17 @@ module pbr_rebind
       .update_valid (update_valid),
       .update_poll  (update_poll),
       .update_row   (update_row),
-      .update_add   (update_add)
+      .update_add   (update_add),
+      .done_valid   (done_valid[s]),
+      .done_host    (done_host[s]),
+      .done_count   (done_count[5*s +: 5])
     );
 
     pbr_rebind_counter #(
       .ADD_BITS(6)
     ) u_counter (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (local_rst_n),
       .scan_en     (scan_en),
       .clear       (sweeping),
       .clear_row   (sweep_row),

@@ -6,7 +6,7 @@ module pbr_rebind_merge
   import pbr_pkg::*;
 #(
   parameter int SLICE = 0,
-  parameter int DEPTH = 6
+  parameter int DEPTH = 7
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -28,7 +28,12 @@ module pbr_rebind_merge
   output logic                                  update_valid,
   output logic                                  update_poll,
   output logic [5:0]                            update_row,
-  output logic [8*6-1:0]                        update_add
+  output logic [8*6-1:0]                        update_add,
+
+  // Reports that the counter write of stage B adds, all of one host port
+  output logic                                  done_valid,
+  output logic                                  done_host,
+  output logic [4:0]                            done_count
 );
 
   localparam int STREAMS = EGRESS_PORTS;
@@ -326,6 +331,25 @@ module pbr_rebind_merge
 
   assign pick_live = c3_pick & ~(c3_young & slot_dropped[c3_slot]);
 
+  // Reports counted in this row's write: one merged report at most from each
+  // stream, and the pick
+  logic [STREAMS-1:0] stream_merged;
+  logic [4:0]         merged_count;
+
+  always_comb begin
+    for (int e = 0; e < STREAMS; e++) begin
+      stream_merged[e] = 1'b0;
+      for (int k = 0; k < 8; k++) stream_merged[e] = stream_merged[e] | byte_match[k][e];
+    end
+  end
+
+  pbr_rebind_popcount #(
+    .WIDTH(STREAMS)
+  ) u_merged (
+    .bits (stream_merged),
+    .count(merged_count)
+  );
+
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       pick_add[k] = pick_live & (c3_byte == 3'(k));
@@ -340,6 +364,7 @@ module pbr_rebind_merge
   logic [5:0] c4_row;
   logic [4:0] c4_count [8];
   logic [7:0] c4_pick;
+  logic [4:0] c4_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,6 +378,7 @@ module pbr_rebind_merge
     c4_poll <= c3_poll;
     c4_row  <= c3_row;
     c4_pick <= pick_add;
+    c4_done <= merged_count + {4'd0, pick_live};
     for (int k = 0; k < 8; k++) begin
       c4_count[k] <= byte_count[k];
     end
@@ -367,5 +393,20 @@ module pbr_rebind_merge
   assign update_valid = c4_valid;
   assign update_poll  = c4_poll;
   assign update_row   = c4_row;
+
+  // The count follows the update into stage B, so that it is given in the
+  // cycle whose edge writes the row
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= c4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_host  <= c4_row[5];
+    done_count <= c4_done;
+  end
 
 endmodule

@@ -5,7 +5,7 @@
 module pbr_rebind_reports
   import pbr_pkg::*;
 #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 7
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -27,6 +27,12 @@ module pbr_rebind_reports
 
   // OK decisions of each host port in this cycle
   input  logic [HOST_PORTS-1:0]                issue,
+
+  // Reports added to the completion counters at this edge, from each slice's
+  // stage B, all of one host port of the slice
+  input  logic [SLICES-1:0]                    done_valid,
+  input  logic [SLICES-1:0]                    done_host,
+  input  logic [SLICES*5-1:0]                  done_count,
 
   // Limit, counts and flow control
   input  logic [7:0]                           limit,
@@ -330,6 +336,39 @@ module pbr_rebind_reports
   end
 
   // --------------------------------------------------------------------------
+  // Decisions not yet counted by the completion counters
+  // --------------------------------------------------------------------------
+  // The count above falls when a report arrives, but the binding's completion
+  // count rises only when a slice's completion pipeline writes the report
+  // into its counter, and a report may wait in its queue for any time before
+  // that. This count therefore falls only at that write, by the reports that
+  // the write adds, so that it holds every decision of the port whose report
+  // has not arrived or waits in a queue or in a completion pipeline. host_stop
+  // follows it, and the difference of a binding's two counts never passes it.
+  logic [7:0] unretired [HOST_PORTS];
+  logic [4:0] done_here [HOST_PORTS];
+  logic [8:0] unretired_added [HOST_PORTS];
+
+  always_comb begin
+    for (int h = 0; h < HOST_PORTS; h++) begin
+      done_here[h]       = (done_valid[h/2] & (done_host[h/2] == 1'(h % 2))) ? done_count[5*(h/2) +: 5] : 5'd0;
+      unretired_added[h] = {1'b0, unretired[h]} + {8'd0, issue[h]} - {4'd0, done_here[h]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HOST_PORTS; h++) begin
+      if (!rst_n) begin
+        unretired[h] <= '0;
+      end else if (unretired_added[h][8]) begin
+        unretired[h] <= '0;
+      end else begin
+        unretired[h] <= unretired_added[h][7:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Host stop, with the decision of this cycle counted
   // --------------------------------------------------------------------------
   // The top turns host_stop into host_ready in one register. The count can
@@ -351,7 +390,7 @@ module pbr_rebind_reports
       if (!rst_n) begin
         host_stop[h] <= 1'b0;
       end else begin
-        host_stop[h] <= (count[h] >= limit) | (issue[h] & (count[h] >= limit_less));
+        host_stop[h] <= (unretired[h] >= limit) | (issue[h] & (unretired[h] >= limit_less));
       end
     end
   end

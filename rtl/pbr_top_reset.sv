@@ -31,7 +31,8 @@ module pbr_top_reset
   // registers take it from the pin flop, one edge ahead of the partitions and
   // the router, so no port is ready in the cycle in which the logic behind
   // it enters reset. Every partition copy is one stage below the pin flop, so
-  // all partitions leave reset on the same edge.
+  // all partitions leave reset on the same edge. The controller registers its
+  // reset once more inside, so its copy is taken beside the pin flop.
   logic              rst_pin_q;
   logic [SLICES-1:0] slice_rst_q;
   logic              rebind_rst_q;
@@ -40,7 +41,7 @@ module pbr_top_reset
   always_ff @(posedge clk) begin
     rst_pin_q    <= rst_n;
     slice_rst_q  <= {SLICES{rst_pin_q}};
-    rebind_rst_q <= rst_pin_q;
+    rebind_rst_q <= rst_n;
     router_rst_q <= rst_pin_q;
   end
 
