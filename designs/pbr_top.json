@@ -67,7 +67,8 @@
       "+test=interleave",
       "+test=config_load",
       "+test=scenarios",
-      "+test=outstanding"
+      "+test=outstanding",
+      "+test=drain_backlog"
     ]
   },
   "spec": "doc/specification.rst",

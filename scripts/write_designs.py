@@ -38,6 +38,10 @@ RUNS = [
     "+test=outstanding",
 ]
 
+# The rev B designs add their own run to RUNS instead, since a bench holds
+# twelve runs at most.
+TOP_RUNS = RUNS + ["+test=drain_backlog"]
+
 INSTANCE = {"pbr_slice": "dut.u_slice0", "pbr_rebind": "dut.u_rebind"}
 
 # Rev B is the patched copy that make revb-source writes.
@@ -65,7 +69,7 @@ def design(level):
         "inc": [],
         "data": ["tests/cases"],
         "seconds": 40,
-        "plusargs": RUNS,
+        "plusargs": TOP_RUNS if level == "pbr_top" else RUNS,
     }
     if level == "pbr_top":
         files = SHARED + units["pbr_slice"] + units["pbr_rebind"] + units["pbr_top"]

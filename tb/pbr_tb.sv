@@ -285,6 +285,7 @@ module pbr_tb;
   bit          cpl_gap          [EGRESS];
   bit          cpl_hold_port    [PORTS];
   bit          cpl_hold_binding [PORTS][BINDINGS];
+  bit          cpl_hold_stream  [EGRESS];
   longint      completions_total;
   longint      cpl_stall_cycles;
   bit          cpl_in_order;
@@ -1140,7 +1141,7 @@ module pbr_tb;
 
     // Completion reports offered
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
-      if (!drive_valid[e] && !cpl_pause && !cpl_gap[e] && report_queue[e].size() != 0) begin
+      if (!drive_valid[e] && !cpl_pause && !cpl_hold_stream[e] && !cpl_gap[e] && report_queue[e].size() != 0) begin
         eligible = 0;
         first = 0;
         earliest = 0;
@@ -1712,6 +1713,20 @@ module pbr_tb;
       end
       model_codeword[h][b] = secded_encode(batch_entry[r]) ^ inject;
     end
+
+    // Reports of the records' bindings that already wait in the completion
+    // agent are reports of old entries too
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      if (drive_valid[e] && !report_drive[e].bogus) begin
+        report_drive[e].old_batch = batch_member[report_drive[e].host][report_drive[e].binding];
+        if (report_drive[e].old_batch) batch_old_outstanding++;
+      end
+      /* verilator unroll_disable */ foreach (report_queue[e][i]) begin
+        if (report_queue[e][i].bogus) continue;
+        report_queue[e][i].old_batch = batch_member[report_queue[e][i].host][report_queue[e][i].binding];
+        if (report_queue[e][i].old_batch) batch_old_outstanding++;
+      end
+    end
   endtask
 
   // Undo a batch whose commit command never reached the core
@@ -2085,6 +2100,8 @@ module pbr_tb;
     cpl_pause = 0;
     cpl_in_order = 0;
     cpl_due_order = 0;
+    backlog_watch = 0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) cpl_hold_stream[e] = 0;
     taken_log_on = 0;
     decisions_total = 0;
     completions_total = 0;
@@ -4897,6 +4914,271 @@ module pbr_tb;
   endtask
 
   // ==========================================================================
+  // Run: drain_backlog
+  // ==========================================================================
+  // Port h0 of one slice sends every request to one binding B, and the other
+  // port h1 spreads its requests over bindings 0 to 127. h1's reports come
+  // back on six streams by counter row, and their backlog keeps a pressed
+  // stream with a report for the slice in every cycle, so the reports of B
+  // that come back on other streams wait in their queues.
+  localparam int BACKLOG_LANES = 6;
+  localparam int BACKLOG_HOLD  = 300;
+  localparam int BACKLOG_GAP   = 16;
+
+  // Streams in drawn order: 0 to 5 carry h1's reports, 6 to 12 the reports
+  // of B that come back early, 13 those of B's new entry, 15 holds the rest
+  int          backlog_lane [EGRESS];
+  bit          backlog_watch;
+  longint      backlog_cycles;
+  longint      backlog_open;
+  int          backlog_gap;
+  int          backlog_gap_worst;
+
+  // Cycles in which none of h1's streams has a report refused
+  function automatic void backlog_edge();
+    bit refused;
+    refused = 0;
+    /* verilator unroll_disable */ for (int k = 0; k < BACKLOG_LANES; k++) begin
+      if (cpl_valid[backlog_lane[k]] && !cpl_ready[backlog_lane[k]]) refused = 1;
+    end
+    backlog_cycles++;
+    if (refused) begin
+      backlog_gap = 0;
+    end else begin
+      backlog_open++;
+      backlog_gap++;
+      if (backlog_gap > backlog_gap_worst) backlog_gap_worst = backlog_gap;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (backlog_watch && !failed) backlog_edge();
+  end
+
+  task automatic wait_host_stopped(logic [PORTS-1:0] ports, int count, int timeout, string what);
+    int low;
+    int waited;
+    low = 0;
+    waited = 0;
+    while (low < count && !failed) begin
+      @(negedge clk);
+      low = ((host_ready & ports) == '0) ? low + 1 : 0;
+      waited++;
+      if (waited > timeout) fail($sformatf("%s: host_ready 0x%02h not low for %0d cycles in a row within %0d", what, host_ready, count, timeout));
+    end
+  endtask
+
+  // Moves held reports of B to another stream, due at once
+  function automatic int move_held(int stream, int count);
+    report_t report;
+    int      held;
+    int      moved;
+    held = backlog_lane[EGRESS - 1];
+    moved = 0;
+    while (moved < count && report_queue[held].size() != 0) begin
+      report = report_queue[held].pop_front();
+      report.due_cycle = cycle;
+      report_queue[stream].push_back(report);
+      moved++;
+    end
+    return moved;
+  endfunction
+
+  function automatic longint taken_on(int low, int high);
+    longint count;
+    count = 0;
+    /* verilator unroll_disable */ for (int k = low; k <= high; k++) count += stream_taken[backlog_lane[k]];
+    return count;
+  endfunction
+
+  task automatic wait_taken(int low, int high, longint expected, string what);
+    int waited;
+    waited = 0;
+    while (taken_on(low, high) < expected && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail($sformatf("%s not taken within 2,000 cycles", what));
+    end
+  endtask
+
+  // One pass of the scenario with h0 on host port first
+  task automatic backlog_round(int first);
+    int          second;
+    int          binding;
+    int          word;
+    int          swap;
+    int          j;
+    int          order [128];
+    report_t     held [$];
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [23:0] base;
+    longint      taken_before;
+    longint      commit_cycle;
+    longint      release_cycle;
+    longint      first_stop;
+    longint      second_stop;
+    longint      at_commit;
+    string       name;
+
+    second = first ^ 1;
+    name = (first % 2 == 0) ? "even" : "odd";
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) backlog_lane[e] = e;
+    /* verilator unroll_disable */ for (int e = EGRESS - 1; e > 0; e--) begin
+      j = random_range(0, e);
+      swap = backlog_lane[e];
+      backlog_lane[e] = backlog_lane[j];
+      backlog_lane[j] = swap;
+    end
+    binding = random_range(0, BINDINGS - 1);
+
+    // DPID 8w + k goes to h1's stream k for k < 6, 8w + 6 to B's held stream
+    // and 8w + 7 to the stream of B's new entry
+    do word = random_range(0, 511); while (model_route_set[8 * word]);
+    /* verilator unroll_disable */ for (int k = 0; k < BACKLOG_LANES; k++) value[4 * k +: 4] = 4'(backlog_lane[k]);
+    value[24 +: 4] = 4'(backlog_lane[EGRESS - 1]);
+    value[28 +: 4] = 4'(backlog_lane[13]);
+    write_route_word(word, value, 0);
+    used_words.delete();
+    used_words.push_back(word);
+
+    clear_batch_records();
+    add_record(first, binding, make_entry(1, 12'(8 * word + 6), 4'($urandom)));
+    /* verilator unroll_disable */ for (int b = 0; b < 128; b++) add_record(second, b, make_entry(1, 12'(8 * word + (b / 8) % BACKLOG_LANES), 4'(b)));
+    run_batch(batch_port.size(), 1);
+
+    // h0: decoder 0 with all 16 slots on B
+    /* verilator unroll_disable */ for (int m = 0; m < 4; m++) write_slot_row(first, m, {4{8'(binding)}}, 0);
+    base = 24'(first * 24'h10_0000 + random_range(0, 255) * 16);
+    write_decoder(first, 0, base, base, 1, 4'd4, 3'($urandom));
+    pool[first].delete();
+    /* verilator unroll_disable */ for (int i = 0; i < 16; i++) pool[first].push_back(address_in(first, 0));
+
+    // h1: decoders 0 to 7, 16 ways each over bindings 0 to 127 in random order
+    /* verilator unroll_disable */ for (int k = 0; k < 128; k++) order[k] = k;
+    /* verilator unroll_disable */ for (int k = 127; k > 0; k--) begin
+      j = random_range(0, k);
+      swap = order[k];
+      order[k] = order[j];
+      order[j] = swap;
+    end
+    pool[second].delete();
+    /* verilator unroll_disable */ for (int d = 0; d < 8; d++) begin
+      /* verilator unroll_disable */ for (int m = 0; m < 4; m++) begin
+        /* verilator unroll_disable */ for (int k = 0; k < 4; k++) value[8 * k +: 8] = 8'(order[16 * d + 4 * m + k]);
+        write_slot_row(second, 4 * d + m, value, 0);
+      end
+      base = 24'(second * 24'h10_0000 + d * 24'h1000 + random_range(0, 255) * 16);
+      write_decoder(second, d, base, base, 1, 4'd4, 3'($urandom));
+      /* verilator unroll_disable */ for (int way = 0; way < 16; way++) pool[second].push_back(address_for_way(second, d, way));
+    end
+
+    // The rebind record is staged before the load starts
+    clear_batch_records();
+    add_record(first, binding, make_entry(1, 12'(8 * word + 7), 4'($urandom)));
+    stage_records(0);
+    reg_write(ADDR_BATCH_COUNT, 32'd1);
+    reg_write(ADDR_OUTSTANDING_LIMIT, 32'd240);
+
+    // Both ports in every cycle with every report held
+    cpl_delay_min = 20;
+    cpl_delay_max = 40;
+    cpl_due_order = 1;
+    cpl_hold_port[second] = 1;
+    cpl_hold_stream[backlog_lane[EGRESS - 1]] = 1;
+    settle();
+    traffic_period(first, 1);
+    traffic_period(second, 1);
+    wait_host_stopped(PORTS'(3 << (first & ~1)), 100, 5000, "both ports of the slice with every report held");
+    first_stop = ok_count[first];
+
+    // h1's reports come back
+    cpl_hold_port[second] = 0;
+    wait_cycles(40);
+
+    // Twelve reports of B, three on each of four streams
+    settle();
+    backlog_cycles = 0;
+    backlog_open = 0;
+    backlog_gap = 0;
+    backlog_gap_worst = 0;
+    backlog_watch = 1;
+    taken_before = taken_on(6, 9);
+    /* verilator unroll_disable */ for (int k = 6; k < 10; k++) begin
+      if (move_held(backlog_lane[k], 3) != 3) fail("bench: too few held reports of B");
+    end
+    wait_taken(6, 9, taken_before + 12, "twelve reports of B");
+    wait_host_stopped(PORTS'(1 << first), 40, 4000, "port h0 after twelve reports of B");
+    second_stop = ok_count[first];
+
+    // Three more on three other streams, one each
+    settle();
+    taken_before = taken_on(10, 12);
+    /* verilator unroll_disable */ for (int k = 10; k < 13; k++) begin
+      if (move_held(backlog_lane[k], 1) != 1) fail("bench: too few held reports of B");
+    end
+    wait_taken(10, 12, taken_before + 3, "three more reports of B");
+    wait_cycles(8);
+
+    // Commit with the rest of B's reports held. The backlog is watched until
+    // the batch is seen in its drain.
+    settle();
+    open_batch(1);
+    if (batch_old_outstanding != binding_outstanding[first][binding]) begin
+      fail($sformatf("bench: %0d reports of B in the completion agent, %0d decisions without a report",
+                     batch_old_outstanding, binding_outstanding[first][binding]));
+    end
+    at_commit = batch_old_outstanding;
+    $display("port %0d binding %0d: %0d OK decisions at the first stop, %0d after twelve reports back, %0d of them without a report at the commit command",
+             first, binding, first_stop, second_stop, at_commit);
+    reg_write(ADDR_REBIND_CTRL, 32'h1);
+    commit_cycle = response_cycle;
+    do begin
+      reg_read(ADDR_REBIND_STATUS, status);
+      if (int'(status[3:1]) >= 4) backlog_watch = 0;
+      if (!status[0] || int'(status[3:1]) > 4) begin
+        fail($sformatf("port %0d binding %0d: REBIND_STATUS 0x%08h %0d cycles after the commit command, with %0d OK decisions on the old entry without a report (drain not respected)",
+                       first, binding, status, cycle - commit_cycle, batch_old_outstanding));
+      end
+    end while (cycle < commit_cycle + BACKLOG_HOLD && !failed);
+    if (failed) return;
+    if (int'(status[3:1]) != 4) fail($sformatf("port %0d binding %0d: batch in phase %0d, not drain, %0d cycles after the commit command", first, binding, status[3:1], BACKLOG_HOLD));
+    $display("port %0d: h1's six streams refused no report in %0d of the %0d cycles up to the drain, at most %0d in a row",
+             first, backlog_open, backlog_cycles, backlog_gap_worst);
+    if (backlog_gap_worst > BACKLOG_GAP) begin
+      fail_at_end($sformatf("bench: port %0d: h1's streams refused no report for %0d cycles in a row before the drain, the backlog ran out",
+                            first, backlog_gap_worst));
+    end
+
+    // The rest of B's reports over the ten streams that h1 does not use
+    settle();
+    while (report_queue[backlog_lane[EGRESS - 1]].size() != 0) held.push_back(report_queue[backlog_lane[EGRESS - 1]].pop_front());
+    /* verilator unroll_disable */ foreach (held[i]) begin
+      held[i].due_cycle = cycle;
+      report_queue[backlog_lane[BACKLOG_LANES + i % (EGRESS - BACKLOG_LANES)]].push_back(held[i]);
+    end
+    cpl_hold_stream[backlog_lane[EGRESS - 1]] = 0;
+    release_cycle = cycle;
+    batch_timeout = 4000;
+    wait_batch_done();
+    batch_timeout = 40000;
+    $display("FIGURE drain_backlog_held_%s %0d", name, at_commit);
+    $display("FIGURE drain_backlog_commit_cycles_%s %0d", name, cycle - release_cycle);
+    wait_cycles(400);
+    wait_quiet(20000);
+  endtask
+
+  // The grant alternation sets how far h0 passes the limit, so h0 takes the
+  // first port of one slice and the second port of another
+  task automatic test_drain_backlog();
+    int slice;
+    slice = random_range(0, SLICES - 1);
+    backlog_round(2 * slice);
+    backlog_round(2 * ((slice + 1 + random_range(0, SLICES - 2)) % SLICES) + 1);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run: interleave
   // ==========================================================================
   // Each decoder in turn alone on one port of every slice, through all 16 IW
@@ -5386,6 +5668,7 @@ module pbr_tb;
       "core_reset":   test_core_reset();
       "reg_reset":    test_reg_reset();
       "backpressure": test_backpressure();
+      "drain_backlog": test_drain_backlog();
       "ecc":          test_ecc();
       "errors":       test_errors();
       "interleave":   test_interleave();
