@@ -17,7 +17,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 FIGURES = ("steady_lookups_per_cycle", "steady_waiting_start", "steady_waiting_end",
-           "steady_busiest_offered", "steady_busiest_carried")
+           "steady_busiest_offered", "steady_busiest_carried", "steady_busiest_measured")
 LOG_BYTES = 50_000_000
 
 LINES = (
@@ -222,14 +222,15 @@ def main():
         print(f"FAIL  bench steady: {error}")
         return 1
 
-    print(f"{'case':>4} {'seed':>4}  {'lookups':>7} {'waiting':>15} {'busiest':>13} {'seconds':>7}  verdict")
+    print(f"{'case':>4} {'seed':>4}  {'lookups':>7} {'waiting':>15} {'busiest':>13} {'measured':>8} {'seconds':>7}  verdict")
     for case, seed, passed, reason, figures, seconds in results:
         waiting = (f"{figures['steady_waiting_start']:.0f} to {figures['steady_waiting_end']:.0f}"
                    if "steady_waiting_end" in figures and "steady_waiting_start" in figures else "-")
         busiest = (f"{figures['steady_busiest_offered']:.3f}/{figures['steady_busiest_carried']:.3f}"
                    if "steady_busiest_carried" in figures and "steady_busiest_offered" in figures else "-")
+        measured = f"{figures['steady_busiest_measured']:.3f}" if "steady_busiest_measured" in figures else "-"
         lookups = f"{figures['steady_lookups_per_cycle']:.3f}" if "steady_lookups_per_cycle" in figures else "-"
-        print(f"{case:>4} {seed:>4}  {lookups:>7} {waiting:>15} {busiest:>13} {seconds:>7.1f}  "
+        print(f"{case:>4} {seed:>4}  {lookups:>7} {waiting:>15} {busiest:>13} {measured:>8} {seconds:>7.1f}  "
               f"{classify(case, passed, reason, listed)[1]}")
     verdicts = [classify(case, passed, reason, listed)[0] for case, seed, passed, reason, figures, seconds in results]
     failed = verdicts.count("fail")

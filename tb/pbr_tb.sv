@@ -229,6 +229,7 @@ module pbr_tb;
   int          gen_period   [PORTS];
   int          gen_phase    [PORTS];
   int          gen_percent  [PORTS];
+  int          gen_ranges   [PORTS];
   int          source_cap;
   longint      accepted_count [PORTS];
 
@@ -287,6 +288,7 @@ module pbr_tb;
   bit          cpl_hold_binding [PORTS][BINDINGS];
   bit          cpl_hold_stream  [EGRESS];
   longint      completions_total;
+  longint      decided_egress [EGRESS];
   longint      cpl_stall_cycles;
   bit          cpl_in_order;
   bit          cpl_due_order;
@@ -674,6 +676,7 @@ module pbr_tb;
 
     if (status == STATUS_OK) begin
       ok_count[port]++;
+      decided_egress[egress]++;
       binding_outstanding[port][binding]++;
       if (ok_count[port] - done_count[port] > outstanding_peak[port]) outstanding_peak[port] = ok_count[port] - done_count[port];
 
@@ -1104,7 +1107,9 @@ module pbr_tb;
       end else if (gen_percent[h] > 0) begin
         make = ($urandom_range(99, 0) < gen_percent[h]);
       end
-      if (make && pool[h].size() != 0 && source_queue[h].size() < source_cap) begin
+      if (make && gen_ranges[h] > 0 && source_queue[h].size() < source_cap) begin
+        source_queue[h].push_back(new_request(h, address_over_ranges(h, gen_ranges[h]), 0));
+      end else if (make && pool[h].size() != 0 && source_queue[h].size() < source_cap) begin
         source_queue[h].push_back(new_request(h, pool[h][$urandom_range(pool[h].size() - 1, 0)], 0));
       end
       if (train_armed[h] && train_base != NEVER && cycle >= train_base + train_offset[h]) begin
@@ -1870,6 +1875,23 @@ module pbr_tb;
     return {upper, lower};
   endfunction
 
+  // Drawn evenly over the ranges of decoders 0 to decoders-1, which must not overlap,
+  // so a larger range takes a larger share
+  function automatic logic [51:0] address_over_ranges(int port, int decoders);
+    int pick;
+    int size;
+    int total;
+    total = 0;
+    /* verilator unroll_disable */ for (int d = 0; d < decoders; d++) total += int'(model_limit[port][d] - model_base[port][d]) + 1;
+    pick = int'($urandom_range(total - 1, 0));
+    /* verilator unroll_disable */ for (int d = 0; d < decoders; d++) begin
+      size = int'(model_limit[port][d] - model_base[port][d]) + 1;
+      if (pick < size) return {model_base[port][d] + 24'(pick), 28'({$urandom, $urandom})};
+      pick -= size;
+    end
+    return '0;
+  endfunction
+
   function automatic logic [51:0] address_for_way(int port, int decoder, int way);
     logic [51:0] address;
     /* verilator unroll_disable */ for (int tries = 0; tries < 2000; tries++) begin
@@ -2101,7 +2123,10 @@ module pbr_tb;
     cpl_in_order = 0;
     cpl_due_order = 0;
     backlog_watch = 0;
-    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) cpl_hold_stream[e] = 0;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      cpl_hold_stream[e] = 0;
+      decided_egress[e] = 0;
+    end
     taken_log_on = 0;
     decisions_total = 0;
     completions_total = 0;
@@ -2117,6 +2142,7 @@ module pbr_tb;
       gen_period[h] = 0;
       gen_phase[h] = 0;
       gen_percent[h] = 0;
+      gen_ranges[h] = 0;
       accepted_count[h] = 0;
       train_armed[h] = 0;
       train_offset[h] = 0;
@@ -2294,6 +2320,30 @@ module pbr_tb;
     end
   endfunction
 
+  // The same when every port draws over the ranges of its first decoders, each of
+  // them a power-of-two interleave whose ways share its range evenly
+  function automatic void stream_offered_ranges(int decoders, output real offered [EGRESS]);
+    logic [26:0] data;
+    bit          corrected;
+    bit          uncorrectable;
+    int          ways;
+    real         total;
+    real         share;
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) offered[e] = 0.0;
+    /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
+      total = 0.0;
+      /* verilator unroll_disable */ for (int d = 0; d < decoders; d++) total += real'(model_limit[h][d] - model_base[h][d]) + 1.0;
+      /* verilator unroll_disable */ for (int d = 0; d < decoders; d++) begin
+        ways = way_count(model_mode[h][d]);
+        share = 0.5 * (real'(model_limit[h][d] - model_base[h][d]) + 1.0) / total / real'(ways);
+        /* verilator unroll_disable */ for (int k = 0; k < ways; k++) begin
+          secded_decode(model_codeword[h][model_slot[h][16 * d + k]], data, corrected, uncorrectable);
+          offered[model_route[data[25:14]]] += share;
+        end
+      end
+    end
+  endfunction
+
   // Every port at one request every two cycles, each report due 20 to 150 cycles
   // after its decision and returned in due order
   function automatic void due_order_load();
@@ -2324,7 +2374,8 @@ module pbr_tb;
   // waiting reports averaged over its first and last quarters, since a single
   // sample swings with the delays drawn
   task automatic watch_window(input int cycles, output longint decisions, output longint late_decisions,
-                              output longint taken [EGRESS], output real waiting_start, output real waiting_end);
+                              output longint taken [EGRESS], output longint decided [EGRESS],
+                              output real waiting_start, output real waiting_end);
     int     samples [$];
     int     quarter;
     longint start;
@@ -2333,7 +2384,10 @@ module pbr_tb;
     settle();
     start = decisions_total;
     middle = decisions_total;
-    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) taken[e] = stream_taken[e];
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      taken[e] = stream_taken[e];
+      decided[e] = decided_egress[e];
+    end
     /* verilator unroll_disable */ for (int n = 0; n < cycles / WAITING_SAMPLE; n++) begin
       if (n == cycles / WAITING_SAMPLE / 2) middle = decisions_total;
       repeat (WAITING_SAMPLE) @(negedge clk);
@@ -2341,7 +2395,10 @@ module pbr_tb;
     end
     decisions = decisions_total - start;
     late_decisions = decisions_total - middle;
-    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) taken[e] = stream_taken[e] - taken[e];
+    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+      taken[e] = stream_taken[e] - taken[e];
+      decided[e] = decided_egress[e] - decided[e];
+    end
 
     quarter = samples.size() / 4;
     waiting_start = 0.0;
@@ -2359,6 +2416,7 @@ module pbr_tb;
     longint      decisions;
     longint      late_decisions;
     longint      taken   [EGRESS];
+    longint      decided [EGRESS];
     real         offered [EGRESS];
     real         offered_peak;
     real         carried;
@@ -2377,7 +2435,7 @@ module pbr_tb;
     due_order_load();
     wait_cycles(3000);
     window = 10000;
-    watch_window(int'(window), decisions, late_decisions, taken, waiting_start, waiting_end);
+    watch_window(int'(window), decisions, late_decisions, taken, decided, waiting_start, waiting_end);
 
     carried_peak = 0.0;
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
@@ -2567,13 +2625,17 @@ module pbr_tb;
     int          busy_bindings;
     int          other_streams;
     bit          at_random;
+    bit          over_ranges;
     real         offered [EGRESS];
     real         offered_peak;
     real         carried;
     real         carried_least;
+    real         measured;
+    real         measured_peak;
     longint      decisions;
     longint      late_decisions;
     longint      taken [EGRESS];
+    longint      decided [EGRESS];
     real         waiting_start;
     real         waiting_end;
 
@@ -2590,33 +2652,44 @@ module pbr_tb;
       8:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd2, 32'd61, 32'd3, 1'b0};
       9:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd3, 32'd61, 32'd2, 1'b0};
       10:      {busy_streams, busy_bindings, other_streams, at_random} = {32'd0, 32'd0, 32'd16, 1'b1};
-      default: fail("bench: +case= takes a steady case from 1 to 10");
+      11:      {busy_streams, busy_bindings, other_streams, at_random} = {32'd2, 32'd61, 32'd3, 1'b0};
+      default: fail("bench: +case= takes a steady case from 1 to 11");
     endcase
+    over_ranges = (steady_case == 11);
     if (steady_cycles < STEADY_JUDGED + 3000) fail($sformatf("bench: +steady_cycles= takes %0d cycles or more", STEADY_JUDGED + 3000));
     if (failed) return;
     max_cycles = longint'(steady_cycles) + 40_000;
 
     build_steady(busy_streams, busy_bindings, other_streams, at_random);
-    stream_offered(offered);
+    if (over_ranges) begin
+      /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) gen_ranges[h] = 2;
+      stream_offered_ranges(2, offered);
+    end else begin
+      stream_offered(offered);
+    end
     offered_peak = 0.0;
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) if (offered[e] > offered_peak) offered_peak = offered[e];
     if (offered_peak >= 1.0) fail($sformatf("bench: one report stream is offered %.3f reports per cycle", offered_peak));
 
     due_order_load();
     wait_cycles(steady_cycles - STEADY_JUDGED);
-    watch_window(STEADY_JUDGED, decisions, late_decisions, taken, waiting_start, waiting_end);
+    watch_window(STEADY_JUDGED, decisions, late_decisions, taken, decided, waiting_start, waiting_end);
 
     // The busiest stream that carried least
     carried_least = 1.0;
+    measured_peak = 0.0;
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
       carried = real'(taken[e]) / real'(STEADY_JUDGED);
+      measured = real'(decided[e]) / real'(STEADY_JUDGED);
       if (offered[e] == offered_peak && carried < carried_least) carried_least = carried;
+      if (measured > measured_peak) measured_peak = measured;
     end
     $display("FIGURE steady_lookups_per_cycle %.3f", real'(late_decisions) / real'(STEADY_LATE));
     $display("FIGURE steady_waiting_start %.1f", waiting_start);
     $display("FIGURE steady_waiting_end %.1f", waiting_end);
     $display("FIGURE steady_busiest_offered %.3f", offered_peak);
     $display("FIGURE steady_busiest_carried %.3f", carried_least);
+    $display("FIGURE steady_busiest_measured %.3f", measured_peak);
     if (late_decisions < 4 * STEADY_LATE) begin
       fail_at_end($sformatf("steady case %0d: %0d decisions in the last %0d cycles, the offered load is %0d",
                             steady_case, late_decisions, STEADY_LATE, 4 * STEADY_LATE));

@@ -14,6 +14,7 @@ FIGURE steady_waiting_start 15.0
 FIGURE steady_waiting_end 14.7
 FIGURE steady_busiest_offered 0.594
 FIGURE steady_busiest_carried 0.593
+FIGURE steady_busiest_measured 0.596
 130000 decisions (OK 130000, NO_HIT 0, UNBOUND 0, ECC 0), 130000 completions, 891 register accesses, 47553 cycles
 batch phases seen by polls: 01011110 (bit n is phase n)
 BENCH PASS
