@@ -2543,10 +2543,10 @@ module pbr_tb;
 
   // Decoders 0 and 1 of every port interleave 16 ways over 16 bound bindings each,
   // every binding with a DPID of its own. Taken in random order, the bindings fill
-  // the busy streams busy_bindings at a time and then go in turn to other_streams
-  // more, or with at_random each to one of other_streams. The egress ports are
-  // drawn too.
-  task automatic build_steady(int busy_streams, int busy_bindings, int other_streams, bit at_random);
+  // the first busy stream with lead_bindings and the others busy_bindings at a
+  // time, and then go in turn to other_streams more, or with at_random each to one
+  // of other_streams. The egress ports are drawn too.
+  task automatic build_steady(int busy_streams, int busy_bindings, int lead_bindings, int other_streams, bit at_random);
     int          chosen [PORTS][32];
     int          stream [256];
     int          order  [256];
@@ -2556,6 +2556,7 @@ module pbr_tb;
     int          j;
     int          binding;
     int          word;
+    int          busy_total;
     logic [31:0] value;
     logic [23:0] base;
 
@@ -2574,10 +2575,13 @@ module pbr_tb;
       order[k] = order[j];
       order[j] = swap;
     end
+
+    // Streams of the plan
+    busy_total = (busy_streams > 0) ? lead_bindings + (busy_streams - 1) * busy_bindings : 0;
     /* verilator unroll_disable */ for (int n = 0; n < 256; n++) begin
       if (at_random) stream[order[n]] = egress[random_range(0, other_streams - 1)];
-      else if (n < busy_streams * busy_bindings) stream[order[n]] = egress[n / busy_bindings];
-      else stream[order[n]] = egress[busy_streams + (n - busy_streams * busy_bindings) % other_streams];
+      else if (n < busy_total) stream[order[n]] = egress[(n < lead_bindings) ? 0 : 1 + (n - lead_bindings) / busy_bindings];
+      else stream[order[n]] = egress[busy_streams + (n - busy_total) % other_streams];
     end
 
     // Binding k of the plan is binding i = k % 32 of port k / 32, with DPID
@@ -2623,6 +2627,7 @@ module pbr_tb;
     int          steady_cycles;
     int          busy_streams;
     int          busy_bindings;
+    int          lead_bindings;
     int          other_streams;
     bit          at_random;
     bit          over_ranges;
@@ -2642,25 +2647,26 @@ module pbr_tb;
     steady_case = plusarg_count("case", 2);
     steady_cycles = plusarg_count("steady_cycles", 33_000);
     case (steady_case)
-      1:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd5, 32'd51, 32'd1, 1'b0};
-      2:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd1, 32'd51, 32'd7, 1'b0};
-      3:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd1, 32'd48, 32'd7, 1'b0};
-      4:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd1, 32'd61, 32'd7, 1'b0};
-      5:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd1, 32'd45, 32'd7, 1'b0};
-      6:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd0, 32'd0, 32'd8, 1'b1};
-      7:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd4, 32'd61, 32'd1, 1'b0};
-      8:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd2, 32'd61, 32'd3, 1'b0};
-      9:       {busy_streams, busy_bindings, other_streams, at_random} = {32'd3, 32'd61, 32'd2, 1'b0};
-      10:      {busy_streams, busy_bindings, other_streams, at_random} = {32'd0, 32'd0, 32'd16, 1'b1};
-      11:      {busy_streams, busy_bindings, other_streams, at_random} = {32'd2, 32'd61, 32'd3, 1'b0};
-      default: fail("bench: +case= takes a steady case from 1 to 11");
+      1:       {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd5, 32'd51, 32'd51, 32'd1, 1'b0};
+      2:       {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd1, 32'd51, 32'd51, 32'd7, 1'b0};
+      3:       {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd1, 32'd48, 32'd48, 32'd7, 1'b0};
+      4:       {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd1, 32'd61, 32'd61, 32'd7, 1'b0};
+      5:       {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd1, 32'd45, 32'd45, 32'd7, 1'b0};
+      6:       {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd0, 32'd0, 32'd0, 32'd8, 1'b1};
+      7:       {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd4, 32'd61, 32'd61, 32'd1, 1'b0};
+      8:       {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd2, 32'd61, 32'd61, 32'd3, 1'b0};
+      9:       {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd3, 32'd61, 32'd61, 32'd2, 1'b0};
+      10:      {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd0, 32'd0, 32'd0, 32'd16, 1'b1};
+      11:      {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd2, 32'd61, 32'd61, 32'd3, 1'b0};
+      12:      {busy_streams, busy_bindings, lead_bindings, other_streams, at_random} = {32'd2, 32'd61, 32'd63, 32'd3, 1'b0};
+      default: fail("bench: +case= takes a steady case from 1 to 12");
     endcase
     over_ranges = (steady_case == 11);
     if (steady_cycles < STEADY_JUDGED + 3000) fail($sformatf("bench: +steady_cycles= takes %0d cycles or more", STEADY_JUDGED + 3000));
     if (failed) return;
     max_cycles = longint'(steady_cycles) + 40_000;
 
-    build_steady(busy_streams, busy_bindings, other_streams, at_random);
+    build_steady(busy_streams, busy_bindings, lead_bindings, other_streams, at_random);
     if (over_ranges) begin
       /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) gen_ranges[h] = 2;
       stream_offered_ranges(2, offered);
