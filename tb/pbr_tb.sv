@@ -781,7 +781,7 @@ module pbr_tb;
   // its queue, the pick and merge of every slice and both ready signals. It
   // holds only while no batch polls and no report is dropped, and it starts
   // with every queue empty.
-  localparam int ENTRIES = 6;
+  localparam int ENTRIES = 7;
 
   bit          mirror_on;
   bit          mirror_full     [EGRESS][ENTRIES];
@@ -973,8 +973,8 @@ module pbr_tb;
       end
       mirror_pin_ready[e] = !mirror_skid_valid[e];
 
-      // A gap before the report that fills the fifth entry leaves the next
-      // report to meet cpl_ready low with one entry free
+      // Gap after the report that leaves one entry free, so that the next
+      // report meets cpl_ready low with that entry still free
       free_count = 0;
       /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) if (!mirror_full[e][d]) free_count++;
       cpl_gap[e] = mirror_steer && mirror_refusals[e] == 0 && free_count == 2 && mirror_ready[e] && mirror_main_valid[e] && !mirror_skid_valid[e];
@@ -4792,15 +4792,38 @@ module pbr_tb;
     end
   endtask
 
+  // Rank of a mirror binding's counter row among the eight rows of its slice
+  function automatic int mirror_row_rank(report_t report);
+    int way;
+    way = -1;
+    /* verilator unroll_disable */ for (int k = 0; k < MIRROR_WAYS; k++) begin
+      if (way < 0 && mirror_bindings[report.host][k] == int'(report.binding)) way = k;
+    end
+    if (way < 0) begin
+      fail($sformatf("bench: binding %0d of port %0d is no mirror binding", report.binding, report.host));
+      way = 0;
+    end
+    return 4 * (int'(report.host) % 2) + way / 4;
+  endfunction
+
   // Held reports of every port, spread over the streams at random with half
   // of them on four busy streams. Each stream offers back to back or with
   // gaps of its own, so that queues fill unevenly, busy streams are pressed
   // and some reports reach a full queue just after a gap.
-  task automatic mirror_round();
+  //
+  // A round with a focus slice holds more reports, of that slice's two ports
+  // only, and gives each of the slice's eight counter rows two streams, all
+  // offering back to back. A pick then merges in the two streams of its row
+  // alone, so every queue stays full and the pick turn reaches the last
+  // entry of each stream, which the mixed rounds seldom fill.
+  task automatic mirror_round(int focus);
     report_t report;
+    report_t by_stream [EGRESS][$];
+    report_t last_place [EGRESS];
     int      count [PORTS];
     int      expected;
     int      stream;
+    int      shortest;
     longint  due [EGRESS];
     int      gap_percent [EGRESS];
     int      busy [4];
@@ -4809,7 +4832,8 @@ module pbr_tb;
     expected = 0;
     /* verilator unroll_disable */ for (int h = 0; h < PORTS; h++) begin
       cpl_hold_port[h] = 1;
-      count[h] = random_range(16, 64);
+      if (focus < 0) count[h] = random_range(16, 64);
+      else count[h] = (slice_of(h) == focus) ? random_range(128, 224) : 0;
       /* verilator unroll_disable */ for (int i = 0; i < count[h]; i++) send_request(h, mirror_address[h][random_range(0, MIRROR_WAYS - 1)]);
       expected += count[h];
     end
@@ -4827,17 +4851,40 @@ module pbr_tb;
 
     settle();
     cpl_in_order = 1;
-    /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
-      due[e] = cycle;
-      gap_percent[e] = 50 * random_range(0, 2);
-    end
-    /* verilator unroll_disable */ for (int i = 0; i < 4; i++) busy[i] = random_range(0, EGRESS - 1);
-    /* verilator unroll_disable */ foreach (parked_reports[i]) begin
-      report = parked_reports[i];
-      stream = (random_range(0, 1) == 0) ? busy[random_range(0, 3)] : random_range(0, EGRESS - 1);
-      report.due_cycle = due[stream];
-      if (random_range(0, 99) < gap_percent[stream]) due[stream] += (random_range(0, 9) < 7) ? 1 : random_range(2, 4);
-      report_queue[stream].push_back(report);
+    if (focus < 0) begin
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+        due[e] = cycle;
+        gap_percent[e] = 50 * random_range(0, 2);
+      end
+      /* verilator unroll_disable */ for (int i = 0; i < 4; i++) busy[i] = random_range(0, EGRESS - 1);
+      /* verilator unroll_disable */ foreach (parked_reports[i]) begin
+        report = parked_reports[i];
+        stream = (random_range(0, 1) == 0) ? busy[random_range(0, 3)] : random_range(0, EGRESS - 1);
+        report.due_cycle = due[stream];
+        if (random_range(0, 99) < gap_percent[stream]) due[stream] += (random_range(0, 9) < 7) ? 1 : random_range(2, 4);
+        report_queue[stream].push_back(report);
+      end
+    end else begin
+      /* verilator unroll_disable */ foreach (parked_reports[i]) begin
+        report = parked_reports[i];
+        report.due_cycle = cycle;
+        stream = 2 * mirror_row_rank(report) + random_range(0, 1);
+        by_stream[stream].push_back(report);
+      end
+
+      // Each stream fills its queue in order from empty, so the report that
+      // lands in the last entry is swapped for one of the next row. That
+      // entry is then the lowest of its stream in the row, and a count of the
+      // row merges it.
+      shortest = parked_reports.size();
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) if (by_stream[e].size() < shortest) shortest = by_stream[e].size();
+      if (shortest >= ENTRIES) begin
+        /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) last_place[e] = by_stream[e][ENTRIES - 1];
+        /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) by_stream[e][ENTRIES - 1] = last_place[(e + 2) % EGRESS];
+      end
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+        /* verilator unroll_disable */ foreach (by_stream[e][i]) report_queue[e].push_back(by_stream[e][i]);
+      end
     end
     parked_reports.delete();
     wait_quiet(4000);
@@ -4911,7 +4958,7 @@ module pbr_tb;
     rounds = 0;
     do begin
       mirror_steer = 1;
-      mirror_round();
+      mirror_round((rounds % 2 == 0) ? -1 : rounds / 2 % SLICES);
       rounds++;
       merged = 0;
       picked = 0;
