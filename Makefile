@@ -249,7 +249,7 @@ model:
 
 # Steady-state cases of the bench, each a run of 33,000 cycles or more, which
 # the sign-off bench's 40-second budget cannot hold
-STEADY_CASES ?= 1 2 3 4 5 6 7 8 9 10
+STEADY_CASES ?= 1 2 3 4 5 6 7 8 9 10 11 12
 STEADY_SEEDS ?= 1 2 3 4
 
 # Cases that the completion path misses on every seed, none at present.

@@ -157,12 +157,28 @@ R25   With one egress stream offered 0.797 reports    Serious   A stream with at
       fill.
 R26   Each stream's reports for one slice sit in      Minor     After a pick, the entries above the picked one   Bench run ``outstanding``, last phase, whose
       entries 0 and 4, and entry 0 is picked. The               go first in the stream's next pick, and entry 0  mirror of the completion path predicts
-      entry mask that C1 keeps after the pick holds             follows entry 5 (specification, section 4.4).    ``cpl_ready`` of every stream in every cycle
-      the entries below entry 0 instead of those                                                                 from the pick rules and compares it with the
+      entry mask that C1 keeps after the pick holds             follows the last entry (specification, section   ``cpl_ready`` of every stream in every cycle
+      the entries below entry 0 instead of those                4.4).                                            from the pick rules and compares it with the
       above it, so entry 0 goes first again once it                                                              pins; it failed on the RTL before the fix
       holds a new report for the slice, and entry 4
       waits. The lowest entry always wins, against
       the round robin over a stream's entries.
+R27   A host port's count of decisions without a      Serious   host_stop follows a second count of the port,    Bench run ``drain_backlog``, which holds a
+      report falls when a report arrives, but the               which falls only when a completion counter's     drain's reports behind another port's backlog
+      binding's completion count rises only when its            write adds the port's reports, so a binding's    of reports for the same slice and fails on the
+      slice's pipeline counts it, and a report can              counts never differ by more than 252             count that falls on arrival
+      wait in its queue for as long as a pressed                (specification, sections 4.5 and 7.4).
+      stream holds a report for the same slice. The
+      port issues again while its reports wait, the
+      binding's counts pass 255 apart, and a drain
+      reads equal counts and commits with 248
+      decisions outstanding.
+R28   With one stream offered 0.984 reports per       Serious   Each stream has seven entries, so it holds one   Bench run ``steady``, cases 11 and 12 (``make
+      cycle beside one at 0.953 and three at 0.688,             more report while it is ready (specification,    bench-steady``, seeds 1 to 4), which fail with
+      the busiest stream carries 0.980 to 0.982 with            sections 4.4 and 7.5).                           six entries in case 12 on seeds 1, 2 and 4 and
+      six entries a stream, and the reports due and                                                              in case 11 on seed 1
+      not taken grow by 66 to 188 over 20,000 cycles
+      until the outstanding counts fill.
 ====  ==============================================  ========  ===============================================  ==============================================
 
 Faults found later are reviewed in the same way and added to this table.
@@ -183,4 +199,5 @@ flag's registers without changing its outcomes at the pins. R22, R23 and R25
 were found by cases run against the testbench's reference at the pins, and R24 by
 reading the flat timing script against the requirements. R26 was found by the
 outstanding run's mirror of the completion path, written after the queues
-grew to six entries.
+grew to six entries. R27 and R28 were found by cases run against the
+testbench's reference at the pins.

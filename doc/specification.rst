@@ -256,7 +256,7 @@ issue pipeline adds one to one byte of a row.
 4.4 Completions
 ---------------
 
-Each of the 16 completion streams has a queue of six entries, and a report
+Each of the 16 completion streams has a queue of seven entries, and a report
 enters the lowest free entry. ``cpl_ready`` of a stream is registered, so it
 stays high only while two entries will be free at the next edge, and rises
 again once one is free. The completion pipeline of a slice may take any
@@ -265,8 +265,8 @@ reports for the counter row that it reads into the same write, one from each
 stream in a cycle, with eight byte adders and the write mask. Completions
 carry only counts, so the order in which they are counted does not matter.
 The merge lets a pipeline retire more than one report per cycle, and the
-six entries let a stream keep taking reports for other slices while some
-of its reports wait (section 7.5 and findings R2, R22 and R25).
+seven entries let a stream keep taking reports for other slices while some
+of its reports wait (section 7.5 and findings R2, R22, R25 and R28).
 
 In each cycle the first stage of a slice's completion pipeline picks one
 queued report for that slice, round robin over the streams. A stream with at
@@ -288,7 +288,7 @@ Reports of several streams       The next stream above the last one picked
                                  stream wins.
 Entries of one stream            The next entry above the last one picked
                                  that holds a report for the slice goes first,
-                                 and entry 0 follows entry 5. After reset the
+                                 and entry 0 follows entry 6. After reset the
                                  lowest-numbered entry goes first.
 Report of the row being counted  Merged into that row's write, whatever its
                                  turn, if no lower entry of its stream is
@@ -303,23 +303,33 @@ Drain poll of the slice          Takes a cycle in which no stream holds a
                                  that cycle, and the turn stays where it was.
 ===============================  ==============================================
 
-While every stream holds five or more reports for one slice in counter rows
+While every stream holds six or more reports for one slice in counter rows
 of its own, so that nothing is merged, every stream is pressed, each has one
 report picked in every 16 cycles and no stream waits longer, polls aside. A
 stream that is not pressed has two or more free entries, so its
 ``cpl_ready`` stays high, but its reports wait for as long as a pressed
-stream holds a report for the same slice in every cycle. A poll of their row
-merges them, so a drain still ends.
+stream holds a report for the same slice in every cycle, and there is no
+bound on that wait. A drain does not depend on one. Each of its polls merges
+the polled row's report from every stream, and a waiting report still holds
+its host port back (section 4.5), so equal counts of a binding still mean
+that none of its decisions is outstanding (section 7.4).
 
 4.5 Outstanding limit
 ---------------------
 
-The controller keeps, for each host port, the number of OK decisions that
-have no completion report yet. ``host_stop`` of the port is registered from
-the next value of this count and is high while the count is at or above
-``OUTSTANDING_LIMIT`` (240 at most). The top holds ``host_ready`` low while
-``host_stop`` is high. Section 7.4 shows that no binding then has more than
-255 decisions outstanding, so the 8-bit counters never alias.
+The controller keeps two counts of OK decisions for each host port, and both
+rise with each decision. The arrival count falls when a report of the port
+arrives and is checked. It decides whether a report is dropped, and
+``OUTSTANDING_LO`` and ``OUTSTANDING_HI`` read it. The unretired count falls
+only at the edge at which a slice's completion pipeline writes reports of the
+port into its completion counter, by the number of reports in that write, so
+it also holds every report that waits in a queue entry or in the pipeline.
+
+``host_stop`` of the port is registered from the next value of the unretired
+count and is high while that count is at or above ``OUTSTANDING_LIMIT`` (240
+at most). The top holds ``host_ready`` low while ``host_stop`` is high.
+Section 7.4 shows that the issue and completion counts of a binding then
+never differ by more than 252, so the 8-bit counters never alias.
 
 4.6 Rebind steps
 ----------------
@@ -444,6 +454,9 @@ Both resets leave the chip's reset synchronizer beside the clock pins and
 enter a register at the top at once. ``rst_n`` reaches every partition
 through the same number of register stages and is registered again at the
 partition's control edge, so all partitions leave reset on the same cycle.
+The controller takes its copy one stage earlier and registers it once more
+inside, so that its reset tree, which reaches several thousand flops, has a
+whole cycle instead of the budget of an input.
 The top keeps ``host_ready``, ``cpl_ready`` and the core-side AXI addresses
 closed until ``init_done`` of every slice and of the controller is high.
 ``reg_rst_n`` is used at the top only.
@@ -536,22 +549,32 @@ Staging record         3 + 8 + 27 = 38 bits in a 64-bit word, 256       ``fakera
 7.4 Outstanding limit
 ---------------------
 
-The difference of the 8-bit issue and completion counts of a binding is
-exact while at most 255 of its decisions are outstanding, and a binding never
-has more outstanding decisions than its host port. The limit is therefore 255
-minus the requests that can still be issued after the port's count reaches
-it. Section 5.3 of the Hatchery-PBR interface specification lists the places
-that hold such requests (the top port register, the slice request queue and
-the three issue registers) and shows that they hold at most 12 at once,
-because the queue and the issue registers never fill together. The reference
-model's search over the control states of one port's request path gives the
-same figure, and the testbench reaches it (run ``outstanding``, 252
-outstanding with the limit at 240).
+The difference of a binding's 8-bit issue and completion counts is exact
+while it is at most 255. It counts the binding's decisions that the issue
+counter holds and the completion counter does not, whether their reports
+have not arrived, wait in a queue entry or pass through a completion
+pipeline. The host port's unretired count (section 4.5) rises at the edge
+before the issue counter's write of a decision and falls at the edge of the
+completion counter's write of its report, so it is never below that
+difference for any binding of the port, whatever the reports' wait in the
+queues. The limit is therefore 255 minus the requests that can still be
+issued after the unretired count reaches it. Section 5.3 of the
+Hatchery-PBR interface specification lists the places that hold such
+requests (the top port register, the slice request queue and the three
+issue registers) and shows that they hold at most 12 at once, because the
+queue and the issue registers never fill together. The reference model's
+search over the control states of one port's request path gives the same
+figure, and the testbench reaches it (run ``outstanding``, 252 outstanding
+with the limit at 240).
 
-With the limit at 240 a binding has at most 252 decisions outstanding, 3
-below the 255 that the counts can hold. Each further register stage on the
-issue path adds one, so up to three could be added without lowering the
-limit.
+With the limit at 240 a binding's counts differ by at most 252, 3 below the
+255 that they can hold. Each further register stage on the issue path adds
+one, so up to three could be added without lowering the limit. A limit on
+the decisions without an arrived report alone would not bound the
+difference, because a report can wait in its queue without bound while a
+pressed stream holds a report for the same slice (section 4.4). The port
+would then issue again while the binding's reports wait, and a drain could
+read equal counts 256 apart (finding R27).
 
 7.5 Completion rate
 -------------------
@@ -588,61 +611,76 @@ passes that share, and the outstanding counts then fill at the rate of its
 deficit. Pressed streams therefore go first (section 4.4). When a slice falls
 behind, its reports fill the entries of several streams at once and the
 pressed streams share its picks, so the depth must also hold the reports of
-a slice that is behind. The ``steady`` run of the bench holds full load for
-33,000 cycles with every report on its decision's egress port and judges the
-last 20,000 (``make bench-steady``, seeds 1 to 4). Its results with pressed
-streams first are listed in the following table, for five entries a stream
-(at commit 7605a01) and for six (at commit e774505).
+a slice that is behind. The pipelines are loaded to exactly their rate, so a
+cycle in which a slice finds no report while one of its reports waits
+behind a stream that is not ready is lost for good, unless a merge makes it
+up, and the reports due and not taken then grow for as long as the load
+lasts.
+
+The ``steady`` run of the bench holds full load for 33,000 cycles with every
+report on its decision's egress port and judges the last 20,000
+(``make bench-steady``, seeds 1 to 4). Cases 1 to 10 and 12 take the
+addresses of each port from equal shares of its interleave ways, so each
+binding receives 1/64 of a request per cycle and a stream's load follows
+from its bindings. Case 11 has case 8's route table but draws each address
+over both decoders' ranges, whose sizes differ, so the streams' loads depart
+from the plan. Its results are listed in the following table for six
+entries a stream (commit e774505, cases 11 and 12 at commit dc5f68d) and
+for seven (commit 60dfa1d). Lookups per cycle are those of the last 10,000
+cycles, and waiting gives the lowest and highest number of reports due and
+not taken at the start and at the end of the judged window.
 
 ====  =================================  ==================  ==================
-Case  Streams offered, reports per       Five entries,       Six entries,
+Case  Streams offered, reports per       Six entries,        Seven entries,
       cycle                              lookups per cycle   lookups per cycle
                                          and waiting         and waiting
 ====  =================================  ==================  ==================
-1     Five at 0.797                      4.000, 19 to 22     4.000, 16 to 17
-2     One at 0.797, seven at 0.45 to     4.000, 11           4.000, 10 to 11
+1     Five at 0.797                      4.000, 16 to 17     4.000, 15 to 16
+2     One at 0.797, seven at 0.45 to     4.000, 10 to 11     4.000, 10 to 11
       0.47
 3     One at 0.750, seven at 0.45 to     4.000, 10 to 11     4.000, 10 to 11
       0.47
-4     One at 0.953, seven at 0.42 to     4.000, 16 to 58     4.000, 14 to 22
+4     One at 0.953, seven at 0.42 to     4.000, 14 to 22     4.000, 14 to 19
       0.44
-5     One at 0.703, seven at 0.47 to     4.000, 10 to 11     4.000, 10
+5     One at 0.703, seven at 0.47 to     4.000, 10           4.000, 10
       0.48
-6     Eight at random, busiest 0.578 to  4.000, 10 to 11     4.000, 10 to 11
+6     Eight at random, busiest 0.578 to  4.000, 10 to 11     4.000, 10
       0.625
-7     Four at 0.953, one at 0.19         3.968 to 4.000,     4.000, 42 to 62
-                                         grows by 506 to
-                                         684
-8     Two at 0.953, three at 0.69 to     3.964 to 4.000,     4.000, 28 to 55
-      0.70                               grows by 353 to
-                                         645
-9     Three at 0.953, two at 0.56 to     3.966 to 4.000,     4.000, 32 to 47
-      0.58                               grows by 456 to
-                                         733
+7     Four at 0.953, one at 0.19         4.000, 42 to 62     4.000, 33 to 42
+8     Two at 0.953, three at 0.69 to     4.000, 28 to 55     4.000, 24 to 33
+      0.70
+9     Three at 0.953, two at 0.56 to     4.000, 32 to 47     4.000, 27 to 38
+      0.58
 10    Sixteen at random, busiest 0.344   4.000, 8 to 9       4.000, 8 to 9
       to 0.391
+11    As case 8, addresses over the      4.000, 24 to 131,   4.000, 22 to 42
+      decoders' ranges, busiest 0.932    grows by 81 on
+      to 0.984 measured                  seed 1
+12    One at 0.984, one at 0.953, three  4.000, 36 to 294,   4.000, 29 to 70
+      at 0.688                           grows by 66 to 188
+                                         on seeds 1, 2, 4
 ====  =================================  ==================  ==================
 
-Lookups per cycle are those of the last 10,000 cycles, and waiting counts
-the reports due and not yet taken over the judged window. With five entries
-two or more streams at 0.953 are not sustained (cases 7 to 9), since each
-busy stream carries only 0.929 to 0.940 reports per cycle while the busy
-streams share the picks of every slice that falls behind. With six entries
-four lookups per cycle are sustained in every case, and no case grows by
-more than 12 waiting reports. Four lookups per cycle therefore hold while
-no stream is offered more than 0.953 reports per cycle, with up to four
-streams at that load, which is the highest that the bench offers. Held
-for 100,000 cycles
-(``scripts/bench_steady.py --cases "1 4 7 8 9" --plusargs +steady_cycles=100000``),
-the same cases read 4.000 on seeds 1 to 4 with 15 to 52 reports waiting at
-the end. Six entries take the controller's synthesis from 36,878 cells to
-41,618 (section 7.8).
+With six entries a stream offered 0.984 reports per cycle beside one at
+0.953 is not sustained (case 12, and case 11 on seed 1, where the busiest
+stream was offered 0.984 over the window and carried 0.980). Seven entries
+let a stream hold one more report while it is ready, and every case then
+runs at 4.000 lookups per cycle with the waiting reports growing by at most
+32. Held for 100,000 cycles (``scripts/bench_steady.py --cases "1 4 7 8 9 11
+12" --plusargs +steady_cycles=100000``), the same cases read 4.000 on seeds
+1 to 4 with 14 to 72 reports waiting at the end. Four lookups per cycle
+therefore hold in every case of the bench, with the busiest stream planned
+at up to 0.984 reports per cycle and measured at up to 0.992 over a judged
+window (case 12, seed 2). The bench offers no busier stream, and no bound
+is derived for one, so a rate held for any spread up to one report per
+cycle a stream is not shown. Seven entries take the controller's
+synthesis from 41,618 cells to 47,241 (section 7.8).
 
-The queue depth and the pick order change neither the outstanding limit of
-section 7.4, which counts requests on the issue path, nor the drain cost of
-section 7.6, since a poll still takes one pick in which no report is picked.
-The rule at the end of section 4.4 holds among pressed streams, as the
-``outstanding`` run checks.
+The queue depth and the pick order do not change the outstanding limit of
+section 7.4, because the unretired count holds a waiting report at any
+depth, nor the drain cost of section 7.6, since a poll still takes one pick
+in which no report is picked. The rule at the end of section 4.4 holds
+among pressed streams, as the ``outstanding`` run checks.
 
 7.6 Drain cost
 --------------
@@ -725,7 +763,8 @@ table) and are kept through later RTL changes. The controller's four-entry
 completion queues (finding R22) take its synthesis from 24,271 to 32,030
 cells inside the same outline, and the pick order of pressed streams with
 six entries a stream (finding R25) to 41,618 cells and 7,465 um2 of cells
-and macros (``make LEVEL=pbr_rebind synth``). The outlines are fixed as built: the slice's die
+and macros, and seven entries (finding R28) to 47,241 cells and 8,121 um2
+(``make LEVEL=pbr_rebind synth``). The outlines are fixed as built: the slice's die
 is 113.454 x 113.670 um, the controller's 105.948 x 106.110 um and the
 top's 366.12 x 262.44 um, with plain channels of at most 2.03 um in the
 slice and 2.02 um in the controller and none at the top. The top is 16.1 um wider than
