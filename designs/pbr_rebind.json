@@ -62,7 +62,8 @@
       "+test=interleave",
       "+test=config_load",
       "+test=scenarios",
-      "+test=outstanding"
+      "+test=outstanding",
+      "+test=drain_backlog"
     ],
     "instance": "dut.u_rebind"
   },

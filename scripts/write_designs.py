@@ -40,7 +40,7 @@ RUNS = [
 
 # The rev B designs add their own run to RUNS instead, since a bench holds
 # twelve runs at most.
-TOP_RUNS = RUNS + ["+test=drain_backlog"]
+LEVEL_RUNS = RUNS + ["+test=drain_backlog"]
 
 INSTANCE = {"pbr_slice": "dut.u_slice0", "pbr_rebind": "dut.u_rebind"}
 
@@ -69,7 +69,7 @@ def design(level):
         "inc": [],
         "data": ["tests/cases"],
         "seconds": 40,
-        "plusargs": TOP_RUNS if level == "pbr_top" else RUNS,
+        "plusargs": LEVEL_RUNS,
     }
     if level == "pbr_top":
         files = SHARED + units["pbr_slice"] + units["pbr_rebind"] + units["pbr_top"]
