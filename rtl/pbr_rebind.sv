@@ -48,7 +48,7 @@ module pbr_rebind
 );
 
   // Queue slots of each completion stream
-  localparam int CPL_DEPTH = 7;
+  localparam int CPL_DEPTH = 6;
 
   assign scan_out = '0;
 
@@ -376,7 +376,6 @@ module pbr_rebind
   logic [CPL_DEPTH*EGRESS_PORTS-1:0]              slot_accepted;
   logic [CPL_DEPTH*EGRESS_PORTS*3-1:0]            slot_host;
   logic [CPL_DEPTH*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding;
-  logic [CPL_DEPTH*EGRESS_PORTS-1:0]              slot_young;
   logic [CPL_DEPTH*EGRESS_PORTS-1:0]              slot_dropped;
   logic [CPL_DEPTH*EGRESS_PORTS-1:0]              slot_remove [SLICES];
   logic [SLICES-1:0]                               done_valid;
@@ -396,7 +395,6 @@ module pbr_rebind
     .slot_accepted(slot_accepted),
     .slot_host    (slot_host),
     .slot_binding (slot_binding),
-    .slot_young   (slot_young),
     .slot_dropped (slot_dropped),
     .slot_remove  (slot_remove[0] | slot_remove[1] | slot_remove[2] | slot_remove[3]),
     .issue        (issue),
@@ -425,7 +423,6 @@ module pbr_rebind
       .slot_accepted(slot_accepted),
       .slot_host    (slot_host),
       .slot_binding (slot_binding),
-      .slot_young   (slot_young),
       .slot_dropped (slot_dropped),
       .slot_remove  (slot_remove[s]),
       .poll_want    (poll_complete_want & (poll_slice == 2'(s))),

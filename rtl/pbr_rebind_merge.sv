@@ -6,7 +6,7 @@ module pbr_rebind_merge
   import pbr_pkg::*;
 #(
   parameter int SLICE = 0,
-  parameter int DEPTH = 7
+  parameter int DEPTH = 6
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -15,7 +15,6 @@ module pbr_rebind_merge
   input  logic [DEPTH*EGRESS_PORTS-1:0]              slot_accepted,
   input  logic [DEPTH*EGRESS_PORTS*3-1:0]            slot_host,
   input  logic [DEPTH*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding,
-  input  logic [DEPTH*EGRESS_PORTS-1:0]              slot_young,
   input  logic [DEPTH*EGRESS_PORTS-1:0]              slot_dropped,
   output logic [DEPTH*EGRESS_PORTS-1:0]              slot_remove,
 
@@ -53,10 +52,8 @@ module pbr_rebind_merge
   // --------------------------------------------------------------------------
   // C2 registers and the row match
   // --------------------------------------------------------------------------
-  // A report that arrived at the last edge is left to C1, because its K2
-  // verdict would come too late for C3. At most one report of a stream is
-  // merged in a cycle, the lowest matching slot, so that C3 counts one bit a
-  // stream for each byte.
+  // At most one report of a stream is merged in a cycle, the lowest matching
+  // slot, so that C3 counts one bit a stream for each byte.
   logic             c2_valid;
   logic             c2_poll;
   logic [5:0]       c2_row;
@@ -65,7 +62,7 @@ module pbr_rebind_merge
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      match[i] = mine[i] & ~slot_young[i] & c2_valid & (slot_row[i] == c2_row);
+      match[i] = mine[i] & c2_valid & (slot_row[i] == c2_row);
     end
     for (int e = 0; e < STREAMS; e++) begin
       logic seen;
@@ -211,33 +208,27 @@ module pbr_rebind_merge
 
   assign slot_remove = merged | pick;
 
-  // Row, stream and age of the pick
+  // Row and stream of the pick
   logic [5:0]     stream_row [STREAMS];
   logic [SUB-1:0] stream_sub [STREAMS];
-  logic           stream_young [STREAMS];
   logic [5:0]     pick_row;
   logic [3:0]     pick_stream;
   logic [SUB-1:0] pick_sub;
-  logic           pick_young;
 
   always_comb begin
     pick_row    = '0;
     pick_stream = '0;
     pick_sub    = '0;
-    pick_young  = 1'b0;
     for (int e = 0; e < STREAMS; e++) begin
       stream_row[e]   = '0;
       stream_sub[e]   = '0;
-      stream_young[e] = 1'b0;
       for (int d = 0; d < DEPTH; d++) begin
         stream_row[e]   = stream_row[e] | ({6{sub_pick[e][d]}} & slot_row[DEPTH*e+d]);
         stream_sub[e]   = stream_sub[e] | ({SUB{sub_pick[e][d]}} & SUB'(d));
-        stream_young[e] = stream_young[e] | (sub_pick[e][d] & slot_young[DEPTH*e+d]);
       end
       pick_row    = pick_row | ({6{winner[e]}} & stream_row[e]);
       pick_stream = pick_stream | ({4{winner[e]}} & 4'(e));
       pick_sub    = pick_sub | ({SUB{winner[e]}} & stream_sub[e]);
-      pick_young  = pick_young | (winner[e] & stream_young[e]);
     end
   end
 
@@ -245,7 +236,6 @@ module pbr_rebind_merge
   logic [3:0]               c2_stream;
   logic [SUB-1:0]           c2_sub;
   logic [$clog2(SLOTS)-1:0] c2_slot;
-  logic                     c2_young;
 
   // The slot number is formed in C2, since DEPTH need not be a power of two
   assign c2_slot = $clog2(SLOTS)'(DEPTH * c2_stream + c2_sub);
@@ -265,24 +255,21 @@ module pbr_rebind_merge
     c2_row    <= take ? poll_row : pick_row;
     c2_stream <= pick_stream;
     c2_sub    <= pick_sub;
-    c2_young  <= pick_young;
   end
 
   // --------------------------------------------------------------------------
   // C3: count the merged reports of each byte
   // --------------------------------------------------------------------------
-  // A freed slot keeps its binding for one more cycle, because ready rises one
-  // cycle after the removal at the earliest. So the picked report's byte is
-  // read in C2 and a merged report's byte in C3. A report picked in the cycle
-  // after its arrival gets its verdict in C3, any other picked report in C2.
-  // In C2, c3_match still holds the slots merged in the pick cycle.
+  // A freed slot keeps its binding for one more cycle, because the skid
+  // register refills it at the edge after its first free cycle at the
+  // earliest. So the picked report's byte is read in C2 and a merged report's
+  // byte in C3, each with its verdict. In C2, c3_match still holds the slots
+  // merged in the pick cycle.
   logic             c3_valid;
   logic             c3_poll;
   logic             c3_pick;
   logic [5:0]       c3_row;
   logic [2:0]       c3_byte;
-  logic [$clog2(SLOTS)-1:0] c3_slot;
-  logic             c3_young;
   logic [SLOTS-1:0] c3_match;
   logic [STREAMS-1:0] byte_match [8];
   logic [4:0]       byte_count [8];
@@ -295,7 +282,7 @@ module pbr_rebind_merge
       c3_pick  <= 1'b0;
     end else begin
       c3_valid <= c2_valid;
-      c3_pick  <= c2_pick & ~c3_match[c2_slot] & (c2_young | ~slot_dropped[c2_slot]);
+      c3_pick  <= c2_pick & ~c3_match[c2_slot] & ~slot_dropped[c2_slot];
     end
   end
 
@@ -303,8 +290,6 @@ module pbr_rebind_merge
     c3_poll  <= c2_poll;
     c3_row   <= c2_row;
     c3_byte  <= slot_binding[BINDING_BITS*c2_slot +: 3];
-    c3_slot  <= c2_slot;
-    c3_young <= c2_young;
     c3_match <= merged;
   end
 
@@ -329,7 +314,7 @@ module pbr_rebind_merge
     );
   end
 
-  assign pick_live = c3_pick & ~(c3_young & slot_dropped[c3_slot]);
+  assign pick_live = c3_pick;
 
   // Reports counted in this row's write: one merged report at most from each
   // stream, and the pick

@@ -5,7 +5,7 @@
 module pbr_rebind_reports
   import pbr_pkg::*;
 #(
-  parameter int DEPTH = 7
+  parameter int DEPTH = 6
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -21,7 +21,6 @@ module pbr_rebind_reports
   output logic [DEPTH*EGRESS_PORTS-1:0]              slot_accepted,
   output logic [DEPTH*EGRESS_PORTS*3-1:0]            slot_host,
   output logic [DEPTH*EGRESS_PORTS*BINDING_BITS-1:0] slot_binding,
-  output logic [DEPTH*EGRESS_PORTS-1:0]              slot_young,
   output logic [DEPTH*EGRESS_PORTS-1:0]              slot_dropped,
   input  logic [DEPTH*EGRESS_PORTS-1:0]              slot_remove,
 
@@ -50,26 +49,44 @@ module pbr_rebind_reports
   logic [BINDING_BITS-1:0] binding [SLOTS];
 
   // --------------------------------------------------------------------------
-  // Arrival into the lowest free slot
+  // Arrival through the stream's skid register
   // --------------------------------------------------------------------------
-  logic [SLOTS-1:0] arrive;
+  // Every report enters its stream's skid register, which no pipeline sees,
+  // and moves on into the lowest free slot at the next edge that finds one.
+  // The slots thus load from one source, and the stream holds one report
+  // more than its slots while it stays ready.
+  logic [SLOTS-1:0]        arrive;
+  logic [STREAMS-1:0]      skid_valid;
+  logic [STREAMS-1:0]      skid_load;
+  logic [STREAMS-1:0]      skid_moved;
+  logic [STREAMS-1:0]      skid_drop;
+  logic [2:0]              skid_host    [STREAMS];
+  logic [BINDING_BITS-1:0] skid_binding [STREAMS];
 
   always_comb begin
     for (int e = 0; e < STREAMS; e++) begin
-      logic taken;
-      taken = ~(cpl_valid[e] & cpl_ready[e]);
+      logic waiting;
+      waiting = skid_valid[e] & ~skid_drop[e];
       for (int d = 0; d < DEPTH; d++) begin
-        arrive[DEPTH*e+d] = ~taken & ~full[DEPTH*e+d];
-        taken             = taken | ~full[DEPTH*e+d];
+        arrive[DEPTH*e+d] = waiting & ~full[DEPTH*e+d];
+        waiting           = waiting & full[DEPTH*e+d];
       end
+      skid_load[e]  = cpl_valid[e] & cpl_ready[e];
+      skid_moved[e] = |arrive[DEPTH*e +: DEPTH];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (arrive[i]) begin
-        host[i]    <= cpl_host[3*(i/DEPTH) +: 3];
-        binding[i] <= cpl_binding[BINDING_BITS*(i/DEPTH) +: BINDING_BITS];
+        host[i]    <= skid_host[i/DEPTH];
+        binding[i] <= skid_binding[i/DEPTH];
+      end
+    end
+    for (int e = 0; e < STREAMS; e++) begin
+      if (skid_load[e]) begin
+        skid_host[e]    <= cpl_host[3*e +: 3];
+        skid_binding[e] <= cpl_binding[BINDING_BITS*e +: BINDING_BITS];
       end
     end
   end
@@ -212,36 +229,47 @@ module pbr_rebind_reports
   // --------------------------------------------------------------------------
   // Slot states
   // --------------------------------------------------------------------------
-  // A merge pipeline may take a report before K2 has checked it, and the slot
-  // is freed in the cycle the report is taken. The verdict therefore follows
-  // the arrival, not the slot: young marks a report that arrived at the last
-  // edge, checking one that arrived an edge earlier (in K2 now), and
-  // slot_dropped one dropped in K2 in the cycle before. A merge masks with
-  // slot_dropped any report that it took before the verdict.
-  logic [SLOTS-1:0] young;
-  logic [SLOTS-1:0] checking;
-  logic [SLOTS-1:0] was_dropped;
-  logic [SLOTS-1:0] verdict_drop;
-  logic [SLOTS-1:0] held_drop;
+  // A report reaches a slot in its K2 cycle at the earliest, and a merge
+  // pipeline may take it in that cycle, before the verdict. The verdict
+  // therefore follows the report, not the slot: checking marks a report in
+  // K2 now, in the skid register or in the slot that it has just entered,
+  // and slot_dropped one dropped in K2 in the cycle before. A merge masks
+  // with slot_dropped any report that it took in its K2 cycle. A report
+  // dropped in the skid register leaves it without moving.
+  logic [SLOTS-1:0]   checking;
+  logic [SLOTS-1:0]   was_dropped;
+  logic [SLOTS-1:0]   verdict_drop;
+  logic [SLOTS-1:0]   held_drop;
+  logic [STREAMS-1:0] skid_young;
+  logic [STREAMS-1:0] skid_checking;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       verdict_drop[i] = checking[i] & drop[i/DEPTH];
-      held_drop[i]    = verdict_drop[i] & full[i] & ~young[i];
+      held_drop[i]    = verdict_drop[i] & full[i];
+    end
+    for (int e = 0; e < STREAMS; e++) begin
+      skid_drop[e] = skid_checking[e] & drop[e];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      full        <= '0;
-      young       <= '0;
-      checking    <= '0;
-      was_dropped <= '0;
+      full          <= '0;
+      checking      <= '0;
+      was_dropped   <= '0;
+      skid_valid    <= '0;
+      skid_young    <= '0;
+      skid_checking <= '0;
     end else begin
-      full        <= arrive | (full & ~slot_remove & ~held_drop);
-      young       <= arrive;
-      checking    <= young;
-      was_dropped <= verdict_drop;
+      full          <= arrive | (full & ~slot_remove & ~held_drop);
+      was_dropped   <= verdict_drop;
+      skid_valid    <= skid_load | (skid_valid & ~skid_moved & ~skid_drop);
+      skid_young    <= skid_load;
+      skid_checking <= skid_young & ~skid_moved;
+      for (int i = 0; i < SLOTS; i++) begin
+        checking[i] <= arrive[i] & skid_young[i/DEPTH];
+      end
     end
   end
 
@@ -253,12 +281,11 @@ module pbr_rebind_reports
   end
 
   assign slot_accepted = full;
-  assign slot_young    = young;
   assign slot_dropped  = was_dropped;
 
   // Ready does not look at cpl_valid: a stream that was ready may have taken
-  // a report into one of the slots counted as free, so it stays ready only
-  // with two slots free.
+  // a report into one of the places counted as free, so it stays ready only
+  // with two places free, the skid register counted as one.
   logic [SLOTS-1:0] leaving;
 
   assign leaving = ~full | slot_remove | held_drop;
@@ -269,7 +296,7 @@ module pbr_rebind_reports
   always_comb begin
     for (int e = 0; e < STREAMS; e++) begin
       logic seen;
-      seen           = 1'b0;
+      seen           = ~skid_valid[e] | skid_drop[e];
       two_leaving[e] = 1'b0;
       for (int d = 0; d < DEPTH; d++) begin
         two_leaving[e] = two_leaving[e] | (seen & leaving[DEPTH*e+d]);
