@@ -173,12 +173,12 @@ R27   A host port's count of decisions without a      Serious   host_stop follow
       binding's counts pass 255 apart, and a drain
       reads equal counts and commits with 248
       decisions outstanding.
-R28   With one stream offered 0.984 reports per       Serious   Each stream has seven entries, so it holds one   Bench run ``steady``, cases 11 and 12 (``make
-      cycle beside one at 0.953 and three at 0.688,             more report while it is ready (specification,    bench-steady``, seeds 1 to 4), which fail with
-      the busiest stream carries 0.980 to 0.982 with            sections 4.4 and 7.5).                           six entries in case 12 on seeds 1, 2 and 4 and
-      six entries a stream, and the reports due and                                                              in case 11 on seed 1
-      not taken grow by 66 to 188 over 20,000 cycles
-      until the outstanding counts fill.
+R28   With one stream offered 0.984 reports per       Serious   Each stream takes its reports through a skid     Bench run ``steady``, cases 11 and 12 (``make
+      cycle beside one at 0.953 and three at 0.688,             register in front of its six entries, so it      bench-steady``, seeds 1 to 4), which fail with
+      the busiest stream carries 0.980 to 0.982 with            holds one more report while it is ready. Seven   six entries alone in case 12 on seeds 1, 2 and
+      six entries a stream, and the reports due and             entries did the same but did not fit the         4 and in case 11 on seed 1
+      not taken grow by 66 to 188 over 20,000 cycles            controller's outline (specification, sections
+      until the outstanding counts fill.                        4.4 and 7.5).
 ====  ==============================================  ========  ===============================================  ==============================================
 
 Faults found later are reviewed in the same way and added to this table.

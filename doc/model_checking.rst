@@ -123,10 +123,10 @@ in the next cycle. With four entries a stream, both pipeline runs reached as
 many states as with the plain round robin. With five entries and one more
 entry held in each stream, the free entries of each stream are unchanged,
 and the pipeline runs reach the same states and rules as with four, and so
-they do with six entries and two more held. The controller has seven
-entries a stream (specification, section 4.4). The model keeps six, since
-one more entry held for other slices leaves each stream's free entries as
-they are, and a run with seven entries was not made.
+they do with six entries and two more held. The controller also takes each
+report through a skid register in front of its six entries (specification,
+section 4.4), which the model leaves out, so a report there reaches an entry
+one cycle later than in the model.
 
 4 Left out
 ==========

@@ -256,17 +256,22 @@ issue pipeline adds one to one byte of a row.
 4.4 Completions
 ---------------
 
-Each of the 16 completion streams has a queue of seven entries, and a report
-enters the lowest free entry. ``cpl_ready`` of a stream is registered, so it
-stays high only while two entries will be free at the next edge, and rises
-again once one is free. The completion pipeline of a slice may take any
-queued report for that slice, not only a queue head. It merges queued
+Each of the 16 completion streams has a skid register and a queue of six
+entries. A report taken from the stream enters the skid register, and at the
+next edge at which an entry is free it moves into the lowest free entry. An
+entry freed in a cycle is free from the next cycle on. ``cpl_ready`` of a
+stream is registered and counts seven places, the six entries and the skid
+register, so it stays high only while two places will be free at the next
+edge, and rises again once one is free. The completion pipeline of a slice may
+take any queued report for that slice, not only a queue head. It merges queued
 reports for the counter row that it reads into the same write, one from each
 stream in a cycle, with eight byte adders and the write mask. Completions
-carry only counts, so the order in which they are counted does not matter.
-The merge lets a pipeline retire more than one report per cycle, and the
-seven entries let a stream keep taking reports for other slices while some
-of its reports wait (section 7.5 and findings R2, R22, R25 and R28).
+carry only counts, so the order in which they are counted does not matter. The
+merge lets a pipeline retire more than one report per cycle, and the entries
+and the skid register let a stream keep taking reports for other slices while
+some of its reports wait (section 7.5 and findings R2, R22, R25 and R28). The
+pipelines see only the entries, so a report in the skid register waits for a
+free entry.
 
 In each cycle the first stage of a slice's completion pipeline picks one
 queued report for that slice, round robin over the streams. A stream with at
@@ -288,22 +293,24 @@ Reports of several streams       The next stream above the last one picked
                                  stream wins.
 Entries of one stream            The next entry above the last one picked
                                  that holds a report for the slice goes first,
-                                 and entry 0 follows entry 6. After reset the
+                                 and entry 0 follows entry 5. After reset the
                                  lowest-numbered entry goes first.
 Report of the row being counted  Merged into that row's write, whatever its
                                  turn, if no lower entry of its stream is
-                                 merged in the same cycle. A report is merged
-                                 from the cycle after its arrival on.
-Report in its arrival cycle      May be picked. Its drop verdict follows it
+                                 merged in the same cycle.
+Report in its check cycle        A report reaches an entry in its drop check
+                                 cycle at the earliest, and may be picked or
+                                 merged in that cycle. Its verdict follows it
                                  down the pipeline, and a dropped report is
-                                 left out of the count.
+                                 left out of the count. A report dropped in
+                                 the skid register leaves it.
 Drain poll of the slice          Takes a cycle in which no stream holds a
                                  report for the slice, or any cycle after 16
                                  cycles of waiting. No report is picked in
                                  that cycle, and the turn stays where it was.
 ===============================  ==============================================
 
-While every stream holds six or more reports for one slice in counter rows
+While every stream holds five or more reports for one slice in counter rows
 of its own, so that nothing is merged, every stream is pressed, each has one
 report picked in every 16 cycles and no stream waits longer, polls aside. A
 stream that is not pressed has two or more free entries, so its
@@ -626,14 +633,15 @@ from its bindings. Case 11 has case 8's route table but draws each address
 over both decoders' ranges, whose sizes differ, so the streams' loads depart
 from the plan. Its results are listed in the following table for six
 entries a stream (commit e774505, cases 11 and 12 at commit dc5f68d) and
-for seven (commit 60dfa1d). Lookups per cycle are those of the last 10,000
+for six entries behind a skid register (commit 0373b8c). Lookups per cycle are those of the last 10,000
 cycles, and waiting gives the lowest and highest number of reports due and
 not taken at the start and at the end of the judged window.
 
 ====  =================================  ==================  ==================
-Case  Streams offered, reports per       Six entries,        Seven entries,
-      cycle                              lookups per cycle   lookups per cycle
-                                         and waiting         and waiting
+Case  Streams offered, reports per       Six entries,        Skid register and
+      cycle                              lookups per cycle   six entries,
+                                         and waiting         lookups per cycle
+                                                             and waiting
 ====  =================================  ==================  ==================
 1     Five at 0.797                      4.000, 16 to 17     4.000, 15 to 16
 2     One at 0.797, seven at 0.45 to     4.000, 10 to 11     4.000, 10 to 11
@@ -646,35 +654,44 @@ Case  Streams offered, reports per       Six entries,        Seven entries,
       0.48
 6     Eight at random, busiest 0.578 to  4.000, 10 to 11     4.000, 10
       0.625
-7     Four at 0.953, one at 0.19         4.000, 42 to 62     4.000, 33 to 42
-8     Two at 0.953, three at 0.69 to     4.000, 28 to 55     4.000, 24 to 33
+7     Four at 0.953, one at 0.19         4.000, 42 to 62     4.000, 36 to 47
+8     Two at 0.953, three at 0.69 to     4.000, 28 to 55     4.000, 25 to 36
       0.70
-9     Three at 0.953, two at 0.56 to     4.000, 32 to 47     4.000, 27 to 38
+9     Three at 0.953, two at 0.56 to     4.000, 32 to 47     4.000, 29 to 40
       0.58
 10    Sixteen at random, busiest 0.344   4.000, 8 to 9       4.000, 8 to 9
       to 0.391
-11    As case 8, addresses over the      4.000, 24 to 131,   4.000, 22 to 42
+11    As case 8, addresses over the      4.000, 24 to 131,   4.000, 22 to 50
       decoders' ranges, busiest 0.932    grows by 81 on
       to 0.984 measured                  seed 1
-12    One at 0.984, one at 0.953, three  4.000, 36 to 294,   4.000, 29 to 70
+12    One at 0.984, one at 0.953, three  4.000, 36 to 294,   4.000, 31 to 108
       at 0.688                           grows by 66 to 188
                                          on seeds 1, 2, 4
 ====  =================================  ==================  ==================
 
 With six entries a stream offered 0.984 reports per cycle beside one at
 0.953 is not sustained (case 12, and case 11 on seed 1, where the busiest
-stream was offered 0.984 over the window and carried 0.980). Seven entries
-let a stream hold one more report while it is ready, and every case then
-runs at 4.000 lookups per cycle with the waiting reports growing by at most
-32. Held for 100,000 cycles (``scripts/bench_steady.py --cases "1 4 7 8 9 11
-12" --plusargs +steady_cycles=100000``), the same cases read 4.000 on seeds
-1 to 4 with 14 to 72 reports waiting at the end. Four lookups per cycle
-therefore hold in every case of the bench, with the busiest stream planned
-at up to 0.984 reports per cycle and measured at up to 0.992 over a judged
-window (case 12, seed 2). The bench offers no busier stream, and no bound
-is derived for one, so a rate held for any spread up to one report per
-cycle a stream is not shown. Seven entries take the controller's
-synthesis from 41,618 cells to 47,241 (section 7.8).
+stream was offered 0.984 over the window and carried 0.980). The skid
+register lets a stream hold one more report while it is ready, and every
+case then runs at 4.000 lookups per cycle with the waiting reports growing
+by at most 49 (case 12, seed 4, against the bench's bound of 64). Seven
+entries a stream gave the same figures within a few reports (commit
+60dfa1d, growth at most 32), but their synthesis of 47,241 cells did not
+fit the controller's outline (run R38). Held for 100,000 cycles
+(``scripts/bench_steady.py --cases "1 4 7 8 9 11 12" --plusargs
++steady_cycles=100000``), the same cases read 4.000 on seeds 1 to 4, and
+all but one hold the waiting reports, with 15 to 70 at the end. Case 12
+on seed 4 grows by 67 over the last 20,000 cycles (56 to 123), over the
+bound of 64, with its busiest stream offered 0.992 reports per cycle over
+the window, and on seed 2 it ends with 165 waiting (0.995). Seven entries
+held the same 100,000-cycle cases with 14 to 72 waiting at the end. Four
+lookups per cycle are therefore sustained while no stream is offered more
+than about 0.98 reports per cycle. With a stream offered 0.99 and more the
+skid register keeps four lookups per cycle over 100,000 cycles, but the
+waiting reports still grow slowly, so the rate there is not shown to hold
+for as long as the load lasts, and a rate for any spread up to one report
+per cycle a stream is not derived. The skid register and the unretired counts
+leave the controller's synthesis at 41,238 cells (section 7.8).
 
 The queue depth and the pick order do not change the outstanding limit of
 section 7.4, because the unretired count holds a waiting report at any
@@ -763,8 +780,10 @@ table) and are kept through later RTL changes. The controller's four-entry
 completion queues (finding R22) take its synthesis from 24,271 to 32,030
 cells inside the same outline, and the pick order of pressed streams with
 six entries a stream (finding R25) to 41,618 cells and 7,465 um2 of cells
-and macros, and seven entries (finding R28) to 47,241 cells and 8,121 um2
-(``make LEVEL=pbr_rebind synth``). The outlines are fixed as built: the slice's die
+and macros. The skid registers (finding R28) and the unretired counts
+(finding R27) leave it at 41,238 cells and 7,462 um2, since the slots no
+longer take reports from the pins directly (``make LEVEL=pbr_rebind
+synth``). The outlines are fixed as built: the slice's die
 is 113.454 x 113.670 um, the controller's 105.948 x 106.110 um and the
 top's 366.12 x 262.44 um, with plain channels of at most 2.03 um in the
 slice and 2.02 um in the controller and none at the top. The top is 16.1 um wider than

@@ -61,10 +61,10 @@ CTS_ARGS         := -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BU
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# Detailed placement search window in um (empty: the placer's own). With
-# seven entries a stream the tree stage's 576 hold buffers found no site
-# within the placer's own window (27 um) beside the completion counters, and
-# legalization failed on 9 cells (run R38).
+# Detailed placement search window in um (empty: the placer's own). In
+# trial run R38, with seven entries a stream, the tree stage's hold buffers
+# found no site within the placer's own window (27 um) beside the completion
+# counters, and legalization failed on 9 cells.
 DPL_MAX_DISPLACEMENT := 60 60
 PLACE_DENSITY    := 0.68
 NAMED_PATHS      := counter_loop

@@ -777,23 +777,25 @@ module pbr_tb;
   // ==========================================================================
   // Completion queue mirror
   // ==========================================================================
-  // A cycle model of the top port register of every stream, the entries of
-  // its queue, the pick and merge of every slice and both ready signals. It
-  // holds only while no batch polls and no report is dropped, and it starts
-  // with every queue empty.
-  localparam int ENTRIES = 7;
+  // A cycle model of the top port register of every stream, the skid
+  // register and six entries of its queue, the pick and merge of every slice
+  // and both ready signals. It holds only while no batch polls and no report
+  // is dropped, and it starts with every queue empty.
+  localparam int ENTRIES = 6;
+  localparam int PLACES  = ENTRIES + 1;
 
   bit          mirror_on;
   bit          mirror_full     [EGRESS][ENTRIES];
-  bit          mirror_young    [EGRESS][ENTRIES];
   logic [2:0]  mirror_host     [EGRESS][ENTRIES];
   logic [7:0]  mirror_binding  [EGRESS][ENTRIES];
-  bit          mirror_ready    [EGRESS];
-  bit          mirror_pin_ready  [EGRESS];
-  bit          mirror_main_valid [EGRESS];
-  report_t     mirror_main       [EGRESS];
   bit          mirror_skid_valid [EGRESS];
   report_t     mirror_skid       [EGRESS];
+  bit          mirror_ready    [EGRESS];
+  bit          mirror_pin_ready    [EGRESS];
+  bit          mirror_main_valid   [EGRESS];
+  report_t     mirror_main         [EGRESS];
+  bit          mirror_second_valid [EGRESS];
+  report_t     mirror_second       [EGRESS];
   bit          mirror_counting [SLICES];
   logic [5:0]  mirror_row      [SLICES];
   int          mirror_next_stream [SLICES];
@@ -802,6 +804,7 @@ module pbr_tb;
   int          mirror_picks    [SLICES][EGRESS][ENTRIES];
   int          mirror_pressed_picks [SLICES];
   int          mirror_refusals [EGRESS];
+  int          mirror_skid_waits [EGRESS];
   bit          mirror_steer;
 
   function automatic logic [5:0] row_of(logic [2:0] host, logic [7:0] binding);
@@ -810,15 +813,14 @@ module pbr_tb;
 
   function automatic void mirror_reset();
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
-      /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
-        mirror_full[e][d] = 0;
-        mirror_young[e][d] = 0;
-      end
+      /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) mirror_full[e][d] = 0;
+      mirror_skid_valid[e] = 0;
       mirror_ready[e] = 1;
       mirror_pin_ready[e] = 1;
       mirror_main_valid[e] = 0;
-      mirror_skid_valid[e] = 0;
+      mirror_second_valid[e] = 0;
       mirror_refusals[e] = 0;
+      mirror_skid_waits[e] = 0;
     end
     /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
       mirror_counting[s] = 0;
@@ -832,6 +834,14 @@ module pbr_tb;
         end
       end
     end
+  endfunction
+
+  // Free places of a stream: its free entries, and the skid register if empty
+  function automatic int mirror_free_places(int e);
+    int count;
+    count = mirror_skid_valid[e] ? 0 : 1;
+    /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) if (!mirror_full[e][d]) count++;
+    return count;
   endfunction
 
   function automatic void mirror_edge();
@@ -855,18 +865,19 @@ module pbr_tb;
     // cpl_ready of the cycle that ends here
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
       if (cpl_ready[e] !== mirror_pin_ready[e]) begin
-        text = "";
+        text = mirror_skid_valid[e] ? $sformatf(" %0d.%0d", mirror_skid[e].host, mirror_skid[e].binding) : " empty";
+        text = {text, ", entries"};
         /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
           if (!mirror_full[e][d]) text = {text, " free"};
-          else text = {text, $sformatf(" %0d.%0d%s", mirror_host[e][d], mirror_binding[e][d], mirror_young[e][d] ? "y" : "")};
+          else text = {text, $sformatf(" %0d.%0d", mirror_host[e][d], mirror_binding[e][d])};
         end
-        fail($sformatf("completion stream %0d: cpl_ready %b, expected %b with port register %b%b, queue ready %b and entries%s",
-                       e, cpl_ready[e], mirror_pin_ready[e], mirror_main_valid[e], mirror_skid_valid[e], mirror_ready[e], text));
+        fail($sformatf("completion stream %0d: cpl_ready %b, expected %b with port register %b%b, queue ready %b, skid register%s",
+                       e, cpl_ready[e], mirror_pin_ready[e], mirror_main_valid[e], mirror_second_valid[e], mirror_ready[e], text));
         return;
       end
     end
 
-    // A stream is pressed with at most one free entry
+    // A stream is pressed with at most one free entry; the skid register does not count
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
       free_count = 0;
       /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
@@ -881,7 +892,7 @@ module pbr_tb;
       if (mirror_counting[s]) begin
         /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
           /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
-            if (mirror_full[e][d] && !mirror_young[e][d] && slice_of(int'(mirror_host[e][d])) == s
+            if (mirror_full[e][d] && slice_of(int'(mirror_host[e][d])) == s
                 && row_of(mirror_host[e][d], mirror_binding[e][d]) == mirror_row[s]) begin
               remove[e][d] = 1;
               mirror_merges[s][e][d]++;
@@ -930,31 +941,34 @@ module pbr_tb;
       end
     end
 
-    // Queue ready from the entries left free or freed, arrival from the port
-    // register into the lowest free entry
+    // Queue ready from the places left free or freed. The skid register's
+    // report moves into the lowest entry that was free in this cycle, and the
+    // report taken at this edge enters the skid register.
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
-      leaving = 0;
+      leaving = mirror_skid_valid[e] ? 0 : 1;
       arrival = -1;
       /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
         if (!mirror_full[e][d] || remove[e][d]) leaving++;
         if (!mirror_full[e][d] && arrival < 0) arrival = d;
       end
       pop = mirror_main_valid[e] && mirror_ready[e];
-      if (mirror_main_valid[e] && !mirror_ready[e] && arrival >= 0) mirror_refusals[e]++;
-      if (pop && arrival < 0) begin
-        fail($sformatf("bench: completion queue mirror ready on stream %0d with all %0d entries full", e, ENTRIES));
+      if (mirror_main_valid[e] && !mirror_ready[e] && mirror_free_places(e) != 0) mirror_refusals[e]++;
+      if (mirror_skid_valid[e] && arrival < 0) mirror_skid_waits[e]++;
+      if (pop && mirror_skid_valid[e] && arrival < 0) begin
+        fail($sformatf("bench: completion queue mirror ready on stream %0d with all %0d places full", e, PLACES));
         return;
       end
       if (pop && mirror_main[e].bogus) fail("bench: dropped report offered to the completion queue mirror");
-      /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
-        mirror_young[e][d] = 0;
-        if (remove[e][d]) mirror_full[e][d] = 0;
+      /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) if (remove[e][d]) mirror_full[e][d] = 0;
+      if (mirror_skid_valid[e] && arrival >= 0) begin
+        mirror_full[e][arrival] = 1;
+        mirror_host[e][arrival] = mirror_skid[e].host;
+        mirror_binding[e][arrival] = mirror_skid[e].binding;
+        mirror_skid_valid[e] = 0;
       end
       if (pop) begin
-        mirror_full[e][arrival] = 1;
-        mirror_young[e][arrival] = 1;
-        mirror_host[e][arrival] = mirror_main[e].host;
-        mirror_binding[e][arrival] = mirror_main[e].binding;
+        mirror_skid[e] = mirror_main[e];
+        mirror_skid_valid[e] = 1;
       end
       mirror_ready[e] = (leaving >= 2) || (!mirror_ready[e] && leaving >= 1);
 
@@ -963,21 +977,20 @@ module pbr_tb;
       push = cpl_valid[e] && cpl_ready[e];
       main_free = !mirror_main_valid[e] || pop;
       if (main_free) begin
-        if (mirror_skid_valid[e]) mirror_main[e] = mirror_skid[e];
+        if (mirror_second_valid[e]) mirror_main[e] = mirror_second[e];
         else if (push) mirror_main[e] = report;
-        mirror_main_valid[e] = mirror_skid_valid[e] || push;
-        mirror_skid_valid[e] = 0;
+        mirror_main_valid[e] = mirror_second_valid[e] || push;
+        mirror_second_valid[e] = 0;
       end else if (push) begin
-        mirror_skid[e] = report;
-        mirror_skid_valid[e] = 1;
+        mirror_second[e] = report;
+        mirror_second_valid[e] = 1;
       end
-      mirror_pin_ready[e] = !mirror_skid_valid[e];
+      mirror_pin_ready[e] = !mirror_second_valid[e];
 
-      // Gap after the report that leaves one entry free, so that the next
-      // report meets cpl_ready low with that entry still free
-      free_count = 0;
-      /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) if (!mirror_full[e][d]) free_count++;
-      cpl_gap[e] = mirror_steer && mirror_refusals[e] == 0 && free_count == 2 && mirror_ready[e] && mirror_main_valid[e] && !mirror_skid_valid[e];
+      // Gap after the report that leaves one place free, so that the next
+      // report meets cpl_ready low with that place still free
+      cpl_gap[e] = mirror_steer && mirror_refusals[e] == 0 && mirror_free_places(e) == 2 && mirror_ready[e]
+                   && mirror_main_valid[e] && !mirror_second_valid[e];
     end
     /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
       mirror_counting[s] = counting[s];
@@ -4938,8 +4951,9 @@ module pbr_tb;
   endtask
 
   // The mirror runs until every entry of every stream has been picked and
-  // merged by every slice and every stream has had a report refused with an
-  // entry free. A batch of all mirror bindings then checks that each merged
+  // merged by every slice, every stream has had a report refused with a place
+  // free and every stream has held a report in its skid register with all
+  // entries full. A batch of all mirror bindings then checks that each merged
   // report was counted in its own byte.
   task automatic queue_mirror();
     int     rounds;
@@ -4947,6 +4961,7 @@ module pbr_tb;
     int     picked;
     int     pressed;
     int     refused;
+    int     waited;
     int     records;
     longint start;
 
@@ -4964,6 +4979,7 @@ module pbr_tb;
       picked = 0;
       pressed = 0;
       refused = 0;
+      waited = 0;
       /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
         if (mirror_pressed_picks[s] != 0) pressed++;
         /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
@@ -4973,14 +4989,17 @@ module pbr_tb;
           end
         end
       end
-      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) if (mirror_refusals[e] != 0) refused++;
+      /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
+        if (mirror_refusals[e] != 0) refused++;
+        if (mirror_skid_waits[e] != 0) waited++;
+      end
     end while (!failed && rounds < MIRROR_ROUNDS
-               && (merged < SLICES * EGRESS * ENTRIES || picked < SLICES * EGRESS * ENTRIES || refused < EGRESS));
+               && (merged < SLICES * EGRESS * ENTRIES || picked < SLICES * EGRESS * ENTRIES || refused < EGRESS || waited < EGRESS));
     mirror_on = 0;
     mirror_steer = 0;
     /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) cpl_gap[e] = 0;
-    $display("completion queue mirror: %0d rounds, %0d of %0d entries merged and %0d picked over the four slices, pressed picks in %0d slices, refusals with an entry free on %0d streams",
-             rounds, merged, SLICES * EGRESS * ENTRIES, picked, pressed, refused);
+    $display("completion queue mirror: %0d rounds, %0d of %0d entries merged and %0d picked over the four slices, pressed picks in %0d slices, refusals with a place free on %0d streams, skid register waits with all entries full on %0d streams",
+             rounds, merged, SLICES * EGRESS * ENTRIES, picked, pressed, refused, waited);
     /* verilator unroll_disable */ for (int s = 0; s < SLICES; s++) begin
       /* verilator unroll_disable */ for (int e = 0; e < EGRESS; e++) begin
         /* verilator unroll_disable */ for (int d = 0; d < ENTRIES; d++) begin
@@ -4990,7 +5009,8 @@ module pbr_tb;
         end
       end
     end
-    if (merged < SLICES * EGRESS * ENTRIES || picked < SLICES * EGRESS * ENTRIES || refused < EGRESS || pressed < SLICES) begin
+    if (merged < SLICES * EGRESS * ENTRIES || picked < SLICES * EGRESS * ENTRIES || refused < EGRESS || pressed < SLICES
+        || waited < EGRESS) begin
       fail($sformatf("bench: the completion queue mirror did not reach every entry in %0d rounds", rounds));
     end
 
