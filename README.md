@@ -17,6 +17,23 @@ with its SRAMs (dark) along its outer edge, the rebind controller at the
 bottom centre with its own SRAMs, and the top's register block, spine and
 port registers in the channels between them. The die is 366.1 x 262.4 um.
 
+## Main after run R37
+
+Main changes the controller after R37: `host_stop` follows a count that
+falls only when a completion counter counts a report, so a drain cannot end
+with reports waiting in the queues (design review R27; bench run
+`drain_backlog`); each stream takes its reports through a skid register in
+front of its six entries (design review R28; bench steady cases 11 and 12);
+and the controller registers its reset inside. Main's controller is not
+laid out and signed off: its layout (run R39, commit 0373b8c) reached
+global route at 80.3% with 0 overflow and +4.9 ps of setup, and was still
+in detailed route when work stopped. Seven entries a stream (trial run
+R38) did not fit the outline and were dropped. The top and rev B have not
+been laid out on main's controller. The last layout through every level is
+R35 at d724fa9 (below). Bench steady case 12 grows by 67 waiting reports
+over the last 20,000 of 100,000 cycles on seed 4 (busiest stream offered
+0.992), a listed miss (specification, section 7.5).
+
 ## Main and run R35
 
 Main changes the RTL of the controller and the top, the top's pin order
